@@ -1,0 +1,524 @@
+Sorgue-IQE specification
+========================
+
+Sorgue-IQE estimates the receive IQ imbalance of four zero-IF channels of a
+small-cell radio front end without a training signal, and fits image-cancelling
+FIR taps that a correction filter next to it applies. It is built in IHP SG13G2
+with a core clock of 137.5 MHz at the slow corner (1.08 V, 125 C).
+
+Each receive channel is one hardened partition, ``iqe_channel``, placed four
+times in the top level, ``sorgue_iqe``. A channel captures frames of 256
+samples, windows them, transforms them in a memory-based radix-2 FFT, and
+accumulates the powers and the cross-spectrum of every mirror pair of bins. The
+top level reads the statistics of the four channels, forms per-pair gain and
+phase mismatch over the occupied pairs, fits 12 complex taps for each channel
+and sends them over the tap link. A register port configures the block and
+reads back statistics, estimates and taps. The ports and registers are given in
+the interface specification (Sorgue-IQE interface, sections Ports and
+Registers).
+
+Notation
+--------
+
+All arithmetic in this document is on integers and is exact unless an
+operation below says otherwise. You must implement these operations bit for bit,
+because the reference model and the testbench compare every statistic, estimate
+and tap exactly.
+
+``rnd(v, s)``
+    Rounds ``v / 2^s`` to the nearest integer, ties upward:
+    ``floor((v + 2^(s-1)) / 2^s)`` for ``s >= 1``. In hardware this is an
+    addition of ``2^(s-1)`` followed by an arithmetic right shift.
+``sat(v, N)``
+    Clamps ``v`` to the N-bit two's complement range
+    ``[-2^(N-1), 2^(N-1) - 1]``.
+``satsym(v, N)``
+    Clamps ``v`` to ``[-(2^(N-1) - 1), 2^(N-1) - 1]``.
+``div(N, D)``
+    For ``D > 0``: the quotient rounded to nearest with ties away from zero,
+    ``sign(N) * floor((2|N| + D) / (2D))``.
+``round(x)``
+    Rounds a real number to the nearest integer, ties away from zero. It is
+    used only to define constant tables.
+``conj(z)``
+    The complex conjugate. A complex product is
+    ``(p + jq)(u + jv) = (pu - qv) + j(pv + qu)``, each part exact.
+``bitrev8(k)``
+    The 8-bit index ``k`` with its bits in reverse order.
+
+A complex sample or point has a real part (I) and an imaginary part (Q). Where
+both parts are stored in one word, the real part is in the upper half.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` (137.5 MHz, period 7.2727 ns) clocks everything except the sample
+side of each channel's capture unit, which runs on ``sample_clk`` (30.72 MHz,
+period 32.552 ns). The two clocks are asynchronous. Sample data crosses only
+through the two-port capture memory, written on ``sample_clk`` and read on
+``core_clk``. The frame handshake is the only other crossing. Its request level
+(core to sample) and acknowledge level (sample to core) each pass a two-flop
+synchronizer, and the grid index of a captured frame (16 bits) is held stable
+while the acknowledge is high, so the core reads it only after it has seen the
+synchronized acknowledge.
+
+The resets ``core_rst_n`` and ``sample_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-flop reset synchronizer in each clock
+domain that it reaches. The logic behind a synchronizer leaves reset on the
+second rising edge of that domain's clock after the reset pin rises, and the
+first edge at which it acts is the third.
+
+.. list-table:: What each reset clears
+   :header-rows: 1
+
+   * - reset
+     - sample domain
+     - core domain
+   * - ``core_rst_n``
+     - the whole capture sample side: input registers, the valid-sample
+       counter (the frame grid restarts), the grid index, the capture state
+       and the acknowledge
+     - everything: configuration back to reset values, sequencers, counters,
+       statistics counts, solver, tap link (``tap_valid`` falls at once),
+       register port; SRAM contents are not cleared
+   * - ``sample_rst_n``
+     - the same as ``core_rst_n`` does there
+     - the core half of the frame handshake (request low), and the frame
+       sequencer if it is waiting for a frame or loading one: the frame being
+       loaded is discarded and the sequencer waits for the next frame. A frame
+       already in its FFT or accumulate phase completes. The accumulators,
+       counts, status counters, statistics port, configuration and the whole top
+       level run on.
+
+Because the assertion is asynchronous, every flop behind a reset is cleared as
+soon as the pin falls. The minimum length of each reset is set by the slowest
+clock that its synchronizers must see, so that the synchronizers of both domains
+hold the reset for at least one full cycle of their clock before release: each
+reset must be held low for at least **4 periods of** ``sample_clk``
+**(131 ns, 18 core cycles)**. Both clocks must run during a reset. A shorter
+pulse clears the flops but may release one domain before the other has seen a
+clock edge, and is not supported.
+
+No port accepts a transfer while the logic behind it is in reset. Samples with
+``rx_valid`` high are ignored while the sample side of their channel is in
+reset. A register request whose ``reg_req`` is sampled at an edge while the core
+is in reset is dropped without an acknowledge. The tap link drives
+``tap_valid`` low in reset.
+
+Test mode and scan shift
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The modes are ``func`` (functional) and ``shift`` (scan shift, both clocks at
+25 MHz from the tester). With ``test_mode`` high every reset synchronizer passes
+its reset pin straight through, so the tester controls the resets, and every
+clock gate is forced open. The clock gates are ``sg13g2_slgcp_1`` cells behind
+the clock gate wrapper, with ``scan_en | test_mode`` on their test input. Scan
+flops replace plain flops after the floorplan. The chains are stitched by
+location, balanced within one flop of the mean length of their level, and none
+is longer than 400 flops. A chain that crosses from one clock domain to the
+other gets a lockup latch (``sg13g2_dllrq_1``), and no chain ends on the first
+stage of a synchronizer. A channel has 16 chains on its ports ``scan_in[15:0]``
+and ``scan_out[15:0]``; the top level has 8 chains of its own. In the RTL the
+scan outputs are tied low, and ``scan_en`` and the scan inputs drive nothing.
+
+Channel partition
+-----------------
+
+A channel contains the units ``capture``, ``frame_seq``, ``window``,
+``fft_agu``, ``butterfly``, ``accumulate`` and ``stat_port``. One datapath of M
+real 16 x 16 multipliers serves the window, the butterfly and the mirror-pair
+products in turn. M is the parameter ``MULTIPLIERS`` of the package
+``iqe_pkg`` and can be 2 or 4; the top level reads it back in the capability
+register. Three multipliers are not offered, because a butterfly's four products
+do not divide evenly over them and the frame would take as long as with two.
+
+Frame grid and capture
+~~~~~~~~~~~~~~~~~~~~~~
+
+The capture unit registers ``rx_i``, ``rx_q`` and ``rx_valid`` on
+``sample_clk``. A sample is valid in a cycle where ``rx_valid`` is high. The
+valid samples define the frame grid: the first valid sample after the sample
+side leaves reset is sample 0 of grid frame 0, and every 256 valid samples make
+one grid frame. The grid index counts grid frames modulo 2^16.
+
+The capture unit writes only when it is armed. An armed capture waits for the
+next sample 0 of a grid frame, writes the 256 samples of that frame to the
+capture memory at addresses 0 to 255 (address = sample number, word =
+``{I, Q}``), records the frame's grid index and raises the acknowledge. It then
+writes nothing until it is armed again.
+
+The handshake is four-phase on two levels:
+
+#. The core raises the request. The sample side, seeing it high with the
+   acknowledge low, arms the capture.
+#. After the 256th sample the sample side raises the acknowledge.
+#. The core reads the frame and then drops the request.
+#. The sample side, seeing the request low, drops the acknowledge. The core,
+   seeing the acknowledge low, raises the request again if the channel is
+   enabled.
+
+So the capture memory is never written while the core reads it.
+
+Frame schedule
+~~~~~~~~~~~~~~
+
+The frame sequencer waits until the synchronized acknowledge is high, the
+channel is enabled and not stopped (see Accumulation periods), and then runs the
+frame's phases back to back:
+
+#. Load: reads the capture memory at one word a cycle, windows the samples and
+   writes them into the working banks. The request is dropped right after the
+   last capture read, so the capture is re-armed while the frame is transformed.
+#. FFT: eight radix-2 stages, each followed by a pipeline drain.
+#. Accumulate: 128 mirror pairs into the accumulator memory.
+
+A grid frame lasts at least 256 sample periods, 1,146 core cycles. The re-arm
+after the read misses the next grid frame and takes the one after it, so at
+M = 4 every second grid frame is accumulated when ``rx_valid`` is always high,
+and nothing may stop a channel between frames. The sequencer must finish a
+frame, from its first capture read to its last accumulator write, within
+``4400 - 550 M`` core cycles (2,200 at M = 4, 3,300 at M = 2).
+
+.. list-table:: Phase budget in core cycles
+   :header-rows: 1
+
+   * - phase
+     - M = 4
+     - M = 2
+   * - load and window
+     - 264
+     - 264
+   * - FFT, 8 stages with drain
+     - 8 x (128 + 10) = 1,104
+     - 8 x (256 + 10) = 2,128
+   * - accumulate
+     - 128 x 4 + 8 = 520
+     - 520
+   * - handshake and control
+     - 20
+     - 20
+   * - total, against the requirement
+     - 1,908 of 2,200
+     - 2,932 of 3,300
+
+Window
+~~~~~~
+
+The window is the periodic Hann window of length 256, held as 129 coefficients
+because it is symmetric:
+
+``WIN[m] = round(32767 * 0.5 * (1 - cos(2 pi m / 256)))`` for m = 0 to 128.
+
+Sample n (n = 0 to 255) of the frame, with real and imaginary parts ``xr`` and
+``xi``, is windowed with ``w = WIN[min(n, 256 - n)]`` to
+
+``yr = rnd(xr * w, 15)``, ``yi = rnd(xi * w, 15)``.
+
+The result always fits 16 bits, so no saturation is needed.
+
+FFT and memory scheme
+~~~~~~~~~~~~~~~~~~~~~
+
+The transform is an in-place radix-2 decimation-in-frequency FFT with natural
+input order and bit-reversed output order, on 256 complex points of 16-bit
+parts. The working frame is stored in two single-port banks of 64 words of 64
+bits. A word holds two points, so the frame takes 128 words.
+
+*Pairing.* At each moment a word holds two points whose indices differ in one
+bit, the pairing bit. The word index is the 8-bit point index with the pairing
+bit taken out (7 bits, the remaining bits in their order). The point whose
+pairing bit is 0 is in the lower half of the word (bits 31:0), the other in the
+upper half (bits 63:32). Within a half the real part is in bits 31:16.
+
+*Banks.* Word index ``v`` lies in bank ``parity(v)`` (the exclusive OR of its
+seven bits) at address ``v[5:0]``. Two words whose indices differ in one bit
+therefore lie in different banks.
+
+*Load.* The load writes the frame paired on bit 7: word ``j`` (j = 0 to 127)
+holds windowed samples ``j`` (lower half) and ``j + 128`` (upper half). The
+capture memory is read in the order 0, 128, 1, 129, ..., 127, 255, so every two
+reads complete one word, which is written whole.
+
+*Stages.* Stage s (s = 0 to 7) pairs points differing in bit ``c = 7 - s``.
+During stage s the words are paired on bit c, so each word holds the two
+operands of one butterfly. For s = 0 to 6, the stage reads two words together,
+one from each bank, whose indices differ in bit ``c - 1``, computes their two
+butterflies, and writes two words back to the same two addresses, re-paired on
+bit ``c - 1``: the first written word holds the outputs at the points with bits
+c and c - 1 equal to (0, 0) and (0, 1), the second those with (1, 0) and (1, 1).
+With the word index defined as above, each new word has the index of one of the
+two words read, so every stage is in place and only the drain between stages
+separates reads from writes. Stage 7 reads two words that differ in index bit 0
+and writes them back in place, still paired on bit 0. The order of the word
+pairs within a stage is free.
+
+*Butterfly.* For points ``a`` (pairing bit 0, index ``i``) and ``b`` (index
+``i + 2^c``) at stage s, the twiddle index is ``t = (i mod 2^c) * 2^s`` and the
+twiddle is ``W = TWR[t] + j TWI[t]`` with
+
+``TWR[t] = round(32767 cos(2 pi t / 256))``,
+``TWI[t] = -round(32767 sin(2 pi t / 256))``, t = 0 to 127.
+
+The outputs, each part computed separately, are::
+
+    a_out = rnd(a + b, 1)
+    d     = sat(rnd(a - b, 1), 16)
+    b_out = ( sat(rnd(dr*TWR[t] - di*TWI[t], 15), 16),
+              sat(rnd(dr*TWI[t] + di*TWR[t], 15), 16) )
+
+``a_out`` goes to point i and ``b_out`` to point i + 2^c. The four products of
+``b_out`` are the butterfly's use of the multipliers. Because every stage halves
+its outputs, the result is the DFT of the windowed frame divided by 256 (times
+``(32767/32768)`` per stage for the twiddle scale).
+
+*Output.* After stage 7 the bin ``X(k)`` (k = 0 to 255) is at point
+``bitrev8(k)``: word index ``bitrev8(k) >> 1``, upper half if ``k`` is 128 or
+more.
+
+Mirror pairs and accumulate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pair p (p = 1 to 127) is the bins ``k = p`` and ``m = 256 - p``. Pair 0 is the
+bins ``k = 0`` and ``m = 128``. With ``X(k) = ak + j bk`` and
+``X(m) = am + j bm``, the products of a pair are::
+
+    PK = ak*ak + bk*bk
+    PM = am*am + bm*bm
+    CR = ak*am - bk*bm        (real part of X(k) X(m))
+    CI = ak*bm + bk*am        (imaginary part of X(k) X(m))
+
+``C = X(k) X(m)`` is not conjugated: for a circular signal without imbalance its
+mean is zero. Each product is scaled before it is added, with rounding to
+nearest so that low signal levels keep no bias:
+
+``q = rnd(v, n - 1)`` for each of PK, PM, CR and CI,
+
+where ``2^n`` frames make a period (n = 2 to 10). A scaled power is at most
+2^30, so the sums of ``2^(n+1)`` frames of a full-scale tone, whose bin power is
+about 2^28 before scaling, stay below 2^31. Inputs beyond that saturate.
+
+The accumulator memory holds 128 entries of two 64-bit words. Entry p is word
+``2p``, ``{PK (63:32), PM (31:0)}``, and word ``2p + 1``, ``{CR (63:32), CI
+(31:0)}``. Each sum is a 32-bit two's complement number; PK and PM are never
+negative. Each frame's accumulate pass updates every sum S with its product's
+``q`` in one of three ways, chosen once for the whole pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - when
+     - update
+     - count after the pass
+   * - clear
+     - the first frame after core reset, or after ``cfg_restart``
+     - ``S = sat(q, 32)``
+     - 1
+   * - halve
+     - the count is ``2^(n+1)``
+     - ``S = sat(rnd(S, 1) + q, 32)``
+     - ``2^n + 1``
+   * - add
+     - otherwise
+     - ``S = sat(S + q, 32)``
+     - count + 1
+
+The count is the number of frames in the sums (12 bits). ``n`` is taken from
+``cfg_period`` at each clear pass and held for the whole period. The halve pass
+keeps a channel that waits long for the solver within its headroom, and keeps
+the ratio of every sum to the count, which is what the solver uses. The
+``rnd(S, 1)`` of a halve pass is ``(S >> 1) + S[0]``, the carry-in of the same
+adder, so the add and saturate still run in one cycle from the registered read
+data to the write register.
+
+The accumulate phase reads and writes the macro as R(p,0) R(p,1) W(p-1,0)
+W(p-1,1), four cycles a pair, and a pair's read to its write-back takes at most 8
+cycles. X(k) and X(m) are read from the banks in one cycle when their words lie
+in different banks and in two when they do not.
+
+Accumulation periods
+~~~~~~~~~~~~~~~~~~~~
+
+A period ends when the count reaches ``2^n``; ``sts_done`` is high while the count
+is at least ``2^n``. The channel does not stop: it keeps adding frames into the
+same sums, halving them when needed, until the top level has read its pairs and
+pulses ``cfg_restart``. The next frame is then a clear pass, and ``sts_done``
+falls when it is written. Every channel runs its own periods, since
+``rx_valid`` is per channel.
+
+With ``cfg_hold`` high, the sequencer starts no new frame while the count is at
+least ``2^n``, so the sums and the count stay as they are for read-back. It
+resumes when ``cfg_hold`` falls. With ``cfg_enable`` low the sequencer starts no
+new frame; a frame in progress completes.
+
+Statistics port
+~~~~~~~~~~~~~~~
+
+``stat_port`` serves the top level's reads on the accumulator memory's single
+port outside the accumulate phase, which lasts at most 520 cycles. A request
+names a pair, and the port reads the pair's two words in consecutive cycles, so
+both come from the same frame and carry the same count. The accumulate phase
+does not start while such a read is in progress. The protocol is in the interface
+specification.
+
+Status
+~~~~~~
+
+``sts_frames`` counts the frames accumulated since core reset (16 bits,
+wrapping). ``sts_grid_span`` is the grid index of the last accumulated frame
+minus that of the first frame accumulated since core reset (16 bits, wrapping).
+``sts_max_cycles`` is the longest frame since core reset, from the cycle of its
+first capture read to the cycle of its last accumulator write, saturating at
+4095. The mean spacing of accumulated frames, in grid frames, is
+``sts_grid_span / (sts_frames - 1)``; after a sample reset alone the grid index
+restarts and this ratio is not meaningful until the next core reset.
+
+Top level
+---------
+
+The top level contains ``reg_if``, ``stat_reader``, ``solver`` and ``tap_tx``,
+four ``iqe_channel`` instances (``u_channel0`` to ``u_channel3``) and two 256 x
+48 single-port memories, ``est_mem`` and ``tap_mem``. It registers the sample
+inputs of each channel on ``sample_clk`` before the channel does. Every signal
+between a channel and the top level is registered on both sides, and the
+statistics buses are pipelined across the die.
+
+Statistics reader
+~~~~~~~~~~~~~~~~~
+
+``stat_reader`` keeps one request outstanding per channel and arbitrates each
+channel between the solver and register read-back. A request that has started is
+completed before the next one is taken. Register read-back has priority over the
+solver's next request of the same channel.
+
+Solver
+~~~~~~
+
+The solver serves one channel at a time, in the order in which the channels'
+``sts_done`` rise (a channel whose ``sts_done`` rises is queued once; at the
+same edge the lower channel index goes first). It does nothing while
+``solver_enable`` is low; rises of ``sts_done`` in that time are not queued.
+Serving channel ``ch`` takes these steps.
+
+*1. Read and estimate.* The solver latches ``n`` and ``THRESHOLD`` from the
+control registers, then reads pairs 0 to 127. For each pair it receives PK,
+PM, CR, CI and the count ``cnt``. With ``S = PK + PM`` (33 bits), pair p is
+occupied when ``p >= 2`` and ``S > THRESHOLD * cnt`` (unsigned). Pair 1 is left
+out because a DC offset leaks into bins 1 and 255 through the window. For an
+occupied pair::
+
+    gain  = satsym(-div(CR * 2^15, S), 12)
+    phase = satsym(-div(CI * 2^15, S), 12)
+    WK    = min(2^23 - 1, floor(PK * 2^(n-1) / (cnt * 2^8)))
+    WM    = min(2^23 - 1, floor(PM * 2^(n-1) / (cnt * 2^8)))
+
+``B = (gain + j phase) * 2^-15`` is the image coefficient ``-C / S`` of the
+pair. For a small gain mismatch ``e`` and phase mismatch ``phi`` (radians),
+``B`` is about ``(e + j phi) / 2``, so the gain field is ``e`` and the phase field
+is ``phi`` in units of 2^-14 (range +-12.5 %, +-0.125 rad). For a pair that is
+not occupied, and for pairs 0 and 1, both fields are -2048 (``0x800``), a code
+that an estimate never takes, and ``WK = WM = 0``. The weights are the mean
+power per frame of each bin divided by 2^8, so they do not depend on the count
+while the frames are alike. The solver writes the estimates to ``est_mem``,
+word ``64 ch + p/2``, and the weights to ``tap_mem``, word ``64 + p``
+(``{WK, WM}``).
+
+*2. Restart.* After the read of pair 127 the solver pulses ``cfg_restart`` for
+the channel.
+
+*3. Fit.* The correction filter computes, for a channel's input ``z(n)``,
+
+``y(n) = z(n - 6) + sum over i = 0..11 of w(i) conj(z(n - i))``.
+
+Its image response at bin b is ``W(b) = sum w(i) e^(-j 2 pi b i / 256)``. The
+image of bin k falls on bin -k, so a pair's ``B`` is a target for ``W(-k)``,
+weighted by the power of bin k, and for ``W(k)``, weighted by the power of bin
+-k; the delay of 6 samples turns each target into ``B e^(-+j 2 pi k 6 / 256)``.
+The weighted least-squares fit over all occupied pairs has Hermitian Toeplitz
+normal equations. With ``CS[t] = round(32767 cos(2 pi t / 256))`` and
+``SN[t] = round(32767 sin(2 pi t / 256))``, indices modulo 256, and sums over the
+occupied pairs k::
+
+    R(d) = sum (WK + WM) * CS[k d]  +  j sum (WM - WK) * SN[k d]        d = 0..11
+    Q    = (WK + WM) * CS[k e]  +  j (WM - WK) * SN[k e]              e = i - 6
+    G(i) = sum (gain + j phase) * rnd(Q, 15)                            i = 0..11
+
+If fewer than 12 pairs are occupied, or ``R(0) = 0``, there is no fit (step 5).
+Otherwise the solver normalizes: with ``L`` the bit length of ``R(0)`` (the
+position of its leading one plus one) and ``sh = L - 22``, each part of each value
+becomes ``r(d) = sat(shift(R(d), sh), 24)`` and
+``g(i) = sat(shift(G(i), sh + 15), 24)``, where ``shift(v, s)`` is ``rnd(v, s)``
+for ``s >= 1`` and ``v * 2^-s`` for ``s <= 0``. The diagonal load is then
+``r(0) = r(0) + floor(r(0) / 2^8)``, which bounds the condition number for every
+occupancy, narrow ones included.
+
+*4. Levinson recursion.* The solver solves ``sum_j r(i - j) x(j) = g(i)``,
+``r(-d) = conj(r(d))``, for x(0) to x(11) with one complex multiply-accumulate and
+one iterative divider. ``a`` is the forward predictor in Q4.20 (24 bits),
+``x`` the solution in Q1.23 (24 bits), ``E`` the prediction error (24 bits,
+positive), ``kappa`` and ``mu`` are in Q1.23::
+
+    E    = r(0).re
+    a(0) = 2^20
+    x(0) = ( sat(div(g(0).re * 2^23, E), 24), sat(div(g(0).im * 2^23, E), 24) )
+    for m = 1 .. 11:
+        beta  = sum over j = 0..m-1 of r(m - j) * a(j)
+        kappa = ( sat(-div(beta.re * 8, E), 24), sat(-div(beta.im * 8, E), 24) )
+        for j = 1 .. m (from the old a, with old a(m) = 0):
+            a(j) = sat(a(j) + rnd(kappa * conj(a(m - j)), 23), 24)
+        E     = E - rnd(E * rnd(kappa.re^2 + kappa.im^2, 23), 23), at least 1
+        delta = sum over j = 0..m-1 of r(m - j) * x(j)
+        mu    = ( sat(div(g(m).re * 2^23 - delta.re, E), 24),
+                  sat(div(g(m).im * 2^23 - delta.im, E), 24) )
+        for j = 0 .. m (with the new a, and old x(m) = 0):
+            x(j) = sat(x(j) + rnd(mu * conj(a(m - j)), 20), 24)
+
+The taps are ``w(i) = x(i)`` in Q1.23. They go to ``tap_mem`` word ``12 ch + i``
+as ``{re (47:24), im (23:0)}``, and the channel's taps-valid bit is set.
+
+*5. Send.* The solver hands the packet to ``tap_tx`` and waits until it has
+been sent before it serves the next channel. The packet status is 0 after a fit,
+1 when there was no fit and the channel's taps-valid bit is set (the previous
+taps are sent again), and 2 when there was no fit and the bit is clear (zero taps
+are sent). The taps-valid bits are cleared by core reset, so a packet never
+carries the uninitialized contents of ``tap_mem``.
+
+Tap link
+~~~~~~~~
+
+A packet is 13 words: a header with ``tap_first`` high, then taps 0 to 11, with
+``tap_last`` high on tap 11. The header and tap words are given in the interface
+specification. A packet cut short by a core reset has no ``tap_last``; the
+receiver discards it when the next ``tap_first`` arrives.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper that ties the BIST inputs off, ``A_DLY`` and
+``B_DLY`` to 1 and the bit masks to write-all, and registers the read data in a
+flop at the macro's pin edge, because the clock-to-output time is 5.15 to 5.26
+ns at the slow corner. Every write is a whole word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+   * - capture (each channel)
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - one frame, ``{I, Q}`` at the sample number
+   * - bank0, bank1 (each channel)
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - the working frame, two points a word
+   * - accum (each channel)
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 128 pair entries of two words
+   * - est_mem (top)
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - word ``64 ch + p/2``: ``{gain(p even), phase(p even), gain(p odd),
+       phase(p odd)}``, 12 bits each
+   * - tap_mem (top)
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - words 0 to 47: taps ``{re, im}``; 64 to 191: weights of the channel
+       being fitted; 192 to 255: working storage of the fit

@@ -1,0 +1,47 @@
+// FFT bank memory wrapper
+module iqe_sram_1p_64x64 (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              enable,
+  input  logic              write,
+  input  logic [5:0]  addr,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic [63:0] macro_dout;
+  logic        read_en;
+
+  assign read_en = enable & ~write;
+
+  // Single port: a cycle either reads or writes a whole word
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (read_en),
+    .A_ADDR      (addr),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (6'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // Register read data at the pin edge, because clock to output is over 5 ns
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= macro_dout;
+    end
+  end
+
+endmodule

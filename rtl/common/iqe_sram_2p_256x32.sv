@@ -1,0 +1,63 @@
+// Capture memory wrapper
+module iqe_sram_2p_256x32 (
+  input  logic        write_clk,
+  input  logic        write_en,
+  input  logic [7:0]  write_addr,
+  input  logic [31:0] write_data,
+  input  logic        read_clk,
+  input  logic        read_rst_n,
+  input  logic        read_en,
+  input  logic [7:0]  read_addr,
+  output logic [31:0] read_data
+);
+
+  logic [31:0] macro_dout;
+
+  // Port A writes on the sample clock, port B reads on the core clock
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (write_clk),
+    .A_MEN       (write_en),
+    .A_WEN       (write_en),
+    .A_REN       (1'b0),
+    .A_ADDR      (write_addr),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (read_clk),
+    .B_MEN       (read_en),
+    .B_WEN       (1'b0),
+    .B_REN       (read_en),
+    .B_ADDR      (read_addr),
+    .B_DIN       (32'd0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (macro_dout),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (8'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+  // Register read data at the pin edge, because clock to output is over 5 ns
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= macro_dout;
+    end
+  end
+
+endmodule
