@@ -1,0 +1,288 @@
+# Sorgue-IQE bit-exact model
+"""
+Usage, from the repository root:
+
+    import sys
+    sys.path.insert(0, "model")
+    from iqe_model import solve_channel
+
+    result = solve_channel(pairs, n, threshold, taps_valid_before, previous_taps)
+
+pairs is 128 tuples (PK, PM, CR, CI, count) as the solver reads them, and
+previous_taps is 12 complex taps (re, im) in Q1.23 or None. The result holds
+the EST register values, the weights, R, G, the normalized r and g, the
+Levinson steps, the taps, the status, the occupied count and the 13 packet
+words (sequence 0 unless given).
+
+G_EXTRA_SHIFT is the extra normalization shift of G over R. The specification
+gives 15, which leaves the taps 2^15 too small; model/README.rst explains
+this, and g_extra_shift=0 gives the corrected fit.
+"""
+
+import math
+from dataclasses import dataclass, field
+
+TAPS = 12
+TAP_DELAY = 6
+NO_ESTIMATE = -2048
+G_EXTRA_SHIFT = 15
+
+
+# Integer operators
+
+def rnd(v, s):
+    return (v + (1 << (s - 1))) >> s
+
+
+def sat(v, bits):
+    top = (1 << (bits - 1)) - 1
+    return max(-top - 1, min(top, v))
+
+
+def satsym(v, bits):
+    top = (1 << (bits - 1)) - 1
+    return max(-top, min(top, v))
+
+
+def div(num, den):
+    assert den > 0
+    q = (2 * abs(num) + den) // (2 * den)
+    return q if num >= 0 else -q
+
+
+def shift(v, s):
+    return rnd(v, s) if s >= 1 else v << (-s)
+
+
+def bitrev8(k):
+    return int(format(k, "08b")[::-1], 2)
+
+
+def to_unsigned(v, bits):
+    return v & ((1 << bits) - 1)
+
+
+def to_signed(v, bits):
+    v &= (1 << bits) - 1
+    return v - (1 << bits) if v >> (bits - 1) else v
+
+
+# Complex helpers on (re, im) integer tuples
+
+def cmul(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def cadd(a, b):
+    return (a[0] + b[0], a[1] + b[1])
+
+
+def conj(a):
+    return (a[0], -a[1])
+
+
+def crnd(a, s):
+    return (rnd(a[0], s), rnd(a[1], s))
+
+
+def csat(a, bits):
+    return (sat(a[0], bits), sat(a[1], bits))
+
+
+def cshift(a, s):
+    return (shift(a[0], s), shift(a[1], s))
+
+
+# Constant tables
+
+def _round_away(x):
+    return int(math.floor(abs(x) + 0.5)) * (1 if x >= 0 else -1)
+
+
+WIN = [_round_away(32767 * 0.5 * (1 - math.cos(2 * math.pi * m / 256)))
+       for m in range(129)]
+TWR = [_round_away(32767 * math.cos(2 * math.pi * t / 256)) for t in range(128)]
+TWI = [-_round_away(32767 * math.sin(2 * math.pi * t / 256)) for t in range(128)]
+CS = [_round_away(32767 * math.cos(2 * math.pi * t / 256)) for t in range(256)]
+SN = [_round_away(32767 * math.sin(2 * math.pi * t / 256)) for t in range(256)]
+
+
+# Solver
+
+@dataclass
+class LevinsonStep:
+    m: int
+    beta: tuple
+    kappa: tuple
+    a: list
+    error: int
+    delta: tuple
+    mu: tuple
+    x: list
+
+
+@dataclass
+class SolverResult:
+    estimates: list
+    gain: list
+    phase: list
+    weights: list
+    occupied: list
+    occupied_count: int
+    fit: bool
+    status: int
+    R: list = field(default_factory=list)
+    G: list = field(default_factory=list)
+    sh: int = 0
+    r: list = field(default_factory=list)
+    g: list = field(default_factory=list)
+    error0: int = 0
+    x0: tuple = (0, 0)
+    levinson: list = field(default_factory=list)
+    x: list = None
+    taps: list = None
+    taps_valid: bool = False
+    packet: list = field(default_factory=list)
+    tap_registers: list = field(default_factory=list)
+    est_mem: list = field(default_factory=list)
+
+
+def estimate_pair(p, pk, pm, cr, ci, count, n, threshold):
+    total = pk + pm
+    if p < 2 or count == 0 or not total > threshold * count:
+        return False, NO_ESTIMATE, NO_ESTIMATE, 0, 0
+    gain = satsym(-div(cr << 15, total), 12)
+    phase = satsym(-div(ci << 15, total), 12)
+    wk = min((1 << 23) - 1, (pk << (n - 1)) // (count << 8))
+    wm = min((1 << 23) - 1, (pm << (n - 1)) // (count << 8))
+    return True, gain, phase, wk, wm
+
+
+def est_register(gain, phase):
+    return (to_unsigned(phase, 12) << 16) | to_unsigned(gain, 12)
+
+
+def normal_equations(occupied, gain, phase, weights):
+    R = []
+    for d in range(TAPS):
+        re = im = 0
+        for k in occupied:
+            wk, wm = weights[k]
+            t = (k * d) % 256
+            re += (wk + wm) * CS[t]
+            im += (wm - wk) * SN[t]
+        R.append((re, im))
+
+    G = []
+    for i in range(TAPS):
+        acc = (0, 0)
+        for k in occupied:
+            wk, wm = weights[k]
+            t = (k * (i - TAP_DELAY)) % 256
+            q = ((wk + wm) * CS[t], (wm - wk) * SN[t])
+            acc = cadd(acc, cmul((gain[k], phase[k]), crnd(q, 15)))
+        G.append(acc)
+    return R, G
+
+
+def normalize(R, G, g_extra_shift=G_EXTRA_SHIFT):
+    L = R[0][0].bit_length()
+    sh = L - 22
+    r = [csat(cshift(v, sh), 24) for v in R]
+    g = [csat(cshift(v, sh + g_extra_shift), 24) for v in G]
+    r[0] = (r[0][0] + (r[0][0] >> 8), r[0][1])
+    return sh, r, g
+
+
+def levinson(r, g):
+    error = r[0][0]
+    a = [(1 << 20, 0)]
+    x = [(sat(div(g[0][0] << 23, error), 24), sat(div(g[0][1] << 23, error), 24))]
+    x0 = x[0]
+    steps = []
+    for m in range(1, TAPS):
+        beta = (0, 0)
+        for j in range(m):
+            beta = cadd(beta, cmul(r[m - j], a[j]))
+        kappa = (sat(-div(beta[0] * 8, error), 24), sat(-div(beta[1] * 8, error), 24))
+
+        old = a + [(0, 0)]
+        a = [old[0]] + [csat(cadd(old[j], crnd(cmul(kappa, conj(old[m - j])), 23)), 24)
+                        for j in range(1, m + 1)]
+
+        power = rnd(kappa[0] ** 2 + kappa[1] ** 2, 23)
+        error = max(1, error - rnd(error * power, 23))
+
+        delta = (0, 0)
+        for j in range(m):
+            delta = cadd(delta, cmul(r[m - j], x[j]))
+        mu = (sat(div((g[m][0] << 23) - delta[0], error), 24),
+              sat(div((g[m][1] << 23) - delta[1], error), 24))
+
+        old_x = x + [(0, 0)]
+        x = [csat(cadd(old_x[j], crnd(cmul(mu, conj(a[m - j])), 20)), 24)
+             for j in range(m + 1)]
+        steps.append(LevinsonStep(m, beta, kappa, list(a), error, delta, mu, list(x)))
+    return x0, steps, x
+
+
+def tap_word(tap):
+    re = to_unsigned(sat(rnd(tap[0], 8), 16), 16)
+    im = to_unsigned(sat(rnd(tap[1], 8), 16), 16)
+    return (re << 16) | im
+
+
+def header_word(channel, sequence, status, occupied_count):
+    return ((channel & 3) | ((sequence & 0xFF) << 8) | ((status & 3) << 16)
+            | ((occupied_count & 0x7F) << 24))
+
+
+def solve_channel(pairs, n, threshold, taps_valid_before=False, previous_taps=None,
+                  channel=0, sequence=0, g_extra_shift=G_EXTRA_SHIFT):
+    assert len(pairs) == 128
+    n = max(2, min(10, n))
+
+    # Estimate every pair
+    gain, phase, weights, occupied = [], [], [], []
+    for p, (pk, pm, cr, ci, count) in enumerate(pairs):
+        used, gp, ph, wk, wm = estimate_pair(p, pk, pm, cr, ci, count, n, threshold)
+        gain.append(gp)
+        phase.append(ph)
+        weights.append((wk, wm))
+        if used:
+            occupied.append(p)
+    estimates = [est_register(gain[p], phase[p]) for p in range(128)]
+    est_mem = [(to_unsigned(gain[2 * w], 12) << 36) | (to_unsigned(phase[2 * w], 12) << 24)
+               | (to_unsigned(gain[2 * w + 1], 12) << 12) | to_unsigned(phase[2 * w + 1], 12)
+               for w in range(64)]
+
+    result = SolverResult(estimates, gain, phase, weights, occupied, len(occupied),
+                          False, 0, est_mem=est_mem)
+
+    # Fit when enough pairs are occupied
+    R, G = normal_equations(occupied, gain, phase, weights)
+    result.R, result.G = R, G
+    if len(occupied) >= TAPS and R[0][0] != 0:
+        result.fit = True
+        result.sh, result.r, result.g = normalize(R, G, g_extra_shift)
+        result.error0 = result.r[0][0]
+        result.x0, result.levinson, result.x = levinson(result.r, result.g)
+
+    # Choose the taps that are sent
+    if result.fit:
+        result.status = 0
+        result.taps = list(result.x)
+        result.taps_valid = True
+    elif taps_valid_before:
+        result.status = 1
+        result.taps = list(previous_taps)
+        result.taps_valid = True
+    else:
+        result.status = 2
+        result.taps = [(0, 0)] * TAPS
+        result.taps_valid = False
+
+    result.packet = [header_word(channel, sequence, result.status, result.occupied_count)]
+    result.packet += [tap_word(t) for t in result.taps]
+    result.tap_registers = result.packet[1:] if result.taps_valid else [0] * TAPS
+    return result
