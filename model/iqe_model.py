@@ -107,6 +107,216 @@ CS = [_round_away(32767 * math.cos(2 * math.pi * t / 256)) for t in range(256)]
 SN = [_round_away(32767 * math.sin(2 * math.pi * t / 256)) for t in range(256)]
 
 
+# Window
+
+def window(samples):
+    out = []
+    for n, (xr, xi) in enumerate(samples):
+        w = WIN[min(n, 256 - n)]
+        out.append((rnd(xr * w, 15), rnd(xi * w, 15)))
+    return out
+
+
+# FFT butterfly and direct transform
+
+def butterfly(a, b, t):
+    a_out = (rnd(a[0] + b[0], 1), rnd(a[1] + b[1], 1))
+    d = (sat(rnd(a[0] - b[0], 1), 16), sat(rnd(a[1] - b[1], 1), 16))
+    b_out = (sat(rnd(d[0] * TWR[t] - d[1] * TWI[t], 15), 16),
+             sat(rnd(d[0] * TWI[t] + d[1] * TWR[t], 15), 16))
+    return a_out, b_out
+
+
+def fft256_points(points):
+    x = list(points)
+    for s in range(8):
+        c = 7 - s
+        for i in range(256):
+            if i >> c & 1:
+                continue
+            t = (i % (1 << c)) << s
+            x[i], x[i + (1 << c)] = butterfly(x[i], x[i + (1 << c)], t)
+    return x
+
+
+# Memory scheme of the working banks
+
+def parity(v):
+    return bin(v).count("1") & 1
+
+
+def word_of(point, pairing_bit):
+    low = point & ((1 << pairing_bit) - 1)
+    return ((point >> (pairing_bit + 1)) << pairing_bit) | low
+
+
+def point_of(word, pairing_bit, half):
+    low = word & ((1 << pairing_bit) - 1)
+    return ((word >> pairing_bit) << (pairing_bit + 1)) | (half << pairing_bit) | low
+
+
+def bank_of(word):
+    return parity(word), word & 63
+
+
+def pack_point(p):
+    return (to_unsigned(p[0], 16) << 16) | to_unsigned(p[1], 16)
+
+
+def unpack_point(v):
+    return (to_signed(v >> 16, 16), to_signed(v, 16))
+
+
+def pack_word(lower, upper):
+    return (pack_point(upper) << 32) | pack_point(lower)
+
+
+def unpack_word(v):
+    return unpack_point(v & 0xFFFFFFFF), unpack_point(v >> 32)
+
+
+class WorkingBanks:
+    def __init__(self):
+        self.banks = [[None] * 64, [None] * 64]
+        self.reads = []
+        self.writes = []
+
+    def read_pair(self, v0, v1):
+        (b0, a0), (b1, a1) = bank_of(v0), bank_of(v1)
+        if b0 == b1:
+            raise AssertionError(f"read conflict: words {v0} and {v1} in bank {b0}")
+        self.reads.append(((b0, a0), (b1, a1)))
+        return self.banks[b0][a0], self.banks[b1][a1]
+
+    def write_pair(self, v0, d0, v1, d1):
+        (b0, a0), (b1, a1) = bank_of(v0), bank_of(v1)
+        if b0 == b1:
+            raise AssertionError(f"write conflict: words {v0} and {v1} in bank {b0}")
+        self.writes.append(((b0, a0), (b1, a1)))
+        self.banks[b0][a0] = d0
+        self.banks[b1][a1] = d1
+
+    def write_one(self, v, data):
+        bank, address = bank_of(v)
+        self.banks[bank][address] = data
+
+    def read_one(self, v):
+        bank, address = bank_of(v)
+        return self.banks[bank][address]
+
+
+def _stage_pairs(s):
+    bit = 6 - s if s < 7 else 0
+    return [(v, v | (1 << bit)) for v in range(128) if not v >> bit & 1]
+
+
+def fft256(points, order=None, banks=None):
+    """Transform 256 windowed points through the working banks.
+
+    order(s, pairs) may return the word pairs of stage s in any order; the
+    result must not change. Returns X(0..255) in natural bin order.
+    """
+    banks = banks or WorkingBanks()
+
+    # Load paired on bit 7
+    for j in range(128):
+        banks.write_one(j, pack_word(points[j], points[j + 128]))
+
+    for s in range(8):
+        c = 7 - s
+        pairs = _stage_pairs(s)
+        if order is not None:
+            pairs = order(s, pairs)
+        for v0, v1 in pairs:
+            words = banks.read_pair(v0, v1)
+            out = {}
+            for v, data in zip((v0, v1), words):
+                lower, upper = unpack_word(data)
+                ia = point_of(v, c, 0)
+                t = (ia % (1 << c)) << s
+                out[ia], out[ia + (1 << c)] = butterfly(lower, upper, t)
+
+            # Re-pair on bit c-1, or keep bit 0 in the last stage
+            new_bit = c - 1 if s < 7 else 0
+            written = []
+            for v in (v0, v1):
+                if s < 7:
+                    high = v >> (c - 1) & 1
+                    base = point_of(v, c, 0) & ~(1 << (c - 1))
+                    first = base | (high << c)
+                    second = first | (1 << (c - 1))
+                    if word_of(first, new_bit) != v:
+                        raise AssertionError(f"stage {s}: word {v} not written in place")
+                    written.append((v, pack_word(out[first], out[second])))
+                else:
+                    ia = point_of(v, 0, 0)
+                    written.append((v, pack_word(out[ia], out[ia + 1])))
+            banks.write_pair(written[0][0], written[0][1], written[1][0], written[1][1])
+
+    bins = []
+    for k in range(256):
+        lower, upper = unpack_word(banks.read_one(bitrev8(k) >> 1))
+        bins.append(upper if k >= 128 else lower)
+    return bins
+
+
+# Mirror-pair products and accumulate
+
+def pair_bins(p):
+    return (0, 128) if p == 0 else (p, 256 - p)
+
+
+def pair_products(spectrum):
+    products = []
+    for p in range(128):
+        k, m = pair_bins(p)
+        ak, bk = spectrum[k]
+        am, bm = spectrum[m]
+        products.append((ak * ak + bk * bk, am * am + bm * bm,
+                         ak * am - bk * bm, ak * bm + bk * am))
+    return products
+
+
+def scaled(products, n):
+    return [tuple(rnd(v, n - 1) for v in entry) for entry in products]
+
+
+def frame_products(samples, n, order=None):
+    return scaled(pair_products(fft256(window(samples), order)), n)
+
+
+def accumulate(sums, count, q, pass_kind):
+    if pass_kind == "clear":
+        return [tuple(sat(v, 32) for v in entry) for entry in q], 1
+    if pass_kind == "halve":
+        new = [tuple(sat(rnd(s, 1) + v, 32) for s, v in zip(old, entry))
+               for old, entry in zip(sums, q)]
+        return new, count // 2 + 1
+    if pass_kind == "add":
+        new = [tuple(sat(s + v, 32) for s, v in zip(old, entry))
+               for old, entry in zip(sums, q)]
+        return new, count + 1
+    raise ValueError(pass_kind)
+
+
+def pass_kind(count, n, restart):
+    if restart:
+        return "clear"
+    return "halve" if count == 1 << (n + 1) else "add"
+
+
+def solver_pairs(sums, count):
+    return [tuple(entry) + (count,) for entry in sums]
+
+
+def accumulator_words(sums):
+    words = []
+    for pk, pm, cr, ci in sums:
+        words.append((to_unsigned(pk, 32) << 32) | to_unsigned(pm, 32))
+        words.append((to_unsigned(cr, 32) << 32) | to_unsigned(ci, 32))
+    return words
+
+
 # Solver
 
 @dataclass
