@@ -1,0 +1,68 @@
+# Sorgue-IQE top level, functional mode
+
+# Clocks
+create_clock -name core_clk -period 7.2727 [get_ports core_clk]
+create_clock -name sample_clk -period 32.552 [get_ports sample_clk]
+set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.65 [get_clocks sample_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk sample_clk}]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk sample_clk}]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Hold test mode and scan shift off, so that synchronizers and clock gates work as in the field
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rx_i[*] rx_q[*] rx_valid[*] sample_rst_n}]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] core_rst_n}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports tap_ready]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {scan_en test_mode scan_in[*]}]
+set_load 0.020 [get_ports {reg_ack reg_rdata[*]}]
+set_load 0.010 [get_ports {tap_valid tap_first tap_last tap_data[*]}]
+set_load 0.010 [get_ports {scan_out[*]}]
+
+source /opt/signoff/sdc.tcl
+
+# Sample inputs
+set outside [at_mean_arrival sample_clk]
+set rx_ports [get_ports {rx_i[*] rx_q[*] rx_valid[*]}]
+set_input_delay {*}$outside -max 13.0 $rx_ports
+set_input_delay {*}$outside -min 0.0 $rx_ports
+
+# Register port
+set outside [at_mean_arrival core_clk]
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$outside -max 4.0 $reg_inputs
+set_input_delay {*}$outside -min 0.0 $reg_inputs
+set_output_delay {*}$outside -max 4.0 $reg_outputs
+set_output_delay {*}$outside -min 0.0 $reg_outputs
+
+# Tap link
+set tap_inputs [get_ports tap_ready]
+set tap_outputs [get_ports {tap_valid tap_first tap_last tap_data[*]}]
+set_input_delay {*}$outside -max 2.6 $tap_inputs
+set_input_delay {*}$outside -min 0.0 $tap_inputs
+set_output_delay {*}$outside -max 2.6 $tap_outputs
+set_output_delay {*}$outside -min 0.0 $tap_outputs
+
+# Scan outputs
+set scan_outputs [get_ports {scan_out[*]}]
+# Outside shift a scan output follows the last flop of its chain, of either clock, and nothing reads it. Bound only the
+# route from that flop to the edge, at the length of a core cycle.
+set_max_delay -ignore_clock_latency -to $scan_outputs 7.0
+# Nothing samples a scan output outside shift, so it has no hold relation.
+set_false_path -hold -to $scan_outputs
+
+# Resets
+set reset_ports [get_ports {core_rst_n sample_rst_n}]
+# The resets have no clock, because they are asserted asynchronously and released through synchronizers. Bound their
+# spread to the synchronizers and partition pins to 5 ns, far under the 131 ns that a reset lasts.
+set_max_delay -ignore_clock_latency -from $reset_ports 5.0
+# An asynchronous input has no hold relation to either clock.
+set_false_path -hold -from $reset_ports
