@@ -1,0 +1,199 @@
+Design review
+=============
+
+The plan of Sorgue-IQE was reviewed before any design work by readers who had
+only the requirements and the plan, and who worked concrete cases through it
+(rows R1 to R12). A second reading of the plan later added rows S1 to S5. Each
+row gives the failing case, its severity, the fix that the specification now
+carries (or why there is none), and the test or run that covers it. The status
+column says whether that test or run has been carried out and passed on the
+current design; the testbench runs are named as in the testbench's guide.
+
+Checked without a fault: the FFT's parity bank mapping and re-pairing, mirror-pair
+reads within the four-cycle slot, the accumulate read to write-back of 8 cycles,
+memory widths, the handshake under each reset and both, scan entry and exit, port
+budgets against wire lengths, port skew, SRAM read setup, current density at the
+taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - R1
+     - high
+     - At M = 4 a channel accumulates every second frame exactly. Freezing all
+       channels at a period end while the solver reads 1,024 words and does
+       about 500 divisions loses 5 to 7 frames a period, so the frame interval
+       rises to 2.3 to 2.4 with 16-frame periods.
+     - Channels never stop between frames. At a period end a channel raises
+       ``sts_done`` and keeps accumulating until the top level has read its pairs
+       and pulses ``cfg_restart``; the next frame is a clear pass. Sums keep
+       headroom for twice 2^n frames, and a halve pass bounds longer waits
+       (S1).
+     - ``test=workload``: frame interval at or below 4 - M/2 across two period
+       ends per channel, and no lost frame at a boundary
+     - open
+   * - R2
+     - medium
+     - With lock-step channels, one channel at 25 % valid duty idles the others
+       half the time, and a channel with ``rx_valid`` held low stops the taps of
+       every channel.
+     - Each channel runs its own periods. The solver serves channels in the
+       order their ``sts_done`` rises and restarts only that channel.
+     - ``test=duty``
+     - open
+   * - R3
+     - high
+     - The 12-tap normal equations are singular or nearly so for narrow
+       occupancy (condition number 7.9e5 at 20 MHz-like, 2.9e13 at 10 MHz,
+       singular at 5 MHz or 8 bins), so the recursion divides by almost zero.
+     - Diagonal load of 2^-8 r(0). With fewer than 12 occupied pairs there is
+       no fit: the previous taps are kept (status 1), or zero taps are sent if
+       there was no fit since reset (status 2).
+     - Model cases wide, partial and narrow; ``test=mixed`` on the RTL
+     - open
+   * - R4
+     - medium
+     - The plan gave the re-arm point twice. Re-arming after accumulate takes one
+       frame in three at M = 4.
+     - Re-arm right after the last capture read, stated once in the frame
+       schedule.
+     - ``test=workload``: every second grid frame accumulated at M = 4
+     - open
+   * - R5
+     - low
+     - A DC offset leaks equally into bins 1 and 255 through the window, so pair
+       1 shows a false image of about -19 dB at -20 dBc of DC and passes the
+       occupancy test.
+     - The estimates and the fit use pairs 2 to 127.
+     - Model case with -20 dBc DC and no imbalance; ``test=mixed``
+     - open
+   * - R6
+     - medium
+     - A core reset within a 13-word tap packet leaves it without
+       ``tap_last``, and the receiver cannot tell the next header from a tap.
+     - Output ``tap_first`` on the header. A packet not closed by
+       ``tap_last`` before the next ``tap_first`` is discarded by the receiver.
+     - ``test=tap_reset``: core reset at each word position, long
+       ``tap_ready`` low
+     - open
+   * - R7
+     - low
+     - Register read-back of statistics spans thousands of cycles while the
+       channel accumulates, so a pair's sums can come from different frames.
+     - Statistics reads run outside the accumulate phase and take a pair's two
+       words in consecutive cycles. The statistics window keeps a snapshot of a
+       pair with its count. ``cfg_hold`` stops a channel at a period end.
+     - ``test=readback``
+     - open
+   * - R8
+     - high
+     - The top region was 530 um wide, and each 256 x 48 macro is 596.48 x
+       118.78 um with every signal pin on the long edge, so neither fits
+       unrotated.
+     - The region is at least 650 um wide, half a channel. If the top level
+       grows, the outline widens.
+     - First top-level floorplan with both macros legal; the floorplan check
+     - open
+   * - R9
+     - medium
+     - Power averaged over a whole workload run with idle phases is about 0.6
+       of peak, so the drop at peak would exceed its budget.
+     - The workload run prints ``peak_start_ns`` and ``peak_end_ns`` around the
+       window in which all four channels process while the solver fits; power,
+       drop and current density are taken over that window.
+     - Sign-off power and drop at both levels, and the current-density check,
+       over that window
+     - open
+   * - R10
+     - low
+     - The SRAMs' write-side hold at the slow corner (0.8 to 1.0 ns) needs
+       about 500 to 900 delay cells a channel at the congested pin edges.
+     - Bit masks tied to write-all, every write a whole word, and about two
+       delay cells per remaining input pin budgeted along each pin edge.
+     - Hold at the slow and fast corners after the clock tree, with the hold
+       buffer count
+     - open
+   * - R11
+     - low
+     - The locked cell ceiling is twice each level's estimate, and the size
+       check allows 1.5 times that.
+     - The ceiling stays; the project's own size report tracks the distance
+       from 18,000 and 14,000 cells.
+     - Cell counts at the first synthesis, and the multiplier count chosen from
+       them
+     - open
+   * - R12
+     - medium
+     - TopMetal2 runs horizontally, so current from the bottom taps needs
+       vertical TopMetal1, and over a partition the only TopMetal1 was the
+       partition's own straps.
+     - The top level runs its own TopMetal1 straps over the partitions on
+       tracks that each partition keeps free.
+     - Top-level drop with the five taps per rail as the only sources, and
+       partition drop
+     - open
+   * - S1
+     - high
+     - A channel that waits long for the solver (for example 2 ms of
+       ``tap_ready`` low) keeps adding frames beyond twice 2^n; a near
+       full-scale tone then saturates P while C grows, so B is too large, and
+       the occupancy test, which compared a sum against a fixed threshold,
+       depends on how long the channel waited.
+     - A halve pass when the count reaches 2^(n+1) keeps every sum within its
+       headroom and keeps the ratio of sums to the count. The count travels
+       with every pair read, the occupancy threshold is per frame and is
+       multiplied by the count, and the weights of the fit are divided by it.
+     - Model check of count invariance; ``test=tap_reset`` (long
+       ``tap_ready`` low) and ``test=readback``
+     - open
+   * - S2
+     - high
+     - The plan named no bin for B. For a carrier on bins 10 to 70 only, fitting
+       W(+k) = B leaves the image bins -10 to -70 unconstrained, so the taps do
+       not cancel the image. The filter equation, its delay and the tap format
+       were also missing.
+     - The specification gives the filter ``y(n) = z(n - 6) + sum w(i)
+       conj(z(n - i))``, taps in Q1.15 on the link, and fits B at bin -k with
+       weight P(k) and at bin k with weight P(-k), delay included. The normal
+       equations stay Hermitian Toeplitz.
+     - Model image-rejection case with one-sided occupancy; ``test=mixed``
+     - open
+   * - S3
+     - medium
+     - If the first period after power-up has fewer than 12 occupied pairs, the
+       packet that keeps the previous taps carries the uninitialized contents
+       of ``tap_mem``.
+     - A taps-valid bit per channel, cleared by core reset and set by the first
+       fit. While it is clear, packets and register read-back carry zero taps
+       (status 2).
+     - ``test=mixed`` (narrow channel) and ``test=tap_reset`` with memories
+       filled at random
+     - open
+   * - S4
+     - medium
+     - The products were only said to be scaled. A plain arithmetic shift
+       rounds down, which biases the cross-spectrum by half an LSB a frame, a
+       false B of about 6 % at -30 dBFS with n = 10.
+     - Round to nearest on all four products before accumulation, in the RTL
+       and in the model.
+     - Model low-level case with n = 10 against floating point
+     - open
+   * - S5
+     - medium
+     - What a reset of one domain clears was not stated. If ``sample_rst_n``
+       cleared the channel's core logic, a statistics read in flight would
+       never be acknowledged and the solver would hang.
+     - The specification's table of resets: ``sample_rst_n`` clears the
+       capture side, the handshake and a frame being loaded, and leaves the
+       statistics port, sums and solver running; ``core_rst_n`` clears
+       everything and restarts the frame grid. Each reset's minimum length is 4
+       sample clock periods.
+     - ``test=resets`` and ``test=handshake_reset``
+     - open
