@@ -316,7 +316,8 @@ covered by a forced value rather than by stimulus.
 
 With the normalization of ``G`` that the specification gives (a shift of
 ``sh + 15``), the fitted taps lie below the resolution of the packet in most
-cases, so most tap words are zero. The model's README gives the figures.
+cases, so most tap words are zero. The Sorgue-IQE reference model guide gives
+the figures in its section Findings.
 """
 
 

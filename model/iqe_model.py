@@ -15,8 +15,8 @@ Levinson steps, the taps, the status, the occupied count and the 13 packet
 words (sequence 0 unless given).
 
 G_EXTRA_SHIFT is the extra normalization shift of G over R. The specification
-gives 15, which leaves the taps 2^15 too small; model/README.rst explains
-this, and g_extra_shift=0 gives the corrected fit.
+gives 15, which leaves the taps 2^15 too small (Sorgue-IQE reference model,
+section Findings), and g_extra_shift=0 gives the corrected fit.
 """
 
 import math
@@ -266,6 +266,15 @@ def pair_bins(p):
     return (0, 128) if p == 0 else (p, 256 - p)
 
 
+def pair_words(p):
+    """Return (bank, address, upper half) of the words holding X(k) and X(m) after the FFT."""
+    words = []
+    for k in pair_bins(p):
+        bank, address = bank_of(bitrev8(k) >> 1)
+        words.append((bank, address, k >= 128))
+    return words
+
+
 def pair_products(spectrum):
     products = []
     for p in range(128):
@@ -357,14 +366,14 @@ class SolverResult:
     est_mem: list = field(default_factory=list)
 
 
-def estimate_pair(p, pk, pm, cr, ci, count, n, threshold):
+def estimate_pair(p, pk, pm, cr, ci, count, n, threshold, weight_shift=8):
     total = pk + pm
     if p < 2 or count == 0 or not total > threshold * count:
         return False, NO_ESTIMATE, NO_ESTIMATE, 0, 0
     gain = satsym(-div(cr << 15, total), 12)
     phase = satsym(-div(ci << 15, total), 12)
-    wk = min((1 << 23) - 1, (pk << (n - 1)) // (count << 8))
-    wm = min((1 << 23) - 1, (pm << (n - 1)) // (count << 8))
+    wk = min((1 << 23) - 1, (pk << (n - 1)) // (count << weight_shift))
+    wm = min((1 << 23) - 1, (pm << (n - 1)) // (count << weight_shift))
     return True, gain, phase, wk, wm
 
 
@@ -448,14 +457,14 @@ def header_word(channel, sequence, status, occupied_count):
 
 
 def solve_channel(pairs, n, threshold, taps_valid_before=False, previous_taps=None,
-                  channel=0, sequence=0, g_extra_shift=G_EXTRA_SHIFT):
+                  channel=0, sequence=0, g_extra_shift=G_EXTRA_SHIFT, weight_shift=8):
     assert len(pairs) == 128
     n = max(2, min(10, n))
 
     # Estimate every pair
     gain, phase, weights, occupied = [], [], [], []
     for p, (pk, pm, cr, ci, count) in enumerate(pairs):
-        used, gp, ph, wk, wm = estimate_pair(p, pk, pm, cr, ci, count, n, threshold)
+        used, gp, ph, wk, wm = estimate_pair(p, pk, pm, cr, ci, count, n, threshold, weight_shift)
         gain.append(gp)
         phase.append(ph)
         weights.append((wk, wm))

@@ -9,7 +9,7 @@ checks = Checks("levinson")
 rng = np.random.default_rng(21)
 
 
-def random_system(occupied, smooth):
+def random_system(occupied, smooth, one_sided=False):
     gain = [model.NO_ESTIMATE] * 128
     phase = [model.NO_ESTIMATE] * 128
     weights = [(0, 0)] * 128
@@ -23,6 +23,8 @@ def random_system(occupied, smooth):
         else:
             gain[k], phase[k] = (int(v) for v in rng.integers(-1500, 1500, 2))
         weights[k] = tuple(int(v) for v in rng.integers(0, 1 << 20, 2))
+        if one_sided:
+            weights[k] = (weights[k][0], weights[k][0] >> 10)
     R, G = model.normal_equations(occupied, gain, phase, weights)
     return model.normalize(R, G, 0)
 
@@ -33,18 +35,19 @@ def toeplitz(r):
 
 
 occupancies = {
-    "wide": list(range(2, 128)),
-    "partial": list(range(9, 72)),
-    "two-sided narrow": list(range(40, 52)),
-    "12 pairs spread": list(range(10, 120, 10)) + [125],
+    "wide": (list(range(2, 128)), False),
+    "one-sided partial": (list(range(9, 72)), True),
+    "one-sided, 12 pairs": (list(range(116, 128)), True),
+    "two-sided, 12 pairs": (list(range(40, 52)), False),
+    "12 pairs spread": (list(range(10, 120, 10)) + [125], False),
 }
 first = True
-for label, occupied in occupancies.items():
+for label, (occupied, one_sided) in occupancies.items():
     for smooth in (True, False):
         worst = 0.0
         held = True
         for trial in range(8):
-            sh, r, g = random_system(occupied, smooth)
+            sh, r, g = random_system(occupied, smooth, one_sided)
             matrix = toeplitz(r)
             exact = np.linalg.solve(matrix, np.array([complex(*v) for v in g])) * 2 ** 23
             if checks.broken and first:
