@@ -44,6 +44,7 @@ module frame_seq (
 
   state_t      state;
   logic        acknowledge_sync;
+  logic        sample_ready;
   logic [8:0]  load_count;
   logic [3:0]  period;
   logic [3:0]  period_next;
@@ -59,14 +60,23 @@ module frame_seq (
 
   iqe_sync2 u_acknowledge_sync (
     .clk      (clk),
-    .rst_n    (handshake_rst_n),
+    .rst_n    (rst_n),
     .data_in  (acknowledge),
     .data_out (acknowledge_sync)
   );
 
+  // Sample the sample-side reset as a level, because its assertion is
+  // asynchronous and must not reach the state register directly
+  iqe_sync2 u_sample_ready_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (handshake_rst_n),
+    .data_out (sample_ready)
+  );
+
   assign period_done = (count >> period) != 12'd0;
-  assign start_frame = acknowledge_sync & cfg_enable & ~(cfg_hold & period_done) & handshake_rst_n;
-  assign abandon = ~handshake_rst_n;
+  assign start_frame = acknowledge_sync & sample_ready & cfg_enable & ~(cfg_hold & period_done);
+  assign abandon = ~sample_ready;
 
   // Phases of a frame
   always_ff @(posedge clk or negedge rst_n) begin
@@ -104,7 +114,9 @@ module frame_seq (
         end
         DRAIN: begin
           load_count <= load_count + 9'd1;
-          if (load_count == 9'(DRAIN_CYCLES - 1)) begin
+          if (abandon) begin
+            state <= IDLE;
+          end else if (load_count == 9'(DRAIN_CYCLES - 1)) begin
             state     <= TRANSFORM;
             fft_start <= 1'b1;
           end
