@@ -87,23 +87,62 @@ def bank_points(lines):
     return points
 
 
-def evaluate(multipliers, events, stream, period, checks):
+def compare_reference(stream, offsets, checks):
+    # Cross-check the local model against the project's reference model
+    sys.path.insert(0, str(ROOT / "model"))
+    try:
+        import iqe_batch
+    except ImportError as error:
+        checks.check("reference model importable", False, str(error))
+        return
+    tables_differ = [m for m in range(129) if iqe_batch.WINDOW[m] != model.WIN[m]]
+    checks.check("window table equals the reference model", not tables_differ,
+                 ", ".join(f"WIN[{m}] is {model.WIN[m]} here and {iqe_batch.WINDOW[m]} there" for m in tables_differ))
+    frames = np.array([stream[o: o + 256] for o in offsets])
+    reference = iqe_batch.frame_products(frames.real.astype(np.int64), frames.imag.astype(np.int64), 2)
+    local = np.array([model.frame_products(frame, 2) for frame in frames])
+    mismatches = int(np.sum(reference != local))
+    checks.check(f"products of {len(offsets)} frames equal the reference model", mismatches == 0,
+                 f"{mismatches} values differ")
+
+
+def evaluate(multipliers, scenario, events, stream, period, checks):
     loads = [(int(e[1]), int(e[2])) for e in events if e[0] == "LOAD"]
     fft_starts = [int(e[1]) for e in events if e[0] == "FFT_START"]
     fft_dones = [int(e[1]) for e in events if e[0] == "FFT_DONE"]
     acc_starts = [(int(e[1]), int(e[2]), int(e[3])) for e in events if e[0] == "ACC_START"]
     acc_dones = [int(e[1]) for e in events if e[0] == "ACC_DONE"]
+    captures = [(int(e[1]), int(e[2]), int(e[3])) for e in events if e[0] == "CAPTURE"]
+    epochs = [(int(e[1]), int(e[2])) for e in events if e[0] == "GRID0"]
     errors = [e for e in events if e[0] == "ERROR" or "ERROR_NO_BEAT1" in e]
     checks.check("no protocol errors logged", not errors, str(errors[:3]))
 
+    # Every capture starts on a grid frame boundary of its reset epoch
+    misaligned = []
+    for cycle, offset, grid in captures:
+        base = [first for when, first in epochs if when <= cycle][-1]
+        if offset != base + 256 * grid:
+            misaligned.append((cycle, offset, grid, base))
+    checks.check(f"{len(captures)} captures start on their grid frame", not misaligned, str(misaligned[:3]))
+
+    # Each frame that completed its load used the capture taken just before it
+    transformed = []
+    for load_cycle, grid in loads:
+        later_fft = [c for c in fft_starts if c > load_cycle]
+        if later_fft and later_fft[0] - load_cycle < 300:
+            offset = [o for c, o, _ in captures if c < load_cycle][-1]
+            transformed.append((load_cycle, grid, offset))
     frames = len(acc_dones)
-    grids = [grid for _, grid in loads[:frames]]
+    transformed = transformed[:frames]
+    offsets = [offset for _, _, offset in transformed]
+    grids = [grid for _, grid, _ in transformed]
+    checks.check("every transformed frame was accumulated", len(transformed) == frames)
 
     # Transform of the first two frames, bit for bit and against numpy
     for frame_index in range(2):
         lines = [e for e in events if e[0] == "BANK" and int(e[1]) == frame_index]
         got = bank_points(lines)
-        frame = stream[256 * grids[frame_index]: 256 * grids[frame_index] + 256]
+        frame = stream[offsets[frame_index]: offsets[frame_index] + 256]
         real, imag = model.window(frame)
         points_re, points_im = model.fft_points(real, imag)
         expected = points_re + 1j * points_im
@@ -115,16 +154,16 @@ def evaluate(multipliers, events, stream, period, checks):
         error = float(np.max(np.abs(got[order] - reference)))
         checks.check(f"frame {frame_index} transform within 8 LSB of numpy FFT ({error:.2f})", error <= 8.0)
 
-    # Replay the accumulated frames in order, with the restart after frame 6
-    restart_after = int([e for e in events if e[0] == "RESTART"][0][2])
+    # Replay the accumulated frames in order
+    restarts = [int(e[2]) for e in events if e[0] == "RESTART"]
     accumulator = model.Accumulator()
     expected_after = {0: None}
     for index in range(frames):
-        if index == restart_after:
+        if index in restarts:
             accumulator.restart = True
-        frame = stream[256 * grids[index]: 256 * grids[index] + 256]
-        accumulator.add_frame(frame, period)
+        accumulator.add_frame(stream[offsets[index]: offsets[index] + 256], period)
         expected_after[index + 1] = ([list(p) for p in accumulator.sums], accumulator.count)
+    compare_reference(stream, offsets, checks)
     kinds_dut = ["clear" if pending else ("halve" if count == (2 << 2) else "add") for _, pending, count in acc_starts[:frames]]
     checks.check("pass kinds follow the count rules", kinds_dut == accumulator.kinds,
                  f"{kinds_dut} vs {accumulator.kinds}")
@@ -157,29 +196,38 @@ def evaluate(multipliers, events, stream, period, checks):
     checks.check(f"pair read to write-back at most 8 cycles (max {max(spans)})", len(spans) == 256 and max(spans) <= 8)
 
     # Cycle figures
-    totals = []
-    for index in range(frames):
-        load_cycle = loads[index][0]
-        totals.append(acc_dones[index] - load_cycle + 1)
-    load_cycles = fft_starts[0] - loads[0][0]
-    fft_cycles = fft_dones[0] - fft_starts[0]
-    acc_cycles = acc_dones[0] - acc_starts[0][0]
-    print(f"  cycles: load {load_cycles}, transform {fft_cycles}, accumulate {acc_cycles}, "
-          f"frame {totals[0]} (longest {max(totals)})")
+    totals = [acc_dones[index] - transformed[index][0] + 1 for index in range(frames)]
+    figures = {
+        "load": fft_starts[0] - loads[0][0],
+        "transform": fft_dones[0] - fft_starts[0],
+        "accumulate": acc_dones[0] - acc_starts[0][0],
+        "frame": max(totals),
+    }
+    print("  cycles: " + ", ".join(f"{name} {value}" for name, value in figures.items()))
     checks.check(f"frame within {LIMITS[multipliers]} cycles", max(totals) <= LIMITS[multipliers])
-    spacing = [b - a for a, b in zip(grids, grids[1:])]
-    print(f"  grid spacing of accumulated frames: {spacing}")
-    if multipliers == 4:
-        checks.check("every second grid frame accumulated", all(s == 2 for s in spacing))
-    else:
-        checks.check("at least every third grid frame accumulated", all(s <= 3 for s in spacing))
-
     status = [e for e in events if e[0] == "STATUS"][0]
     checks.check("sts_frames counts the frames", int(status[1]) == frames)
     checks.check("sts_grid_span spans the grid", int(status[2]) == (grids[-1] - grids[0]) % 65536)
     checks.check("sts_max_cycles is the longest frame", int(status[3]) == max(totals),
                  f"{status[3]} vs {max(totals)}")
-    return {"load": load_cycles, "fft": fft_cycles, "accumulate": acc_cycles, "frame": max(totals)}
+
+    if scenario == "reset":
+        load_reset = int([e for e in events if e[0] == "SAMPLE_RESET_LOAD"][0][1])
+        fft_reset = int([e for e in events if e[0] == "SAMPLE_RESET_FFT"][0][1])
+        abandoned = [c for c, _ in loads if c < load_reset < c + 300]
+        checks.check("the load cut by a sample reset is abandoned",
+                     len(abandoned) == 1 and not any(abandoned[0] < c < abandoned[0] + 300 for c in fft_starts))
+        in_flight = [c for c in fft_starts if c < fft_reset]
+        checks.check("the frame transformed during a sample reset completes",
+                     any(d > fft_reset for d in acc_dones) and len([d for d in acc_dones if d > in_flight[-1]]) > 0)
+    else:
+        spacing = [b - a for a, b in zip(grids, grids[1:])]
+        print(f"  grid spacing of accumulated frames: {spacing}")
+        if multipliers == 4:
+            checks.check("every second grid frame accumulated", all(s == 2 for s in spacing))
+        else:
+            checks.check("at least every third grid frame accumulated", all(s <= 3 for s in spacing))
+    return figures
 
 
 def main():
@@ -187,6 +235,7 @@ def main():
     parser.add_argument("--multipliers", type=int, nargs="+", default=[4, 2])
     parser.add_argument("--frames", type=int, default=16)
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--scenarios", nargs="+", default=["run", "reset"])
     arguments = parser.parse_args()
 
     checks = Checks()
@@ -200,17 +249,19 @@ def main():
         folder = base / f"m{multipliers}"
         folder.mkdir(exist_ok=True)
         build(multipliers, folder)
-        log_path = folder / "events.log"
-        print(f"running the bench for MULTIPLIERS = {multipliers}")
-        result = subprocess.run([str(folder / "obj" / "Vtb_channel"), f"+samples={samples_path}",
-                                 f"+log={log_path}", f"+frames={arguments.frames}"],
-                                capture_output=True, text=True)
-        print("\n".join("  " + line for line in result.stdout.splitlines()))
-        checks.check(f"simulation M={multipliers} finished", result.returncode == 0, result.stderr[-2000:])
-        if result.returncode != 0:
-            continue
-        print(f"checking MULTIPLIERS = {multipliers}")
-        evaluate(multipliers, parse(log_path), stream, 2, checks)
+        for scenario in arguments.scenarios:
+            log_path = folder / f"{scenario}.log"
+            print(f"running the {scenario} scenario for MULTIPLIERS = {multipliers}")
+            result = subprocess.run([str(folder / "obj" / "Vtb_channel"), f"+samples={samples_path}",
+                                     f"+log={log_path}", f"+frames={arguments.frames}",
+                                     f"+scenario={scenario}"],
+                                    capture_output=True, text=True)
+            print("\n".join("  " + line for line in result.stdout.splitlines() if not line.startswith("- ")))
+            checks.check(f"simulation finished", result.returncode == 0, result.stderr[-2000:])
+            if result.returncode != 0:
+                continue
+            print(f"checking the {scenario} scenario for MULTIPLIERS = {multipliers}")
+            evaluate(multipliers, scenario, parse(log_path), stream, 2, checks)
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 0 if checks.failed == 0 else 1

@@ -41,7 +41,11 @@ module tb_channel;
   int          frames_target;
   int          dumped_frames = 0;
   bit          reading_previous = 1'b0;
+  int          index_on_pins = -1;
+  int          index_in_register = -1;
+  bit          grid0_logged = 1'b0;
   string       path;
+  string       scenario;
 
   iqe_channel #(.MULTIPLIERS(MULTIPLIERS)) dut (
     .sample_clk     (sample_clk),
@@ -78,12 +82,29 @@ module tb_channel;
     if (stream_on) begin
       valid_phase = (valid_phase + 1) % valid_every;
       rx_valid <= (valid_phase == 0);
+      index_on_pins = -1;
       if (valid_phase == 0) begin
         rx_i <= samples[sample_index % SAMPLES][31:16];
         rx_q <= samples[sample_index % SAMPLES][15:0];
+        index_on_pins = sample_index;
         sample_index = sample_index + 1;
       end
     end
+  end
+
+  // Log which stream sample starts each grid epoch and each capture
+  always @(posedge sample_clk) begin
+    if (!dut.sample_reset_n) begin
+      grid0_logged = 1'b0;
+    end else if (dut.u_capture.sample_valid && (dut.u_capture.sample_number == 8'd0)
+                 && (dut.u_capture.grid_count == 16'd0) && !grid0_logged) begin
+      $fwrite(log_file, "GRID0 %0d %0d\n", cycle, index_in_register);
+      grid0_logged = 1'b1;
+    end
+    if (dut.u_capture.write_now && (dut.u_capture.sample_number == 8'd0)) begin
+      $fwrite(log_file, "CAPTURE %0d %0d %0d\n", cycle, index_in_register, dut.u_capture.grid_count);
+    end
+    index_in_register <= index_on_pins;
   end
 
   // Log phase boundaries and the transformed frame
@@ -171,6 +192,9 @@ module tb_channel;
     if (!$value$plusargs("frames=%d", frames_target)) begin
       frames_target = 16;
     end
+    if (!$value$plusargs("scenario=%s", scenario)) begin
+      scenario = "run";
+    end
     $fwrite(log_file, "MULTIPLIERS %0d\n", MULTIPLIERS);
 
     // Reset both domains for ten sample periods
@@ -189,14 +213,33 @@ module tb_channel;
     read_pair(9, "mid");
     $display("read during accumulate answered, frames %0d", sts_frames);
 
-    // Restart the period right after a frame
-    wait_frames(6);
-    @(posedge core_clk);
-    cfg_restart <= 1'b1;
-    @(posedge core_clk);
-    cfg_restart <= 1'b0;
-    $fwrite(log_file, "RESTART %0d %0d\n", cycle, sts_frames);
-    $display("restart after frame %0d", sts_frames);
+    if (scenario == "reset") begin
+      // Reset the sample side in the middle of a load, then during a transform
+      wait_frames(3);
+      wait (dut.capture_read == 1'b1);
+      core_cycles(100);
+      $fwrite(log_file, "SAMPLE_RESET_LOAD %0d\n", cycle);
+      $display("sample reset during a load");
+      sample_rst_n = 1'b0;
+      repeat (5) @(posedge sample_clk);
+      sample_rst_n = 1'b1;
+      wait (dut.fft_active == 1'b1);
+      core_cycles(300);
+      $fwrite(log_file, "SAMPLE_RESET_FFT %0d %0d\n", cycle, sts_frames);
+      $display("sample reset during a transform");
+      sample_rst_n = 1'b0;
+      repeat (5) @(posedge sample_clk);
+      sample_rst_n = 1'b1;
+    end else begin
+      // Restart the period right after a frame
+      wait_frames(6);
+      @(posedge core_clk);
+      cfg_restart <= 1'b1;
+      @(posedge core_clk);
+      cfg_restart <= 1'b0;
+      $fwrite(log_file, "RESTART %0d %0d\n", cycle, sts_frames);
+      $display("restart after frame %0d", sts_frames);
+    end
 
     wait_frames(frames_target - 4);
     read_pair(17, "run");
