@@ -14,6 +14,10 @@ the EST register values, the weights, R, G, the normalized r and g, the
 Levinson steps, the taps, the status, the occupied count and the 13 packet
 words (sequence 0 unless given).
 
+The channel side: window(samples) -> fft256(points) -> pair_products(bins) ->
+scaled(products, n), or frame_products(samples, n) for all four, and
+accumulate(sums, count, q, pass_kind) with pass_kind "clear", "halve" or "add".
+
 G_EXTRA_SHIFT is the extra normalization shift of G over R. The specification
 gives 15, which leaves the taps 2^15 too small (Sorgue-IQE reference model,
 section Findings), and g_extra_shift=0 gives the corrected fit.
