@@ -305,14 +305,15 @@ is exact for a frame-periodic stimulus.
 
 The ``mixed`` case covers a one-sided band (channel 0), a narrow band with 10
 occupied pairs and no fit (channel 1) and a DC offset with no imbalance
-(channel 2), whose estimates stay near zero because pairs 0 and 1 are left out.
+(channel 2), whose estimates come only from the rounding of the FFT, because
+pairs 0 and 1 are left out.
 
-No input can saturate a sum. The largest bin power after the FFT is
+No input found saturates a sum. The largest bin power found after the FFT is
 ``2 x 16383^2``, which channel 1 of ``fullscale`` reaches with every sample at
 ``-32768 - j32768``. Its sums at count ``2^(n+1)`` are 99.988 % of the 32-bit
-range, the closest any input comes. The ``fullscale`` products therefore also
-give the sums directly, and the saturation of the accumulate passes must be
-covered by a forced value rather than by stimulus.
+range. The ``fullscale`` products therefore also give the sums directly, and
+the saturation of the accumulate passes must be covered by a forced value
+rather than by stimulus.
 
 With the normalization of ``G`` that the specification gives (a shift of
 ``sh + 15``), the fitted taps lie below the resolution of the packet in most
