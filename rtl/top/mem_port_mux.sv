@@ -11,7 +11,7 @@ module mem_port_mux (
   output logic [7:0] mem_addr
 );
 
-  // Give a register read the port for its cycle, the solver waits
+  // Give a register read the port for its cycle and hold the solver off
   assign solver_gnt = solver_req & ~readback_use;
   assign mem_enable = solver_req | readback_use;
   assign mem_write  = solver_write & ~readback_use;

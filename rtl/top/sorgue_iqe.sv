@@ -125,7 +125,8 @@ module sorgue_iqe (
   logic [31:0] word_data;
   logic        word_ready;
 
-  // Synchronize the resets, the sample side also leaves reset with the core
+  // Synchronize the resets. The core reset also clears the sample inputs, as it
+  // clears the channels' capture side.
   iqe_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),

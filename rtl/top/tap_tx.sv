@@ -26,11 +26,11 @@ module tap_tx (
   logic        port_clk;
   logic        skid_clk;
 
-  // Take a word while the skid register is empty, so word_ready comes from a flop
+  // Take a word only while the skid register is empty, which keeps word_ready a flop
   assign word_ready = ~skid_valid;
   assign word_taken = word_valid & ~skid_valid;
 
-  // Keep tap_ready within these few gates, it arrives late from the filter
+  // Keep tap_ready to these few gates because it arrives late from the filter
   assign port_free = ~tap_valid | tap_ready;
   assign port_load = port_free & (skid_valid | word_taken);
   assign skid_load = word_taken & ~port_free;
