@@ -44,7 +44,6 @@ module frame_seq (
 
   state_t      state;
   logic        acknowledge_sync;
-  logic        sample_ready;
   logic [8:0]  load_count;
   logic [3:0]  period;
   logic [3:0]  period_next;
@@ -65,18 +64,14 @@ module frame_seq (
     .data_out (acknowledge_sync)
   );
 
-  // Sample the sample-side reset as a level, because its assertion is
-  // asynchronous and must not reach the state register directly
-  iqe_sync2 u_sample_ready_sync (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .data_in  (handshake_rst_n),
-    .data_out (sample_ready)
-  );
-
   assign period_done = (count >> period) != 12'd0;
-  assign start_frame = acknowledge_sync & sample_ready & cfg_enable & ~(cfg_hold & period_done);
-  assign abandon = ~sample_ready;
+  assign start_frame = acknowledge_sync & cfg_enable & ~(cfg_hold & period_done);
+
+  // The acknowledge falls during a load or its drain only when the sample side
+  // is reset, because the request drops after the last read and the sample side
+  // takes at least two of its cycles to answer. So a load is abandoned on the
+  // synchronized acknowledge, and no reset assertion reaches the state register.
+  assign abandon = ~acknowledge_sync;
 
   // Phases of a frame
   always_ff @(posedge clk or negedge rst_n) begin
