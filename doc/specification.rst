@@ -293,9 +293,12 @@ nearest so that low signal levels keep no bias:
 
 ``q = rnd(v, n - 1)`` for each of PK, PM, CR and CI,
 
-where ``2^n`` frames make a period (n = 2 to 10). A scaled power is at most
-2^30, so the sums of ``2^(n+1)`` frames of a full-scale tone, whose bin power is
-about 2^28 before scaling, stay below 2^31. Inputs beyond that saturate.
+where ``2^n`` frames make a period (n = 2 to 10). The Hann coefficients of
+samples n and n + 128 add up to one, so no FFT point exceeds about 2^14 in
+magnitude and no bin power exceeds ``2 x 16383.5^2`` (just below 2^29) before
+scaling, whatever the input. The sums of ``2^(n+1)`` frames therefore stay
+below 2^31. The adds still saturate, as a guard against an error in a
+sequence of passes, but no input reaches that limit.
 
 The accumulator memory holds 128 entries of two 64-bit words. Entry p is word
 ``2p``, ``{PK (63:32), PM (31:0)}``, and word ``2p + 1``, ``{CR (63:32), CI
@@ -447,7 +450,7 @@ If fewer than 12 pairs are occupied, or ``R(0) = 0``, there is no fit (step 5).
 Otherwise the solver normalizes: with ``L`` the bit length of ``R(0)`` (the
 position of its leading one plus one) and ``sh = L - 22``, each part of each value
 becomes ``r(d) = sat(shift(R(d), sh), 24)`` and
-``g(i) = sat(shift(G(i), sh + 15), 24)``, where ``shift(v, s)`` is ``rnd(v, s)``
+``g(i) = sat(shift(G(i), sh), 24)``, where ``shift(v, s)`` is ``rnd(v, s)``
 for ``s >= 1`` and ``v * 2^-s`` for ``s <= 0``. The diagonal load is then
 ``r(0) = r(0) + floor(r(0) / 2^8)``, which bounds the condition number for every
 occupancy, narrow ones included.
