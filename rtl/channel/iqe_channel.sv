@@ -31,7 +31,7 @@ module iqe_channel #(parameter int MULTIPLIERS = iqe_pkg::MULTIPLIERS) (
 );
 
   if ((MULTIPLIERS != 2) && (MULTIPLIERS != 4)) begin : g_multipliers_check
-    $error("iqe_channel: MULTIPLIERS must be 2 or 4");
+    $fatal(1, "iqe_channel: MULTIPLIERS must be 2 or 4");
   end
 
   logic                         test_enable;
