@@ -67,10 +67,8 @@ module frame_seq (
   assign period_done = (count >> period) != 12'd0;
   assign start_frame = acknowledge_sync & cfg_enable & ~(cfg_hold & period_done);
 
-  // The acknowledge falls during a load or its drain only when the sample side
-  // is reset, because the request drops after the last read and the sample side
-  // takes at least two of its cycles to answer. So a load is abandoned on the
-  // synchronized acknowledge, and no reset assertion reaches the state register.
+  // Abandon a load when the acknowledge falls, which before the transform only a
+  // sample reset can cause. This keeps the asynchronous reset away from the state.
   assign abandon = ~acknowledge_sync;
 
   // Phases of a frame
