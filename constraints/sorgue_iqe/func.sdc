@@ -51,13 +51,27 @@ set_input_delay {*}$outside -min 0.0 $tap_inputs
 set_output_delay {*}$outside -max 2.6 $tap_outputs
 set_output_delay {*}$outside -min 0.0 $tap_outputs
 
-# Scan outputs
+# Scan chains
+# Outside shift the chains carry nothing, yet their ports keep the partitions' own 2.0 ns on core_clk, so that every
+# chain's first and last flop stays timed.
+set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-# Outside shift a scan output follows the last flop of its chain, of either clock, and nothing reads it. Bound only the
-# route from that flop to the edge, at the length of a core cycle.
-set_max_delay -ignore_clock_latency -to $scan_outputs 7.0
-# Nothing samples a scan output outside shift, so it has no hold relation.
-set_false_path -hold -to $scan_outputs
+set_input_delay {*}$outside -max 2.0 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max 2.0 $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs
+
+# Crossings
+# The only paths between the clocks belong to the chain that starts on the sample registers: from its scan input into
+# the first of them, and out of the last through its lockup latch. They carry data only in shift, where both clocks
+# come from one source, so here each keeps the bound of a crossing, one core cycle.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks sample_clk] 7.0
+# Asynchronous clocks have no hold relation.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sample_clk]
+# The lockup latch's bound, as above.
+set_max_delay -ignore_clock_latency -from [get_clocks sample_clk] -to [get_clocks core_clk] 7.0
+# Asynchronous clocks have no hold relation.
+set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks core_clk]
 
 # Resets
 set reset_ports [get_ports {core_rst_n sample_rst_n}]
