@@ -1,0 +1,150 @@
+# Top-level floorplan
+
+# Sizes of the partition and of the estimate and tap memories
+set db [ord::get_db]
+set channel [$db findMaster iqe_channel]
+set channel_width [ord::dbu_to_microns [$channel getWidth]]
+set channel_height [ord::dbu_to_microns [$channel getHeight]]
+set memory [$db findMaster RM_IHPSG13_1P_256x48_c2_bm_bist]
+set memory_width [ord::dbu_to_microns [$memory getWidth]]
+set memory_height [ord::dbu_to_microns [$memory getHeight]]
+
+proc snap_up {value step} {
+  expr {round(ceil($value / $step - 1e-6)) * $step}
+}
+
+proc snap_down {value step} {
+  expr {round(floor($value / $step + 1e-6)) * $step}
+}
+
+# Margins
+set edge 20.0
+set gap 50.0
+set band 50.0
+set memory_clearance 26.0
+set region_least [expr {$memory_width + 2 * $memory_clearance}]
+
+# Outline: the bounding box less its upper-right quadrant
+# The region beside channel 3 is half a partition wide, and never narrower than a memory with its clearance.
+set left [snap_down $edge 0.48]
+set bottom [snap_down $edge 0.42]
+set region_width [snap_up [expr {max($channel_width / 2, $region_least)}] 0.48]
+set column [snap_down [expr {$channel_width + $gap}] 0.48]
+set half_width [expr {$left + $column + $region_width}]
+set half_height [snap_up [expr {$bottom + $channel_height + $band}] 0.42]
+set width [expr {2 * $half_width}]
+set height [expr {2 * $half_height}]
+set die [list 0 0 $width 0 $width $half_height $half_width $half_height $half_width $height 0 $height]
+set inset 3.84
+set core [list $inset $inset [expr {$width - $inset}] $inset [expr {$width - $inset}] [expr {$half_height - $inset}] \
+  [expr {$half_width - $inset}] [expr {$half_height - $inset}] [expr {$half_width - $inset}] [expr {$height - $inset}] \
+  $inset [expr {$height - $inset}]]
+initialize_floorplan -die_area $die -core_area $core -site CoreSite
+puts "floorplan: outline $width x $height um, region $region_width um wide, partition $channel_width x $channel_height um"
+
+# Make tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Place the partitions
+# Channels 0 to 2 line the bottom edge and channel 3 starts the upper arm. Channels 1 and 2 are mirrored, so that
+# every statistics port faces the channel that leads to the top region.
+set upper [expr {$bottom + [snap_down [expr {$channel_height + $gap}] 0.42]}]
+set placements [list \
+  u_channel0 [list $left $bottom] R0 \
+  u_channel1 [list [expr {$left + $column}] $bottom] MY \
+  u_channel2 [list [expr {$left + 2 * $column}] $bottom] MY \
+  u_channel3 [list $left $upper] R0]
+foreach {name location orientation} $placements {
+  place_macro -macro_name $name -location $location -orientation $orientation -exact
+}
+if {$left + 2 * $column + $channel_width > $width - $edge + 0.01} {
+  error "floorplan: channel 2 ends beyond the right margin"
+}
+
+# Place the memories against the notch
+# Both face down: the tap memory towards the logic at the inner corner, the estimate memory towards a band of rows
+# above the tap memory, which holds its address, data and read registers.
+set memory_band 40.0
+set memory_left [expr {$half_width - $edge - $memory_width}]
+set est_bottom [expr {$height - $edge - $memory_height}]
+set tap_bottom [expr {$est_bottom - $memory_band - $memory_height}]
+foreach inst [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x48_c2_bm_bist" *] {
+  set name [get_full_name $inst]
+  if {[string match u_est_mem* $name]} {
+    place_macro -macro_name $name -location [list $memory_left $est_bottom] -orientation R0
+  } elseif {[string match u_tap_mem* $name]} {
+    place_macro -macro_name $name -location [list $memory_left $tap_bottom] -orientation R0
+  } else {
+    error "floorplan: memory $name has no place"
+  }
+}
+
+# Keep rows off the blocks' edges
+set halo 5.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Pins beside their partition's own
+# A group of top-level pins goes on the bottom edge under the span of the named partition pins.
+proc pin_span {name patterns} {
+  set low 1e9
+  set high -1e9
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $pin]} {
+        set box [$iterm getBBox]
+        set low [expr {min($low, [ord::dbu_to_microns [$box xMin]])}]
+        set high [expr {max($high, [ord::dbu_to_microns [$box xMax]])}]
+      }
+    }
+  }
+  list $low $high
+}
+
+proc bits {name low high} {
+  set names {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+set sample_pins {rx_i* rx_q* rx_valid scan_in* scan_out*}
+foreach index {0 1 2 3} {
+  set low [expr {16 * $index}]
+  set high [expr {$low + 15}]
+  set names [concat [bits rx_i $low $high] [bits rx_q $low $high] [bits rx_valid $index $index] \
+    [bits scan_in $low $high] [bits scan_out $low $high]]
+  set group [get_ports $names]
+  # Channel 3 takes the pins under channel 0, whose span is the same, and its wires go up over channel 0
+  set under [expr {$index == 3 ? 0 : $index}]
+  lassign [pin_span u_channel$under $sample_pins] start end
+  set_io_pin_constraint -pin_names $group -region bottom:[expr {$start - 40}]-[expr {$end + 40}]
+}
+
+# Bring the shared test and sample pins and the top level's own chains to the bottom edge near the region
+set shared [get_ports [concat sample_clk sample_rst_n scan_en test_mode [bits scan_in 64 71] [bits scan_out 64 71]]]
+set_io_pin_constraint -pin_names $shared -region bottom:[expr {$left + $column - $gap}]-[expr {$left + $column + 200}]
+
+# Put the core clock and reset in the channel between channels 0 and 3, and the register port above channel 3
+set channel_mouth [list [expr {$bottom + $channel_height}] $upper]
+set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n}] \
+  -region left:[expr {[lindex $channel_mouth 0] + 10}]-[expr {[lindex $channel_mouth 1] - 10}]
+set_io_pin_constraint -pin_names [get_ports {reg_*}] \
+  -region left:[expr {$upper + $channel_height + 2}]-[expr {$height - 2}]
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+
+# Place the tap link pins on the notch's inner edge, up from the inner corner
+set tap_ports [lsort -dictionary [lmap port [get_ports tap_*] {get_full_name $port}]]
+set y [expr {$half_height + 10}]
+foreach port $tap_ports {
+  place_pin -pin_name $port -layer Metal3 -location [list [expr {$half_width - 0.5}] $y] -pin_size {1.0 0.3}
+  set y [expr {$y + 1.68}]
+}
+
+# Power grid and supply taps
+source flow/$block/pdn.tcl

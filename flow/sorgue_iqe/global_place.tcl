@@ -1,0 +1,38 @@
+# Top-level global placement stage
+source flow/lib/setup.tcl
+source flow/$block/scan.tcl
+source flow/$block/place.tcl
+open_stage $build/scan/scan.odb
+file mkdir $build/global
+
+# Buffer the ports, so that each port that switches drives or loads one cell
+buffer_ports
+
+# Place without timing, to find where the flops lie
+global_placement -density $place_density -skip_io
+
+# Stitch the top level's own chains by location, on their ports renamed for the while
+proc rename_chain_ports {from to} {
+  for {set chain 0} {$chain < $::chain_count} {incr chain} {
+    set bit [expr {$::chain_first_bit + $chain}]
+    foreach {port name} [list scan_in $::scan_in scan_out $::scan_out] {
+      set old [expr {$from eq "chain" ? "$name\[$chain\]" : "$port\[$bit\]"}]
+      set new [expr {$to eq "chain" ? "$name\[$chain\]" : "$port\[$bit\]"}]
+      [[ord::get_db_block] findBTerm $old] rename $new
+    }
+  }
+}
+rename_chain_ports port chain
+source flow/lib/scan_stitch.tcl
+rename_chain_ports chain port
+
+# Legalize
+detailed_placement
+global_connect
+
+# Check placement, supplies and constraints
+check_stage
+report_design_area
+
+write_verilog $build/global/$top.v
+save_stage global

@@ -1,0 +1,102 @@
+# Top-level rules
+
+TOP_BUILD := build/sorgue_iqe
+TOP_MEMORY := RM_IHPSG13_1P_256x48_c2_bm_bist
+TOP_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TOP_TECH_LEF := $(TOP_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef
+TOP_CELL_LEF := $(TOP_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# Partition views
+# Until the partition hands over its own views, they are estimated from its floorplan: outline, pins and supply
+# straps as laid out, timing at its port budgets.
+TOP_PARTITION_DEF ?= $(CHANNEL_BUILD)/floorplan/floorplan.def
+TOP_PARTITION_LEF ?= $(TOP_BUILD)/partition/iqe_channel.lef
+TOP_PARTITION_SLOW ?= $(TOP_BUILD)/partition/iqe_channel_slow.lib
+TOP_PARTITION_FAST ?= $(TOP_BUILD)/partition/iqe_channel_fast.lib
+
+$(CHANNEL_BUILD)/floorplan/floorplan.def: $(CHANNEL_BUILD)/floorplan/floorplan.odb ;
+
+$(TOP_BUILD)/partition/iqe_channel.lef: $(TOP_PARTITION_DEF) flow/sorgue_iqe/partition_estimate.tcl
+	$(call run_pnr,flow/sorgue_iqe/partition_estimate.tcl,$(TOP_BUILD)/partition/estimate.log,\
+	  PARTITION_DEF=$(TOP_PARTITION_DEF) PARTITION_ESTIMATE_LEF=$@ \
+	  PARTITION_ESTIMATE_SLOW=$(TOP_BUILD)/partition/iqe_channel_slow.lib \
+	  PARTITION_ESTIMATE_FAST=$(TOP_BUILD)/partition/iqe_channel_fast.lib \
+	  TECH_LEF=$(TOP_TECH_LEF) CELL_LEFS=$(TOP_CELL_LEF))
+	@grep "partition_estimate:" $(TOP_BUILD)/partition/estimate.log
+
+$(TOP_BUILD)/partition/iqe_channel_slow.lib $(TOP_BUILD)/partition/iqe_channel_fast.lib: $(TOP_BUILD)/partition/iqe_channel.lef ;
+
+# The partition enters synthesis and layout as a library cell, by its views
+sorgue_iqe_TOP := sorgue_iqe
+sorgue_iqe_FILELISTS ?= rtl/common/files.f rtl/top/files.f
+sorgue_iqe_SDC_FUNC := constraints/sorgue_iqe/func.sdc
+sorgue_iqe_SDC_SHIFT := constraints/sorgue_iqe/shift.sdc
+sorgue_iqe_SDC := $(sorgue_iqe_SDC_FUNC) $(sorgue_iqe_SDC_SHIFT)
+sorgue_iqe_LEFS := $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_REFS)/sg13g2_sram/lef/$(TOP_MEMORY).lef $(TOP_PARTITION_LEF)
+sorgue_iqe_LIBS_SLOW := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(TOP_REFS)/sg13g2_sram/lib/$(TOP_MEMORY)_slow_1p08V_125C.lib $(TOP_PARTITION_SLOW)
+sorgue_iqe_LIBS_FAST := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(TOP_REFS)/sg13g2_sram/lib/$(TOP_MEMORY)_fast_1p32V_m55C.lib $(TOP_PARTITION_FAST)
+sorgue_iqe_RESETS := core_rst_n sample_rst_n
+sorgue_iqe_SOURCES = $(call filelist_sources,$(sorgue_iqe_FILELISTS))
+
+TOP_SYNTH_ENV = SYNTH_TOP=sorgue_iqe SYNTH_FILELISTS="$(sorgue_iqe_FILELISTS)" SYNTH_LIBS="$(sorgue_iqe_LIBS_SLOW)" \
+  SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF)" SYNTH_SDC=$(sorgue_iqe_SDC_FUNC) SYNTH_RESETS="$(sorgue_iqe_RESETS)"
+TOP_ENV = FLOW_BLOCK=sorgue_iqe FLOW_BUILD=$(TOP_BUILD) FLOW_TOP=sorgue_iqe \
+  FLOW_LIBS_SLOW="$(sorgue_iqe_LIBS_SLOW)" FLOW_LIBS_FAST="$(sorgue_iqe_LIBS_FAST)" FLOW_LEFS="$(sorgue_iqe_LEFS)" \
+  FLOW_SDC_FUNC=$(sorgue_iqe_SDC_FUNC) FLOW_SDC_SHIFT=$(sorgue_iqe_SDC_SHIFT)
+
+# Synthesis
+$(TOP_BUILD)/synth/inputs.md5: $(TOP_PARTITION_SLOW) FORCE
+	$(call stamp,$@,$(sorgue_iqe_FILELISTS) $(sorgue_iqe_SOURCES) $(sorgue_iqe_SDC_FUNC) $(TOP_PARTITION_SLOW) tools/synth.tcl)
+
+$(TOP_BUILD)/synth/sorgue_iqe.v: $(TOP_BUILD)/synth/inputs.md5
+	$(call run_synth,$(TOP_BUILD)/synth,$(TOP_SYNTH_ENV))
+
+# Floorplan: outline, partitions, memories, pins, power grid and supply taps
+$(TOP_BUILD)/floorplan/inputs.md5: $(TOP_BUILD)/synth/sorgue_iqe.v $(TOP_PARTITION_LEF) FORCE
+	$(call stamp,$@,$< $(TOP_PARTITION_LEF) $(TOP_PARTITION_FAST) $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl \
+	  $(FLOW_LIB)/floorplan.tcl flow/sorgue_iqe/setup.tcl flow/sorgue_iqe/floorplan.tcl flow/sorgue_iqe/pdn.tcl)
+
+$(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_BUILD)/floorplan/inputs.md5
+	$(call run_pnr,$(FLOW_LIB)/floorplan.tcl,$(TOP_BUILD)/floorplan/floorplan.log,$(TOP_ENV))
+	@grep -E "^(floorplan|pdn):" $(TOP_BUILD)/floorplan/floorplan.log
+
+# Scan flops in place of plain flops
+$(TOP_BUILD)/scan/inputs.md5: $(TOP_BUILD)/floorplan/floorplan.odb FORCE
+	$(call stamp,$@,$< $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/scan_swap.tcl flow/sorgue_iqe/setup.tcl flow/sorgue_iqe/scan.tcl)
+
+$(TOP_BUILD)/scan/scan.odb: $(TOP_BUILD)/scan/inputs.md5
+	$(call run_pnr,$(FLOW_LIB)/scan_swap.tcl,$(TOP_BUILD)/scan/scan.log,$(TOP_ENV))
+
+# First global placement, with a buffer at every port
+$(TOP_BUILD)/global/inputs.md5: $(TOP_BUILD)/scan/scan.odb FORCE
+	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl flow/sorgue_iqe/setup.tcl flow/sorgue_iqe/global_place.tcl \
+	  flow/sorgue_iqe/place.tcl)
+
+$(TOP_BUILD)/global/global.odb: $(TOP_BUILD)/global/inputs.md5
+	$(call run_pnr,flow/sorgue_iqe/global_place.tcl,$(TOP_BUILD)/global/global.log,$(TOP_ENV))
+
+# Timing-driven placement, repair and detailed placement
+$(TOP_BUILD)/place/inputs.md5: $(TOP_BUILD)/global/global.odb FORCE
+	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/place.tcl flow/sorgue_iqe/setup.tcl \
+	  flow/sorgue_iqe/place.tcl)
+
+$(TOP_BUILD)/place/place.odb: $(TOP_BUILD)/place/inputs.md5
+	$(call run_pnr,$(FLOW_LIB)/place.tcl,$(TOP_BUILD)/place/place.log,$(TOP_ENV))
+	@cat $(TOP_BUILD)/place/summary.txt
+
+# Picture of the placed layout
+$(TOP_BUILD)/place/place.png: $(TOP_BUILD)/place/place.odb flow/sorgue_iqe/picture.tcl
+	PICTURE_DEF=$(TOP_BUILD)/place/place.def PICTURE_PNG=$@ FLOW_LEFS="$(sorgue_iqe_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/sorgue_iqe/picture.tcl > $(TOP_BUILD)/place/picture.log 2>&1
+
+# The supply taps that the floorplan wrote must be the committed list
+check-taps-top: $(TOP_BUILD)/floorplan/floorplan.odb
+	diff flow/sorgue_iqe/power_sources.toml $(TOP_BUILD)/floorplan/power_sources.toml
+
+.PHONY: synth-top floorplan-top place-top picture-top check-taps-top
+synth-top: $(TOP_BUILD)/synth/sorgue_iqe.v
+floorplan-top: $(TOP_BUILD)/floorplan/floorplan.odb
+place-top: $(TOP_BUILD)/place/place.odb
+picture-top: $(TOP_BUILD)/place/place.png
