@@ -220,7 +220,7 @@ def evaluate(multipliers, scenario, events, stream, period, checks):
         in_flight = [c for c in fft_starts if c < fft_reset]
         checks.check("the frame transformed during a sample reset completes",
                      any(d > fft_reset for d in acc_dones) and len([d for d in acc_dones if d > in_flight[-1]]) > 0)
-    else:
+    elif scenario == "run":
         spacing = [b - a for a, b in zip(grids, grids[1:])]
         print(f"  grid spacing of accumulated frames: {spacing}")
         if multipliers == 4:
@@ -235,7 +235,7 @@ def main():
     parser.add_argument("--multipliers", type=int, nargs="+", default=[4, 2])
     parser.add_argument("--frames", type=int, default=16)
     parser.add_argument("--seed", type=int, default=7)
-    parser.add_argument("--scenarios", nargs="+", default=["run", "reset"])
+    parser.add_argument("--scenarios", nargs="+", default=["run", "reset", "gaps"])
     arguments = parser.parse_args()
 
     checks = Checks()

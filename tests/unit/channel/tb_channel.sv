@@ -195,6 +195,9 @@ module tb_channel;
     if (!$value$plusargs("scenario=%s", scenario)) begin
       scenario = "run";
     end
+    if (scenario == "gaps") begin
+      valid_every = 3;
+    end
     $fwrite(log_file, "MULTIPLIERS %0d\n", MULTIPLIERS);
 
     // Reset both domains for ten sample periods
