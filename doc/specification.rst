@@ -119,7 +119,8 @@ is longer than 400 flops. A chain that crosses from one clock domain to the
 other gets a lockup latch (``sg13g2_dllrq_1``), and no chain ends on the first
 stage of a synchronizer. A channel has 16 chains on its ports ``scan_in[15:0]``
 and ``scan_out[15:0]``; the top level has 8 chains of its own. In the RTL the
-scan outputs are tied low, and ``scan_en`` and the scan inputs drive nothing.
+scan outputs are tied low, the scan inputs drive nothing, and ``scan_en``
+reaches only the test inputs of the clock gates.
 
 Channel partition
 -----------------
@@ -208,6 +209,9 @@ The window is the periodic Hann window of length 256, held as 129 coefficients
 because it is symmetric:
 
 ``WIN[m] = round(32767 * 0.5 * (1 - cos(2 pi m / 256)))`` for m = 0 to 128.
+
+The value at m = 64 is an exact tie (16383.5), which rounds to 16384. Note
+that a floating-point evaluation of the formula lands just below the tie there.
 
 Sample n (n = 0 to 255) of the frame, with real and imaginary parts ``xr`` and
 ``xi``, is windowed with ``w = WIN[min(n, 256 - n)]`` to
