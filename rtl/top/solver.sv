@@ -1,0 +1,1549 @@
+// Solver
+module solver #(
+  parameter int G_EXTRA_SHIFT = 15
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        solver_enable,
+  input  logic [3:0]  period_n,
+  input  logic [31:0] threshold,
+  input  logic [3:0]  sts_done,
+  output logic [3:0]  restart,
+  output logic        busy,
+  output logic [1:0]  serving,
+  output logic [3:0]  taps_valid,
+  output logic [22:0] packet_info [4],
+  output logic        stat_req,
+  output logic [1:0]  stat_channel,
+  output logic [6:0]  stat_pair,
+  input  logic        stat_valid,
+  input  logic [31:0] stat_pk,
+  input  logic [31:0] stat_pm,
+  input  logic [31:0] stat_cr,
+  input  logic [31:0] stat_ci,
+  input  logic [11:0] stat_count,
+  output logic        est_req,
+  output logic        est_write,
+  output logic [7:0]  est_addr,
+  output logic [47:0] est_wdata,
+  input  logic        est_gnt,
+  input  logic [47:0] est_rdata,
+  output logic        tap_req,
+  output logic        tap_write,
+  output logic [7:0]  tap_addr,
+  output logic [47:0] tap_wdata,
+  input  logic        tap_gnt,
+  input  logic [47:0] tap_rdata,
+  output logic        word_valid,
+  output logic        word_first,
+  output logic        word_last,
+  output logic [31:0] word_data,
+  input  logic        word_ready
+);
+
+  // Tap memory layout: taps at 12 ch + i, then weights, then the fit's working storage
+  localparam logic [7:0] WEIGHT_BASE = 8'd64;
+  localparam logic [7:0] R_BASE      = 8'd192;
+  localparam logic [7:0] G_BASE      = 8'd204;
+  localparam logic [7:0] A_BASE      = 8'd216;
+  localparam logic [7:0] A_BANK      = 8'd12;
+  localparam logic [7:0] X_BASE      = 8'd240;
+
+  typedef enum logic [4:0] {
+    IDLE,
+    EST_WAIT,
+    EST_LIMIT_HIGH,
+    EST_LIMIT_LOW,
+    EST_DECIDE,
+    EST_DIVIDE,
+    EST_STORE,
+    FIT_START,
+    LOOP_ENTER,
+    LOOP_RUN,
+    LOOP_DRAIN,
+    PASS_END,
+    LEV_INIT,
+    LEV_NEXT,
+    LEV_DIVIDE,
+    LEV_ERROR,
+    SEND_HEADER,
+    SEND_FETCH,
+    SEND_WAIT
+  } state_t;
+
+  // Loops: fit passes with R and G, fit passes with two R, and the Levinson loops
+  typedef enum logic [2:0] {
+    K_GPASS,
+    K_RPASS,
+    K_BETA,
+    K_AUPD,
+    K_DELTA,
+    K_XUPD
+  } kind_t;
+
+  typedef enum logic [2:0] {
+    L_BETA,
+    L_KAPPA,
+    L_AUPD,
+    L_ERROR,
+    L_DELTA,
+    L_MU,
+    L_XUPD
+  } lev_step_t;
+
+  // Operand sources of the multiplier
+  typedef enum logic [3:0] {
+    A_ZERO,
+    A_URE,
+    A_UIM,
+    A_VRE,
+    A_VIM,
+    A_ROUNDED,
+    A_COEF_RE,
+    A_COEF_IM,
+    A_POWER,
+    A_COUNT_HIGH,
+    A_COUNT
+  } a_source_t;
+
+  typedef enum logic [3:0] {
+    B_ZERO,
+    B_TRIG,
+    B_GAIN,
+    B_PHASE,
+    B_VRE,
+    B_VIM,
+    B_COEF_RE,
+    B_COEF_IM,
+    B_ERROR,
+    B_LIMIT_HIGH,
+    B_LIMIT_LOW
+  } b_source_t;
+
+  // Values that an accumulator starts from or adds
+  localparam logic [3:0] X_ZERO        = 4'd0;
+  localparam logic [3:0] X_URE_23      = 4'd1;
+  localparam logic [3:0] X_UIM_23      = 4'd2;
+  localparam logic [3:0] X_URE_20      = 4'd3;
+  localparam logic [3:0] X_UIM_20      = 4'd4;
+  localparam logic [3:0] X_URE_G       = 4'd5;
+  localparam logic [3:0] X_UIM_G       = 4'd6;
+  localparam logic [3:0] X_ERROR      = 4'd7;
+  localparam logic [3:0] X_HALF_23     = 4'd8;
+  localparam logic [3:0] X_SUM         = 4'd9;
+  localparam logic [3:0] X_ROUND_R     = 4'd10;
+  localparam logic [3:0] X_ROUND_G     = 4'd11;
+
+  // Divider uses
+  localparam logic [2:0] D_GAIN   = 3'd0;
+  localparam logic [2:0] D_PHASE  = 3'd1;
+  localparam logic [2:0] D_WK     = 3'd2;
+  localparam logic [2:0] D_WM     = 3'd3;
+  localparam logic [2:0] D_KAPPA  = 3'd4;
+  localparam logic [2:0] D_MU     = 3'd5;
+
+  // Read destinations
+  localparam logic [1:0] T_NONE = 2'd0;
+  localparam logic [1:0] T_UN   = 2'd1;
+  localparam logic [1:0] T_VN   = 2'd2;
+
+  state_t    state;
+  kind_t     kind;
+  lev_step_t lev_step;
+
+  // Service queue
+  logic [3:0]  done_seen;
+  logic [3:0]  queued;
+  logic [1:0]  queue [4];
+  logic [2:0]  queue_count;
+  logic [3:0]  rise;
+  logic        start_service;
+
+  // Service
+  logic [1:0]  channel;
+  logic [3:0]  period_q;
+  logic [31:0] limit_q;
+  logic [6:0]  occupied_count;
+  logic        fit_ok;
+  logic [1:0]  status;
+  logic [3:0]  sent;
+  logic [3:0]  step;
+
+  // Pair under estimate
+  logic [31:0]        pk_q;
+  logic [31:0]        pm_q;
+  logic signed [31:0] cr_q;
+  logic signed [31:0] ci_q;
+  logic [11:0]        count_q;
+  logic [32:0]        sum_q;
+  logic [6:0]         pair_q;
+  logic               pair_ready;
+  logic               occupied;
+
+  // Divider
+  logic               divide_start;
+  logic [2:0]         divide_use;
+  logic [2:0]         divide_use_q;
+  logic [57:0]        divide_numerator;
+  logic [32:0]        divide_denominator;
+  logic [1:0]         divide_length;
+  logic               divide_done;
+  logic [25:0]        quotient;
+  logic               numerator_negative;
+  logic signed [54:0] divide_value;
+  logic [54:0]        divide_magnitude;
+  logic [25:0]        quotient_rounded;
+  logic               result_negative;
+  logic signed [26:0] quotient_signed;
+  logic [11:0]        estimate_value;
+  logic [23:0]        coefficient_value;
+  logic [23:0]        weight_value;
+
+  // Multiply-accumulate
+  logic               mac_issue;
+  a_source_t          a_source;
+  b_source_t          b_source;
+  logic [1:0]         mac_target;
+  logic               mac_subtract;
+  logic               mac_load;
+  logic               mac_add_external;
+  logic [3:0]         mac_tag;
+  logic [3:0]         mac_tag_now;
+  logic signed [53:0] mac_external;
+  logic [1:0]         read_select;
+  logic signed [53:0] read_value;
+  logic signed [25:0] product_rounded;
+  logic               mac_idle;
+  logic signed [25:0] operand_a;
+  logic signed [24:0] operand_b;
+
+  // Working operands
+  logic [47:0]        un;
+  logic [47:0]        vn;
+  logic [47:0]        xn;
+  logic               un_valid;
+  logic               vn_valid;
+  logic               xn_valid;
+  logic signed [25:0] u_re;
+  logic signed [25:0] u_im;
+  logic signed [25:0] v_re;
+  logic signed [25:0] v_im;
+  logic signed [11:0] gain_q;
+  logic signed [11:0] phase_q;
+  logic signed [23:0] coef_re;
+  logic signed [23:0] coef_im;
+  logic signed [23:0] error_q;
+
+  // Fit and recursion control
+  logic [3:0]         pass;
+  logic signed [6:0]  scale;
+  logic [3:0]         order;
+  logic               bank;
+  logic signed [7:0]  slot;
+  logic signed [7:0]  slot_last;
+  logic [2:0]         cycle;
+  logic [2:0]         cycle_last;
+  logic               hold;
+  logic [7:0]         angle_1;
+  logic [7:0]         angle_2;
+  logic [7:0]         angle_step_1;
+  logic [7:0]         angle_step_2;
+  logic [7:0]         trig_angle;
+  logic signed [15:0] trig_value;
+
+  // Memory ports
+  logic               want_un;
+  logic               want_vn;
+  logic               want_xn;
+  logic               want_write;
+  logic [7:0]         write_addr_q;
+  logic               tap_free;
+  logic               est_free;
+  logic [1:0]         tap_tag;
+  logic [1:0]         tap_tag_1;
+  logic [1:0]         tap_tag_2;
+  logic               est_tag_1;
+  logic               est_tag_2;
+  logic               start_slot;
+  logic               start_ok;
+  logic signed [7:0]  fetch_slot;
+  logic               need_un;
+  logic               need_vn;
+  logic               need_xn;
+  logic [7:0]         un_addr;
+  logic [7:0]         vn_addr;
+  logic [7:0]         xn_addr;
+  logic               post_un;
+  logic               post_vn;
+  logic               post_write;
+  logic               post_xn;
+  logic               fsm_tap_post;
+  logic               fsm_tap_write;
+  logic [7:0]         fsm_tap_addr;
+  logic               fsm_est_post;
+
+  // Normalizer
+  logic signed [6:0]  norm_shift;
+  logic signed [60:0] norm_wide;
+  logic signed [60:0] norm_shifted;
+  logic [5:0]         norm_amount;
+  logic signed [23:0] norm_value;
+  logic signed [23:0] loaded_value;
+  logic [5:0]         bit_length;
+  logic signed [6:0]  shift_r;
+  logic signed [6:0]  shift_g;
+  logic signed [6:0]  round_shift;
+  logic signed [53:0] round_constant;
+
+  // Packet
+  logic [3:0]         word_index;
+  logic [7:0]         sequence_number;
+  logic [31:0]        header;
+  logic [31:0]        tap_word;
+  logic               word_taken;
+  logic signed [16:0] tap_re_rounded;
+  logic signed [16:0] tap_im_rounded;
+
+  assign tap_free   = ~tap_req | tap_gnt;
+  assign est_free   = ~est_req | est_gnt;
+  assign word_taken = word_valid & word_ready;
+  assign busy       = (state != IDLE);
+  assign serving    = channel;
+
+  // Queue channels in the order their period ends, lower index first at one edge
+  assign rise          = sts_done & ~done_seen & ~queued & {4{solver_enable}};
+  assign start_service = (state == IDLE) & solver_enable & (queue_count != 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_seen   <= '0;
+      queued      <= '0;
+      queue_count <= '0;
+      for (int i = 0; i < 4; i++) begin
+        queue[i] <= '0;
+      end
+    end else begin
+      logic [2:0] fill;
+      logic [1:0] next_queue [4];
+      logic [3:0] next_queued;
+      done_seen <= sts_done;
+      fill        = queue_count;
+      next_queue  = queue;
+      next_queued = queued;
+      if (start_service) begin
+        next_queue[0]          = queue[1];
+        next_queue[1]          = queue[2];
+        next_queue[2]          = queue[3];
+        next_queued[queue[0]] = 1'b0;
+        fill                   = fill - 3'd1;
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (rise[c]) begin
+          next_queue[fill[1:0]] = 2'(c);
+          next_queued[c]        = 1'b1;
+          fill                  = fill + 3'd1;
+        end
+      end
+      queue       <= next_queue;
+      queued      <= next_queued;
+      queue_count <= fill;
+    end
+  end
+
+  // Divider operands
+  always_comb begin
+    divide_value       = '0;
+    divide_numerator   = '0;
+    divide_denominator = sum_q;
+    divide_length      = 2'd0;
+    case (divide_use)
+      D_GAIN: begin
+        divide_value = 55'(cr_q);
+      end
+      D_PHASE: begin
+        divide_value = 55'(ci_q);
+      end
+      D_WK: begin
+        divide_value       = {23'd0, pk_q};
+        divide_denominator = 33'(count_q) << (4'd10 - period_q);
+        divide_length      = 2'd1;
+      end
+      D_WM: begin
+        divide_value       = {23'd0, pm_q};
+        divide_denominator = 33'(count_q) << (4'd10 - period_q);
+        divide_length      = 2'd1;
+      end
+      default: begin
+        divide_value       = 55'(read_value);
+        divide_denominator = {9'd0, error_q};
+        divide_length      = 2'd2;
+      end
+    endcase
+    divide_magnitude = divide_value[54] ? 55'(-divide_value) : divide_value;
+    case (divide_use)
+      D_GAIN, D_PHASE: divide_numerator = {divide_magnitude[41:0], 16'd0};
+      D_KAPPA:         divide_numerator = {divide_magnitude[53:0], 4'd0};
+      default:         divide_numerator = {2'd0, divide_magnitude, 1'b0};
+    endcase
+  end
+
+  solver_divider u_divider (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (divide_start),
+    .numerator   (divide_numerator),
+    .denominator (divide_denominator),
+    .length      (divide_length),
+    .done        (divide_done),
+    .quotient    (quotient)
+  );
+
+  // Round the doubled quotient, then sign and saturate it
+  assign quotient_rounded = (quotient >> 1) + 26'(quotient[0]);
+  assign result_negative  = numerator_negative ^ (divide_use_q != D_MU);
+  assign quotient_signed  = result_negative ? -27'(quotient_rounded) : 27'(quotient_rounded);
+
+  always_comb begin
+    if (quotient_rounded > 26'd2047) begin
+      estimate_value = result_negative ? 12'h801 : 12'h7ff;
+    end else begin
+      estimate_value = quotient_signed[11:0];
+    end
+    if (quotient_signed > 27'sd8388607) begin
+      coefficient_value = 24'h7fffff;
+    end else if (quotient_signed < -27'sd8388608) begin
+      coefficient_value = 24'h800000;
+    end else begin
+      coefficient_value = quotient_signed[23:0];
+    end
+    weight_value = quotient[23] ? 24'h7fffff : quotient[23:0];
+  end
+
+  // Normalize an accumulator: shift right by -7 to 39 and saturate to 24 bits
+  assign norm_wide    = 61'(read_value) <<< 7;
+  assign norm_amount  = 6'(norm_shift + 7'sd7);
+  assign norm_shifted = norm_wide >>> norm_amount;
+
+  always_comb begin
+    if (norm_shifted > 61'sd8388607) begin
+      norm_value = 24'sh7fffff;
+    end else if (norm_shifted < -61'sd8388608) begin
+      norm_value = -24'sh800000;
+    end else begin
+      norm_value = norm_shifted[23:0];
+    end
+  end
+
+  // Load the diagonal of r(0)
+  assign loaded_value = norm_value + (norm_value >>> 8);
+
+  // Bit length of R(0), which is never negative
+  always_comb begin
+    bit_length = '0;
+    for (int i = 0; i < 47; i++) begin
+      if (read_value[i]) begin
+        bit_length = 6'(i + 1);
+      end
+    end
+  end
+
+  assign shift_r        = scale;
+  assign shift_g        = scale + 7'(G_EXTRA_SHIFT);
+  assign round_shift    = (mac_tag_now == X_ROUND_G) ? shift_g : shift_r;
+  assign round_constant = (round_shift > 7'sd0) ? (54'sd1 <<< (round_shift - 7'sd1)) : 54'sd0;
+
+  // Accumulator start values
+  always_comb begin
+    case (mac_tag_now)
+      X_URE_23:  mac_external = (54'(u_re) <<< 23) | 54'sd4194304;
+      X_UIM_23:  mac_external = (54'(u_im) <<< 23) | 54'sd4194304;
+      X_URE_20:  mac_external = (54'(u_re) <<< 20) | 54'sd524288;
+      X_UIM_20:  mac_external = (54'(u_im) <<< 20) | 54'sd524288;
+      X_URE_G:   mac_external = 54'(u_re) <<< 23;
+      X_UIM_G:   mac_external = 54'(u_im) <<< 23;
+      X_ERROR:   mac_external = (54'(error_q) <<< 23) | 54'sd4194303;
+      X_HALF_23: mac_external = 54'sd4194304;
+      X_SUM:     mac_external = {21'd0, sum_q};
+      X_ROUND_R: mac_external = round_constant;
+      X_ROUND_G: mac_external = round_constant;
+      default:   mac_external = '0;
+    endcase
+  end
+
+  // Multiplier operands
+  always_comb begin
+    case (a_source)
+      A_URE:        operand_a = u_re;
+      A_UIM:        operand_a = u_im;
+      A_VRE:        operand_a = v_re;
+      A_VIM:        operand_a = v_im;
+      A_ROUNDED:    operand_a = product_rounded;
+      A_COEF_RE:    operand_a = 26'(coef_re);
+      A_COEF_IM:    operand_a = 26'(coef_im);
+      A_POWER:      operand_a = read_value[48:23];
+      A_COUNT_HIGH: operand_a = {2'd0, count_q, 12'd0};
+      A_COUNT:      operand_a = {14'd0, count_q};
+      default:      operand_a = '0;
+    endcase
+    case (b_source)
+      B_TRIG:       operand_b = 25'(trig_value);
+      B_GAIN:       operand_b = 25'(gain_q);
+      B_PHASE:      operand_b = 25'(phase_q);
+      B_VRE:        operand_b = v_re[24:0];
+      B_VIM:        operand_b = v_im[24:0];
+      B_COEF_RE:    operand_b = 25'(coef_re);
+      B_COEF_IM:    operand_b = 25'(coef_im);
+      B_ERROR:      operand_b = {1'b0, error_q};
+      B_LIMIT_HIGH: operand_b = {5'd0, limit_q[31:12]};
+      B_LIMIT_LOW:  operand_b = {13'd0, limit_q[11:0]};
+      default:      operand_b = '0;
+    endcase
+  end
+
+  solver_cmac u_cmac (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .issue           (mac_issue),
+    .operand_a       (operand_a),
+    .operand_b       (operand_b),
+    .target          (mac_target),
+    .subtract        (mac_subtract),
+    .load            (mac_load),
+    .add_external    (mac_add_external),
+    .tag             (mac_tag),
+    .tag_now         (mac_tag_now),
+    .external        (mac_external),
+    .read_select     (read_select),
+    .read_value      (read_value),
+    .product_rounded (product_rounded),
+    .idle            (mac_idle)
+  );
+
+  solver_trig u_trig (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .angle (trig_angle),
+    .value (trig_value)
+  );
+
+  // Slots of each loop
+  function automatic logic signed [7:0] first_slot(kind_t loop_kind);
+    case (loop_kind)
+      K_GPASS, K_RPASS: first_slot = 8'sd2;
+      K_AUPD:           first_slot = 8'sd1;
+      K_DELTA:          first_slot = -8'sd1;
+      default:          first_slot = 8'sd0;
+    endcase
+  endfunction
+
+  function automatic logic signed [7:0] final_slot(kind_t loop_kind, logic [3:0] m);
+    case (loop_kind)
+      K_GPASS, K_RPASS: final_slot = 8'sd127;
+      K_BETA, K_DELTA:  final_slot = 8'(m) - 8'sd1;
+      default:          final_slot = 8'(m);
+    endcase
+  endfunction
+
+  function automatic logic [2:0] final_cycle(kind_t loop_kind);
+    case (loop_kind)
+      K_GPASS: final_cycle = 3'd5;
+      K_RPASS: final_cycle = 3'd3;
+      default: final_cycle = 3'd4;
+    endcase
+  endfunction
+
+  // Operands each slot reads ahead: U, V from tap_mem and the estimate word
+  function automatic logic need_u(kind_t loop_kind, logic signed [7:0] s, logic signed [7:0] last,
+                                  logic [3:0] m);
+    if (s > last) begin
+      need_u = 1'b0;
+    end else if (loop_kind == K_AUPD || loop_kind == K_XUPD) begin
+      need_u = (s < 8'(m));
+    end else begin
+      need_u = 1'b1;
+    end
+  endfunction
+
+  function automatic logic need_v(kind_t loop_kind, logic signed [7:0] s, logic signed [7:0] last);
+    if (s > last) begin
+      need_v = 1'b0;
+    end else if (loop_kind == K_DELTA) begin
+      need_v = (s >= 8'sd0);
+    end else begin
+      need_v = (loop_kind == K_BETA || loop_kind == K_AUPD || loop_kind == K_XUPD);
+    end
+  endfunction
+
+  function automatic logic need_x(kind_t loop_kind, logic signed [7:0] s, logic signed [7:0] last);
+    need_x = (loop_kind == K_GPASS) && (s <= last) && !s[0];
+  endfunction
+
+  // Where an update loop writes the result of slot s: the new predictor, or x, or the taps at the last order
+  function automatic logic [7:0] write_address(kind_t loop_kind, logic signed [7:0] s, logic [3:0] m,
+                                               logic old_bank, logic [1:0] ch);
+    if (loop_kind == K_AUPD) begin
+      write_address = A_BASE + (old_bank ? 8'd0 : A_BANK) + 8'(s);
+    end else if (m == 4'd11) begin
+      write_address = 8'({ch, 3'd0}) + 8'({ch, 2'd0}) + 8'(s);
+    end else begin
+      write_address = X_BASE + 8'(s);
+    end
+  endfunction
+
+  assign cycle_last = final_cycle(kind);
+  assign fetch_slot = start_slot ? slot + 8'sd2 : slot + 8'sd1;
+  assign need_un    = need_u(kind, fetch_slot, slot_last, order);
+  assign need_vn    = need_v(kind, fetch_slot, slot_last);
+  assign need_xn    = need_x(kind, fetch_slot, slot_last);
+
+  // Addresses of the operands read ahead
+  always_comb begin
+    logic [7:0] a_old;
+    logic [7:0] s;
+    a_old = A_BASE + (bank ? A_BANK : 8'd0);
+    s     = 8'(fetch_slot);
+    case (kind)
+      K_GPASS, K_RPASS: un_addr = WEIGHT_BASE + s;
+      K_BETA:           un_addr = R_BASE + 8'(order) - s;
+      K_AUPD:           un_addr = a_old + s;
+      K_DELTA:          un_addr = fetch_slot[7] ? G_BASE + 8'(order) : R_BASE + 8'(order) - s;
+      default:          un_addr = X_BASE + s;
+    endcase
+    case (kind)
+      K_DELTA: vn_addr = X_BASE + s;
+      K_BETA:  vn_addr = a_old + s;
+      default: vn_addr = a_old + 8'(order) - s;
+    endcase
+    xn_addr = {channel, s[6:1]};
+  end
+
+  // A slot starts when its operands have arrived and every access of the last one is done
+  always_comb begin
+    logic signed [7:0] s;
+    s        = slot + 8'sd1;
+    start_ok = (!need_u(kind, s, slot_last, order) || un_valid)
+             && (!need_v(kind, s, slot_last) || vn_valid)
+             && (!need_x(kind, s, slot_last) || xn_valid)
+             && !want_un && !want_vn && !want_xn && !want_write && tap_free && est_free;
+  end
+
+  assign start_slot = (state == LOOP_RUN) && (cycle == cycle_last) && (slot != slot_last) && start_ok;
+
+  // Operations of every state and slot cycle
+  always_comb begin
+    logic       acting;
+    logic       first;
+    logic       previous_pair;
+    mac_issue        = 1'b0;
+    a_source         = A_ZERO;
+    b_source         = B_ZERO;
+    mac_target       = 2'd0;
+    mac_subtract     = 1'b0;
+    mac_load         = 1'b0;
+    mac_add_external = 1'b0;
+    mac_tag          = X_ZERO;
+    trig_angle       = angle_1 + angle_step_1 + 8'd64;
+    read_select      = 2'd0;
+    norm_shift       = 7'sd23;
+    divide_use       = D_GAIN;
+    divide_start     = 1'b0;
+    fsm_tap_post     = 1'b0;
+    fsm_tap_write    = 1'b1;
+    fsm_tap_addr     = WEIGHT_BASE + 8'(pair_q);
+    fsm_est_post     = 1'b0;
+    acting           = !(cycle == cycle_last && hold);
+    first            = (slot == first_slot(kind));
+    previous_pair    = ~slot[0];
+
+    case (state)
+      EST_LIMIT_HIGH: begin
+        mac_issue    = 1'b1;
+        a_source     = A_COUNT_HIGH;
+        b_source     = B_LIMIT_HIGH;
+        mac_load     = 1'b1;
+        mac_subtract = 1'b1;
+        mac_tag      = X_SUM;
+      end
+      EST_LIMIT_LOW: begin
+        mac_issue    = 1'b1;
+        a_source     = A_COUNT;
+        b_source     = B_LIMIT_LOW;
+        mac_subtract = 1'b1;
+      end
+      EST_DECIDE: begin
+        divide_use   = D_GAIN;
+        divide_start = mac_idle && occupied;
+      end
+      EST_DIVIDE: begin
+        divide_use   = divide_use_q + 3'd1;
+        divide_start = divide_done && (divide_use_q != D_WM);
+      end
+      EST_STORE: begin
+        fsm_tap_post = (step == 4'd0) && tap_free && est_free;
+        fsm_est_post = (step == 4'd0) && tap_free && est_free && pair_q[0];
+      end
+
+      LOOP_RUN: begin
+        case (kind)
+          K_GPASS: begin
+            if (cycle == 3'd0) begin
+              trig_angle = angle_1;
+            end
+            case (cycle)
+              3'd0: begin
+                a_source   = A_URE;
+                b_source   = B_TRIG;
+                mac_target = 2'd0;
+              end
+              3'd1: begin
+                a_source   = A_UIM;
+                b_source   = B_TRIG;
+                mac_target = 2'd1;
+              end
+              3'd2: begin
+                a_source   = A_ROUNDED;
+                b_source   = B_GAIN;
+                mac_target = 2'd2;
+              end
+              3'd3: begin
+                a_source     = A_ROUNDED;
+                b_source     = B_PHASE;
+                mac_target   = 2'd2;
+                mac_subtract = 1'b1;
+              end
+              3'd4: begin
+                a_source   = A_VIM;
+                b_source   = B_GAIN;
+                mac_target = 2'd3;
+              end
+              default: begin
+                a_source   = A_VRE;
+                b_source   = B_PHASE;
+                mac_target = 2'd3;
+              end
+            endcase
+            mac_issue = acting;
+            mac_load  = first && (cycle != 3'd3) && (cycle != 3'd5);
+          end
+
+          K_RPASS: begin
+            case (cycle)
+              3'd0: trig_angle = angle_1;
+              3'd1: trig_angle = angle_2 + 8'd64;
+              3'd2: trig_angle = angle_2;
+              default: trig_angle = angle_1 + angle_step_1 + 8'd64;
+            endcase
+            a_source   = cycle[0] ? A_UIM : A_URE;
+            b_source   = B_TRIG;
+            mac_target = cycle[1:0];
+            mac_issue  = acting && (cycle != 3'd4);
+            mac_load   = first;
+          end
+
+          K_BETA, K_DELTA: begin
+            mac_issue = acting && (cycle != 3'd4);
+            case (cycle[1:0])
+              2'd0: begin
+                a_source   = A_URE;
+                b_source   = B_VRE;
+                mac_target = 2'd0;
+              end
+              2'd1: begin
+                a_source   = A_UIM;
+                b_source   = B_VIM;
+                mac_target = 2'd0;
+              end
+              2'd2: begin
+                a_source   = A_URE;
+                b_source   = B_VIM;
+                mac_target = 2'd1;
+              end
+              default: begin
+                a_source   = A_UIM;
+                b_source   = B_VRE;
+                mac_target = 2'd1;
+              end
+            endcase
+            if (kind == K_BETA) begin
+              mac_subtract = (cycle == 3'd1);
+              mac_load     = first && !cycle[0];
+            end else if (slot[7]) begin
+              a_source  = A_ZERO;
+              mac_issue = acting && !cycle[0] && (cycle != 3'd4);
+              mac_load  = 1'b1;
+              mac_tag   = cycle[1] ? X_UIM_G : X_URE_G;
+            end else begin
+              mac_subtract = (cycle != 3'd1);
+            end
+          end
+
+          default: begin
+            mac_issue  = acting && (cycle != 3'd4);
+            mac_target = {slot[0], cycle[1]};
+            case (cycle[1:0])
+              2'd0: begin
+                a_source = A_VRE;
+                b_source = B_COEF_RE;
+              end
+              2'd1: begin
+                a_source = A_VIM;
+                b_source = B_COEF_IM;
+              end
+              2'd2: begin
+                a_source = A_VRE;
+                b_source = B_COEF_IM;
+              end
+              default: begin
+                a_source     = A_VIM;
+                b_source     = B_COEF_RE;
+                mac_subtract = 1'b1;
+              end
+            endcase
+            mac_load = !cycle[0];
+            if (kind == K_AUPD) begin
+              mac_tag    = cycle[1] ? X_UIM_23 : X_URE_23;
+              norm_shift = 7'sd23;
+            end else begin
+              mac_tag    = cycle[1] ? X_UIM_20 : X_URE_20;
+              norm_shift = 7'sd20;
+            end
+            read_select = {previous_pair, cycle == 3'd2};
+          end
+        endcase
+      end
+
+      LOOP_DRAIN: begin
+        read_select  = {slot[0], step == 4'd2};
+        norm_shift   = (kind == K_AUPD) ? 7'sd23 : 7'sd20;
+        fsm_tap_post = (step == 4'd2) && tap_free;
+        fsm_tap_addr = write_address(kind, slot, order, bank, channel);
+      end
+
+      PASS_END: begin
+        case (step)
+          4'd1, 4'd2, 4'd3, 4'd4: begin
+            mac_issue        = 1'b1;
+            mac_add_external = 1'b1;
+            mac_target       = 2'(step - 4'd1);
+            mac_tag          = (step >= 4'd3 && pass < 4'd12) ? X_ROUND_G : X_ROUND_R;
+          end
+          default: begin
+          end
+        endcase
+        read_select = (step >= 4'd6) ? 2'(step - 4'd6) : 2'd0;
+        norm_shift  = (step >= 4'd8 && pass < 4'd12) ? shift_g : shift_r;
+        if (step == 4'd7 && tap_free) begin
+          fsm_tap_post = 1'b1;
+          fsm_tap_addr = (pass < 4'd12) ? R_BASE + 8'(pass) : R_BASE + 8'(pass) + 8'(pass) - 8'd18;
+        end
+        if (step == 4'd9 && tap_free) begin
+          fsm_tap_post = 1'b1;
+          fsm_tap_addr = (pass < 4'd12) ? G_BASE + 8'd6 + angle_step_1
+                                        : R_BASE + 8'(pass) + 8'(pass) - 8'd17;
+        end
+      end
+
+      LEV_INIT: begin
+        fsm_tap_post = (step <= 4'd1) && tap_free;
+        fsm_tap_addr = A_BASE + (step[0] ? A_BANK : 8'd0);
+      end
+
+      LEV_DIVIDE: begin
+        divide_use   = (lev_step == L_KAPPA) ? D_KAPPA : D_MU;
+        divide_start = (step == 4'd0) || (step == 4'd2);
+        read_select  = {1'b0, step[1]};
+      end
+
+      LEV_ERROR: begin
+        case (step)
+          4'd0: begin
+            mac_issue = 1'b1;
+            a_source  = A_COEF_RE;
+            b_source  = B_COEF_RE;
+            mac_load  = 1'b1;
+            mac_tag   = X_HALF_23;
+          end
+          4'd1: begin
+            mac_issue = 1'b1;
+            a_source  = A_COEF_IM;
+            b_source  = B_COEF_IM;
+          end
+          4'd3: begin
+            mac_issue    = 1'b1;
+            a_source     = A_POWER;
+            b_source     = B_ERROR;
+            mac_target   = 2'd1;
+            mac_load     = 1'b1;
+            mac_subtract = 1'b1;
+            mac_tag      = X_ERROR;
+          end
+          default: begin
+          end
+        endcase
+        read_select = (step >= 4'd4) ? 2'd1 : 2'd0;
+        norm_shift  = 7'sd23;
+      end
+
+      SEND_FETCH: begin
+        fsm_tap_post  = (step == 4'd0) && tap_free;
+        fsm_tap_write = 1'b0;
+        fsm_tap_addr  = 8'({channel, 3'd0}) + 8'({channel, 2'd0}) + 8'(word_index) - 8'd1;
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // Packet words
+  assign status          = fit_ok ? 2'd0 : (taps_valid[channel] ? 2'd1 : 2'd2);
+  assign sequence_number = sent[channel] ? packet_info[channel][7:0] + 8'd1 : 8'd0;
+  assign header          = {1'b0, occupied_count, 6'd0, status, sequence_number, 6'd0, channel};
+  assign tap_re_rounded  = 17'((25'(signed'(un[47:24])) + 25'sd128) >>> 8);
+  assign tap_im_rounded  = 17'((25'(signed'(un[23:0])) + 25'sd128) >>> 8);
+  assign tap_word        = {saturate_16(tap_re_rounded), saturate_16(tap_im_rounded)};
+
+  function automatic logic [15:0] saturate_16(logic signed [16:0] v);
+    if (v > 17'sd32767) begin
+      saturate_16 = 16'h7fff;
+    end else if (v < -17'sd32768) begin
+      saturate_16 = 16'h8000;
+    end else begin
+      saturate_16 = v[15:0];
+    end
+  endfunction
+
+  // A pair is occupied when its power sum exceeds the threshold times its count
+  assign occupied = (pair_q >= 7'd2) && (count_q != 12'd0) && !read_value[53] && (read_value != '0);
+
+  // Memory ports: loop reads first, then the loop's write, then the sequencer's own access
+  assign post_un    = tap_free && (want_un || (start_slot && need_un));
+  assign post_vn    = tap_free && !post_un && (want_vn || (start_slot && need_vn));
+  assign post_write = tap_free && !post_un && !post_vn && want_write;
+  assign post_xn    = est_free && (want_xn || (start_slot && need_xn));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_req   <= 1'b0;
+      tap_write <= 1'b0;
+      tap_addr  <= '0;
+      tap_tag   <= T_NONE;
+      est_req   <= 1'b0;
+      est_write <= 1'b0;
+      est_addr  <= '0;
+    end else begin
+      if (post_un) begin
+        tap_req   <= 1'b1;
+        tap_write <= 1'b0;
+        tap_addr  <= un_addr;
+        tap_tag   <= T_UN;
+      end else if (post_vn) begin
+        tap_req   <= 1'b1;
+        tap_write <= 1'b0;
+        tap_addr  <= vn_addr;
+        tap_tag   <= T_VN;
+      end else if (post_write) begin
+        tap_req   <= 1'b1;
+        tap_write <= 1'b1;
+        tap_addr  <= write_addr_q;
+        tap_tag   <= T_NONE;
+      end else if (fsm_tap_post) begin
+        tap_req   <= 1'b1;
+        tap_write <= fsm_tap_write;
+        tap_addr  <= fsm_tap_addr;
+        tap_tag   <= fsm_tap_write ? T_NONE : T_UN;
+      end else if (tap_free) begin
+        tap_req <= 1'b0;
+      end
+
+      if (post_xn) begin
+        est_req   <= 1'b1;
+        est_write <= 1'b0;
+        est_addr  <= xn_addr;
+      end else if (fsm_est_post) begin
+        est_req   <= 1'b1;
+        est_write <= 1'b1;
+        est_addr  <= {channel, pair_q[6:1]};
+      end else if (est_free) begin
+        est_req <= 1'b0;
+      end
+    end
+  end
+
+  // Follow granted reads to their data, two cycles after the grant
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_tag_1 <= T_NONE;
+      tap_tag_2 <= T_NONE;
+      est_tag_1 <= 1'b0;
+      est_tag_2 <= 1'b0;
+    end else begin
+      tap_tag_1 <= (tap_req && tap_gnt && !tap_write) ? tap_tag : T_NONE;
+      tap_tag_2 <= tap_tag_1;
+      est_tag_1 <= est_req && est_gnt && !est_write;
+      est_tag_2 <= est_tag_1;
+    end
+  end
+
+  // Sequencer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state              <= IDLE;
+      kind               <= K_GPASS;
+      lev_step           <= L_BETA;
+      channel            <= '0;
+      period_q           <= '0;
+      limit_q            <= '0;
+      occupied_count     <= '0;
+      fit_ok             <= 1'b0;
+      step               <= '0;
+      pair_q             <= '0;
+      stat_req           <= 1'b0;
+      stat_pair          <= '0;
+      restart            <= '0;
+      pk_q               <= '0;
+      pm_q               <= '0;
+      cr_q               <= '0;
+      ci_q               <= '0;
+      count_q            <= '0;
+      sum_q              <= '0;
+      pair_ready         <= 1'b0;
+      divide_use_q       <= D_GAIN;
+      numerator_negative <= 1'b0;
+      un                 <= '0;
+      vn                 <= '0;
+      xn                 <= '0;
+      un_valid           <= 1'b0;
+      vn_valid           <= 1'b0;
+      xn_valid           <= 1'b0;
+      u_re               <= '0;
+      u_im               <= '0;
+      v_re               <= '0;
+      v_im               <= '0;
+      gain_q             <= '0;
+      phase_q            <= '0;
+      coef_re            <= '0;
+      coef_im            <= '0;
+      error_q            <= '0;
+      pass               <= '0;
+      scale              <= '0;
+      order              <= '0;
+      bank               <= 1'b0;
+      slot               <= '0;
+      slot_last          <= '0;
+      cycle              <= '0;
+      hold               <= 1'b0;
+      angle_1            <= '0;
+      angle_2            <= '0;
+      angle_step_1       <= '0;
+      angle_step_2       <= '0;
+      want_un            <= 1'b0;
+      want_vn            <= 1'b0;
+      want_xn            <= 1'b0;
+      want_write         <= 1'b0;
+      write_addr_q       <= '0;
+      est_wdata          <= '0;
+      tap_wdata          <= '0;
+      taps_valid         <= '0;
+      sent               <= '0;
+      word_valid         <= 1'b0;
+      word_first         <= 1'b0;
+      word_last          <= 1'b0;
+      word_data          <= '0;
+      word_index         <= '0;
+      for (int i = 0; i < 4; i++) begin
+        packet_info[i] <= '0;
+      end
+    end else begin
+      stat_req   <= 1'b0;
+      restart    <= '0;
+      want_un    <= (want_un || (start_slot && need_un)) && !post_un;
+      want_vn    <= (want_vn || (start_slot && need_vn)) && !post_vn;
+      want_xn    <= (want_xn || (start_slot && need_xn)) && !post_xn;
+      want_write <= want_write && !post_write;
+
+      if (divide_start) begin
+        divide_use_q       <= divide_use;
+        numerator_negative <= divide_value[54];
+      end
+
+      case (state)
+        IDLE: begin
+          if (start_service) begin
+            channel        <= queue[0];
+            period_q       <= period_n;
+            limit_q        <= threshold;
+            occupied_count <= '0;
+            fit_ok         <= 1'b0;
+            stat_req       <= 1'b1;
+            stat_pair      <= '0;
+            state          <= EST_WAIT;
+          end
+        end
+
+        // Estimates and weights, one pair at a time
+        EST_WAIT: begin
+          if (pair_ready) begin
+            pair_ready <= 1'b0;
+            pair_q     <= stat_pair;
+            state      <= EST_LIMIT_HIGH;
+          end
+        end
+
+        EST_LIMIT_HIGH: begin
+          state <= EST_LIMIT_LOW;
+        end
+
+        EST_LIMIT_LOW: begin
+          state <= EST_DECIDE;
+        end
+
+        EST_DECIDE: begin
+          if (mac_idle) begin
+            if (occupied) begin
+              occupied_count <= occupied_count + 7'd1;
+              state          <= EST_DIVIDE;
+            end else begin
+              if (pair_q[0]) begin
+                est_wdata[23:0] <= 24'h800800;
+              end else begin
+                est_wdata[47:24] <= 24'h800800;
+              end
+              tap_wdata <= '0;
+              if (pair_q != 7'd127) begin
+                stat_req  <= 1'b1;
+                stat_pair <= pair_q + 7'd1;
+              end
+              step  <= '0;
+              state <= EST_STORE;
+            end
+          end
+        end
+
+        EST_DIVIDE: begin
+          if (divide_done) begin
+            case (divide_use_q)
+              D_GAIN: begin
+                if (pair_q[0]) begin
+                  est_wdata[23:12] <= estimate_value;
+                end else begin
+                  est_wdata[47:36] <= estimate_value;
+                end
+              end
+              D_PHASE: begin
+                if (pair_q[0]) begin
+                  est_wdata[11:0] <= estimate_value;
+                end else begin
+                  est_wdata[35:24] <= estimate_value;
+                end
+              end
+              D_WK: begin
+                tap_wdata[47:24] <= weight_value;
+                if (pair_q != 7'd127) begin
+                  stat_req  <= 1'b1;
+                  stat_pair <= pair_q + 7'd1;
+                end
+              end
+              default: begin
+                tap_wdata[23:0] <= weight_value;
+                step            <= '0;
+                state           <= EST_STORE;
+              end
+            endcase
+          end
+        end
+
+        EST_STORE: begin
+          if (step == 4'd0) begin
+            if (fsm_tap_post) begin
+              step <= 4'd1;
+            end
+          end else if (!tap_req && !est_req) begin
+            state <= (pair_q == 7'd127) ? FIT_START : EST_WAIT;
+          end
+        end
+
+        // Normal equations: passes 0 to 5 give R(e) and G(6 + e), 6 to 11 give G(6 + e)
+        // for e = -1 to -6, and 12 to 14 give two R each
+        FIT_START: begin
+          if (occupied_count < 7'd12) begin
+            state <= SEND_HEADER;
+          end else begin
+            pass         <= '0;
+            kind         <= K_GPASS;
+            angle_step_1 <= '0;
+            angle_step_2 <= '0;
+            state        <= LOOP_ENTER;
+          end
+        end
+
+        LOOP_ENTER: begin
+          slot       <= first_slot(kind) - 8'sd1;
+          slot_last  <= final_slot(kind, order);
+          cycle      <= final_cycle(kind);
+          hold       <= 1'b1;
+          want_un    <= need_u(kind, first_slot(kind), final_slot(kind, order), order);
+          want_vn    <= need_v(kind, first_slot(kind), final_slot(kind, order));
+          want_xn    <= need_x(kind, first_slot(kind), final_slot(kind, order));
+          want_write <= 1'b0;
+          un_valid   <= 1'b0;
+          vn_valid   <= 1'b0;
+          xn_valid   <= 1'b0;
+          angle_1    <= angle_step_1;
+          angle_2    <= angle_step_2;
+          state      <= LOOP_RUN;
+        end
+
+        LOOP_RUN: begin
+          if (start_slot) begin
+            logic signed [7:0] s;
+            s = slot + 8'sd1;
+            slot     <= s;
+            cycle    <= '0;
+            hold     <= 1'b0;
+            angle_1  <= angle_1 + angle_step_1;
+            angle_2  <= angle_2 + angle_step_2;
+            un_valid <= 1'b0;
+            vn_valid <= 1'b0;
+            if (kind == K_GPASS || kind == K_RPASS) begin
+              u_re <= 26'({1'b0, un[47:24]} + {1'b0, un[23:0]});
+              u_im <= 26'(signed'({1'b0, un[23:0]}) - signed'({1'b0, un[47:24]}));
+              if (!s[0]) begin
+                xn_valid <= 1'b0;
+                gain_q   <= xn[47:36];
+                phase_q  <= xn[35:24];
+              end else begin
+                gain_q  <= xn[23:12];
+                phase_q <= xn[11:0];
+              end
+            end else begin
+              if (need_u(kind, s, slot_last, order)) begin
+                u_re <= 26'(signed'(un[47:24]));
+                u_im <= 26'(signed'(un[23:0]));
+              end else begin
+                u_re <= '0;
+                u_im <= '0;
+              end
+              v_re <= 26'(signed'(vn[47:24]));
+              v_im <= 26'(signed'(vn[23:0]));
+            end
+          end else if (cycle == cycle_last) begin
+            if (!hold) begin
+              if (slot == slot_last) begin
+                step  <= '0;
+                state <= LOOP_DRAIN;
+              end else begin
+                hold <= 1'b1;
+              end
+            end
+          end else begin
+            cycle <= cycle + 3'd1;
+          end
+
+          // Keep the rounded products that later cycles of the slot multiply again
+          if (kind == K_GPASS && cycle == 3'd2) begin
+            v_re <= product_rounded;
+          end
+          if (kind == K_GPASS && cycle == 3'd3) begin
+            v_im <= product_rounded;
+          end
+
+          // Write the result of the previous slot of an update loop
+          if ((kind == K_AUPD || kind == K_XUPD) && slot != first_slot(kind)) begin
+            if (cycle == 3'd1) begin
+              tap_wdata[47:24] <= norm_value;
+            end
+            if (cycle == 3'd2) begin
+              tap_wdata[23:0] <= norm_value;
+              write_addr_q    <= write_address(kind, slot - 8'sd1, order, bank, channel);
+              want_write      <= 1'b1;
+            end
+          end
+        end
+
+        LOOP_DRAIN: begin
+          case (step)
+            4'd0: begin
+              if (mac_idle) begin
+                case (kind)
+                  K_GPASS, K_RPASS: begin
+                    state <= PASS_END;
+                  end
+                  K_BETA: begin
+                    lev_step <= L_KAPPA;
+                    state    <= LEV_NEXT;
+                  end
+                  K_DELTA: begin
+                    lev_step <= L_MU;
+                    state    <= LEV_NEXT;
+                  end
+                  default: begin
+                    step <= 4'd1;
+                  end
+                endcase
+              end
+            end
+            4'd1: begin
+              if (!tap_req && !want_write) begin
+                tap_wdata[47:24] <= norm_value;
+                step             <= 4'd2;
+              end
+            end
+            4'd2: begin
+              tap_wdata[23:0] <= norm_value;
+              if (fsm_tap_post) begin
+                step <= 4'd3;
+              end
+            end
+            default: begin
+              if (!tap_req) begin
+                if (kind == K_AUPD) begin
+                  bank     <= ~bank;
+                  lev_step <= L_ERROR;
+                  state    <= LEV_NEXT;
+                end else if (order == 4'd11) begin
+                  taps_valid[channel] <= 1'b1;
+                  fit_ok              <= 1'b1;
+                  state               <= SEND_HEADER;
+                end else begin
+                  order    <= order + 4'd1;
+                  lev_step <= L_BETA;
+                  state    <= LEV_NEXT;
+                end
+              end
+            end
+          endcase
+        end
+
+        // Round, normalize and store the outputs of a pass
+        PASS_END: begin
+          case (step)
+            4'd0: begin
+              if (mac_idle) begin
+                if (pass != 4'd0) begin
+                  step <= 4'd1;
+                end else if (read_value == '0) begin
+                  state <= SEND_HEADER;
+                end else begin
+                  scale <= 7'(bit_length) - 7'sd22;
+                  step  <= 4'd1;
+                end
+              end
+            end
+            4'd1, 4'd2, 4'd3, 4'd4: begin
+              step <= step + 4'd1;
+            end
+            4'd5: begin
+              if (mac_idle) begin
+                step <= (pass >= 4'd6 && pass < 4'd12) ? 4'd8 : 4'd6;
+              end
+            end
+            4'd6, 4'd8: begin
+              if (!tap_req) begin
+                if (step == 4'd6 && pass == 4'd0) begin
+                  tap_wdata[47:24] <= loaded_value;
+                  error_q          <= loaded_value;
+                end else begin
+                  tap_wdata[47:24] <= norm_value;
+                end
+                step <= step + 4'd1;
+              end
+            end
+            4'd7, 4'd9: begin
+              tap_wdata[23:0] <= norm_value;
+              if (fsm_tap_post) begin
+                step <= step + 4'd1;
+              end
+            end
+            default: begin
+              if (!tap_req) begin
+                if (pass == 4'd14) begin
+                  step  <= '0;
+                  state <= LEV_INIT;
+                end else begin
+                  logic [3:0] next;
+                  next  = pass + 4'd1;
+                  pass  <= next;
+                  state <= LOOP_ENTER;
+                  if (next >= 4'd12) begin
+                    kind         <= K_RPASS;
+                    angle_step_1 <= 8'({next, 1'b0}) - 8'd18;
+                    angle_step_2 <= 8'({next, 1'b0}) - 8'd17;
+                  end else begin
+                    kind         <= K_GPASS;
+                    angle_step_1 <= (next <= 4'd5) ? 8'(next) : 8'd5 - 8'(next);
+                    angle_step_2 <= '0;
+                  end
+                end
+              end
+            end
+          endcase
+        end
+
+        // Levinson recursion: a(0) = 2^20 in both predictor banks, then order 0 gives x(0)
+        LEV_INIT: begin
+          tap_wdata <= {24'h100000, 24'd0};
+          if (step <= 4'd1) begin
+            if (fsm_tap_post) begin
+              step <= step + 4'd1;
+            end
+          end else if (!tap_req) begin
+            order    <= '0;
+            bank     <= 1'b0;
+            lev_step <= L_DELTA;
+            state    <= LEV_NEXT;
+          end
+        end
+
+        LEV_NEXT: begin
+          step <= '0;
+          case (lev_step)
+            L_BETA: begin
+              kind  <= K_BETA;
+              state <= LOOP_ENTER;
+            end
+            L_AUPD: begin
+              kind  <= K_AUPD;
+              state <= LOOP_ENTER;
+            end
+            L_DELTA: begin
+              kind  <= K_DELTA;
+              state <= LOOP_ENTER;
+            end
+            L_XUPD: begin
+              kind  <= K_XUPD;
+              state <= LOOP_ENTER;
+            end
+            L_ERROR: begin
+              state <= LEV_ERROR;
+            end
+            default: begin
+              state <= LEV_DIVIDE;
+            end
+          endcase
+        end
+
+        LEV_DIVIDE: begin
+          case (step)
+            4'd0, 4'd2: begin
+              step <= step + 4'd1;
+            end
+            4'd1: begin
+              if (divide_done) begin
+                coef_re <= coefficient_value;
+                step    <= 4'd2;
+              end
+            end
+            default: begin
+              if (divide_done) begin
+                coef_im  <= coefficient_value;
+                lev_step <= (lev_step == L_KAPPA) ? L_AUPD : L_XUPD;
+                state    <= LEV_NEXT;
+              end
+            end
+          endcase
+        end
+
+        LEV_ERROR: begin
+          case (step)
+            4'd2, 4'd4: begin
+              if (mac_idle) begin
+                step <= step + 4'd1;
+              end
+            end
+            4'd5: begin
+              error_q  <= (norm_value < 24'sd1) ? 24'sd1 : norm_value;
+              lev_step <= L_DELTA;
+              state    <= LEV_NEXT;
+            end
+            default: begin
+              step <= step + 4'd1;
+            end
+          endcase
+        end
+
+        // Packet: the header, then 12 taps read back from tap_mem, or zeros
+        SEND_HEADER: begin
+          word_valid <= 1'b1;
+          word_first <= 1'b1;
+          word_last  <= 1'b0;
+          word_data  <= header;
+          word_index <= '0;
+          state      <= SEND_WAIT;
+        end
+
+        SEND_WAIT: begin
+          if (word_taken) begin
+            if (word_last) begin
+              word_valid           <= 1'b0;
+              word_last            <= 1'b0;
+              packet_info[channel] <= {occupied_count, 6'd0, status, sequence_number};
+              sent[channel]        <= 1'b1;
+              state                <= IDLE;
+            end else begin
+              word_index <= word_index + 4'd1;
+              word_first <= 1'b0;
+              if (status == 2'd2) begin
+                word_data <= '0;
+                word_last <= (word_index == 4'd11);
+              end else begin
+                word_valid <= 1'b0;
+                step       <= '0;
+                state      <= SEND_FETCH;
+              end
+            end
+          end
+        end
+
+        SEND_FETCH: begin
+          if (step == 4'd0) begin
+            if (fsm_tap_post) begin
+              un_valid <= 1'b0;
+              step     <= 4'd1;
+            end
+          end else if (un_valid) begin
+            word_valid <= 1'b1;
+            word_last  <= (word_index == 4'd12);
+            word_data  <= tap_word;
+            state      <= SEND_WAIT;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+
+      // Capture a pair, and restart the channel once its last pair is read
+      if (stat_valid) begin
+        pk_q       <= stat_pk;
+        pm_q       <= stat_pm;
+        cr_q       <= stat_cr;
+        ci_q       <= stat_ci;
+        count_q    <= stat_count;
+        sum_q      <= {1'b0, stat_pk} + {1'b0, stat_pm};
+        pair_ready <= 1'b1;
+        if (stat_pair == 7'd127) begin
+          restart[channel] <= 1'b1;
+        end
+      end
+
+      // Capture read data
+      if (tap_tag_2 == T_UN) begin
+        un       <= tap_rdata;
+        un_valid <= 1'b1;
+      end
+      if (tap_tag_2 == T_VN) begin
+        vn       <= tap_rdata;
+        vn_valid <= 1'b1;
+      end
+      if (est_tag_2) begin
+        xn       <= est_rdata;
+        xn_valid <= 1'b1;
+      end
+    end
+  end
+
+  assign stat_channel = channel;
+
+endmodule
