@@ -170,38 +170,38 @@ def run_case(case, rng, weight_shift=8):
     q = exact_products(i_frames, q_frames, case.n)
     threshold = case.threshold if case.threshold is not None else threshold_for(q, case.band)
 
-    written = exact_estimator(q, case.n, threshold, model.G_EXTRA_SHIFT)
-    fixed = exact_estimator(q, case.n, threshold, 0, weight_shift)
+    fixed = exact_estimator(q, case.n, threshold, model.G_EXTRA_SHIFT, weight_shift)
+    draft = exact_estimator(q, case.n, threshold, model.EARLIER_DRAFT_G_SHIFT, weight_shift)
     occupied, b_float, taps_float = float_estimator(i_frames, q_frames, case.n, threshold)
 
     row = {"case": case.name, "frames": case.frames, "n": case.n, "threshold": threshold,
-           "clipped": clipped, "occupied": written.occupied_count,
-           "occupied_float": len(occupied), "status": written.status}
+           "clipped": clipped, "occupied": fixed.occupied_count,
+           "occupied_float": len(occupied), "status": fixed.status}
     row["before"] = image_rejection(case.imbalance, None, case.band)
     row["float"] = image_rejection(case.imbalance, taps_float, case.band)
-    row["written"] = image_rejection(case.imbalance, taps_as_float(written), case.band)
     row["fixed"] = image_rejection(case.imbalance, taps_as_float(fixed), case.band)
+    row["draft"] = image_rejection(case.imbalance, taps_as_float(draft), case.band)
     if taps_as_float(fixed) is not None:
         row["fixed_measured"] = measured_rejection(z[:1 << 16], case.imbalance, taps_as_float(fixed))
         row["largest_tap"] = np.max(np.abs(taps_as_float(fixed)))
         if taps_float is not None:
             row["tap_error"] = np.max(np.abs(taps_as_float(fixed) - taps_float))
-        if taps_as_float(written) is not None:
-            row["largest_tap_written"] = np.max(np.abs(taps_as_float(written)))
+        if taps_as_float(draft) is not None:
+            row["largest_tap_draft"] = np.max(np.abs(taps_as_float(draft)))
 
     # Compare the per-pair estimates with the float reference
-    common = [p for p in written.occupied if p in b_float]
-    difference = np.array([complex(written.gain[p], written.phase[p]) / 32768 - b_float[p]
+    common = [p for p in fixed.occupied if p in b_float]
+    difference = np.array([complex(fixed.gain[p], fixed.phase[p]) / 32768 - b_float[p]
                            for p in common])
     if common:
         row["b_bias"] = np.mean(difference) * 32768
         row["b_rms"] = np.sqrt(np.mean(np.abs(difference) ** 2)) * 32768
-        row["b_largest"] = np.max(np.abs(exact_b(written))) * 32768
+        row["b_largest"] = np.max(np.abs(exact_b(fixed))) * 32768
         row["b_float_rms"] = np.sqrt(np.mean(np.abs(np.array(list(b_float.values()))) ** 2)) * 32768
 
         # Scale by truncation instead, to show the bias that rounding avoids
         truncated = exact_estimator(exact_products(i_frames, q_frames, case.n, truncate=True),
-                                    case.n, threshold, 0)
+                                    case.n, threshold, model.G_EXTRA_SHIFT)
         common_t = [p for p in truncated.occupied if p in b_float]
         row["b_bias_truncated"] = complex(math.nan, math.nan)
         if common_t:
@@ -220,7 +220,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--weight-shift", type=int, default=8,
-                        help="divide the weights of the corrected fit by 2^this instead of 2^8")
+                        help="divide the weights by 2^this instead of 2^8")
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
 
@@ -232,17 +232,17 @@ def main():
     print()
     print("IRR over the occupied bins, mean / worst bin, dB")
     print(f"{'case':22s} {'THR':>4s} {'occ':>4s} {'st':>2s} {'before':>13s} {'float fit':>13s} "
-          f"{'as specified':>13s} {'G shift sh':>13s} {'measured':>8s}")
+          f"{'bit-exact':>13s} {'draft sh+15':>13s} {'measured':>8s}")
     for row in rows:
         measured = f"{row['fixed_measured']:8.1f}" if "fixed_measured" in row else f"{'-':>8s}"
         print(f"{row['case']:22s} {row['threshold']:4d} {row['occupied']:4d} {row['status']:2d} "
-              f"{db(row['before'])} {db(row['float'])} {db(row['written'])} {db(row['fixed'])} "
+              f"{db(row['before'])} {db(row['float'])} {db(row['fixed'])} {db(row['draft'])} "
               f"{measured}")
 
     print()
     print("Estimates against the float reference, units of 2^-15")
     print(f"{'case':22s} {'bias':>16s} {'rms diff':>8s} {'float rms':>9s} {'largest':>8s} "
-          f"{'bias, truncating':>18s} {'tap err':>8s} {'max tap':>8s} {'max tap spec':>12s}")
+          f"{'bias, truncating':>18s} {'tap err':>8s} {'max tap':>8s} {'max tap draft':>13s}")
     for row in rows:
         if "b_bias" not in row:
             print(f"{row['case']:22s} no pair occupied in both estimators")
@@ -250,11 +250,11 @@ def main():
         bias, trunc = row["b_bias"], row["b_bias_truncated"]
         tap_error = f"{row['tap_error']:8.5f}" if "tap_error" in row else f"{'-':>8s}"
         largest_tap = f"{row['largest_tap']:8.5f}" if "largest_tap" in row else f"{'-':>8s}"
-        largest_spec = (f"{row['largest_tap_written']:12.2e}" if "largest_tap_written" in row
-                        else f"{'-':>12s}")
+        largest_draft = (f"{row['largest_tap_draft']:13.2e}" if "largest_tap_draft" in row
+                         else f"{'-':>13s}")
         print(f"{row['case']:22s} {bias.real:+7.2f}{bias.imag:+7.2f}j {row['b_rms']:8.1f} "
               f"{row['b_float_rms']:9.1f} {row['b_largest']:8.0f} "
-              f"{trunc.real:+8.1f}{trunc.imag:+8.1f}j {tap_error} {largest_tap} {largest_spec}")
+              f"{trunc.real:+8.1f}{trunc.imag:+8.1f}j {tap_error} {largest_tap} {largest_draft}")
     print()
     print("R(0) of the fit: " + ", ".join(f"{row['case']} {row['r0']}" for row in rows))
     print("clipped samples: " + ", ".join(f"{row['case']} {row['clipped']}" for row in rows))

@@ -18,9 +18,9 @@ The channel side: window(samples) -> fft256(points) -> pair_products(bins) ->
 scaled(products, n), or frame_products(samples, n) for all four, and
 accumulate(sums, count, q, pass_kind) with pass_kind "clear", "halve" or "add".
 
-G_EXTRA_SHIFT is the extra normalization shift of G over R. The specification
-gives 15, which leaves the taps 2^15 too small (Sorgue-IQE reference model,
-section Findings), and g_extra_shift=0 gives the corrected fit.
+G_EXTRA_SHIFT is the normalization shift of G beyond that of R, 0 as specified.
+g_extra_shift=15 gives the earlier draft's normalization, sh + 15, which left
+the taps 2^15 too small (Sorgue-IQE reference model, section Findings).
 """
 
 import math
@@ -29,7 +29,8 @@ from dataclasses import dataclass, field
 TAPS = 12
 TAP_DELAY = 6
 NO_ESTIMATE = -2048
-G_EXTRA_SHIFT = 15
+G_EXTRA_SHIFT = 0
+EARLIER_DRAFT_G_SHIFT = 15
 
 
 # Integer operators

@@ -22,25 +22,26 @@ def result_key(result):
 for n in (2, 4, 6):
     q = model.frame_products(samples, n)
     threshold = 30 >> (n - 2)
-    for g_extra_shift in (model.G_EXTRA_SHIFT, 0):
-        sums, count = model.accumulate(None, 0, q, "clear")
-        seen = {}
-        for frame_index in range(1, 3 << n):
-            if count >= 1 << n:
-                pairs = model.solver_pairs(sums, count)
-                if checks.broken and count == (1 << n) + 1:
-                    pk, pm, cr, ci, c = pairs[20]
-                    pairs[20] = (pk, pm, cr + count * 400, ci, c)
-                seen.setdefault(result_key(model.solve_channel(pairs, n, threshold,
-                                                               g_extra_shift=g_extra_shift)), []).append(count)
-            sums, count = model.accumulate(sums, count, q, model.pass_kind(count, n, False))
-        counts = sorted({c for group in seen.values() for c in group})
-        reference = model.solve_channel(model.solver_pairs(
-            [tuple((1 << n) * v for v in entry) for entry in q], 1 << n), n, threshold,
-            g_extra_shift=g_extra_shift)
-        checks.expect(len(seen) == 1 and result_key(reference) in seen,
-                      f"n = {n}, G shift {g_extra_shift}: counts {counts[0]} to {counts[-1]} across "
-                      f"halve passes give one result ({reference.occupied_count} pairs, "
-                      f"status {reference.status})")
+    sums, count = model.accumulate(None, 0, q, "clear")
+    seen = {}
+    for frame_index in range(1, 3 << n):
+        if count >= 1 << n:
+            pairs = model.solver_pairs(sums, count)
+            if checks.broken and count == (1 << n) + 1:
+                pk, pm, cr, ci, c = pairs[20]
+                pairs[20] = (pk, pm, cr + count * 400, ci, c)
+            seen.setdefault(result_key(model.solve_channel(pairs, n, threshold)), []).append(count)
+        sums, count = model.accumulate(sums, count, q, model.pass_kind(count, n, False))
+    counts = sorted({c for group in seen.values() for c in group})
+    reference = model.solve_channel(model.solver_pairs(
+        [tuple((1 << n) * v for v in entry) for entry in q], 1 << n), n, threshold)
+    nonzero = sum(1 for word in reference.packet[1:] if word)
+    checks.expect(len(seen) == 1 and result_key(reference) in seen,
+                  f"n = {n}: counts {counts[0]} to {counts[-1]} across halve passes give one "
+                  f"result ({reference.occupied_count} pairs, status {reference.status})")
+
+    # Check that the invariance covers a real fit
+    checks.expect(reference.status == 0 and nonzero == model.TAPS,
+                  f"n = {n}: the fit sends {nonzero} nonzero tap words of {model.TAPS}")
 
 checks.finish()

@@ -26,7 +26,7 @@ def random_system(occupied, smooth, one_sided=False):
         if one_sided:
             weights[k] = (weights[k][0], weights[k][0] >> 10)
     R, G = model.normal_equations(occupied, gain, phase, weights)
-    return model.normalize(R, G, 0)
+    return model.normalize(R, G)
 
 
 def toeplitz(r):
