@@ -101,6 +101,9 @@ def cshift(a, s):
 # Constant tables
 
 def _round_away(x):
+    # Snap to 9 decimals first, so that an exact tie such as 32767 * 0.5 at
+    # m = 64 of the window is not lost to the error of cos(pi / 2)
+    x = round(x, 9)
     return int(math.floor(abs(x) + 0.5)) * (1 if x >= 0 else -1)
 
 
