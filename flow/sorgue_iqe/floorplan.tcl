@@ -18,7 +18,10 @@ proc snap_down {value step} {
 }
 
 # Margins
+# The bottom band holds the sample registers under their partitions' pins and must be tall enough for a VDD and a
+# VSS strap of TopMetal2 to feed its rails.
 set edge 20.0
+set bottom_band 40.0
 set gap 50.0
 set band 50.0
 set memory_clearance 26.0
@@ -27,7 +30,7 @@ set region_least [expr {$memory_width + 2 * $memory_clearance}]
 # Outline: the bounding box less its upper-right quadrant
 # The region beside channel 3 is half a partition wide, and never narrower than a memory with its clearance.
 set left [snap_down $edge 0.48]
-set bottom [snap_down $edge 0.42]
+set bottom [snap_down $bottom_band 0.42]
 set region_width [snap_up [expr {max($channel_width / 2, $region_least)}] 0.48]
 set column [snap_down [expr {$channel_width + $gap}] 0.48]
 set half_width [expr {$left + $column + $region_width}]
@@ -35,7 +38,7 @@ set half_height [snap_up [expr {$bottom + $channel_height + $band}] 0.42]
 set width [expr {2 * $half_width}]
 set height [expr {2 * $half_height}]
 set die [list 0 0 $width 0 $width $half_height $half_width $half_height $half_width $height 0 $height]
-set inset 3.84
+set inset 0.0
 set core [list $inset $inset [expr {$width - $inset}] $inset [expr {$width - $inset}] [expr {$half_height - $inset}] \
   [expr {$half_width - $inset}] [expr {$half_height - $inset}] [expr {$half_width - $inset}] [expr {$height - $inset}] \
   $inset [expr {$height - $inset}]]
@@ -85,7 +88,53 @@ foreach inst [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x48_
 
 # Keep rows off the blocks' edges
 set halo 5.0
-cut_rows -halo_width_x $halo -halo_width_y $halo
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
+
+# Sample registers at the partitions' pins
+# The top level registers each channel's samples before the channel does. Each register sits in the row next to the
+# partition pin that it drives, with room for its scan twin, so that only the wire from the edge is long.
+proc place_at_pins {inst_name patterns row_y} {
+  set block_db [ord::get_db_block]
+  set registers {}
+  foreach iterm [[$block_db findInst $inst_name] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set matches [lmap pattern $patterns {string match $pattern $pin}]
+    if {1 ni $matches || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      set register [$driver getInst]
+      if {[$driver isOutputSignal] && [dict exists $::scan_twins [[$register getMaster] getName]]} {
+        lappend registers [list [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]] $register]
+      }
+    }
+  }
+  # Fill up to three rows outwards from the partition, each register in the first row with room under its pin
+  set row_ends {0 0 0}
+  foreach entry [lsort -real -index 0 $registers] {
+    lassign $entry pin_x register
+    set twin [[ord::get_db] findMaster [dict get $::scan_twins [[$register getMaster] getName]]]
+    set width [ord::dbu_to_microns [$twin getWidth]]
+    set x [expr {round(($pin_x - $width / 2) / 0.48) * 0.48}]
+    set row [lsearch -exact [lmap row_end $row_ends {expr {$row_end <= $x}}] 1]
+    if {$row < 0} {
+      set row [lsearch -exact $row_ends [tcl::mathfunc::min {*}$row_ends]]
+      set x [lindex $row_ends $row]
+    }
+    lset row_ends $row [expr {$x + $width}]
+    set y [expr {$row_y - $row * 3.78}]
+    $register setOrient [expr {round($y / 3.78) % 2 ? "MX" : "R0"}]
+    $register setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $register setPlacementStatus FIRM
+  }
+  puts "floorplan: [llength $registers] sample registers at the pins of $inst_name"
+}
+
+set row_height 3.78
+set below_bottom [expr {floor(($bottom - $halo) / $row_height - 1) * $row_height}]
+set below_upper [expr {floor(($upper - $halo) / $row_height - 1) * $row_height}]
+foreach {name row_y} [list u_channel0 $below_bottom u_channel1 $below_bottom u_channel2 $below_bottom \
+  u_channel3 $below_upper] {
+  place_at_pins $name {rx_i* rx_q* rx_valid} $row_y
+}
 
 # Pins beside their partition's own
 # A group of top-level pins goes on the bottom edge under the span of the named partition pins.
@@ -119,11 +168,9 @@ foreach index {0 1 2 3} {
   set high [expr {$low + 15}]
   set names [concat [bits rx_i $low $high] [bits rx_q $low $high] [bits rx_valid $index $index] \
     [bits scan_in $low $high] [bits scan_out $low $high]]
-  set group [get_ports $names]
-  # Channel 3 takes the pins under channel 0, whose span is the same, and its wires go up over channel 0
   set under [expr {$index == 3 ? 0 : $index}]
   lassign [pin_span u_channel$under $sample_pins] start end
-  set_io_pin_constraint -pin_names $group -region bottom:[expr {$start - 40}]-[expr {$end + 40}]
+  set_io_pin_constraint -pin_names [get_ports $names] -region bottom:[expr {$start - 40}]-[expr {$end + 40}]
 }
 
 # Bring the shared test and sample pins and the top level's own chains to the bottom edge near the region
@@ -148,3 +195,57 @@ foreach port $tap_ports {
 
 # Power grid and supply taps
 source flow/$block/pdn.tcl
+
+# Move channel 3's sample and scan pins onto TopMetal1
+# Their pins lie under channel 0, whose span is the same, and their wires run straight up over channel 0 to the channel
+# below channel 3. Each goes on a TopMetal1 track that no strap of either level takes over channel 0.
+set channel0 [$top_block findInst u_channel0]
+lassign [$channel0 getLocation] channel0_x channel0_y
+set occupied {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$top_block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box yMax] > $channel0_y} {
+        lappend occupied [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+foreach {start end} [concat {*}$straps] {
+  lappend occupied [list [expr {$channel0_x + [ord::microns_to_dbu $start]}] [expr {$channel0_x + [ord::microns_to_dbu $end]}]]
+}
+set names [concat [bits rx_i 48 63] [bits rx_q 48 63] [bits rx_valid 3 3] [bits scan_in 48 63] [bits scan_out 48 63]]
+set clearance [ord::microns_to_dbu 2.46]
+set free_tracks {}
+set channel0_right [[[$top_block findInst u_channel0] getBBox] xMax]
+for {set x [ord::microns_to_dbu 1.64]} {$x < $channel0_right} {incr x [ord::microns_to_dbu 3.28]} {
+  set free 1
+  foreach span $occupied {
+    if {$x + $clearance > [lindex $span 0] && $x - $clearance < [lindex $span 1]} {
+      set free 0
+      break
+    }
+  }
+  if {$free && $x > $channel0_x} {
+    lappend free_tracks $x
+  }
+}
+
+# Use every other free track, centred under channel 0's own sample pins, to leave the router room
+lassign [pin_span u_channel0 $sample_pins] start end
+set centre [ord::microns_to_dbu [expr {($start + $end) / 2}]]
+set nearest 0
+foreach x $free_tracks {
+  if {abs($x - $centre) < abs([lindex $free_tracks $nearest] - $centre)} {
+    set nearest [lsearch $free_tracks $x]
+  }
+}
+set first [expr {max(0, min($nearest - [llength $names], [llength $free_tracks] - 2 * [llength $names]))}]
+set index $first
+foreach name $names {
+  set x [lindex $free_tracks $index]
+  place_pin -pin_name $name -layer TopMetal1 -location [list [ord::dbu_to_microns $x] 1.64] -pin_size {1.64 3.28}
+  incr index 2
+}
+puts "floorplan: channel 3's [llength $names] sample and scan pins on TopMetal1 from\
+  [ord::dbu_to_microns [lindex $free_tracks $first]] to [ord::dbu_to_microns $x] um"

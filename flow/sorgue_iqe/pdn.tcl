@@ -9,25 +9,7 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Top grid: rails in the top rows, TopMetal1 up, TopMetal2 across the whole outline
-# TopMetal2 straps are 15 um wide and VDD and VSS alternate every 30 um, so they keep three times the 5 um that lines
-# over 5 um wide need where they run side by side.
-set tm1_width 8.0
-set tm1_pitch 45.92
-set tm2_width 15.0
-set tm2_pitch 60.0
-define_pdn_grid -name top
-add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset 10.0 \
-  -spacing [expr {$tm1_pitch / 2 - $tm1_width}]
-add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset 10.0 \
-  -spacing [expr {$tm2_pitch / 2 - $tm2_width}] -extend_to_boundary
-
-# A rail carries microamperes, so two columns of cuts join it to TopMetal1 and leave the tracks under the strap free
-add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 2
-add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
-
-# Partitions: join their TopMetal1 supply pins from TopMetal2, and lay the top's own TopMetal1 in the gaps they leave
+# Find the partition's TopMetal1 straps
 set channel [[ord::get_db] findMaster iqe_channel]
 set channel_width [ord::dbu_to_microns [$channel getWidth]]
 set straps {}
@@ -49,7 +31,7 @@ set straps [lsort -unique -real -index 0 $straps]
 set vdd_starts [lsort -unique -real $vdd_starts]
 set pair_pitch [expr {[lindex $vdd_starts 1] - [lindex $vdd_starts 0]}]
 
-# The widest free gap between the partition's straps repeats at the pitch of its VDD straps
+# The widest free gap between them repeats at the pitch of their VDD straps
 set gaps {}
 set previous_end 0
 foreach strap $straps {
@@ -60,26 +42,50 @@ foreach strap $straps {
 set widest [tcl::mathfunc::max {*}[lmap gap $gaps {lindex $gap 0}]]
 foreach gap $gaps {
   if {[lindex $gap 0] > 0.99 * $widest} {
-    set gap_start [lindex $gap 1]
+    set gap_centre [expr {[lindex $gap 1] + $widest / 2}]
     break
   }
 }
-set pair_spacing 6.0
-set gap_centre [expr {$gap_start + $widest / 2}]
 puts "pdn: partition straps at a pitch of $pair_pitch um, free gaps of $widest um"
 
-# An offset places the centre of a grid's first strap
-set pair_offset [expr {fmod($gap_centre - ($tm1_width + $pair_spacing) / 2, $pair_pitch)}]
-define_pdn_grid -name channel_r0 -macro -cells iqe_channel -orient R0 -grid_over_boundary
-add_pdn_stripe -grid channel_r0 -layer TopMetal1 -width $tm1_width -pitch $pair_pitch -offset $pair_offset \
-  -spacing $pair_spacing -starts_with GROUND
+# Top TopMetal1: a VSS and VDD pair in the middle of each of those gaps, at the partition's pitch
+# The pairs continue at the same places over the channels and the region, so that TopMetal1 tracks between them run
+# free from one edge of a partition to the other. An offset places the centre of a grid's first strap.
+set tm1_width 12.0
+set tm1_spacing 6.0
+set first_strap [expr {$gap_centre - ($tm1_width + $tm1_spacing) / 2}]
+set top_block [ord::get_db_block]
+lassign [[$top_block findInst u_channel0] getLocation] channel0_x channel0_y
+set core_left [[$top_block getCoreArea] xMin]
+set core_offset [expr {fmod([ord::dbu_to_microns [expr {$channel0_x - $core_left}]] + $first_strap, $pair_pitch)}]
+
+# Top grid: rails in the top rows, TopMetal1 up, TopMetal2 across the whole outline
+# TopMetal2 straps are 15 um wide and VDD and VSS alternate every 30 um, so they keep three times the 5 um that lines
+# over 5 um wide need where they run side by side.
+set tm2_width 15.0
+set tm2_pitch 60.0
+define_pdn_grid -name top
+add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -pitch $pair_pitch -offset $core_offset \
+  -spacing $tm1_spacing -starts_with GROUND
+add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset 10.0 \
+  -spacing [expr {$tm2_pitch / 2 - $tm2_width}] -extend_to_boundary
+
+# A rail carries microamperes, so two columns of cuts join it to TopMetal1 and leave the tracks under the strap free
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 2
+add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+# Partitions: their TopMetal1 supply pins joined from TopMetal2, and the top's pairs in their gaps
+define_pdn_grid -name channel_r0 -macro -cells iqe_channel -orient R0 -grid_over_boundary -halo 0
+add_pdn_stripe -grid channel_r0 -layer TopMetal1 -width $tm1_width -pitch $pair_pitch \
+  -offset [expr {fmod($first_strap, $pair_pitch)}] -spacing $tm1_spacing -starts_with GROUND
 add_pdn_connect -grid channel_r0 -layers {TopMetal1 TopMetal2}
 
 # Mirror the gaps for the partitions placed MY
-set mirrored_offset [expr {fmod($channel_width - $gap_centre - ($tm1_width + $pair_spacing) / 2, $pair_pitch)}]
-define_pdn_grid -name channel_my -macro -cells iqe_channel -orient MY -grid_over_boundary
-add_pdn_stripe -grid channel_my -layer TopMetal1 -width $tm1_width -pitch $pair_pitch -offset $mirrored_offset \
-  -spacing $pair_spacing -starts_with GROUND
+set mirrored_first [expr {$channel_width - $gap_centre - ($tm1_width + $tm1_spacing) / 2}]
+define_pdn_grid -name channel_my -macro -cells iqe_channel -orient MY -grid_over_boundary -halo 0
+add_pdn_stripe -grid channel_my -layer TopMetal1 -width $tm1_width -pitch $pair_pitch \
+  -offset [expr {fmod($mirrored_first, $pair_pitch)}] -spacing $tm1_spacing -starts_with GROUND
 add_pdn_connect -grid channel_my -layers {TopMetal1 TopMetal2}
 
 # Memories: Metal5 across their Metal4 supply pins, up to the top's TopMetal1
@@ -93,7 +99,6 @@ pdngen -dont_add_pins
 # Supply taps
 # Each rail enters at five TopMetal2 taps on the outer edges: the bottom at W/6, W/2 and 5W/6, the left at H/4 and
 # 3H/4. A tap is a pin on the rail's TopMetal2 strap that lies nearest the tap point.
-set top_block [ord::get_db_block]
 set die_box [$top_block getDieArea]
 set die_width [ord::dbu_to_microns [$die_box dx]]
 set die_height [ord::dbu_to_microns [$die_box dy]]

@@ -100,3 +100,11 @@ synth-top: $(TOP_BUILD)/synth/sorgue_iqe.v
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.odb
 place-top: $(TOP_BUILD)/place/place.odb
 picture-top: $(TOP_BUILD)/place/place.png
+
+# Global routing of the placed layout, for its congestion
+$(TOP_BUILD)/place/congestion.log: $(TOP_BUILD)/place/place.odb flow/sorgue_iqe/congestion.tcl
+	$(call run_pnr,flow/sorgue_iqe/congestion.tcl,$@,$(TOP_ENV))
+	@grep -E "GRT-9010|overflow|Total" $@ | tail -5
+
+.PHONY: congestion-top
+congestion-top: $(TOP_BUILD)/place/congestion.log
