@@ -90,51 +90,60 @@ foreach inst [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x48_
 set halo 5.0
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
 
-# Sample registers at the partitions' pins
-# The top level registers each channel's samples before the channel does. Each register sits in the row next to the
-# partition pin that it drives, with room for its scan twin, so that only the wire from the edge is long.
-proc place_at_pins {inst_name patterns row_y} {
-  set block_db [ord::get_db_block]
-  set registers {}
-  foreach iterm [[$block_db findInst $inst_name] getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    set matches [lmap pattern $patterns {string match $pattern $pin}]
-    if {1 ni $matches || [$iterm getNet] eq "NULL"} continue
-    foreach driver [[$iterm getNet] getITerms] {
-      set register [$driver getInst]
-      if {[$driver isOutputSignal] && [dict exists $::scan_twins [[$register getMaster] getName]]} {
-        lappend registers [list [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]] $register]
-      }
+# Cells in rows beside the pins they serve
+# Each cell goes in the first of three rows that has room at the x of its pin, with room for a scan twin where it
+# has one. Rows follow one another away from the pins, down or up by step.
+proc place_in_rows {entries row_y step} {
+  set row_ends {-1e9 -1e9 -1e9}
+  foreach entry [lsort -real -index 0 $entries] {
+    lassign $entry pin_x cell
+    set master [$cell getMaster]
+    if {[dict exists $::scan_twins [$master getName]]} {
+      set master [[ord::get_db] findMaster [dict get $::scan_twins [$master getName]]]
     }
-  }
-  # Fill up to three rows outwards from the partition, each register in the first row with room under its pin
-  set row_ends {0 0 0}
-  foreach entry [lsort -real -index 0 $registers] {
-    lassign $entry pin_x register
-    set twin [[ord::get_db] findMaster [dict get $::scan_twins [[$register getMaster] getName]]]
-    set width [ord::dbu_to_microns [$twin getWidth]]
-    set x [expr {round(($pin_x - $width / 2) / 0.48) * 0.48}]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set x [expr {max(0.0, round(($pin_x - $width / 2) / 0.48) * 0.48)}]
     set row [lsearch -exact [lmap row_end $row_ends {expr {$row_end <= $x}}] 1]
     if {$row < 0} {
       set row [lsearch -exact $row_ends [tcl::mathfunc::min {*}$row_ends]]
       set x [lindex $row_ends $row]
     }
     lset row_ends $row [expr {$x + $width}]
-    set y [expr {$row_y - $row * 3.78}]
-    $register setOrient [expr {round($y / 3.78) % 2 ? "MX" : "R0"}]
-    $register setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $register setPlacementStatus FIRM
+    set y [expr {$row_y + $step * $row * 3.78}]
+    $cell setOrient [expr {round($y / 3.78) % 2 ? "MX" : "R0"}]
+    $cell setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $cell setPlacementStatus FIRM
   }
-  puts "floorplan: [llength $registers] sample registers at the pins of $inst_name"
+}
+
+# Sample registers at the partitions' pins
+# The top level registers each channel's samples before the channel does, in the rows next to the partition pin
+# that each register drives, so that only the wire from the edge is long.
+proc registers_at_pins {inst_name patterns} {
+  set entries {}
+  foreach iterm [[[ord::get_db_block] findInst $inst_name] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set matches [lmap pattern $patterns {string match $pattern $pin}]
+    if {1 ni $matches || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [dict exists $::scan_twins [[[$driver getInst] getMaster] getName]]} {
+        lappend entries [list [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]] [$driver getInst]]
+      }
+    }
+  }
+  puts "floorplan: [llength $entries] sample registers at the pins of $inst_name"
+  return $entries
 }
 
 set row_height 3.78
 set below_bottom [expr {floor(($bottom - $halo) / $row_height - 1) * $row_height}]
 set below_upper [expr {floor(($upper - $halo) / $row_height - 1) * $row_height}]
-foreach {name row_y} [list u_channel0 $below_bottom u_channel1 $below_bottom u_channel2 $below_bottom \
-  u_channel3 $below_upper] {
-  place_at_pins $name {rx_i* rx_q* rx_valid} $row_y
+set band_registers {}
+foreach name {u_channel0 u_channel1 u_channel2} {
+  lappend band_registers {*}[registers_at_pins $name {rx_i* rx_q* rx_valid}]
 }
+place_in_rows $band_registers $below_bottom -1
+place_in_rows [registers_at_pins u_channel3 {rx_i* rx_q* rx_valid}] $below_upper -1
 
 # Pins beside their partition's own
 # A group of top-level pins goes on the bottom edge under the span of the named partition pins.
@@ -249,3 +258,19 @@ foreach name $names {
 }
 puts "floorplan: channel 3's [llength $names] sample and scan pins on TopMetal1 from\
   [ord::dbu_to_microns [lindex $free_tracks $first]] to [ord::dbu_to_microns $x] um"
+
+# Buffer every port, and set the buffers of the bottom edge in the first rows above their pins
+buffer_ports
+set buffers {}
+foreach bterm [$top_block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if {!$found || $pin_y > [ord::microns_to_dbu 5.0]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [list [ord::dbu_to_microns $pin_x] [$iterm getInst]]
+    }
+  }
+}
+place_in_rows $buffers 0.0 1
+puts "floorplan: [llength $buffers] port buffers above their pins on the bottom edge"

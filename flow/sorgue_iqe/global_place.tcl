@@ -5,9 +5,6 @@ source flow/$block/place.tcl
 open_stage $build/scan/scan.odb
 file mkdir $build/global
 
-# Buffer the ports, so that each port that switches drives or loads one cell
-buffer_ports
-
 # Place without timing, to find where the flops lie
 global_placement -density $place_density -skip_io
 

@@ -28,7 +28,7 @@ $(TOP_BUILD)/partition/iqe_channel_slow.lib $(TOP_BUILD)/partition/iqe_channel_f
 
 # The partition enters synthesis and layout as a library cell, by its views
 sorgue_iqe_TOP := sorgue_iqe
-sorgue_iqe_FILELISTS ?= rtl/common/files.f rtl/top/files.f
+sorgue_iqe_FILELISTS ?= rtl/common/files.f rtl/top/solver_files.f rtl/top/files.f
 sorgue_iqe_SDC_FUNC := constraints/sorgue_iqe/func.sdc
 sorgue_iqe_SDC_SHIFT := constraints/sorgue_iqe/shift.sdc
 sorgue_iqe_SDC := $(sorgue_iqe_SDC_FUNC) $(sorgue_iqe_SDC_SHIFT)
