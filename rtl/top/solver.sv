@@ -1,7 +1,5 @@
 // Solver
-module solver #(
-  parameter int G_EXTRA_SHIFT = 15
-) (
+module solver (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        solver_enable,
@@ -52,11 +50,7 @@ module solver #(
   typedef enum logic [4:0] {
     IDLE,
     EST_WAIT,
-    EST_LIMIT_HIGH,
-    EST_LIMIT_LOW,
-    EST_DECIDE,
     EST_DIVIDE,
-    EST_STORE,
     FIT_START,
     LOOP_ENTER,
     LOOP_RUN,
@@ -102,6 +96,8 @@ module solver #(
     A_COEF_RE,
     A_COEF_IM,
     A_POWER,
+    A_SUM,
+    A_DIFFERENCE,
     A_COUNT_HIGH,
     A_COUNT
   } a_source_t;
@@ -111,6 +107,7 @@ module solver #(
     B_TRIG,
     B_GAIN,
     B_PHASE,
+    B_GAIN_PHASE,
     B_VRE,
     B_VIM,
     B_COEF_RE,
@@ -121,18 +118,14 @@ module solver #(
   } b_source_t;
 
   // Values that an accumulator starts from or adds
-  localparam logic [3:0] X_ZERO        = 4'd0;
-  localparam logic [3:0] X_URE_23      = 4'd1;
-  localparam logic [3:0] X_UIM_23      = 4'd2;
-  localparam logic [3:0] X_URE_20      = 4'd3;
-  localparam logic [3:0] X_UIM_20      = 4'd4;
-  localparam logic [3:0] X_URE_G       = 4'd5;
-  localparam logic [3:0] X_UIM_G       = 4'd6;
-  localparam logic [3:0] X_ERROR      = 4'd7;
-  localparam logic [3:0] X_HALF_23     = 4'd8;
-  localparam logic [3:0] X_SUM         = 4'd9;
-  localparam logic [3:0] X_ROUND_R     = 4'd10;
-  localparam logic [3:0] X_ROUND_G     = 4'd11;
+  localparam logic [3:0] X_ZERO    = 4'd0;
+  localparam logic [3:0] X_URE_23  = 4'd1;
+  localparam logic [3:0] X_UIM_23  = 4'd2;
+  localparam logic [3:0] X_URE_20  = 4'd3;
+  localparam logic [3:0] X_UIM_20  = 4'd4;
+  localparam logic [3:0] X_ERROR   = 4'd5;
+  localparam logic [3:0] X_HALF_23 = 4'd6;
+  localparam logic [3:0] X_SUM     = 4'd7;
 
   // Divider uses
   localparam logic [2:0] D_GAIN   = 3'd0;
@@ -142,10 +135,12 @@ module solver #(
   localparam logic [2:0] D_KAPPA  = 3'd4;
   localparam logic [2:0] D_MU     = 3'd5;
 
-  // Read destinations
-  localparam logic [1:0] T_NONE = 2'd0;
-  localparam logic [1:0] T_UN   = 2'd1;
-  localparam logic [1:0] T_VN   = 2'd2;
+  // Read destinations: bit 2 a read, bit 1 into V rather than U, bit 0 a weight word
+  localparam logic [2:0] T_NONE      = 3'd0;
+  localparam logic [2:0] T_U         = 3'd4;
+  localparam logic [2:0] T_V         = 3'd6;
+  localparam logic [2:0] T_U_WEIGHTS = 3'd5;
+  localparam logic [2:0] T_V_WEIGHTS = 3'd7;
 
   state_t    state;
   kind_t     kind;
@@ -175,10 +170,14 @@ module solver #(
   logic signed [31:0] cr_q;
   logic signed [31:0] ci_q;
   logic [11:0]        count_q;
-  logic [32:0]        sum_q;
+  logic [32:0]        sum;
   logic [6:0]         pair_q;
+  logic [6:0]         captured_pair;
   logic               pair_ready;
+  logic [1:0]         limit_step;
+  logic               pair_decided;
   logic               occupied;
+  logic               occupied_q;
 
   // Divider
   logic               divide_start;
@@ -188,6 +187,9 @@ module solver #(
   logic [32:0]        divide_denominator;
   logic [1:0]         divide_length;
   logic               divide_done;
+  logic               divide_ready;
+  logic               divide_available;
+  logic               divide_consume;
   logic [25:0]        quotient;
   logic               numerator_negative;
   logic signed [54:0] divide_value;
@@ -207,6 +209,7 @@ module solver #(
   logic               mac_subtract;
   logic               mac_load;
   logic               mac_add_external;
+  logic               mac_dual;
   logic [3:0]         mac_tag;
   logic [3:0]         mac_tag_now;
   logic signed [53:0] mac_external;
@@ -218,18 +221,22 @@ module solver #(
   logic signed [24:0] operand_b;
 
   // Working operands
-  logic [47:0]        un;
-  logic [47:0]        vn;
   logic [47:0]        xn;
-  logic               un_valid;
-  logic               vn_valid;
+  logic [23:0]        xn_half;
+  logic               u_ready;
+  logic               v_ready;
   logic               xn_valid;
+  logic               u_now;
+  logic               v_now;
+  logic signed [25:0] read_re;
+  logic signed [25:0] read_im;
   logic signed [25:0] u_re;
   logic signed [25:0] u_im;
   logic signed [25:0] v_re;
   logic signed [25:0] v_im;
   logic signed [11:0] gain_q;
   logic signed [11:0] phase_q;
+  logic signed [12:0] gain_phase_q;
   logic signed [23:0] coef_re;
   logic signed [23:0] coef_im;
   logic signed [23:0] error_q;
@@ -252,48 +259,49 @@ module solver #(
   logic signed [15:0] trig_value;
 
   // Memory ports
-  logic               want_un;
-  logic               want_vn;
+  logic               want_u;
+  logic               want_v;
   logic               want_xn;
   logic               want_write;
   logic [7:0]         write_addr_q;
   logic               tap_free;
   logic               est_free;
-  logic [1:0]         tap_tag;
-  logic [1:0]         tap_tag_1;
-  logic [1:0]         tap_tag_2;
+  logic               fit_loop;
+  logic [2:0]         tap_tag;
+  logic [2:0]         tap_tag_1;
+  logic [2:0]         tap_tag_2;
   logic               est_tag_1;
   logic               est_tag_2;
   logic               start_slot;
   logic               start_ok;
   logic signed [7:0]  fetch_slot;
-  logic               need_un;
-  logic               need_vn;
-  logic               need_xn;
-  logic [7:0]         un_addr;
-  logic [7:0]         vn_addr;
+  logic               need_u_fetch;
+  logic               need_v_fetch;
+  logic               need_x_fetch;
+  logic [7:0]         u_addr;
+  logic [7:0]         v_addr;
   logic [7:0]         xn_addr;
-  logic               post_un;
-  logic               post_vn;
+  logic               post_u;
+  logic               post_v;
   logic               post_write;
   logic               post_xn;
   logic               fsm_tap_post;
   logic               fsm_tap_write;
   logic [7:0]         fsm_tap_addr;
   logic               fsm_est_post;
+  logic [7:0]         fsm_est_addr;
 
   // Normalizer
   logic signed [6:0]  norm_shift;
-  logic signed [60:0] norm_wide;
-  logic signed [60:0] norm_shifted;
+  logic               norm_round;
+  logic signed [61:0] norm_wide;
+  logic signed [61:0] norm_shifted;
+  logic signed [60:0] norm_half;
+  logic signed [60:0] norm_rounded;
   logic [5:0]         norm_amount;
   logic signed [23:0] norm_value;
   logic signed [23:0] loaded_value;
   logic [5:0]         bit_length;
-  logic signed [6:0]  shift_r;
-  logic signed [6:0]  shift_g;
-  logic signed [6:0]  round_shift;
-  logic signed [53:0] round_constant;
 
   // Packet
   logic [3:0]         word_index;
@@ -354,7 +362,7 @@ module solver #(
   always_comb begin
     divide_value       = '0;
     divide_numerator   = '0;
-    divide_denominator = sum_q;
+    divide_denominator = sum;
     divide_length      = 2'd0;
     case (divide_use)
       D_GAIN: begin
@@ -419,18 +427,21 @@ module solver #(
     weight_value = quotient[23] ? 24'h7fffff : quotient[23:0];
   end
 
-  // Normalize an accumulator: shift right by -7 to 39 and saturate to 24 bits
-  assign norm_wide    = 61'(read_value) <<< 7;
+  // Normalize an accumulator: shift right by -7 to 24, round when asked, and saturate to 24 bits.
+  // The shift stops one place short, so that rounding is an increment and a halving.
+  assign norm_wide    = 62'(read_value) <<< 8;
   assign norm_amount  = 6'(norm_shift + 7'sd7);
   assign norm_shifted = norm_wide >>> norm_amount;
+  assign norm_half    = norm_shifted[61:1];
+  assign norm_rounded = norm_half + 61'(norm_round && norm_shifted[0]);
 
   always_comb begin
-    if (norm_shifted > 61'sd8388607) begin
+    if (norm_rounded > 61'sd8388607) begin
       norm_value = 24'sh7fffff;
-    end else if (norm_shifted < -61'sd8388608) begin
+    end else if (norm_rounded < -61'sd8388608) begin
       norm_value = -24'sh800000;
     end else begin
-      norm_value = norm_shifted[23:0];
+      norm_value = norm_rounded[23:0];
     end
   end
 
@@ -447,25 +458,16 @@ module solver #(
     end
   end
 
-  assign shift_r        = scale;
-  assign shift_g        = scale + 7'(G_EXTRA_SHIFT);
-  assign round_shift    = (mac_tag_now == X_ROUND_G) ? shift_g : shift_r;
-  assign round_constant = (round_shift > 7'sd0) ? (54'sd1 <<< (round_shift - 7'sd1)) : 54'sd0;
-
   // Accumulator start values
   always_comb begin
     case (mac_tag_now)
-      X_URE_23:  mac_external = (54'(u_re) <<< 23) | 54'sd4194304;
-      X_UIM_23:  mac_external = (54'(u_im) <<< 23) | 54'sd4194304;
-      X_URE_20:  mac_external = (54'(u_re) <<< 20) | 54'sd524288;
-      X_UIM_20:  mac_external = (54'(u_im) <<< 20) | 54'sd524288;
-      X_URE_G:   mac_external = 54'(u_re) <<< 23;
-      X_UIM_G:   mac_external = 54'(u_im) <<< 23;
+      X_URE_23:  mac_external = 54'(u_re) <<< 23;
+      X_UIM_23:  mac_external = 54'(u_im) <<< 23;
+      X_URE_20:  mac_external = 54'(u_re) <<< 20;
+      X_UIM_20:  mac_external = 54'(u_im) <<< 20;
       X_ERROR:   mac_external = (54'(error_q) <<< 23) | 54'sd4194303;
       X_HALF_23: mac_external = 54'sd4194304;
-      X_SUM:     mac_external = {21'd0, sum_q};
-      X_ROUND_R: mac_external = round_constant;
-      X_ROUND_G: mac_external = round_constant;
+      X_SUM:     mac_external = {21'd0, sum};
       default:   mac_external = '0;
     endcase
   end
@@ -481,6 +483,8 @@ module solver #(
       A_COEF_RE:    operand_a = 26'(coef_re);
       A_COEF_IM:    operand_a = 26'(coef_im);
       A_POWER:      operand_a = read_value[48:23];
+      A_SUM:        operand_a = v_re + product_rounded;
+      A_DIFFERENCE: operand_a = v_im - v_re;
       A_COUNT_HIGH: operand_a = {2'd0, count_q, 12'd0};
       A_COUNT:      operand_a = {14'd0, count_q};
       default:      operand_a = '0;
@@ -489,6 +493,7 @@ module solver #(
       B_TRIG:       operand_b = 25'(trig_value);
       B_GAIN:       operand_b = 25'(gain_q);
       B_PHASE:      operand_b = 25'(phase_q);
+      B_GAIN_PHASE: operand_b = 25'(gain_phase_q);
       B_VRE:        operand_b = v_re[24:0];
       B_VIM:        operand_b = v_im[24:0];
       B_COEF_RE:    operand_b = 25'(coef_re);
@@ -510,6 +515,7 @@ module solver #(
     .subtract        (mac_subtract),
     .load            (mac_load),
     .add_external    (mac_add_external),
+    .dual            (mac_dual),
     .tag             (mac_tag),
     .tag_now         (mac_tag_now),
     .external        (mac_external),
@@ -546,7 +552,7 @@ module solver #(
 
   function automatic logic [2:0] final_cycle(kind_t loop_kind);
     case (loop_kind)
-      K_GPASS: final_cycle = 3'd5;
+      K_GPASS: final_cycle = 3'd4;
       K_RPASS: final_cycle = 3'd3;
       default: final_cycle = 3'd4;
     endcase
@@ -590,11 +596,12 @@ module solver #(
     end
   endfunction
 
-  assign cycle_last = final_cycle(kind);
-  assign fetch_slot = start_slot ? slot + 8'sd2 : slot + 8'sd1;
-  assign need_un    = need_u(kind, fetch_slot, slot_last, order);
-  assign need_vn    = need_v(kind, fetch_slot, slot_last);
-  assign need_xn    = need_x(kind, fetch_slot, slot_last);
+  assign cycle_last   = final_cycle(kind);
+  assign fit_loop     = (kind == K_GPASS) || (kind == K_RPASS);
+  assign fetch_slot   = start_slot ? slot + 8'sd2 : slot + 8'sd1;
+  assign need_u_fetch = need_u(kind, fetch_slot, slot_last, order);
+  assign need_v_fetch = need_v(kind, fetch_slot, slot_last);
+  assign need_x_fetch = need_x(kind, fetch_slot, slot_last);
 
   // Addresses of the operands read ahead
   always_comb begin
@@ -603,28 +610,33 @@ module solver #(
     a_old = A_BASE + (bank ? A_BANK : 8'd0);
     s     = 8'(fetch_slot);
     case (kind)
-      K_GPASS, K_RPASS: un_addr = WEIGHT_BASE + s;
-      K_BETA:           un_addr = R_BASE + 8'(order) - s;
-      K_AUPD:           un_addr = a_old + s;
-      K_DELTA:          un_addr = fetch_slot[7] ? G_BASE + 8'(order) : R_BASE + 8'(order) - s;
-      default:          un_addr = X_BASE + s;
+      K_GPASS, K_RPASS: u_addr = WEIGHT_BASE + s;
+      K_BETA:           u_addr = R_BASE + 8'(order) - s;
+      K_AUPD:           u_addr = a_old + s;
+      K_DELTA:          u_addr = fetch_slot[7] ? G_BASE + 8'(order) : R_BASE + 8'(order) - s;
+      default:          u_addr = X_BASE + s;
     endcase
     case (kind)
-      K_DELTA: vn_addr = X_BASE + s;
-      K_BETA:  vn_addr = a_old + s;
-      default: vn_addr = a_old + 8'(order) - s;
+      K_DELTA: v_addr = X_BASE + s;
+      K_BETA:  v_addr = a_old + s;
+      default: v_addr = a_old + 8'(order) - s;
     endcase
     xn_addr = {channel, s[6:1]};
   end
 
-  // A slot starts when its operands have arrived and every access of the last one is done
+  // Reads land in U, or in V for the odd slots of a pass of two R, which alternate the two
+  assign u_now = u_ready || (tap_tag_2[2] && !tap_tag_2[1]);
+  assign v_now = v_ready || (tap_tag_2[2] && tap_tag_2[1]);
+
+  // A slot starts when its operands have arrived, one of them possibly at this very edge,
+  // and every access of the last slot is done
   always_comb begin
     logic signed [7:0] s;
     s        = slot + 8'sd1;
-    start_ok = (!need_u(kind, s, slot_last, order) || un_valid)
-             && (!need_v(kind, s, slot_last) || vn_valid)
+    start_ok = (!need_u(kind, s, slot_last, order) || ((kind == K_RPASS && s[0]) ? v_now : u_now))
+             && (!need_v(kind, s, slot_last) || v_now)
              && (!need_x(kind, s, slot_last) || xn_valid)
-             && !want_un && !want_vn && !want_xn && !want_write && tap_free && est_free;
+             && !want_u && !want_v && !want_xn && !want_write && tap_free && est_free;
   end
 
   assign start_slot = (state == LOOP_RUN) && (cycle == cycle_last) && (slot != slot_last) && start_ok;
@@ -641,10 +653,12 @@ module solver #(
     mac_subtract     = 1'b0;
     mac_load         = 1'b0;
     mac_add_external = 1'b0;
+    mac_dual         = 1'b0;
     mac_tag          = X_ZERO;
     trig_angle       = angle_1 + angle_step_1 + 8'd64;
     read_select      = 2'd0;
     norm_shift       = 7'sd23;
+    norm_round       = 1'b0;
     divide_use       = D_GAIN;
     divide_start     = 1'b0;
     fsm_tap_post     = 1'b0;
@@ -655,36 +669,45 @@ module solver #(
     first            = (slot == first_slot(kind));
     previous_pair    = ~slot[0];
 
+    fsm_est_addr     = {channel, pair_q[6:1]};
+
+    // Threshold times count, subtracted from the power sum as soon as a pair arrives
+    if (limit_step == 2'd0 && pair_ready) begin
+      mac_issue    = 1'b1;
+      a_source     = A_COUNT_HIGH;
+      b_source     = B_LIMIT_HIGH;
+      mac_load     = 1'b1;
+      mac_subtract = 1'b1;
+      mac_tag      = X_SUM;
+    end
+    if (limit_step == 2'd1) begin
+      mac_issue    = 1'b1;
+      a_source     = A_COUNT;
+      b_source     = B_LIMIT_LOW;
+      mac_subtract = 1'b1;
+    end
+
     case (state)
-      EST_LIMIT_HIGH: begin
-        mac_issue    = 1'b1;
-        a_source     = A_COUNT_HIGH;
-        b_source     = B_LIMIT_HIGH;
-        mac_load     = 1'b1;
-        mac_subtract = 1'b1;
-        mac_tag      = X_SUM;
-      end
-      EST_LIMIT_LOW: begin
-        mac_issue    = 1'b1;
-        a_source     = A_COUNT;
-        b_source     = B_LIMIT_LOW;
-        mac_subtract = 1'b1;
-      end
-      EST_DECIDE: begin
+      // An unoccupied pair is stored at once, an occupied one goes to the divider
+      EST_WAIT: begin
         divide_use   = D_GAIN;
-        divide_start = mac_idle && occupied;
+        divide_start = pair_decided && occupied_q;
+        fsm_tap_post = pair_decided && !occupied_q && !tap_req && !est_req;
+        fsm_tap_addr = WEIGHT_BASE + 8'(captured_pair);
+        fsm_est_post = fsm_tap_post && captured_pair[0];
+        fsm_est_addr = {channel, captured_pair[6:1]};
       end
       EST_DIVIDE: begin
         divide_use   = divide_use_q + 3'd1;
-        divide_start = divide_done && (divide_use_q != D_WM);
-      end
-      EST_STORE: begin
-        fsm_tap_post = (step == 4'd0) && tap_free && est_free;
-        fsm_est_post = (step == 4'd0) && tap_free && est_free && pair_q[0];
+        divide_start = divide_consume && (divide_use_q != D_WM);
+        fsm_tap_post = divide_consume && (divide_use_q == D_WM);
+        fsm_est_post = fsm_tap_post && pair_q[0];
       end
 
       LOOP_RUN: begin
         case (kind)
+          // G(i) += (g + jp)(Ar + jAi) in three products: Ar(g + p) to both parts,
+          // then -p(Ar + Ai) to the real and g(Ai - Ar) to the imaginary part
           K_GPASS: begin
             if (cycle == 3'd0) begin
               trig_angle = angle_1;
@@ -702,28 +725,24 @@ module solver #(
               end
               3'd2: begin
                 a_source   = A_ROUNDED;
-                b_source   = B_GAIN;
+                b_source   = B_GAIN_PHASE;
                 mac_target = 2'd2;
+                mac_dual   = 1'b1;
               end
               3'd3: begin
-                a_source     = A_ROUNDED;
+                a_source     = A_SUM;
                 b_source     = B_PHASE;
                 mac_target   = 2'd2;
                 mac_subtract = 1'b1;
               end
-              3'd4: begin
-                a_source   = A_VIM;
-                b_source   = B_GAIN;
-                mac_target = 2'd3;
-              end
               default: begin
-                a_source   = A_VRE;
-                b_source   = B_PHASE;
+                a_source   = A_DIFFERENCE;
+                b_source   = B_GAIN;
                 mac_target = 2'd3;
               end
             endcase
             mac_issue = acting;
-            mac_load  = first && (cycle != 3'd3) && (cycle != 3'd5);
+            mac_load  = first && (cycle <= 3'd2);
           end
 
           K_RPASS: begin
@@ -733,7 +752,11 @@ module solver #(
               3'd2: trig_angle = angle_2;
               default: trig_angle = angle_1 + angle_step_1 + 8'd64;
             endcase
-            a_source   = cycle[0] ? A_UIM : A_URE;
+            if (slot[0]) begin
+              a_source = cycle[0] ? A_VIM : A_VRE;
+            end else begin
+              a_source = cycle[0] ? A_UIM : A_URE;
+            end
             b_source   = B_TRIG;
             mac_target = cycle[1:0];
             mac_issue  = acting && (cycle != 3'd4);
@@ -771,7 +794,7 @@ module solver #(
               a_source  = A_ZERO;
               mac_issue = acting && !cycle[0] && (cycle != 3'd4);
               mac_load  = 1'b1;
-              mac_tag   = cycle[1] ? X_UIM_G : X_URE_G;
+              mac_tag   = cycle[1] ? X_UIM_23 : X_URE_23;
             end else begin
               mac_subtract = (cycle != 3'd1);
             end
@@ -807,6 +830,7 @@ module solver #(
               mac_tag    = cycle[1] ? X_UIM_20 : X_URE_20;
               norm_shift = 7'sd20;
             end
+            norm_round = 1'b1;
             read_select = {previous_pair, cycle == 3'd2};
           end
         endcase
@@ -815,23 +839,15 @@ module solver #(
       LOOP_DRAIN: begin
         read_select  = {slot[0], step == 4'd2};
         norm_shift   = (kind == K_AUPD) ? 7'sd23 : 7'sd20;
+        norm_round   = 1'b1;
         fsm_tap_post = (step == 4'd2) && tap_free;
         fsm_tap_addr = write_address(kind, slot, order, bank, channel);
       end
 
       PASS_END: begin
-        case (step)
-          4'd1, 4'd2, 4'd3, 4'd4: begin
-            mac_issue        = 1'b1;
-            mac_add_external = 1'b1;
-            mac_target       = 2'(step - 4'd1);
-            mac_tag          = (step >= 4'd3 && pass < 4'd12) ? X_ROUND_G : X_ROUND_R;
-          end
-          default: begin
-          end
-        endcase
         read_select = (step >= 4'd6) ? 2'(step - 4'd6) : 2'd0;
-        norm_shift  = (step >= 4'd8 && pass < 4'd12) ? shift_g : shift_r;
+        norm_shift  = scale;
+        norm_round  = 1'b1;
         if (step == 4'd7 && tap_free) begin
           fsm_tap_post = 1'b1;
           fsm_tap_addr = (pass < 4'd12) ? R_BASE + 8'(pass) : R_BASE + 8'(pass) + 8'(pass) - 8'd18;
@@ -899,9 +915,10 @@ module solver #(
   assign status          = fit_ok ? 2'd0 : (taps_valid[channel] ? 2'd1 : 2'd2);
   assign sequence_number = sent[channel] ? packet_info[channel][7:0] + 8'd1 : 8'd0;
   assign header          = {1'b0, occupied_count, 6'd0, status, sequence_number, 6'd0, channel};
-  assign tap_re_rounded  = 17'((25'(signed'(un[47:24])) + 25'sd128) >>> 8);
-  assign tap_im_rounded  = 17'((25'(signed'(un[23:0])) + 25'sd128) >>> 8);
+  assign tap_re_rounded  = 17'((u_re + 26'sd128) >>> 8);
+  assign tap_im_rounded  = 17'((u_im + 26'sd128) >>> 8);
   assign tap_word        = {saturate_16(tap_re_rounded), saturate_16(tap_im_rounded)};
+  assign word_data       = word_first ? header : ((status == 2'd2) ? 32'd0 : tap_word);
 
   function automatic logic [15:0] saturate_16(logic signed [16:0] v);
     if (v > 17'sd32767) begin
@@ -913,14 +930,25 @@ module solver #(
     end
   endfunction
 
-  // A pair is occupied when its power sum exceeds the threshold times its count
-  assign occupied = (pair_q >= 7'd2) && (count_q != 12'd0) && !read_value[53] && (read_value != '0);
+  assign sum = {1'b0, pk_q} + {1'b0, pm_q};
 
-  // Memory ports: loop reads first, then the loop's write, then the sequencer's own access
-  assign post_un    = tap_free && (want_un || (start_slot && need_un));
-  assign post_vn    = tap_free && !post_un && (want_vn || (start_slot && need_vn));
-  assign post_write = tap_free && !post_un && !post_vn && want_write;
-  assign post_xn    = est_free && (want_xn || (start_slot && need_xn));
+  // A pair is occupied when its power sum exceeds the threshold times its count
+  assign occupied = (captured_pair >= 7'd2) && (count_q != 12'd0) && !read_value[53] && (read_value != '0);
+
+  // Take a quotient once the port that stores it is free; estimates go to est_mem, weights to tap_mem
+  assign divide_available = divide_ready || divide_done;
+  assign divide_consume   = (state == EST_DIVIDE) && divide_available
+                          && ((divide_use_q == D_GAIN || divide_use_q == D_PHASE) ? !est_req
+                                                                                  : !tap_req && !est_req);
+
+  // Memory ports: loop reads first, then the loop's write, then the sequencer's own access.
+  // A fit pass reads its weight word at the edge that starts a slot. A Levinson slot reads V
+  // one cycle and U two cycles into the slot, because V is multiplied until cycle 3 and U
+  // starts an accumulator at the end of cycle 4.
+  assign post_v     = tap_free && want_v;
+  assign post_u     = tap_free && !want_v && (want_u || (start_slot && fit_loop && need_u_fetch));
+  assign post_write = tap_free && !post_u && !post_v && want_write;
+  assign post_xn    = est_free && (want_xn || (start_slot && need_x_fetch));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -932,16 +960,22 @@ module solver #(
       est_write <= 1'b0;
       est_addr  <= '0;
     end else begin
-      if (post_un) begin
+      if (post_v) begin
         tap_req   <= 1'b1;
         tap_write <= 1'b0;
-        tap_addr  <= un_addr;
-        tap_tag   <= T_UN;
-      end else if (post_vn) begin
+        tap_addr  <= v_addr;
+        tap_tag   <= T_V;
+      end else if (post_u) begin
         tap_req   <= 1'b1;
         tap_write <= 1'b0;
-        tap_addr  <= vn_addr;
-        tap_tag   <= T_VN;
+        tap_addr  <= u_addr;
+        if (kind == K_GPASS || (kind == K_RPASS && !fetch_slot[0])) begin
+          tap_tag <= T_U_WEIGHTS;
+        end else if (kind == K_RPASS) begin
+          tap_tag <= T_V_WEIGHTS;
+        end else begin
+          tap_tag <= T_U;
+        end
       end else if (post_write) begin
         tap_req   <= 1'b1;
         tap_write <= 1'b1;
@@ -951,7 +985,7 @@ module solver #(
         tap_req   <= 1'b1;
         tap_write <= fsm_tap_write;
         tap_addr  <= fsm_tap_addr;
-        tap_tag   <= fsm_tap_write ? T_NONE : T_UN;
+        tap_tag   <= fsm_tap_write ? T_NONE : T_U;
       end else if (tap_free) begin
         tap_req <= 1'b0;
       end
@@ -963,7 +997,7 @@ module solver #(
       end else if (fsm_est_post) begin
         est_req   <= 1'b1;
         est_write <= 1'b1;
-        est_addr  <= {channel, pair_q[6:1]};
+        est_addr  <= fsm_est_addr;
       end else if (est_free) begin
         est_req <= 1'b0;
       end
@@ -1006,15 +1040,17 @@ module solver #(
       cr_q               <= '0;
       ci_q               <= '0;
       count_q            <= '0;
-      sum_q              <= '0;
       pair_ready         <= 1'b0;
+      captured_pair      <= '0;
+      limit_step         <= '0;
+      pair_decided       <= 1'b0;
+      occupied_q         <= 1'b0;
+      divide_ready       <= 1'b0;
       divide_use_q       <= D_GAIN;
       numerator_negative <= 1'b0;
-      un                 <= '0;
-      vn                 <= '0;
       xn                 <= '0;
-      un_valid           <= 1'b0;
-      vn_valid           <= 1'b0;
+      u_ready            <= 1'b0;
+      v_ready            <= 1'b0;
       xn_valid           <= 1'b0;
       u_re               <= '0;
       u_im               <= '0;
@@ -1022,6 +1058,7 @@ module solver #(
       v_im               <= '0;
       gain_q             <= '0;
       phase_q            <= '0;
+      gain_phase_q       <= '0;
       coef_re            <= '0;
       coef_im            <= '0;
       error_q            <= '0;
@@ -1037,8 +1074,8 @@ module solver #(
       angle_2            <= '0;
       angle_step_1       <= '0;
       angle_step_2       <= '0;
-      want_un            <= 1'b0;
-      want_vn            <= 1'b0;
+      want_u             <= 1'b0;
+      want_v             <= 1'b0;
       want_xn            <= 1'b0;
       want_write         <= 1'b0;
       write_addr_q       <= '0;
@@ -1049,7 +1086,6 @@ module solver #(
       word_valid         <= 1'b0;
       word_first         <= 1'b0;
       word_last          <= 1'b0;
-      word_data          <= '0;
       word_index         <= '0;
       for (int i = 0; i < 4; i++) begin
         packet_info[i] <= '0;
@@ -1057,15 +1093,36 @@ module solver #(
     end else begin
       stat_req   <= 1'b0;
       restart    <= '0;
-      want_un    <= (want_un || (start_slot && need_un)) && !post_un;
-      want_vn    <= (want_vn || (start_slot && need_vn)) && !post_vn;
-      want_xn    <= (want_xn || (start_slot && need_xn)) && !post_xn;
+      want_u     <= (want_u || (start_slot && need_u_fetch)) && !post_u;
+      want_v     <= (want_v || (start_slot && need_v_fetch)) && !post_v;
+      want_xn    <= (want_xn || (start_slot && need_x_fetch)) && !post_xn;
       want_write <= want_write && !post_write;
 
       if (divide_start) begin
         divide_use_q       <= divide_use;
         numerator_negative <= divide_value[54];
       end
+      divide_ready <= divide_available && !divide_consume && (state == EST_DIVIDE);
+
+      // Decide the occupancy of the pair that arrived
+      case (limit_step)
+        2'd0: begin
+          if (pair_ready) begin
+            pair_ready <= 1'b0;
+            limit_step <= 2'd1;
+          end
+        end
+        2'd1: begin
+          limit_step <= 2'd2;
+        end
+        default: begin
+          if (mac_idle) begin
+            occupied_q   <= occupied;
+            pair_decided <= 1'b1;
+            limit_step   <= 2'd0;
+          end
+        end
+      endcase
 
       case (state)
         IDLE: begin
@@ -1083,45 +1140,31 @@ module solver #(
 
         // Estimates and weights, one pair at a time
         EST_WAIT: begin
-          if (pair_ready) begin
-            pair_ready <= 1'b0;
-            pair_q     <= stat_pair;
-            state      <= EST_LIMIT_HIGH;
-          end
-        end
-
-        EST_LIMIT_HIGH: begin
-          state <= EST_LIMIT_LOW;
-        end
-
-        EST_LIMIT_LOW: begin
-          state <= EST_DECIDE;
-        end
-
-        EST_DECIDE: begin
-          if (mac_idle) begin
-            if (occupied) begin
-              occupied_count <= occupied_count + 7'd1;
-              state          <= EST_DIVIDE;
+          if (pair_decided && occupied_q) begin
+            pair_decided   <= 1'b0;
+            pair_q         <= captured_pair;
+            occupied_count <= occupied_count + 7'd1;
+            state          <= EST_DIVIDE;
+          end else if (fsm_tap_post) begin
+            pair_decided <= 1'b0;
+            pair_q       <= captured_pair;
+            if (captured_pair[0]) begin
+              est_wdata[23:0] <= 24'h800800;
             end else begin
-              if (pair_q[0]) begin
-                est_wdata[23:0] <= 24'h800800;
-              end else begin
-                est_wdata[47:24] <= 24'h800800;
-              end
-              tap_wdata <= '0;
-              if (pair_q != 7'd127) begin
-                stat_req  <= 1'b1;
-                stat_pair <= pair_q + 7'd1;
-              end
-              step  <= '0;
-              state <= EST_STORE;
+              est_wdata[47:24] <= 24'h800800;
+            end
+            tap_wdata <= '0;
+            if (captured_pair != 7'd127) begin
+              stat_req  <= 1'b1;
+              stat_pair <= captured_pair + 7'd1;
+            end else begin
+              state <= FIT_START;
             end
           end
         end
 
         EST_DIVIDE: begin
-          if (divide_done) begin
+          if (divide_consume) begin
             case (divide_use_q)
               D_GAIN: begin
                 if (pair_q[0]) begin
@@ -1146,20 +1189,9 @@ module solver #(
               end
               default: begin
                 tap_wdata[23:0] <= weight_value;
-                step            <= '0;
-                state           <= EST_STORE;
+                state           <= (pair_q == 7'd127) ? FIT_START : EST_WAIT;
               end
             endcase
-          end
-        end
-
-        EST_STORE: begin
-          if (step == 4'd0) begin
-            if (fsm_tap_post) begin
-              step <= 4'd1;
-            end
-          end else if (!tap_req && !est_req) begin
-            state <= (pair_q == 7'd127) ? FIT_START : EST_WAIT;
           end
         end
 
@@ -1182,12 +1214,10 @@ module solver #(
           slot_last  <= final_slot(kind, order);
           cycle      <= final_cycle(kind);
           hold       <= 1'b1;
-          want_un    <= need_u(kind, first_slot(kind), final_slot(kind, order), order);
-          want_vn    <= need_v(kind, first_slot(kind), final_slot(kind, order));
+          want_u     <= need_u(kind, first_slot(kind), final_slot(kind, order), order);
+          want_v     <= need_v(kind, first_slot(kind), final_slot(kind, order));
           want_xn    <= need_x(kind, first_slot(kind), final_slot(kind, order));
           want_write <= 1'b0;
-          un_valid   <= 1'b0;
-          vn_valid   <= 1'b0;
           xn_valid   <= 1'b0;
           angle_1    <= angle_step_1;
           angle_2    <= angle_step_2;
@@ -1203,29 +1233,17 @@ module solver #(
             hold     <= 1'b0;
             angle_1  <= angle_1 + angle_step_1;
             angle_2  <= angle_2 + angle_step_2;
-            un_valid <= 1'b0;
-            vn_valid <= 1'b0;
-            if (kind == K_GPASS || kind == K_RPASS) begin
-              u_re <= 26'({1'b0, un[47:24]} + {1'b0, un[23:0]});
-              u_im <= 26'(signed'({1'b0, un[23:0]}) - signed'({1'b0, un[47:24]}));
+            if (kind == K_GPASS) begin
+              gain_q       <= xn_half[23:12];
+              phase_q      <= xn_half[11:0];
+              gain_phase_q <= 13'(signed'(xn_half[23:12])) + 13'(signed'(xn_half[11:0]));
               if (!s[0]) begin
                 xn_valid <= 1'b0;
-                gain_q   <= xn[47:36];
-                phase_q  <= xn[35:24];
-              end else begin
-                gain_q  <= xn[23:12];
-                phase_q <= xn[11:0];
               end
-            end else begin
-              if (need_u(kind, s, slot_last, order)) begin
-                u_re <= 26'(signed'(un[47:24]));
-                u_im <= 26'(signed'(un[23:0]));
-              end else begin
-                u_re <= '0;
-                u_im <= '0;
-              end
-              v_re <= 26'(signed'(vn[47:24]));
-              v_im <= 26'(signed'(vn[23:0]));
+            end
+            if (!fit_loop && !need_u(kind, s, slot_last, order)) begin
+              u_re <= '0;
+              u_im <= '0;
             end
           end else if (cycle == cycle_last) begin
             if (!hold) begin
@@ -1320,22 +1338,14 @@ module solver #(
           case (step)
             4'd0: begin
               if (mac_idle) begin
-                if (pass != 4'd0) begin
-                  step <= 4'd1;
-                end else if (read_value == '0) begin
+                if (pass == 4'd0 && read_value == '0) begin
                   state <= SEND_HEADER;
                 end else begin
-                  scale <= 7'(bit_length) - 7'sd22;
-                  step  <= 4'd1;
+                  if (pass == 4'd0) begin
+                    scale <= 7'(bit_length) - 7'sd22;
+                  end
+                  step <= (pass >= 4'd6 && pass < 4'd12) ? 4'd8 : 4'd6;
                 end
-              end
-            end
-            4'd1, 4'd2, 4'd3, 4'd4: begin
-              step <= step + 4'd1;
-            end
-            4'd5: begin
-              if (mac_idle) begin
-                step <= (pass >= 4'd6 && pass < 4'd12) ? 4'd8 : 4'd6;
               end
             end
             4'd6, 4'd8: begin
@@ -1467,7 +1477,6 @@ module solver #(
           word_valid <= 1'b1;
           word_first <= 1'b1;
           word_last  <= 1'b0;
-          word_data  <= header;
           word_index <= '0;
           state      <= SEND_WAIT;
         end
@@ -1484,7 +1493,6 @@ module solver #(
               word_index <= word_index + 4'd1;
               word_first <= 1'b0;
               if (status == 2'd2) begin
-                word_data <= '0;
                 word_last <= (word_index == 4'd11);
               end else begin
                 word_valid <= 1'b0;
@@ -1498,13 +1506,11 @@ module solver #(
         SEND_FETCH: begin
           if (step == 4'd0) begin
             if (fsm_tap_post) begin
-              un_valid <= 1'b0;
-              step     <= 4'd1;
+              step <= 4'd1;
             end
-          end else if (un_valid) begin
+          end else if (u_ready) begin
             word_valid <= 1'b1;
             word_last  <= (word_index == 4'd12);
-            word_data  <= tap_word;
             state      <= SEND_WAIT;
           end
         end
@@ -1516,26 +1522,34 @@ module solver #(
 
       // Capture a pair, and restart the channel once its last pair is read
       if (stat_valid) begin
-        pk_q       <= stat_pk;
-        pm_q       <= stat_pm;
-        cr_q       <= stat_cr;
-        ci_q       <= stat_ci;
-        count_q    <= stat_count;
-        sum_q      <= {1'b0, stat_pk} + {1'b0, stat_pm};
-        pair_ready <= 1'b1;
+        pk_q          <= stat_pk;
+        pm_q          <= stat_pm;
+        cr_q          <= stat_cr;
+        ci_q          <= stat_ci;
+        count_q       <= stat_count;
+        pair_ready    <= 1'b1;
+        captured_pair <= stat_pair;
         if (stat_pair == 7'd127) begin
           restart[channel] <= 1'b1;
         end
       end
 
-      // Capture read data
-      if (tap_tag_2 == T_UN) begin
-        un       <= tap_rdata;
-        un_valid <= 1'b1;
+      // Capture read data; a slot that starts at this edge takes it at once
+      if (tap_tag_2[2]) begin
+        if (tap_tag_2[1]) begin
+          v_re <= read_re;
+          v_im <= read_im;
+        end else begin
+          u_re <= read_re;
+          u_im <= read_im;
+        end
       end
-      if (tap_tag_2 == T_VN) begin
-        vn       <= tap_rdata;
-        vn_valid <= 1'b1;
+      if (start_slot || (state == SEND_FETCH && step == 4'd0) || state == LOOP_ENTER) begin
+        u_ready <= 1'b0;
+        v_ready <= 1'b0;
+      end else begin
+        u_ready <= u_now;
+        v_ready <= v_now;
       end
       if (est_tag_2) begin
         xn       <= est_rdata;
@@ -1545,5 +1559,19 @@ module solver #(
   end
 
   assign stat_channel = channel;
+
+  // A weight word {WK, WM} becomes WK + WM and WM - WK; other words are {re, im}
+  always_comb begin
+    if (tap_tag_2[0]) begin
+      read_re = 26'({1'b0, tap_rdata[47:24]} + {1'b0, tap_rdata[23:0]});
+      read_im = 26'(signed'({1'b0, tap_rdata[23:0]}) - signed'({1'b0, tap_rdata[47:24]}));
+    end else begin
+      read_re = 26'(signed'(tap_rdata[47:24]));
+      read_im = 26'(signed'(tap_rdata[23:0]));
+    end
+  end
+
+  // Estimate fields of the pair that a fit slot starts: the upper half of the word for an even pair
+  assign xn_half = slot[0] ? xn[47:24] : xn[23:0];
 
 endmodule

@@ -9,6 +9,7 @@ module solver_cmac (
   input  logic               subtract,
   input  logic               load,
   input  logic               add_external,
+  input  logic               dual,
   input  logic [3:0]         tag,
   output logic [3:0]         tag_now,
   input  logic signed [53:0] external,
@@ -25,6 +26,7 @@ module solver_cmac (
   logic               subtract_1;
   logic               load_1;
   logic               add_external_1;
+  logic               dual_1;
   logic [3:0]         tag_1;
 
   logic signed [50:0] product;
@@ -33,12 +35,15 @@ module solver_cmac (
   logic               subtract_2;
   logic               load_2;
   logic               add_external_2;
+  logic               dual_2;
   logic [3:0]         tag_2;
 
   logic signed [53:0] accumulator [4];
   logic signed [53:0] base;
   logic signed [53:0] addend;
   logic signed [53:0] sum;
+  logic [1:0]         partner;
+  logic signed [53:0] partner_sum;
   logic signed [35:0] product_high;
 
   // Register the operands
@@ -51,6 +56,7 @@ module solver_cmac (
       subtract_1     <= 1'b0;
       load_1         <= 1'b0;
       add_external_1 <= 1'b0;
+      dual_1         <= 1'b0;
       tag_1          <= '0;
     end else begin
       operand_a_q    <= operand_a;
@@ -60,6 +66,7 @@ module solver_cmac (
       subtract_1     <= subtract;
       load_1         <= load;
       add_external_1 <= add_external;
+      dual_1         <= dual;
       tag_1          <= tag;
     end
   end
@@ -73,6 +80,7 @@ module solver_cmac (
       subtract_2     <= 1'b0;
       load_2         <= 1'b0;
       add_external_2 <= 1'b0;
+      dual_2         <= 1'b0;
       tag_2          <= '0;
     end else begin
       product        <= operand_a_q * operand_b_q;
@@ -81,6 +89,7 @@ module solver_cmac (
       subtract_2     <= subtract_1;
       load_2         <= load_1;
       add_external_2 <= add_external_1;
+      dual_2         <= dual_1;
       tag_2          <= tag_1;
     end
   end
@@ -90,6 +99,10 @@ module solver_cmac (
   assign addend = add_external_2 ? external : 54'(product);
   assign sum    = subtract_2 ? base - addend : base + addend;
 
+  // A dual step also adds the product to the odd partner of an even target
+  assign partner     = {target_2[1], 1'b1};
+  assign partner_sum = (load_2 ? external : accumulator[partner]) + 54'(product);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
@@ -97,6 +110,9 @@ module solver_cmac (
       end
     end else if (valid_2) begin
       accumulator[target_2] <= sum;
+      if (dual_2) begin
+        accumulator[partner] <= partner_sum;
+      end
     end
   end
 

@@ -81,7 +81,7 @@ def pack24(z):
 
 # One channel as the Solver section of the specification gives it
 
-def solve(pairs, n, threshold, g_extra_shift=15):
+def solve(pairs, n, threshold):
     gains, phases, weights = [], [], []
     occupied = 0
     for p, (pk, pm, cr, ci, cnt) in enumerate(pairs):
@@ -138,8 +138,7 @@ def solve(pairs, n, threshold, g_extra_shift=15):
     # Normalize and load the diagonal
     sh = R[0][0].bit_length() - 22
     r = [(sat(shift(v[0], sh), 24), sat(shift(v[1], sh), 24)) for v in R]
-    g = [(sat(shift(v[0], sh + g_extra_shift), 24), sat(shift(v[1], sh + g_extra_shift), 24))
-         for v in G]
+    g = [(sat(shift(v[0], sh), 24), sat(shift(v[1], sh), 24)) for v in G]
     r[0] = (r[0][0] + (r[0][0] >> 8), r[0][1])
 
     # Levinson recursion
@@ -270,7 +269,7 @@ def build_services(seed, with_model_signals):
     return services
 
 
-def expected(services, g_extra_shift, check_model):
+def expected(services, check_model):
     """Solve every service in order, carrying taps-valid and sequence per channel."""
     model = None
     if check_model:
@@ -283,7 +282,7 @@ def expected(services, g_extra_shift, check_model):
     for service in services:
         c = service["channel"]
         valid_before, taps_before = valid[c], previous[c]
-        result = solve(service["pairs"], service["n"], service["threshold"], g_extra_shift)
+        result = solve(service["pairs"], service["n"], service["threshold"])
         if result["fit"]:
             status, taps = 0, result["taps"]
         elif valid[c]:
@@ -303,7 +302,7 @@ def expected(services, g_extra_shift, check_model):
         if model is not None:
             reference = model.solve_channel(service["pairs"], service["n"], service["threshold"],
                                             valid_before, taps_before, channel=c, sequence=sequence,
-                                            g_extra_shift=g_extra_shift)
+                                            g_extra_shift=0)
             same = (reference.est_mem == result["est"] and reference.weights == result["weights"]
                     and reference.occupied_count == result["occupied"] and reference.fit == result["fit"]
                     and reference.packet == packet)
@@ -345,18 +344,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "solver_rtl", "vectors"))
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--g-extra-shift", type=int, default=15)
     parser.add_argument("--no-model", action="store_true", help="skip the model cross-check")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
     services = build_services(args.seed, not args.no_model)
-    mismatches = expected(services, args.g_extra_shift, not args.no_model)
+    mismatches = expected(services, not args.no_model)
     for service in services:
         result = service["result"]
         print(f"  {service['title']}: channel {service['channel']}, n {service['n']}, "
               f"{result['occupied']} occupied, status {service['status']}, sequence {service['sequence']}")
-    path = os.path.join(args.out, f"services_g{args.g_extra_shift}.hex")
+    path = os.path.join(args.out, "services.hex")
     write_vectors(services, path)
     print(f"wrote {len(services)} services to {path}")
     if not args.no_model:

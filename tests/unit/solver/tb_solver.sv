@@ -3,8 +3,6 @@
 
 module tb_solver;
 
-  parameter int G_EXTRA_SHIFT = 15;
-
   // Record layout written by solver_ref.py
   localparam int RECORD       = 1024;
   localparam int MAX_SERVICES = 64;
@@ -69,9 +67,7 @@ module tb_solver;
     cycle_count <= cycle_count + 1;
   end
 
-  solver #(
-    .G_EXTRA_SHIFT (G_EXTRA_SHIFT)
-  ) dut (
+  solver dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .solver_enable (solver_enable),
@@ -308,7 +304,7 @@ module tb_solver;
     end
     $readmemh(path, vectors);
     services = int'(vectors[0]);
-    $display("solver bench: %0d services from %s, G extra shift %0d", services, path, G_EXTRA_SHIFT);
+    $display("solver bench: %0d services from %s", services, path);
     if (services <= 0 || services > MAX_SERVICES) begin
       $fatal(1, "bad service count %0d", services);
     end
