@@ -3,6 +3,7 @@
 ROOT    := $(abspath ../../..)
 BUILD   := $(ROOT)/build/solver_rtl
 JOBS    ?= 4
+SEED    ?= 1
 PYTHON  ?= python3
 SOURCES := -f rtl/top/solver_files.f
 LINT    := verilator --lint-only -Wall
@@ -11,7 +12,7 @@ LINT    := verilator --lint-only -Wall
 .SECONDARY:
 
 test: $(BUILD)/bench/Vtb_solver $(BUILD)/vectors/services.hex
-	$(BUILD)/bench/Vtb_solver +vectors=$(BUILD)/vectors/services.hex
+	$(BUILD)/bench/Vtb_solver +vectors=$(BUILD)/vectors/services.hex +verilator+seed+$(SEED)
 
 vectors: $(BUILD)/vectors/services.hex
 

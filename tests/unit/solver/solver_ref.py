@@ -204,8 +204,8 @@ def synthetic(rng, n, occupied_pairs, level, image, spread=0.3, count_jitter=Tru
     return pairs
 
 
-def fuzz(rng, n):
-    """Raw random sums that drive the saturations and the error clamp."""
+def fuzz(rng, n, counts=None):
+    """Raw random sums that drive the estimate and weight clamps."""
     pairs = []
     scale = rng.choice((31, 28, 20))
     for p in range(128):
@@ -214,7 +214,7 @@ def fuzz(rng, n):
         limit = (pk + pm) // rng.choice((1, 2, 4))
         cr = rng.randrange(-limit - 1, limit + 1) if rng.random() < 0.9 else rng.choice((-2 ** 31, 2 ** 31 - 1))
         ci = rng.randrange(-limit - 1, limit + 1) if rng.random() < 0.9 else rng.choice((-2 ** 31, 2 ** 31 - 1))
-        cnt = rng.choice((1 << n, (1 << n) + 1, rng.randrange(1, 4096)))
+        cnt = rng.choice(counts) if counts else rng.choice((1 << n, (1 << n) + 1, rng.randrange(1, 4096)))
         pairs.append((pk, pm, clamp32(cr), clamp32(ci), cnt))
     return pairs
 
@@ -261,6 +261,8 @@ def build_services(seed, with_model_signals):
     for index in range(6):
         add(f"random sums {index}", index % 4, rng.randrange(2, 11), rng.choice((0, 1, 17, 300, 5000)),
             fuzz(rng, 4))
+    add("small counts at n = 10, weights clamp", 3, 10, 0, fuzz(rng, 10, (1, 2, 3, 5, 8)))
+    add("some counts of 0", 0, 6, 7, fuzz(rng, 6, (0, 64, 65, 0, 100)))
     if with_model_signals:
         add("model signal: wideband tones", 0, 2, 2000, model_pairs("wideband", 2))
         add("model signal: one-sided tones", 1, 2, 2000, model_pairs("partial", 2))
