@@ -39,7 +39,7 @@ module solver (
   input  logic        word_ready
 );
 
-  // Tap memory layout: taps at 12 ch + i, then weights, then the fit's working storage
+  // Lay out tap_mem with the taps at 12 ch + i, the weights and the fit's working storage
   localparam logic [7:0] WEIGHT_BASE = 8'd64;
   localparam logic [7:0] R_BASE      = 8'd192;
   localparam logic [7:0] G_BASE      = 8'd204;
@@ -65,7 +65,7 @@ module solver (
     SEND_WAIT
   } state_t;
 
-  // Loops: fit passes with R and G, fit passes with two R, and the Levinson loops
+  // Name the loops, which are the fit passes with R and G or with two R, and the Levinson loops
   typedef enum logic [2:0] {
     K_GPASS,
     K_RPASS,
@@ -135,7 +135,8 @@ module solver (
   localparam logic [2:0] D_KAPPA  = 3'd4;
   localparam logic [2:0] D_MU     = 3'd5;
 
-  // Read destinations: bit 2 a read, bit 1 into V rather than U, bit 0 a weight word
+  // Tag reads by destination. Bit 2 marks a read, bit 1 one into V rather than U, and bit 0 a
+  // weight word.
   localparam logic [2:0] T_NONE      = 3'd0;
   localparam logic [2:0] T_U         = 3'd4;
   localparam logic [2:0] T_V         = 3'd6;
@@ -427,8 +428,9 @@ module solver (
     weight_value = quotient[23] ? 24'h7fffff : quotient[23:0];
   end
 
-  // Normalize an accumulator: shift right by -7 to 24, round when asked, and saturate to 24 bits.
-  // The shift stops one place short, so that rounding is an increment and a halving.
+  // Normalize an accumulator, shifting it right by -7 to 24 places, rounding when asked and
+  // saturating to 24 bits. The shift stops one place short, and rounding is then an increment
+  // and a halving.
   assign norm_wide    = 62'(read_value) <<< 8;
   assign norm_amount  = 6'(norm_shift + 7'sd7);
   assign norm_shifted = norm_wide >>> norm_amount;
@@ -558,7 +560,7 @@ module solver (
     endcase
   endfunction
 
-  // Operands each slot reads ahead: U, V from tap_mem and the estimate word
+  // Find the operands each slot reads ahead, U and V from tap_mem and the estimate word
   function automatic logic need_u(kind_t loop_kind, logic signed [7:0] s, logic signed [7:0] last,
                                   logic [3:0] m);
     if (s > last) begin
@@ -584,7 +586,8 @@ module solver (
     need_x = (loop_kind == K_GPASS) && (s <= last) && !s[0];
   endfunction
 
-  // Where an update loop writes the result of slot s: the new predictor, or x, or the taps at the last order
+  // Place the result of slot s of an update loop in the new predictor, in x, or in the taps at the
+  // last order
   function automatic logic [7:0] write_address(kind_t loop_kind, logic signed [7:0] s, logic [3:0] m,
                                                logic old_bank, logic [1:0] ch);
     if (loop_kind == K_AUPD) begin
@@ -706,8 +709,8 @@ module solver (
 
       LOOP_RUN: begin
         case (kind)
-          // G(i) += (g + jp)(Ar + jAi) in three products: Ar(g + p) to both parts,
-          // then -p(Ar + Ai) to the real and g(Ai - Ar) to the imaginary part
+          // Add (g + jp)(Ar + jAi) to G(i) in three products. Ar(g + p) goes to both parts,
+          // -p(Ar + Ai) to the real part and g(Ai - Ar) to the imaginary part.
           K_GPASS: begin
             if (cycle == 3'd0) begin
               trig_angle = angle_1;
@@ -935,13 +938,14 @@ module solver (
   // A pair is occupied when its power sum exceeds the threshold times its count
   assign occupied = (captured_pair >= 7'd2) && (count_q != 12'd0) && !read_value[53] && (read_value != '0);
 
-  // Take a quotient once the port that stores it is free; estimates go to est_mem, weights to tap_mem
+  // Take a quotient once the port that stores it is free, est_mem for estimates and tap_mem for
+  // weights
   assign divide_available = divide_ready || divide_done;
   assign divide_consume   = (state == EST_DIVIDE) && divide_available
                           && ((divide_use_q == D_GAIN || divide_use_q == D_PHASE) ? !est_req
                                                                                   : !tap_req && !est_req);
 
-  // Memory ports: loop reads first, then the loop's write, then the sequencer's own access.
+  // Give the memory ports to loop reads first, then to the loop's write, then to the sequencer.
   // A fit pass reads its weight word at the edge that starts a slot. A Levinson slot reads V
   // one cycle and U two cycles into the slot, because V is multiplied until cycle 3 and U
   // starts an accumulator at the end of cycle 4.
@@ -1195,8 +1199,8 @@ module solver (
           end
         end
 
-        // Normal equations: passes 0 to 5 give R(e) and G(6 + e), 6 to 11 give G(6 + e)
-        // for e = -1 to -6, and 12 to 14 give two R each
+        // Form the normal equations in 15 passes over the pairs. Passes 0 to 5 give R(e) and G(6 + e),
+        // passes 6 to 11 give G(6 + e) for e = -1 to -6, and passes 12 to 14 give two R each.
         FIT_START: begin
           if (occupied_count < 7'd12) begin
             state <= SEND_HEADER;
@@ -1390,7 +1394,7 @@ module solver (
           endcase
         end
 
-        // Levinson recursion: a(0) = 2^20 in both predictor banks, then order 0 gives x(0)
+        // Start the recursion with a(0) = 2^20 in both predictor banks, then order 0 gives x(0)
         LEV_INIT: begin
           tap_wdata <= {24'h100000, 24'd0};
           if (step <= 4'd1) begin
@@ -1472,7 +1476,7 @@ module solver (
           endcase
         end
 
-        // Packet: the header, then 12 taps read back from tap_mem, or zeros
+        // Send the header, then 12 taps read back from tap_mem, or zeros
         SEND_HEADER: begin
           word_valid <= 1'b1;
           word_first <= 1'b1;
@@ -1534,7 +1538,7 @@ module solver (
         end
       end
 
-      // Capture read data; a slot that starts at this edge takes it at once
+      // Capture read data, which a slot starting at this edge takes at once
       if (tap_tag_2[2]) begin
         if (tap_tag_2[1]) begin
           v_re <= read_re;
@@ -1560,7 +1564,7 @@ module solver (
 
   assign stat_channel = channel;
 
-  // A weight word {WK, WM} becomes WK + WM and WM - WK; other words are {re, im}
+  // Turn a weight word {WK, WM} into WK + WM and WM - WK, and split other words into re and im
   always_comb begin
     if (tap_tag_2[0]) begin
       read_re = 26'({1'b0, tap_rdata[47:24]} + {1'b0, tap_rdata[23:0]});
@@ -1571,7 +1575,7 @@ module solver (
     end
   end
 
-  // Estimate fields of the pair that a fit slot starts: the upper half of the word for an even pair
+  // Pick the estimate fields of the pair a fit slot starts, the upper half of the word for an even pair
   assign xn_half = slot[0] ? xn[47:24] : xn[23:0];
 
 endmodule

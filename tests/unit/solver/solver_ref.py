@@ -86,7 +86,7 @@ def solve(pairs, n, threshold):
     occupied = 0
     for p, (pk, pm, cr, ci, cnt) in enumerate(pairs):
         total = pk + pm
-        # A count of 0 never reaches the solver; it is taken as unoccupied, as the model does
+        # A count of 0 never reaches the solver, and it is taken as unoccupied as the model does
         if p >= 2 and cnt > 0 and total > threshold * cnt:
             occupied += 1
             gains.append(satsym(-div(cr * 2 ** 15, total), 12))

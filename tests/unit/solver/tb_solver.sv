@@ -154,7 +154,7 @@ module tb_solver;
     end
   endtask
 
-  // Statistics reader: one request at a time, answered after 3 to 24 cycles
+  // Answer statistics requests one at a time, after 3 to 24 cycles
   int   reply_wait = -1;
   logic [6:0] reply_pair = '0;
   int   next_pair = 0;
@@ -181,7 +181,7 @@ module tb_solver;
     end
   end
 
-  // Tap link: collect the packet and check that a word holds until it is taken
+  // Collect the packet and check that a word holds until it is taken
   logic [31:0] packet [13];
   int          words_taken = 0;
   logic        packet_done = 1'b0;
@@ -220,7 +220,7 @@ module tb_solver;
     threshold = 32'(field(record, 2));
   endtask
 
-  // Serve one record: follow the solver through it and check everything it leaves behind
+  // Follow the solver through one record and check everything it leaves behind
   task automatic serve(int record, int group_next, bit disable_during);
     int c;
     int start;
