@@ -32,7 +32,7 @@ cells:
 	mkdir -p $(BUILD)/cells
 	cd $(ROOT) && TMPDIR=/tmp yosys -q -l $(BUILD)/cells/yosys.log \
 	  -p "read_slang $$(grep -v '^#' rtl/top/solver_files.f | tr '\n' ' '); synth -top solver; stat" > /dev/null
-	grep -A3 "Number of cells\|cells$$" $(BUILD)/cells/yosys.log | tail -4
+	grep -E "^ +[0-9]+ +cells$$" $(BUILD)/cells/yosys.log | tail -1
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/vectors $(BUILD)/cells
