@@ -403,14 +403,16 @@ Solver
 
 The solver serves one channel at a time, in the order in which the channels'
 ``sts_done`` rise (a channel whose ``sts_done`` rises is queued once; at the
-same edge the lower channel index goes first). It does nothing while
-``solver_enable`` is low; rises of ``sts_done`` in that time are not queued.
+same edge the lower channel index goes first). It starts no channel while
+``solver_enable`` is low. Channels queued before stay queued, and rises of
+``sts_done`` in that time are not queued, so such a channel is served only
+after a RESTART write and the end of its next period.
 Serving channel ``ch`` takes these steps.
 
 *1. Read and estimate.* The solver latches ``n`` and ``THRESHOLD`` from the
 control registers, then reads pairs 0 to 127. For each pair it receives PK,
 PM, CR, CI and the count ``cnt``. With ``S = PK + PM`` (33 bits), pair p is
-occupied when ``p >= 2`` and ``S > THRESHOLD * cnt`` (unsigned). Pair 1 is left
+occupied when ``p >= 2``, ``cnt >= 1`` and ``S > THRESHOLD * cnt`` (unsigned). Pair 1 is left
 out because a DC offset leaks into bins 1 and 255 through the window. For an
 occupied pair::
 
