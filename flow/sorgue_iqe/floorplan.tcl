@@ -260,7 +260,16 @@ puts "floorplan: channel 3's [llength $names] sample and scan pins on TopMetal1 
   [ord::dbu_to_microns [lindex $free_tracks $first]] to [ord::dbu_to_microns $x] um"
 
 # Buffer every port, and set the buffers of the bottom edge in the first rows above their pins
+# Channel 3's wires cross channel 0, where no row can take a repeater, so their buffers are the strongest allowed.
 buffer_ports
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+foreach name $names {
+  foreach iterm [[[$top_block findBTerm $name] getNet] getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] swapMaster $strong
+    }
+  }
+}
 set buffers {}
 foreach bterm [$top_block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue

@@ -23,6 +23,14 @@ rename_chain_ports port chain
 source flow/lib/scan_stitch.tcl
 rename_chain_ports chain port
 
+# Buffer the chains' scan inputs, which had no load when the ports were buffered, just above their pins
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port "scan_in\[[expr {$chain_first_bit + $chain}]\]"
+  lassign [[[ord::get_db_block] findBTerm $port] getFirstPinLocation] found x y
+  insert_buffer -buffer_cell sg13g2_buf_2 -net $port -location [list [ord::dbu_to_microns $x] 5.67] \
+    -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain
+}
+
 # Legalize
 detailed_placement
 global_connect

@@ -104,7 +104,7 @@ picture-top: $(TOP_BUILD)/place/place.png
 # Global routing of the placed layout, for its congestion
 $(TOP_BUILD)/place/congestion.log: $(TOP_BUILD)/place/place.odb flow/sorgue_iqe/congestion.tcl
 	$(call run_pnr,flow/sorgue_iqe/congestion.tcl,$@,$(TOP_ENV))
-	@grep -E "GRT-9010|overflow|Total" $@ | tail -5
+	@grep -E "GRT-9038|Total  " $@ | tail -2
 
 .PHONY: congestion-top
 congestion-top: $(TOP_BUILD)/place/congestion.log
