@@ -1,0 +1,44 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Figures at
+placement rest on ideal clocks. Until the partition hands over its views, the
+top level's figures rest on views estimated from the partition's floorplan and
+are marked as estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC count
+     - area (um2)
+     - utilization
+   * - top-01-bottom-band
+     - 2026-12-25
+     - da48d84
+     - placement, top level with a stand-in solver
+     - +0.34 (estimate)
+     - 0
+     - -0.65 (no tree)
+     - 4,173 then 2,552
+     - not routed
+     - 4,920,400
+     - 36% of rows
+   * - top-02-placed
+     - 2026-12-25
+     - 0fc0938
+     - placement, top level
+     - +0.482 (estimate)
+     - 0
+     - -0.688 (no tree)
+     - 2,562
+     - not routed
+     - 5,048,068
+     - 59% of the region's rows
