@@ -42,3 +42,14 @@ are marked as estimates.
      - not routed
      - 5,048,068
      - 59% of the region's rows
+   * - top-03-partition-floorplan
+     - 2026-12-25
+     - 72fea07
+     - placement, top level on the partition's own floorplan
+     - +0.505 (estimate)
+     - 0
+     - -0.699 (no tree)
+     - 4,565
+     - not routed
+     - 5,046,767
+     - 57% of the region's rows

@@ -21,7 +21,7 @@ $(TOP_BUILD)/partition/iqe_channel.lef: $(TOP_PARTITION_DEF) flow/sorgue_iqe/par
 	  PARTITION_DEF=$(TOP_PARTITION_DEF) PARTITION_ESTIMATE_LEF=$@ \
 	  PARTITION_ESTIMATE_SLOW=$(TOP_BUILD)/partition/iqe_channel_slow.lib \
 	  PARTITION_ESTIMATE_FAST=$(TOP_BUILD)/partition/iqe_channel_fast.lib \
-	  TECH_LEF=$(TOP_TECH_LEF) CELL_LEFS=$(TOP_CELL_LEF))
+	  TECH_LEF=$(TOP_TECH_LEF) CELL_LEFS="$(filter-out $(TOP_TECH_LEF),$(iqe_channel_LEFS))")
 	@grep "partition_estimate:" $(TOP_BUILD)/partition/estimate.log
 
 $(TOP_BUILD)/partition/iqe_channel_slow.lib $(TOP_BUILD)/partition/iqe_channel_fast.lib: $(TOP_BUILD)/partition/iqe_channel.lef ;
