@@ -44,7 +44,7 @@ are marked as estimates.
      - 59% of the region's rows
    * - top-03-partition-floorplan
      - 2026-12-25
-     - 72fea07
+     - 732bf65
      - placement, top level on the partition's own floorplan
      - +0.505 (estimate)
      - 0
