@@ -1,5 +1,4 @@
 # Partition view from its floorplan
-# Marked as an estimate: the outline, pins and supply straps are the floorplan's, and the obstructions are a guess.
 
 set floorplan_def $::env(PARTITION_DEF)
 set estimate_lef $::env(PARTITION_ESTIMATE_LEF)
