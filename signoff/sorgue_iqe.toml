@@ -1,10 +1,80 @@
 # Sign-off configuration of the top level
-include = "signoff/sorgue_iqe.limits.toml"
+include = ["signoff/sorgue_iqe.limits.toml", "flow/sorgue_iqe/power_sources.toml"]
 design = "designs/sorgue_iqe.json"
 
 [files]
-synth = "build/sorgue_iqe/synth/netlist.v"
-def = "build/sorgue_iqe/place/placed.def"
+synth = "build/sorgue_iqe/synth/sorgue_iqe.v"
+def = "build/sorgue_iqe/place/place.def"
+
+# Port budgets in scan shift, the same as in the functional mode
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 13.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "tap_*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
+# Scan ports: the tester's budget, and a partition's in the functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Drivers and loads of the ports, as the constraints set them
+[[timing.port]]
+name = "rx_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "sample_rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "tap_ready"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "tap_*"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "reg_*"
+driver = "sg13g2_buf_8"
+load_ff = 20
+
+[[timing.port]]
+name = "core_*"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "sample_clk"
+driver = "sg13g2_buf_8"
 
 [[mode]]
 name = "func"
@@ -25,3 +95,6 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "iqe_channel"
