@@ -18,6 +18,7 @@ module sorgue_iqe_tb;
   logic   sample_clk = 1'b0;
   longint core_edges = 0;
   longint reset_asserted_ps = 0;
+  longint reset_released_ps = 0;
   longint sample_edges = 0;
 
   initial begin
@@ -184,7 +185,7 @@ module sorgue_iqe_tb;
     return SAMPLE_START_PS + edge_index * SAMPLE_PERIOD_PS;
   endfunction
 
-  // Core posedges strictly previous a time
+  // Core rising edges strictly earlier than a time
   function automatic longint core_posedges_before(longint time_ps);
     if (time_ps <= core_half_ps) return 0;
     return (time_ps - core_half_ps - 1) / core_period_ps + 1;
@@ -331,6 +332,7 @@ module sorgue_iqe_tb;
   bit          taps_valid [CHANNELS] = '{default: 1'b0};
   logic [31:0] last_header [CHANNELS] = '{default: 32'd0};
   bit          packet_notes = 1'b1;
+  int          packet_order [$];
 
   function automatic int total_packets();
     return packets_seen[0] + packets_seen[1] + packets_seen[2] + packets_seen[3];
@@ -361,6 +363,7 @@ module sorgue_iqe_tb;
     status = int'(packet_buffer[0][17:16]);
     occupied = int'(packet_buffer[0][30:24]);
     packets_seen[channel]++;
+    packet_order.push_back(channel);
     if (packet_notes) begin
       note($sformatf("packet from channel %0d: sequence %0d, status %0d, %0d pairs occupied",
                      channel, sequence_number, status, occupied));
@@ -765,8 +768,15 @@ module sorgue_iqe_tb;
       end
       #(release_ps - now_ps());
       drive_resets(1'b1, 1'b1);
+      reset_released_ps = now_ps();
       for (int c = 0; c < CHANNELS; c++) sample_index[c] = 0;
     endtask
+
+    // The edge counts below hold only when called at the release
+    function void check_at_release(string what);
+      check(now_ps() - reset_released_ps < core_half_ps,
+            $sformatf("%s started %0d ps after the reset release", what, now_ps() - reset_released_ps));
+    endfunction
 
     task pulse_reset(bit core, bit sample, bit junk, bit requests);
       assert_resets(core, sample, junk);
@@ -793,6 +803,7 @@ module sorgue_iqe_tb;
       int          latency;
       bit          answered;
 
+      check_at_release("first access after core reset");
       while (reg_busy) @(negedge core_clk);
       reg_busy = 1'b1;
 
@@ -829,6 +840,7 @@ module sorgue_iqe_tb;
 
     // A plain write taken at the third edge after a core reset
     task restore_after_core_reset();
+      check_at_release("write at the third edge after core reset");
       @(negedge core_clk);
       write_register(ADDR_CONTROL, control_value());
       write_register(ADDR_THRESHOLD, case_threshold);
@@ -1078,7 +1090,7 @@ module sorgue_iqe_tb;
       real         peak_end_ns;
       real         deadline;
 
-      watchdog_us = 3000.0;
+      watchdog_us = 3500.0;
       load_case("wideband");
       power_up();
       configure(4'hF, 4'h0, 1'b1);
@@ -1168,7 +1180,7 @@ module sorgue_iqe_tb;
     task run_case(string name, bit random_ready);
       int multipliers;
 
-      watchdog_us = 2500.0;
+      watchdog_us = 3500.0;
       load_case(name);
       power_up();
       configure(4'hF, 4'h0, 1'b1);
@@ -1196,6 +1208,13 @@ module sorgue_iqe_tb;
         check(taps_valid[c] == (model_status[c] == 0),
               $sformatf("channel %0d taps-valid %0d, model status %0d", c, taps_valid[c], model_status[c]));
       end
+    endtask
+
+    access_t in_flight_result;
+
+    task read_in_flight();
+      logic [31:0] data;
+      reg_access(1'b0, stat_addr(1, 77, 0), 32'd0, data, in_flight_result);
     endtask
 
     task random_register_traffic();
@@ -1231,7 +1250,7 @@ module sorgue_iqe_tb;
       longint      last_edge;
       real         deadline;
 
-      watchdog_us = 4000.0;
+      watchdog_us = 5000.0;
       load_case("wideband");
       power_up();
       configure(4'hF, 4'h0, 1'b1);
@@ -1331,11 +1350,21 @@ module sorgue_iqe_tb;
         wait_us(real'(traffic_us));
 
         random_traffic_stop = 1'b1;
+        while (random_traffic_running) @(negedge core_clk);
+
+        // A statistics read still outstanding at the reset is lost
+        in_flight_result = ACCESS_TIMEOUT;
+        fork
+          read_in_flight();
+        join_none
+        wait_cycles(3);
         #(100 + random_below(int'(core_half_ps) - 800));
         assert_resets(1'b1, 1'b1, 1'b0);
         release_resets(minimum_reset_ps());
-        note($sformatf("both resets held for %0.3f ns", real'(now_ps() - reset_asserted_ps) / 1000.0));
-        while (random_traffic_running || reg_busy) @(negedge core_clk);
+        note($sformatf("both resets held for %0.3f ns from %0.3f ns after a core clock falling edge",
+                       real'(now_ps() - reset_asserted_ps) / 1000.0,
+                       real'(reset_asserted_ps % core_period_ps) / 1000.0));
+        check(in_flight_result == ACCESS_LOST, "statistics read outstanding at the reset was answered");
         lost_allowed = 1'b0;
 
         ready_mode = READY_ALWAYS;
@@ -1376,7 +1405,7 @@ module sorgue_iqe_tb;
       int          boundary;
       int          target [CHANNELS];
 
-      watchdog_us = 9000.0;
+      watchdog_us = 10000.0;
       load_case("wideband");
       power_up();
       configure(4'hF, 4'h0, 1'b0);
@@ -1542,6 +1571,16 @@ module sorgue_iqe_tb;
       for (int c = 0; c < CHANNELS; c++) check_pair(c, 5 + 11 * c, 0);
     endtask
 
+    // Channels whose periods end at the same edge are served in index order
+    function void check_service_order();
+      string order;
+      order = "";
+      foreach (packet_order[i]) order = {order, $sformatf(" %0d", packet_order[i])};
+      check(packet_order.size() >= CHANNELS && packet_order[0] == 0 && packet_order[1] == 1 &&
+            packet_order[2] == 2 && packet_order[3] == 3,
+            $sformatf("channels in lock-step served in the order%s, 0 1 2 3 expected", order));
+    endfunction
+
     // Run 6: core reset at each word of a tap packet, and a long stall
     task run_tap_reset();
       int          frames_before [CHANNELS];
@@ -1550,7 +1589,7 @@ module sorgue_iqe_tb;
       logic [31:0] status;
       real         deadline;
 
-      watchdog_us = 4500.0;
+      watchdog_us = 7500.0;
       load_case("wideband");
       power_up();
       configure(4'hF, 4'h0, 1'b1);
@@ -1587,22 +1626,28 @@ module sorgue_iqe_tb;
         resume_samples(8);
       end
 
-      // Status 2 with zero taps previous the first fit, then 0, then 1
+      // Status 2 with zero taps until the first fit, then 0, then 1
       note("THRESHOLD above every pair: no fit since reset");
       for (int c = 0; c < CHANNELS; c++) begin
         packet_expect[c] = EXPECT_NO_FIT;
         packets_seen[c] = 0;
       end
       write_register(ADDR_THRESHOLD, 32'hFFFF_FFFF);
+      packet_order.delete();
       target = '{1, 1, 1, 1};
       wait_packets(target, 800.0, "packets without a fit");
+      check_service_order();
       for (int c = 0; c < CHANNELS; c++) check_tap_registers(c);
       check_taps_valid_bits();
       check_estimates(0, 1'b1);
 
       for (int phase = 0; phase < 2; phase++) begin
-        set_control(4'hF, 4'h0, 1'b0);
+
+        // Drain the solver queue with the traffic stopped, then restart every
+        // channel with the solver off, so all periods end at the same edge
+        samples_paused = 1'b1;
         wait_quiet(1000.0);
+        set_control(4'hF, 4'h0, 1'b0);
         for (int c = 0; c < CHANNELS; c++) begin
           packet_expect[c] = phase == 0 ? EXPECT_MODEL : EXPECT_NO_FIT;
           packets_seen[c] = 0;
@@ -1610,9 +1655,14 @@ module sorgue_iqe_tb;
         note(phase == 0 ? "THRESHOLD back to the case: taps fitted"
                         : "THRESHOLD above every pair again: previous taps kept");
         write_register(ADDR_THRESHOLD, phase == 0 ? case_threshold : 32'hFFFF_FFFF);
-        set_control(4'hF, 4'h0, 1'b1);
         write_register(ADDR_RESTART, 32'h0000_000F);
+        samples_paused = 1'b0;
+        wait_us(40.0);
+        wait_status_bits(32'h10F, 32'h000, 1.0, "periods restarted with the solver off");
+        packet_order.delete();
+        set_control(4'hF, 4'h0, 1'b1);
         wait_packets(target, 800.0, phase == 0 ? "packets with a fit" : "packets keeping the taps");
+        check_service_order();
         for (int c = 0; c < CHANNELS; c++) check_tap_registers(c);
         check_taps_valid_bits();
       end
@@ -1627,7 +1677,7 @@ module sorgue_iqe_tb;
       logic [31:0] snap;
       longint      q;
 
-      watchdog_us = 2500.0;
+      watchdog_us = 1500.0;
       load_case("wideband");
       power_up();
       configure(4'hF, 4'b0011, 1'b0);
@@ -1694,7 +1744,7 @@ module sorgue_iqe_tb;
       int checked;
       int tries;
 
-      watchdog_us = 3000.0;
+      watchdog_us = 1500.0;
       load_case("fullscale");
       power_up();
       configure(4'hF, 4'hF, 1'b0);
