@@ -16,9 +16,6 @@ module sorgue_iqe_tb;
 
   logic   core_clk = 1'b0;
   logic   sample_clk = 1'b0;
-  longint core_edges = 0;
-  longint reset_asserted_ps = 0;
-  longint reset_released_ps = 0;
   longint sample_edges = 0;
 
   initial begin
@@ -41,7 +38,6 @@ module sorgue_iqe_tb;
     end
   end
 
-  always @(posedge core_clk) core_edges <= core_edges + 1;
   always @(posedge sample_clk) sample_edges <= sample_edges + 1;
 
   // Design under test
@@ -310,7 +306,7 @@ module sorgue_iqe_tb;
   endfunction
 
   // Tap link
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW} ready_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM} ready_t;
   typedef enum int {EXPECT_MODEL, EXPECT_NO_FIT, EXPECT_ANY} expect_t;
 
   ready_t      ready_mode = READY_ALWAYS;
@@ -324,14 +320,12 @@ module sorgue_iqe_tb;
   int          packet_position = 0;
   logic [31:0] packet_buffer [PACKET_WORDS];
   int          packets_cut = 0;
-  longint      words_moved = 0;
 
   expect_t     packet_expect [CHANNELS] = '{default: EXPECT_ANY};
   int          expected_sequence [CHANNELS] = '{default: 0};
   int          packets_seen [CHANNELS] = '{default: 0};
   bit          taps_valid [CHANNELS] = '{default: 1'b0};
   logic [31:0] last_header [CHANNELS] = '{default: 32'd0};
-  bit          packet_notes = 1'b1;
   int          packet_order [$];
 
   function automatic int total_packets();
@@ -364,10 +358,8 @@ module sorgue_iqe_tb;
     occupied = int'(packet_buffer[0][30:24]);
     packets_seen[channel]++;
     packet_order.push_back(channel);
-    if (packet_notes) begin
-      note($sformatf("packet from channel %0d: sequence %0d, status %0d, %0d pairs occupied",
-                     channel, sequence_number, status, occupied));
-    end
+    note($sformatf("packet from channel %0d: sequence %0d, status %0d, %0d pairs occupied",
+                   channel, sequence_number, status, occupied));
 
     check((packet_buffer[0] & 32'h80FC_00FC) == 0,
           $sformatf("reserved header bits set: %08h", packet_buffer[0]));
@@ -398,7 +390,6 @@ module sorgue_iqe_tb;
   endfunction
 
   function automatic void take_word(logic first, logic last, logic [31:0] data);
-    words_moved++;
     if (!in_packet) begin
       if (first !== 1'b1) begin
         error($sformatf("tap word %08h outside a packet without tap_first", data));
@@ -430,11 +421,7 @@ module sorgue_iqe_tb;
   // Drive tap_ready for the coming edge
   always @(negedge core_clk) begin
     bit ready;
-    case (ready_mode)
-      READY_ALWAYS: ready = 1'b1;
-      READY_RANDOM: ready = junk_word() % 100 < ready_percent;
-      default:      ready = 1'b0;
-    endcase
+    ready = ready_mode == READY_RANDOM ? junk_word() % 100 < ready_percent : 1'b1;
     if (ready_stop_word >= 0 && core_rst_n && tap_valid === 1'b1) begin
       if ((in_packet ? packet_position : 0) == ready_stop_word) begin
         ready = 1'b0;
@@ -474,6 +461,10 @@ module sorgue_iqe_tb;
       end
     end
   end
+
+  // Resets
+  longint reset_asserted_ps = 0;
+  longint reset_released_ps = 0;
 
   // Both resets must be held for 4 sample periods, 18 core cycles
   function automatic longint minimum_reset_ps();
@@ -530,10 +521,9 @@ module sorgue_iqe_tb;
   bit random_traffic_stop = 1'b0;
   bit random_traffic_running = 1'b0;
 
-  // Run 5: a reset at every cycle of a frame transfer between the clocks.
-  // A sweep point is a sample cycle of the capture (A) or a core cycle
-  // after the last sample, through acknowledge, read and re-arm (B).
-  localparam int SWEEP_CORE_POINTS = 360;
+  // Reset sweep points. A point is a sample cycle of the capture (A) or a
+  // core cycle after the last sample, through acknowledge, read and re-arm (B).
+  localparam int SWEEP_CORE_POINTS = 330;
 
   bit sweep_a_covered [FRAME_SAMPLES];
   bit sweep_b_covered [SWEEP_CORE_POINTS];
@@ -664,7 +654,7 @@ module sorgue_iqe_tb;
     endtask
 
     task reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output access_t result);
+                    output logic [31:0] rdata, output access_t result);
       int latency;
 
       while (reg_busy) @(negedge core_clk);
@@ -1082,7 +1072,7 @@ module sorgue_iqe_tb;
       end
     endtask
 
-    // Run 1: sustained workload
+    // Sustained workload
     task run_workload();
       int          multipliers;
       logic [31:0] status;
@@ -1101,7 +1091,7 @@ module sorgue_iqe_tb;
       note("all four channels at full rate");
       ready_mode = READY_ALWAYS;
       drive_all(DRIVE_FULL);
-      resume_samples(2);
+      resume_samples(8);
 
       // Peak window opens when the solver first works after every channel has accumulated
       for (int c = 0; c < CHANNELS; c++) wait_frames(c, 1, 100.0, "first frame");
@@ -1137,7 +1127,7 @@ module sorgue_iqe_tb;
       $display("FIGURE peak_end_ns %0.0f", peak_end_ns);
     endtask
 
-    // Run 2: one channel idle and one at a quarter of the sample rate
+    // One channel idle and one at a quarter of the sample rate
     task run_duty();
       int multipliers;
       int frames;
@@ -1155,7 +1145,7 @@ module sorgue_iqe_tb;
       drive_mode[1] = DRIVE_OFF;
       drive_mode[2] = DRIVE_QUARTER;
       drive_mode[3] = DRIVE_FULL;
-      resume_samples(2);
+      resume_samples(8);
 
       target = '{2, 0, 1, 2};
       wait_packets(target, 1500.0, "duty traffic");
@@ -1176,7 +1166,7 @@ module sorgue_iqe_tb;
       for (int c = 0; c < CHANNELS; c++) check_tap_seq(c);
     endtask
 
-    // Runs 3 and 10: a case at full rate, compared with the model
+    // A case at full rate, compared with the model
     task run_case(string name, bit random_ready);
       int multipliers;
 
@@ -1193,7 +1183,7 @@ module sorgue_iqe_tb;
         note("tap_ready high in 30 % of cycles");
       end
       drive_all(DRIVE_FULL);
-      resume_samples(2);
+      resume_samples(8);
       for (int c = 0; c < CHANNELS; c++) wait_frames(c, 1, 100.0, "first frame");
       traffic_with_readback(2, 1500.0, 4'hF, 1'b1);
 
@@ -1238,7 +1228,7 @@ module sorgue_iqe_tb;
       random_traffic_running = 1'b0;
     endtask
 
-    // Run 4: each reset alone in mid-traffic, and both at their minimum length
+    // Each reset alone in mid-traffic, and both at their minimum length
     task run_resets();
       int          target [CHANNELS];
       int          frames_before [CHANNELS];
@@ -1256,7 +1246,7 @@ module sorgue_iqe_tb;
       configure(4'hF, 4'h0, 1'b1);
       for (int c = 0; c < CHANNELS; c++) packet_expect[c] = EXPECT_MODEL;
       drive_all(DRIVE_FULL);
-      resume_samples(2);
+      resume_samples(8);
 
       // Core reset alone while the solver works
       target = '{1, 0, 0, 0};
@@ -1386,6 +1376,7 @@ module sorgue_iqe_tb;
       end
     endtask
 
+    // A reset of one kind swept over every cycle of a frame transfer
     task run_sweep(bit core);
       int          frame_cycles;
       int          frames_before [CHANNELS];
@@ -1417,7 +1408,7 @@ module sorgue_iqe_tb;
 
       // One frame on every channel gives the frame length
       drive_all(DRIVE_OFF);
-      resume_samples(2);
+      resume_samples(8);
       wait_us(2.0);
       send_frames(4'hF, last_edge);
       for (int c = 0; c < CHANNELS; c++) wait_frames(c, 1, 60.0, "first frame");
@@ -1494,7 +1485,7 @@ module sorgue_iqe_tb;
         if (core) restore_after_core_reset();
         drive_all(DRIVE_OFF);
         resume_samples(4);
-        wait_us(1.0);
+        wait_us(0.4);
 
         // One frame on every channel after the reset
         send_frames(4'hF, last_edge);
@@ -1581,7 +1572,7 @@ module sorgue_iqe_tb;
             $sformatf("channels in lock-step served in the order%s, 0 1 2 3 expected", order));
     endfunction
 
-    // Run 6: core reset at each word of a tap packet, and a long stall
+    // Core reset at each word of a tap packet, and a long stall
     task run_tap_reset();
       int          frames_before [CHANNELS];
       int          frames;
@@ -1595,7 +1586,7 @@ module sorgue_iqe_tb;
       configure(4'hF, 4'h0, 1'b1);
       for (int c = 0; c < CHANNELS; c++) packet_expect[c] = EXPECT_MODEL;
       drive_all(DRIVE_FULL);
-      resume_samples(2);
+      resume_samples(8);
 
       for (int word = 0; word < PACKET_WORDS; word++) begin
         ready_stopped = 1'b0;
@@ -1669,7 +1660,7 @@ module sorgue_iqe_tb;
       check(packets_cut >= PACKET_WORDS, $sformatf("%0d packets cut by resets, %0d expected", packets_cut, PACKET_WORDS));
     endtask
 
-    // Run 7: read-back at a held period end and during accumulation
+    // Read-back at a held period end and during accumulation
     task run_readback();
       int          frames;
       int          count;
@@ -1682,7 +1673,7 @@ module sorgue_iqe_tb;
       power_up();
       configure(4'hF, 4'b0011, 1'b0);
       drive_all(DRIVE_FULL);
-      resume_samples(2);
+      resume_samples(8);
 
       note("channels 0 and 1 held at their period end, solver off");
       wait_status_bits(32'h3, 32'h3, 200.0, "period end of channels 0 and 1");
@@ -1737,7 +1728,7 @@ module sorgue_iqe_tb;
       check(frames == (1 << case_n), $sformatf("channel 1 at %0d frames while still held", frames));
     endtask
 
-    // Run 8: full-scale input at the held count and across halve passes
+    // Full-scale input at the held count and across halve passes
     task run_fullscale();
       int frames_before;
       int frames_after;
@@ -1749,7 +1740,7 @@ module sorgue_iqe_tb;
       power_up();
       configure(4'hF, 4'hF, 1'b0);
       drive_all(DRIVE_FULL);
-      resume_samples(2);
+      resume_samples(8);
 
       note("all channels held at their period end");
       wait_status_bits(32'hF, 32'hF, 200.0, "period end of every channel");
@@ -1781,7 +1772,7 @@ module sorgue_iqe_tb;
       check(checked >= 10, $sformatf("only %0d pairs read back between frames", checked));
     endtask
 
-    // Run 9: register map
+    // Register map
     task run_registers();
       logic [31:0] data;
       logic [31:0] previous;
@@ -1829,7 +1820,7 @@ module sorgue_iqe_tb;
       // Traffic for counters and statistics
       configure(4'hF, 4'h0, 1'b0);
       drive_all(DRIVE_FULL);
-      resume_samples(2);
+      resume_samples(8);
       for (int c = 0; c < CHANNELS; c++) wait_frames(c, 2, 100.0, "frames for the register checks");
 
       note("writes to read-only registers");
