@@ -1,0 +1,45 @@
+# Sorgue-IQE build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/lib/flow.mk
+include $(wildcard flow/*/rules.mk)
+
+.PHONY: help
+help:
+	@echo "channel: synth-channel floorplan-channel place-channel views-channel picture-channel"
+	@echo "         check-floorplan-channel eqcheck-channel ci-channel (MULTIPLIERS=2 for the other count)"
+	@echo "top:     synth-top floorplan-top place-top picture-top congestion-top check-taps-top"
+	@echo "checks:  ci"
+
+# Continuous integration
+# Each step runs even when an earlier one failed, and the last line counts
+# them. A step that fails makes the whole run fail.
+CI_STEPS := ci-function ci-channel eqcheck-channel ci-early-channel ci-early-top check-floorplan-channel
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Testbench, design and mutants of the whole design
+ci-function:
+	signoff run signoff/sorgue_iqe.toml --only lock,design,bench,mutants --out build/ci/function -j 8
+
+# Constraints of each level against its limits
+ci-early-channel: $(CHANNEL_BUILD)/global/global.def
+	signoff run signoff/iqe_channel.toml --early $< --out build/ci/early_channel -j 4
+
+ci-early-top: build/sorgue_iqe/synth/sorgue_iqe.v
+	signoff run signoff/sorgue_iqe.toml --early $< --out build/ci/early_top -j 4

@@ -1,0 +1,80 @@
+# Block flow stages
+#
+# A block's rules.mk sets NAME_TOP, NAME_FILELISTS, NAME_SDC, NAME_LIBS,
+# NAME_LEFS, NAME_CLOCKS and NAME_RESETS, then calls
+# $(eval $(call block_flow,NAME,BUILD_FOLDER)).
+# Each stage keeps its database and a DEF in a folder of its own, and reruns
+# only when the checksum of its inputs changes.
+
+FLOW_LIB := flow/lib
+
+# Write the checksums of $(2) into $(1) when they differ from the last ones
+define stamp
+	@mkdir -p $(dir $(1))
+	@md5sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
+endef
+
+# Source files named by file lists
+filelist_sources = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(1) 2>/dev/null | grep -v '^[+-]' | tr -d ' ')
+
+.PHONY: FORCE
+FORCE:
+
+define block_flow
+$(1)_BUILD := $(2)
+$(1)_SOURCES = $$(call filelist_sources,$$($(1)_FILELISTS))
+$(1)_SYNTH_ENV = SYNTH_TOP=$$($(1)_TOP) SYNTH_FILELISTS="$$($(1)_FILELISTS)" \
+  SYNTH_LIBS="$$($(1)_LIBS_SLOW)" SYNTH_LEFS="$$($(1)_LEFS)" SYNTH_SDC=$$($(1)_SDC_FUNC) \
+  SYNTH_RESETS="$$($(1)_RESETS)"
+$(1)_ENV = FLOW_BLOCK=$(1) FLOW_BUILD=$(2) FLOW_TOP=$$($(1)_TOP) \
+  FLOW_LIBS_SLOW="$$($(1)_LIBS_SLOW)" FLOW_LIBS_FAST="$$($(1)_LIBS_FAST)" \
+  FLOW_LEFS="$$($(1)_LEFS)" FLOW_SDC_FUNC=$$($(1)_SDC_FUNC) FLOW_SDC_SHIFT=$$($(1)_SDC_SHIFT)
+
+# Synthesis
+$(2)/synth/inputs.md5: FORCE
+	$$(call stamp,$$@,$$($(1)_FILELISTS) $$($(1)_SOURCES) $$($(1)_SDC) tools/synth.tcl)
+
+$(2)/synth/$$($(1)_TOP).v: $(2)/synth/inputs.md5
+	$$(call run_synth,$(2)/synth,$$($(1)_SYNTH_ENV))
+
+# Floorplan: outline, macros, pins and power grid
+$(2)/floorplan/inputs.md5: $(2)/synth/$$($(1)_TOP).v FORCE
+	$$(call stamp,$$@,$$< $$($(1)_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl)
+
+$(2)/floorplan/floorplan.odb: $(2)/floorplan/inputs.md5
+	$$(call run_pnr,$(FLOW_LIB)/floorplan.tcl,$(2)/floorplan/floorplan.log,$$($(1)_ENV))
+
+# Scan flops in place of plain flops
+$(2)/scan/inputs.md5: $(2)/floorplan/floorplan.odb FORCE
+	$$(call stamp,$$@,$$< $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/scan_swap.tcl flow/$(1)/setup.tcl flow/$(1)/scan.tcl)
+
+$(2)/scan/scan.odb: $(2)/scan/inputs.md5
+	$$(call run_pnr,$(FLOW_LIB)/scan_swap.tcl,$(2)/scan/scan.log,$$($(1)_ENV))
+
+# First global placement and scan chains by location
+$(2)/global/inputs.md5: $(2)/scan/scan.odb FORCE
+	$$(call stamp,$$@,$$< $$($(1)_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/global_place.tcl $(FLOW_LIB)/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/scan.tcl flow/$(1)/place.tcl)
+
+$(2)/global/global.odb: $(2)/global/inputs.md5
+	$$(call run_pnr,$(FLOW_LIB)/global_place.tcl,$(2)/global/global.log,$$($(1)_ENV))
+
+# Timing-driven placement, repair and detailed placement
+$(2)/place/inputs.md5: $(2)/global/global.odb FORCE
+	$$(call stamp,$$@,$$< $$($(1)_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/place.tcl flow/$(1)/setup.tcl flow/$(1)/place.tcl)
+
+$(2)/place/place.odb: $(2)/place/inputs.md5
+	$$(call run_pnr,$(FLOW_LIB)/place.tcl,$(2)/place/place.log,$$($(1)_ENV))
+
+# Equivalence of the netlist of global placement against the RTL
+$(2)/eqcheck/inputs.md5: $(2)/global/global.odb FORCE
+	$$(call stamp,$$@,$(2)/global/$$($(1)_TOP).v $(2)/synth/$$($(1)_TOP).v $$($(1)_FILELISTS) $$($(1)_SOURCES) tools/eqcheck.sh tools/eqcheck_job.yaml)
+
+$(2)/eqcheck/passed: $(2)/eqcheck/inputs.md5
+	@rm -f $$@
+	EQ_TOP=$$($(1)_TOP) EQ_LIBS="$$($(1)_LIBS_SLOW)" EQ_FILELISTS="$$($(1)_FILELISTS)" \
+	EQ_CLOCKS="$$($(1)_CLOCKS)" EQ_RESETS="$$($(1)_EQ_RESETS)" EQ_CONSTANTS="$$($(1)_EQ_CONSTANTS)" \
+	EQ_DROP_PORTS="$$($(1)_EQ_DROP_PORTS)" \
+	$$(call run_eqcheck,$(2)/eqcheck/work,$(2)/global/$$($(1)_TOP).v,$(2)/synth/stages)
+	@touch $$@
+endef

@@ -1,0 +1,149 @@
+# Scan chains by location
+
+set db [ord::get_db]
+set block_db [ord::get_db_block]
+set scan_masters [concat [dict values $scan_twins] sg13g2_sdfbbp_1]
+
+# Net on a pin, made if the pin has none
+proc net_of {pin name} {
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block_db $name]
+    $pin connect $net
+  }
+  return $net
+}
+
+# Instance of a master, placed at a point
+proc new_cell {master name x y} {
+  set inst [odb::dbInst_create $::block_db [$::db findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Order each clock domain's flops along a serpentine of horizontal bands
+# The sample domain comes first, so that at most one chain crosses domains.
+set_mode func
+set order {}
+foreach clock {sample_clk core_clk} {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    lassign [$inst getLocation] x y
+    set band [expr {int([ord::dbu_to_microns $y] / $serpentine_pitch)}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend flops [list $band $along $inst $clock]
+  }
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {
+    lappend order [lrange $entry 2 3]
+  }
+}
+
+# Cut the order into balanced chains
+set total [llength $order]
+set base [expr {$total / $chain_count}]
+set extra [expr {$total % $chain_count}]
+if {$base + ($extra > 0) > $chain_limit} {
+  error "scan: $total flops need chains of [expr {$base + 1}], over $chain_limit"
+}
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$base + ($chain < $extra)}]
+  set members [lrange $order $start [expr {$start + $length - 1}]]
+  incr start $length
+
+  # Keep a synchronizer's first stage off the end of the chain
+  set last [expr {$length - 1}]
+  for {set index $last} {$index > 0} {incr index -1} {
+    set name [[lindex $members $index 0] getName]
+    set first_stage 0
+    foreach pattern $synchronizer_first_stages {
+      if {[string match $pattern $name]} {
+        set first_stage 1
+      }
+    }
+    if {!$first_stage} break
+  }
+  if {$index != $last} {
+    set moved [lindex $members $index]
+    set members [concat [lreplace $members $index $index] [list $moved]]
+  }
+  lappend chains $members
+}
+
+# Stitch each chain from its scan input to its scan output
+# Chain 0 takes bit chain_first_bit of both scan ports, the next chain the
+# bit after it, and so on.
+set report [open $build/global/chains.txt w]
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bit [expr {$chain_first_bit + $chain}]
+  set port_in [$block_db findBTerm "$scan_in\[$bit\]"]
+  if {$port_in eq "NULL"} {
+    error "scan: no port $scan_in\[$bit\] for chain $chain"
+  }
+  set source [net_of $port_in "${scan_in}_net_$chain"]
+  set previous_clock ""
+  set previous_inst ""
+  set position 0
+  foreach member [lindex $chains $chain] {
+    lassign $member inst clock
+    lassign [$inst getLocation] x y
+
+    # Lockup latch where the chain changes clock domain
+    if {$previous_clock ne "" && $clock ne $previous_clock} {
+      set latch [new_cell $lockup_master scan_lockup_${chain}_$position $x $y]
+      set tie [new_cell sg13g2_tiehi scan_lockup_tie_${chain}_$position $x $y]
+      [$latch findITerm D] connect $source
+      [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+      [$latch findITerm RESET_B] connect [net_of [$tie findITerm L_HI] scan_lockup_high_${chain}_$position]
+      set source [net_of [$latch findITerm Q] scan_lockup_${chain}_$position]
+      puts $report "chain $chain lockup [$latch getName] $previous_clock to $clock"
+      incr lockups
+    }
+
+    [$inst findITerm SCD] connect $source
+    set source [net_of [$inst findITerm Q] scan_chain_${chain}_$position]
+    set previous_clock $clock
+    set previous_inst $inst
+    incr position
+  }
+
+  # Drive the scan output from the chain, in place of its tie-off
+  set port_out [$block_db findBTerm "$scan_out\[$bit\]"]
+  if {$port_out eq "NULL"} {
+    error "scan: no port $scan_out\[$bit\] for chain $chain"
+  }
+  set port_net [$port_out getNet]
+  foreach pin [$port_net getITerms] {
+    if {![$pin isOutputSignal]} continue
+    set driver [$pin getInst]
+    $pin disconnect
+    set inputs [lmap input [$driver getITerms] {expr {[$input isInputSignal] ? [$input getNet] : [continue]}}]
+    odb::dbInst_destroy $driver
+    foreach net $inputs {
+      if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set tie [[lindex [$net getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  # Leave the buffer out where the stage buffers the ports after the stitch
+  if {$chain_end_buffer eq ""} {
+    $port_out connect $source
+    odb::dbNet_destroy $port_net
+  } else {
+    lassign [$previous_inst getLocation] x y
+    set buffer [new_cell $chain_end_buffer scan_out_buffer_$chain $x $y]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $port_net
+  }
+  set first [lindex $chains $chain 0 0]
+  puts $report "chain $chain ports $scan_in\[$bit\] $scan_out\[$bit\] length $position first [$first getName] last [$previous_inst getName]"
+}
+close $report
+puts "scan: $total flops in $chain_count chains of $base to [expr {$base + ($extra > 0)}], $lockups lockup latches"
