@@ -1,0 +1,62 @@
+# Own checks
+
+CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECKS_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# Peak power margin and the share of the LEF's current limit that a supply wire or via may reach
+CHECKS_POWER_SCALE := 1.25
+CHECKS_DENSITY_SHARE := 0.70
+
+# The flow's folders are set by the block rules, which are read after this file, so each
+# check builds its inputs in a make call of its own.
+.PHONY: check-reset-x check-scan-top check-scan-channel check-scan-flat check-current-top check-tm2-top \
+  test-own-checks
+
+# Four-state reset of the RTL top level
+check-reset-x:
+	THREADS=$(THREADS) scripts/reset_x/run.sh $(RESET_X_OPTIONS)
+
+# Scan shift through the chains of each level's netlist of global placement
+check-scan-top:
+	@$(MAKE) --no-print-directory $(TOP_BUILD)/global/global.odb
+	THREADS=$(THREADS) scripts/scan_shift/run.sh top $(SCAN_OPTIONS)
+
+check-scan-channel:
+	@$(MAKE) --no-print-directory $(CHANNEL_BUILD)/global/global.odb
+	THREADS=$(THREADS) scripts/scan_shift/run.sh channel $(SCAN_OPTIONS)
+
+check-scan-flat:
+	@$(MAKE) --no-print-directory $(TOP_BUILD)/global/global.odb $(CHANNEL_BUILD)/global/global.odb
+	THREADS=$(THREADS) scripts/scan_shift/run.sh flat $(SCAN_OPTIONS)
+
+# Supply current density, on the currents of a whole sign-off run and the layout that it judged
+CURRENT_DENSITY = openroad -threads 1 -no_init -python -exit scripts/power/current_density.py \
+  --scale $(CHECKS_POWER_SCALE) --limit $(CHECKS_DENSITY_SHARE)
+OPENROAD_QUIET = 2>&1 | grep -v -E "^\[INFO|^OpenROAD|^Features|^This program|^Components|^\[WARNING ORD-0039"; \
+  exit $${PIPESTATUS[0]}
+CURRENT_TOP_IR ?= build/signoff/sorgue_iqe/ir
+CURRENT_TOP_DEF ?= $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' signoff/sorgue_iqe.toml)
+
+check-current-top:
+	$(CURRENT_DENSITY) --def $(CURRENT_TOP_DEF) $(foreach lef,$(sorgue_iqe_LEFS),--lef $(lef)) --ir $(CURRENT_TOP_IR) \
+	  $(OPENROAD_QUIET)
+
+# TopMetal2 spacing of the top level's grid, on its placed DEF or, with TM2_TOP_GDS, on a GDS
+TM2_TOP_DEF ?= $(TOP_BUILD)/place/place.def
+
+check-tm2-top:
+ifdef TM2_TOP_GDS
+	$(CHECKS_PYTHON) scripts/power/tm2_spacing.py --gds $(TM2_TOP_GDS) --top sorgue_iqe
+else
+	@$(MAKE) --no-print-directory $(TOP_BUILD)/place/place.odb
+	$(CHECKS_PYTHON) scripts/power/tm2_spacing.py --def $(TM2_TOP_DEF) $(foreach lef,$(sorgue_iqe_LEFS),--lef $(lef))
+endif
+
+# The check scripts on drawn cases: each case must pass or fail as stated
+test-own-checks:
+	$(CHECKS_PYTHON) scripts/power/tm2_spacing.py --self-test
+	$(CURRENT_DENSITY) --def tests/cases/current_density/block.def --lef $(CHECKS_TECH_LEF) \
+	  --ir tests/cases/current_density/pass $(OPENROAD_QUIET)
+	@if ($(CURRENT_DENSITY) --def tests/cases/current_density/block.def --lef $(CHECKS_TECH_LEF) \
+	  --ir tests/cases/current_density/fail $(OPENROAD_QUIET)); then \
+	  echo "current: the overloaded case passed"; false; else echo "current: the overloaded case failed, as it must"; fi
