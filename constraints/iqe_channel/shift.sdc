@@ -1,0 +1,26 @@
+# Channel constraints, scan shift
+
+# Clocks
+# The tester drives both clock ports from one 25 MHz source in shift, so the
+# two clocks are synchronous here and the chain that crosses between them is
+# timed like any other path.
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name sample_clk -period 40.0 [get_ports sample_clk]
+set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.65 [get_clocks sample_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk sample_clk}]
+
+# Hold scan shift and test mode on, so that every flop loads its scan input,
+# the clock gates are open and the resets come from the pins
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+source constraints/iqe_channel/common.sdc
+
+# Scan ports
+# The tester's 10.0 ns at the top level's pins, and up to 1.0 ns of the top
+# level's buffer and wire to the partition
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 11.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 11.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -1,0 +1,84 @@
+# Channel partition rules
+
+IHP_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHANNEL_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+iqe_channel_TOP := iqe_channel
+iqe_channel_FILELISTS ?= rtl/common/files.f rtl/channel/files.f
+iqe_channel_SDC_FUNC := constraints/iqe_channel/func.sdc
+iqe_channel_SDC_SHIFT := constraints/iqe_channel/shift.sdc
+iqe_channel_SDC := $(wildcard constraints/iqe_channel/*.sdc)
+iqe_channel_LEFS := $(IHP_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(IHP_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(CHANNEL_MACROS),$(IHP_REFS)/sg13g2_sram/lef/$(macro).lef)
+iqe_channel_LIBS_SLOW := $(IHP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(CHANNEL_MACROS),$(IHP_REFS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+iqe_channel_LIBS_FAST := $(IHP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(CHANNEL_MACROS),$(IHP_REFS)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+iqe_channel_LIBS_TYP := $(IHP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(CHANNEL_MACROS),$(IHP_REFS)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+iqe_channel_RESETS := core_rst_n sample_rst_n
+iqe_channel_CLOCKS := core_clk sample_clk
+iqe_channel_EQ_RESETS := core_rst_n=0 sample_rst_n=0
+iqe_channel_EQ_CONSTANTS := scan_en=0
+iqe_channel_EQ_DROP_PORTS := scan_out
+
+# A build with another multiplier count takes a copy of the package
+ifdef MULTIPLIERS
+CHANNEL_BUILD := build/iqe_channel-m$(MULTIPLIERS)
+iqe_channel_FILELISTS := $(CHANNEL_BUILD)/rtl/files.f rtl/channel/files.f
+
+$(CHANNEL_BUILD)/rtl/files.f: rtl/common/files.f rtl/common/iqe_pkg.sv
+	@mkdir -p $(dir $@)
+	sed -E 's/(MULTIPLIERS *= *)[0-9]+/\1$(MULTIPLIERS)/' rtl/common/iqe_pkg.sv > $(dir $@)iqe_pkg.sv
+	sed 's|^rtl/common/iqe_pkg.sv|$(dir $@)iqe_pkg.sv|' rtl/common/files.f > $@
+
+$(CHANNEL_BUILD)/synth/inputs.md5: $(CHANNEL_BUILD)/rtl/files.f
+else
+CHANNEL_BUILD := build/iqe_channel
+endif
+
+$(eval $(call block_flow,iqe_channel,$(CHANNEL_BUILD)))
+
+$(CHANNEL_BUILD)/global/global.def: $(CHANNEL_BUILD)/global/global.odb ;
+$(CHANNEL_BUILD)/place/place.def: $(CHANNEL_BUILD)/place/place.odb ;
+
+# Views for the top level: the abstract, and one timing view per corner,
+# each from a session that holds that corner alone
+CHANNEL_VIEWS := $(CHANNEL_BUILD)/views
+
+$(CHANNEL_VIEWS)/iqe_channel.lef: $(CHANNEL_BUILD)/place/place.odb $(FLOW_LIB)/abstract.tcl
+	$(call run_pnr,$(FLOW_LIB)/abstract.tcl,$(CHANNEL_VIEWS)/abstract.log,$(iqe_channel_ENV))
+
+$(CHANNEL_VIEWS)/iqe_channel_%.lib: $(CHANNEL_BUILD)/place/place.odb $(FLOW_LIB)/views.tcl $(iqe_channel_SDC)
+	$(call run_pnr,$(FLOW_LIB)/views.tcl,$(CHANNEL_VIEWS)/views_$*.log,\
+	  $(iqe_channel_ENV) VIEW_CORNER=$* VIEW_LIBS="$(iqe_channel_LIBS_$(shell echo $* | tr a-z A-Z))")
+
+# Picture of the placed partition
+$(CHANNEL_BUILD)/place/place.png: $(CHANNEL_BUILD)/place/place.def $(FLOW_LIB)/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ FLOW_LEFS="$(iqe_channel_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_LIB)/picture.tcl > $(CHANNEL_BUILD)/place/picture.log 2>&1
+
+# Floorplan and scan check, on global placement unless told otherwise
+CHECK_FLOORPLAN_DEF ?= $(CHANNEL_BUILD)/global/global.def
+
+.PHONY: synth-channel floorplan-channel place-channel views-channel picture-channel ci-channel \
+  check-floorplan-channel eqcheck-channel
+
+synth-channel: $(CHANNEL_BUILD)/synth/iqe_channel.v
+floorplan-channel: $(CHANNEL_BUILD)/floorplan/floorplan.odb
+place-channel: $(CHANNEL_BUILD)/place/place.odb
+	@cat $(CHANNEL_BUILD)/place/summary.txt
+views-channel: $(CHANNEL_VIEWS)/iqe_channel.lef $(foreach corner,slow fast typ,$(CHANNEL_VIEWS)/iqe_channel_$(corner).lib)
+picture-channel: $(CHANNEL_BUILD)/place/place.png
+
+check-floorplan-channel: $(CHECK_FLOORPLAN_DEF)
+	tclsh scripts/check_floorplan.tcl --def $(CHECK_FLOORPLAN_DEF) \
+	  $(foreach lef,$(iqe_channel_LEFS),--lef $(lef)) --setup flow/iqe_channel/setup.tcl \
+	  --floorplan flow/iqe_channel/floorplan.tcl --scan flow/iqe_channel/scan.tcl $(CHECK_FLOORPLAN_OPTIONS)
+
+eqcheck-channel: $(CHANNEL_BUILD)/eqcheck/passed
+
+# The flow through global placement, which stops on an unconstrained end,
+# a constraint that matches nothing, an illegal placement or a supply pin
+# left open
+ci-channel: $(CHANNEL_BUILD)/global/global.odb

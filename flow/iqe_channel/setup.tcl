@@ -1,0 +1,21 @@
+# Channel layout setup
+
+# Wires
+set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set signal_layers Metal2-Metal5
+
+# Cells
+# Clock gates come only from the RTL, and the channel has no use for
+# three-state drivers or signal holders.
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set site CoreSite
+
+# Scan flop for each plain flop, of the same drive
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
