@@ -8,20 +8,8 @@ file mkdir $build/global
 # Place without timing, to find where the flops lie
 global_placement -density $place_density -skip_io
 
-# Stitch the top level's own chains by location, on their ports renamed for the while
-proc rename_chain_ports {from to} {
-  for {set chain 0} {$chain < $::chain_count} {incr chain} {
-    set bit [expr {$::chain_first_bit + $chain}]
-    foreach {port name} [list scan_in $::scan_in scan_out $::scan_out] {
-      set old [expr {$from eq "chain" ? "$name\[$chain\]" : "$port\[$bit\]"}]
-      set new [expr {$to eq "chain" ? "$name\[$chain\]" : "$port\[$bit\]"}]
-      [[ord::get_db_block] findBTerm $old] rename $new
-    }
-  }
-}
-rename_chain_ports port chain
+# Stitch the top level's own chains by location
 source flow/lib/scan_stitch.tcl
-rename_chain_ports chain port
 
 # Buffer the chains' scan inputs, which had no load when the ports were buffered, just above their pins
 for {set chain 0} {$chain < $chain_count} {incr chain} {

@@ -1,10 +1,9 @@
 # Top-level scan settings
 
-# The top level's own eight chains use scan_in and scan_out bits 64 to 71, after the partitions' 64. The stitch
-# numbers chains from 0, so these ports go by the names below while it runs.
+# The top level's own eight chains use scan_in and scan_out bits 64 to 71, after the partitions' 64.
 set scan_enable scan_en
-set scan_in top_scan_in
-set scan_out top_scan_out
+set scan_in scan_in
+set scan_out scan_out
 set chain_count 8
 set chain_first_bit 64
 set chain_limit 400
