@@ -3,8 +3,13 @@ include = "signoff/iqe_channel.limits.toml"
 design = "designs/iqe_channel.json"
 
 [files]
-synth = "build/iqe_channel/synth/netlist.v"
-def = "build/iqe_channel/place/placed.def"
+synth = "build/iqe_channel/synth/iqe_channel.v"
+def = "build/iqe_channel/place/place.def"
+
+# The layout is built on the kit's own technology LEF, whose via rules are
+# named otherwise than in the flow platform's copy.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 [[mode]]
 name = "func"
@@ -22,3 +27,55 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Port budgets, drivers and loads, as the constraints set them
+[[timing.port]]
+name = "rx_*"
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "stat_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 40
+
+[[timing.port]]
+name = "sts_*"
+output_ns = [0.0, 2.0]
+load_ff = 40
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name = "scan_*"
+driver = "sg13g2_buf_4"
+load_ff = 40
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*_clk"
+driver = "sg13g2_buf_8"
