@@ -188,6 +188,20 @@ proc flop_on {net} {
   return ""
 }
 
+# Net that feeds the first flop of a chain, behind the port's buffers
+proc head_net {net} {
+  for {set depth 0} {$depth < 16 && [flop_on $net] eq ""} {incr depth} {
+    foreach member $::net_members($net) {
+      lassign $member inst pin
+      if {$pin eq "A" && [info exists ::net_of($inst,X)]} {
+        set net $::net_of($inst,X)
+        break
+      }
+    }
+  }
+  return $net
+}
+
 # Perturb the input, to show that each check can fail
 switch -- $perturb {
   "" {}
@@ -205,12 +219,12 @@ switch -- $perturb {
   }
   layers { lset port(stat_ack) 0 TopMetal1 }
   chains {
-    set net [lindex $port($setting(scan_in)\[0\]) 3]
+    set net [head_net [lindex $port($setting(scan_in)\[0\]) 3]]
     set net_members($net) [lsearch -all -inline -not -index 1 $net_members($net) SCD]
   }
   balance {
     # Take the first three flops out of chain 0
-    set head [lindex $port($setting(scan_in)\[0\]) 3]
+    set head [head_net [lindex $port($setting(scan_in)\[0\]) 3]]
     for {set count 0} {$count < 3} {incr count} {
       set first [flop_on $head]
       set second [flop_on $net_of($first,Q)]
@@ -222,7 +236,7 @@ switch -- $perturb {
     # Join every chain to the next, through its scan-out buffer
     for {set chain 0} {$chain < $setting(chain_count) - 1} {incr chain} {
       set out_net [lindex $port($setting(scan_out)\[$chain\]) 3]
-      set next_net [lindex $port($setting(scan_in)\[[expr {$chain + 1}]\]) 3]
+      set next_net [head_net [lindex $port($setting(scan_in)\[[expr {$chain + 1}]\]) 3]]
       set net_members($out_net) [lsearch -all -inline -not -exact $net_members($out_net) [list PIN $setting(scan_out)\[$chain\]]]
       move_pin [flop_on $next_net] SCD $out_net
     }
