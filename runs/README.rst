@@ -53,3 +53,38 @@ are marked as estimates.
      - not routed
      - 5,046,767
      - 57% of the region's rows
+
+Own checks
+----------
+
+The runs of the project's own checks (Sorgue-IQE own checks) have records of
+their own, each with the bad input that was used to see the check fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - check
+     - result on the design
+     - bad input
+   * - checks-01-reset-x
+     - 52d83ab
+     - reset from an unknown state, RTL
+     - PASS
+     - core reset left out: FAIL
+   * - checks-02-scan-shift
+     - 35f3da9
+     - scan shift, netlists of global placement
+     - PASS, 72 of 72 chains
+     - one flop bypassed: FAIL
+   * - checks-03-current-density
+     - 378f564
+     - supply current density
+     - not run: no routed layout
+     - drawn overload: FAIL
+   * - checks-04-tm2-spacing
+     - 378f564
+     - TopMetal2 spacing, top level's placed DEF
+     - PASS, 15 um
+     - strap moved to 4 um: FAIL

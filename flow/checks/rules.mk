@@ -9,8 +9,8 @@ CHECKS_DENSITY_SHARE := 0.70
 
 # The flow's folders are set by the block rules, which are read after this file, so each
 # check builds its inputs in a make call of its own.
-.PHONY: check-reset-x check-scan-top check-scan-channel check-scan-flat check-current-top check-tm2-top \
-  test-own-checks
+.PHONY: check-reset-x check-scan-top check-scan-channel check-scan-flat check-current-top check-current-channel \
+  check-tm2-top test-own-checks
 
 # Four-state reset of the RTL top level
 check-reset-x:
@@ -37,9 +37,16 @@ OPENROAD_QUIET = 2>&1 | grep -v -E "^\[INFO|^OpenROAD|^Features|^This program|^C
 CURRENT_TOP_IR ?= build/signoff/sorgue_iqe/ir
 CURRENT_TOP_DEF ?= $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' signoff/sorgue_iqe.toml)
 
+CURRENT_CHANNEL_IR ?= build/signoff/iqe_channel/ir
+CURRENT_CHANNEL_DEF ?= $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' signoff/iqe_channel.toml)
+
 check-current-top:
 	$(CURRENT_DENSITY) --def $(CURRENT_TOP_DEF) $(foreach lef,$(sorgue_iqe_LEFS),--lef $(lef)) --ir $(CURRENT_TOP_IR) \
 	  $(OPENROAD_QUIET)
+
+check-current-channel:
+	$(CURRENT_DENSITY) --def $(CURRENT_CHANNEL_DEF) $(foreach lef,$(iqe_channel_LEFS),--lef $(lef)) \
+	  --ir $(CURRENT_CHANNEL_IR) $(OPENROAD_QUIET)
 
 # TopMetal2 spacing of the top level's grid, on its placed DEF or, with TM2_TOP_GDS, on a GDS
 TM2_TOP_DEF ?= $(TOP_BUILD)/place/place.def

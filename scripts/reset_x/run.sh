@@ -15,7 +15,7 @@ for list in rtl/common/files.f rtl/channel/files.f rtl/top/solver_files.f rtl/to
 done
 
 # Run from X, with any options given (+skip_reset=core or =sample to leave one reset out)
-echo "reset-x: both resets at 4 sample periods, from an unknown start"
+echo "reset-x: resets at 4 sample periods, from an unknown start"
 tools/simulate.sh "$log" reset_x_tb "${sources[@]}" "$@"
 status=$?
 

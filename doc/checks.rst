@@ -1,0 +1,192 @@
+Sorgue-IQE own checks
+=====================
+
+The sign-off command judges the testbench, equivalence, timing, the layout and
+the rule decks, but it does not look for unknown outputs after reset, trace the
+scan chains or judge the current in the supply grid. The project checks those
+with scripts of its own, together with the spacing of wide TopMetal2 lines,
+which it measures on every layout from placement on, long before the rule decks
+see a GDS. Each script prints its progress, ends with a line ``NAME PASS`` or
+``NAME FAIL`` and exits non-zero on a failure. A missing input, a line that it
+cannot read or a crash is a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - reads
+     - script
+   * - reset from an unknown state
+     - ``check-reset-x``
+     - the RTL
+     - ``scripts/reset_x/run.sh``
+   * - scan shift
+     - ``check-scan-top``, ``check-scan-channel``, ``check-scan-flat``
+     - each level's netlist of global placement and its chain report
+     - ``scripts/scan_shift/run.sh``
+   * - supply current density
+     - ``check-current-top``, ``check-current-channel``
+     - the currents of a whole sign-off run and the DEF that it judged
+     - ``scripts/power/current_density.py``
+   * - TopMetal2 spacing
+     - ``check-tm2-top``
+     - the top level's placed DEF, or a GDS
+     - ``scripts/power/tm2_spacing.py``
+
+You run each check with its make target. A target builds only the flow stage
+that its check reads, so ``make check-scan-top`` may first run the top level's
+flow through global placement. ``make test-own-checks`` runs the current density and spacing scripts on small
+drawn cases (``tests/cases/current_density``, and cases built into the spacing
+script), each of which must pass or fail as stated. The simulations run in the
+four-state simulator through ``tools/simulate.sh``, which ``tools/README.rst``
+describes.
+
+Reset from an unknown state
+---------------------------
+
+The bench ``reset_x_tb`` runs the RTL of ``sorgue_iqe`` with the kit's SRAM
+models and the clock gate model of the testbench. Every flop, latch and memory
+word starts at X. Both clocks run at their functional periods, and every input
+is driven to a defined value from the start. After four sample periods both
+resets are asserted together and held for their minimum length, 4 periods of
+``sample_clk`` (Sorgue-IQE specification, section Clocks, resets and modes),
+and released together.
+
+From the first core clock edge after the assertion to the end of the run, the
+bench samples the outputs in the middle of every core cycle. ``reg_ack``,
+``tap_valid``, ``tap_first`` and ``tap_last`` must never be X, ``reg_rdata``
+must be known whenever ``reg_ack`` is high, and ``tap_data`` whenever
+``tap_valid`` is high. To give those outputs something to carry, the bench
+reads every register outside the windows and every tap register right after the
+release, starts random 12-bit samples on all four channels, sets n to 2 and
+waits for a packet from each channel. It then reads the registers again, four
+estimates and one statistics pair of each channel. The estimates are read only
+after the solver has served the channel, because the interface leaves them
+undefined before that. A run in which no acknowledge or tap word was seen fails.
+
+You can leave one reset out with ``+skip_reset=core`` or
+``+skip_reset=sample`` (``RESET_X_OPTIONS`` in make) to see the check fail.
+
+Scan shift
+----------
+
+The script simulates a level's netlist of global placement in shift mode:
+``test_mode`` and ``scan_en`` high, both resets held high, both clocks in phase
+from one 25 MHz tester clock and every functional input at 0. It shifts a
+33-bit pattern into every chain at once: 0011 four times, then a single one
+between eight zeros on each side. Each scan input changes in the low phase of
+the clock, and each scan output is sampled there too. After the pattern the
+inputs are driven to X, so that a chain that is too short shows X where the
+pattern is due. A chain passes when its scan output gives the whole pattern
+after exactly the number of shifts that the chain report states. The walking
+one makes any other delay differ, and the X start of the flops makes a longer
+chain show X.
+
+The script takes the expected lengths from ``chains.txt`` beside the netlist.
+A line that names the chain's ports (``chain N ports scan_in[K] scan_out[K]
+length L ...``) gives the bit directly. In an older report without ports,
+chain N uses bit ``chain_first_bit + N`` of the level's scan settings. Every
+chain from 0 to ``chain_count - 1`` must be there exactly once, and lockup
+lines are read and skipped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - netlist
+     - chains
+     - model of the other level
+   * - ``top``
+     - ``build/sorgue_iqe/global/sorgue_iqe.v``
+     - the top level's own 8, on bits 64 to 71
+     - the channel's RTL, whose scan outputs are tied low
+   * - ``channel``
+     - ``build/iqe_channel/global/iqe_channel.v``
+     - 16, on bits 0 to 15
+     - none
+   * - ``flat``
+     - both netlists
+     - all 72: channel c's chain k on bit 16c + k, then the top level's 8
+     - none
+
+The cells are the kit's Verilog models, run without their specify blocks. In a
+copy of the models under ``build/ownchecks``, every flop and latch output gets
+a delay of 100 ps, because with zero delays a flop behind a deeper clock path
+(a clock gate now, a clock tree later) can take the new value of the flop
+before it and drop a bit. The SRAMs use the kit's models.
+
+Supply current density
+----------------------
+
+The limits are the ``DCCURRENTDENSITY AVERAGE`` values of the kit's technology
+LEF, read as mA per um of width on a metal layer and mA per cut on a via layer.
+The sign-off's IR check writes, for each supply net, ``ir/NET.current.csv``
+with one row per segment and via of the grid: the layer and position in um of
+both nodes, and the current in A. Its power is the workload's power over the
+peak window, so every current is multiplied by 1.25, the specification's
+margin on peak power. A wire or via fails when it carries 70 % of its limit or
+more.
+
+The script reads the DEF that the sign-off run judged with the same LEFs. A
+segment between two nodes of one layer belongs to the widest supply shape of
+its net that holds it whole (special wires, block pins and macro supply pins),
+and its limit is that width times the layer's value. A row between two layers
+is a via. It is given to the smallest via of the net at that point that joins
+those layers, rows that fall in one via array add up, and the array's limit is
+its cut count times the cut layer's value. A row that lies on no wire or via of
+its net, or that cannot be read, fails the check. The report lists the worst
+item of each layer and every item over the limit.
+
+The CSV columns are those of the router's power grid analysis, which writes
+the file. The check has not yet run on a real file, because a sign-off run
+needs a routed layout for its power. It has run only on the drawn case in
+``tests/cases/current_density``.
+
+TopMetal2 spacing
+-----------------
+
+The kit recommends (rule TM2.bR) that TopMetal2 lines be at least 5 um apart
+where one of them is wider than 5 um and they run side by side for more than
+50 um, in power straps and rings too. The script merges every TopMetal2 shape of the layout, including
+straps, rings, vias, pins and the macros' pins and obstructions, and finds the
+parts wider than 5 um as those that survive an opening by half that width.
+For each pair of facing edges less than 5 um apart (between two shapes, or
+across a notch of one), it takes the stretch over which they face each other
+and the part of it where either edge bounds a wide part. A violation is a
+stretch of that kind longer than 50 um. The script also reports the closest
+pair to which the rule applies, within 20 um.
+
+It reads a DEF with the LEFs of the level, or a GDS by layers 134/0 and 134/2
+when you give ``TM2_TOP_GDS=FILE``. Fill is not read.
+
+Results on the current design
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - reset from an unknown state
+     - RTL
+     - PASS: 86,671 core edges, 204 acknowledges and 52 tap words, with no X
+   * - scan shift, top level
+     - netlist of global placement
+     - PASS: 8 chains of 357 and 358
+   * - scan shift, channel
+     - netlist of global placement
+     - PASS: 16 chains of 111 and 112
+   * - scan shift, flat
+     - both netlists
+     - PASS: 72 chains
+   * - current density
+     - none
+     - not run: no whole sign-off run of a routed layout exists yet
+   * - TopMetal2 spacing
+     - top level's placed DEF
+     - PASS: the closest wide lines are 15.0 um apart
+
+Each check was seen to fail on a bad input, as the records
+``checks-01-reset-x`` to ``checks-04-tm2-spacing`` in ``runs/`` show.
