@@ -171,7 +171,7 @@ Results on the current design
      - result
    * - reset from an unknown state
      - RTL
-     - PASS: 86,671 core edges, 204 acknowledges and 52 tap words, with no X
+     - PASS: 86,673 core edges, 206 acknowledges and 52 tap words, with no X
    * - scan shift, top level
      - netlist of global placement
      - PASS: 8 chains of 357 and 358

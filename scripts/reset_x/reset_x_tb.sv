@@ -16,6 +16,7 @@ module reset_x_tb;
   localparam logic [11:0] ADDR_CONTROL = 12'h002;
   localparam logic [11:0] ADDR_THRESHOLD = 12'h003;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_RESTART = 12'h005;
   localparam logic [11:0] ADDR_SNAP_COUNT = 12'h006;
 
   // n = 2, every channel and the solver enabled: a period of 4 frames
@@ -179,6 +180,7 @@ module reset_x_tb;
     read_register(ADDR_CONTROL);
     read_register(ADDR_THRESHOLD);
     read_register(ADDR_STATUS);
+    read_register(ADDR_RESTART);
     read_register(ADDR_SNAP_COUNT);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       for (int offset = 0; offset < 4; offset++) read_register(12'h010 + 12'(4 * channel + offset));
