@@ -17,17 +17,21 @@ check-reset-x:
 	THREADS=$(THREADS) scripts/reset_x/run.sh $(RESET_X_OPTIONS)
 
 # Scan shift through the chains of each level's netlist of global placement
+SCAN_TOP = --netlist $(TOP_BUILD)/global/sorgue_iqe.v --chains $(TOP_BUILD)/global/chains.txt
+SCAN_CHANNEL = --channel-netlist $(CHANNEL_BUILD)/global/iqe_channel.v --channel-chains $(CHANNEL_BUILD)/global/chains.txt
+
 check-scan-top:
 	@$(MAKE) --no-print-directory $(TOP_BUILD)/global/global.odb
-	THREADS=$(THREADS) scripts/scan_shift/run.sh top $(SCAN_OPTIONS)
+	THREADS=$(THREADS) scripts/scan_shift/run.sh top $(SCAN_TOP) $(SCAN_OPTIONS)
 
 check-scan-channel:
 	@$(MAKE) --no-print-directory $(CHANNEL_BUILD)/global/global.odb
-	THREADS=$(THREADS) scripts/scan_shift/run.sh channel $(SCAN_OPTIONS)
+	THREADS=$(THREADS) scripts/scan_shift/run.sh channel --netlist $(CHANNEL_BUILD)/global/iqe_channel.v \
+	  --chains $(CHANNEL_BUILD)/global/chains.txt $(SCAN_OPTIONS)
 
 check-scan-flat:
 	@$(MAKE) --no-print-directory $(TOP_BUILD)/global/global.odb $(CHANNEL_BUILD)/global/global.odb
-	THREADS=$(THREADS) scripts/scan_shift/run.sh flat $(SCAN_OPTIONS)
+	THREADS=$(THREADS) scripts/scan_shift/run.sh flat $(SCAN_TOP) $(SCAN_CHANNEL) $(SCAN_OPTIONS)
 
 # Supply current density, on the currents of a whole sign-off run and the layout that it judged
 CURRENT_DENSITY = openroad -threads 1 -no_init -python -exit scripts/power/current_density.py \

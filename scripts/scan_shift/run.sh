@@ -9,7 +9,8 @@ fail() {
   exit 1
 }
 
-[ $# -ge 1 ] || fail "usage: scripts/scan_shift/run.sh top|channel|flat [--netlist FILE] [--chains FILE] [--out DIR]"
+[ $# -ge 1 ] || fail "usage: scripts/scan_shift/run.sh top|channel|flat [--netlist FILE] [--chains FILE]
+  [--channel-netlist FILE] [--channel-chains FILE] [--out DIR]"
 level=$1
 shift
 case $level in
@@ -27,6 +28,8 @@ while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
     --chains) chains=$2; shift 2 ;;
+    --channel-netlist) channel_netlist=$2; shift 2 ;;
+    --channel-chains) channel_chains=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     *) fail "unknown option $1" ;;
   esac
