@@ -76,6 +76,11 @@ driver = "sg13g2_buf_8"
 name = "sample_clk"
 driver = "sg13g2_buf_8"
 
+# The layout is built on the kit's own technology LEF, whose via rules are
+# named otherwise than in the flow platform's copy.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sorgue_iqe/func.sdc"]
@@ -96,5 +101,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The channel partition's abstract and timing views, one corner each
 [[macro]]
 name = "iqe_channel"
+lef = "build/iqe_channel/views/iqe_channel.lef"
+lib = { slow = "build/iqe_channel/views/iqe_channel_slow.lib", typical = "build/iqe_channel/views/iqe_channel_typ.lib", fast = "build/iqe_channel/views/iqe_channel_fast.lib" }
