@@ -33,14 +33,14 @@ $(1)_ENV = FLOW_BLOCK=$(1) FLOW_BUILD=$(2) FLOW_TOP=$$($(1)_TOP) \
 
 # Synthesis
 $(2)/synth/inputs.md5: FORCE
-	$$(call stamp,$$@,$$($(1)_FILELISTS) $$($(1)_SOURCES) $$($(1)_SDC) tools/synth.tcl)
+	$$(call stamp,$$@,$$($(1)_FILELISTS) $$($(1)_SOURCES) $$(sort $$($(1)_SDC) $$($(1)_SDC_FUNC) $$($(1)_SDC_SHIFT)) tools/synth.tcl)
 
 $(2)/synth/$$($(1)_TOP).v: $(2)/synth/inputs.md5
 	$$(call run_synth,$(2)/synth,$$($(1)_SYNTH_ENV))
 
 # Floorplan: outline, macros, pins and power grid
 $(2)/floorplan/inputs.md5: $(2)/synth/$$($(1)_TOP).v FORCE
-	$$(call stamp,$$@,$$< $$($(1)_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl)
+	$$(call stamp,$$@,$$< $$(sort $$($(1)_SDC) $$($(1)_SDC_FUNC) $$($(1)_SDC_SHIFT)) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl)
 
 $(2)/floorplan/floorplan.odb: $(2)/floorplan/inputs.md5
 	$$(call run_pnr,$(FLOW_LIB)/floorplan.tcl,$(2)/floorplan/floorplan.log,$$($(1)_ENV))
@@ -54,14 +54,14 @@ $(2)/scan/scan.odb: $(2)/scan/inputs.md5
 
 # First global placement and scan chains by location
 $(2)/global/inputs.md5: $(2)/scan/scan.odb FORCE
-	$$(call stamp,$$@,$$< $$($(1)_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/global_place.tcl $(FLOW_LIB)/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/scan.tcl flow/$(1)/place.tcl)
+	$$(call stamp,$$@,$$< $$(sort $$($(1)_SDC) $$($(1)_SDC_FUNC) $$($(1)_SDC_SHIFT)) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/global_place.tcl $(FLOW_LIB)/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/scan.tcl flow/$(1)/place.tcl)
 
 $(2)/global/global.odb: $(2)/global/inputs.md5
 	$$(call run_pnr,$(FLOW_LIB)/global_place.tcl,$(2)/global/global.log,$$($(1)_ENV))
 
 # Timing-driven placement, repair and detailed placement
 $(2)/place/inputs.md5: $(2)/global/global.odb FORCE
-	$$(call stamp,$$@,$$< $$($(1)_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/place.tcl flow/$(1)/setup.tcl flow/$(1)/place.tcl)
+	$$(call stamp,$$@,$$< $$(sort $$($(1)_SDC) $$($(1)_SDC_FUNC) $$($(1)_SDC_SHIFT)) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/place.tcl flow/$(1)/setup.tcl flow/$(1)/place.tcl)
 
 $(2)/place/place.odb: $(2)/place/inputs.md5
 	$$(call run_pnr,$(FLOW_LIB)/place.tcl,$(2)/place/place.log,$$($(1)_ENV))

@@ -5,5 +5,5 @@ foreach lef $::env(FLOW_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Show cells and macros without the supply grid and signal wires
-save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(PICTURE_PNG)
