@@ -3,8 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb/verilator
-logs=build/tb/logs
+out=${TB_OUT:-build/tb}
+build=$out/verilator
+logs=$out/logs
 mkdir -p "$build" "$logs"
 
 # Runs, one plusargs entry a line, as the sign-off command takes them

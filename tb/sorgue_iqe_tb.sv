@@ -997,6 +997,35 @@ module sorgue_iqe_tb;
       check(multipliers == 2 || multipliers == 4, $sformatf("CAPABILITY multipliers %0d", multipliers));
     endtask
 
+    // Every channel runs the same frame schedule, so the longest frames agree.
+    // A statistics read in progress when the transform ends holds the
+    // accumulate phase by a cycle or two, hence the tolerance.
+    task check_frame_cycles(logic [3:0] channels, int multipliers);
+      logic [31:0] data;
+      int          cycles [CHANNELS];
+      int          shortest;
+      int          longest;
+      int          least;
+
+      least = FRAME_SAMPLES + 8 * PAIRS * 4 / multipliers + 4 * PAIRS;
+      shortest = 4095;
+      longest = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (channels[c]) begin
+          read_register(max_cycles_addr(c), data);
+          check(data[31:12] == 0, $sformatf("MAX_CYCLES(%0d) upper bits %08h", c, data));
+          cycles[c] = int'(data[11:0]);
+          check(cycles[c] >= least && cycles[c] <= 4400 - 550 * multipliers,
+                $sformatf("MAX_CYCLES(%0d) is %0d, from %0d to %0d possible", c, cycles[c], least,
+                          4400 - 550 * multipliers));
+          if (cycles[c] < shortest) shortest = cycles[c];
+          if (cycles[c] > longest) longest = cycles[c];
+        end
+      end
+      check(longest - shortest <= 2, $sformatf("MAX_CYCLES of the channels from %0d to %0d", shortest, longest));
+      note($sformatf("MAX_CYCLES of the channels from %0d to %0d, at least %0d possible", shortest, longest, least));
+    endtask
+
     task check_throughput(logic [3:0] channels, logic [3:0] every_second, int multipliers);
       int          frames;
       int          span;
@@ -1032,6 +1061,16 @@ module sorgue_iqe_tb;
       end
       check(throughput_cycles <= 4400 - 550 * multipliers,
             $sformatf("longest frame %0d cycles, %0d allowed", throughput_cycles, 4400 - 550 * multipliers));
+      check_frame_cycles(channels, multipliers);
+    endtask
+
+    // Every pair of a channel, each at the count of its own snapshot
+    task check_all_pairs(int channel);
+      int errors_before;
+      errors_before = errors;
+      for (int p = 0; p < PAIRS; p++) check_pair(channel, p, 0);
+      note($sformatf("every pair of channel %0d read back at count %0d, %0d errors", channel, last_snap_count,
+                     errors - errors_before));
     endtask
 
     // Traffic with read-back until every channel has sent a number of packets
@@ -1119,6 +1158,7 @@ module sorgue_iqe_tb;
         check_tap_seq(c);
       end
       check_taps_valid_bits();
+      for (int c = 0; c < CHANNELS; c++) check_all_pairs(c);
 
       $display("FIGURE multipliers %0d", multipliers);
       $display("FIGURE frame_cycles %0d", throughput_cycles);
@@ -1198,6 +1238,8 @@ module sorgue_iqe_tb;
         check(taps_valid[c] == (model_status[c] == 0),
               $sformatf("channel %0d taps-valid %0d, model status %0d", c, taps_valid[c], model_status[c]));
       end
+      check_frame_cycles(4'hF, multipliers);
+      for (int c = 0; c < CHANNELS; c++) check_all_pairs(c);
     endtask
 
     access_t in_flight_result;
@@ -1662,16 +1704,19 @@ module sorgue_iqe_tb;
 
     // Read-back at a held period end and during accumulation
     task run_readback();
+      int          multipliers;
       int          frames;
+      int          frames_after;
       int          count;
       logic [31:0] items [4];
       logic [31:0] snap;
       longint      q;
 
       watchdog_us = 1500.0;
-      load_case("wideband");
+      load_case("random");
       power_up();
       configure(4'hF, 4'b0011, 1'b0);
+      read_capability(multipliers);
       drive_all(DRIVE_FULL);
       resume_samples(8);
 
@@ -1682,9 +1727,10 @@ module sorgue_iqe_tb;
         read_frames(c, frames);
         check(frames == (1 << case_n), $sformatf("held channel %0d at %0d frames, %0d expected", c, frames, 1 << case_n));
       end
-      for (int p = 0; p < PAIRS; p++) check_pair(0, p, 1 << case_n);
-      for (int p = 0; p < PAIRS; p += 9) check_pair(1, p, 1 << case_n);
-      note("every pair of channel 0 read back at the held count");
+      for (int c = 0; c < 2; c++) begin
+        for (int p = 0; p < PAIRS; p++) check_pair(c, p, 1 << case_n);
+      end
+      note("every pair of channels 0 and 1 read back at the held count");
 
       note("pairs of channels 2 and 3 read during accumulation");
       for (int p = 0; p < PAIRS; p += 5) check_pair(2 + p % 2, p, 0);
@@ -1719,6 +1765,26 @@ module sorgue_iqe_tb;
         end
       end
 
+      // Items 1 to 3 of the same pair in another channel read that channel first
+      note("the snapshot of pair 33 taken from channel 0, then items of pair 33 read from channel 1");
+      for (int item = 1; item < 4; item++) begin
+        check(product_data[0][132 + item] != product_data[1][132 + item],
+              $sformatf("case %s: item %0d of pair 33 alike in channels 0 and 1", case_name, item));
+      end
+      read_register(stat_addr(0, 33, 0), items[0]);
+      for (int item = 1; item < 4; item++) begin
+        read_register(stat_addr(1, 33, item), items[item]);
+        q = longint'(signed'(product_data[1][132 + item]));
+        check_value(items[item], 32'(sum_after(q, 1 << case_n, case_n)),
+                    $sformatf("STAT(1,33,%0d) after a snapshot of STAT(0,33)", item));
+      end
+      for (int item = 3; item > 0; item--) begin
+        read_register(stat_addr(0, 33, item), items[item]);
+        q = longint'(signed'(product_data[0][132 + item]));
+        check_value(items[item], 32'(sum_after(q, 1 << case_n, case_n)),
+                    $sformatf("STAT(0,33,%0d) after a snapshot of STAT(1,33)", item));
+      end
+
       // Releasing the hold lets channel 0 run on
       set_control(4'hF, 4'b0010, 1'b0);
       wait_us(40.0);
@@ -1726,6 +1792,18 @@ module sorgue_iqe_tb;
       check(frames > (1 << case_n), $sformatf("channel 0 at %0d frames after its hold was released", frames));
       read_frames(1, frames);
       check(frames == (1 << case_n), $sformatf("channel 1 at %0d frames while still held", frames));
+
+      // Channels 2 and 3 stop once their frames in progress complete
+      note("channels 2 and 3 held past their period end, every pair read back");
+      set_control(4'hF, 4'b1110, 1'b0);
+      wait_us(20.0);
+      for (int c = 2; c < CHANNELS; c++) begin
+        read_frames(c, frames);
+        check_all_pairs(c);
+        read_frames(c, frames_after);
+        check(frames_after == frames, $sformatf("held channel %0d went from %0d to %0d frames", c, frames, frames_after));
+      end
+      check_frame_cycles(4'hF, multipliers);
     endtask
 
     // Full-scale input at the held count and across halve passes
