@@ -79,3 +79,9 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "*_clk"
 driver = "sg13g2_buf_8"
+
+# Power over the workload's peak window, as the testbench prints it
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

@@ -106,3 +106,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "iqe_channel"
 lef = "build/iqe_channel/views/iqe_channel.lef"
 lib = { slow = "build/iqe_channel/views/iqe_channel_slow.lib", typical = "build/iqe_channel/views/iqe_channel_typ.lib", fast = "build/iqe_channel/views/iqe_channel_fast.lib" }
+
+# Power over the workload's peak window, as the testbench prints it
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
