@@ -41,5 +41,5 @@ ci-function:
 ci-early-channel: $(CHANNEL_BUILD)/global/global.def
 	signoff run signoff/iqe_channel.toml --early $< --out build/ci/early_channel -j 4
 
-ci-early-top: build/sorgue_iqe/synth/sorgue_iqe.v
+ci-early-top: $(TOP_BUILD)/synth/sorgue_iqe.v
 	signoff run signoff/sorgue_iqe.toml --early $< --out build/ci/early_top -j 4

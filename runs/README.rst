@@ -2,7 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Figures at
-placement rest on ideal clocks. Until the partition hands over its views, the
+placement rest on ideal clocks, and overflow is that of global routing
+with 30% of Metal2 to Metal5 kept back. Until the partition hands over its views, the
 top level's figures rest on views estimated from the partition's floorplan and
 are marked as estimates.
 
@@ -88,3 +89,25 @@ their own, each with the bad input that was used to see the check fail.
      - TopMetal2 spacing, top level's placed DEF
      - PASS, 15 um
      - strap moved to 4 um: FAIL
+   * - channel-01-placed
+     - 2026-12-25
+     - 4f4e6b7
+     - placement, channel
+     - +1.055
+     - 0
+     - +0.220 (no tree)
+     - 1
+     - not routed
+     - 538,779
+     - 54% of the core
+   * - channel-02-checks
+     - 2026-12-25
+     - 6553cf8
+     - global placement, channel, checks on bad inputs
+     -
+     -
+     -
+     -
+     - not routed
+     - 518,178
+     - 52% of the core

@@ -58,11 +58,16 @@ $(CHANNEL_BUILD)/place/place.png: $(CHANNEL_BUILD)/place/place.def $(FLOW_LIB)/p
 	PICTURE_DEF=$< PICTURE_PNG=$@ FLOW_LEFS="$(iqe_channel_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_LIB)/picture.tcl > $(CHANNEL_BUILD)/place/picture.log 2>&1
 
+# Global routing of the placed partition, for its congestion
+$(CHANNEL_BUILD)/place/congestion.log: $(CHANNEL_BUILD)/place/place.odb $(FLOW_LIB)/congestion.tcl
+	$(call run_pnr,$(FLOW_LIB)/congestion.tcl,$@,$(iqe_channel_ENV))
+	@grep -E "GRT-9038|Total  " $@ | tail -2
+
 # Floorplan and scan check, on global placement unless told otherwise
 CHECK_FLOORPLAN_DEF ?= $(CHANNEL_BUILD)/global/global.def
 
-.PHONY: synth-channel floorplan-channel place-channel views-channel picture-channel ci-channel \
-  check-floorplan-channel eqcheck-channel
+.PHONY: synth-channel floorplan-channel place-channel views-channel picture-channel congestion-channel \
+  ci-channel check-floorplan-channel eqcheck-channel
 
 synth-channel: $(CHANNEL_BUILD)/synth/iqe_channel.v
 floorplan-channel: $(CHANNEL_BUILD)/floorplan/floorplan.odb
@@ -70,6 +75,7 @@ place-channel: $(CHANNEL_BUILD)/place/place.odb
 	@cat $(CHANNEL_BUILD)/place/summary.txt
 views-channel: $(CHANNEL_VIEWS)/iqe_channel.lef $(foreach corner,slow fast typ,$(CHANNEL_VIEWS)/iqe_channel_$(corner).lib)
 picture-channel: $(CHANNEL_BUILD)/place/place.png
+congestion-channel: $(CHANNEL_BUILD)/place/congestion.log
 
 check-floorplan-channel: $(CHECK_FLOORPLAN_DEF)
 	tclsh scripts/check_floorplan.tcl --def $(CHECK_FLOORPLAN_DEF) \
