@@ -87,3 +87,13 @@ The inputs were a copy of the functional constraints with a port name
 misspelt, one without the scan port budgets, the accumulator memory moved
 30 um down over band A, and one cell's VDD pin disconnected. Each was run
 once by hand and is not repeated in CI.
+
+Two more faults showed when the failure tests ran again on the channel.
+The chain perturbations looked for the first flop on the scan input's own
+net, which the port buffers of global placement had moved one cell away,
+so the chain, balance and length cases changed nothing and passed; they now
+follow the port's buffers (commit a31cfcf). And a mode file given on make's
+command line was not among the stage checksums, so a changed constraint
+file did not run the stages again and its fault went unseen; the checksums
+now take the mode files too (commit a610bb0). With both mended, every case
+above fails as listed.
