@@ -56,7 +56,7 @@ $(CHANNEL_VIEWS)/iqe_channel_%.lib: $(CHANNEL_BUILD)/place/place.odb $(FLOW_LIB)
 # Picture of the placed partition
 $(CHANNEL_BUILD)/place/place.png: $(CHANNEL_BUILD)/place/place.def $(FLOW_LIB)/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ FLOW_LEFS="$(iqe_channel_LEFS)" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_LIB)/picture.tcl > $(CHANNEL_BUILD)/place/picture.log 2>&1
+	  QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit $(FLOW_LIB)/picture.tcl > $(CHANNEL_BUILD)/place/picture.log 2>&1
 
 # Global routing of the placed partition, for its congestion
 $(CHANNEL_BUILD)/place/congestion.log: $(CHANNEL_BUILD)/place/place.odb $(FLOW_LIB)/congestion.tcl
