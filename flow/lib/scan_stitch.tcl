@@ -100,7 +100,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [$latch findITerm D] connect $source
       [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
       [$latch findITerm RESET_B] connect [net_of [$tie findITerm L_HI] scan_lockup_high_${chain}_$position]
-      set source [net_of [$latch findITerm Q] scan_lockup_${chain}_$position]
+      # Name the output net apart from the latch, because a netlist reader
+      # refuses a net and an instance of the same name
+      set source [net_of [$latch findITerm Q] scan_lockup_q_${chain}_$position]
       puts $report "chain $chain lockup [$latch getName] $previous_clock to $clock"
       incr lockups
     }
