@@ -500,6 +500,30 @@ A packet is 13 words: a header with ``tap_first`` high, then taps 0 to 11, with
 specification. A packet cut short by a core reset has no ``tap_last``; the
 receiver discards it when the next ``tap_first`` arrives.
 
+Floorplan
+---------
+
+The block is an L: its bounding box less the upper-right quadrant, where the
+correction filter sits. Channels 0, 1 and 2 stand side by side on the bottom
+edge, where the samples enter, with channels of at most 50 um between them.
+Channel 3 and the top level's own region share the upper-left arm; the region
+is at least 650 um wide, because each 256 x 48 memory is 596.48 um long with
+every signal pin on its long edge, and it holds the solver, the ends of the
+statistics pipelines and the tap link at the inner corner. Channels 0 and 3
+are placed in R0 and channels 1 and 2 mirrored (MY), so every statistics port
+faces the way to the region. The register port is on the left edge and the tap
+link on the notch's inner edges.
+
+Inside a channel the four memories stand in a stack with their pin edges facing
+the logic that uses them, and the capture memory lies next to the bottom edge.
+A channel's signals route on Metal1 to Metal5 and its grid on Metal5 and
+TopMetal1; it keeps TopMetal1 tracks free between its straps for the top
+level's straps and signals. The top level routes signals through TopMetal1 and
+keeps TopMetal2 for power, fed from five taps a rail on the outer edges.
+
+The sizes and margins of both levels are derived in the Sorgue-IQE top-level
+floorplan and in the Channel partition layout guide.
+
 Memories
 --------
 
