@@ -4,7 +4,8 @@ design = "designs/iqe_channel.json"
 
 [files]
 synth = "build/iqe_channel/synth/iqe_channel.v"
-def = "build/iqe_channel/place/place.def"
+def = "build/iqe_channel/route/route.def"
+gds = "build/iqe_channel/gds/iqe_channel.gds"
 
 # The layout is built on the kit's own technology LEF, whose via rules are
 # named otherwise than in the flow platform's copy.

@@ -1,6 +1,7 @@
 # Channel partition rules
 
 IHP_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IHP_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 CHANNEL_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
 iqe_channel_TOP := iqe_channel
@@ -41,22 +42,50 @@ $(eval $(call block_flow,iqe_channel,$(CHANNEL_BUILD)))
 
 $(CHANNEL_BUILD)/global/global.def: $(CHANNEL_BUILD)/global/global.odb ;
 $(CHANNEL_BUILD)/place/place.def: $(CHANNEL_BUILD)/place/place.odb ;
+$(CHANNEL_BUILD)/route/route.def $(CHANNEL_BUILD)/route/iqe_channel.v: $(CHANNEL_BUILD)/route/route.odb ;
+$(foreach corner,slow fast typ,$(CHANNEL_BUILD)/report/iqe_channel_$(corner).spef) \
+  $(CHANNEL_BUILD)/report/iqe_channel.spef: $(CHANNEL_BUILD)/report/summary.txt ;
 
-# Views for the top level: the abstract, and one timing view per corner,
-# each from a session that holds that corner alone
+# Stream of the routed partition, with the kit's cells and memories
+CHANNEL_GDS := $(CHANNEL_BUILD)/gds/iqe_channel.gds
+
+$(CHANNEL_GDS): $(CHANNEL_BUILD)/route/route.def $(FLOW_LIB)/gds.py
+	@mkdir -p $(dir $@)
+	$(FLOW_PYTHON) $(FLOW_LIB)/gds.py --def $< --top iqe_channel --out $@ --map $(IHP_MAP) \
+	  $(foreach lef,$(iqe_channel_LEFS),--lef $(lef)) \
+	  $(foreach macro,$(CHANNEL_MACROS),--gds $(IHP_REFS)/sg13g2_sram/gds/$(macro).gds) \
+	  --gds $(IHP_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds > $(dir $@)gds.log 2>&1 || (tail -5 $(dir $@)gds.log; false)
+	@tail -1 $(dir $@)gds.log
+
+# Views for the top level from the routed partition: the abstract, and one
+# timing view per corner, each from a session that holds that corner alone
 CHANNEL_VIEWS := $(CHANNEL_BUILD)/views
 
-$(CHANNEL_VIEWS)/iqe_channel.lef: $(CHANNEL_BUILD)/place/place.odb $(FLOW_LIB)/abstract.tcl
+$(CHANNEL_VIEWS)/iqe_channel.lef: $(CHANNEL_BUILD)/route/route.odb $(FLOW_LIB)/abstract.tcl
 	$(call run_pnr,$(FLOW_LIB)/abstract.tcl,$(CHANNEL_VIEWS)/abstract.log,$(iqe_channel_ENV))
 
-$(CHANNEL_VIEWS)/iqe_channel_%.lib: $(CHANNEL_BUILD)/place/place.odb $(FLOW_LIB)/views.tcl $(iqe_channel_SDC)
+$(CHANNEL_VIEWS)/iqe_channel_%.lib: $(CHANNEL_BUILD)/report/iqe_channel_%.spef $(FLOW_LIB)/views.tcl $(iqe_channel_SDC)
 	$(call run_pnr,$(FLOW_LIB)/views.tcl,$(CHANNEL_VIEWS)/views_$*.log,\
 	  $(iqe_channel_ENV) VIEW_CORNER=$* VIEW_LIBS="$(iqe_channel_LIBS_$(shell echo $* | tr a-z A-Z))")
 
-# Picture of the placed partition
+# Hand-off to the top level
+CHANNEL_HANDOFF := build/handoff/iqe_channel
+CHANNEL_HANDOFF_FILES := $(CHANNEL_GDS) $(CHANNEL_VIEWS)/iqe_channel.lef \
+  $(foreach corner,slow fast typ,$(CHANNEL_VIEWS)/iqe_channel_$(corner).lib) \
+  $(CHANNEL_BUILD)/route/iqe_channel.v $(CHANNEL_BUILD)/report/iqe_channel.spef \
+  $(foreach corner,slow fast,$(CHANNEL_BUILD)/report/iqe_channel_$(corner).spef) \
+  $(foreach mode,func shift,$(CHANNEL_BUILD)/report/iqe_channel_$(mode).sdc)
+
+$(foreach mode,func shift,$(CHANNEL_BUILD)/report/iqe_channel_$(mode).sdc): $(CHANNEL_BUILD)/report/summary.txt ;
+
+# Pictures of the placed and routed partition
 $(CHANNEL_BUILD)/place/place.png: $(CHANNEL_BUILD)/place/place.def $(FLOW_LIB)/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ FLOW_LEFS="$(iqe_channel_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit $(FLOW_LIB)/picture.tcl > $(CHANNEL_BUILD)/place/picture.log 2>&1
+
+$(CHANNEL_BUILD)/route/route.png: $(CHANNEL_BUILD)/route/route.def $(FLOW_LIB)/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIRES=1 FLOW_LEFS="$(iqe_channel_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit $(FLOW_LIB)/picture.tcl > $(CHANNEL_BUILD)/route/picture.log 2>&1
 
 # Global routing of the placed partition, for its congestion
 $(CHANNEL_BUILD)/place/congestion.log: $(CHANNEL_BUILD)/place/place.odb $(FLOW_LIB)/congestion.tcl
@@ -66,15 +95,24 @@ $(CHANNEL_BUILD)/place/congestion.log: $(CHANNEL_BUILD)/place/place.odb $(FLOW_L
 # Floorplan and scan check, on global placement unless told otherwise
 CHECK_FLOORPLAN_DEF ?= $(CHANNEL_BUILD)/global/global.def
 
-.PHONY: synth-channel floorplan-channel place-channel views-channel picture-channel congestion-channel \
-  ci-channel check-floorplan-channel eqcheck-channel
+.PHONY: synth-channel floorplan-channel place-channel cts-channel route-channel report-channel gds-channel \
+  views-channel handoff-channel picture-channel congestion-channel ci-channel check-floorplan-channel eqcheck-channel
 
 synth-channel: $(CHANNEL_BUILD)/synth/iqe_channel.v
 floorplan-channel: $(CHANNEL_BUILD)/floorplan/floorplan.odb
 place-channel: $(CHANNEL_BUILD)/place/place.odb
 	@cat $(CHANNEL_BUILD)/place/summary.txt
+cts-channel: $(CHANNEL_BUILD)/cts/cts.odb
+	@cat $(CHANNEL_BUILD)/cts/summary.txt
+route-channel: $(CHANNEL_BUILD)/route/route.odb
+report-channel: $(CHANNEL_BUILD)/report/summary.txt
+	@cat $<
+gds-channel: $(CHANNEL_GDS)
 views-channel: $(CHANNEL_VIEWS)/iqe_channel.lef $(foreach corner,slow fast typ,$(CHANNEL_VIEWS)/iqe_channel_$(corner).lib)
-picture-channel: $(CHANNEL_BUILD)/place/place.png
+handoff-channel: $(CHANNEL_HANDOFF_FILES)
+	@mkdir -p $(CHANNEL_HANDOFF)
+	cp $^ $(CHANNEL_HANDOFF)/
+picture-channel: $(CHANNEL_BUILD)/place/place.png $(CHANNEL_BUILD)/route/route.png
 congestion-channel: $(CHANNEL_BUILD)/place/congestion.log
 
 check-floorplan-channel: $(CHECK_FLOORPLAN_DEF)

@@ -7,6 +7,7 @@
 # only when the checksum of its inputs changes.
 
 FLOW_LIB := flow/lib
+FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Write the checksums of $(2) into $(1) when they differ from the last ones
 define stamp
@@ -65,6 +66,27 @@ $(2)/place/inputs.md5: $(2)/global/global.odb FORCE
 
 $(2)/place/place.odb: $(2)/place/inputs.md5
 	$$(call run_pnr,$(FLOW_LIB)/place.tcl,$(2)/place/place.log,$$($(1)_ENV))
+
+# Clock trees, port budgets on the tree, and timing and hold repair
+$(2)/cts/inputs.md5: $(2)/place/place.odb FORCE
+	$$(call stamp,$$@,$$< $$(sort $$($(1)_SDC) $$($(1)_SDC_FUNC) $$($(1)_SDC_SHIFT)) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/cts.tcl flow/$(1)/setup.tcl flow/$(1)/scan.tcl flow/$(1)/cts.tcl)
+
+$(2)/cts/cts.odb: $(2)/cts/inputs.md5
+	$$(call run_pnr,$(FLOW_LIB)/cts.tcl,$(2)/cts/cts.log,$$($(1)_ENV))
+
+# Global routing, antennas, detailed routing and fill
+$(2)/route/inputs.md5: $(2)/cts/cts.odb FORCE
+	$$(call stamp,$$@,$$< $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/route.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl)
+
+$(2)/route/route.odb: $(2)/route/inputs.md5
+	$$(call run_pnr,$(FLOW_LIB)/route.tcl,$(2)/route/route.log,$$($(1)_ENV))
+
+# Timing of the routed layout on extracted parasitics
+$(2)/report/inputs.md5: $(2)/route/route.odb FORCE
+	$$(call stamp,$$@,$$< $$(sort $$($(1)_SDC) $$($(1)_SDC_FUNC) $$($(1)_SDC_SHIFT)) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/report.tcl flow/$(1)/setup.tcl)
+
+$(2)/report/summary.txt: $(2)/report/inputs.md5
+	$$(call run_pnr,$(FLOW_LIB)/report.tcl,$(2)/report/report.log,$$($(1)_ENV))
 
 # Equivalence of the netlist of global placement against the RTL
 $(2)/eqcheck/inputs.md5: $(2)/global/global.odb FORCE

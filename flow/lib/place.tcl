@@ -26,17 +26,7 @@ estimate_parasitics -placement
 check_stage
 
 # Report each mode at each corner
-foreach scene {slow_func fast_func slow_shift fast_shift} {
-  report_checks -scene $scene -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/setup_$scene.txt
-  report_checks -scene $scene -path_delay min -group_path_count 10 -digits 3 > $reports/hold_$scene.txt
-}
-set summary [open $reports/summary.txt w]
-foreach scene {slow_func fast_func slow_shift fast_shift} {
-  puts $summary [format "%-10s setup wns %8.3f tns %10.3f  hold wns %8.3f tns %10.3f" $scene \
-    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
-    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
-}
-close $summary
+report_scenes $reports
 report_design_area
 report_cell_usage > $reports/cells.txt
 

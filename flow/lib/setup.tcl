@@ -5,6 +5,25 @@ set build $::env(FLOW_BUILD)
 set top $::env(FLOW_TOP)
 source flow/$block/setup.tcl
 
+# Read the constraints of both modes, and stop on one that matches nothing
+# Once ::clock_tree_built is set, the clocks are propagated and the port
+# budgets count from the tree's mean arrival.
+proc read_modes {} {
+  foreach mode {func shift} {
+    utl::teeStringBegin
+    read_sdc -mode $mode $::env(FLOW_SDC_[string toupper $mode])
+    set messages [utl::teeStringEnd]
+    if {[regexp {\[WARNING STA-[0-9]+\] [^\n]*(not found|does nothing)[^\n]*} $messages found]} {
+      error "constraints of $mode: $found"
+    }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode func
+}
+
 # Open a stage: the design from a netlist or an earlier database, the slow
 # and fast libraries, and the constraints of both modes at both corners
 proc open_stage {design} {
@@ -23,15 +42,7 @@ proc open_stage {design} {
     link_design $::top
   }
 
-  # Stop on a constraint that matches nothing
-  foreach mode {func shift} {
-    utl::teeStringBegin
-    read_sdc -mode $mode $::env(FLOW_SDC_[string toupper $mode])
-    set messages [utl::teeStringEnd]
-    if {[regexp {\[WARNING STA-[0-9]+\] [^\n]*(not found|does nothing)[^\n]*} $messages found]} {
-      error "constraints of $mode: $found"
-    }
-  }
+  read_modes
   define_scene slow_func -mode func -liberty $::env(FLOW_LIBS_SLOW)
   define_scene fast_func -mode func -liberty $::env(FLOW_LIBS_FAST)
   define_scene slow_shift -mode shift -liberty $::env(FLOW_LIBS_SLOW)
@@ -69,12 +80,51 @@ proc check_stage {} {
     set_mode $mode
     with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
     puts $text
+
+    # Pass an input that reaches nothing (such as an ignored address bit)
+    # The timer lists it as an unconstrained end once its input delay has a
+    # reference pin on the tree, though no path ends there.
+    set kept {}
+    set idle 0
+    foreach line [split $text "\n"] {
+      set bterm [[ord::get_db_block] findBTerm [string trim $line]]
+      if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+          && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+        puts "check: input [string trim $line] reaches nothing"
+        incr idle
+        continue
+      }
+      lappend kept $line
+    }
+    set text [join $kept "\n"]
+    if {$idle} {
+      regsub "Warning: There (is|are) $idle unconstrained endpoints?\\." $text "" text
+    }
     if {[string trim $text] ne ""} {
       error "check: constraints of $mode are incomplete"
     }
   }
   set_mode func
   puts "check: placement, supplies and constraints are clean"
+}
+
+# Report setup and hold of each mode at each corner, with a summary line a scene
+proc report_scenes {folder} {
+  file mkdir $folder
+  set scenes {slow_func fast_func slow_shift fast_shift}
+  foreach scene $scenes {
+    report_checks -scene $scene -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 > $folder/setup_$scene.txt
+    report_checks -scene $scene -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $folder/hold_$scene.txt
+  }
+  set summary [open $folder/summary.txt w]
+  foreach scene $scenes {
+    set line [format "%-10s setup wns %8.3f tns %10.3f  hold wns %8.3f tns %10.3f" $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    puts $summary $line
+    puts "timing: $line"
+  }
+  close $summary
 }
 
 # Save a stage as database and DEF

@@ -1,0 +1,130 @@
+# Clock tree stage
+source flow/lib/setup.tcl
+source flow/$block/scan.tcl
+source flow/$block/cts.tcl
+open_stage $build/place/place.odb
+set reports $build/cts
+file mkdir $reports
+set block_db [ord::get_db_block]
+
+# Take the memories' clock pins off their nets
+# The tree builder would give them a tree of their own, clocked apart from
+# the registers that write and read them. They go back onto the register
+# tree once it stands.
+set macro_clocks {}
+foreach inst [$block_db getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name $macro_clock_pins {
+    set pin [$inst findITerm $name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    lappend macro_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+  }
+}
+puts "cts: [llength $macro_clocks] memory clock pins held off the tree"
+
+# Build the trees
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -no_inverters \
+  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -max_slew $clock_slew -max_skew $clock_skew
+
+# Nets of a tree below a net, through the cells whose masters match a pattern
+proc tree_nets {net pattern} {
+  set found [list $net]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach pin [$current getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal] || ![regexp $pattern [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found [$output getNet]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Hang each memory clock pin on the nearest leaf of its own tree
+# A leaf is a tree net that reaches registers. The pin joins the leaf whose
+# driver is nearest and that still has room under the fanout limit.
+foreach entry $macro_clocks {
+  lassign $entry pin net
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  foreach leaf_net [tree_nets $net $tree_cells] {
+    set loads 0
+    set registers 0
+    foreach load [$leaf_net getITerms] {
+      if {![$load isInputSignal]} continue
+      incr loads
+      if {![regexp $tree_cells [[[$load getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0 || $loads >= $cluster_size} continue
+    set driver [$leaf_net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf of [$net getName] has room for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  $pin connect $best
+  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+    [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# Read the constraints again on the built tree
+# The port budgets now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_modes
+report_scenes $reports/tree
+
+# Repair slew, capacitance and fanout, then setup
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# Pad hold at both corners
+# The memories' write pins hold for up to 1.0 ns at the slow corner.
+estimate_parasitics -placement
+set placed_hold [llength [get_cells -quiet hold*]]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+check_stage
+
+# Count the hold cells of placement and of this stage
+set hold_cells [llength [get_cells -quiet hold*]]
+puts "cts: $hold_cells hold cells, $placed_hold from placement and [expr {$hold_cells - $placed_hold}] after the tree"
+
+# Count the scan enable's buffer tree
+set enable_nets [tree_nets [[$block_db findBTerm $scan_enable] getNet] {^sg13g2_(buf|inv)_}]
+set widest 0
+foreach net $enable_nets {
+  set loads [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? 1 : [continue]}}]]
+  set widest [expr {max($widest, $loads)}]
+}
+puts "cts: scan enable tree of [expr {[llength $enable_nets] - 1}] buffers and inverters, fanout at most $widest"
+
+# Report the tree and each scene
+report_clock_skew -digits 3 > $reports/skew.txt
+report_clock_latency -digits 3 > $reports/latency.txt
+report_scenes $reports
+report_design_area
+report_cell_usage > $reports/cells.txt
+
+save_stage cts
