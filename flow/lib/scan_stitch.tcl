@@ -23,9 +23,8 @@ proc new_cell {master name x y} {
 }
 
 # Order each clock domain's flops along a serpentine of horizontal bands
-# The sample domain comes first, so that at most one chain crosses domains.
 set_mode func
-set order {}
+set domains {}
 foreach clock {sample_clk core_clk} {
   set flops {}
   foreach cell [all_registers -clock $clock -cells -edge_triggered] {
@@ -36,24 +35,40 @@ foreach clock {sample_clk core_clk} {
     set along [expr {$band % 2 ? -$x : $x}]
     lappend flops [list $band $along $inst $clock]
   }
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {
-    lappend order [lrange $entry 2 3]
-  }
+  dict set domains $clock [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {lrange $entry 2 3}]
 }
+set sample_order [dict get $domains sample_clk]
+set core_order [dict get $domains core_clk]
 
 # Cut the order into balanced chains
-set total [llength $order]
+set total [expr {[llength $sample_order] + [llength $core_order]}]
 set base [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
 if {$base + ($extra > 0) > $chain_limit} {
   error "scan: $total flops need chains of [expr {$base + 1}], over $chain_limit"
 }
+
+# Share the sample domain out over the first chains
+# The scan ports are timed against core_clk, so every chain ends on a core
+# domain flop. Each of the first chains starts with a share of the sample
+# domain and goes on into the core domain behind a lockup latch.
+set shared [expr {int(ceil(double([llength $sample_order]) / max($base - 1, 1)))}]
+if {$shared > $chain_count} {
+  error "scan: [llength $sample_order] sample domain flops need $shared chains, over $chain_count"
+}
 set chains {}
-set start 0
+set sample_start 0
+set core_start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$base + ($chain < $extra)}]
-  set members [lrange $order $start [expr {$start + $length - 1}]]
-  incr start $length
+  set share 0
+  if {$chain < $shared} {
+    set share [expr {([llength $sample_order] - $sample_start) / ($shared - $chain)}]
+  }
+  set members [concat [lrange $sample_order $sample_start [expr {$sample_start + $share - 1}]] \
+    [lrange $core_order $core_start [expr {$core_start + $length - $share - 1}]]]
+  incr sample_start $share
+  incr core_start [expr {$length - $share}]
 
   # Keep a synchronizer's first stage off the end of the chain
   set last [expr {$length - 1}]
