@@ -9,7 +9,8 @@ include $(wildcard flow/*/rules.mk)
 
 .PHONY: help
 help:
-	@echo "channel: synth-channel floorplan-channel place-channel views-channel picture-channel"
+	@echo "channel: synth-channel floorplan-channel place-channel cts-channel route-channel report-channel"
+	@echo "         gds-channel views-channel handoff-channel picture-channel"
 	@echo "         check-floorplan-channel eqcheck-channel ci-channel (MULTIPLIERS=2 for the other count)"
 	@echo "top:     synth-top floorplan-top place-top picture-top congestion-top check-taps-top"
 	@echo "checks:  ci"

@@ -46,6 +46,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_scenes $reports/repaired
+puts "route: [llength [get_cells -quiet hold*]] hold cells"
 
 # Route in detail
 lassign [split $signal_layers -] lowest highest
