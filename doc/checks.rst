@@ -33,6 +33,10 @@ cannot read or a crash is a failure.
      - ``check-tm2-top``
      - the top level's placed DEF, or a GDS
      - ``scripts/power/tm2_spacing.py``
+   * - top-level floorplan
+     - ``check-floorplan-top``
+     - the top level's placed DEF, its chain report and the flow's settings
+     - ``scripts/check_floorplan_top.tcl``
 
 You run each check with its make target. A target builds only the flow stage
 that its check reads, so ``make check-scan-top`` may first run the top level's
@@ -160,6 +164,86 @@ pair to which the rule applies, within 20 um.
 It reads a DEF with the LEFs of the level, or a GDS by layers 134/0 and 134/2
 when you give ``TM2_TOP_GDS=FILE``. Fill is not read.
 
+Top-level floorplan
+-------------------
+
+The script holds the top level's placed DEF and the flow's settings to the
+floorplan of the Sorgue-IQE specification (section Floorplan) and of the
+Sorgue-IQE top-level floorplan. It reads the DEF with the level's LEFs, the
+top level's setup, floorplan, power grid, placement and scan scripts, the
+chain report that the stitch writes at global placement, and
+``flow/sorgue_iqe/power_sources.toml``. Each item prints PASS or FAIL with its
+figures, and the last line is ``FLOORPLAN-TOP PASS`` or ``FLOORPLAN-TOP
+FAIL``. A file that cannot be read, a line that is not understood, a setting
+or an instance that is missing, and an item that cannot be evaluated all fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - passes when
+   * - read
+     - every line of the DEF, the chain report and the tap list is understood,
+       every instance and pin is placed and every master is in a LEF
+   * - outline
+     - the DIEAREA is the bounding box less its upper-right quadrant (a
+       rectangle passes only with a placement blockage over that quadrant),
+       and no row or instance lies in the notch
+   * - partitions
+     - ``u_channel0`` to ``u_channel2`` stand in one row on the bottom band,
+       left to right, ``u_channel3`` at the left edge of the upper arm above
+       them, fixed, in R0, MY, MY and R0
+   * - gaps
+     - each channel between neighbouring partitions is at most 50 um wide,
+       and so is the floorplan's ``gap``
+   * - region
+     - the region, from the right edge of channel 3 plus the channel between
+       channels 0 and 1 up to the notch, is at least 650 um wide
+   * - memories
+     - ``u_est_mem`` and ``u_tap_mem`` are fixed inside the region and the
+       core, on the manufacturing grid, overlap no block, stand in the
+       orientation that the floorplan script gives them, and face rows of the
+       region with their pin edge, within the depth of ``memory_band``
+   * - pins
+     - ``rx_*``, ``sample_clk``, ``sample_rst_n``, ``scan_*`` and
+       ``test_mode`` touch the bottom edge, ``reg_*``, ``core_clk`` and
+       ``core_rst_n`` the left edge, and ``tap_*`` one of the notch's inner
+       edges. Any other signal pin fails.
+   * - utilization
+     - the standard cells whose centre lies in the region fill from 50% of
+       its rows up to the placement density (``place_density``)
+   * - keep-outs
+     - no row or standard cell comes within the floorplan's ``halo`` of a
+       partition or memory, and no row is shorter than the row cut's
+       ``-row_min_width``
+   * - layers
+     - the flow routes signals up to TopMetal1, the grid has TopMetal2, no
+       signal pin or wire lies above TopMetal1, and only supply nets use
+       TopMetal2
+   * - scan
+     - the report has 8 chains, chain N on bit 64 + N of ``scan_in`` and
+       ``scan_out``, within one flop of the mean and none over 400, and each
+       chain traced in the DEF has the reported length
+   * - taps
+     - each rail has five TopMetal2 pins on straps of its own: on the bottom
+       at W/6, W/2 and 5W/6 (within 0.01 um, on a strap within one TopMetal2
+       pitch of the edge), on the left edge near H/4 and 3H/4 (within half a
+       pitch), and the list gives the same centres within 0.01 um
+
+The region's fill has no bound in the floorplan's derivation. The upper bound
+is the placement density, at which the region was sized for its own cells, and
+a fill under 50% means that much of the region's logic was placed outside it.
+The trace follows buffers, delay cells and inverter pairs that repair added to
+a chain. An element reached through an odd number of inverters breaks it.
+
+You run the check with ``make check-floorplan-top``, which first builds the
+top level through placement. ``FLOORPLAN_TOP_DEF`` and
+``FLOORPLAN_TOP_CHAINS`` name another DEF and chain report, and
+``FLOORPLAN_TOP_OPTIONS="--perturb ITEM"`` changes the input as read so that
+the item must fail (outline, partitions, gaps, region, memories, pins,
+utilization, keepout, layers, scan, chains, taps). ``scan`` reports chain 0
+with 401 flops, and ``chains`` cuts chain 0 from its scan input in the DEF.
+
 Results on the current design
 -----------------------------
 
@@ -187,6 +271,10 @@ Results on the current design
    * - TopMetal2 spacing
      - top level's placed DEF
      - PASS: the closest wide lines are 15.0 um apart
+   * - top-level floorplan
+     - top level's placed DEF on the partition's 1157.76 x 873.18 um outline
+     - FAIL on the taps alone: the committed tap list still holds the taps of
+       the 4069.44 um outline. The region's rows are 58.4% full.
 
 Each check was seen to fail on a bad input, as the records
-``checks-01-reset-x`` to ``checks-04-tm2-spacing`` in ``runs/`` show.
+``checks-01-reset-x`` to ``checks-05-floorplan-top`` in ``runs/`` show.

@@ -10,7 +10,7 @@ CHECKS_DENSITY_SHARE := 0.70
 # The flow's folders are set by the block rules, which are read after this file, so each
 # check builds its inputs in a make call of its own.
 .PHONY: check-reset-x check-scan-top check-scan-channel check-scan-flat check-current-top check-current-channel \
-  check-tm2-top test-own-checks
+  check-tm2-top check-floorplan-top test-own-checks
 
 # Four-state reset of the RTL top level
 check-reset-x:
@@ -62,6 +62,17 @@ else
 	@$(MAKE) --no-print-directory $(TOP_BUILD)/place/place.odb
 	$(CHECKS_PYTHON) scripts/power/tm2_spacing.py --def $(TM2_TOP_DEF) $(foreach lef,$(sorgue_iqe_LEFS),--lef $(lef))
 endif
+
+# Floorplan of the top level on its placed DEF, against the flow's settings and the chain report of its stitch
+FLOORPLAN_TOP_DEF ?= $(TOP_BUILD)/place/place.def
+FLOORPLAN_TOP_CHAINS ?= $(TOP_BUILD)/global/chains.txt
+
+check-floorplan-top:
+	@$(MAKE) --no-print-directory $(TOP_BUILD)/place/place.odb
+	tclsh scripts/check_floorplan_top.tcl --def $(FLOORPLAN_TOP_DEF) $(foreach lef,$(sorgue_iqe_LEFS),--lef $(lef)) \
+	  --setup flow/sorgue_iqe/setup.tcl --floorplan flow/sorgue_iqe/floorplan.tcl --pdn flow/sorgue_iqe/pdn.tcl \
+	  --place flow/sorgue_iqe/place.tcl --scan flow/sorgue_iqe/scan.tcl --chains $(FLOORPLAN_TOP_CHAINS) \
+	  --sources flow/sorgue_iqe/power_sources.toml $(FLOORPLAN_TOP_OPTIONS)
 
 # The check scripts on drawn cases: each case must pass or fail as stated
 test-own-checks:
