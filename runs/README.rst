@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record beside this table. Figures at
 placement rest on ideal clocks, and overflow is that of global routing
-with 30% of Metal2 to Metal5 kept back. Until the partition hands over its views, the
+with 30% of Metal2 to Metal5 kept back. A routed run gives the overflow
+and router violations of its own routing stage. Until the partition hands over its views, the
 top level's figures rest on views estimated from the partition's floorplan and
 are marked as estimates.
 
@@ -54,6 +55,50 @@ are marked as estimates.
      - not routed
      - 5,046,767
      - 57% of the region's rows
+   * - channel-01-placed
+     - 2026-12-25
+     - 4f4e6b7
+     - placement, channel
+     - +1.055
+     - 0
+     - +0.220 (no tree)
+     - 1
+     - not routed
+     - 538,779
+     - 54% of the core
+   * - channel-02-checks
+     - 2026-12-25
+     - 6553cf8
+     - global placement, channel, checks on bad inputs
+     -
+     -
+     -
+     -
+     - not routed
+     - 518,178
+     - 52% of the core
+   * - channel-03-routed
+     - 2026-12-25
+     - 8c2e43a
+     - routed and extracted, channel
+     - +0.727
+     - 0
+     - +0.029
+     - 0 (9 tracks over the adjusted capacity)
+     - 0 (router)
+     - 550,901
+     - 55% of the core
+   * - channel-04-signoff
+     - 2026-12-25
+     - 2cec196, then 8c2e43a
+     - sign-off, channel
+     - +1.023
+     - 0
+     - +0.078
+     - 0
+     - 0 (DRC), LVS clean
+     - 550,901
+     - 55% of the core
 
 Own checks
 ----------
@@ -89,25 +134,3 @@ their own, each with the bad input that was used to see the check fail.
      - TopMetal2 spacing, top level's placed DEF
      - PASS, 15 um
      - strap moved to 4 um: FAIL
-   * - channel-01-placed
-     - 2026-12-25
-     - 4f4e6b7
-     - placement, channel
-     - +1.055
-     - 0
-     - +0.220 (no tree)
-     - 1
-     - not routed
-     - 538,779
-     - 54% of the core
-   * - channel-02-checks
-     - 2026-12-25
-     - 6553cf8
-     - global placement, channel, checks on bad inputs
-     -
-     -
-     -
-     -
-     - not routed
-     - 518,178
-     - 52% of the core
