@@ -41,7 +41,7 @@ Scan output crossing
 Chain 0 held only sample domain flops and ended on
 ``u_capture.grid_index[8]``, so ``scan_out[0]`` came from a ``sample_clk``
 flop while the constraints time the scan outputs against ``core_clk``.
-The stitch now shares the 123 sample domain flops out over the first two
+The stitch now shares the 121 sample domain flops out over the first two
 chains, each of which goes on into the core domain behind a lockup latch,
 so every chain ends on a core domain flop. The chains stay 111 to 112
 long, the scan shift check passes on all 16, and equivalence and the
