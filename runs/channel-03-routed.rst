@@ -126,6 +126,11 @@ and nothing above.
      -
      - 0
 
+The routing stage stops on any router marker or antenna violation left
+after fill. On a copy of the routed database with 20 ``sg13g2_nand2_1``
+cells moved by two sites, the router's check found 417 markers, which the
+stage counts from its report.
+
 Each stage takes seconds on 8 threads: clock trees 8.5 s, routing 7.5 s,
 extraction and the timing report 4.0 s, the GDS merge 3.4 s and the
 three timing views with the abstract 5 s.

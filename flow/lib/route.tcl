@@ -56,11 +56,17 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $lowest -top_r
 filler_placement $fill_cells
 global_connect
 
-# Check the routed layout
+# Check the routed layout, and stop on a router marker or an antenna
 check_placement -verbose
-check_antennas -report_file $reports/antennas.txt
-set markers [detailed_route -check_only -output_drc $reports/drc_final.rpt]
-puts "route: router check done"
+set antennas [check_antennas -report_file $reports/antennas.txt]
+detailed_route -check_only -output_drc $reports/drc_final.rpt
+set channel [open $reports/drc_final.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "route: $markers router markers, $antennas antenna violations"
+if {$markers || $antennas} {
+  error "route: the routed layout breaks the rules, see $reports/drc_final.rpt and $reports/antennas.txt"
+}
 report_design_area
 
 # Save before any extraction, which would drop the router's patches
