@@ -78,5 +78,8 @@ set reset_ports [get_ports {core_rst_n sample_rst_n}]
 # The resets have no clock, because they are asserted asynchronously and released through synchronizers. Bound their
 # spread to the synchronizers and partition pins to 5 ns, far under the 131 ns that a reset lasts.
 set_max_delay -ignore_clock_latency -from $reset_ports 5.0
+# The partition's timing view checks only the release of its resets, so the same bound ends at its reset pins
+# for both edges.
+set_max_delay -ignore_clock_latency -from $reset_ports -to [get_pins {u_channel*/core_rst_n u_channel*/sample_rst_n}] 5.0
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from $reset_ports

@@ -59,8 +59,11 @@ set_input_delay {*}$outside -min 0.0 $rx_ports
 
 # Resets
 set reset_ports [get_ports {core_rst_n sample_rst_n}]
-# With test mode high the reset pins reach the flops past their synchronizers, and the tester holds them still while
-# it shifts. Bound their spread to 5 ns as in the functional mode.
-set_max_delay -ignore_clock_latency -from $reset_ports 5.0
+# With test mode high the reset pins reach every flop of the top level straight, across the whole die, and the tester
+# holds them still while it shifts. Bound their spread to 10 ns, a quarter of the shift period.
+set_max_delay -ignore_clock_latency -from $reset_ports 10.0
+# The partition's timing view checks only the release of its resets, so the same bound ends at its reset pins
+# for both edges.
+set_max_delay -ignore_clock_latency -from $reset_ports -to [get_pins {u_channel*/core_rst_n u_channel*/sample_rst_n}] 10.0
 # The tester changes a reset only between shift sequences, so it has no hold relation to either clock.
 set_false_path -hold -from $reset_ports

@@ -18,17 +18,21 @@ proc snap_down {value step} {
 }
 
 # Margins
-# The bottom band holds the sample registers under their partitions' pins and must be tall enough for a VDD and a
-# VSS strap of TopMetal2 to feed its rails.
+# The bottom band holds the sample registers under their partitions' pins and, under channel 1, the registers of
+# channel 1's statistics port, whose wires run along the band to TopMetal1 over channel 1. That takes twelve rows,
+# three for port buffers, three for sample registers, four for the port registers and two for repair, and it fits
+# a VDD and a VSS strap of TopMetal2.
 set edge 20.0
-set bottom_band 40.0
+set bottom_band 50.4
 set gap 50.0
 set band 50.0
 set memory_clearance 26.0
-set region_least [expr {$memory_width + 2 * $memory_clearance}]
 
 # Outline: the bounding box less its upper-right quadrant
-# The region beside channel 3 is half a partition wide, and never narrower than a memory with its clearance.
+# The region beside channel 3 is half a partition wide, and never narrower than a memory with its clearance or than
+# 650 um. At the region's height 650 um hold both memories with their halos and about 290,000 um2 of the top level's
+# own cells at the placement density.
+set region_least [expr {max($memory_width + 2 * $memory_clearance, 650.0)}]
 set left [snap_down $edge 0.48]
 set bottom [snap_down $bottom_band 0.42]
 set region_width [snap_up [expr {max($channel_width / 2, $region_least)}] 0.48]
@@ -68,6 +72,7 @@ if {$left + 2 * $column + $channel_width > $width - $edge + 0.01} {
   error "floorplan: channel 2 ends beyond the right margin"
 }
 
+
 # Place the memories against the notch
 # Both face down: the tap memory towards the logic at the inner corner, the estimate memory towards a band of rows
 # above the tap memory, which holds its address, data and read registers.
@@ -89,6 +94,11 @@ foreach inst [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x48_
 # Keep rows off the blocks' edges
 set halo 5.0
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
+
+# Keep cells out of the channel between channels 0 and 1, whose every track the two statistics ports need
+# A blockage serves where taking the rows out would not: global routing counts about half the tracks in a stretch
+# without rows.
+create_blockage -region [list [expr {$left + $channel_width}] $bottom [expr {$left + $column}] [expr {$bottom + $channel_height}]]
 
 # Cells in rows beside the pins they serve
 # Each cell goes in the first of three rows that has room at the x of its pin, with room for a scan twin where it
@@ -145,6 +155,139 @@ foreach name {u_channel0 u_channel1 u_channel2} {
 place_in_rows $band_registers $below_bottom -1
 place_in_rows [registers_at_pins u_channel3 {rx_i* rx_q* rx_valid}] $below_upper -1
 
+# Registers of the statistics ports of channels 0 and 1
+# Channels 0 and 1 both face the channel between them with their statistics ports, whose 276 wires are more than
+# its Metal2 and Metal4 hold. Channel 1's port registers therefore stand in the bottom band under the region, so
+# that its wires run down the lower half of that channel, and from the registers straight up over channel 1 on
+# TopMetal1 into the region. The pipeline register at the other end of each such wire, or a buffer where there is
+# none, stands at the same x in the band above channel 1. Channel 0's port registers stand in that band too, above
+# the lower four rows, so its wires run up the upper half of the channel. Cells that repair put on any of these
+# wires would land in the channels, so the wires are marked and repair keeps off them.
+proc port_registers {inst_name patterns} {
+  set entries {}
+  foreach iterm [[[ord::get_db_block] findInst $inst_name] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set matches [lmap pattern $patterns {string match $pattern $pin}]
+    if {1 ni $matches || [$iterm getNet] eq "NULL"} continue
+    set masters [lmap other [[$iterm getNet] getITerms] {[[$other getInst] getMaster] getName}]
+    if {[lsearch -glob $masters sg13g2_tie*] >= 0} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[dict exists $::scan_twins [[[$other getInst] getMaster] getName]]} {
+        odb::dbBoolProperty_create [$iterm getNet] planned_route 1
+        lappend entries [list [ord::dbu_to_microns [lindex [$iterm getAvgXY] 2]] [$other getInst]]
+      }
+    }
+  }
+  lsort -unique -index 1 $entries
+}
+
+# The one register at the far end of a register's own net, if there is one
+proc pipeline_partner {cell} {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $cell && [dict exists $::scan_twins [[$inst getMaster] getName]]} {
+        odb::dbBoolProperty_create $net planned_route 1
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
+# A buffer on the side of a register that faces the region
+proc region_buffer {cell partition index} {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] ni {D Q}} continue
+    if {[lsearch -exact [lmap other [$net getITerms] {[$other getInst] getName}] $partition] >= 0} continue
+    if {[$iterm isOutputSignal]} {
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name uplink_$index \
+        -net_name uplink_$index]
+      set uplink $net
+    } else {
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$cell getName]/D] \
+        -buffer_name uplink_$index -net_name uplink_$index]
+      set uplink [$iterm getNet]
+    }
+    odb::dbBoolProperty_create $uplink planned_route 1
+    return [[ord::get_db_block] findInst [get_full_name $buffer]]
+  }
+  error "floorplan: no net towards the region on [$cell getName]"
+}
+
+proc place_cell {cell x y} {
+  $cell setOrient [expr {round($y / $::row_height) % 2 ? "MX" : "R0"}]
+  $cell setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $cell setPlacementStatus FIRM
+}
+
+# Spread a partition's port registers evenly along rows, in the order of their pins
+# With partner rows, the register or buffer at the far end of each register's wire goes to the same place in the
+# partner rows and span.
+proc place_port_registers {partition rows x_low x_high {partner_rows {}} {partner_low 0} {partner_high 0}} {
+  set entries [lsort -real -index 0 [port_registers $partition {stat_* sts_* cfg_*}]]
+  set per_row [expr {int(ceil([llength $entries] / double([llength $rows])))}]
+  set step [expr {($x_high - $x_low) / $per_row}]
+  set partner_step [expr {($partner_high - $partner_low) / $per_row}]
+  set index 0
+  set partners 0
+  foreach entry $entries {
+    set cell [lindex $entry 1]
+    set master [[ord::get_db] findMaster [dict get $::scan_twins [[$cell getMaster] getName]]]
+    if {min($step, [llength $partner_rows] ? $partner_step : $step) < [ord::dbu_to_microns [$master getWidth]]} {
+      error "floorplan: $per_row port registers of $partition do not fit a row of [expr {$x_high - $x_low}] um"
+    }
+    set row [expr {$index / $per_row}]
+    set x [expr {ceil(($x_low + ($index % $per_row) * $step) / 0.48 - 1e-6) * 0.48}]
+    place_cell $cell $x [lindex $rows $row]
+    if {[llength $partner_rows]} {
+      set partner [pipeline_partner $cell]
+      if {$partner eq ""} {
+        set partner [region_buffer $cell $partition $::uplinks]
+        incr ::uplinks
+      } else {
+        incr partners
+      }
+      set x [expr {ceil(($partner_low + ($index % $per_row) * $partner_step) / 0.48 - 1e-6) * 0.48}]
+      place_cell $partner $x [lindex $partner_rows $row]
+    }
+    incr index
+  }
+  puts "floorplan: $index port registers of $partition from $x_low to $x_high um, $partners pipeline partners"
+}
+
+set uplinks 0
+set port_left [expr {$left + $column + $halo}]
+set port_right [expr {$half_width - $halo}]
+set above_first [expr {ceil(($bottom + $channel_height + $halo) / $row_height) * $row_height}]
+set above_rows {}
+for {set row 0} {$row < 10} {incr row} {
+  lappend above_rows [expr {$above_first + $row * $row_height}]
+}
+place_port_registers u_channel1 [lmap row {4 5 6 7} {expr {$row * $row_height}}] $port_left $port_right \
+  [lrange $above_rows 0 3] $port_left $port_right
+place_port_registers u_channel0 [lrange $above_rows 4 7] $port_left $port_right
+
+# Channel 2's port registers stand in the band above its channel, and the far ends of their wires in the region's
+# lowest rows at the inner corner, so that each of its statistics wires runs once along the band
+set region_rows {}
+for {set row 0} {$row < 10} {incr row} {
+  lappend region_rows [expr {ceil($half_height / $row_height) * $row_height + $row * $row_height}]
+}
+set channel2_left [expr {$left + $column + $channel_width + $halo}]
+place_port_registers u_channel2 $above_rows $channel2_left [expr {$channel2_left + 250.0}] \
+  $region_rows [expr {$half_width - $halo - 250.0}] [expr {$half_width - $halo}]
+
+# Keep other cells out of the band right of the region, where channel 2's statistics wires run to the inner corner
+set channel2_end [expr {$channel2_left + 250.0 + $halo}]
+create_blockage -region [list $half_width [expr {$bottom + $channel_height}] $channel2_left $half_height]
+create_blockage -region [list $channel2_end [expr {$bottom + $channel_height}] \
+  [expr {$left + 2 * $column + $channel_width}] $half_height]
+
+
 # Pins beside their partition's own
 # A group of top-level pins goes on the bottom edge under the span of the named partition pins.
 proc pin_span {name patterns} {
@@ -182,9 +325,11 @@ foreach index {0 1 2 3} {
   set_io_pin_constraint -pin_names [get_ports $names] -region bottom:[expr {$start - 40}]-[expr {$end + 40}]
 }
 
-# Bring the shared test and sample pins and the top level's own chains to the bottom edge near the region
+# Bring the shared test and sample pins and the top level's own chains to the bottom edge under channel 0's right end
+# They stay clear of the channel between channels 0 and 1 and of the bottom band under channel 1, which channel 1's
+# statistics wires fill.
 set shared [get_ports [concat sample_clk sample_rst_n scan_en test_mode [bits scan_in 64 71] [bits scan_out 64 71]]]
-set_io_pin_constraint -pin_names $shared -region bottom:[expr {$left + $column - $gap}]-[expr {$left + $column + 200}]
+set_io_pin_constraint -pin_names $shared -region bottom:[expr {$left + $channel_width - 250}]-[expr {$left + $channel_width - $halo}]
 
 # Put the core clock and reset in the channel between channels 0 and 3, and the register port above channel 3
 set channel_mouth [list [expr {$bottom + $channel_height}] $upper]

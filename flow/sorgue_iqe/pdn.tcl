@@ -42,18 +42,21 @@ foreach strap $straps {
 set widest [tcl::mathfunc::max {*}[lmap gap $gaps {lindex $gap 0}]]
 foreach gap $gaps {
   if {[lindex $gap 0] > 0.99 * $widest} {
-    set gap_centre [expr {[lindex $gap 1] + $widest / 2}]
+    set gap_start [lindex $gap 1]
     break
   }
 }
 puts "pdn: partition straps at a pitch of $pair_pitch um, free gaps of $widest um"
 
-# Top TopMetal1: a VSS and VDD pair in the middle of each of those gaps, at the partition's pitch
+# Top TopMetal1: a VSS and VDD pair at the start of each of those gaps, at the partition's pitch
 # The pairs continue at the same places over the channels and the region, so that TopMetal1 tracks between them run
-# free from one edge of a partition to the other. An offset places the centre of a grid's first strap.
-set tm1_width 12.0
-set tm1_spacing 6.0
-set first_strap [expr {$gap_centre - ($tm1_width + $tm1_spacing) / 2}]
+# free from one edge of a partition to the other. Each pair stands 2 um from the partition's own, so that the
+# TopMetal1 that both take forms one stretch a pitch and the rest of the gap one free stretch, which global routing
+# counts in whole cells. The straps are 8 um wide and 4 um apart. An offset places the centre of a grid's first strap.
+set tm1_width 8.0
+set tm1_spacing 4.0
+set first_strap [expr {$gap_start + 2.0 + $tm1_width / 2}]
+set second_strap [expr {$first_strap + $tm1_width + $tm1_spacing}]
 set top_block [ord::get_db_block]
 lassign [[$top_block findInst u_channel0] getLocation] channel0_x channel0_y
 set core_left [[$top_block getCoreArea] xMin]
@@ -82,7 +85,7 @@ add_pdn_stripe -grid channel_r0 -layer TopMetal1 -width $tm1_width -pitch $pair_
 add_pdn_connect -grid channel_r0 -layers {TopMetal1 TopMetal2}
 
 # Mirror the gaps for the partitions placed MY
-set mirrored_first [expr {$channel_width - $gap_centre - ($tm1_width + $tm1_spacing) / 2}]
+set mirrored_first [expr {$channel_width - $second_strap}]
 define_pdn_grid -name channel_my -macro -cells iqe_channel -orient MY -grid_over_boundary -halo 0
 add_pdn_stripe -grid channel_my -layer TopMetal1 -width $tm1_width -pitch $pair_pitch \
   -offset [expr {fmod($mirrored_first, $pair_pitch)}] -spacing $tm1_spacing -starts_with GROUND
@@ -94,7 +97,20 @@ add_pdn_stripe -grid memory -layer Metal5 -width 2.0 -pitch 10.08 -offset 2.0 -s
 add_pdn_connect -grid memory -layers {Metal4 Metal5}
 add_pdn_connect -grid memory -layers {Metal5 TopMetal1}
 
+# Leave TopMetal1 in the channels between the bottom partitions to signals
+# The statistics ports need every track there, and the channels hold no cells, so the top's pairs stop at the
+# partitions' edges. Obstructions keep pdngen off and are taken away once the grid stands.
+set channel_obstructions {}
+foreach {left_name right_name} {u_channel0 u_channel1 u_channel1 u_channel2} {
+  set left_box [[$top_block findInst $left_name] getBBox]
+  set right_box [[$top_block findInst $right_name] getBBox]
+  lappend channel_obstructions [odb::dbObstruction_create $top_block [[ord::get_db_tech] findLayer TopMetal1] \
+    [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
+}
 pdngen -dont_add_pins
+foreach obstruction $channel_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Supply taps
 # Each rail enters at five TopMetal2 taps on the outer edges: the bottom at W/6, W/2 and 5W/6, the left at H/4 and

@@ -7,24 +7,17 @@ TOP_TECH_LEF := $(TOP_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef
 TOP_CELL_LEF := $(TOP_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # Partition views
-# Until the partition hands over its own views, they are estimated from its floorplan: outline, pins and supply
-# straps as laid out, timing at its port budgets.
-TOP_PARTITION_DEF ?= $(CHANNEL_BUILD)/floorplan/floorplan.def
-TOP_PARTITION_LEF ?= $(TOP_BUILD)/partition/iqe_channel.lef
-TOP_PARTITION_SLOW ?= $(TOP_BUILD)/partition/iqe_channel_slow.lib
-TOP_PARTITION_FAST ?= $(TOP_BUILD)/partition/iqe_channel_fast.lib
+# The partition enters by the abstract and the timing views that its own flow writes, one corner a view. The timing
+# views are copied with their reset checks named as the recovery and removal that they are.
+TOP_CHANNEL_LEF ?= $(CHANNEL_VIEWS)/iqe_channel.lef
+TOP_PARTITION_LEF := $(TOP_CHANNEL_LEF)
+TOP_PARTITION_SLOW := $(TOP_BUILD)/partition/iqe_channel_slow.lib
+TOP_PARTITION_FAST := $(TOP_BUILD)/partition/iqe_channel_fast.lib
+TOP_PARTITION_TYP := $(TOP_BUILD)/partition/iqe_channel_typ.lib
 
-$(CHANNEL_BUILD)/floorplan/floorplan.def: $(CHANNEL_BUILD)/floorplan/floorplan.odb ;
-
-$(TOP_BUILD)/partition/iqe_channel.lef: $(TOP_PARTITION_DEF) flow/sorgue_iqe/partition_estimate.tcl
-	$(call run_pnr,flow/sorgue_iqe/partition_estimate.tcl,$(TOP_BUILD)/partition/estimate.log,\
-	  PARTITION_DEF=$(TOP_PARTITION_DEF) PARTITION_ESTIMATE_LEF=$@ \
-	  PARTITION_ESTIMATE_SLOW=$(TOP_BUILD)/partition/iqe_channel_slow.lib \
-	  PARTITION_ESTIMATE_FAST=$(TOP_BUILD)/partition/iqe_channel_fast.lib \
-	  TECH_LEF=$(TOP_TECH_LEF) CELL_LEFS="$(filter-out $(TOP_TECH_LEF),$(iqe_channel_LEFS))")
-	@grep "partition_estimate:" $(TOP_BUILD)/partition/estimate.log
-
-$(TOP_BUILD)/partition/iqe_channel_slow.lib $(TOP_BUILD)/partition/iqe_channel_fast.lib: $(TOP_BUILD)/partition/iqe_channel.lef ;
+$(TOP_BUILD)/partition/iqe_channel_%.lib: $(CHANNEL_VIEWS)/iqe_channel_%.lib flow/sorgue_iqe/partition_resets.tcl
+	@mkdir -p $(dir $@)
+	tclsh flow/sorgue_iqe/partition_resets.tcl $< $@ core_rst_n sample_rst_n
 
 # The partition enters synthesis and layout as a library cell, by its views
 sorgue_iqe_TOP := sorgue_iqe
@@ -79,11 +72,11 @@ $(TOP_BUILD)/global/global.odb: $(TOP_BUILD)/global/inputs.md5
 
 # Timing-driven placement, repair and detailed placement
 $(TOP_BUILD)/place/inputs.md5: $(TOP_BUILD)/global/global.odb FORCE
-	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/place.tcl flow/sorgue_iqe/setup.tcl \
+	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl flow/sorgue_iqe/place_repair.tcl flow/sorgue_iqe/setup.tcl \
 	  flow/sorgue_iqe/place.tcl)
 
 $(TOP_BUILD)/place/place.odb: $(TOP_BUILD)/place/inputs.md5
-	$(call run_pnr,$(FLOW_LIB)/place.tcl,$(TOP_BUILD)/place/place.log,$(TOP_ENV))
+	$(call run_pnr,flow/sorgue_iqe/place_repair.tcl,$(TOP_BUILD)/place/place.log,$(TOP_ENV))
 	@cat $(TOP_BUILD)/place/summary.txt
 
 # Picture of the placed layout
