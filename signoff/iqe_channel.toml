@@ -86,3 +86,41 @@ driver = "sg13g2_buf_8"
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# The top level's memory, which the testbench around the channel holds
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Scan is put in after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are put in after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the sample to the core domain"
+
+[[allow]]
+what = "unread_input"
+names = ["stat_addr[0]"]
+reason = "bit 0 of the statistics address is ignored by the interface"
+
+# Crossings between the sample and core domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.acknowledge", "u_frame_seq.request"]
+reason = "frame handshake levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["sample_rst_n", "core_rst_n"]
+reason = "asynchronous assertion, release through the reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.grid_index"]
+to = ["u_frame_seq.frame_grid"]
+reason = "held while the acknowledge is high, and read after the synchronized acknowledge"
