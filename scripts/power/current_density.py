@@ -193,10 +193,11 @@ def main():
                 if layer0 == layer1:
                     if layer0 not in densities:
                         fail(f"{path}:{number}: no current limit for {layer0}")
-                    if x0 != x1 and y0 != y1:
-                        fail(f"{path}:{number}: a segment that is not straight")
+                    # Take a slanted segment, which joins a pin's node to the rail, across the narrower side of its shape
+                    slanted = x0 != x1 and y0 != y1
                     horizontal = y0 == y1
-                    widths = [(box[3] - box[1]) if horizontal else (box[2] - box[0])
+                    widths = [min(box[2] - box[0], box[3] - box[1]) if slanted
+                              else (box[3] - box[1]) if horizontal else (box[2] - box[0])
                               for box, _ in wires[net].get(layer0, Index(1)).at((x0 + x1) / 2, (y0 + y1) / 2)
                               if box[0] <= min(x0, x1) and max(x0, x1) <= box[2]
                               and box[1] <= min(y0, y1) and max(y0, y1) <= box[3]]
