@@ -99,6 +99,17 @@ are marked as estimates.
      - 0 (DRC), LVS clean
      - 550,901
      - 55% of the core
+   * - channel-05-signoff-pass
+     - 2026-12-25
+     - a2eddb2
+     - sign-off, channel: SIGNOFF PASS
+     - +1.023
+     - 0
+     - +0.078
+     - 0
+     - 0 (DRC), LVS clean
+     - 550,901
+     - 55% of the core
 
 Own checks
 ----------
