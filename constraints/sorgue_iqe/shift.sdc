@@ -28,6 +28,10 @@ set_load 0.020 [get_ports {reg_ack reg_rdata[*]}]
 set_load 0.010 [get_ports {tap_valid tap_first tap_last tap_data[*]}]
 set_load 0.010 [get_ports {scan_out[*]}]
 
+# Design limits
+# Every net keeps to the kit's fanout limit of 8, as the sign-off holds it, clock nets included.
+set_max_fanout 8 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # Scan chains

@@ -75,9 +75,11 @@ if {$left + 2 * $column + $channel_width > $width - $edge + 0.01} {
 
 # Place the memories against the notch
 # Both face down: the tap memory towards the logic at the inner corner, the estimate memory towards a band of rows
-# above the tap memory, which holds its address, data and read registers.
+# above the tap memory, which holds its address, data and read registers. They stand 6 um further from the notch
+# than the margin, so that the top level's TopMetal1 strap at their left edge lies wholly under their Metal5 straps
+# and clear of the ends of the rows' rails, where the stacks down to the rails would break the cut rules.
 set memory_band 40.0
-set memory_left [expr {$half_width - $edge - $memory_width}]
+set memory_left [expr {$half_width - $edge - $memory_width - 6.0}]
 set est_bottom [expr {$height - $edge - $memory_height}]
 set tap_bottom [expr {$est_bottom - $memory_band - $memory_height}]
 foreach inst [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x48_c2_bm_bist" *] {
@@ -163,7 +165,7 @@ place_in_rows [registers_at_pins u_channel3 {rx_i* rx_q* rx_valid}] $below_upper
 # none, stands at the same x in the band above channel 1. Channel 0's port registers stand in that band too, above
 # the lower four rows, so its wires run up the upper half of the channel. Cells that repair put on any of these
 # wires would land in the channels, so the wires are marked and repair keeps off them.
-proc port_registers {inst_name patterns} {
+proc port_registers {inst_name patterns planned} {
   set entries {}
   foreach iterm [[[ord::get_db_block] findInst $inst_name] getITerms] {
     set pin [[$iterm getMTerm] getName]
@@ -173,7 +175,9 @@ proc port_registers {inst_name patterns} {
     if {[lsearch -glob $masters sg13g2_tie*] >= 0} continue
     foreach other [[$iterm getNet] getITerms] {
       if {[dict exists $::scan_twins [[[$other getInst] getMaster] getName]]} {
-        odb::dbBoolProperty_create [$iterm getNet] planned_route 1
+        if {$planned} {
+          odb::dbBoolProperty_create [$iterm getNet] planned_route 1
+        }
         lappend entries [list [ord::dbu_to_microns [lindex [$iterm getAvgXY] 2]] [$other getInst]]
       }
     }
@@ -208,6 +212,10 @@ proc region_buffer {cell partition index} {
         -net_name uplink_$index]
       set uplink $net
     } else {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        drive_two [$driver getInst]
+      }
       set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$cell getName]/D] \
         -buffer_name uplink_$index -net_name uplink_$index]
       set uplink [$iterm getNet]
@@ -224,24 +232,36 @@ proc place_cell {cell x y} {
   $cell setPlacementStatus FIRM
 }
 
-# Spread a partition's port registers evenly along rows, in the order of their pins
-# With partner rows, the register or buffer at the far end of each register's wire goes to the same place in the
-# partner rows and span.
-proc place_port_registers {partition rows x_low x_high {partner_rows {}} {partner_low 0} {partner_high 0}} {
-  set entries [lsort -real -index 0 [port_registers $partition {stat_* sts_* cfg_*}]]
-  set per_row [expr {int(ceil([llength $entries] / double([llength $rows])))}]
+# Flops of drive 2 in place of drive 1, for the registers that drive the long statistics wires
+proc drive_two {cell} {
+  set stronger [string map {_1 _2} [[$cell getMaster] getName]]
+  if {[dict exists $::scan_twins $stronger]} {
+    $cell swapMaster [[ord::get_db] findMaster $stronger]
+  }
+}
+
+# Spread a partition's port registers evenly along rows, column by column in the order of their pins
+# The pins farthest from the rows take the columns nearest the partition, so that no pin's wire runs much longer than
+# the others. With partner rows, the register or buffer at the far end of each register's wire goes to the same place
+# in the partner rows and span.
+proc place_port_registers {partition order planned rows x_low x_high {partner_rows {}} {partner_low 0} {partner_high 0}} {
+  set entries [lsort -real $order -index 0 [port_registers $partition {stat_* sts_* cfg_*} $planned]]
+  set row_count [llength $rows]
+  set per_row [expr {int(ceil([llength $entries] / double($row_count)))}]
   set step [expr {($x_high - $x_low) / $per_row}]
   set partner_step [expr {($partner_high - $partner_low) / $per_row}]
   set index 0
   set partners 0
   foreach entry $entries {
     set cell [lindex $entry 1]
+    drive_two $cell
     set master [[ord::get_db] findMaster [dict get $::scan_twins [[$cell getMaster] getName]]]
     if {min($step, [llength $partner_rows] ? $partner_step : $step) < [ord::dbu_to_microns [$master getWidth]]} {
       error "floorplan: $per_row port registers of $partition do not fit a row of [expr {$x_high - $x_low}] um"
     }
-    set row [expr {$index / $per_row}]
-    set x [expr {ceil(($x_low + ($index % $per_row) * $step) / 0.48 - 1e-6) * 0.48}]
+    set row [expr {$index % $row_count}]
+    set column [expr {$index / $row_count}]
+    set x [expr {ceil(($x_low + $column * $step) / 0.48 - 1e-6) * 0.48}]
     place_cell $cell $x [lindex $rows $row]
     if {[llength $partner_rows]} {
       set partner [pipeline_partner $cell]
@@ -249,9 +269,10 @@ proc place_port_registers {partition rows x_low x_high {partner_rows {}} {partne
         set partner [region_buffer $cell $partition $::uplinks]
         incr ::uplinks
       } else {
+        drive_two $partner
         incr partners
       }
-      set x [expr {ceil(($partner_low + ($index % $per_row) * $partner_step) / 0.48 - 1e-6) * 0.48}]
+      set x [expr {ceil(($partner_low + $column * $partner_step) / 0.48 - 1e-6) * 0.48}]
       place_cell $partner $x [lindex $partner_rows $row]
     }
     incr index
@@ -267,18 +288,19 @@ set above_rows {}
 for {set row 0} {$row < 10} {incr row} {
   lappend above_rows [expr {$above_first + $row * $row_height}]
 }
-place_port_registers u_channel1 [lmap row {4 5 6 7} {expr {$row * $row_height}}] $port_left $port_right \
+place_port_registers u_channel1 -decreasing 1 [lmap row {4 5 6 7} {expr {$row * $row_height}}] $port_left $port_right \
   [lrange $above_rows 0 3] $port_left $port_right
-place_port_registers u_channel0 [lrange $above_rows 4 7] $port_left $port_right
+place_port_registers u_channel0 -increasing 1 [lrange $above_rows 4 7] $port_left $port_right
 
 # Channel 2's port registers stand in the band above its channel, and the far ends of their wires in the region's
-# lowest rows at the inner corner, so that each of its statistics wires runs once along the band
+# lowest rows at the inner corner, so that each of its statistics wires runs once along the band. The wires from its
+# pins stay open to repair, whose buffers can stand in the rows of the channel beside them.
 set region_rows {}
 for {set row 0} {$row < 10} {incr row} {
   lappend region_rows [expr {ceil($half_height / $row_height) * $row_height + $row * $row_height}]
 }
 set channel2_left [expr {$left + $column + $channel_width + $halo}]
-place_port_registers u_channel2 $above_rows $channel2_left [expr {$channel2_left + 250.0}] \
+place_port_registers u_channel2 -increasing 0 $above_rows $channel2_left [expr {$channel2_left + 250.0}] \
   $region_rows [expr {$half_width - $halo - 250.0}] [expr {$half_width - $halo}]
 
 # Keep other cells out of the band right of the region, where channel 2's statistics wires run to the inner corner
@@ -287,6 +309,9 @@ create_blockage -region [list $half_width [expr {$bottom + $channel_height}] $ch
 create_blockage -region [list $channel2_end [expr {$bottom + $channel_height}] \
   [expr {$left + 2 * $column + $channel_width}] $half_height]
 
+
+# Power grid and supply taps
+source flow/$block/pdn.tcl
 
 # Pins beside their partition's own
 # A group of top-level pins goes on the bottom edge under the span of the named partition pins.
@@ -337,18 +362,30 @@ set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n}] \
   -region left:[expr {[lindex $channel_mouth 0] + 10}]-[expr {[lindex $channel_mouth 1] - 10}]
 set_io_pin_constraint -pin_names [get_ports {reg_*}] \
   -region left:[expr {$upper + $channel_height + 2}]-[expr {$height - 2}]
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+# Keep the bottom pins from under the top level's TopMetal1 straps, whose stacks down to the edge row's rail would
+# short them
+set excluded {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$top_block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box yMin] < [ord::microns_to_dbu 1.0]} {
+        lappend excluded -exclude bottom:[expr {[ord::dbu_to_microns [$box xMin]] - 1.0}]-[expr {[ord::dbu_to_microns [$box xMax]] + 1.0}]
+      }
+    }
+  }
+}
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks {*}$excluded
 
 # Place the tap link pins on the notch's inner edge, up from the inner corner
+# Each stands 0.5 um inside the edge, because the router counts the notch as an obstruction that a pin on the edge
+# would touch.
 set tap_ports [lsort -dictionary [lmap port [get_ports tap_*] {get_full_name $port}]]
 set y [expr {$half_height + 10}]
 foreach port $tap_ports {
-  place_pin -pin_name $port -layer Metal3 -location [list [expr {$half_width - 0.5}] $y] -pin_size {1.0 0.3}
+  place_pin -pin_name $port -layer Metal3 -location [list [expr {$half_width - 1.0}] $y] -pin_size {1.0 0.3}
   set y [expr {$y + 1.68}]
 }
 
-# Power grid and supply taps
-source flow/$block/pdn.tcl
 
 # Move channel 3's sample and scan pins onto TopMetal1
 # Their pins lie under channel 0, whose span is the same, and their wires run straight up over channel 0 to the channel

@@ -30,8 +30,9 @@ foreach net [[ord::get_db_block] getNets] {
 puts "global: $planned planned statistics wires kept from repair"
 
 # Build the trees of the high fanout nets
+# Scan enable and test mode are held by case analysis in both modes, so only -case_ports gives them trees.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 
 # Keep the trees of the resets and the scan enable as repair built them
 # Each net reaches about 2,800 flops across the die. Timing-driven placement and setup repair would string chains of

@@ -56,7 +56,6 @@ puts "pdn: partition straps at a pitch of $pair_pitch um, free gaps of $widest u
 set tm1_width 8.0
 set tm1_spacing 4.0
 set first_strap [expr {$gap_start + 2.0 + $tm1_width / 2}]
-set second_strap [expr {$first_strap + $tm1_width + $tm1_spacing}]
 set top_block [ord::get_db_block]
 lassign [[$top_block findInst u_channel0] getLocation] channel0_x channel0_y
 set core_left [[$top_block getCoreArea] xMin]
@@ -85,14 +84,20 @@ add_pdn_stripe -grid channel_r0 -layer TopMetal1 -width $tm1_width -pitch $pair_
 add_pdn_connect -grid channel_r0 -layers {TopMetal1 TopMetal2}
 
 # Mirror the gaps for the partitions placed MY
-set mirrored_first [expr {$channel_width - $second_strap}]
+# Over channels 1 and 2 the pairs are half as wide, 4 um straps 2 um apart, because the 135 statistics wires of
+# channel 1 rise over it beneath the region on TopMetal1, one straight track each, and need 144 free tracks there.
+set narrow_width 4.0
+set narrow_spacing 2.0
+set mirrored_first [expr {$channel_width - ($gap_start + 2.0 + 1.5 * $narrow_width + $narrow_spacing)}]
 define_pdn_grid -name channel_my -macro -cells iqe_channel -orient MY -grid_over_boundary -halo 0
-add_pdn_stripe -grid channel_my -layer TopMetal1 -width $tm1_width -pitch $pair_pitch \
-  -offset [expr {fmod($mirrored_first, $pair_pitch)}] -spacing $tm1_spacing -starts_with GROUND
+add_pdn_stripe -grid channel_my -layer TopMetal1 -width $narrow_width -pitch $pair_pitch \
+  -offset [expr {fmod($mirrored_first, $pair_pitch)}] -spacing $narrow_spacing -starts_with GROUND
 add_pdn_connect -grid channel_my -layers {TopMetal1 TopMetal2}
 
 # Memories: Metal5 across their Metal4 supply pins, up to the top's TopMetal1
-define_pdn_grid -name memory -macro -cells RM_IHPSG13_1P_256x48_c2_bm_bist -grid_over_boundary -halo 2.0
+# The straps reach 5 um past each memory, up to the rows, across the whole width of the top level's TopMetal1 strap
+# that crosses its left edge, so that every via between them is a full array.
+define_pdn_grid -name memory -macro -cells RM_IHPSG13_1P_256x48_c2_bm_bist -grid_over_boundary -halo 5.0
 add_pdn_stripe -grid memory -layer Metal5 -width 2.0 -pitch 10.08 -offset 2.0 -spacing 3.04
 add_pdn_connect -grid memory -layers {Metal4 Metal5}
 add_pdn_connect -grid memory -layers {Metal5 TopMetal1}

@@ -47,7 +47,7 @@ $(TOP_BUILD)/synth/sorgue_iqe.v: $(TOP_BUILD)/synth/inputs.md5
 	$(call run_synth,$(TOP_BUILD)/synth,$(TOP_SYNTH_ENV))
 
 # Floorplan: outline, partitions, memories, pins, power grid and supply taps
-$(TOP_BUILD)/floorplan/inputs.md5: $(TOP_BUILD)/synth/sorgue_iqe.v $(TOP_PARTITION_LEF) FORCE
+$(TOP_BUILD)/floorplan/inputs.md5: $(TOP_BUILD)/synth/sorgue_iqe.v $(TOP_PARTITION_LEF) $(TOP_PARTITION_FAST) FORCE
 	$(call stamp,$@,$< $(TOP_PARTITION_LEF) $(TOP_PARTITION_FAST) $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl \
 	  $(FLOW_LIB)/floorplan.tcl flow/sorgue_iqe/setup.tcl flow/sorgue_iqe/floorplan.tcl flow/sorgue_iqe/pdn.tcl)
 
@@ -79,6 +79,45 @@ $(TOP_BUILD)/place/place.odb: $(TOP_BUILD)/place/inputs.md5
 	$(call run_pnr,flow/sorgue_iqe/place_repair.tcl,$(TOP_BUILD)/place/place.log,$(TOP_ENV))
 	@cat $(TOP_BUILD)/place/summary.txt
 
+# Clock trees, the port budgets read again on them, and repair
+$(TOP_BUILD)/cts/inputs.md5: $(TOP_BUILD)/place/place.odb FORCE
+	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/cts.tcl flow/sorgue_iqe/setup.tcl \
+	  flow/sorgue_iqe/scan.tcl flow/sorgue_iqe/cts.tcl)
+
+$(TOP_BUILD)/cts/cts.odb: $(TOP_BUILD)/cts/inputs.md5
+	$(call run_pnr,$(FLOW_LIB)/cts.tcl,$(TOP_BUILD)/cts/cts.log,$(TOP_ENV))
+	@cat $(TOP_BUILD)/cts/summary.txt
+
+# Partition diodes, global and detailed routing, fill
+$(TOP_BUILD)/route/inputs.md5: $(TOP_BUILD)/cts/cts.odb FORCE
+	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl flow/sorgue_iqe/setup.tcl flow/sorgue_iqe/route.tcl)
+
+$(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/inputs.md5
+	$(call run_pnr,flow/sorgue_iqe/route.tcl,$(TOP_BUILD)/route/route.log,$(TOP_ENV))
+
+$(TOP_BUILD)/route/route.def $(TOP_BUILD)/route/sorgue_iqe.v: $(TOP_BUILD)/route/route.odb ;
+
+# Timing of the routed layout on extracted parasitics
+$(TOP_BUILD)/report/inputs.md5: $(TOP_BUILD)/route/route.odb FORCE
+	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/report.tcl flow/sorgue_iqe/setup.tcl)
+
+$(TOP_BUILD)/report/summary.txt: $(TOP_BUILD)/report/inputs.md5
+	$(call run_pnr,$(FLOW_LIB)/report.tcl,$(TOP_BUILD)/report/report.log,$(TOP_ENV))
+	@cat $@
+
+# Stream of the routed top level, with the kit's cells, the memories and the partition's own stream
+TOP_CHANNEL_GDS ?= $(CHANNEL_BUILD)/gds/iqe_channel.gds
+TOP_GDS := $(TOP_BUILD)/gds/sorgue_iqe.gds
+
+$(TOP_GDS): $(TOP_BUILD)/route/route.def $(FLOW_LIB)/gds.py $(TOP_CHANNEL_GDS)
+	@mkdir -p $(dir $@)
+	$(FLOW_PYTHON) $(FLOW_LIB)/gds.py --def $< --top sorgue_iqe --out $@ \
+	  --map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+	  $(foreach lef,$(sorgue_iqe_LEFS),--lef $(lef)) --gds $(TOP_CHANNEL_GDS) \
+	  --gds $(TOP_REFS)/sg13g2_sram/gds/$(TOP_MEMORY).gds \
+	  --gds $(TOP_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds > $(dir $@)gds.log 2>&1 || (tail -5 $(dir $@)gds.log; false)
+	@tail -1 $(dir $@)gds.log
+
 # Picture of the placed layout
 $(TOP_BUILD)/place/place.png: $(TOP_BUILD)/place/place.odb flow/sorgue_iqe/picture.tcl
 	PICTURE_DEF=$(TOP_BUILD)/place/place.def PICTURE_PNG=$@ FLOW_LEFS="$(sorgue_iqe_LEFS)" \
@@ -88,10 +127,14 @@ $(TOP_BUILD)/place/place.png: $(TOP_BUILD)/place/place.odb flow/sorgue_iqe/pictu
 check-taps-top: $(TOP_BUILD)/floorplan/floorplan.odb
 	diff flow/sorgue_iqe/power_sources.toml $(TOP_BUILD)/floorplan/power_sources.toml
 
-.PHONY: synth-top floorplan-top place-top picture-top check-taps-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top report-top gds-top picture-top check-taps-top
 synth-top: $(TOP_BUILD)/synth/sorgue_iqe.v
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.odb
 place-top: $(TOP_BUILD)/place/place.odb
+cts-top: $(TOP_BUILD)/cts/cts.odb
+route-top: $(TOP_BUILD)/route/route.odb
+report-top: $(TOP_BUILD)/report/summary.txt
+gds-top: $(TOP_GDS)
 picture-top: $(TOP_BUILD)/place/place.png
 
 # Global routing of the placed layout, for its congestion

@@ -18,3 +18,9 @@ set scan_twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+
+# Extraction
+# The kit's rules are nominal. The slow and fast corners take the capacitance 12% higher and lower, the spread of the
+# kit's other rule sets.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale {slow 1.12 fast 0.88 typ 1.0}

@@ -1,0 +1,24 @@
+# Top-level clock tree settings
+
+# Tree cells
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set root_buffer sg13g2_buf_16
+set tree_cells {^sg13g2_buf_}
+
+# Leaves and edges
+# The Liberty fanout limit of 8 holds on clock nets too, so a leaf drives at most 8 registers. The constraints set no
+# clock slew, and sign-off allows 150 ps at the clock pins at the typical corner, which is about 0.20 ns at the slow
+# one. The partitions' clock pins are sinks whose timing views give their own tree's latency, about 1.0 ns on core_clk
+# and 0.43 ns on sample_clk at the slow corner, and the tree balances the top level's registers against it.
+set cluster_size 8
+set cluster_diameter 50
+set clock_slew 0.20
+set clock_skew 0.20
+
+# Memory clock pins, joined to the register tree after it is built
+set macro_clock_pins {A_CLK}
+
+# Repair margins
+# Hold into the memories' write pins needs margin at both corners.
+set setup_margin 0.05
+set hold_margin 0.10

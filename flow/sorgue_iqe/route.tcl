@@ -1,0 +1,149 @@
+# Top-level routing stage
+source flow/lib/setup.tcl
+set ::clock_tree_built 1
+open_stage $build/cts/cts.odb
+set reports $build/route
+file mkdir $reports
+set db [ord::get_db]
+set block_db [ord::get_db_block]
+
+# Routing settings
+# Metal2 and Metal4 keep back less than in the partition, because the channels that carry the statistics ports hold
+# no cells and so need no room for pin access. TopMetal1 keeps all of its tracks.
+set layer_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.20 Metal5 0.20 TopMetal1 0.0}
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Setup repair keeps 0.3 ns in hand, and hold repair may not eat into it, because paths read up to 0.45 ns slower
+# once extracted than on the global routes.
+set setup_margin 0.30
+set hold_margin 0.10
+
+# Put a diode on a net at a point, for a while lifting the net's hold against changes
+proc add_diode {net x y} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set diode [odb::dbInst_create $::block_db [$::db findMaster $::diode_cell] diode_[incr ::diodes]]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
+}
+
+# Diodes at the partitions' edges and at the top level's inputs
+# The partition's abstract holds no gate or diffusion areas, so the router would check the wires across its edge
+# against nothing. A diode goes beside each partition input and beside each gate that a partition output drives, and
+# one at the first cell of every input port. The channels between the bottom partitions lose their blockages, so
+# that the diodes of the statistics pins can stand in the channels' rows beside them.
+foreach blockage [$block_db getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+set diodes 0
+set partition_diodes 0
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] ne "iqe_channel"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      add_diode $net $x $y
+      incr partition_diodes
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load getInst] eq $inst || ![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found x y
+        add_diode $net $x $y
+        incr partition_diodes
+      }
+    }
+  }
+}
+set port_diodes 0
+foreach bterm [$block_db getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+  lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
+  add_diode $net $x $y
+  incr port_diodes
+}
+detailed_placement
+global_connect
+puts "route: $partition_diodes diodes at the partitions' pins, $port_diodes at the input ports"
+
+# Route globally
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+
+# Repair antennas on the global routes
+# The nets held against repair take diodes too, so their hold is lifted for this step alone.
+set held_nets [lmap net [$block_db getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+check_antennas -report_file $reports/antennas_global.txt
+
+# Repair setup and hold on the global routes
+# Hold repair may pad the nets held against setup repair, since its delay cells stand at the far end of a wire.
+estimate_parasitics -global_routing
+report_scenes $reports/global
+repair_timing -setup -setup_margin $setup_margin
+set held_nets [lmap net [$block_db getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_scenes $reports/repaired
+puts "route: [llength [get_cells -quiet hold*]] hold cells"
+
+# Route in detail
+lassign [split $signal_layers -] lowest highest
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
+
+# Repair the antennas that detailed routing made, and route again, at most three rounds
+for {set round 1} {$round <= 3} {incr round} {
+  set antennas [check_antennas]
+  puts "route: round $round, $antennas antenna violations"
+  if {$antennas == 0} break
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  repair_antennas $diode_cell -ratio_margin $antenna_margin
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
+  detailed_route -output_drc $reports/drc_$round.rpt -bottom_routing_layer $lowest -top_routing_layer $highest \
+    -verbose 1
+}
+
+# Fill the rows
+filler_placement $fill_cells
+global_connect
+
+# Check the routed layout
+check_placement -verbose
+set antennas [check_antennas -report_file $reports/antennas.txt]
+detailed_route -check_only -output_drc $reports/drc_final.rpt
+set channel [open $reports/drc_final.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "route: $markers router markers, $antennas antenna violations"
+report_design_area
+
+# Save before any extraction, which would drop the router's patches
+write_verilog -remove_cells $fill_cells $build/route/$top.v
+save_stage route
