@@ -30,9 +30,16 @@ foreach net [[ord::get_db_block] getNets] {
 puts "global: $planned planned statistics wires kept from repair"
 
 # Build the trees of the high fanout nets
-# Scan enable and test mode are held by case analysis in both modes, so only -case_ports gives them trees.
+# Scan enable and test mode are held by case analysis in both modes, which leaves every net behind them constant and
+# out of repair's sight. Their case analysis is lifted for this repair alone, so that their trees keep to the fanout
+# limit too.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 estimate_parasitics -placement
 repair_design -case_ports
+read_modes
 
 # Keep the trees of the resets and the scan enable as repair built them
 # Each net reaches about 2,800 flops across the die. Timing-driven placement and setup repair would string chains of

@@ -9,8 +9,10 @@ file mkdir $reports
 global_placement -timing_driven -skip_initial_place -density $place_density
 
 # Repair slew, capacitance and fanout
+# A margin of 20% covers what extraction adds to the estimates on the long statistics wires, whose drivers include
+# the partitions' own outputs.
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 20 -slew_margin 20
 detailed_placement
 
 # Repair setup

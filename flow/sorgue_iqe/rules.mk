@@ -47,7 +47,8 @@ $(TOP_BUILD)/synth/sorgue_iqe.v: $(TOP_BUILD)/synth/inputs.md5
 	$(call run_synth,$(TOP_BUILD)/synth,$(TOP_SYNTH_ENV))
 
 # Floorplan: outline, partitions, memories, pins, power grid and supply taps
-$(TOP_BUILD)/floorplan/inputs.md5: $(TOP_BUILD)/synth/sorgue_iqe.v $(TOP_PARTITION_LEF) $(TOP_PARTITION_FAST) FORCE
+$(TOP_BUILD)/floorplan/inputs.md5: $(TOP_BUILD)/synth/sorgue_iqe.v $(TOP_PARTITION_LEF) $(TOP_PARTITION_FAST) \
+  $(TOP_PARTITION_TYP) FORCE
 	$(call stamp,$@,$< $(TOP_PARTITION_LEF) $(TOP_PARTITION_FAST) $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl \
 	  $(FLOW_LIB)/floorplan.tcl flow/sorgue_iqe/setup.tcl flow/sorgue_iqe/floorplan.tcl flow/sorgue_iqe/pdn.tcl)
 
@@ -105,11 +106,37 @@ $(TOP_BUILD)/report/summary.txt: $(TOP_BUILD)/report/inputs.md5
 	$(call run_pnr,$(FLOW_LIB)/report.tcl,$(TOP_BUILD)/report/report.log,$(TOP_ENV))
 	@cat $@
 
+# ECO on the routed layout for the limits that the extracted report still finds, with its own extracted timing
+$(TOP_BUILD)/eco/inputs.md5: $(TOP_BUILD)/report/summary.txt FORCE
+	$(call stamp,$@,$(TOP_BUILD)/route/route.odb $(TOP_BUILD)/report/limits.txt $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl \
+	  flow/sorgue_iqe/setup.tcl flow/sorgue_iqe/eco.tcl)
+
+$(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/eco/inputs.md5
+	$(call run_pnr,flow/sorgue_iqe/eco.tcl,$(TOP_BUILD)/eco/eco.log,$(TOP_ENV))
+	@grep -E "^(eco|timing):" $(TOP_BUILD)/eco/eco.log
+
+$(TOP_BUILD)/eco/eco.def $(TOP_BUILD)/eco/sorgue_iqe.v: $(TOP_BUILD)/eco/eco.odb ;
+
+# Flat timing of the routed top level with the partition's routed netlist and parasitics, one corner a session
+TOP_FLAT := $(TOP_BUILD)/flat
+TOP_FLAT_LIBS_SLOW := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(TOP_REFS)/sg13g2_sram/lib/$(TOP_MEMORY)_slow_1p08V_125C.lib $(filter-out $(firstword $(iqe_channel_LIBS_SLOW)),$(iqe_channel_LIBS_SLOW))
+TOP_FLAT_LIBS_FAST := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(TOP_REFS)/sg13g2_sram/lib/$(TOP_MEMORY)_fast_1p32V_m55C.lib $(filter-out $(firstword $(iqe_channel_LIBS_FAST)),$(iqe_channel_LIBS_FAST))
+
+$(TOP_FLAT)/summary_%.txt: $(TOP_BUILD)/eco/eco.odb flow/sorgue_iqe/flat_timing.tcl $(sorgue_iqe_SDC)
+	$(call run_pnr,flow/sorgue_iqe/flat_timing.tcl,$(TOP_FLAT)/flat_$*.log,FLAT_CORNER=$* FLAT_OUT=$(TOP_FLAT) \
+	  FLAT_LIBS="$(TOP_FLAT_LIBS_$(shell echo $* | tr a-z A-Z))" FLAT_PARTITION_NETLIST=$(CHANNEL_BUILD)/route/iqe_channel.v \
+	  FLAT_TOP_NETLIST=$(TOP_BUILD)/eco/sorgue_iqe.v FLAT_TOP_SPEF=$(TOP_BUILD)/eco/sorgue_iqe_$*.spef \
+	  FLAT_PARTITION_SPEF=$(CHANNEL_BUILD)/report/iqe_channel_$*.spef \
+	  FLAT_SDC_FUNC=$(sorgue_iqe_SDC_FUNC) FLAT_SDC_SHIFT=$(sorgue_iqe_SDC_SHIFT))
+	@cat $@
+
 # Stream of the routed top level, with the kit's cells, the memories and the partition's own stream
 TOP_CHANNEL_GDS ?= $(CHANNEL_BUILD)/gds/iqe_channel.gds
 TOP_GDS := $(TOP_BUILD)/gds/sorgue_iqe.gds
 
-$(TOP_GDS): $(TOP_BUILD)/route/route.def $(FLOW_LIB)/gds.py $(TOP_CHANNEL_GDS)
+$(TOP_GDS): $(TOP_BUILD)/eco/eco.def $(FLOW_LIB)/gds.py $(TOP_CHANNEL_GDS)
 	@mkdir -p $(dir $@)
 	$(FLOW_PYTHON) $(FLOW_LIB)/gds.py --def $< --top sorgue_iqe --out $@ \
 	  --map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
@@ -121,21 +148,28 @@ $(TOP_GDS): $(TOP_BUILD)/route/route.def $(FLOW_LIB)/gds.py $(TOP_CHANNEL_GDS)
 # Picture of the placed layout
 $(TOP_BUILD)/place/place.png: $(TOP_BUILD)/place/place.odb flow/sorgue_iqe/picture.tcl
 	PICTURE_DEF=$(TOP_BUILD)/place/place.def PICTURE_PNG=$@ FLOW_LEFS="$(sorgue_iqe_LEFS)" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/sorgue_iqe/picture.tcl > $(TOP_BUILD)/place/picture.log 2>&1
+	  QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit flow/sorgue_iqe/picture.tcl > $(TOP_BUILD)/place/picture.log 2>&1
+
+# Picture of the routed layout after the ECO
+$(TOP_BUILD)/eco/eco.png: $(TOP_BUILD)/eco/eco.odb flow/sorgue_iqe/picture.tcl
+	PICTURE_DEF=$(TOP_BUILD)/eco/eco.def PICTURE_PNG=$@ PICTURE_LAYER=TopMetal1 FLOW_LEFS="$(sorgue_iqe_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit flow/sorgue_iqe/picture.tcl > $(TOP_BUILD)/eco/picture.log 2>&1
 
 # The supply taps that the floorplan wrote must be the committed list
 check-taps-top: $(TOP_BUILD)/floorplan/floorplan.odb
 	diff flow/sorgue_iqe/power_sources.toml $(TOP_BUILD)/floorplan/power_sources.toml
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top report-top gds-top picture-top check-taps-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top report-top eco-top flat-timing-top gds-top picture-top check-taps-top
 synth-top: $(TOP_BUILD)/synth/sorgue_iqe.v
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.odb
 place-top: $(TOP_BUILD)/place/place.odb
 cts-top: $(TOP_BUILD)/cts/cts.odb
 route-top: $(TOP_BUILD)/route/route.odb
 report-top: $(TOP_BUILD)/report/summary.txt
+eco-top: $(TOP_BUILD)/eco/eco.odb
+flat-timing-top: $(TOP_FLAT)/summary_slow.txt $(TOP_FLAT)/summary_fast.txt
 gds-top: $(TOP_GDS)
-picture-top: $(TOP_BUILD)/place/place.png
+picture-top: $(TOP_BUILD)/place/place.png $(TOP_BUILD)/eco/eco.png
 
 # Global routing of the placed layout, for its congestion
 $(TOP_BUILD)/place/congestion.log: $(TOP_BUILD)/place/place.odb flow/sorgue_iqe/congestion.tcl
