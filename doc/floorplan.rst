@@ -11,9 +11,12 @@ outline and the memories' length, and the floorplan script computes them in the
 same order, so a new partition outline needs no edit.
 
 You build the top level with ``make place-top`` (synthesis, floorplan, scan
-swap, global placement with the scan chains, timing-driven placement), read its
-congestion with ``make congestion-top`` and draw it with ``make picture-top``.
-The tool behind each step is given in ``tools/README.rst``.
+swap, global placement with the scan chains, timing-driven placement), then
+``make cts-top``, ``make route-top``, ``make report-top`` (extracted timing),
+``make eco-top`` (the last electrical repairs on the routed layout),
+``make flat-timing-top`` and ``make gds-top``. ``make congestion-top`` reads
+the placed congestion and ``make picture-top`` draws the placed layout and the
+routed TopMetal1. The tool behind each step is given in ``tools/README.rst``.
 
 Outline
 -------
@@ -25,49 +28,55 @@ Outline
      - value
      - derivation
    * - partition
-     - 1309.92 x 869.40
-     - the partition's floorplan (core 1300.32 x 861.84 and its margins)
+     - 1157.76 x 873.18
+     - the partition's routed abstract
    * - side and top margin
      - 19.68
      - 20 on the 0.48 site grid: pins, one row of port buffers and the 5
        um halo of the partitions
    * - bottom band
-     - 39.90
-     - nine rows: three for the port buffers above their pins and three
-       for the sample registers under the partitions' pins. The band also
-       needs a VDD and a VSS strap of TopMetal2 over it (15 um each, 15 um
-       apart), or its rails have no feed.
+     - 50.40
+     - twelve rows and the 5 um halo: three for the port buffers above
+       their pins, three for the sample registers under the partitions'
+       pins, four for the registers of channel 1's statistics port and two
+       for repair. It also carries channel 1's 135 statistics wires from the
+       channel between channels 0 and 1 to those registers, and a VDD and a
+       VSS strap of TopMetal2.
    * - channels between partitions
      - 49.92 and 49.98
-     - at most 50, and no narrower: the channel between channels 0 and 1
-       carries both statistics buses (276 signals) up to the region
+     - at most 50
    * - band above channels 1 and 2
      - 50.40
-     - channel 2's statistics bus (138 signals) runs 700 um to the inner
-       corner on Metal3 and Metal5 at 0.42 um, 70% of whose tracks stay
-       free for routing, so at least 41 um, with rows for its pipeline
+     - channel 2's statistics bus (135 signals) runs along it to the inner
+       corner on Metal3 and Metal5 at 0.42 um, 70% of whose tracks stay free
+       for routing, so at least 41 um
    * - region width
-     - 655.20
-     - half a partition (654.96), and no less than a memory with 26 um of
-       clearance on each side (648.48)
+     - 650.40
+     - the largest of half a partition (578.88), a memory with 26 um of
+       clearance on each side (648.48) and 650, which holds both memories
+       with their halos and about 290,000 um2 of the top level's own cells at
+       the placement density of 0.62 over the region's height
    * - half width W/2
-     - 2034.72
-     - margin, partition, channel, region: 19.68 + 1359.84 + 655.20
+     - 1877.76
+     - margin, partition, channel, region: 19.68 + 1207.68 + 650.40
    * - half height H/2
-     - 959.70
-     - bottom band, partition, band above: 39.90 + 869.40 + 50.40
+     - 973.98
+     - bottom band, partition, band above: 50.40 + 873.18 + 50.40
    * - outline W x H
-     - 4069.44 x 1919.40
-     - 7.811 mm2 of bounding box, 5.858 mm2 of L
+     - 3755.52 x 1947.96
+     - 7.316 mm2 of bounding box, 5.487 mm2 of L
    * - margin above channel 3
-     - 90.72
-     - what the upper arm leaves: H less channel 3's top at 1828.68
+     - 101.22
+     - what the upper arm leaves: H less channel 3's top at 1846.74
+   * - margin right of channel 2
+     - 162.72
+     - what the bottom arm leaves: three partitions, two channels and the
+       left margin take 3592.80 of W
 
-The bottom arm holds three partitions, two channels and two margins in
-4029.6 um, so it fits W exactly when the region is half a partition wide.
-If synthesis ever needs more region, the script widens the region and with it
-W, and the bottom arm gains margin on its right, rather than packing the
-region.
+The region, not the bottom arm, sets W: the partition is narrower than the
+region's 650 um demand from the memories and the region's cells would
+allow at half a partition, so the bottom arm ends with rows that only fill
+cells use.
 
 Placement of the blocks
 -----------------------
@@ -81,34 +90,37 @@ Placement of the blocks
      - reason
    * - ``u_channel0``
      - R0
-     - 19.68, 39.90
+     - 19.68, 50.40
      - statistics port on its right edge, towards the channel to the region
    * - ``u_channel1``
      - MY
-     - 1379.52, 39.90
+     - 1227.36, 50.40
      - mirrored, so its port faces the same channel
    * - ``u_channel2``
      - MY
-     - 2739.36, 39.90
+     - 2435.04, 50.40
      - its port faces the channel between channels 1 and 2, which opens
        into the band above channel 1
    * - ``u_channel3``
      - R0
-     - 19.68, 959.28
+     - 19.68, 973.56
      - its port faces the region directly
    * - ``u_est_mem``
      - R0
-     - 1418.34, 1780.62
-     - at the top of the region, 20 um from the notch edge; its pins face a
-       40 um band of rows that holds its address, data and read registers
+     - 1255.62, 1809.18
+     - at the top of the region; its pins face a 40 um band of rows that
+       holds its address, data and read registers
    * - ``u_tap_mem``
      - R0
-     - 1418.34, 1621.84
+     - 1255.62, 1650.40
      - below that band; its pins face the logic at the inner corner
 
 Both memories stay upright. Turned by 90 degrees, their Metal4 supply pins
-would run parallel to the Metal5 straps that feed them. Rows stop 5 um short
-of every block, and row pieces under 20 um wide are dropped.
+would run parallel to the Metal5 straps that feed them. They stand 26 um
+from the notch rather than 20, so that the top level's TopMetal1 strap at
+their left edge lies wholly under their Metal5 straps and clear of the ends
+of the rows' rails. Rows stop 5 um short of every block, and row pieces
+under 20 um wide are dropped.
 
 The top level registers each channel's samples before the channel does. Each
 of these 132 registers is placed in the three rows next to the partition pin
@@ -117,6 +129,49 @@ in the channel between channels 0 and 3. Every port but the two clocks has a
 buffer, and those of the bottom edge sit in the first three rows above their
 pins. Channel 3's wires cross channel 0, where no row can take a repeater, so
 their buffers are the strongest allowed (``sg13g2_buf_8``).
+
+Statistics ports
+----------------
+
+Channels 0 and 1 face the channel between them with their statistics ports,
+135 wires each once the tied address bit is left out. The channel's Metal2
+and Metal4 hold 208 tracks, and about 145 at the routing margin, so the two
+ports cannot share it. The floorplan therefore places the registers at the
+partition end of every statistics wire (the status and configuration
+registers and the first stage of each pipeline), spread evenly in the order
+of their pins, with the pins farthest from the rows in the columns nearest
+the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - registers
+     - their wires
+   * - channel 0
+     - the band above channel 1 beneath the region, rows 5 to 8
+     - up the upper half of the channel between channels 0 and 1
+   * - channel 1
+     - the bottom band under the region, rows 5 to 8
+     - down the lower half of that channel and along the bottom band; from
+       each register one straight TopMetal1 wire rises over channel 1 to the
+       pipeline register or buffer at the same x in the band above it
+   * - channel 2
+     - the band above the channel between channels 1 and 2, ten rows
+     - once along the band to their pipeline registers or buffers in the
+       region's lowest ten rows at the inner corner
+
+Channel 1's 135 rising wires need one TopMetal1 track each over its 640 um
+beneath the region. The partitions' own straps and the top level's pairs
+leave 125 tracks there at full strap width, so the top level's pairs over
+the mirrored partitions are half as wide, which leaves 144. The channel
+between channels 0 and 1 holds no cells and no top-level strap, and neither
+holds the channel between channels 1 and 2. Repair keeps off the wires of
+channels 0 and 1, whose buffers would land in the channels; their registers
+are of drive 2, for the 0.3 to 0.45 pF of these wires. The trees of the
+resets, scan enable and test mode are built once, under the fanout limit of
+8, and kept as they are, since setup repair would string chains of buffers
+onto the reset trees' far branches.
 
 Pins
 ----
@@ -137,7 +192,7 @@ Pins
      - TopMetal1
    * - ``sample_clk``, ``sample_rst_n``, ``scan_en``, ``test_mode`` and the
        top level's own chains (bits 64 to 71)
-     - bottom, from the channel between channels 0 and 1 over 250 um
+     - bottom, the last 245 um under channel 0
      - Metal2, Metal4
    * - ``core_clk``, ``core_rst_n``
      - left, in the channel between channels 0 and 3
@@ -147,11 +202,15 @@ Pins
      - Metal3, Metal5
    * - ``tap_*``
      - the notch's vertical inner edge, 10 um up from the inner corner, at
-       1.68 um
+       1.68 um, 0.5 um inside the edge
      - Metal3
 
-Channel 3's sample and scan wires run straight up over channel 0 on TopMetal1
-and enter its bottom edge from the channel between channels 0 and 3.
+No bottom pin lies under a top-level TopMetal1 strap, whose stack down to the
+edge row's rail would short it. The tap pins stand 0.5 um inside the notch's
+edge, because the router counts the notch as an obstruction on every layer
+and a pin on the edge touches it. Channel 3's sample and scan wires run
+straight up over channel 0 on TopMetal1 and enter its bottom edge from the
+channel between channels 0 and 3.
 
 Power grid
 ----------
@@ -168,36 +227,37 @@ Power grid
      - 60 for each net, VDD and VSS 30 apart
      - the whole L, to its edges
    * - TopMetal1, vertical
-     - 12.0, a VSS and VDD pair 6 apart
+     - 8.0, a VSS and VDD pair 4 apart
      - 100.8, the partition's own pitch
-     - in the middle of each gap between the partition's straps, and at the
-       same places over the channels, bands and region
+     - 2 um beside each of the partition's own pairs over channels 0 and
+       3, and at the same places over the bands, the region and the channel
+       between channels 0 and 3
+   * - TopMetal1, vertical
+     - 4.0, a pair 2 apart
+     - 100.8
+     - over channels 1 and 2
    * - Metal5, horizontal
      - 2.0
      - 10.08
-     - over each memory, across its Metal4 supply pins
+     - over each memory and 5 um beyond, across its Metal4 supply pins
    * - Metal1 rails
      - 0.44
      - every row
      - the top level's rows
 
 The partitions' TopMetal1 supply pins join the TopMetal2 straps wherever they
-cross. The top level's own TopMetal1 pairs continue straight through the
-channels and the region at the places of the partitions' gaps, so that
-TopMetal1 tracks between them run free from one edge to the other. Two columns
-of cuts join each rail to TopMetal1, because a rail carries microamperes and
-wider stacks would block the tracks under the strap. The TopMetal2 straps are
-wider than 5 um, so VDD and VSS keep 15 um between them, three times what
-lines of that width need where they run side by side for over 50 um.
+cross. Each top-level pair stands next to the partition's own, so that
+TopMetal1 between pairs runs free in one stretch from one edge of a partition
+to the other. Two columns of cuts join each rail to TopMetal1, because a rail
+carries microamperes and wider stacks would block the tracks under the strap.
+The TopMetal2 straps are wider than 5 um, so VDD and VSS keep 15 um between
+them, three times what lines of that width need where they run side by side
+for over 50 um.
 
-The widths come from a sheet model of the L: TopMetal2 conducts along x with
-0.0145 ohm per square times pitch over width, the top level's TopMetal1 along
-y with 0.021 ohm per square times its pitch over width, all current enters at
-the five taps below, and 200 mW at 1.2 V is drawn evenly, 40 mW by each
-partition and 40 mW by the region. The worst drop, at the region's upper-right
-corner, is then 8.3 mV, 0.69% of the supply, against the top level's share of
-1.0%. The sign-off's static drop on the routed layout at the workload's peak
-power replaces this estimate.
+The grid's earlier sheet estimate (8.3 mV, with 12 um TopMetal1 pairs) no
+longer holds for the narrower pairs, and the sign-off's static drop has not
+been run on this grid, so the top level's drop against its 1.0% share is
+open.
 
 Supply taps
 -----------
@@ -216,29 +276,35 @@ the floorplan writes.
      - VDD
      - VSS
    * - bottom, W/6
-     - 678.24, 40.00
-     - 678.24, 10.00
+     - 625.92, 40.00
+     - 625.92, 10.00
    * - bottom, W/2
-     - 2034.72, 40.00
-     - 2034.72, 10.00
+     - 1877.76, 40.00
+     - 1877.76, 10.00
    * - bottom, 5W/6
-     - 3391.20, 40.00
-     - 3391.20, 10.00
+     - 3129.60, 40.00
+     - 3129.60, 10.00
    * - left, H/4
      - 7.50, 460.00
      - 7.50, 490.00
    * - left, 3H/4
-     - 7.50, 1420.00
+     - 7.50, 1480.00
      - 7.50, 1450.00
 
 Partition views
 ---------------
 
-Until the partition hands over its abstract and timing views, the top level
-uses estimates derived from the partition's floorplan: its outline, its pins,
-its TopMetal1 straps as supply pins, and Metal1 to Metal5 blocked inside a
-band at the edge that its pins need. Every signal port gets timing at the
-partition's port budgets, so an input must arrive 2.0 ns after the clock edge
-and an output leaves 2.0 ns before the next one. Scan ports, which run straight
-to top-level ports, get a register at the pin (0.5 ns of setup, 1.0 ns to the
-output). Figures that rest on these views are estimates, and the runs say so.
+The top level reads the partition by the abstract and the three timing views
+that the partition's flow writes from its routed layout, one corner a view.
+The top level copies the timing views with the checks on the two reset pins
+named recovery and removal, with their values unchanged, because those pins
+reach only the partition's reset synchronizers and the views name the checks
+setup and hold. The partition's clock pins carry the latency of its own trees
+(about 1.0 ns on ``core_clk`` and 0.43 ns on ``sample_clk`` at the slow
+corner), which the top level's trees balance against.
+
+``make flat-timing-top`` times the routed top level flat, one corner a
+session: both levels' routed netlists, the top level's extracted parasitics
+and the partition's for each of its four instances, and the top level's
+constraints in both modes. It also reports the slowest edge at any register
+clock pin of either level.

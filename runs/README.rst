@@ -4,9 +4,9 @@ Runs
 Each run that decided something has a record beside this table. Figures at
 placement rest on ideal clocks, and overflow is that of global routing
 with 30% of Metal2 to Metal5 kept back. A routed run gives the overflow
-and router violations of its own routing stage. Until the partition hands over its views, the
-top level's figures rest on views estimated from the partition's floorplan and
-are marked as estimates.
+and router violations of its own routing stage. Runs top-01 to top-03 rest on
+partition views estimated from the partition's floorplan and are marked as
+estimates, later top-level runs on the partition's own views.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +55,28 @@ are marked as estimates.
      - not routed
      - 5,046,767
      - 57% of the region's rows
+   * - top-04-statistics-wires
+     - 2026-12-25
+     - 29940d1
+     - placement, top level on the partition's routed views
+     - +0.536
+     - 0
+     - +0.101 (no tree)
+     - 2,702
+     - not routed
+     - 4,538,697
+     - 62% of the core
+   * - top-05-routed
+     - 2026-12-25
+     - 29940d1
+     - routed, extracted and ECO, top level; flat timing
+     - +0.330
+     - 0
+     - +0.057 (+0.007 flat)
+     - 1,621 at global routing
+     - 0 (router)
+     - 4,572,822
+     - 63% of the core
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7
