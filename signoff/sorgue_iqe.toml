@@ -4,7 +4,8 @@ design = "designs/sorgue_iqe.json"
 
 [files]
 synth = "build/sorgue_iqe/synth/sorgue_iqe.v"
-def = "build/sorgue_iqe/place/place.def"
+def = "build/sorgue_iqe/eco/eco.def"
+gds = "build/sorgue_iqe/gds/sorgue_iqe.gds"
 
 # Port budgets in scan shift, the same as in the functional mode
 [[timing.port]]
@@ -101,11 +102,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# The channel partition's abstract and timing views, one corner each
+# The channel partition's routed abstract and stream, and its timing views, one corner each, as the top level's
+# layout read them: with the reset pins' checks named recovery and removal
 [[macro]]
 name = "iqe_channel"
 lef = "build/iqe_channel/views/iqe_channel.lef"
-lib = { slow = "build/iqe_channel/views/iqe_channel_slow.lib", typical = "build/iqe_channel/views/iqe_channel_typ.lib", fast = "build/iqe_channel/views/iqe_channel_fast.lib" }
+gds = "build/iqe_channel/gds/iqe_channel.gds"
+lib = { slow = "build/sorgue_iqe/partition/iqe_channel_slow.lib", typical = "build/sorgue_iqe/partition/iqe_channel_typ.lib", fast = "build/sorgue_iqe/partition/iqe_channel_fast.lib" }
 
 # Power over the workload's peak window, as the testbench prints it
 [power]
