@@ -40,7 +40,7 @@ TOP_ENV = FLOW_BLOCK=sorgue_iqe FLOW_BUILD=$(TOP_BUILD) FLOW_TOP=sorgue_iqe \
   FLOW_SDC_FUNC=$(sorgue_iqe_SDC_FUNC) FLOW_SDC_SHIFT=$(sorgue_iqe_SDC_SHIFT)
 
 # Synthesis
-$(TOP_BUILD)/synth/inputs.md5: $(TOP_PARTITION_SLOW) FORCE
+$(TOP_BUILD)/synth/inputs.md5: $(TOP_PARTITION_SLOW) $(TOP_PARTITION_FAST) $(TOP_PARTITION_TYP) FORCE
 	$(call stamp,$@,$(sorgue_iqe_FILELISTS) $(sorgue_iqe_SOURCES) $(sorgue_iqe_SDC_FUNC) $(TOP_PARTITION_SLOW) tools/synth.tcl)
 
 $(TOP_BUILD)/synth/sorgue_iqe.v: $(TOP_BUILD)/synth/inputs.md5
