@@ -19,7 +19,7 @@ help:
 # Each step runs even when an earlier one failed, and the last line counts
 # them. A step that fails makes the whole run fail.
 CI_STEPS := ci-function ci-channel eqcheck-channel ci-early-channel ci-early-top check-floorplan-channel \
-  check-scan-channel check-reset-x test-own-checks
+  check-scan-channel check-reset-x test-own-checks check-floorplan-top
 
 .PHONY: ci $(CI_STEPS)
 ci:

@@ -755,8 +755,10 @@ proc on_edge {edge box} {
     bottom { expr {abs($y0 - $::die_y0) <= $eps && $x0 >= $::die_x0 - $eps && $x1 <= $::die_x1 + $eps} }
     left { expr {abs($x0 - $::die_x0) <= $eps && $y0 >= $::die_y0 - $eps && $y1 <= $::die_y1 + $eps} }
     notch {
-      expr {(abs($x1 - $::half_x) <= $eps && $y0 >= $::half_y - $eps && $y1 <= $::die_y1 + $eps) ||
-            (abs($y1 - $::half_y) <= $eps && $x0 >= $::half_x - $eps && $x1 <= $::die_x1 + $eps)}
+      # Allow a pin up to 1 um inside the notch, because the router takes the notch as an obstruction and a pin on its edge as a short
+      set inside 1.0
+      expr {($x1 <= $::half_x + $eps && $::half_x - $x1 <= $inside && $y0 >= $::half_y - $eps && $y1 <= $::die_y1 + $eps) ||
+            ($y1 <= $::half_y + $eps && $::half_y - $y1 <= $inside && $x0 >= $::half_x - $eps && $x1 <= $::die_x1 + $eps)}
     }
   }
 }
