@@ -2,6 +2,7 @@
 
 CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECKS_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+CHECKS_CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # Peak power margin and the share of the LEF's current limit that a supply wire or via may reach
 CHECKS_POWER_SCALE := 1.25
@@ -77,6 +78,7 @@ check-floorplan-top:
 # The check scripts on drawn cases: each case must pass or fail as stated
 test-own-checks:
 	$(CHECKS_PYTHON) scripts/power/tm2_spacing.py --self-test
+	$(CURRENT_DENSITY) --self-test --lef $(CHECKS_TECH_LEF) --lef $(CHECKS_CELL_LEF) $(OPENROAD_QUIET)
 	$(CURRENT_DENSITY) --def tests/cases/current_density/block.def --lef $(CHECKS_TECH_LEF) \
 	  --ir tests/cases/current_density/pass $(OPENROAD_QUIET)
 	@if ($(CURRENT_DENSITY) --def tests/cases/current_density/block.def --lef $(CHECKS_TECH_LEF) \
