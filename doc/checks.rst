@@ -41,8 +41,8 @@ cannot read or a crash is a failure.
 You run each check with its make target. A target builds only the flow stage
 that its check reads, so ``make check-scan-top`` may first run the top level's
 flow through global placement. ``make test-own-checks`` runs the current density and spacing scripts on small
-drawn cases (``tests/cases/current_density``, and cases built into the spacing
-script), each of which must pass or fail as stated. The simulations run in the
+drawn cases (``tests/cases/current_density``, and cases built into both
+scripts), each of which must pass or fail as stated. The simulations run in the
 four-state simulator through ``tools/simulate.sh``, which ``tools/README.rst``
 describes.
 
@@ -126,26 +126,61 @@ Supply current density
 The limits are the ``DCCURRENTDENSITY AVERAGE`` values of the kit's technology
 LEF, read as mA per um of width on a metal layer and mA per cut on a via layer.
 The sign-off's IR check writes, for each supply net, ``ir/NET.current.csv``
-with one row per segment and via of the grid: the layer and position in um of
+with one row per resistor of its grid model: the layer and position in um of
 both nodes, and the current in A. Its power is the workload's power over the
 peak window, so every current is multiplied by 1.25, the specification's
 margin on peak power. A wire or via fails when it carries 70 % of its limit or
 more.
 
-The script reads the DEF that the sign-off run judged with the same LEFs. A
-segment between two nodes of one layer belongs to the widest supply shape of
-its net that holds it whole (special wires, block pins and macro supply pins),
-and its limit is that width times the layer's value. A row between two layers
-is a via. It is given to the smallest via of the net at that point that joins
-those layers, rows that fall in one via array add up, and the array's limit is
-its cut count times the cut layer's value. A row that lies on no wire or via of
-its net, or that cannot be read, fails the check. The report lists the worst
-item of each layer and every item over the limit.
+The script reads the DEF that the sign-off run judged, with the same LEFs, and
+collects the metal of each supply net:
 
-The CSV columns are those of the router's power grid analysis, which writes
-the file. The check has not yet run on a real file, because a sign-off run
-needs a routed layout for its power. It has run only on the drawn case in
-``tests/cases/current_density``.
+.. list-table::
+   :header-rows: 1
+
+   * - conductor
+     - shapes
+   * - special wire
+     - stripes, rings, followpins and fill of ``SPECIALNETS``
+   * - routed wire
+     - regular wires of the net in ``NETS``, with their patches
+   * - special via, routed via
+     - the via arrays of both kinds, with their metal on both layers
+   * - block pin
+     - the net's ports
+   * - cell pin, macro pin
+     - every supply pin shape of every cell and macro on the net, taken from
+       its LEF and moved by the instance's placement and orientation
+
+The width of a shape is its narrower side, which is the drawn width of a wire
+and the LEF width of a pin shape.
+
+A row between two nodes of one layer is a segment. The analysis merges
+overlapping shapes of a net (a rail and the fingers of the cells above and
+below it, for example) and places its nodes on the edges of the merged
+rectangles, so a segment may run on a slant and cross several shapes. At each
+point of the segment the widest shape there counts, and the segment takes the
+narrowest of those along its length. Its limit is that width times the layer's
+value. Where a rail's current runs through a cell's finger in the model, the
+segment therefore takes the finger's width, which is on the safe side.
+
+A row between two layers is a via. The analysis often places one of its nodes
+off the via, at a node of the rail, stripe or macro pin that leads to it. The
+row is given to the nearest via between those layers whose origin both nodes
+reach in a straight line on their own layer's metal. Rows that fall in one
+via array add up, because a wide array can be modelled as several resistors,
+and the array's limit is its cut count times the cut layer's value.
+
+A row that lies on no shape or reaches no via of its net, or that cannot be
+read, fails the check. The script's own drawn rows (``--self-test``) cover a
+mirrored cell, overlapping fingers of abutting cells, a routed wire and via,
+and rows that must stay unmatched. The report counts the conductors read and the kind
+that set each row's limit, and lists the worst item of each layer and every
+item over the limit.
+
+You run it with ``make check-current-channel`` or ``make check-current-top``.
+``CURRENT_CHANNEL_IR`` and ``CURRENT_TOP_IR`` name another folder of current
+files, and ``CURRENT_CHANNEL_DEF`` and ``CURRENT_TOP_DEF`` another DEF.
 
 TopMetal2 spacing
 -----------------
@@ -265,9 +300,14 @@ Results on the current design
    * - scan shift, flat
      - both netlists
      - PASS: 72 chains
-   * - current density
+   * - current density, channel
+     - currents of the channel's whole sign-off run, routed DEF
+     - PASS: 190,428 rows, worst Metal1 at 19.8 % (a 0.25 um cell finger),
+       every via layer at 4.0 % or less. TopMetal1 carries no current,
+       because the sign-off feeds the straps over their length.
+   * - current density, top level
      - none
-     - not run: no whole sign-off run of a routed layout exists yet
+     - not run: no whole sign-off run of the routed top level exists yet
    * - TopMetal2 spacing
      - top level's placed DEF
      - PASS: the closest wide lines are 15.0 um apart

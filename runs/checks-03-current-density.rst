@@ -1,6 +1,9 @@
 checks-03: supply current density
 =================================
 
+First trial on the top level
+----------------------------
+
 The current density check needs the currents that a whole sign-off run writes
 with the workload's power. No such run exists yet, so a partial run of only
 power and IR drop was tried on the top level's placed DEF, into a folder of its
@@ -79,3 +82,161 @@ for want of a current file, as it must. Not checked: a real current file, so
 the node positions that the grid analysis writes for vias and pins are still
 an assumption of the script, and any row that breaks it will fail the check
 until the script is mended.
+
+Channel currents of a whole sign-off run
+----------------------------------------
+
+The whole sign-off of the routed channel (run channel-05, 20.4 mW over the
+peak window) wrote the supply currents of both nets, 96,740 rows for VDD and
+93,688 for VSS. The check read them against the DEF that the run judged:
+
+::
+
+    make check-current-channel CURRENT_CHANNEL_IR=build/ownchecks/channel_ir/ir
+
+At commit 9079766 it stopped on rows that it could not place:
+
+::
+
+    current: VDD Metal1 segment at (13.26, 355.32): on no wire of the net
+    current: VDD via Metal1 to Metal2 at (20.46, 355.32): on no via of the net
+    current: 18858 rows lie on no wire or via of their net
+    CURRENT FAIL
+
+Each of those rows was read against the DEF and the cell and memory LEFs.
+They fall into two groups, and none of them lies on a regular wire, because
+the DEF's ``NETS`` holds no wire of VDD or VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - layer
+     - what they are
+   * - 12,930
+     - Metal1
+     - segments inside one supply pin shape of a standard cell (11,374 on a
+       slant, 1,556 straight). The script collected the pin shapes of macros
+       only.
+   * - 5,146
+     - Metal1
+     - segments that cross several overlapping shapes, a cell's finger, the
+       rail and the finger of the mirrored cell in the next row. The analysis
+       merges the shapes and places its nodes at the middle of each edge
+       between merged rectangles, so such a segment is held whole by no single
+       shape.
+   * - 568
+     - Via1
+     - vias whose Metal1 node lies up to 2.1 um off the via, at a node of the
+       rail that leads to it. The script looked the via up at that node.
+   * - 128
+     - Via4
+     - vias whose Metal4 node lies on the memory's supply pin below the via
+   * - 86
+     - TopVia1
+     - vias whose Metal5 node lies on the stripe beside the via, 32 of them
+       with the TopMetal1 node too on the strap, up to 6.5 um away
+
+Commit 9f4ed6b collects every supply pin shape of every instance from its
+LEF, placed and oriented, as well as regular wires and their vias. A segment
+takes, at each point, the widest shape of its net there, and the narrowest of
+those along its length. A via row goes to the nearest via whose origin both
+nodes reach in a straight line on their own layer's metal. Within 2 um of
+every via row exactly one via qualified. The 4.42 um wide Via4 arrays are
+modelled as two or three resistors, which the check adds up. With the fix
+every row matches and the check passes:
+
+::
+
+    current: conductors read: 72 block pin, 181379 cell pin, 712 macro pin, 13119 special via, 2183 special wire, 26238 via metal
+    current: rows matched by the conductor that sets their limit: 18357 cell pin, 2988 macro pin, 13799 special via, 155284 special wire
+    current: 190428 rows, currents times 1.25, limit 70 % of the LEF's
+    CURRENT PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - items
+     - worst %
+     - mA
+     - limit mA
+     - worst item
+   * - Metal1
+     - 166,991
+     - 19.8
+     - 0.0494
+     - 0.250
+     - VSS pin of ``hold4958``, 0.25 um finger
+   * - Metal4
+     - 2,988
+     - 1.0
+     - 0.0571
+     - 5.620
+     - ``VDDARRAY!`` of ``g_bank[0].bank_mem.u_macro``, 2.81 um
+   * - Metal5
+     - 4,105
+     - 2.9
+     - 0.1030
+     - 3.600
+     - VDD stripe, 1.8 um, at (425.52, 513.12)
+   * - TopMetal1
+     - 2,545
+     - 0.0
+     - 0.0000
+     - 33.000
+     - VDD strap, 2.2 um
+   * - Via1, Via2, Via3
+     - 1,871 each
+     - 3.7
+     - 0.0737
+     - 2.000
+     - VDD via stack, 5 cuts, at (324.72, 589.68)
+   * - Via4
+     - 5,191
+     - 3.7
+     - 0.0737
+     - 2.000
+     - the same stack
+   * - TopVia1
+     - 2,315
+     - 4.0
+     - 0.1125
+     - 2.800
+     - VDD, 2 cuts, at (223.92, 513.12)
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - commit 9079766
+     - commit 9f4ed6b
+   * - channel currents
+     - FAIL: 18,858 rows unmatched
+     - PASS: worst 19.8 % (Metal1)
+   * - drawn pass case
+     - PASS
+     - PASS, the same figures
+   * - drawn fail case
+     - FAIL at 70.3 % and 71.4 %
+     - FAIL at 70.3 % and 71.4 %
+   * - drawn rows of the script
+     - none
+     - 10 of 10 matched as stated
+
+The worst Metal1 row (39.5 uA before the margin) is rail current that the
+analysis routes through the merged rectangle of a rail and a cell's finger,
+so it is judged at the finger's width. The drawn rows of ``--self-test``
+place an unmirrored and a mirrored ``sg13g2_buf_4`` with overlapping fingers,
+a routed Metal2 wire and a Via1 whose Metal1 node lies 1 um along the rail,
+and three rows that must stay unmatched. Copies of the script without the
+placement transform, with placement but no orientation, without cell pins or
+without routed vias each failed those rows.
+
+Not checked: TopMetal1 carries no current here, because the sign-off feeds
+the channel over the full length of its TopMetal1 straps. Metal2 and Metal3
+hold only via stacks, so they have no segment items. No regular supply wire
+exists in the channel, so that path is covered by the drawn rows alone. The
+placement of nodes is read from the rows, not from a description of the
+analysis, and a row that breaks it will still fail the check. The top level
+has no whole sign-off run yet.
