@@ -1,5 +1,6 @@
 """Layout stream of a routed block"""
 import argparse
+import os
 import sys
 
 import klayout.db as kdb
@@ -17,7 +18,8 @@ args = parser.parse_args()
 options = kdb.LoadLayoutOptions()
 config = options.lefdef_config
 config.map_file = args.map
-config.lef_files = args.lef
+# Give the LEFs as absolute paths, because the reader takes a relative one from the DEF's folder
+config.lef_files = [os.path.abspath(lef) for lef in args.lef]
 config.read_lef_with_def = False
 config.macro_resolution_mode = 2
 layout = kdb.Layout()
