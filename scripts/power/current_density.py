@@ -458,11 +458,11 @@ SELF_TEST_CASES = [
 
 
 def self_test(arguments):
-    folder = tempfile.mkdtemp(prefix="current_case_")
-    arguments.def_file = os.path.join(folder, "case.def")
-    with open(arguments.def_file, "w") as stream:
-        stream.write(SELF_TEST_DEF)
-    database, block = read_layout(arguments)
+    with tempfile.TemporaryDirectory(prefix="current_case_") as folder:
+        arguments.def_file = os.path.join(folder, "case.def")
+        with open(arguments.def_file, "w") as stream:
+            stream.write(SELF_TEST_DEF)
+        database, block = read_layout(arguments)
     if block.findInst("upper") is None or block.findInst("lower") is None:
         fail("the drawn layout needs sg13g2_buf_4 from the cell LEF")
     conductors = collect_conductors(block)
