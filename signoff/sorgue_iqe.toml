@@ -115,3 +115,33 @@ lib = { slow = "build/sorgue_iqe/partition/iqe_channel_slow.lib", typical = "bui
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# Scan is put in after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are put in after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the sample to the core domain"
+
+# Crossings of the top level's own logic
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "sample_rst_n"]
+to = ["u_channel*.core_rst_n", "u_channel*.sample_rst_n"]
+reason = "each partition takes the reset pins raw and synchronizes them in each of its clock domains, which the partition's own sign-off holds to the reset scheme"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_channel*.scan_in"]
+reason = "a scan input is read only while scan enable shifts the chains; in the functional mode it is held and the partition's first scan flop takes its functional data"
+
+[[crossing]]
+scheme = "reset"
+from = ["sample_rst_n", "core_rst_n"]
+reason = "asynchronous assertion, release through the reset synchronizers"
