@@ -807,10 +807,20 @@ item utilization {
   }
   set utilization [expr {$row_area > 0 ? $cell_area / $row_area : 1e9}]
   set ok [expr {$utilization >= $utilization_least && $utilization <= $setting(place_density)}]
+
+  # Report the fill of the whole L too, with each partition counted at its outline
+  set placed_area 0.0
+  foreach name [array names cell] {
+    set master [lindex $cell($name) 0]
+    if {![info exists kind($master)] || $kind($master) ni {CORE BLOCK}} continue
+    set box [box_of $name]
+    set placed_area [expr {$placed_area + [overlap_area $box $box]}]
+  }
+  set l_area [expr {$width * $height - ($die_x1 - $half_x) * ($die_y1 - $half_y)}]
   verdict [expr {$ok ? {} : [list "outside the bounds"]}] \
-    [format "%.1f%% (%.0f of %.0f um2 of rows in the region), from %.0f%% to the placement density of %.0f%%" \
+    [format "%.1f%% (%.0f of %.0f um2 of rows in the region), from %.0f%% to the placement density of %.0f%%; the L holds %.1f%% (%.0f of %.0f um2)" \
       [expr {100 * $utilization}] $cell_area $row_area [expr {100 * $utilization_least}] \
-      [expr {100 * $setting(place_density)}]]
+      [expr {100 * $setting(place_density)}] [expr {100 * $placed_area / $l_area}] $placed_area $l_area]
 }
 
 # Keep-outs: rows and cells off the blocks' halos, and no short row piece
