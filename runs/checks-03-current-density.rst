@@ -240,3 +240,27 @@ exists in the channel, so that path is covered by the drawn rows alone. The
 placement of nodes is read from the rows, not from a description of the
 analysis, and a row that breaks it will still fail the check. The top level
 has no whole sign-off run yet.
+
+Top level
+---------
+
+The top level's supply currents come from its first whole sign-off run, on
+the routed top of commit e79a103 (the currents and the DEF that the run
+judged were copied aside, so that later stages do not change them). Every one of the
+333,009 rows matched a conductor, and the check passed in 20 s:
+
+::
+
+    layer         items  worst %         mA   limit mA  where
+    Metal1       250276     28.6     0.0715      0.250  VSS cell pin load_slew1643/VSS, 0.25 um wide, (1550.790, 960.545) to (1550.935, 959.632)
+    Metal4         2392      1.6     0.0894      5.620  VSS macro pin u_tap_mem.u_macro/VSS!, 2.81 um wide, (1266.905, 1709.790) to (1266.905, 1712.880)
+    Metal5         3168      1.5     0.0617      4.000  VSS special wire, 2 um wide, (1260.380, 1712.880) to (1266.905, 1712.880)
+    TopMetal1     14421     27.8     9.1700     33.000  VDD via metal via6_7_2200_15000_7_1_1960_1960, 2.2 um wide, (42.000, 465.880) to (42.000, 486.990)
+    TopMetal2     27328     23.0    55.2625    240.000  VSS special wire, 15 um wide, (15.000, 490.000) to (25.000, 490.000)
+    TopVia1        3045      2.3     0.0647      2.800  VDD special via via5_6_8000_440_1_2_840_840, 2 cuts, at (1774.700, 1266.300)
+    TopVia2        3238     20.1    14.0675     70.000  VSS special via via6_7_2200_15000_7_1_1960_1960, 7 cuts, at (37.600, 490.000)
+    Via1           2757      8.1     0.0647      0.800  VDD special via via1_2_8000_440_1_2_410_410, 2 cuts, at (1774.700, 1266.300)
+    Via2           2757      8.1     0.0647      0.800  VDD special via via2_3_8000_440_1_2_410_410, 2 cuts, at (1774.700, 1266.300)
+    Via3           2757      8.1     0.0647      0.800  VDD special via via3_4_8000_440_1_2_410_410, 2 cuts, at (1774.700, 1266.300)
+    Via4           5253      8.1     0.0647      0.800  VDD special via via4_5_8000_440_1_2_410_410, 2 cuts, at (1774.700, 1266.300)
+    CURRENT PASS
