@@ -1,10 +1,23 @@
 # Top-level ECO on the routed layout
 source flow/lib/setup.tcl
+source flow/$block/scan.tcl
 set reports $build/eco
 file mkdir $reports
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
 
-# Read the routed layout and both corners' libraries
+# Repair cells
+# A driver is sized so that its load stays under half of its capacitance limit, which keeps the slew of every pin
+# on the net well under its own limit at the slow corner. The kit's buffers and inverters allow 0.3 pF for each
+# unit of drive.
+set load_share 0.5
+set limit_per_drive 0.3
+set drive_sizes {1 2 4 8 16}
+set enable_buffer sg13g2_buf_2
+set port_buffer sg13g2_buf_4
+
+# Read the routed layout, both corners' libraries and the parasitics that the report stage extracted
 read_db $build/route/route.odb
 foreach lib [concat $::env(FLOW_LIBS_SLOW) $::env(FLOW_LIBS_FAST)] {
   read_liberty $lib
@@ -12,57 +25,281 @@ foreach lib [concat $::env(FLOW_LIBS_SLOW) $::env(FLOW_LIBS_FAST)] {
 source $rc_file
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set block_db [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -name $corner $build/report/${top}_$corner.spef
+}
 
-# Take the drivers over their capacitance limit from the extracted report
-set channel [open $build/report/limits.txt]
-set limits [read $channel]
-close $channel
+# Time both modes at both corners on the extracted tree
+set ::clock_tree_built 1
+foreach mode {func shift} {
+  set_mode $mode
+}
+foreach corner {slow fast} {
+  foreach mode {func shift} {
+    define_scene ${corner}_$mode -mode $mode -liberty $::env(FLOW_LIBS_[string toupper $corner]) -spef $corner
+  }
+}
+read_modes
+
+# Free test mode and scan enable of their case analysis
+# Both are held by case analysis in each mode, which leaves the nets behind them out of the timer's limit checks,
+# though they switch on the tester and the sign-off checks their slew. The case analysis is lifted for the limit
+# reports alone, and read_modes sets it again.
+proc free_test_ports {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {test_mode scan_en}]
+  }
+}
+
+# Report slew, capacitance and fanout, the violators and the worst of each scene
+proc report_limits {name} {
+  free_test_ports
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::reports/$name.txt
+  set channel [open $::reports/${name}_worst.txt w]
+  foreach scene {slow_func fast_func slow_shift fast_shift} {
+    with_output_to_variable text {
+      report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -max_count 5 -digits 3
+    }
+    puts $channel "scene $scene\n$text"
+  }
+  close $channel
+  read_modes
+  set channel [open $::reports/$name.txt]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Give the slew limit and slew of a pin in a scene
+proc pin_slew {scene pin_name} {
+  with_output_to_variable report {
+    report_check_types -scenes $scene -max_slew -max_count 100 -digits 3 \
+      -net [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+  }
+  regexp -line "^[string map {[ \\[ ] \\]} $pin_name]\\s+(\\S+)\\s+(\\S+)" $report -> limit slew
+  return [list $limit $slew]
+}
+
+# Name the partitions' scan enable, test mode and reset pins
+proc control_pins {} {
+  lsort [lmap pin [get_pins -quiet "u_channel*/$::scan_enable u_channel*/test_mode u_channel*/*_rst_n"] \
+    {get_full_name $pin}]
+}
+
+# Name the driver of a pin's net
+proc net_driver {pin_name} {
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+}
+
+# Collect the drivers of the nets that break a limit
+set limits [report_limits limits_routed]
 set section ""
 set drivers {}
 foreach line [split $limits "\n"] {
   if {[regexp {^max (\S+)} $line -> section]} continue
-  if {$section eq "capacitance" && [regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
-    lappend drivers $pin
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} continue
+  if {$section eq "slew"} {
+    set pin_name [net_driver $pin_name]
+  }
+  if {$section in {slew capacitance} && [llength [get_pins -quiet $pin_name]]} {
+    dict set drivers $pin_name [get_property [get_nets -of_objects [get_pins $pin_name]] capacitance]
   }
 }
-puts "eco: [llength $drivers] drivers over their capacitance limit"
 
-# Buffer each such net beside its driver
-# The buffer takes over every load, so the driver sees only the short wire to it.
-remove_fillers
-global_route -start_incremental
-set touched {}
-set index 0
-foreach pin_name $drivers {
-  set pin [get_pins $pin_name]
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_buffer_$index \
-    -net_name eco_net_$index]
-  $net setDoNotTouch $held
-  lappend touched $net
-  foreach iterm [[[ord::get_db_block] findInst [get_full_name $buffer]] getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      lappend touched [$iterm getNet]
+# Add the drivers of partition control pins whose slew passes the share of its limit
+# These nets had been kept from repair, and the partitions time their own trees from the edge that they receive.
+free_test_ports
+foreach pin_name [control_pins] {
+  foreach scene {slow_func slow_shift} {
+    lassign [pin_slew $scene $pin_name] limit slew
+    set driver [net_driver $pin_name]
+    if {$slew > $load_share * $limit && $driver ne "" && ![dict exists $drivers $driver]} {
+      dict set drivers $driver [get_property [get_nets -of_objects [get_pins $pin_name]] capacitance]
+      puts [format "eco: %s at %.3f ns of slew, over %.0f%% of its limit" $pin_name $slew [expr {100 * $load_share}]]
     }
   }
-  puts "eco: $pin_name buffered by [get_full_name $buffer]"
+}
+read_modes
+puts "eco: [dict size $drivers] drivers over a slew or capacitance limit, test mode and scan enable free"
+
+# Open the routed layout for edits
+remove_fillers
+global_route -start_incremental
+set changed {}
+
+# Run a command on a net held against repair, lifting the hold for that command alone
+proc on_held_net {net script} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set result [uplevel 1 $script]
+  $net setDoNotTouch $held
+  return $result
+}
+
+# Buffer each partition's scan enable pin beside it
+# One net carries scan enable from its port buffer to all four partitions, over millimetres of wire. A buffer at
+# each pin leaves that net a trunk into four small gates, and the partition pin and its diode a short net of their
+# own.
+set index 0
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] ne "iqe_channel"} continue
+  set pin [$inst findITerm $scan_enable]
+  set net [$pin getNet]
+  lassign [$pin getAvgXY] found x y
+  set loads [list [sta::db_to_sta_pin $pin]]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne $diode_cell} continue
+    lassign [$iterm getAvgXY] found diode_x diode_y
+    if {abs($diode_x - $x) + abs($diode_y - $y) < [ord::microns_to_dbu 50.0]} {
+      lappend loads [sta::db_to_sta_pin $iterm]
+    }
+  }
+  set buffer [on_held_net $net {
+    insert_buffer -buffer_cell $enable_buffer -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name scan_enable_buffer_$index \
+      -net_name scan_enable_$index
+  }]
+  lappend changed [$block_db findInst [get_full_name $buffer]]
+  puts "eco: [$inst getName]/$scan_enable buffered by [get_full_name $buffer], [expr {[llength $loads] - 1}] diode"
   incr index
 }
+
+# Size up or buffer each driver over its limits
+# The drive is the smallest that keeps the load, as extracted before the edits, under the share of its limit. A
+# buffer or inverter that placement may move takes that drive itself. Any other driver, such as a port buffer that
+# the floorplan fixed or a partition output, gets a buffer of that drive beside it, which takes over every load.
+set index 0
+dict for {pin_name load} $drivers {
+  set pin [sta::sta_to_db_pin [get_pins $pin_name]]
+  set inst [$pin getInst]
+  set net [$pin getNet]
+  foreach size $drive_sizes {
+    if {$load <= $load_share * $limit_per_drive * $size} break
+  }
+  set master [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family drive]
+      && $size > $drive} {
+    replace_cell [get_cells [$inst getName]] ${family}_$size
+    lappend changed $inst
+    puts [format "eco: %s sized from %s to %s for %.3f pF" [$inst getName] $master ${family}_$size $load]
+    continue
+  }
+  lassign [$pin getAvgXY] found x y
+  set buffer [on_held_net $net {
+    insert_buffer -buffer_cell sg13g2_buf_$size -net [$net getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_buffer_$index \
+      -net_name eco_net_$index
+  }]
+  lappend changed [$block_db findInst [get_full_name $buffer]]
+  puts [format "eco: %s buffered by %s (sg13g2_buf_%d) for %.3f pF" $pin_name [get_full_name $buffer] $size $load]
+  incr index
+}
+
+# Give a buffer to each input port that meets logic without one
+# Setup repair after the clock tree may take out a buffer that was put in by hand, as it did on a chain's scan
+# input. The port's diode moves with it to the new buffer, and the logic goes onto the buffer's output.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set index 0
+foreach bterm [$block_db getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] in $clock_ports} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set logic {}
+  set diodes {}
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$master eq $diode_cell} {
+      lappend diodes [$iterm getInst]
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set buffered 1
+    } else {
+      lappend logic [sta::db_to_sta_pin $iterm]
+    }
+  }
+  if {$buffered || [llength $logic] == 0} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  set buffer [on_held_net $net {
+    insert_buffer -buffer_cell $port_buffer -load_pins $logic \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name port_buffer_$index \
+      -net_name port_buffered_$index
+  }]
+  set buffer [$block_db findInst [get_full_name $buffer]]
+  lappend changed $buffer
+  foreach diode $diodes {
+    $diode setLocation {*}[$buffer getLocation]
+    lappend changed $diode
+  }
+  puts "eco: port [$bterm getName] buffered by [$buffer getName], [llength $logic] loads"
+  incr index
+}
+
+# Legalize the changed cells alone
+# Every other cell is locked, so that no routed cell moves under its wires.
+set changed [lsort -unique $changed]
+set locked {}
+foreach inst [$block_db getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
-foreach net [lsort -unique $touched] {
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net of a changed cell and route them again
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched $net
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
-
-# Route the changed nets, fill and check
+puts "eco: [llength $changed] cells changed, [llength $touched] nets routed again"
 lassign [split $signal_layers -] lowest highest
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
+
+# Repair the antennas of the new wires, and route again, at most three rounds
+set held_nets [lmap net [$block_db getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+for {set round 1} {$round <= 3} {incr round} {
+  set antennas [check_antennas]
+  puts "eco: round $round, $antennas antenna violations"
+  if {$antennas == 0} break
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  repair_antennas $diode_cell -ratio_margin $antenna_margin
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
+  detailed_route -output_drc $reports/drc_$round.rpt -bottom_routing_layer $lowest -top_routing_layer $highest \
+    -verbose 1
+}
+
+# Fill and check
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -89,28 +326,36 @@ dict for {corner scale} $capacitance_scale {
   close $channel
 }
 unset nominal
-foreach corner {slow fast} {
-  read_spef -name $corner $reports/${top}_$corner.spef
-}
 
-# Time both modes at both corners on the extracted tree
-set ::clock_tree_built 1
-foreach mode {func shift} {
-  set_mode $mode
-}
+# Time the scenes again on the new parasitics
+# Read again under the old names, the new files left the edited nets of this session without parasitics, and their
+# limits unchecked. The scenes take them under names of their own.
 foreach corner {slow fast} {
+  read_spef -name ${corner}_eco $reports/${top}_$corner.spef
   foreach mode {func shift} {
-    define_scene ${corner}_$mode -mode $mode -liberty $::env(FLOW_LIBS_[string toupper $corner]) -spef $corner
+    define_scene ${corner}_$mode -mode $mode -liberty $::env(FLOW_LIBS_[string toupper $corner]) -spef ${corner}_eco
   }
 }
-read_modes
+
+# Report timing and the limits on the extracted ECO
 report_scenes $reports
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
 report_clock_skew -digits 3 > $reports/skew.txt
-set channel [open $reports/limits.txt]
-set violations [string trim [read $channel]]
+set violations [string trim [report_limits limits]]
+puts "eco: [expr {$violations eq "" ? 0 : [llength [split $violations "\n"]]}] lines of limit violations,\
+  test mode and scan enable free"
+
+# Report the slew at the partitions' control pins
+free_test_ports
+set channel [open $reports/partition_pins.txt w]
+foreach scene {slow_func fast_func slow_shift fast_shift} {
+  foreach pin_name [control_pins] {
+    lassign [pin_slew $scene $pin_name] limit slew
+    puts $channel [format "%-10s %-24s slew %6.3f limit %6.3f  driver %s" $scene $pin_name $slew $limit \
+      [net_driver $pin_name]]
+  }
+}
 close $channel
-puts "eco: [expr {$violations eq "" ? 0 : [llength [split $violations "\n"]]}] lines of limit violations"
+read_modes
 foreach mode {func shift} {
   set_mode $mode
   write_sdc $reports/${top}_$mode.sdc

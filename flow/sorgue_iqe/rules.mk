@@ -106,10 +106,12 @@ $(TOP_BUILD)/report/summary.txt: $(TOP_BUILD)/report/inputs.md5
 	$(call run_pnr,$(FLOW_LIB)/report.tcl,$(TOP_BUILD)/report/report.log,$(TOP_ENV))
 	@cat $@
 
-# ECO on the routed layout for the limits that the extracted report still finds, with its own extracted timing
+# ECO on the routed layout for the limits that the extracted report still finds, with test mode and scan enable
+# free, and for input ports left without a buffer, with its own extracted timing
 $(TOP_BUILD)/eco/inputs.md5: $(TOP_BUILD)/report/summary.txt FORCE
-	$(call stamp,$@,$(TOP_BUILD)/route/route.odb $(TOP_BUILD)/report/limits.txt $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl \
-	  flow/sorgue_iqe/setup.tcl flow/sorgue_iqe/eco.tcl)
+	$(call stamp,$@,$(TOP_BUILD)/route/route.odb $(TOP_BUILD)/report/sorgue_iqe_slow.spef \
+	  $(TOP_BUILD)/report/sorgue_iqe_fast.spef $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl flow/sorgue_iqe/setup.tcl \
+	  flow/sorgue_iqe/scan.tcl flow/sorgue_iqe/eco.tcl)
 
 $(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/eco/inputs.md5
 	$(call run_pnr,flow/sorgue_iqe/eco.tcl,$(TOP_BUILD)/eco/eco.log,$(TOP_ENV))
