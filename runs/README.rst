@@ -77,6 +77,18 @@ estimates, later top-level runs on the partition's own views.
      - 0 (router)
      - 4,572,822
      - 63% of the core
+   * - top-06-eco
+     - 2026-12-25
+     - bdb5037
+     - ECO on the routed top level: scan enable to the partitions, port
+       buffer, GDS built again
+     - +0.331
+     - 0
+     - +0.057 (+0.007 flat)
+     - 1,621 at global routing
+     - 0 (router)
+     - 4,572,942
+     - 63% of the core
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7
