@@ -43,5 +43,6 @@ ci-function:
 ci-early-channel: $(CHANNEL_BUILD)/global/global.def
 	signoff run signoff/iqe_channel.toml --early $< --out build/ci/early_channel -j 4
 
-ci-early-top: $(TOP_BUILD)/synth/sorgue_iqe.v
-	signoff run signoff/sorgue_iqe.toml --early $< --out build/ci/early_top -j 4
+# The top level's placed DEF, since its chains, which some exceptions time, are stitched at placement
+ci-early-top: $(TOP_BUILD)/place/place.odb
+	signoff run signoff/sorgue_iqe.toml --early $(TOP_BUILD)/place/place.def --out build/ci/early_top -j 4
