@@ -11,7 +11,7 @@ CHECKS_DENSITY_SHARE := 0.70
 # The flow's folders are set by the block rules, which are read after this file, so each
 # check builds its inputs in a make call of its own.
 .PHONY: check-reset-x check-scan-top check-scan-channel check-scan-flat check-current-top check-current-channel \
-  check-tm2-top check-floorplan-top test-own-checks
+  check-tm2-top check-floorplan-top check-abstract-channel test-own-checks
 
 # Four-state reset of the RTL top level
 check-reset-x:
@@ -74,6 +74,14 @@ check-floorplan-top:
 	  --setup flow/sorgue_iqe/setup.tcl --floorplan flow/sorgue_iqe/floorplan.tcl --pdn flow/sorgue_iqe/pdn.tcl \
 	  --place flow/sorgue_iqe/place.tcl --scan flow/sorgue_iqe/scan.tcl --chains $(FLOORPLAN_TOP_CHAINS) \
 	  --sources flow/sorgue_iqe/power_sources.toml $(FLOORPLAN_TOP_OPTIONS)
+
+# Partition abstract against the routed partition's own shapes, or ABSTRACT_LEF against them
+ABSTRACT_LEF ?= $(CHANNEL_VIEWS)/iqe_channel.lef
+
+check-abstract-channel:
+	@$(MAKE) --no-print-directory $(CHANNEL_VIEWS)/iqe_channel.lef
+	openroad -threads 1 -no_init -python -exit scripts/check_abstract.py --def $(CHANNEL_BUILD)/route/route.def \
+	  $(foreach lef,$(iqe_channel_LEFS),--lef $(lef)) --abstract $(ABSTRACT_LEF) $(OPENROAD_QUIET)
 
 # The check scripts on drawn cases: each case must pass or fail as stated
 test-own-checks:
