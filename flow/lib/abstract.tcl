@@ -9,43 +9,107 @@ read_db $build/route/route.odb
 set lef_file $build/views/$top.lef
 write_abstract_lef $lef_file
 
-# Block the partition's routing layers over its whole outline
-# Metal1 to Metal5 are filled with the partition's wires. A layer stays open
-# only in a band two pins deep along an edge where it carries pins, for the
-# top level's wires into them; the pins' vias up to the next layer lie in
-# that band, so the band never opens on another layer. TopMetal1 keeps the
-# straps alone as obstructions, so its free tracks stay open to the top level.
+# Cover a die with boxes that leave out the given holes, cut in slabs across
+# the first axis and merged where neighbouring slabs agree
+proc cover_around {die holes axis} {
+  lassign [expr {$axis eq "x" ? {0 2 1 3} : {1 3 0 2}}] lo hi lo_across hi_across
+  set cuts [list [lindex $die $lo] [lindex $die $hi]]
+  foreach hole $holes {
+    lappend cuts [lindex $hole $lo] [lindex $hole $hi]
+  }
+  set cuts [lsort -integer -unique $cuts]
+  set pieces {}
+  set previous ""
+  set slab_start ""
+  foreach start [lrange $cuts 0 end-1] end [lrange $cuts 1 end] {
+    set spans {}
+    foreach hole $holes {
+      if {[lindex $hole $lo] <= $start && [lindex $hole $hi] >= $end} {
+        lappend spans [list [lindex $hole $lo_across] [lindex $hole $hi_across]]
+      }
+    }
+    set free {}
+    set from [lindex $die $lo_across]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span span_lo span_hi
+      if {$span_lo > $from} {
+        lappend free [list $from $span_lo]
+      }
+      set from [expr {max($from, $span_hi)}]
+    }
+    if {$from < [lindex $die $hi_across]} {
+      lappend free [list $from [lindex $die $hi_across]]
+    }
+    if {$free ne $previous} {
+      if {$previous ne ""} {
+        lappend pieces [list $slab_start $start $previous]
+      }
+      set slab_start $start
+      set previous $free
+    }
+  }
+  if {$previous ne ""} {
+    lappend pieces [list $slab_start [lindex $cuts end] $previous]
+  }
+  set boxes {}
+  foreach piece $pieces {
+    lassign $piece along_lo along_hi free
+    foreach span $free {
+      lassign $span across_lo across_hi
+      if {$axis eq "x"} {
+        lappend boxes [list $along_lo $across_lo $along_hi $across_hi]
+      } else {
+        lappend boxes [list $across_lo $along_lo $across_hi $along_hi]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Block the partition's routing layers everywhere but at the signal pins
+# Metal1 to Metal5 hold the partition's wires right up to its edge, pin stubs
+# and their neighbours included, so a top-level wire may reach a pin only
+# through its face on the edge. Each pin keeps a window one minimum spacing
+# wider than itself along the edge, because the router counts an obstruction
+# that abuts the pin's sides as a spacing fault against the wire that lands on
+# it. No other net of the partition comes that close to a pin. TopMetal1 keeps
+# the straps alone as obstructions, so its free tracks stay open to the top
+# level.
 set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set block_db [ord::get_db_block]
-set die [$block_db getDieArea]
-set deepest 0
-set pin_edges {}
+set die_box [$block_db getDieArea]
+set die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+set windows {}
 foreach bterm [$block_db getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      set deepest [expr {max($deepest, [$box dx], [$box dy])}]
-      set layer [[$box getTechLayer] getName]
-      foreach {edge touches} [list left [expr {[$box xMin] == [$die xMin]}] right [expr {[$box xMax] == [$die xMax]}] \
-          bottom [expr {[$box yMin] == [$die yMin]}] top [expr {[$box yMax] == [$die yMax]}]] {
-        if {$touches} {
-          dict set pin_edges $layer $edge 1
-        }
-      }
+      set layer [$box getTechLayer]
+      set spacing [$layer getSpacing]
+      set along_x [expr {[$box yMin] == [lindex $die 1] || [$box yMax] == [lindex $die 3]}]
+      set grow_x [expr {$along_x ? $spacing : 0}]
+      set grow_y [expr {$along_x ? 0 : $spacing}]
+      dict lappend windows [$layer getName] [list [expr {max([$box xMin] - $grow_x, [lindex $die 0])}] \
+        [expr {max([$box yMin] - $grow_y, [lindex $die 1])}] [expr {min([$box xMax] + $grow_x, [lindex $die 2])}] \
+        [expr {min([$box yMax] + $grow_y, [lindex $die 3])}]]
     }
   }
 }
-set inset [expr {2 * $deepest}]
 set obstructions ""
 foreach layer $routing_layers {
-  set edges [expr {[dict exists $pin_edges $layer] ? [dict keys [dict get $pin_edges $layer]] : {}}]
-  set x0 [expr {[$die xMin] + ("left" in $edges ? $inset : 0)}]
-  set y0 [expr {[$die yMin] + ("bottom" in $edges ? $inset : 0)}]
-  set x1 [expr {[$die xMax] - ("right" in $edges ? $inset : 0)}]
-  set y1 [expr {[$die yMax] - ("top" in $edges ? $inset : 0)}]
-  append obstructions [format "    LAYER %s ;\n      RECT %.3f %.3f %.3f %.3f ;\n" $layer \
-    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
-  puts "abstract: $layer open along [expr {[llength $edges] ? [join $edges {, }] : {no edge}}]"
+  set holes [expr {[dict exists $windows $layer] ? [dict get $windows $layer] : {}}]
+  set boxes [cover_around $die $holes x]
+  set across [cover_around $die $holes y]
+  if {[llength $across] < [llength $boxes]} {
+    set boxes $across
+  }
+  append obstructions "    LAYER $layer ;\n"
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    append obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+      [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+  }
+  puts "abstract: $layer blocked in [llength $boxes] pieces around [llength $holes] pin windows"
 }
 
 set channel [open $lef_file]
@@ -70,4 +134,4 @@ set text "[string range $text 0 [expr {$start + 6}]]$obstructions[string range $
 set channel [open $lef_file w]
 puts -nonewline $channel $text
 close $channel
-puts "abstract: $lef_file, inset [ord::dbu_to_microns $inset] um"
+puts "abstract: $lef_file"
