@@ -89,6 +89,18 @@ estimates, later top-level runs on the partition's own views.
      - 0 (router)
      - 4,572,942
      - 63% of the core
+   * - top-08-abstract
+     - 2026-12-25
+     - 5f1f1f1
+     - partition abstract blocked but for its pin windows, top level
+       rebuilt from the floorplan through ECO, GDS and flat timing
+     - +0.013
+     - 0
+     - +0.045 (+0.005 flat)
+     - 3,147 at global routing
+     - 0 (router)
+     - 4,571,349
+     - 63% of the core
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7
