@@ -532,7 +532,7 @@ run on it and the testbench's coverage had passed (90 % of lines and branches,
 no exclusion). The frozen outline is an L of 3,755.52 x 1,947.96 um, a bounding
 box of 7,315,603 um2 as the sign-off command reports it (die_area_um2), less
 its upper-right quadrant of 1,828,901 um2. The own floorplan checks measure
-82.7 % of the L filled by cells, memories and the partitions' outlines, 57.6 %
+82.7 % of the L filled by cells, memories and the partitions' outlines, 57.0 %
 of the rows in the top level's region, and 52.1 % of a partition's core
 (cells, at the size of their scan twins, and memories) at its global
 placement. A later RTL change needs a reason from a report, a review or a

@@ -101,6 +101,28 @@ estimates, later top-level runs on the partition's own views.
      - 0 (router)
      - 4,571,349
      - 63% of the core
+   * - top-09-signoff-second
+     - 2026-12-25
+     - ffeb484
+     - sign-off, top level: DRC and LVS fail at the partition edges
+     - +0.582
+     - 0
+     - +0.077
+     - 0
+     - 94 (DRC), LVS 52 shorts
+     - 387,510
+     - 62.5%
+   * - top-10-signoff-pass
+     - 2026-12-25
+     - 9ed66fc
+     - sign-off, top level: SIGNOFF PASS
+     - +0.312
+     - 0
+     - +0.072
+     - 0
+     - 0 (DRC), LVS clean
+     - 386,210
+     - 62.5%
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7

@@ -22,18 +22,18 @@ sorgue_iqe,bench_frame_interval,2
 sorgue_iqe,bench_multipliers,4
 sorgue_iqe,bench_peak_end_ns,1.25225e+06
 sorgue_iqe,bench_peak_start_ns,72771
-sorgue_iqe,cell_area_um2,387510
+sorgue_iqe,cell_area_um2,386210
 sorgue_iqe,core_area_um2,7.31087e+06
 sorgue_iqe,die_area_um2,7.3156e+06
 sorgue_iqe,excepted_endpoints,4360
 sorgue_iqe,exceptions,12
 sorgue_iqe,frame_cycle_margin,345
 sorgue_iqe,frame_interval_margin,0
-sorgue_iqe,hold_slack_ns,0.077052
+sorgue_iqe,hold_slack_ns,0.071801
 sorgue_iqe,max_delays_ns,22
 sorgue_iqe,period_ns,7.2727
-sorgue_iqe,power_mw,100.308
-sorgue_iqe,setup_slack_ns,0.581577
+sorgue_iqe,power_mw,100.322
+sorgue_iqe,setup_slack_ns,0.312374
 sorgue_iqe,synth_cells,18164
 sorgue_iqe,timed_endpoints,16796
-sorgue_iqe,wire_length_um,2.3313e+06
+sorgue_iqe,wire_length_um,2.43958e+06
