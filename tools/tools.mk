@@ -30,6 +30,7 @@ endef
 # Equivalence
 # $(1): working folder, $(2): netlist, $(3): stages of synthesis
 EQ_BUDGET ?= 1800
-define run_eqcheck
+EQUIV_INPUTS := tools/eqcheck.sh tools/eqcheck_job.yaml
+define run_equiv
 	EQ_THREADS=$(THREADS) EQ_BUDGET=$(EQ_BUDGET) sh tools/eqcheck.sh $(1) $(2) $(3)
 endef
