@@ -42,3 +42,8 @@ name = "sample_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.65]
+
+# Frozen outline of the partition at its starting utilization, 1,157.76 x 873.18 um
+[[goal]]
+figure = "die_area_um2"
+max = 1011000

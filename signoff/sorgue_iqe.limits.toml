@@ -81,3 +81,8 @@ min = 0
 figure = "frame_interval_margin"
 value = "4 - 0.5 * bench_multipliers - bench_frame_interval"
 min = 0
+
+# Frozen outline: the L's bounding box, 3,755.52 x 1,947.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 7316000
