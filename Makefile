@@ -11,14 +11,14 @@ include $(wildcard flow/*/rules.mk)
 help:
 	@echo "channel: synth-channel floorplan-channel place-channel cts-channel route-channel report-channel"
 	@echo "         gds-channel views-channel handoff-channel picture-channel"
-	@echo "         check-floorplan-channel eqcheck-channel ci-channel (MULTIPLIERS=2 for the other count)"
+	@echo "         check-floorplan-channel equiv-channel ci-channel (MULTIPLIERS=2 for the other count)"
 	@echo "top:     synth-top floorplan-top place-top picture-top congestion-top check-taps-top"
 	@echo "checks:  ci"
 
 # Continuous integration
 # Each step runs even when an earlier one failed, and the last line counts
 # them. A step that fails makes the whole run fail.
-CI_STEPS := ci-function ci-channel eqcheck-channel ci-early-channel ci-early-top check-floorplan-channel \
+CI_STEPS := ci-function ci-channel equiv-channel ci-early-channel ci-early-top check-floorplan-channel \
   check-scan-channel check-reset-x test-own-checks check-floorplan-top
 
 .PHONY: ci $(CI_STEPS)
@@ -35,9 +35,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Testbench, design and mutants of the whole design
+# Testbench, design, mutants and coverage of the whole design
 ci-function:
-	signoff run signoff/sorgue_iqe.toml --only lock,design,bench,mutants --out build/ci/function -j 8
+	signoff run signoff/sorgue_iqe.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 8
 
 # Constraints of each level against its limits
 ci-early-channel: $(CHANNEL_BUILD)/global/global.def

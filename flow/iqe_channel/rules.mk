@@ -96,7 +96,7 @@ $(CHANNEL_BUILD)/place/congestion.log: $(CHANNEL_BUILD)/place/place.odb $(FLOW_L
 CHECK_FLOORPLAN_DEF ?= $(CHANNEL_BUILD)/global/global.def
 
 .PHONY: synth-channel floorplan-channel place-channel cts-channel route-channel report-channel gds-channel \
-  views-channel handoff-channel picture-channel congestion-channel ci-channel check-floorplan-channel eqcheck-channel
+  views-channel handoff-channel picture-channel congestion-channel ci-channel check-floorplan-channel equiv-channel
 
 synth-channel: $(CHANNEL_BUILD)/synth/iqe_channel.v
 floorplan-channel: $(CHANNEL_BUILD)/floorplan/floorplan.odb
@@ -120,7 +120,7 @@ check-floorplan-channel: $(CHECK_FLOORPLAN_DEF)
 	  $(foreach lef,$(iqe_channel_LEFS),--lef $(lef)) --setup flow/iqe_channel/setup.tcl \
 	  --floorplan flow/iqe_channel/floorplan.tcl --scan flow/iqe_channel/scan.tcl $(CHECK_FLOORPLAN_OPTIONS)
 
-eqcheck-channel: $(CHANNEL_BUILD)/eqcheck/passed
+equiv-channel: $(CHANNEL_BUILD)/equiv/passed
 
 # The flow through global placement, which stops on an unconstrained end,
 # a constraint that matches nothing, an illegal placement or a supply pin

@@ -89,14 +89,14 @@ $(2)/report/summary.txt: $(2)/report/inputs.md5
 	$$(call run_pnr,$(FLOW_LIB)/report.tcl,$(2)/report/report.log,$$($(1)_ENV))
 
 # Equivalence of the netlist of global placement against the RTL
-$(2)/eqcheck/inputs.md5: $(2)/global/global.odb FORCE
-	$$(call stamp,$$@,$(2)/global/$$($(1)_TOP).v $(2)/synth/$$($(1)_TOP).v $$($(1)_FILELISTS) $$($(1)_SOURCES) tools/eqcheck.sh tools/eqcheck_job.yaml)
+$(2)/equiv/inputs.md5: $(2)/global/global.odb FORCE
+	$$(call stamp,$$@,$(2)/global/$$($(1)_TOP).v $(2)/synth/$$($(1)_TOP).v $$($(1)_FILELISTS) $$($(1)_SOURCES) $(EQUIV_INPUTS))
 
-$(2)/eqcheck/passed: $(2)/eqcheck/inputs.md5
+$(2)/equiv/passed: $(2)/equiv/inputs.md5
 	@rm -f $$@
 	EQ_TOP=$$($(1)_TOP) EQ_LIBS="$$($(1)_LIBS_SLOW)" EQ_FILELISTS="$$($(1)_FILELISTS)" \
 	EQ_CLOCKS="$$($(1)_CLOCKS)" EQ_RESETS="$$($(1)_EQ_RESETS)" EQ_CONSTANTS="$$($(1)_EQ_CONSTANTS)" \
 	EQ_DROP_PORTS="$$($(1)_EQ_DROP_PORTS)" \
-	$$(call run_eqcheck,$(2)/eqcheck/work,$(2)/global/$$($(1)_TOP).v,$(2)/synth/stages)
+	$$(call run_equiv,$(2)/equiv/work,$(2)/global/$$($(1)_TOP).v,$(2)/synth/stages)
 	@touch $$@
 endef
