@@ -1,0 +1,321 @@
+Sorgue-IQE integration
+======================
+
+Sorgue-IQE reaches the chip as one hardened block, ``sorgue_iqe``, whose
+outline is an L. The correction filter sits in the notch and meets the tap
+link on the notch's inner edge. The block holds four instances of the hardened
+channel partition ``iqe_channel``, two memories and the top level's own logic.
+It is signed off on its own, with ideal supplies at its ten taps and the port
+budgets below, and your chip's sign-off covers what lies outside it.
+Positions are in micrometres from the block's lower-left corner.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bounding box
+     - 3755.52 x 1947.96
+   * - notch, the upper-right quadrant
+     - x from 1877.76 to 3755.52, y from 973.98 to 1947.96
+   * - corners of the L
+     - (0, 0), (3755.52, 0), (3755.52, 973.98), (1877.76, 973.98),
+       (1877.76, 1947.96), (0, 1947.96)
+   * - area
+     - 7.316 mm2 of bounding box, 5.487 mm2 of L
+   * - signal layers
+     - Metal1 to TopMetal1, TopMetal1 also over the partitions
+   * - supply layer
+     - TopMetal2, for the supply alone
+
+The block owns every layer over the L, so your chip routes no wire over it.
+The top level's signals cross the partitions on TopMetal1 between their
+straps (channel 3's samples over channel 0, channel 1's statistics over
+channel 1), and its TopMetal2 straps reach the left edge and the lower arm's
+right edge (Sorgue-IQE power grid, section Straps). The places of the
+partitions and memories are given in the Sorgue-IQE top-level floorplan.
+
+Pins
+----
+
+Every signal pin lies on the bottom edge, the left edge or the notch's
+vertical inner edge. The pins on Metal2 to Metal5 are 0.2 um wide and 0.72
+um deep, those on TopMetal1 1.64 um wide and 3.28 um deep, and the tap link's
+pins 0.3 um wide and 1.0 um deep. The abstract gives the exact place of every
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - span
+     - layers
+   * - channel 3's ``rx_i[63:48]``, ``rx_q[63:48]``, ``rx_valid[3]``,
+       ``scan_in[63:48]``, ``scan_out[63:48]``
+     - bottom
+     - x 519.88 to 1136.52, in that order and by rising bit, on every other
+       free TopMetal1 track
+     - TopMetal1
+   * - channel 0's ``rx_i[15:0]``, ``rx_q[15:0]``, ``rx_valid[0]``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+     - bottom
+     - x 740.16 to 1165.44
+     - Metal2, Metal4
+   * - ``scan_in[71:64]``, ``scan_en``, ``test_mode``, ``sample_clk``,
+       ``sample_rst_n``, ``scan_out[71:64]``
+     - bottom
+     - x 911.04 to 913.92, 973.44, 973.44, 974.40, 974.40, 1146.24 to
+       1149.12
+     - Metal2, Metal4
+   * - channel 1's ``rx_i[31:16]``, ``rx_q[31:16]``, ``rx_valid[1]``,
+       ``scan_in[31:16]``, ``scan_out[31:16]``
+     - bottom
+     - x 1247.04 to 1267.20 (``scan_in``) and 1608.00 to 1696.32
+     - Metal2, Metal4
+   * - channel 2's ``rx_i[47:32]``, ``rx_q[47:32]``, ``rx_valid[2]``,
+       ``scan_in[47:32]``, ``scan_out[47:32]``
+     - bottom
+     - x 2454.72 to 2476.80 (``scan_in``) and 2815.68 to 2904.00
+     - Metal2, Metal4
+   * - ``core_rst_n``, ``core_clk``
+     - left
+     - y 934.08 and 963.48, between channels 0 and 3
+     - Metal3
+   * - ``reg_*``
+     - left
+     - y 1848.84 to 1881.60, two pins every 0.84 um, in the order of their
+       names as text
+     - Metal3, Metal5
+   * - ``tap_data[0]`` to ``tap_data[31]``, ``tap_first``, ``tap_last``,
+       ``tap_ready``, ``tap_valid``
+     - notch
+     - y 983.98 to 1042.78, one pin every 1.68 um in that order, centred
+       0.5 um inside the edge at x = 1876.76
+     - Metal3
+
+Supplies
+--------
+
+The block has one supply, VDD and VSS at 1.20 V, which enters at five
+TopMetal2 taps a rail. The Sorgue-IQE power grid gives the taps' places
+(section Supply taps) and the current that each one carried at peak (section
+Peak load). Your chip's grid must bring each rail to all ten taps, because the
+block's drop was measured with all of them fed.
+
+The left taps touch the left edge. The bottom taps do not touch the bottom
+edge. The VSS taps stand 2.5 um inside it, and the VDD taps 32.5 um inside it,
+behind the VSS strap that runs along the whole bottom edge at y = 10.
+TopMetal2 is the top metal, so a connection across the bottom edge can reach
+the VSS taps but not the VDD taps. Settle how your grid meets the bottom VDD
+taps before you draw it. A connection at the end of a strap adds the strap's
+drop up to the tap, which then counts against your grid's share.
+
+Clocks
+------
+
+The latency is the mean clock arrival at the block's port registers, from
+the clock pin, as the sign-off's clock check reports it (run top-10). The
+port budgets count from that arrival, so your tree must bring the clock to the
+registers that face the block at the same time, or you take the difference
+from the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, functional
+     - period, shift
+     - latency, slow, typical, fast (ns)
+     - port registers
+   * - ``core_clk``
+     - 7.2727 ns (137.5 MHz)
+     - 40.0 ns
+     - 2.070, 1.314, 0.883
+     - 129, at most 0.168 ns from the mean
+   * - ``sample_clk``
+     - 32.552 ns (30.72 MHz)
+     - 40.0 ns
+     - 1.184, 0.748, 0.502
+     - 132, at most 0.089 ns from the mean
+
+The two clocks are asynchronous in the functional mode. In scan shift the
+tester drives both from one 25 MHz source. The corners are slow (1.08 V,
+125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The block was timed
+with a setup uncertainty of 0.22 ns on ``core_clk`` and 0.65 ns on
+``sample_clk``, 0.05 ns for hold, and 5 % on-chip variation.
+
+Port budgets
+------------
+
+A budget is your share of the period. An input must arrive that long after
+the clock edge, and an output is needed that long before the next edge. The
+minimum delay is 0.0 ns on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional (ns)
+     - shift (ns)
+     - driver or load assumed
+   * - ``rx_i``, ``rx_q``, ``rx_valid``
+     - ``sample_clk``
+     - 13.0
+     - 13.0
+     - ``sg13g2_buf_4``
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``core_clk``
+     - 4.0
+     - 4.0
+     - ``sg13g2_buf_8``
+   * - ``reg_ack``, ``reg_rdata``
+     - ``core_clk``
+     - 4.0
+     - 4.0
+     - 20 fF
+   * - ``tap_ready``
+     - ``core_clk``
+     - 2.6
+     - 2.6
+     - ``sg13g2_buf_4``
+   * - ``tap_valid``, ``tap_first``, ``tap_last``, ``tap_data``
+     - ``core_clk``
+     - 2.6
+     - 2.6
+     - 10 fF
+   * - ``scan_in``
+     - ``core_clk``
+     - 2.0
+     - 10.0
+     - ``sg13g2_buf_4``
+   * - ``scan_out``
+     - ``core_clk``
+     - 2.0
+     - 10.0
+     - 10 fF
+   * - ``core_rst_n``, ``sample_rst_n``
+     - none
+     - 5.0 to the synchronizers
+     - 10.0 to every flop
+     - ``sg13g2_buf_8``, ``sg13g2_buf_4``
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     - held at 1
+     - ``sg13g2_buf_4``
+   * - ``core_clk``, ``sample_clk``
+     -
+     -
+     -
+     - ``sg13g2_buf_8``
+
+Resets
+------
+
+``core_rst_n`` and ``sample_rst_n`` are active low and asserted
+asynchronously. Each is released through a two-flop synchronizer in every
+clock domain that it reaches, so the reset pins have no hold relation to
+either clock. Each reset must be held low for at least 131 ns, 4 periods of
+``sample_clk`` (18 core cycles), with both clocks running. What each reset
+clears is given in the Sorgue-IQE specification, section Clocks, resets and
+modes.
+
+Test mode and scan
+------------------
+
+With ``test_mode`` high every reset synchronizer passes its pin straight
+through, so the tester drives the resets, and every clock gate is open.
+``scan_en`` high shifts the chains. In the functional mode both pins must be
+held low.
+
+The 72 chains have their own ``scan_in`` and ``scan_out`` bits. Where a chain
+passes from ``sample_clk`` to ``core_clk`` flops it has a lockup latch
+(``sg13g2_dllrq_1``), open while the launching clock is low. No chain ends on
+the first stage of a synchronizer. The lengths are those of the chain reports
+of each level's global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - chains
+     - flops a chain
+     - lockup latches
+   * - ``16c`` to ``16c + 15``, channel c
+     - 16 a channel
+     - 112 (chains 0 to 12), 111 (chains 13 to 15)
+     - on chains 0 and 1 of each channel, which start on ``sample_clk``
+       flops
+   * - 64 to 71, the top level's own
+     - 8
+     - 358 (chains 0 to 6), 357 (chain 7)
+     - on chain 0, which starts on the sample registers of channel 2
+
+A chain load takes 358 shift cycles, 14.3 us at 25 MHz, for 10,019 scan flops.
+The checks of the chains and of a shift through both levels are described in
+the Sorgue-IQE own checks, section Scan shift.
+
+Tap link and register port
+--------------------------
+
+The tap link is a valid/ready stream to the correction filter on
+``core_clk``, and the register port a request and acknowledge port on
+``core_clk``. Their protocols, the packet words and the register map are in
+the Sorgue-IQE interface, sections Register port, Registers and Tap link.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level to ``build/handoff/<level>/``,
+that is ``build/handoff/sorgue_iqe`` and ``build/handoff/iqe_channel``. You
+need the partition's views as well for flat timing and for LVS, because the
+top level's netlist holds ``iqe_channel`` as a cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``<level>.gds``
+     - the layout with the kit's cells and memories, the top level's with the
+       partitions' stream
+   * - ``<level>.lef``
+     - the abstract, with the outline and the pins, the top level's with the
+       supply taps as pins
+   * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the timing view of each corner
+   * - ``<level>.v``
+     - the netlist
+   * - ``<level>_slow.spef``, ``_fast.spef``
+     - the extracted parasitics of the slow and fast corners
+   * - ``<level>_func.sdc``, ``_shift.sdc``
+     - the constraints of each mode
+
+Your chip's sign-off
+--------------------
+
+The block's sign-off does not see these, so your chip's sign-off must check
+them:
+
+* the crossings at the block's boundary. ``rx_*`` are registered on
+  ``sample_clk`` without a synchronizer, and ``reg_*`` and ``tap_*`` on
+  ``core_clk``, so each must come from its own clock's domain. The resets are
+  asynchronous, and ``scan_en`` and ``test_mode`` are held low in the
+  functional mode.
+* the timing of your paths to the ports against the budgets above, with your
+  clock tree at the block's latency.
+* the static drop of your grid up to the taps, added to the block's, within
+  2 % at 1.25 times peak power. The share left to your grid, and the current
+  of each tap, are in the Sorgue-IQE power grid, section Peak load.
+* the current density of your grid and of its links to the taps.
+* the rule decks on the merged layout, in particular the spacing of wide
+  TopMetal2 lines along the block's edges, and the kit's stricter antenna
+  deck, which has not been run on the block.
+* LVS of the chip with the block's stream and netlists.
+* scan shift through your tester paths. Hold in shift across both levels,
+  timed flat, meets by 0.005 ns at the fast corner (run top-08).
