@@ -301,20 +301,26 @@ Results on the current design
      - both netlists
      - PASS: 72 chains
    * - current density, channel
-     - currents of the channel's whole sign-off run, routed DEF
+     - currents of the channel's whole sign-off run (run channel-05), routed
+       DEF
      - PASS: 190,428 rows, worst Metal1 at 19.8 % (a 0.25 um cell finger),
        every via layer at 4.0 % or less. TopMetal1 carries no current,
        because the sign-off feeds the straps over their length.
    * - current density, top level
-     - none
-     - not run: no whole sign-off run of the routed top level exists yet
+     - currents of the top level's whole sign-off run (run top-10), DEF after
+       the ECO
+     - PASS: 333,824 rows, worst TopMetal1 at 27.8 % (a partition's 2.2 um
+       VDD pin beside the left tap at H/4), Metal1 at 27.1 %, TopMetal2 at
+       23.0 %, every via layer at 20.1 % or less
    * - TopMetal2 spacing
-     - top level's placed DEF
+     - top level's placed DEF on the 4069.44 um outline (run checks-04)
      - PASS: the closest wide lines are 15.0 um apart
    * - top-level floorplan
-     - top level's placed DEF on the partition's 1157.76 x 873.18 um outline
-     - FAIL on the taps alone: the committed tap list still holds the taps of
-       the 4069.44 um outline. The region's rows are 58.4% full.
+     - top level's placed DEF on the frozen 3755.52 x 1947.96 um outline
+     - PASS on all 12 items in ``make ci``. The L is 82.7% full and the
+       region's rows 57.0%. Run checks-05 failed on the taps alone, with the
+       tap list of the 4069.44 um outline, which the floorplan has since
+       rewritten.
 
 Each check was seen to fail on a bad input, as the records
 ``checks-01-reset-x`` to ``checks-05-floorplan-top`` in ``runs/`` show.

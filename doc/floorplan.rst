@@ -254,10 +254,10 @@ The TopMetal2 straps are wider than 5 um, so VDD and VSS keep 15 um between
 them, three times what lines of that width need where they run side by side
 for over 50 um.
 
-The grid's earlier sheet estimate (8.3 mV, with 12 um TopMetal1 pairs) no
-longer holds for the narrower pairs, and the sign-off's static drop has not
-been run on this grid, so the top level's drop against its 1.0% share is
-open.
+The sign-off's static drop on this grid, with the five taps a rail as the
+only sources, meets the top level's 1.0% share at 0.725% (VSS) at peak in run
+top-10. The figures of both levels are in the Sorgue-IQE power grid, section
+Peak load.
 
 Supply taps
 -----------
