@@ -4,7 +4,7 @@ design = "designs/iqe_channel.json"
 
 [files]
 synth = "build/iqe_channel/synth/iqe_channel.v"
-def = "build/iqe_channel/route/route.def"
+def = "build/iqe_channel/eco/eco.def"
 gds = "build/iqe_channel/gds/iqe_channel.gds"
 
 # The layout is built on the kit's own technology LEF, whose via rules are
@@ -45,12 +45,12 @@ name = "stat_*"
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
-load_ff = 40
+load_ff = 300
 
 [[timing.port]]
 name = "sts_*"
 output_ns = [0.0, 2.0]
-load_ff = 40
+load_ff = 300
 
 [[timing.port]]
 name = "scan_*"
@@ -67,7 +67,7 @@ output_ns = [0.0, 11.0]
 [[timing.port]]
 name = "scan_*"
 driver = "sg13g2_buf_4"
-load_ff = 40
+load_ff = 200
 
 [[timing.port]]
 name = "test_mode"

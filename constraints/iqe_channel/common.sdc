@@ -8,13 +8,16 @@ set_timing_derate -late -net_delay 1.05
 
 # Drivers and loads
 # Inputs come from the top level's link registers and port buffers, the
-# clocks from leaves of its trees. An output drives one wire segment and
-# the next register or repeater of the top level.
+# clocks from leaves of its trees.
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk sample_clk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {core_rst_n sample_rst_n scan_en test_mode scan_in[*]}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rx_i[*] rx_q[*] rx_valid}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {cfg_* stat_req stat_addr[*]}]
-set_load 0.040 [all_outputs]
+# The statistics and status outputs drive the top level's wires across the
+# die to its statistics reader, which reached 0.29 pF when routed. Scan
+# outputs reach 0.20 pF to the next partition or port.
+set_load 0.30 [get_ports {sts_* stat_ack stat_rdata[*] stat_count[*]}]
+set_load 0.20 [get_ports {scan_out[*]}]
 
 source /opt/signoff/sdc.tcl
 

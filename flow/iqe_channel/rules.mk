@@ -46,10 +46,26 @@ $(CHANNEL_BUILD)/route/route.def $(CHANNEL_BUILD)/route/iqe_channel.v: $(CHANNEL
 $(foreach corner,slow fast typ,$(CHANNEL_BUILD)/report/iqe_channel_$(corner).spef) \
   $(CHANNEL_BUILD)/report/iqe_channel.spef: $(CHANNEL_BUILD)/report/summary.txt ;
 
-# Stream of the routed partition, with the kit's cells and memories
+# ECO on the routed partition: limits, hold cells that the extracted layout no longer needs, and hold to the
+# margin that flat timing across both levels asks, with its own extraction
+$(CHANNEL_BUILD)/eco/inputs.md5: $(CHANNEL_BUILD)/report/summary.txt FORCE
+	$(call stamp,$@,$(CHANNEL_BUILD)/route/route.odb $(CHANNEL_BUILD)/report/iqe_channel_slow.spef \
+	  $(CHANNEL_BUILD)/report/iqe_channel_fast.spef $(iqe_channel_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/eco_timing.tcl \
+	  flow/iqe_channel/setup.tcl flow/iqe_channel/scan.tcl flow/iqe_channel/route.tcl flow/iqe_channel/eco.tcl)
+
+$(CHANNEL_BUILD)/eco/eco.odb: $(CHANNEL_BUILD)/eco/inputs.md5
+	$(call run_pnr,flow/iqe_channel/eco.tcl,$(CHANNEL_BUILD)/eco/eco.log,$(iqe_channel_ENV))
+	@grep -E "^eco:" $(CHANNEL_BUILD)/eco/eco.log | tail -5
+	@cat $(CHANNEL_BUILD)/eco/summary.txt
+
+$(CHANNEL_BUILD)/eco/eco.def $(CHANNEL_BUILD)/eco/iqe_channel.v \
+  $(foreach corner,slow fast typ,$(CHANNEL_BUILD)/eco/iqe_channel_$(corner).spef) \
+  $(foreach mode,func shift,$(CHANNEL_BUILD)/eco/iqe_channel_$(mode).sdc): $(CHANNEL_BUILD)/eco/eco.odb ;
+
+# Stream of the partition after the ECO, with the kit's cells and memories
 CHANNEL_GDS := $(CHANNEL_BUILD)/gds/iqe_channel.gds
 
-$(CHANNEL_GDS): $(CHANNEL_BUILD)/route/route.def $(FLOW_LIB)/gds.py
+$(CHANNEL_GDS): $(CHANNEL_BUILD)/eco/eco.def $(FLOW_LIB)/gds.py
 	@mkdir -p $(dir $@)
 	$(FLOW_PYTHON) $(FLOW_LIB)/gds.py --def $< --top iqe_channel --out $@ --map $(IHP_MAP) \
 	  $(foreach lef,$(iqe_channel_LEFS),--lef $(lef)) \
@@ -61,31 +77,31 @@ $(CHANNEL_GDS): $(CHANNEL_BUILD)/route/route.def $(FLOW_LIB)/gds.py
 # timing view per corner, each from a session that holds that corner alone
 CHANNEL_VIEWS := $(CHANNEL_BUILD)/views
 
-$(CHANNEL_VIEWS)/iqe_channel.lef: $(CHANNEL_BUILD)/route/route.odb $(FLOW_LIB)/abstract.tcl
-	$(call run_pnr,$(FLOW_LIB)/abstract.tcl,$(CHANNEL_VIEWS)/abstract.log,$(iqe_channel_ENV))
+$(CHANNEL_VIEWS)/iqe_channel.lef: $(CHANNEL_BUILD)/eco/eco.odb $(FLOW_LIB)/abstract.tcl $(FLOW_LIB)/cover.tcl
+	$(call run_pnr,$(FLOW_LIB)/abstract.tcl,$(CHANNEL_VIEWS)/abstract.log,$(iqe_channel_ENV) VIEW_STAGE=eco)
 
-$(CHANNEL_VIEWS)/iqe_channel_%.lib: $(CHANNEL_BUILD)/report/iqe_channel_%.spef $(FLOW_LIB)/views.tcl $(iqe_channel_SDC)
+$(CHANNEL_VIEWS)/iqe_channel_%.lib: $(CHANNEL_BUILD)/eco/iqe_channel_%.spef $(FLOW_LIB)/views.tcl $(iqe_channel_SDC)
 	$(call run_pnr,$(FLOW_LIB)/views.tcl,$(CHANNEL_VIEWS)/views_$*.log,\
-	  $(iqe_channel_ENV) VIEW_CORNER=$* VIEW_LIBS="$(iqe_channel_LIBS_$(shell echo $* | tr a-z A-Z))")
+	  $(iqe_channel_ENV) VIEW_STAGE=eco VIEW_CORNER=$* VIEW_RESETS="$(iqe_channel_RESETS)" \
+	  VIEW_LIBS="$(iqe_channel_LIBS_$(shell echo $* | tr a-z A-Z))")
+	@tail -2 $(CHANNEL_VIEWS)/views_$*.log
 
 # Hand-off to the top level
 CHANNEL_HANDOFF := build/handoff/iqe_channel
 CHANNEL_HANDOFF_FILES := $(CHANNEL_GDS) $(CHANNEL_VIEWS)/iqe_channel.lef \
   $(foreach corner,slow fast typ,$(CHANNEL_VIEWS)/iqe_channel_$(corner).lib) \
-  $(CHANNEL_BUILD)/route/iqe_channel.v $(CHANNEL_BUILD)/report/iqe_channel.spef \
-  $(foreach corner,slow fast,$(CHANNEL_BUILD)/report/iqe_channel_$(corner).spef) \
-  $(foreach mode,func shift,$(CHANNEL_BUILD)/report/iqe_channel_$(mode).sdc)
-
-$(foreach mode,func shift,$(CHANNEL_BUILD)/report/iqe_channel_$(mode).sdc): $(CHANNEL_BUILD)/report/summary.txt ;
+  $(CHANNEL_BUILD)/eco/iqe_channel.v \
+  $(foreach corner,slow fast,$(CHANNEL_BUILD)/eco/iqe_channel_$(corner).spef) \
+  $(foreach mode,func shift,$(CHANNEL_BUILD)/eco/iqe_channel_$(mode).sdc)
 
 # Pictures of the placed and routed partition
 $(CHANNEL_BUILD)/place/place.png: $(CHANNEL_BUILD)/place/place.def $(FLOW_LIB)/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ FLOW_LEFS="$(iqe_channel_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit $(FLOW_LIB)/picture.tcl > $(CHANNEL_BUILD)/place/picture.log 2>&1
 
-$(CHANNEL_BUILD)/route/route.png: $(CHANNEL_BUILD)/route/route.def $(FLOW_LIB)/picture.tcl
+$(CHANNEL_BUILD)/eco/eco.png: $(CHANNEL_BUILD)/eco/eco.def $(FLOW_LIB)/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIRES=1 FLOW_LEFS="$(iqe_channel_LEFS)" \
-	  QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit $(FLOW_LIB)/picture.tcl > $(CHANNEL_BUILD)/route/picture.log 2>&1
+	  QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit $(FLOW_LIB)/picture.tcl > $(CHANNEL_BUILD)/eco/picture.log 2>&1
 
 # Global routing of the placed partition, for its congestion
 $(CHANNEL_BUILD)/place/congestion.log: $(CHANNEL_BUILD)/place/place.odb $(FLOW_LIB)/congestion.tcl
@@ -96,7 +112,7 @@ $(CHANNEL_BUILD)/place/congestion.log: $(CHANNEL_BUILD)/place/place.odb $(FLOW_L
 CHECK_FLOORPLAN_DEF ?= $(CHANNEL_BUILD)/global/global.def
 
 .PHONY: synth-channel floorplan-channel place-channel cts-channel route-channel report-channel gds-channel \
-  views-channel handoff-channel picture-channel congestion-channel ci-channel check-floorplan-channel equiv-channel
+  eco-channel views-channel handoff-channel picture-channel congestion-channel ci-channel check-floorplan-channel equiv-channel
 
 synth-channel: $(CHANNEL_BUILD)/synth/iqe_channel.v
 floorplan-channel: $(CHANNEL_BUILD)/floorplan/floorplan.odb
@@ -105,6 +121,7 @@ place-channel: $(CHANNEL_BUILD)/place/place.odb
 cts-channel: $(CHANNEL_BUILD)/cts/cts.odb
 	@cat $(CHANNEL_BUILD)/cts/summary.txt
 route-channel: $(CHANNEL_BUILD)/route/route.odb
+eco-channel: $(CHANNEL_BUILD)/eco/eco.odb
 report-channel: $(CHANNEL_BUILD)/report/summary.txt
 	@cat $<
 gds-channel: $(CHANNEL_GDS)
@@ -112,7 +129,7 @@ views-channel: $(CHANNEL_VIEWS)/iqe_channel.lef $(foreach corner,slow fast typ,$
 handoff-channel: $(CHANNEL_HANDOFF_FILES)
 	@mkdir -p $(CHANNEL_HANDOFF)
 	cp $^ $(CHANNEL_HANDOFF)/
-picture-channel: $(CHANNEL_BUILD)/place/place.png $(CHANNEL_BUILD)/route/route.png
+picture-channel: $(CHANNEL_BUILD)/place/place.png $(CHANNEL_BUILD)/eco/eco.png
 congestion-channel: $(CHANNEL_BUILD)/place/congestion.log
 
 check-floorplan-channel: $(CHECK_FLOORPLAN_DEF)
