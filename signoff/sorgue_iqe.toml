@@ -102,13 +102,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# The channel partition's routed abstract and stream, and its timing views, one corner each, as the top level's
-# layout read them: with the reset pins' checks named recovery and removal
+# The channel partition's abstract, stream and timing views, one corner each, as its flow hands them off
 [[macro]]
 name = "iqe_channel"
 lef = "build/iqe_channel/views/iqe_channel.lef"
 gds = "build/iqe_channel/gds/iqe_channel.gds"
-lib = { slow = "build/sorgue_iqe/partition/iqe_channel_slow.lib", typical = "build/sorgue_iqe/partition/iqe_channel_typ.lib", fast = "build/sorgue_iqe/partition/iqe_channel_fast.lib" }
+lib = { slow = "build/iqe_channel/views/iqe_channel_slow.lib", typical = "build/iqe_channel/views/iqe_channel_typ.lib", fast = "build/iqe_channel/views/iqe_channel_fast.lib" }
 
 # Power over the workload's peak window, as the testbench prints it
 [power]

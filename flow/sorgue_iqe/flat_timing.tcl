@@ -36,6 +36,12 @@ puts "flat: [llength $partitions] partitions linked as netlists"
 report_parasitic_annotation > $folder/annotation_$corner.txt
 
 # Report each mode
+# Any negative slack fails the run. The project's own margins for extraction
+# error, 0.15 ns of setup at the slow corner and 0.03 ns of hold beyond the
+# uncertainty at the fast one, are reported against each scene.
+set setup_goal 0.15
+set hold_goal 0.03
+set failed {}
 set summary [open $folder/summary_$corner.txt w]
 foreach mode {func shift} {
   set scene ${corner}_$mode
@@ -46,6 +52,20 @@ foreach mode {func shift} {
   set line [format "%-12s setup wns %8.3f tns %10.3f  hold wns %8.3f tns %10.3f" $scene \
     [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
     [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  puts $summary $line
+  puts "flat: $line"
+  set setup [worst_slack -max -scene $scene]
+  set hold [worst_slack -min -scene $scene]
+  if {$setup < 0 || $hold < 0} {
+    lappend failed $scene
+  }
+  if {$corner eq "slow"} {
+    set line [format "%-12s setup margin %s: %.3f ns against %.2f ns" $scene \
+      [expr {$setup >= $setup_goal ? "met" : "missed"}] $setup $setup_goal]
+  } else {
+    set line [format "%-12s hold margin %s: %.3f ns against %.2f ns" $scene \
+      [expr {$hold >= $hold_goal ? "met" : "missed"}] $hold $hold_goal]
+  }
   puts $summary $line
   puts "flat: $line"
 }
@@ -65,3 +85,7 @@ set line [format "%-12s clock pin slew at most %.3f ns at %s" ${corner}_func $wo
 puts $summary $line
 puts "flat: $line"
 close $summary
+if {[llength $failed]} {
+  error "flat: negative slack in [join $failed {, }]"
+}
+puts "flat: no negative slack at the $corner corner"

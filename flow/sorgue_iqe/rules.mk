@@ -7,17 +7,13 @@ TOP_TECH_LEF := $(TOP_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef
 TOP_CELL_LEF := $(TOP_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # Partition views
-# The partition enters by the abstract and the timing views that its own flow writes, one corner a view. The timing
-# views are copied with their reset checks named as the recovery and removal that they are.
+# The partition enters by the abstract and the timing views that its own flow writes, one corner a view, exactly as
+# they are handed off.
 TOP_CHANNEL_LEF ?= $(CHANNEL_VIEWS)/iqe_channel.lef
 TOP_PARTITION_LEF := $(TOP_CHANNEL_LEF)
-TOP_PARTITION_SLOW := $(TOP_BUILD)/partition/iqe_channel_slow.lib
-TOP_PARTITION_FAST := $(TOP_BUILD)/partition/iqe_channel_fast.lib
-TOP_PARTITION_TYP := $(TOP_BUILD)/partition/iqe_channel_typ.lib
-
-$(TOP_BUILD)/partition/iqe_channel_%.lib: $(CHANNEL_VIEWS)/iqe_channel_%.lib flow/sorgue_iqe/partition_resets.tcl
-	@mkdir -p $(dir $@)
-	tclsh flow/sorgue_iqe/partition_resets.tcl $< $@ core_rst_n sample_rst_n
+TOP_PARTITION_SLOW := $(CHANNEL_VIEWS)/iqe_channel_slow.lib
+TOP_PARTITION_FAST := $(CHANNEL_VIEWS)/iqe_channel_fast.lib
+TOP_PARTITION_TYP := $(CHANNEL_VIEWS)/iqe_channel_typ.lib
 
 # The partition enters synthesis and layout as a library cell, by its views
 sorgue_iqe_TOP := sorgue_iqe
@@ -73,7 +69,7 @@ $(TOP_BUILD)/global/global.odb: $(TOP_BUILD)/global/inputs.md5
 
 # Timing-driven placement, repair and detailed placement
 $(TOP_BUILD)/place/inputs.md5: $(TOP_BUILD)/global/global.odb FORCE
-	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl flow/sorgue_iqe/place_repair.tcl flow/sorgue_iqe/setup.tcl \
+	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/spares.tcl flow/sorgue_iqe/place_repair.tcl flow/sorgue_iqe/setup.tcl \
 	  flow/sorgue_iqe/place.tcl)
 
 $(TOP_BUILD)/place/place.odb: $(TOP_BUILD)/place/inputs.md5
@@ -126,11 +122,12 @@ TOP_FLAT_LIBS_SLOW := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_1
 TOP_FLAT_LIBS_FAST := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(TOP_REFS)/sg13g2_sram/lib/$(TOP_MEMORY)_fast_1p32V_m55C.lib $(filter-out $(firstword $(iqe_channel_LIBS_FAST)),$(iqe_channel_LIBS_FAST))
 
-$(TOP_FLAT)/summary_%.txt: $(TOP_BUILD)/eco/eco.odb flow/sorgue_iqe/flat_timing.tcl $(sorgue_iqe_SDC)
+$(TOP_FLAT)/summary_%.txt: $(TOP_BUILD)/eco/eco.odb $(CHANNEL_BUILD)/eco/iqe_channel_%.spef flow/sorgue_iqe/flat_timing.tcl \
+  $(sorgue_iqe_SDC)
 	$(call run_pnr,flow/sorgue_iqe/flat_timing.tcl,$(TOP_FLAT)/flat_$*.log,FLAT_CORNER=$* FLAT_OUT=$(TOP_FLAT) \
-	  FLAT_LIBS="$(TOP_FLAT_LIBS_$(shell echo $* | tr a-z A-Z))" FLAT_PARTITION_NETLIST=$(CHANNEL_BUILD)/route/iqe_channel.v \
+	  FLAT_LIBS="$(TOP_FLAT_LIBS_$(shell echo $* | tr a-z A-Z))" FLAT_PARTITION_NETLIST=$(CHANNEL_BUILD)/eco/iqe_channel.v \
 	  FLAT_TOP_NETLIST=$(TOP_BUILD)/eco/sorgue_iqe.v FLAT_TOP_SPEF=$(TOP_BUILD)/eco/sorgue_iqe_$*.spef \
-	  FLAT_PARTITION_SPEF=$(CHANNEL_BUILD)/report/iqe_channel_$*.spef \
+	  FLAT_PARTITION_SPEF=$(CHANNEL_BUILD)/eco/iqe_channel_$*.spef \
 	  FLAT_SDC_FUNC=$(sorgue_iqe_SDC_FUNC) FLAT_SDC_SHIFT=$(sorgue_iqe_SDC_SHIFT))
 	@cat $@
 
@@ -180,3 +177,33 @@ $(TOP_BUILD)/place/congestion.log: $(TOP_BUILD)/place/place.odb flow/sorgue_iqe/
 
 .PHONY: congestion-top
 congestion-top: $(TOP_BUILD)/place/congestion.log
+
+# Hand-off views of the top level from its final database: the abstract, with the L's outline and the supply taps
+# as pins, and one timing view a corner, each from a session that holds that corner alone
+TOP_VIEWS := $(TOP_BUILD)/views
+sorgue_iqe_LIBS_TYP := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(TOP_REFS)/sg13g2_sram/lib/$(TOP_MEMORY)_typ_1p20V_25C.lib $(TOP_PARTITION_TYP)
+
+$(TOP_VIEWS)/sorgue_iqe.lef: $(TOP_BUILD)/eco/eco.odb flow/sorgue_iqe/abstract.tcl $(FLOW_LIB)/cover.tcl
+	$(call run_pnr,flow/sorgue_iqe/abstract.tcl,$(TOP_VIEWS)/abstract.log,$(TOP_ENV))
+	@grep "^abstract:" $(TOP_VIEWS)/abstract.log | tail -2
+
+$(TOP_VIEWS)/sorgue_iqe_%.lib: $(TOP_BUILD)/eco/eco.odb $(FLOW_LIB)/views.tcl $(sorgue_iqe_SDC)
+	$(call run_pnr,$(FLOW_LIB)/views.tcl,$(TOP_VIEWS)/views_$*.log,\
+	  $(TOP_ENV) VIEW_STAGE=eco VIEW_CORNER=$* VIEW_RESETS="$(sorgue_iqe_RESETS)" \
+	  VIEW_LIBS="$(sorgue_iqe_LIBS_$(shell echo $* | tr a-z A-Z))")
+	@tail -2 $(TOP_VIEWS)/views_$*.log
+
+TOP_HANDOFF := build/handoff/sorgue_iqe
+TOP_HANDOFF_FILES := $(TOP_GDS) $(TOP_VIEWS)/sorgue_iqe.lef \
+  $(foreach corner,slow fast typ,$(TOP_VIEWS)/sorgue_iqe_$(corner).lib) \
+  $(TOP_BUILD)/eco/sorgue_iqe.v $(foreach corner,slow fast,$(TOP_BUILD)/eco/sorgue_iqe_$(corner).spef) \
+  $(foreach mode,func shift,$(TOP_BUILD)/eco/sorgue_iqe_$(mode).sdc)
+
+.PHONY: views-top handoff-top
+views-top: $(TOP_VIEWS)/sorgue_iqe.lef $(foreach corner,slow fast typ,$(TOP_VIEWS)/sorgue_iqe_$(corner).lib)
+
+handoff-top: $(TOP_HANDOFF_FILES)
+	@mkdir -p $(TOP_HANDOFF)
+	cp $^ $(TOP_HANDOFF)/
+	@echo "handoff: $(TOP_HANDOFF), $(words $^) files"
