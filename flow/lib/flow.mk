@@ -62,7 +62,7 @@ $(2)/global/global.odb: $(2)/global/inputs.md5
 
 # Timing-driven placement, repair and detailed placement
 $(2)/place/inputs.md5: $(2)/global/global.odb FORCE
-	$$(call stamp,$$@,$$< $$(sort $$($(1)_SDC) $$($(1)_SDC_FUNC) $$($(1)_SDC_SHIFT)) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/place.tcl flow/$(1)/setup.tcl flow/$(1)/place.tcl)
+	$$(call stamp,$$@,$$< $$(sort $$($(1)_SDC) $$($(1)_SDC_FUNC) $$($(1)_SDC_SHIFT)) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/place.tcl $(FLOW_LIB)/spares.tcl flow/$(1)/setup.tcl flow/$(1)/place.tcl)
 
 $(2)/place/place.odb: $(2)/place/inputs.md5
 	$$(call run_pnr,$(FLOW_LIB)/place.tcl,$(2)/place/place.log,$$($(1)_ENV))

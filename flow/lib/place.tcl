@@ -8,6 +8,11 @@ file mkdir $reports
 # Place again for timing, from the first placement
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# Place the spare cell groups for metal-only changes
+source flow/lib/spares.tcl
+place_spares spare [spare_sites $block]
+puts "place: [spare_count] spare cells"
+
 # Repair slew, capacitance and fanout, then setup
 estimate_parasitics -placement
 repair_design
