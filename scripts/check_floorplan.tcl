@@ -85,8 +85,9 @@ foreach lef $lefs {
     if {$master eq ""} continue
     if {[regexp {^\s+SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $line -> width height]} {
       set size($master) [list $width $height]
-    } elseif {[regexp {^\s+CLASS\s+(\S+)} $line -> class] && ![info exists kind($master)]} {
+    } elseif {[regexp {^\s+CLASS\s+(\S+)(?:\s+(\w+))?} $line -> class subclass] && ![info exists kind($master)]} {
       set kind($master) $class
+      if {$subclass eq "SPACER"} { set filler($master) 1 }
     } elseif {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} {
       set current_pin $pin
     } elseif {[regexp {^\s+DIRECTION\s+(\S+)} $line -> pin_direction] && [info exists current_pin]} {
@@ -147,8 +148,10 @@ foreach line [split [read_file $def_file] "\n"] {
       set port($name) [list $layer [expr {[lindex $words $at+2] / $dbu}] [expr {[lindex $words $at+3] / $dbu}] $net $use $layers]
     }
     NETS {
+      # Take the connections alone, before the first option, because the points of a routed wire look alike
+      set head [lindex [split [join $words] +] 0]
       set members {}
-      foreach {-> inst pin} [regexp -all -inline {\( (\S+) (\S+) \)} [join $words]] {
+      foreach {-> inst pin} [regexp -all -inline {\( (\S+) (\S+) \)} $head] {
         lappend members [list $inst $pin]
         set net_of($inst,$pin) $name
       }
@@ -269,18 +272,25 @@ switch -- $perturb {
 }
 if {$perturb ne ""} { puts "check_floorplan: input perturbed ($perturb)" }
 
-# Utilization: cells and macros over the core
+# Utilization: cells and macros over the core, without fill and decap cells
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set area 0.0
+set fillers 0
 foreach name [array names cell] {
-  lassign $size([lindex $cell($name) 0]) width height
+  set master [lindex $cell($name) 0]
+  if {[info exists filler($master)]} {
+    incr fillers
+    continue
+  }
+  lassign $size($master) width height
   set area [expr {$area + $width * $height}]
 }
 set utilization [expr {$area / $core_area}]
 lassign $utilization_range low high
 check utilization [expr {$utilization >= $low && $utilization <= $high && $setting(utilization) == $utilization_target}] \
-  [format "%.1f%% of %.0f um2 (%.0f to %.0f%%), floorplan sized at %.0f%%" [expr {100 * $utilization}] $core_area \
-    [expr {100 * $low}] [expr {100 * $high}] [expr {100 * $setting(utilization)}]]
+  [format "%.1f%% of %.0f um2 (%.0f to %.0f%%), floorplan sized at %.0f%%, %d fill cells left out" \
+    [expr {100 * $utilization}] $core_area [expr {100 * $low}] [expr {100 * $high}] [expr {100 * $setting(utilization)}] \
+    $fillers]
 
 # Macro boxes in microns, turned as placed
 proc box_of {name} {
@@ -381,29 +391,32 @@ proc domain_of {inst} {
   return ""
 }
 
-# Next element of a chain from a net: the scan input of a flop, a lockup
-# latch, or the scan output port, through buffers of the net
+# Next element of a chain from a net: the scan input of a flop, a lockup latch or the scan output port
+# Repair may have rebuilt the path with buffers, delay cells or inverter pairs, so all are followed, and an element
+# reached through an odd number of inverters counts as a break.
 proc next_of {net chain} {
+  set out_port "$::setting(scan_out)\[[expr {$::setting(chain_first_bit) + $chain}]\]"
   set found {}
-  set queue [list $net]
+  set queue [list [list $net 0]]
   set seen {}
   while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {$net in $seen} continue
-    lappend seen $net
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    if {$entry in $seen || ![info exists ::net_members($net)]} continue
+    lappend seen $entry
     foreach member $::net_members($net) {
       lassign $member name pin
-      if {$name eq "PIN" && $pin eq "$::setting(scan_out)\[[expr {$::setting(chain_first_bit) + $chain}]\]"} {
-        return [list port $pin]
-      }
+      if {$name eq "PIN" && $pin eq $out_port && !$inverted} { return [list port $pin] }
       if {$name eq "PIN"} continue
       set master [lindex $::cell($name) 0]
-      if {$pin eq "SCD"} {
+      if {$pin eq "SCD" && !$inverted} {
         lappend found [list flop $name]
-      } elseif {$pin eq "D" && $master eq $::setting(lockup_master)} {
+      } elseif {$pin eq "D" && $master eq $::setting(lockup_master) && !$inverted} {
         lappend found [list latch $name]
-      } elseif {$pin eq "A" && [regexp {sg13g2_(buf|dlygate)} $master] && [info exists ::net_of($name,X)]} {
-        lappend queue $::net_of($name,X)
+      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master] && [info exists ::net_of($name,X)]} {
+        lappend queue [list $::net_of($name,X) $inverted]
+      } elseif {$pin eq "A" && [regexp {^sg13g2_inv_} $master] && [info exists ::net_of($name,Y)]} {
+        lappend queue [list $::net_of($name,Y) [expr {!$inverted}]]
       }
     }
   }
@@ -452,9 +465,11 @@ for {set chain 0} {$chain < $setting(chain_count)} {incr chain} {
   lappend lengths $length
   if {[matches_any $setting(synchronizer_first_stages) $last]} { lappend synchronizer_ends "chain $chain ends on $last" }
 }
-set scan_flops [lmap name [array names cell] {expr {[info exists net_of($name,SCD)] ? $name : [continue]}}]
+# Spare flops stay off the chains and are counted apart
+set scan_flops [lmap name [array names cell] {expr {[info exists direction([lindex $cell($name) 0],SCD)] ? $name : [continue]}}]
 foreach name $on_chain { set chained($name) 1 }
-set missing [lmap name $scan_flops {expr {[info exists chained($name)] ? [continue] : $name}}]
+set spare_flops [lsort [lmap name $scan_flops {expr {[string match spare_* $name] && ![info exists chained($name)] ? $name : [continue]}}]]
+set missing [lmap name $scan_flops {expr {[info exists chained($name)] || $name in $spare_flops ? [continue] : $name}}]
 
 set total [tcl::mathop::+ 0 {*}$lengths]
 set mean [expr {$total / double(max(1, [llength $lengths]))}]
@@ -464,7 +479,9 @@ set spread [expr {max($longest - $mean, $mean - $shortest)}]
 check chain-count [expr {[llength $faults] == 0 && $setting(chain_count) == $chain_target}] \
   "$setting(chain_count) chains of $chain_target from scan_in to scan_out [join [lrange $faults 0 2] {; }]"
 check chain-cover [expr {[llength $missing] == 0}] \
-  "[llength $on_chain] of [llength $scan_flops] scan flops on a chain [lrange $missing 0 2]"
+  "[llength $on_chain] of [expr {[llength $scan_flops] - [llength $spare_flops]}] scan flops on a chain\
+  ([llength $spare_flops] spare flops apart) [lrange $missing 0 2]"
+if {[llength $spare_flops]} { puts "check_floorplan: spare flops off the chains: [join $spare_flops {, }]" }
 check chain-balance [expr {$spread <= 1.0}] [format "lengths %d to %d, mean %.2f" $shortest $longest $mean]
 check chain-length [expr {$longest <= $chain_length_limit && $setting(chain_limit) <= $chain_length_limit}] \
   "longest $longest of $chain_length_limit"

@@ -239,8 +239,9 @@ foreach lef $lefs {
       if {$ended eq $pin} { set pin "" }
     } elseif {[regexp {^\s+SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $line -> width height]} {
       set size($master) [list $width $height]
-    } elseif {[regexp {^\s+CLASS\s+(\S+)} $line -> class] && ![info exists kind($master)]} {
+    } elseif {[regexp {^\s+CLASS\s+(\S+)(?:\s+(\w+))?} $line -> class subclass] && ![info exists kind($master)]} {
       set kind($master) $class
+      if {$subclass eq "SPACER"} { set filler($master) 1 }
     } elseif {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} {
       set pin_use($master,$pin) SIGNAL
     } elseif {[regexp {^\s+USE\s+(\w+)} $line -> use] && $pin ne ""} {
@@ -792,12 +793,17 @@ item pins {
     [dict get $counts notch] on the notch's inner edges"
 }
 
-# Utilization of the region's rows
+# Utilization of the region's rows, without fill and decap cells
 item utilization {
   set row_area [tcl::mathop::+ 0.0 {*}[lmap row $rows {overlap_area $row $region}]]
   set cell_area 0.0
+  set fillers 0
   foreach name [array names cell] {
     set master [lindex $cell($name) 0]
+    if {[info exists filler($master)]} {
+      incr fillers
+      continue
+    }
     if {$kind($master) ne "CORE"} continue
     set box [box_of $name]
     lassign [centre $box] x y
@@ -812,15 +818,15 @@ item utilization {
   set placed_area 0.0
   foreach name [array names cell] {
     set master [lindex $cell($name) 0]
-    if {![info exists kind($master)] || $kind($master) ni {CORE BLOCK}} continue
+    if {![info exists kind($master)] || $kind($master) ni {CORE BLOCK} || [info exists filler($master)]} continue
     set box [box_of $name]
     set placed_area [expr {$placed_area + [overlap_area $box $box]}]
   }
   set l_area [expr {$width * $height - ($die_x1 - $half_x) * ($die_y1 - $half_y)}]
   verdict [expr {$ok ? {} : [list "outside the bounds"]}] \
-    [format "%.1f%% (%.0f of %.0f um2 of rows in the region), from %.0f%% to the placement density of %.0f%%; the L holds %.1f%% (%.0f of %.0f um2)" \
+    [format "%.1f%% (%.0f of %.0f um2 of rows in the region), from %.0f%% to the placement density of %.0f%%; the L holds %.1f%% (%.0f of %.0f um2); %d fill cells left out" \
       [expr {100 * $utilization}] $cell_area $row_area [expr {100 * $utilization_least}] \
-      [expr {100 * $setting(place_density)}] [expr {100 * $placed_area / $l_area}] $placed_area $l_area]
+      [expr {100 * $setting(place_density)}] [expr {100 * $placed_area / $l_area}] $placed_area $l_area $fillers]
 }
 
 # Keep-outs: rows and cells off the blocks' halos, and no short row piece

@@ -381,6 +381,11 @@ def report(loads, limit_share, worst):
 
 
 def check(arguments):
+    if not os.path.isdir(arguments.ir):
+        fail(f"no folder {arguments.ir}")
+    files = sorted(glob.glob(os.path.join(arguments.ir, "*.current.csv")))
+    if not files:
+        fail(f"no NET.current.csv in {arguments.ir}")
     densities = read_densities(arguments.lef[0])
     if not densities:
         fail(f"no DCCURRENTDENSITY in {arguments.lef[0]}")
@@ -394,9 +399,10 @@ def check(arguments):
     print(f"current: supply nets in {arguments.def_file}: {', '.join(sorted(conductors.shapes))}")
     print("current: conductors read: " + ", ".join(f"{count} {kind}" for kind, count in sorted(conductors.counts.items())))
 
-    files = sorted(glob.glob(os.path.join(arguments.ir, "*.current.csv")))
-    if not files:
-        fail(f"no NET.current.csv in {arguments.ir}")
+    # Every supply net must have its currents, or part of the grid goes unchecked
+    missing = sorted(set(conductors.shapes) - {os.path.basename(path)[:-len(".current.csv")] for path in files})
+    if missing:
+        fail(f"no current file for {', '.join(missing)} in {arguments.ir}")
     loads, problems, matched, rows_read = judge(conductors, densities, files, arguments.scale)
     print("current: rows matched by the conductor that sets their limit: "
           + ", ".join(f"{count} {kind}" for kind, count in sorted(matched.items())))
