@@ -11,7 +11,12 @@ CHECKS_DENSITY_SHARE := 0.70
 # The flow's folders are set by the block rules, which are read after this file, so each
 # check builds its inputs in a make call of its own.
 .PHONY: check-reset-x check-scan-top check-scan-channel check-scan-flat check-current-top check-current-channel \
-  check-tm2-top check-floorplan-top check-abstract-channel test-own-checks
+  check-tm2-top check-floorplan-top check-abstract-channel test-own-checks own-checks-final
+
+# Stop a check whose input is missing, for a target that builds nothing
+need_files = @for file in $(1); do \
+  [ -e $$file ] || { echo "own-check: no $$file, which is built by the flow or the sign-off, not here"; exit 1; }; \
+  done
 
 # Four-state reset of the RTL top level
 check-reset-x:
@@ -46,10 +51,12 @@ CURRENT_CHANNEL_IR ?= build/signoff/iqe_channel/ir
 CURRENT_CHANNEL_DEF ?= $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' signoff/iqe_channel.toml)
 
 check-current-top:
+	$(call need_files,$(CURRENT_TOP_DEF) $(CURRENT_TOP_IR))
 	$(CURRENT_DENSITY) --def $(CURRENT_TOP_DEF) $(foreach lef,$(sorgue_iqe_LEFS),--lef $(lef)) --ir $(CURRENT_TOP_IR) \
 	  $(OPENROAD_QUIET)
 
 check-current-channel:
+	$(call need_files,$(CURRENT_CHANNEL_DEF) $(CURRENT_CHANNEL_IR))
 	$(CURRENT_DENSITY) --def $(CURRENT_CHANNEL_DEF) $(foreach lef,$(iqe_channel_LEFS),--lef $(lef)) \
 	  --ir $(CURRENT_CHANNEL_IR) $(OPENROAD_QUIET)
 
@@ -67,23 +74,28 @@ endif
 # Floorplan of the top level on its placed DEF, against the flow's settings and the chain report of its stitch
 FLOORPLAN_TOP_DEF ?= $(TOP_BUILD)/place/place.def
 FLOORPLAN_TOP_CHAINS ?= $(TOP_BUILD)/global/chains.txt
+CHECK_FLOORPLAN_TOP = tclsh scripts/check_floorplan_top.tcl $(foreach lef,$(sorgue_iqe_LEFS),--lef $(lef)) \
+  --setup flow/sorgue_iqe/setup.tcl --floorplan flow/sorgue_iqe/floorplan.tcl --pdn flow/sorgue_iqe/pdn.tcl \
+  --place flow/sorgue_iqe/place.tcl --scan flow/sorgue_iqe/scan.tcl --sources flow/sorgue_iqe/power_sources.toml
 
 check-floorplan-top:
 	@$(MAKE) --no-print-directory $(TOP_BUILD)/place/place.odb
-	tclsh scripts/check_floorplan_top.tcl --def $(FLOORPLAN_TOP_DEF) $(foreach lef,$(sorgue_iqe_LEFS),--lef $(lef)) \
-	  --setup flow/sorgue_iqe/setup.tcl --floorplan flow/sorgue_iqe/floorplan.tcl --pdn flow/sorgue_iqe/pdn.tcl \
-	  --place flow/sorgue_iqe/place.tcl --scan flow/sorgue_iqe/scan.tcl --chains $(FLOORPLAN_TOP_CHAINS) \
-	  --sources flow/sorgue_iqe/power_sources.toml $(FLOORPLAN_TOP_OPTIONS)
+	$(CHECK_FLOORPLAN_TOP) --def $(FLOORPLAN_TOP_DEF) --chains $(FLOORPLAN_TOP_CHAINS) $(FLOORPLAN_TOP_OPTIONS)
 
-# Partition abstract against the routed partition's own shapes, or ABSTRACT_LEF against them
+# Partition abstract against the shapes of the partition after the ECO, from which it is written, or ABSTRACT_LEF
+# against those of ABSTRACT_DEF
 ABSTRACT_LEF ?= $(CHANNEL_VIEWS)/iqe_channel.lef
+ABSTRACT_DEF ?= $(CHANNEL_BUILD)/eco/eco.def
+CHECK_ABSTRACT = openroad -threads 1 -no_init -python -exit scripts/check_abstract.py \
+  $(foreach lef,$(iqe_channel_LEFS),--lef $(lef))
 
 check-abstract-channel:
 	@$(MAKE) --no-print-directory $(CHANNEL_VIEWS)/iqe_channel.lef
-	openroad -threads 1 -no_init -python -exit scripts/check_abstract.py --def $(CHANNEL_BUILD)/route/route.def \
-	  $(foreach lef,$(iqe_channel_LEFS),--lef $(lef)) --abstract $(ABSTRACT_LEF) $(OPENROAD_QUIET)
+	$(CHECK_ABSTRACT) --def $(ABSTRACT_DEF) --abstract $(ABSTRACT_LEF) $(OPENROAD_QUIET)
 
 # The check scripts on drawn cases: each case must pass or fail as stated
+FLOORPLAN_CASE := tests/cases/floorplan_channel
+
 test-own-checks:
 	$(CHECKS_PYTHON) scripts/power/tm2_spacing.py --self-test
 	$(CURRENT_DENSITY) --self-test --lef $(CHECKS_TECH_LEF) --lef $(CHECKS_CELL_LEF) $(OPENROAD_QUIET)
@@ -92,3 +104,92 @@ test-own-checks:
 	@if ($(CURRENT_DENSITY) --def tests/cases/current_density/block.def --lef $(CHECKS_TECH_LEF) \
 	  --ir tests/cases/current_density/fail $(OPENROAD_QUIET)); then \
 	  echo "current: the overloaded case passed"; false; else echo "current: the overloaded case failed, as it must"; fi
+	@if ($(CURRENT_DENSITY) --def tests/cases/current_density/two_nets.def --lef $(CHECKS_TECH_LEF) \
+	  --ir tests/cases/current_density/pass $(OPENROAD_QUIET)); then \
+	  echo "current: the case without VSS currents passed"; false; \
+	  else echo "current: the case without VSS currents failed, as it must"; fi
+	@if ($(CURRENT_DENSITY) --def tests/cases/current_density/block.def --lef $(CHECKS_TECH_LEF) \
+	  --ir tests/cases/current_density/absent $(OPENROAD_QUIET)); then \
+	  echo "current: the case without a current folder passed"; false; \
+	  else echo "current: the case without a current folder failed, as it must"; fi
+	@mkdir -p build/ownchecks/floorplan_case
+	@if tclsh scripts/check_floorplan.tcl --def $(FLOORPLAN_CASE)/routed.def --lef $(CHECKS_TECH_LEF) \
+	  --lef $(CHECKS_CELL_LEF) --setup $(FLOORPLAN_CASE)/settings.tcl --floorplan $(FLOORPLAN_CASE)/settings.tcl \
+	  --scan $(FLOORPLAN_CASE)/settings.tcl > build/ownchecks/floorplan_case/check.log; then \
+	  cat build/ownchecks/floorplan_case/check.log; echo "floorplan: the routed case with a broken chain passed"; false; fi
+	@cat build/ownchecks/floorplan_case/check.log
+	@missing=0; while IFS= read -r line; do \
+	  grep -F -x -q -- "$$line" build/ownchecks/floorplan_case/check.log || { echo "floorplan: missing line: $$line"; missing=1; }; \
+	done < $(FLOORPLAN_CASE)/expected.txt; \
+	if [ $$missing -eq 0 ]; then echo "floorplan: the routed case failed with its fill, spare flop and broken chain as expected"; \
+	else echo "floorplan: the routed case did not report as expected"; false; fi
+
+# Own checks on the final layout
+# They read what the sign-off judges: each level's layout and netlist after the ECO, with the chain report of its
+# stitch, which no later stage changes. These targets build nothing, so a check whose file is missing fails.
+FINAL_CHANNEL_DEF ?= $(CHANNEL_BUILD)/eco/eco.def
+FINAL_CHANNEL_NETLIST ?= $(CHANNEL_BUILD)/eco/iqe_channel.v
+FINAL_CHANNEL_CHAINS ?= $(CHANNEL_BUILD)/global/chains.txt
+FINAL_CHANNEL_LEF ?= $(CHANNEL_VIEWS)/iqe_channel.lef
+FINAL_TOP_DEF ?= $(TOP_BUILD)/eco/eco.def
+FINAL_TOP_NETLIST ?= $(TOP_BUILD)/eco/sorgue_iqe.v
+FINAL_TOP_CHAINS ?= $(TOP_BUILD)/global/chains.txt
+FINAL_OUT := build/own_checks
+FINAL_SCAN_TOP = --netlist $(FINAL_TOP_NETLIST) --chains $(FINAL_TOP_CHAINS)
+FINAL_SCAN_CHANNEL = --channel-netlist $(FINAL_CHANNEL_NETLIST) --channel-chains $(FINAL_CHANNEL_CHAINS)
+
+.PHONY: check-scan-channel-final check-scan-top-final check-scan-flat-final check-floorplan-channel-final \
+  check-floorplan-top-final check-tm2-top-final check-abstract-channel-final
+
+check-scan-channel-final:
+	$(call need_files,$(FINAL_CHANNEL_NETLIST) $(FINAL_CHANNEL_CHAINS))
+	THREADS=$(THREADS) scripts/scan_shift/run.sh channel --netlist $(FINAL_CHANNEL_NETLIST) \
+	  --chains $(FINAL_CHANNEL_CHAINS) --out $(FINAL_OUT)/scan_channel $(SCAN_OPTIONS)
+
+check-scan-top-final:
+	$(call need_files,$(FINAL_TOP_NETLIST) $(FINAL_TOP_CHAINS))
+	THREADS=$(THREADS) scripts/scan_shift/run.sh top $(FINAL_SCAN_TOP) --out $(FINAL_OUT)/scan_top $(SCAN_OPTIONS)
+
+check-scan-flat-final:
+	$(call need_files,$(FINAL_TOP_NETLIST) $(FINAL_TOP_CHAINS) $(FINAL_CHANNEL_NETLIST) $(FINAL_CHANNEL_CHAINS))
+	THREADS=$(THREADS) scripts/scan_shift/run.sh flat $(FINAL_SCAN_TOP) $(FINAL_SCAN_CHANNEL) \
+	  --out $(FINAL_OUT)/scan_flat $(SCAN_OPTIONS)
+
+check-floorplan-channel-final:
+	$(call need_files,$(FINAL_CHANNEL_DEF))
+	tclsh scripts/check_floorplan.tcl --def $(FINAL_CHANNEL_DEF) $(foreach lef,$(iqe_channel_LEFS),--lef $(lef)) \
+	  --setup flow/iqe_channel/setup.tcl --floorplan flow/iqe_channel/floorplan.tcl --scan flow/iqe_channel/scan.tcl \
+	  $(CHECK_FLOORPLAN_OPTIONS)
+
+check-floorplan-top-final:
+	$(call need_files,$(FINAL_TOP_DEF) $(FINAL_TOP_CHAINS))
+	$(CHECK_FLOORPLAN_TOP) --def $(FINAL_TOP_DEF) --chains $(FINAL_TOP_CHAINS) $(FLOORPLAN_TOP_OPTIONS)
+
+check-tm2-top-final:
+	$(call need_files,$(FINAL_TOP_DEF))
+	$(CHECKS_PYTHON) scripts/power/tm2_spacing.py --def $(FINAL_TOP_DEF) $(foreach lef,$(sorgue_iqe_LEFS),--lef $(lef))
+
+check-abstract-channel-final:
+	$(call need_files,$(FINAL_CHANNEL_DEF) $(FINAL_CHANNEL_LEF))
+	$(CHECK_ABSTRACT) --def $(FINAL_CHANNEL_DEF) --abstract $(FINAL_CHANNEL_LEF) $(OPENROAD_QUIET)
+
+# Every own check on the final files, each in a make call of its own, going on after a failure. Each check prints
+# one line with its time, its output goes to a log beside the summary, and any failure fails the whole run.
+OWN_CHECKS_FINAL := check-reset-x check-scan-channel-final check-scan-top-final check-scan-flat-final \
+  check-floorplan-channel-final check-floorplan-top-final check-tm2-top-final check-current-channel \
+  check-current-top check-abstract-channel-final
+
+own-checks-final:
+	@mkdir -p $(FINAL_OUT); passed=0; failed=0; : > $(FINAL_OUT)/summary.txt; \
+	for check in $(OWN_CHECKS_FINAL); do \
+	  start=$$(date +%s); \
+	  if RESET_X_OUT=$(FINAL_OUT)/reset_x $(MAKE) --no-print-directory $$check > $(FINAL_OUT)/$$check.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=passed; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAILED; tail -3 $(FINAL_OUT)/$$check.log; \
+	  fi; \
+	  line="own-check: $$check $$verdict ($$(( $$(date +%s) - start )) s)"; \
+	  echo "$$line"; echo "$$line" >> $(FINAL_OUT)/summary.txt; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee -a $(FINAL_OUT)/summary.txt; \
+	[ $$failed -eq 0 ]
