@@ -403,6 +403,9 @@ def check(arguments):
     missing = sorted(set(conductors.shapes) - {os.path.basename(path)[:-len(".current.csv")] for path in files})
     if missing:
         fail(f"no current file for {', '.join(missing)} in {arguments.ir}")
+    if max(os.path.getmtime(path) for path in files) < os.path.getmtime(arguments.def_file):
+        print(f"current: the currents in {arguments.ir} are older than {arguments.def_file}, "
+              f"so they may come from another layout")
     loads, problems, matched, rows_read = judge(conductors, densities, files, arguments.scale)
     print("current: rows matched by the conductor that sets their limit: "
           + ", ".join(f"{count} {kind}" for kind, count in sorted(matched.items())))
