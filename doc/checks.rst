@@ -37,14 +37,35 @@ cannot read or a crash is a failure.
      - ``check-floorplan-top``
      - the top level's placed DEF, its chain report and the flow's settings
      - ``scripts/check_floorplan_top.tcl``
+   * - channel floorplan and chains
+     - ``check-floorplan-channel``
+     - the channel's DEF of global placement and the flow's settings
+     - ``scripts/check_floorplan.tcl``
+   * - partition abstract
+     - ``check-abstract-channel``
+     - the channel's abstract and its DEF after the ECO
+     - ``scripts/check_abstract.py``
 
 You run each check with its make target. A target builds only the flow stage
 that its check reads, so ``make check-scan-top`` may first run the top level's
-flow through global placement. ``make test-own-checks`` runs the current density and spacing scripts on small
-drawn cases (``tests/cases/current_density``, and cases built into both
-scripts), each of which must pass or fail as stated. The simulations run in the
-four-state simulator through ``tools/simulate.sh``, which ``tools/README.rst``
-describes.
+flow through global placement. The current density check builds nothing,
+because it reads a sign-off run. To run the checks on the final layout, see
+`Final layout`_.
+
+``make test-own-checks`` runs the scripts on small drawn cases, each of which
+must pass or fail as stated:
+
+* the spacing and current density scripts on the cases built into them;
+* the current density script on ``tests/cases/current_density``: a grid that
+  passes, the same grid overloaded, a grid with a VSS net but currents for VDD
+  alone, and a current folder that does not exist;
+* the channel floorplan script on ``tests/cases/floorplan_channel``, a routed
+  layout with fill cells, a spare flop, one chain through an inverter pair and
+  one chain broken by a single inverter. The script must fail, and every line
+  of ``expected.txt`` must appear in its output.
+
+The simulations run in the four-state simulator through
+``tools/simulate.sh``, which ``tools/README.rst`` describes.
 
 Reset from an unknown state
 ---------------------------
@@ -75,7 +96,7 @@ You can leave one reset out with ``+skip_reset=core`` or
 Scan shift
 ----------
 
-The script simulates a level's netlist of global placement in shift mode:
+The script simulates a level's netlist in shift mode:
 ``test_mode`` and ``scan_en`` high, both resets held high, both clocks in phase
 from one 25 MHz tester clock and every functional input at 0. It shifts a
 33-bit pattern into every chain at once: 0011 four times, then a single one
@@ -87,7 +108,14 @@ after exactly the number of shifts that the chain report states. The walking
 one makes any other delay differ, and the X start of the flops makes a longer
 chain show X.
 
-The script takes the expected lengths from ``chains.txt`` beside the netlist.
+The netlist is the one of global placement, or the routed netlist after the
+ECO in the final run. The antenna diodes, hold cells, clock buffers and spare
+cells of a routed netlist simulate with the kit's models like any other cell.
+The spare cells have their inputs tied and stand on no chain, so they cannot
+change a chain. Fill and decap cells are not in the netlist.
+
+The script takes the expected lengths from the chain report that the stitch
+writes at global placement, which no later stage changes.
 A line that names the chain's ports (``chain N ports scan_in[K] scan_out[K]
 length L ...``) gives the bit directly. In an older report without ports,
 chain N uses bit ``chain_first_bit + N`` of the level's scan settings. Every
@@ -102,11 +130,11 @@ lines are read and skipped.
      - chains
      - model of the other level
    * - ``top``
-     - ``build/sorgue_iqe/global/sorgue_iqe.v``
+     - ``build/sorgue_iqe/global/sorgue_iqe.v``, or ``eco/sorgue_iqe.v``
      - the top level's own 8, on bits 64 to 71
      - the channel's RTL, whose scan outputs are tied low
    * - ``channel``
-     - ``build/iqe_channel/global/iqe_channel.v``
+     - ``build/iqe_channel/global/iqe_channel.v``, or ``eco/iqe_channel.v``
      - 16, on bits 0 to 15
      - none
    * - ``flat``
@@ -172,15 +200,23 @@ via array add up, because a wide array can be modelled as several resistors,
 and the array's limit is its cut count times the cut layer's value.
 
 A row that lies on no shape or reaches no via of its net, or that cannot be
-read, fails the check. The script's own drawn rows (``--self-test``) cover a
-mirrored cell, overlapping fingers of abutting cells, a routed wire and via,
-and rows that must stay unmatched. The report counts the conductors read and the kind
+read, fails the check. So do a missing current folder, a folder without
+current files and a supply net of the DEF that has no current file. The
+script's own drawn rows (``--self-test``) cover a mirrored cell, overlapping
+fingers of abutting cells, a routed wire and via, and rows that must stay
+unmatched. The report counts the conductors read and the kind
 that set each row's limit, and lists the worst item of each layer and every
 item over the limit.
 
-You run it with ``make check-current-channel`` or ``make check-current-top``.
+You run it with ``make check-current-channel`` or ``make check-current-top``
+after the level's whole sign-off run. The currents are read from
+``build/signoff/LEVEL/ir``, and the DEF is the one that the level's sign-off
+file names under ``[files] def``, which is the layout after the ECO.
 ``CURRENT_CHANNEL_IR`` and ``CURRENT_TOP_IR`` name another folder of current
-files, and ``CURRENT_CHANNEL_DEF`` and ``CURRENT_TOP_DEF`` another DEF.
+files, and ``CURRENT_CHANNEL_DEF`` and ``CURRENT_TOP_DEF`` another DEF. The
+target builds nothing, so a missing DEF or folder fails it. When the current
+files are older than the DEF, the report says so, because they may then come
+from an earlier layout and match few of its shapes.
 
 TopMetal2 spacing
 -----------------
@@ -197,7 +233,9 @@ stretch of that kind longer than 50 um. The script also reports the closest
 pair to which the rule applies, within 20 um.
 
 It reads a DEF with the LEFs of the level, or a GDS by layers 134/0 and 134/2
-when you give ``TM2_TOP_GDS=FILE``. Fill is not read.
+when you give ``TM2_TOP_GDS=FILE``. Fill is not read. ``make check-tm2-top``
+reads the placed DEF (``TM2_TOP_DEF``), and the final run reads the DEF after
+the ECO.
 
 Top-level floorplan
 -------------------
@@ -265,19 +303,154 @@ or an instance that is missing, and an item that cannot be evaluated all fail.
        pitch of the edge), on the left edge near H/4 and 3H/4 (within half a
        pitch), and the list gives the same centres within 0.01 um
 
-The region's fill has no bound in the floorplan's derivation. The upper bound
-is the placement density, at which the region was sized for its own cells, and
-a fill under 50% means that much of the region's logic was placed outside it.
-The trace follows buffers, delay cells and inverter pairs that repair added to
-a chain. An element reached through an odd number of inverters breaks it.
+Fill and decap cells are left out of the utilization, and the item counts
+them. The region's fill has no bound in the floorplan's derivation. The upper
+bound is the placement density, at which the region was sized for its own
+cells, and a fill under 50% means that much of the region's logic was placed
+outside it. The trace follows buffers, delay cells and inverter pairs that
+repair added to a chain. An element reached through an odd number of inverters
+breaks it.
 
 You run the check with ``make check-floorplan-top``, which first builds the
-top level through placement. ``FLOORPLAN_TOP_DEF`` and
+top level through placement, or on the DEF after the ECO with ``make
+check-floorplan-top-final``. ``FLOORPLAN_TOP_DEF`` and
 ``FLOORPLAN_TOP_CHAINS`` name another DEF and chain report, and
 ``FLOORPLAN_TOP_OPTIONS="--perturb ITEM"`` changes the input as read so that
 the item must fail (outline, partitions, gaps, region, memories, pins,
 utilization, keepout, layers, scan, chains, taps). ``scan`` reports chain 0
 with 401 flops, and ``chains`` cuts chain 0 from its scan input in the DEF.
+
+Channel floorplan and chains
+----------------------------
+
+The script holds the channel's DEF to the channel's floorplan and scan
+settings. It reads the DEF with the channel's LEFs, and the setup, floorplan
+and scan scripts of ``flow/iqe_channel``. Each item prints pass or FAIL with
+its figures, and the last line counts the failed items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - passes when
+   * - utilization
+     - cells and macros fill 50% to 60% of the core, and the floorplan is
+       sized at 52%. Fill and decap cells are left out and counted.
+   * - keep-outs
+     - no cell lies within a macro's halo (``halo_x``, ``halo_y``)
+   * - pin-sides
+     - ``rx_*``, ``sample_clk``, ``sample_rst_n``, ``scan_*`` and
+       ``test_mode`` lie on the bottom edge, and ``core_clk``,
+       ``core_rst_n``, ``cfg_*``, ``sts_*`` and ``stat_*`` on the upper half
+       of the right edge. Any other signal pin fails.
+   * - macros
+     - the four memories stand fixed from the bottom edge up in the order and
+       orientations that the script lists, the lowest ``margin_y`` above the
+       edge
+   * - layers
+     - the flow routes signals no higher than Metal5, no signal pin lies above
+       Metal5, supply pins lie on TopMetal1 alone and no supply wire lies above
+       it
+   * - chain-count
+     - each of the 16 chains runs from its ``scan_in`` bit to its ``scan_out``
+       bit
+   * - chain-cover
+     - every scan flop is on a chain. Spare flops (``spare_*``) off the chains
+       are counted apart and named on a line of their own.
+   * - chain-balance
+     - every chain is within one flop of the mean
+   * - chain-length
+     - no chain is longer than 400 flops
+   * - lockups
+     - a lockup latch stands wherever a chain passes from one clock domain to
+       the other
+   * - sync-ends
+     - no chain ends on a synchronizer's first stage
+
+The trace follows buffers, delay cells and inverter pairs from one element to
+the next, as the top-level check does. An element reached through an odd
+number of inverters breaks the chain. ``make check-floorplan-channel`` reads
+the DEF of global placement, ``CHECK_FLOORPLAN_DEF`` names another, and ``make
+check-floorplan-channel-final`` reads the DEF after the ECO.
+``CHECK_FLOORPLAN_OPTIONS="--perturb ITEM"`` changes the input as read so that
+an item must fail (utilization, keepout, pins, orientation, layers, chains,
+balance, length, lockup, synchronizer).
+
+Partition abstract
+------------------
+
+The script checks that the top level cannot touch the channel's own wiring
+through its abstract. It reads the channel's DEF and its abstract LEF, and
+finds the windows that the abstract's obstructions leave open on Metal1 to
+Metal5. Every Metal1 to Metal5 shape of the channel (wires, vias, special
+wires and the cells' pins and obstructions) must lie under an obstruction or
+in a window that holds pins of its own net alone. The report lists the first
+shapes that lie open to other nets, and the last line is ``ABSTRACT PASS`` or
+``ABSTRACT FAIL``.
+
+``make check-abstract-channel`` builds the abstract and compares it with the
+DEF after the ECO, from which it is written. ``ABSTRACT_LEF`` and
+``ABSTRACT_DEF`` name another abstract and DEF.
+
+Final layout
+------------
+
+``make own-checks-final`` runs every own check on the files that the
+sign-off judges, each in a make call of its own, and goes on after a failure.
+It builds nothing, so you build both levels and run their sign-off first
+(``make signoff`` does all of that and then runs these checks). A check whose
+file is missing fails with a line that names the file. Each check prints one
+line, such as ``own-check: check-tm2-top-final passed (3 s)``, the last line
+counts the passed and failed checks, and any failure fails the target. The
+lines are also written to ``build/own_checks/summary.txt``, and the output of
+each check to ``build/own_checks/TARGET.log``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - reads
+   * - ``check-reset-x``
+     - the RTL
+   * - ``check-scan-channel-final``
+     - ``FINAL_CHANNEL_NETLIST``, ``FINAL_CHANNEL_CHAINS``
+   * - ``check-scan-top-final``
+     - ``FINAL_TOP_NETLIST``, ``FINAL_TOP_CHAINS``, the channel's RTL
+   * - ``check-scan-flat-final``
+     - both levels' netlists and chain reports
+   * - ``check-floorplan-channel-final``
+     - ``FINAL_CHANNEL_DEF``
+   * - ``check-floorplan-top-final``
+     - ``FINAL_TOP_DEF``, ``FINAL_TOP_CHAINS``
+   * - ``check-tm2-top-final``
+     - ``FINAL_TOP_DEF``
+   * - ``check-current-channel``, ``check-current-top``
+     - each level's sign-off currents and DEF
+   * - ``check-abstract-channel-final``
+     - ``FINAL_CHANNEL_DEF``, ``FINAL_CHANNEL_LEF``
+
+Each variable can be set on the command line, for example to run a check on
+another layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``FINAL_CHANNEL_DEF``
+     - ``build/iqe_channel/eco/eco.def``
+   * - ``FINAL_CHANNEL_NETLIST``
+     - ``build/iqe_channel/eco/iqe_channel.v``
+   * - ``FINAL_CHANNEL_CHAINS``
+     - ``build/iqe_channel/global/chains.txt``
+   * - ``FINAL_CHANNEL_LEF``
+     - ``build/iqe_channel/views/iqe_channel.lef``
+   * - ``FINAL_TOP_DEF``
+     - ``build/sorgue_iqe/eco/eco.def``
+   * - ``FINAL_TOP_NETLIST``
+     - ``build/sorgue_iqe/eco/sorgue_iqe.v``
+   * - ``FINAL_TOP_CHAINS``
+     - ``build/sorgue_iqe/global/chains.txt``
 
 Results on the current design
 -----------------------------
