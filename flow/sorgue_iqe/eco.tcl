@@ -246,6 +246,31 @@ foreach bterm [$block_db getBTerms] {
   incr index
 }
 
+# Take back hold cells on setup-critical paths, then repair hold on the extracted wires
+# Hold repair at global routing pads to no margin, on estimates that read hold worse than extraction does, so the
+# margin is given here. The nets held against repair are freed for it, as at global routing.
+source flow/lib/eco_timing.tcl
+set hold_target 0.08
+set setup_guard 0.30
+set held_nets [lmap net [$block_db getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+lassign [recover_hold_cells $setup_guard $hold_target] recovered merged
+set repaired [repair_hold_extracted $hold_target $setup_guard]
+foreach net $held_nets {
+  if {![catch {$net getName}]} {
+    $net setDoNotTouch 1
+  }
+}
+foreach name [concat $recovered $repaired] {
+  set inst [$block_db findInst $name]
+  if {$inst ne "NULL"} {
+    lappend changed $inst
+  }
+}
+set merged_nets [lmap name $merged {expr {[set net [$block_db findNet $name]] ne "NULL" ? $net : [continue]}}]
+
 # Legalize the changed cells alone
 # Every other cell is locked, so that no routed cell moves under its wires.
 set changed [lsort -unique $changed]
@@ -261,8 +286,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Take the wires off every net of a changed cell and route them again
-set touched {}
+# Take the wires off every net of a changed cell and every net that lost a hold cell, and route them again
+set touched $merged_nets
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

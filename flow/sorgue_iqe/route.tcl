@@ -15,9 +15,12 @@ set diode_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Setup repair keeps 0.3 ns in hand, and hold repair may not eat into it, because paths read up to 0.45 ns slower
-# once extracted than on the global routes.
+# once extracted than on the global routes. Hold repair pads only the ends that miss: on the global routes hold
+# reads worse than once extracted, and padding to a margin there put some 500 delay cells into the crowded band
+# above the bottom partitions and two onto the worst setup path. The ECO gives hold its margin on the extracted
+# layout.
 set setup_margin 0.30
-set hold_margin 0.10
+set hold_margin 0.0
 
 # Put a diode on a net at a point, for a while lifting the net's hold against changes
 proc add_diode {net x y} {
