@@ -9,6 +9,7 @@ file mkdir $reports
 # Flat timing across both levels loses a few ps of hold inside the partition, and the top level must still find at
 # least 0.03 ns beyond the 0.05 ns hold uncertainty there, so hold aims at 0.08 ns in every scene. Hold cells are
 # taken back from paths with less than 0.30 ns of setup slack, and hold repair keeps that much where it can.
+set setup_target 0.25
 set hold_target 0.08
 set setup_guard 0.30
 
@@ -155,7 +156,8 @@ dict for {pin_name limit} $crowded {
   puts "eco: $pin_name shares [llength $loads] loads among buffers of $limit"
 }
 
-# Take back hold cells on setup-critical paths, then repair hold on the extracted wires
+# Repair setup on the extracted wires, take back hold cells on setup-critical paths, then repair hold
+lappend changed {*}[repair_setup_extracted $setup_target]
 lassign [recover_hold_cells $setup_guard $hold_target] recovered merged
 lappend changed {*}$recovered
 lappend touched {*}$merged
@@ -198,6 +200,8 @@ global_route -end_incremental
 puts "eco: [llength $changed] cells changed, [llength $touched] nets routed again"
 lassign [split $signal_layers -] lowest highest
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
+source flow/lib/reroute.tcl
+route_markers_again $reports/drc.rpt
 
 # Repair the antennas of the new wires, and route again, at most three rounds
 for {set round 1} {$round <= 3} {incr round} {
@@ -207,6 +211,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_antennas $diode_cell -ratio_margin $antenna_margin
   detailed_route -output_drc $reports/drc_$round.rpt -bottom_routing_layer $lowest -top_routing_layer $highest \
     -verbose 1
+  route_markers_again $reports/drc_$round.rpt
 }
 
 # Fill and check

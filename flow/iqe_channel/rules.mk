@@ -51,7 +51,8 @@ $(foreach corner,slow fast typ,$(CHANNEL_BUILD)/report/iqe_channel_$(corner).spe
 $(CHANNEL_BUILD)/eco/inputs.md5: $(CHANNEL_BUILD)/report/summary.txt FORCE
 	$(call stamp,$@,$(CHANNEL_BUILD)/route/route.odb $(CHANNEL_BUILD)/report/iqe_channel_slow.spef \
 	  $(CHANNEL_BUILD)/report/iqe_channel_fast.spef $(iqe_channel_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/eco_timing.tcl \
-	  flow/iqe_channel/setup.tcl flow/iqe_channel/scan.tcl flow/iqe_channel/route.tcl flow/iqe_channel/eco.tcl)
+	  $(FLOW_LIB)/reroute.tcl flow/iqe_channel/setup.tcl flow/iqe_channel/scan.tcl flow/iqe_channel/route.tcl \
+	  flow/iqe_channel/eco.tcl)
 
 $(CHANNEL_BUILD)/eco/eco.odb: $(CHANNEL_BUILD)/eco/inputs.md5
 	$(call run_pnr,flow/iqe_channel/eco.tcl,$(CHANNEL_BUILD)/eco/eco.log,$(iqe_channel_ENV))

@@ -116,3 +116,27 @@ proc repair_hold_extracted {hold_target setup_guard} {
     $hold_target $setup_guard [llength $changed]]
   return $changed
 }
+
+# Repair setup on the current parasitics to a target
+# The procedure returns the names of the new cells and of those that the repair resized or moved.
+proc repair_setup_extracted {setup_target} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  repair_timing -setup -setup_margin $setup_target
+
+  # Name the new, resized and moved cells
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend changed $name
+    }
+  }
+  puts [format "eco: setup repaired to %.3f ns, %d cells new, resized or moved" $setup_target [llength $changed]]
+  return $changed
+}

@@ -246,18 +246,21 @@ foreach bterm [$block_db getBTerms] {
   incr index
 }
 
-# Take back hold cells on setup-critical paths, then repair hold on the extracted wires
-# Hold repair at global routing pads to no margin, on estimates that read hold worse than extraction does, so the
-# margin is given here. The nets held against repair are freed for it, as at global routing.
+# Repair setup on the extracted wires, take back hold cells on setup-critical paths, then repair hold
+# The setup target is the project's own 0.15 ns margin and some room for the wires that the edits add. Hold repair at
+# global routing pads to no margin, on estimates that read hold worse than extraction does, so the margin is given
+# here. The nets held against repair stay held for setup and are freed for hold, as at global routing.
 source flow/lib/eco_timing.tcl
+set setup_target 0.25
 set hold_target 0.08
 set setup_guard 0.30
+set repaired [repair_setup_extracted $setup_target]
 set held_nets [lmap net [$block_db getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
 lassign [recover_hold_cells $setup_guard $hold_target] recovered merged
-set repaired [repair_hold_extracted $hold_target $setup_guard]
+lappend repaired {*}[repair_hold_extracted $hold_target $setup_guard]
 foreach net $held_nets {
   if {![catch {$net getName}]} {
     $net setDoNotTouch 1
@@ -306,6 +309,8 @@ global_route -end_incremental
 puts "eco: [llength $changed] cells changed, [llength $touched] nets routed again"
 lassign [split $signal_layers -] lowest highest
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
+source flow/lib/reroute.tcl
+route_markers_again $reports/drc.rpt
 
 # Repair the antennas of the new wires, and route again, at most three rounds
 set held_nets [lmap net [$block_db getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
@@ -322,6 +327,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   detailed_route -output_drc $reports/drc_$round.rpt -bottom_routing_layer $lowest -top_routing_layer $highest \
     -verbose 1
+  route_markers_again $reports/drc_$round.rpt
 }
 
 # Fill and check

@@ -113,9 +113,12 @@ estimate_parasitics -global_routing
 report_scenes $reports/repaired
 puts "route: [llength [get_cells -quiet hold*]] hold cells"
 
+source flow/lib/reroute.tcl
+
 # Route in detail
 lassign [split $signal_layers -] lowest highest
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
+route_markers_again $reports/drc.rpt
 
 # Repair the antennas that detailed routing made, and route again, at most three rounds
 for {set round 1} {$round <= 3} {incr round} {
@@ -131,6 +134,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   detailed_route -output_drc $reports/drc_$round.rpt -bottom_routing_layer $lowest -top_routing_layer $highest \
     -verbose 1
+  route_markers_again $reports/drc_$round.rpt
 }
 
 # Fill the rows

@@ -87,7 +87,8 @@ $(TOP_BUILD)/cts/cts.odb: $(TOP_BUILD)/cts/inputs.md5
 
 # Partition diodes, global and detailed routing, fill
 $(TOP_BUILD)/route/inputs.md5: $(TOP_BUILD)/cts/cts.odb FORCE
-	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl flow/sorgue_iqe/setup.tcl flow/sorgue_iqe/route.tcl)
+	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/reroute.tcl flow/sorgue_iqe/setup.tcl \
+	  flow/sorgue_iqe/route.tcl)
 
 $(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/inputs.md5
 	$(call run_pnr,flow/sorgue_iqe/route.tcl,$(TOP_BUILD)/route/route.log,$(TOP_ENV))
@@ -107,7 +108,7 @@ $(TOP_BUILD)/report/summary.txt: $(TOP_BUILD)/report/inputs.md5
 $(TOP_BUILD)/eco/inputs.md5: $(TOP_BUILD)/report/summary.txt FORCE
 	$(call stamp,$@,$(TOP_BUILD)/route/route.odb $(TOP_BUILD)/report/sorgue_iqe_slow.spef \
 	  $(TOP_BUILD)/report/sorgue_iqe_fast.spef $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl flow/sorgue_iqe/setup.tcl \
-	  flow/sorgue_iqe/scan.tcl flow/sorgue_iqe/eco.tcl)
+	  flow/sorgue_iqe/scan.tcl $(FLOW_LIB)/eco_timing.tcl $(FLOW_LIB)/reroute.tcl flow/sorgue_iqe/eco.tcl)
 
 $(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/eco/inputs.md5
 	$(call run_pnr,flow/sorgue_iqe/eco.tcl,$(TOP_BUILD)/eco/eco.log,$(TOP_ENV))
