@@ -9,6 +9,10 @@ create_clock -name sample_clk -period 40.0 [get_ports sample_clk]
 set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.65 [get_clocks sample_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk sample_clk}]
+# The top level's two trees bring core_clk to a partition's pin up to 0.42 ns
+# after sample_clk at the slow corner, which the hold of paths from
+# sample_clk to core_clk must cover inside the partition.
+set_clock_uncertainty -hold 0.50 -from [get_clocks sample_clk] -to [get_clocks core_clk]
 
 # Hold scan shift and test mode on, so that every flop loads its scan input,
 # the clock gates are open and the resets come from the pins
