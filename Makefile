@@ -1,6 +1,7 @@
 # Sorgue-IQE build
 
 SHELL := /bin/bash
+.DELETE_ON_ERROR:
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
@@ -46,3 +47,47 @@ ci-early-channel: $(CHANNEL_BUILD)/global/global.def
 # The top level's placed DEF, since its chains, which some exceptions time, are stitched at placement
 ci-early-top: $(TOP_BUILD)/place/place.odb
 	signoff run signoff/sorgue_iqe.toml --early $(TOP_BUILD)/place/place.def --out build/ci/early_top -j 4
+
+# Sign-off from a clean checkout
+# Each level is rebuilt to its final database, ECO included, then each level's sign-off runs and records its
+# figures, and then every own check runs on the final layout. Each step runs even when an earlier one failed, and
+# prints one line with its time; the last line counts them, and any failed step fails the whole run.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_LOG := build/signoff_steps
+SIGNOFF_STEPS := layout-channel layout-top signoff-channel signoff-top flat-timing-top check-reset-x \
+  check-scan-channel-final check-scan-top-final check-scan-flat-final check-current-channel check-current-top \
+  check-tm2-top-final check-floorplan-channel-final check-floorplan-top-final check-abstract-channel-final
+
+.PHONY: signoff handoff layout-channel layout-top signoff-channel signoff-top
+signoff:
+	@mkdir -p $(SIGNOFF_LOG); passed=0; failed=0; : > $(SIGNOFF_LOG)/steps.txt; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOG)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=passed; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAILED; \
+	  fi; \
+	  line="signoff: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	  echo "$$line"; echo "$$line" >> $(SIGNOFF_LOG)/steps.txt; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_LOG)/steps.txt; \
+	[ $$failed -eq 0 ]
+
+# Both levels to their final databases: the channel with its stream and views, the top level with its stream
+layout-channel:
+	$(MAKE) --no-print-directory eco-channel gds-channel views-channel picture-channel
+
+layout-top:
+	$(MAKE) --no-print-directory eco-top gds-top views-top picture-top
+
+# Each level's sign-off, with its figures written to runs/signoff.csv
+signoff-channel:
+	signoff run signoff/iqe_channel.toml $(SIGNOFF_FLAGS) --out build/signoff/iqe_channel -j $(SIGNOFF_JOBS)
+
+signoff-top:
+	signoff run signoff/sorgue_iqe.toml $(SIGNOFF_FLAGS) --out build/signoff/sorgue_iqe -j $(SIGNOFF_JOBS)
+
+# Hand-off views of both levels, the files that the sign-off ran on
+handoff: handoff-channel handoff-top

@@ -35,27 +35,47 @@ foreach partition $partitions {
 puts "flat: [llength $partitions] partitions linked as netlists"
 report_parasitic_annotation > $folder/annotation_$corner.txt
 
+# Give the worst slack of a report, or an error if it has none
+proc report_slack {file} {
+  set channel [open $file]
+  set slacks [lmap {match value} [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack} [read $channel]] {set value}]
+  close $channel
+  if {![llength $slacks]} {
+    error "flat: no path in $file"
+  }
+  tcl::mathfunc::min {*}$slacks
+}
+
 # Report each mode
-# Any negative slack fails the run. The project's own margins for extraction
-# error, 0.15 ns of setup at the slow corner and 0.03 ns of hold beyond the
-# uncertainty at the fast one, are reported against each scene.
+# Flat timing judges the paths between registers and memories, across and inside both levels. A path from or to a
+# port counts from the mean clock arrival of the registers, and that mean here takes in every register of the
+# partitions, so the port budgets differ from those that each level's sign-off and the flow time. Port paths are
+# reported apart and judged there. Any negative slack between registers fails the run. The project's own margins for
+# extraction error, 0.15 ns of setup at the slow corner and 0.03 ns of hold beyond the uncertainty at the fast one,
+# are reported against each scene.
 set setup_goal 0.15
 set hold_goal 0.03
 set failed {}
 set summary [open $folder/summary_$corner.txt w]
 foreach mode {func shift} {
   set scene ${corner}_$mode
-  report_checks -scene $scene -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 \
-    > $folder/setup_$scene.txt
-  report_checks -scene $scene -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 \
-    > $folder/hold_$scene.txt
-  set line [format "%-12s setup wns %8.3f tns %10.3f  hold wns %8.3f tns %10.3f" $scene \
-    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
-    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  set starts [all_registers -clock_pins]
+  set ends [all_registers -data_pins]
+  report_checks -scene $scene -path_delay max -from $starts -to $ends -group_path_count 10 \
+    -format full_clock_expanded -digits 3 > $folder/setup_$scene.txt
+  report_checks -scene $scene -path_delay min -from $starts -to $ends -group_path_count 10 \
+    -format full_clock_expanded -digits 3 > $folder/hold_$scene.txt
+  report_checks -scene $scene -path_delay max -group_path_count 10 -format end -digits 3 > $folder/ports_setup_$scene.txt
+  report_checks -scene $scene -path_delay min -group_path_count 10 -format end -digits 3 > $folder/ports_hold_$scene.txt
+  set setup [report_slack $folder/setup_$scene.txt]
+  set hold [report_slack $folder/hold_$scene.txt]
+  set line [format "%-12s registers: setup wns %8.3f  hold wns %8.3f" $scene $setup $hold]
   puts $summary $line
   puts "flat: $line"
-  set setup [worst_slack -max -scene $scene]
-  set hold [worst_slack -min -scene $scene]
+  set line [format "%-12s all paths with ports: setup wns %8.3f  hold wns %8.3f" $scene \
+    [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  puts $summary $line
+  puts "flat: $line"
   if {$setup < 0 || $hold < 0} {
     lappend failed $scene
   }
