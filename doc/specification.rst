@@ -524,6 +524,60 @@ keeps TopMetal2 for power, fed from five taps a rail on the outer edges.
 The sizes and margins of both levels are derived in the Sorgue-IQE top-level
 floorplan and in the Channel partition layout guide.
 
+Spare cells
+-----------
+
+Each level holds four groups of spare cells for a metal-only change after
+release. They are placed right after timing-driven global placement, fixed in
+place, and are no part of the function: the cell counts of the specification
+and the runs leave them out, and the flow's reports count them apart
+(``place: 60 spare cells``). You find them by name, ``spare_<group>_<cell>_<n>``,
+for example ``spare_upper_left_sdfrbpq_1_0``.
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - cells
+     - count
+     - connection
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``
+     - 2 each
+     - inputs tied low, outputs open
+   * - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_buf_4``
+     - 1 each
+     - inputs tied low, outputs open
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - clock on ``core_clk``'s tree, data, scan data and scan enable low, reset
+       high, outputs open, in no scan chain
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3 and 1
+     - the group's own ties, at most 8 loads each
+
+The gates and ties are held against repair. The flops stay free, because the
+clock tree builder gives them a leaf and stops on a held register. Each group
+stands on two rows, 32.6 um wide, at the place below (lower-left corner of the
+group, um, in the level's own coordinates).
+
+.. list-table:: Groups
+   :header-rows: 1
+
+   * - level
+     - lower_left
+     - lower_right
+     - upper_left
+     - upper_right
+   * - ``iqe_channel``, centres of the core's quadrants
+     - 275.52, 215.46
+     - 849.60, 215.46
+     - 275.52, 650.16
+     - 849.60, 650.16
+   * - ``sorgue_iqe``, the top level's own region
+     - 1340.16, 1156.68
+     - 1687.68, 1156.68
+     - 1308.00, 1568.70
+     - 1674.24, 1530.90
+
 RTL freeze
 ----------
 

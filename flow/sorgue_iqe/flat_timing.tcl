@@ -90,6 +90,19 @@ foreach mode {func shift} {
   puts "flat: $line"
 }
 
+# Report slew, capacitance and fanout against their limits, across both levels
+# Any violation fails the run, as negative slack does.
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $folder/limits_$corner.txt
+set channel [open $folder/limits_$corner.txt]
+set violations [regexp -all -line {\(VIOLATED\)} [read $channel]]
+close $channel
+set line [format "%-12s %d slew, capacitance or fanout violations in both modes" $corner $violations]
+puts $summary $line
+puts "flat: $line"
+if {$violations} {
+  lappend failed "$corner limits"
+}
+
 # Find the slowest edge at a register clock pin, in both levels
 set_mode func
 set worst 0.0
