@@ -123,6 +123,28 @@ estimates, later top-level runs on the partition's own views.
      - 0 (DRC), LVS clean
      - 386,210
      - 62.5%
+   * - top-11-timing-correlation
+     - 2026-12-25
+     - 9ed66fc
+     - flow against sign-off timing on the layout of top-10
+     - +0.013 (flow), +0.312 (sign-off)
+     - 0
+     - not compared
+     - not routed again
+     - not routed again
+     - 386,210
+     - 62.5%
+   * - top-12-closure
+     - 2026-12-25
+     - 3b7815b
+     - both levels routed, ECO and flat timing, working tree
+     - +0.307 (flat +0.364)
+     - 0
+     - +0.098 (flat +0.085)
+     - 3,845
+     - 0 (router)
+     - 4,572,777
+     - 63% of the core
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7
