@@ -133,6 +133,28 @@ remove_fillers
 global_route -start_incremental
 set changed {}
 
+# Size up each clock buffer whose output edge at the slow corner is slower than the tree's aim
+# Routing can load a tree buffer past what the tree was built for. Such a branch comes late, as the one that left
+# u_tap_tx.tap_valid 0.56 ns after the mean of the port registers against the sign-off's 0.5 ns, with its lone
+# register on a buffer slowed by a 0.32 ns input edge.
+set tree_slew 0.20
+set sized 0
+foreach inst [$block_db getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match clkbuf_* [$inst getName]] || ![regexp {^sg13g2_buf_(\d+)$} $master -> drive] || $drive >= 16} {
+    continue
+  }
+  set output [get_pins [$inst getName]/X]
+  set slew [get_property $output slew_max]
+  if {$slew eq "" || $slew <= $tree_slew} continue
+  replace_cell [get_cells [$inst getName]] sg13g2_buf_[expr {2 * $drive}]
+  lappend changed $inst
+  incr sized
+  puts [format "eco: %s sized from %s to sg13g2_buf_%d for a %.3f ns edge" [$inst getName] $master [expr {2 * $drive}] \
+    $slew]
+}
+puts "eco: $sized clock buffers sized up"
+
 # Run a command on a net held against repair, lifting the hold for that command alone
 proc on_held_net {net script} {
   set held [$net isDoNotTouch]
