@@ -140,3 +140,29 @@ proc repair_setup_extracted {setup_target} {
   puts [format "eco: setup repaired to %.3f ns, %d cells new, resized or moved" $setup_target [llength $changed]]
   return $changed
 }
+
+# Repair slew and capacitance of the nets that the timing repairs made or changed
+# Setup repair can hang a weak buffer on a long wire whose load, once routed, passes the buffer's limit. The margin
+# keeps room for the difference between the estimate of a new net and its extraction.
+proc repair_design_extracted {margin} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  repair_design -cap_margin $margin -slew_margin $margin
+
+  # Name the new, resized and moved cells
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend changed $name
+    }
+  }
+  puts [format "eco: slew and capacitance repaired with a margin of %d %%, %d cells new, resized or moved" $margin \
+    [llength $changed]]
+  return $changed
+}

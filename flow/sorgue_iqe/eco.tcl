@@ -283,6 +283,11 @@ foreach net $held_nets {
 }
 lassign [recover_hold_cells $setup_guard $hold_target] recovered merged
 lappend repaired {*}[repair_hold_extracted $hold_target $setup_guard]
+# Repair the limits with test mode and scan enable free, as the sign-off checks them, since under case analysis
+# repair merged the loads of a test net onto one buffer past the fanout limit.
+free_test_ports
+lappend repaired {*}[repair_design_extracted 10]
+read_modes
 foreach net $held_nets {
   if {![catch {$net getName}]} {
     $net setDoNotTouch 1
