@@ -175,67 +175,67 @@ technology LEF's DC limit.
      - value
      - run
    * - power, one channel partition
-     - 20.43 mW
-     - channel-05
+     - 20.52 mW
+     - signoff-01
    * - power, whole block
-     - 100.32 mW
-     - top-10
+     - 101.00 mW
+     - signoff-01
    * - of which the four partitions
-     - 81.72 mW
-     - top-10, each at its channel-05 figure
+     - 82.10 mW
+     - signoff-01, each at the channel's figure of the same run
    * - of which the top level's own cells and memories
-     - 18.61 mW
-     - top-10
+     - 18.90 mW
+     - signoff-01
    * - current per rail, at peak and at 1.25 x peak
-     - 83.6 mA, 104.5 mA
-     - top-10
+     - 84.2 mA, 105.2 mA
+     - signoff-01
    * - current per rail into one partition
-     - 17.0 mA
-     - channel-05
+     - 17.1 mA
+     - signoff-01
    * - VDD tap currents, bottom W/6, W/2, 5W/6, left H/4, 3H/4
-     - 0.37, 0.47, 7.81, 42.58, 32.36 mA
-     - top-10
+     - 0.35, 0.50, 7.86, 42.82, 32.63 mA
+     - signoff-01
    * - VSS tap currents, in the same order
-     - 0.37, 0.48, 7.13, 44.20, 31.43 mA
-     - top-10
+     - 0.35, 0.50, 7.18, 44.46, 31.67 mA
+     - signoff-01
 
 .. list-table:: Drop and current density
    :header-rows: 1
 
    * - figure
      - limit
-     - top level, run top-10
-     - channel, run channel-05
+     - top level, run signoff-01
+     - channel, run signoff-01
      - both levels added
    * - worst static drop at peak, VDD
      - 1.0 %, 0.6 %, 1.6 %
-     - 0.633 % (7.59 mV)
-     - 0.093 % (1.11 mV)
-     - 0.726 %
+     - 0.634 % (7.61 mV)
+     - 0.108 % (1.29 mV)
+     - 0.742 %
    * - worst static drop at peak, VSS
      - 1.0 %, 0.6 %, 1.6 %
-     - 0.725 % (8.70 mV)
-     - 0.088 % (1.06 mV)
-     - 0.813 %
+     - 0.804 % (9.64 mV)
+     - 0.103 % (1.24 mV)
+     - 0.907 %
    * - static drop at 1.25 x peak, VDD
      - 2 %
-     - 0.791 %
-     - 0.116 %
-     - 0.907 %
+     - 0.793 %
+     - 0.135 %
+     - 0.928 %
    * - static drop at 1.25 x peak, VSS
      - 2 %
-     - 0.906 %
-     - 0.110 %
-     - 1.016 %
+     - 1.005 %
+     - 0.129 %
+     - 1.134 %
    * - left for the chip's grid up to the taps, at 1.25 x peak
      -
      -
      -
-     - VDD 1.093 % (13.1 mV), VSS 0.984 % (11.8 mV)
+     - VDD 1.072 % (12.9 mV), VSS 0.866 % (10.4 mV)
    * - current density, Metal1
      - 70 %
-     - 27.1 %
-     - 19.8 %
+     - 33.4 %
+     - 20.4 %
      -
    * - current density, Metal2 and Metal3
      - 70 %
@@ -254,27 +254,27 @@ technology LEF's DC limit.
      -
    * - current density, TopMetal1
      - 70 %
-     - 27.8 %
+     - 27.9 %
      - 0.0 %, fed over its length
      -
    * - current density, TopMetal2
      - 70 %
-     - 23.0 %
+     - 23.2 %
      - none in the partition
      -
    * - current density, Via1 to Via4
      - 70 %
-     - 8.4 %
-     - 3.7 %
+     - 7.4 %
+     - 4.2 %
      -
    * - current density, TopVia1
      - 70 %
-     - 2.4 %
+     - 2.1 %
      - 4.0 %
      -
    * - current density, TopVia2
      - 70 %
-     - 20.1 %
+     - 20.2 %
      - none in the partition
      -
 
@@ -282,7 +282,7 @@ No run was made at 1.25 times peak. Because a static drop grows in
 proportion to the load, those rows are the peak drops times 1.25. The sum of
 both levels adds each level's worst point, which lie in different places, so
 it is on the safe side. The tap currents are summed from the branch currents
-of run top-10 at the edge of each tap pin, and they add up to the rail
+of run signoff-01 at the edge of each tap pin, and they add up to the rail
 current. The channel's run holds its TopMetal1 pins at the supply over their
 whole length, so they carry no current there. The top level's run carries the
 partitions' current through those pins, and its worst TopMetal1 item is the
