@@ -455,6 +455,9 @@ another layout.
 Results on the current design
 -----------------------------
 
+Every result below comes from run signoff-01, which ran each check on the
+final layout of both levels.
+
 .. list-table::
    :header-rows: 1
 
@@ -465,35 +468,39 @@ Results on the current design
      - RTL
      - PASS: 86,673 core edges, 206 acknowledges and 52 tap words, with no X
    * - scan shift, top level
-     - netlist of global placement
+     - netlist after the ECO
      - PASS: 8 chains of 357 and 358
    * - scan shift, channel
-     - netlist of global placement
+     - netlist after the ECO
      - PASS: 16 chains of 111 and 112
    * - scan shift, flat
-     - both netlists
+     - both netlists after the ECO
      - PASS: 72 chains
    * - current density, channel
-     - currents of the channel's whole sign-off run (run channel-05), routed
-       DEF
-     - PASS: 190,428 rows, worst Metal1 at 19.8 % (a 0.25 um cell finger),
-       every via layer at 4.0 % or less. TopMetal1 carries no current,
+     - currents of the channel's whole sign-off run, DEF after the ECO
+     - PASS: 191,948 rows, worst Metal1 at 20.4 % (a 0.26 um cell finger),
+       every via layer at 4.2 % or less. TopMetal1 carries no current,
        because the sign-off feeds the straps over their length.
    * - current density, top level
-     - currents of the top level's whole sign-off run (run top-10), DEF after
-       the ECO
-     - PASS: 333,824 rows, worst TopMetal1 at 27.8 % (a partition's 2.2 um
-       VDD pin beside the left tap at H/4), Metal1 at 27.1 %, TopMetal2 at
-       23.0 %, every via layer at 20.1 % or less
+     - currents of the top level's whole sign-off run, DEF after the ECO
+     - PASS: 332,816 rows, worst Metal1 at 33.4 % (a 0.26 um cell finger),
+       TopMetal1 at 27.9 % (a partition's 2.2 um VDD pin beside the left tap
+       at H/4), TopMetal2 at 23.2 %, every via layer at 20.2 % or less
    * - TopMetal2 spacing
-     - top level's placed DEF on the 4069.44 um outline (run checks-04)
-     - PASS: the closest wide lines are 15.0 um apart
+     - top level's DEF after the ECO
+     - PASS: the closest wide lines are 7.085 um apart over 1,721.6 um, the
+       lower arm's 2.0 um VSS strap at y = 955.585 and the VDD strap below it
    * - top-level floorplan
-     - top level's placed DEF on the frozen 3755.52 x 1947.96 um outline
-     - PASS on all 12 items in ``make ci``. The L is 82.7% full and the
-       region's rows 57.0%. Run checks-05 failed on the taps alone, with the
-       tap list of the 4069.44 um outline, which the floorplan has since
-       rewritten.
+     - top level's DEF after the ECO
+     - PASS on all 12 items. The L is 83.4% full and the region's rows 61.6%.
+   * - channel floorplan and chains
+     - channel's DEF after the ECO
+     - PASS on all 11 items: 55.7% of the core, 16 chains of 111 and 112
+       holding all 1,789 scan flops, with the 8 spare flops apart
+   * - partition abstract
+     - the channel's abstract and its DEF after the ECO
+     - PASS: 69 Metal2 and 140 Metal3 windows, none shared by two nets, and
+       no shape open to another net
 
 Each check was seen to fail on a bad input, as the records
 ``checks-01-reset-x`` to ``checks-05-floorplan-top`` in ``runs/`` show.
