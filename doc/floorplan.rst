@@ -255,9 +255,9 @@ them, three times what lines of that width need where they run side by side
 for over 50 um.
 
 The sign-off's static drop on this grid, with the five taps a rail as the
-only sources, meets the top level's 1.0% share at 0.725% (VSS) at peak in run
-top-10. The figures of both levels are in the Sorgue-IQE power grid, section
-Peak load.
+only sources, meets the top level's 1.0% share at 0.804% (VSS) at peak in run
+signoff-01. The figures of both levels are in the Sorgue-IQE power grid,
+section Peak load.
 
 Supply taps
 -----------
