@@ -118,7 +118,7 @@ Clocks
 ------
 
 The latency is the mean clock arrival at the block's port registers, from
-the clock pin, as the sign-off's clock check reports it (run top-10). The
+the clock pin, as the sign-off's clock check reports it (run signoff-01). The
 port budgets count from that arrival, so your tree must bring the clock to the
 registers that face the block at the same time, or you take the difference
 from the budget.
@@ -134,13 +134,13 @@ from the budget.
    * - ``core_clk``
      - 7.2727 ns (137.5 MHz)
      - 40.0 ns
-     - 2.070, 1.314, 0.883
-     - 129, at most 0.168 ns from the mean
+     - 2.072, 1.352, 0.939
+     - 131, at most 0.183 ns from the mean
    * - ``sample_clk``
      - 32.552 ns (30.72 MHz)
      - 40.0 ns
-     - 1.184, 0.748, 0.502
-     - 132, at most 0.089 ns from the mean
+     - 1.072, 0.680, 0.463
+     - 132, at most 0.195 ns from the mean
 
 The two clocks are asynchronous in the functional mode. In scan shift the
 tester drives both from one 25 MHz source. The corners are slow (1.08 V,
@@ -314,8 +314,13 @@ them:
   of each tap, are in the Sorgue-IQE power grid, section Peak load.
 * the current density of your grid and of its links to the taps.
 * the rule decks on the merged layout, in particular the spacing of wide
-  TopMetal2 lines along the block's edges, and the kit's stricter antenna
-  deck, which has not been run on the block.
+  TopMetal2 lines along the block's edges. The kit's antenna deck, made
+  stricter so that diodes do not count for a driver that only a higher metal
+  joins, found no violation of rules Ant.a to Ant.i on any metal or via layer
+  of the block's GDS of run signoff-01 (md5
+  9b343ffe9c30aaa0ffa8814ddf5fb3d6). That deck is not part of the block's
+  sign-off or of the repository, so run it again on your merged layout.
 * LVS of the chip with the block's stream and netlists.
 * scan shift through your tester paths. Hold in shift across both levels,
-  timed flat, meets by 0.005 ns at the fast corner (run top-08).
+  timed flat between registers, meets by 0.085 ns at the fast corner, as
+  does the functional mode (run signoff-01).
