@@ -136,15 +136,37 @@ estimates, later top-level runs on the partition's own views.
      - 62.5%
    * - top-12-closure
      - 2026-12-25
-     - 3b7815b
+     - 13ca6ce
      - both levels routed, ECO and flat timing, working tree
-     - +0.307 (flat +0.364)
+     - +0.364 (flat +0.364)
      - 0
-     - +0.098 (flat +0.085)
+     - +0.116 (flat +0.085)
      - 3,845
      - 0 (router)
      - 4,572,777
      - 63% of the core
+   * - signoff-01-clean-checkout
+     - 2026-12-25
+     - 13ca6ce
+     - make signoff from a clean checkout: SIGNOFF PASS at both levels, own checks pass
+     - +0.522 (top), +0.996 (channel)
+     - 0
+     - +0.112 (top), +0.105 (channel)
+     - 3,845
+     - 0 (DRC), LVS clean
+     - 389,907
+     - 61.6% of the region's rows
+   * - release-1.0
+     - 2026-12-25
+     - 13ca6ce
+     - signoff run --release at both levels on the databases of signoff-01: SIGNOFF PASS
+     - +0.522 (top), +0.996 (channel)
+     - 0
+     - +0.112 (top), +0.105 (channel)
+     - 3,845
+     - 0 (DRC), LVS clean
+     - 389,907
+     - 61.6% of the region's rows
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7

@@ -2,7 +2,7 @@ top-12: closure of both levels with margin, partition limits and spares
 ======================================================================
 
 Both levels were rebuilt in the working tree from synthesis to their ECO
-databases (commits 1a325da to 3b7815b, 12 threads), after the changes below.
+databases (commits 1a325da to 13ca6ce, 12 threads), after the changes below.
 Each change answers a failing figure of run top-10 or top-11, or one that the
 rebuild itself showed. The flat figures are those of the project's flat timing
 script (``make flat-timing-top``), the level figures those of each level's ECO
@@ -67,6 +67,28 @@ global routes first, cleared 578 markers in two rounds. The route stage and
 both ECO stages now do so, up to three rounds. The final top level routed with
 0 markers in its first pass.
 
+Port skew and the last limits
+-----------------------------
+
+A whole top-level sign-off of the build at commit de9ce9b failed one item of
+its clock check::
+
+    fail port_skew/func/slow_1p08V_125C/core_clk: 0.54292 ns (at most 0.5),
+      u_tap_tx.tap_valid$_DFF_PP0_/CLK at 2.62, mean 2.077; 1 of 131 port registers over
+
+``tap_valid`` hangs alone on a leaf buffer behind ``clkbuf_8_41__f_core_clk``,
+whose routed load gave its output a 0.32 ns edge against the tree's 0.20 ns
+aim, so the leaf buffer after it took 0.33 ns. The top level's ECO now sizes
+up every clock buffer whose output edge is slower than that aim (three, one of
+them this one), which brings ``tap_valid`` to 0.136 ns after the mean of the
+port registers by the flow's reading.
+
+Flat timing then found one capacitance violation, a buffer that the ECO's setup
+repair had put on the scan output path driving 0.306 pF against 0.300 pF. The
+ECO now repairs slew and capacitance after its timing repairs, with a 10 %
+margin and with test mode and scan enable free of their case analysis, since
+under it the repair had merged a test net's loads onto one buffer (fanout 11).
+
 Shift-mode hold across the partition's clocks
 ---------------------------------------------
 
@@ -86,13 +108,13 @@ Results
 
    * - figure
      - run top-10 (commit 9ed66fc)
-     - this run (commit 3b7815b)
+     - this run (commit 13ca6ce)
    * - top level, extracted setup, slow corner (ns)
      - +0.013
-     - +0.307
+     - +0.364
    * - top level, extracted hold, fast corner (ns)
      - +0.045
-     - +0.098
+     - +0.116
    * - flat setup between registers, slow corner (ns)
      - +0.013
      - +0.364
@@ -107,22 +129,24 @@ Results
      - +0.697, +0.085
    * - hold cells, channel and top level
      - 617, 773
-     - 816, 1,483
+     - 815, 1,488
    * - placed cells, channel and top level, spares included
      - 17,486, 24,207
-     - 17,929, 24,684
+     - 17,929, 24,717
    * - router markers, top level
      - 0
      - 0
 
 The channel's whole sign-off on this build gave SIGNOFF PASS (setup +0.996 ns,
-hold +0.105 ns, 20.5 mW). Flat timing reads paths between registers and
+hold +0.105 ns, 20.5 mW); the top level's was left to the run from a clean
+checkout (run signoff-01). Flat timing reads paths between registers and
 memories; a path from a port counts from the mean clock arrival of every
 register in both levels there, which differs from each level's own mean, so
 port paths are reported apart and judged by each level's sign-off. The worst of
-them, from ``sample_rst_n`` to channel 2's reset synchronizers, reads -0.148 ns
+them, from ``sample_rst_n`` to channel 2's reset synchronizers, reads -0.050 ns
 flat against the top level's 5.0 ns reset bound, while the top level, through
-the partition's view, reads its worst reset path at +0.307 ns. The view gives
+the partition's view, reads its worst reset path at +0.406 ns (core_rst_n to
+channel 2). The view gives
 the reset pin a recovery check against the partition's clock, and the bound
 ignores clock latency, so the view may read the partition's share of that path
 short. This was not resolved.
