@@ -32,6 +32,12 @@ Outline and layers
      - TopMetal2, for the supply alone
 
 The block owns every layer over the L, so your chip routes no wire over it.
+The abstract marks the L as its outline (an ``OVERLAP`` polygon) and blocks
+every layer over it but at the pin windows, and leaves the notch free on
+every layer. Along the notch's edges the block keeps its TopMetal2 back, at
+least 10 um from the vertical edge and 17 um from the horizontal one, so the
+correction filter's grid may run up to the notch's edges without meeting the
+block's wide straps, and no supply tap lies on those edges.
 The top level's signals cross the partitions on TopMetal1 between their
 straps (channel 3's samples over channel 0, channel 1's statistics over
 channel 1), and its TopMetal2 straps reach the left edge and the lower arm's
