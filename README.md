@@ -65,7 +65,7 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks,
 the channel's flow through global placement with its own checks, the
 equivalence check of that netlist against the RTL, the early sign-off of both
 levels, the floorplan and scan checks of both levels, the scan shift simulation
-of the channel and the four-state reset check, in about @CI@ minutes.
+of the channel and the four-state reset check, in about 9 minutes (518 s on a clean clone of the release's design).
 
 `make signoff` rebuilds both levels from a clean checkout through their ECO,
 streams and views, runs each level's sign-off and records its figures in
@@ -105,7 +105,11 @@ Nothing stands in `signoff/pending`. These weaknesses remain:
   The bottom taps also carry little of the current, because the top level's
   TopMetal1 in the bottom band joins only the two lowest TopMetal2 straps,
   and most current enters at the left taps (power grid guide, section Peak
-  load). The drop meets its share with this.
+  load). The drop meets its share with this. A trial that put both rails'
+  bottom taps at the edge, side by side on TopMetal2 stubs with the VSS strap
+  cut around the VDD stub, routed clean with setup +0.250 ns, but filled the
+  top level's region rows to 62.0 %, over the floorplan check's 62 % bound,
+  and was not taken into this release.
 * Flat timing reads the reset path from `sample_rst_n` into channel 2's
   reset synchronizers 0.050 ns over the top level's own 5.0 ns reset bound,
   while the top level through the partition's view reads +0.406 ns; the view
