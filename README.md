@@ -27,8 +27,8 @@ and `signoff/pending` is empty.
 ## Targets and results
 
 Every figure comes from run signoff-01 on commit `13ca6ce`, from the sign-off
-command unless the row names an own check; the run records in `runs/` give the
-report lines.
+command unless the row names an own check or another source; the run records
+in `runs/` give the report lines.
 
 | target | required | measured |
 |---|---|---|
@@ -42,11 +42,11 @@ report lines.
 | TopMetal2 lines over 5 um wide | 5 um apart where side by side over 50 um | at least 7.085 um; own check on the routed top level |
 | scan chains | balanced, at most 400 flops | channel 16 of 111 to 112; top 8 of 357 to 358; shift through every chain passes (own check) |
 | power over the peak window | (measured) | 101.0 mW, of which 20.52 mW per channel |
-| cells, channel | about 18,000 | 13,917 at synthesis (10,707 with M = 2), 17,869 placed (final DEF), 60 spare cells apart |
+| cells, channel | about 18,000 | 13,917 at synthesis (10,707 with M = 2, run channel-01), 17,869 placed (final DEF), 60 spare cells apart |
 | cells, top level's own | about 14,000 | 18,275 at synthesis, 24,657 placed (final DEF), 60 spare cells apart |
 | placed cells, whole | about 86,000 | 96,133 (final DEFs), spare cells apart |
 | outline | L, notch a quarter of the bounding box | 3,755.52 x 1,947.96 um, die_area_um2 7,315,600 (goal at most 7,316,000); channel 1,010,930 (at most 1,011,000) |
-| image rejection after the fit (model) | (not set) | wide occupancy 32.5 to 42.5 dB, one-sided 35.7 to 71.4 dB |
+| image rejection after the fit (model) | (not set) | wide occupancy 32.5 to 42.5 dB, one-sided 35.7 to 71.4 dB (reference model's check, model guide) |
 | mutants | 26 of 30 and 14 of 20 | top 86.7 % and 80 %, channel 90 % and 85 % killed |
 | coverage | 90 % of lines and branches | passed |
 
