@@ -229,7 +229,18 @@ clock domain that it reaches, so the reset pins have no hold relation to
 either clock. Each reset must be held low for at least 131 ns, 4 periods of
 ``sample_clk`` (18 core cycles), with both clocks running. What each reset
 clears is given in the Sorgue-IQE specification, section Clocks, resets and
-modes.
+modes, with the bounds on the release: 5.0 ns from a reset port to every
+synchronizer, and 10.0 ns to every flop in scan shift.
+
+The partition's timing views check the release at its reset pins as recovery
+and removal against its clocks. Their values are the whole path from the pin to
+the partition's synchronizers with the synchronizer's recovery time, read with
+ideal clocks and no uncertainty, as the bound reads it. If you time a partition
+by its view, bound the path from your reset source to its reset pins with
+``set_max_delay -ignore_clock_latency`` and that view then gives you the whole
+path. A view written on the built tree would take the partition's clock latency
+(about 1.0 ns of ``core_clk`` and 0.45 ns of ``sample_clk``) off every such
+check, which reads the path that much short.
 
 Test mode and scan
 ------------------

@@ -99,6 +99,36 @@ reset must be held low for at least **4 periods of** ``sample_clk``
 pulse clears the flops but may release one domain before the other has seen a
 clock edge, and is not supported.
 
+The release of a reset must reach every reset synchronizer of the block within
+**5.0 ns** of its port, and in scan shift every flop within **10.0 ns**, the
+synchronizer's recovery time included. These bounds ignore clock latency and
+carry no clock uncertainty, because the release is asynchronous. 5.0 ns keeps
+the release, with up to 1.2 ns of the core clock tree's latency and the 0.22 ns
+of setup uncertainty, inside one core period (7.27 ns), so every synchronizer of
+the block sees the release within the same cycle, give or take the one cycle
+that a synchronizer itself may add. 10.0 ns is a quarter of the shift period,
+while the tester holds the resets still. The bounds are shared out between the
+levels:
+
+.. list-table:: Reset bounds
+   :header-rows: 1
+
+   * - part
+     - functional mode
+     - scan shift
+   * - top level, from a reset port to a partition's reset pin
+     - 3.0 ns
+     - 3.0 ns
+   * - partition, from its reset pin to its synchronizers, and in shift to
+       every flop
+     - 2.0 ns
+     - 7.0 ns
+   * - whole block
+     - 5.0 ns
+     - 10.0 ns
+
+The top level's own synchronizers take the whole bound from the ports.
+
 No port accepts a transfer while the logic behind it is in reset. Samples with
 ``rx_valid`` high are ignored while the sample side of their channel is in
 reset. A register request whose ``reg_req`` is sampled at an edge while the core

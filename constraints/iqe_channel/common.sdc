@@ -38,12 +38,3 @@ set sample_inputs [get_ports {rx_i[*] rx_q[*] rx_valid}]
 set_input_delay {*}$outside -max 2.0 $sample_inputs
 set_input_delay {*}$outside -min 0.0 $sample_inputs
 
-# Resets
-set resets [get_ports {core_rst_n sample_rst_n}]
-# Both resets are asserted asynchronously and released through the
-# synchronizers, or come straight from the pins in test mode while the
-# tester holds them. Bound their spread to 7.0 ns, far under a reset's
-# length, so that an assertion reaches every flop within a core cycle.
-set_max_delay 7.0 -ignore_clock_latency -from $resets
-# An asynchronous input has no hold relation to either clock.
-set_false_path -hold -from $resets

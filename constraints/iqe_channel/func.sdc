@@ -32,3 +32,13 @@ set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks sample_clk] -to [ge
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sample_clk]
 set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks core_clk]
+
+# Resets
+# Both resets are asserted asynchronously and released through the
+# synchronizers. The channel's part of the block's 5.0 ns reset bound runs
+# from its pins to the synchronizers, 2.0 ns, and the top level's, from its
+# ports to these pins, the other 3.0 ns.
+set resets [get_ports {core_rst_n sample_rst_n}]
+set_max_delay 2.0 -ignore_clock_latency -from $resets
+# An asynchronous input has no hold relation to either clock.
+set_false_path -hold -from $resets

@@ -28,3 +28,14 @@ set_input_delay {*}$outside -max 11.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 11.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Resets
+# In test mode the reset pins reach every flop through the synchronizers'
+# bypass, while the tester holds them still. The channel's part of the
+# block's 10.0 ns bound in shift is 7.0 ns, and the top level's, from its
+# ports to these pins, the other 3.0 ns.
+set resets [get_ports {core_rst_n sample_rst_n}]
+set_max_delay 7.0 -ignore_clock_latency -from $resets
+# The tester changes a reset only between shift sequences, so it has no hold
+# relation to either clock.
+set_false_path -hold -from $resets

@@ -79,11 +79,10 @@ set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks core_clk]
 
 # Resets
 set reset_ports [get_ports {core_rst_n sample_rst_n}]
-# The resets have no clock, because they are asserted asynchronously and released through synchronizers. Bound their
-# spread to the synchronizers and partition pins to 5 ns, far under the 131 ns that a reset lasts.
+# The resets have no clock, because they are asserted asynchronously and released through synchronizers. Their
+# release must reach every synchronizer of the block within 5.0 ns of the port. The partition's view checks the
+# release at its reset pins with the whole path on from there to its synchronizers, so this bound holds the whole
+# path. The top level's own part of it, 3.0 ns from the ports to the partitions' pins, is held by flat timing.
 set_max_delay -ignore_clock_latency -from $reset_ports 5.0
-# The partition's timing view checks only the release of its resets, so the same bound ends at its reset pins
-# for both edges.
-set_max_delay -ignore_clock_latency -from $reset_ports -to [get_pins {u_channel*/core_rst_n u_channel*/sample_rst_n}] 5.0
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from $reset_ports

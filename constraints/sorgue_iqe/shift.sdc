@@ -63,11 +63,10 @@ set_input_delay {*}$outside -min 0.0 $rx_ports
 
 # Resets
 set reset_ports [get_ports {core_rst_n sample_rst_n}]
-# With test mode high the reset pins reach every flop of the top level straight, across the whole die, and the tester
-# holds them still while it shifts. Bound their spread to 10 ns, a quarter of the shift period.
+# With test mode high the reset pins reach every flop of the block straight, across the whole die, and the tester
+# holds them still while it shifts. Bound their spread to 10.0 ns, a quarter of the shift period. The partition's
+# view is a model of the functional mode, so inside the partitions the partition's own constraints and flat timing
+# hold this bound, and flat timing the top level's own part of 3.0 ns to the partitions' pins.
 set_max_delay -ignore_clock_latency -from $reset_ports 10.0
-# The partition's timing view checks only the release of its resets, so the same bound ends at its reset pins
-# for both edges.
-set_max_delay -ignore_clock_latency -from $reset_ports -to [get_pins {u_channel*/core_rst_n u_channel*/sample_rst_n}] 10.0
 # The tester changes a reset only between shift sequences, so it has no hold relation to either clock.
 set_false_path -hold -from $reset_ports

@@ -22,6 +22,11 @@ proc read_modes {} {
     }
   }
   set_mode func
+
+  # Add the block's own flow constraints, where it has any
+  if {[info procs block_constraints] ne ""} {
+    block_constraints
+  }
 }
 
 # Open a stage: the design from a netlist or an earlier database, the slow
@@ -42,11 +47,14 @@ proc open_stage {design} {
     link_design $::top
   }
 
-  read_modes
+  foreach mode {func shift} {
+    set_mode $mode
+  }
   define_scene slow_func -mode func -liberty $::env(FLOW_LIBS_SLOW)
   define_scene fast_func -mode func -liberty $::env(FLOW_LIBS_FAST)
   define_scene slow_shift -mode shift -liberty $::env(FLOW_LIBS_SLOW)
   define_scene fast_shift -mode shift -liberty $::env(FLOW_LIBS_FAST)
+  read_modes
 
   source $::rc_file
   set_dont_use $::dont_use

@@ -24,3 +24,30 @@ set scan_twins {
 # kit's other rule sets.
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
+
+# Reset bound
+# The partition's view checks the release at each reset pin with the partition's own path behind it, so the block's
+# bound alone would leave the top level whatever the partition does not use. The flow asks instead for the top
+# level's own part of the bound at each pin, 3.0 ns, by adding to it the check that the pin has at that moment, which
+# it reads against the block's bound first. Sign-off and flat timing read the bound as the constraints write it.
+set reset_top_part 3.0
+set reset_bound {func 5.0 shift 10.0}
+proc block_constraints {} {
+  set ports [get_ports {core_rst_n sample_rst_n}]
+  foreach mode {func shift} {
+    set_mode $mode
+    set bound [dict get $::reset_bound $mode]
+    foreach pin [get_pins {u_channel*/core_rst_n u_channel*/sample_rst_n}] {
+      set_max_delay -ignore_clock_latency -from $ports -to $pin $bound
+      set ends [find_timing_paths -scene slow_$mode -from $ports -rise_to $pin -path_delay max]
+      if {![llength $ends]} {
+        error "setup: no reset path to [get_full_name $pin] in $mode"
+      }
+      set end [lindex $ends 0]
+      set arrival [get_property [lindex [get_property $end points] end] arrival]
+      set check [expr {$bound - $arrival - [get_property $end slack]}]
+      set_max_delay -ignore_clock_latency -from $ports -to $pin [expr {$::reset_top_part + $check}]
+    }
+  }
+  set_mode func
+}
