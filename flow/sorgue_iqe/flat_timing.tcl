@@ -90,6 +90,137 @@ foreach mode {func shift} {
   puts "flat: $line"
 }
 
+# Check the reset paths, and compare them with the reading through the partition's views
+# A reset's release must reach every synchronizer within 5.0 ns of its port in the functional mode and every flop
+# within 10.0 ns in shift. Of that, the top level's own part is 3.0 ns to a partition's reset pin, counted here at the
+# partition's first cell, and the partition's 2.0 ns and 7.0 ns from there, with the check's recovery time. In the
+# functional mode each check that the top level reads through a view (a partition's reset pin) or of its own is
+# read flat too, the partition's by the worst check behind its pin, and the ten worst must agree within 20 ps.
+set reset_bound {func 5.0 shift 10.0}
+set top_part 3.0
+set channel_part {func 2.0 shift 7.0}
+set agreement 0.020
+set hier {}
+set channel [open $::env(FLAT_RESETS_HIER)]
+foreach line [split [read $channel] "\n"] {
+  if {[llength $line] == 3} {
+    dict set hier [lindex $line 0]/[lindex $line 1] [lindex $line 2]
+  }
+}
+close $channel
+if {![dict size $hier]} {
+  error "flat: no reset checks in $::env(FLAT_RESETS_HIER)"
+}
+set table [open $folder/resets_$corner.txt w]
+puts $table [format "%-6s %-13s %-52s %8s %8s %8s %8s %8s" mode port check flat views diff top channel]
+set reset_rows {}
+foreach mode {func shift} {
+  set scene ${corner}_$mode
+  set bound [dict get $reset_bound $mode]
+  foreach port {core_rst_n sample_rst_n} {
+
+    # Read each partition's reset pins, by the worst path through each
+    foreach partition $partitions {
+      foreach pin {core_rst_n sample_rst_n} {
+        set ends [find_timing_paths -scene $scene -from [get_ports $port] -through [get_pins $partition/$pin] \
+          -path_delay max]
+        if {![llength $ends]} continue
+        set end [lindex $ends 0]
+        set slack [get_property $end slack]
+        set entry ""
+        foreach point [get_property $end points] {
+          if {[string match $partition/* [get_full_name [get_property $point pin]]]} {
+            set entry [get_property $point arrival]
+            break
+          }
+        }
+        if {$entry eq ""} {
+          error "flat: the path from $port through $partition/$pin never enters $partition"
+        }
+        set inside [expr {$bound - $slack - $entry}]
+        lappend reset_rows [list $mode $port $partition/$pin $slack $entry $inside]
+      }
+    }
+
+    # Read the top level's own reset checks
+    if {$mode ne "func"} continue
+    set ends [find_timing_paths -scene $scene -from [get_ports $port] -path_delay max -group_path_count 1000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach end $ends {
+      set pin [get_property $end endpoint]
+      set name [get_full_name $pin]
+      if {[string match u_channel* $name]} continue
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_antennanp"} continue
+      lappend reset_rows [list $mode $port $name [get_property $end slack] "" ""]
+    }
+  }
+
+  # Find the worst reset path of the mode
+  set worst [find_timing_paths -scene $scene -from [get_ports {core_rst_n sample_rst_n}] -path_delay max]
+  if {![llength $worst]} {
+    error "flat: no reset path in $scene"
+  }
+  set worst_slack [get_property [lindex $worst 0] slack]
+  set line [format "%-12s reset paths: worst slack %.3f ns against %.1f ns at %s" $scene $worst_slack $bound \
+    [get_full_name [get_property [lindex $worst 0] endpoint]]]
+  puts $summary $line
+  puts "flat: $line"
+  if {$worst_slack < 0} {
+    lappend failed "$scene resets"
+  }
+}
+
+# Judge the parts and the agreement
+# Give a figure in ns, or a dash where there is none
+proc figure {value} {
+  if {$value eq ""} {
+    return -
+  }
+  format %.3f $value
+}
+
+set compared 0
+set disagreed 0
+set missed {}
+foreach row [lsort -real -index 3 $reset_rows] {
+  lassign $row mode port check slack entry inside
+  set views ""
+  set difference ""
+  if {$mode eq "func"} {
+    if {![dict exists $hier $port/$check]} {
+      error "flat: $port to $check is not in the reading through the views"
+    }
+    set views [dict get $hier $port/$check]
+    set difference [expr {$slack - $views}]
+    if {$compared < 10 && abs($difference) > $agreement} {
+      lappend missed "$port to $check differs by [format %.3f $difference] ns"
+      incr disagreed
+    }
+    incr compared
+  }
+  if {$mode eq "func" && $entry ne "" && $entry > $top_part} {
+    lappend missed "$port reaches $check at [format %.3f $entry] ns, over the top level's $top_part ns"
+  }
+  if {$inside ne "" && $inside > [dict get $channel_part $mode]} {
+    lappend missed "$check takes [format %.3f $inside] ns inside the partition in $mode"
+  }
+  puts $table [format "%-6s %-13s %-52s %8.3f %8s %8s %8s %8s" $mode $port $check $slack [figure $views] \
+    [figure $difference] [figure $entry] [figure $inside]]
+}
+close $table
+set line [format "%-12s reset paths: %d read through the views, %d of the ten worst over %.0f ps apart, %d parts over\
+  top %.1f ns or partition %.1f and %.1f ns" $corner $compared $disagreed [expr {1000 * $agreement}] \
+  [expr {[llength $missed] - $disagreed}] $top_part [dict get $channel_part func] [dict get $channel_part shift]]
+puts $summary $line
+puts "flat: $line"
+foreach miss $missed {
+  puts $summary "$corner reset miss: $miss"
+  puts "flat: reset miss: $miss"
+}
+if {[llength $missed]} {
+  lappend failed "$corner reset parts or agreement"
+}
+
 # Report slew, capacitance and fanout against their limits, across both levels
 # Any violation fails the run, as negative slack does.
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $folder/limits_$corner.txt
@@ -119,6 +250,6 @@ puts $summary $line
 puts "flat: $line"
 close $summary
 if {[llength $failed]} {
-  error "flat: negative slack in [join $failed {, }]"
+  error "flat: misses in [join $failed {, }]"
 }
 puts "flat: no negative slack at the $corner corner"

@@ -123,9 +123,19 @@ TOP_FLAT_LIBS_SLOW := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_1
 TOP_FLAT_LIBS_FAST := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(TOP_REFS)/sg13g2_sram/lib/$(TOP_MEMORY)_fast_1p32V_m55C.lib $(filter-out $(firstword $(iqe_channel_LIBS_FAST)),$(iqe_channel_LIBS_FAST))
 
+# The top level's reading of the reset paths through the partition's views, which flat timing compares with its own
+.PRECIOUS: $(TOP_FLAT)/resets_hier_%.txt
+$(TOP_FLAT)/resets_hier_%.txt: $(TOP_BUILD)/eco/eco.odb $(TOP_PARTITION_SLOW) $(TOP_PARTITION_FAST) \
+  flow/sorgue_iqe/reset_views.tcl $(sorgue_iqe_SDC)
+	$(call run_pnr,flow/sorgue_iqe/reset_views.tcl,$(TOP_FLAT)/resets_hier_$*.log,FLAT_CORNER=$* FLAT_OUT=$(TOP_FLAT) \
+	  FLAT_HIER_LIBS="$(sorgue_iqe_LIBS_$(shell echo $* | tr a-z A-Z))" FLAT_TOP_NETLIST=$(TOP_BUILD)/eco/sorgue_iqe.v \
+	  FLAT_TOP_SPEF=$(TOP_BUILD)/eco/sorgue_iqe_$*.spef FLAT_SDC_FUNC=$(sorgue_iqe_SDC_FUNC))
+	@grep "^resets:" $(TOP_FLAT)/resets_hier_$*.log | tail -3
+
 $(TOP_FLAT)/summary_%.txt: $(TOP_BUILD)/eco/eco.odb $(CHANNEL_BUILD)/eco/iqe_channel_%.spef flow/sorgue_iqe/flat_timing.tcl \
-  $(sorgue_iqe_SDC)
+  $(sorgue_iqe_SDC) $(TOP_FLAT)/resets_hier_%.txt
 	$(call run_pnr,flow/sorgue_iqe/flat_timing.tcl,$(TOP_FLAT)/flat_$*.log,FLAT_CORNER=$* FLAT_OUT=$(TOP_FLAT) \
+	  FLAT_RESETS_HIER=$(TOP_FLAT)/resets_hier_$*.txt \
 	  FLAT_LIBS="$(TOP_FLAT_LIBS_$(shell echo $* | tr a-z A-Z))" FLAT_PARTITION_NETLIST=$(CHANNEL_BUILD)/eco/iqe_channel.v \
 	  FLAT_TOP_NETLIST=$(TOP_BUILD)/eco/sorgue_iqe.v FLAT_TOP_SPEF=$(TOP_BUILD)/eco/sorgue_iqe_$*.spef \
 	  FLAT_PARTITION_SPEF=$(CHANNEL_BUILD)/eco/iqe_channel_$*.spef \
