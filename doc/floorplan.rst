@@ -263,11 +263,17 @@ Supply taps
 -----------
 
 Each rail enters at five TopMetal2 taps on the outer edges, none near the
-notch: the bottom at W/6, W/2 and 5W/6, the left at H/4 and 3H/4. A tap is a
-15 x 15 um pin on that rail's TopMetal2 strap nearest the tap point.
-``flow/sorgue_iqe/power_sources.toml`` holds them as the sign-off's
-``power.sources``, and ``make check-taps-top`` compares it with the list that
-the floorplan writes.
+notch: the bottom at W/6, W/2 and 5W/6, the left at H/4 and 3H/4. Every tap is
+a 15 x 15 um pin that touches its edge. A left tap lies on the rail's
+TopMetal2 strap nearest the tap point, which runs out to the left edge. On the
+bottom edge the two rails' taps stand side by side, VSS 20 um left and VDD
+20 um right of the tap point, each on a TopMetal2 stub of its own rail from
+the edge up onto its lowest strap (VSS at y = 10, VDD at y = 40). The VSS strap
+at y = 10 is cut for 25 um where the VDD stub crosses it, 5 um clear on each
+side, so each tap can be reached from below the block without crossing the
+other rail. ``flow/sorgue_iqe/power_sources.toml`` holds the tap centres as the
+sign-off's ``power.sources``, and ``make check-taps-top`` compares it with the
+list that the floorplan writes.
 
 .. list-table:: Tap centres in micrometres
    :header-rows: 1
@@ -276,14 +282,14 @@ the floorplan writes.
      - VDD
      - VSS
    * - bottom, W/6
-     - 625.92, 40.00
-     - 625.92, 10.00
+     - 645.92, 7.50
+     - 605.92, 7.50
    * - bottom, W/2
-     - 1877.76, 40.00
-     - 1877.76, 10.00
+     - 1897.76, 7.50
+     - 1857.76, 7.50
    * - bottom, 5W/6
-     - 3129.60, 40.00
-     - 3129.60, 10.00
+     - 3149.60, 7.50
+     - 3109.60, 7.50
    * - left, H/4
      - 7.50, 460.00
      - 7.50, 490.00
@@ -295,13 +301,24 @@ Partition views
 ---------------
 
 The top level reads the partition by the abstract and the three timing views
-that the partition's flow writes from its routed layout, one corner a view.
-The top level copies the timing views with the checks on the two reset pins
-named recovery and removal, with their values unchanged, because those pins
-reach only the partition's reset synchronizers and the views name the checks
-setup and hold. The partition's clock pins carry the latency of its own trees
-(about 1.0 ns on ``core_clk`` and 0.43 ns on ``sample_clk`` at the slow
-corner), which the top level's trees balance against.
+that the partition's flow writes from its routed layout, one corner a view in
+a session of its own, exactly as they are handed off. The partition's clock
+pins carry the latency of its own trees (about 1.0 ns on ``core_clk`` and
+0.45 ns on ``sample_clk`` at the slow corner), which the top level's trees
+balance against. The two reset pins reach only the partition's reset
+synchronizers, so their checks are written as recovery and removal, and their
+values come from a second model of the same session on ideal clocks without
+uncertainty: the whole path from the pin to the synchronizers with the
+synchronizer's recovery time, as the reset bound reads it (Sorgue-IQE
+specification, section Clocks, resets and modes). A model on the built tree
+takes the partition's clock latency off those checks, and read the paths of
+release 1.0 0.43 to 0.47 ns short.
+
+The block's reset bound, 5.0 ns, is read by the top level's constraints
+through those views. The top level's own part, 3.0 ns to a partition's reset
+pin, is held in the flow by a bound on each pin of 3.0 ns plus the check that
+the pin has in the view at that stage, and judged on the final layout by flat
+timing.
 
 ``make flat-timing-top`` times the routed top level flat, one corner a
 session: both levels' routed netlists, the top level's extracted parasitics

@@ -965,8 +965,11 @@ item scan {
 }
 
 # Supply taps: five a rail on the outer edges, on the rail's own straps, as listed for the sign-off
+# A bottom tap must touch the bottom edge within 25 um of its point, since the two rails' taps stand side by side
+# there, 20 um either side of it.
 item taps {
   set faults {}
+  set tap_reach 25.0
   set bottom_points [lmap fraction {1/6. 1/2. 5/6.} {expr "$die_x0 + $width * $fraction"}]
   set left_points [lmap fraction {1/4. 3/4.} {expr "$die_y0 + $height * $fraction"}]
   foreach net_name $supply_nets {
@@ -983,7 +986,7 @@ item taps {
     foreach x $bottom_points {
       set hits [lmap box $taps {
         lassign [centre $box] cx cy
-        expr {abs($cx - $x) <= 0.01 && [lindex $box 1] >= $die_y0 - $eps && $cy - $die_y0 <= $setting(tm2_pitch) ? 1 : [continue]}
+        expr {abs($cx - $x) <= $tap_reach && abs([lindex $box 1] - $die_y0) <= $eps ? 1 : [continue]}
       }]
       if {[llength $hits] != 1} { lappend faults "$net_name has no tap at x = [um $x] on the bottom" }
     }

@@ -117,65 +117,253 @@ foreach obstruction $channel_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 
+# Join the lower arm's TopMetal1 pairs to the straps above and below it
+# Over channels 0, 1 and 2 pdngen stops each of the top's TopMetal1 straps at the first and last TopMetal2 strap of
+# its net inside the partition. The bottom band's straps, which the bottom taps feed, then reach the partitions only
+# through the right margin, and the bands above them join the upper arm to the lower one only through TopMetal2.
+# Each strap is run down across the bottom band onto the lowest full TopMetal2 strap of its net, and up into the band
+# above onto the highest one that still starts below the upper arm, with the cut array that it has at its other
+# crossings. The bottom taps then feed the lower arm straight up, and the region and channel 3 draw on them too.
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+set lower_arm {}
+foreach name {u_channel0 u_channel1 u_channel2} {
+  lappend lower_arm [[$top_block findInst $name] getBBox]
+}
+set arm_bottom [[lindex $lower_arm 0] yMin]
+set arm_top [[lindex $lower_arm 0] yMax]
+set upper_arm [[$top_block findInst u_channel3] getBBox]
+set reach [ord::microns_to_dbu [expr {2 * $tm2_pitch}]]
+set full_strap [ord::microns_to_dbu $tm2_width]
+set joined {down 0 up 0}
+foreach net_name {VDD VSS} {
+  set net [$top_block findNet $net_name]
+
+  # Find the net's full TopMetal2 straps, and the cut array on each of its TopMetal1 straps
+  set net_straps {}
+  set strap_vias {}
+  set cut_boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [$via getTopLayer] eq $tm2} {
+          dict set strap_vias [expr {([$box xMin] + [$box xMax]) / 2}] $via
+          lappend cut_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      } elseif {[$box getTechLayer] eq $tm2 && [$box getDY] == $full_strap} {
+        lappend net_straps $box
+      }
+    }
+  }
+
+  # Find the other net's TopMetal1, widened by its spacing
+  set other [$top_block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+  set keep [ord::microns_to_dbu 2.0]
+  set other_boxes {}
+  foreach swire [$other getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $tm1} {
+        lappend other_boxes [list [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] [expr {[$box xMax] + $keep}] \
+          [expr {[$box yMax] + $keep}]]
+      }
+    }
+  }
+
+  # Find each strap that starts or ends inside a lower partition near its edge, and the strap that it runs to
+  set runs {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $tm1} continue
+      set inside 0
+      foreach partition $lower_arm {
+        if {[$box xMin] >= [$partition xMin] && [$box xMax] <= [$partition xMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} continue
+      set lowest ""
+      set highest ""
+      foreach strap $net_straps {
+        if {[$strap xMin] > [$box xMin] || [$strap xMax] < [$box xMax]} continue
+        if {$lowest eq "" || [$strap yMin] < [$lowest yMin]} {
+          set lowest $strap
+        }
+        if {[$strap yMin] < [$upper_arm yMin] && ($highest eq "" || [$strap yMin] > [$highest yMin])} {
+          set highest $strap
+        }
+      }
+      if {[$box yMin] > $arm_bottom && [$box yMin] < $arm_bottom + $reach && $lowest ne ""
+          && [$lowest yMax] < [$box yMin]} {
+        lappend runs [list down $swire $box [$lowest yMin] [$box yMin] $lowest]
+      }
+      if {[$box yMax] < $arm_top && [$box yMax] > $arm_top - $reach && $highest ne ""
+          && [$highest yMin] > [$box yMax]} {
+        lappend runs [list up $swire $box [$box yMax] [$highest yMax] $highest]
+      }
+    }
+  }
+
+  # Run each strap onto its TopMetal2 strap and join them there
+  foreach run $runs {
+    lassign $run way swire box low high strap
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {![dict exists $strap_vias $centre]} {
+      error "pdn: no TopMetal2 cut array on the $net_name strap at x = [ord::dbu_to_microns $centre]"
+    }
+    foreach area $other_boxes {
+      lassign $area x0 y0 x1 y1
+      if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < $high && $y1 > $low} {
+        error "pdn: the $net_name strap at x = [ord::dbu_to_microns $centre] would run into [$other getName]"
+      }
+    }
+    odb::dbSBox_create $swire $tm1 [$box xMin] $low [$box xMax] $high STRIPE
+    dict incr joined $way
+
+    # Leave a crossing that a strap of the partition above already joins
+    set crossing_y [expr {([$strap yMin] + [$strap yMax]) / 2}]
+    set joined_there 0
+    foreach cut $cut_boxes {
+      lassign $cut x0 y0 x1 y1
+      if {$x0 <= $centre && $centre <= $x1 && $y0 <= $crossing_y && $crossing_y <= $y1} {
+        set joined_there 1
+      }
+    }
+    if {!$joined_there} {
+      odb::dbSBox_create $swire [dict get $strap_vias $centre] $centre $crossing_y STRIPE
+    }
+  }
+}
+puts "pdn: [dict get $joined down] TopMetal1 straps of the lower arm run down to the bottom straps,\
+  [dict get $joined up] up into the band above"
+
 # Supply taps
 # Each rail enters at five TopMetal2 taps on the outer edges: the bottom at W/6, W/2 and 5W/6, the left at H/4 and
-# 3H/4. A tap is a pin on the rail's TopMetal2 strap that lies nearest the tap point.
+# 3H/4. A left tap is a pin at the left edge on the rail's strap nearest the tap point. The straps run across, so only
+# the lowest, a VSS strap, reaches the bottom edge, and a chip's grid on TopMetal2 could not cross it to a VDD strap.
+# At each bottom point the two rails' taps therefore stand side by side at the edge, VSS left and VDD right of the
+# point, each a pin on a stub of its own rail down to the edge. The VSS strap is cut where the VDD stub crosses it,
+# with 5 um clear on each side, and loses its cuts down to TopMetal1 there.
 set die_box [$top_block getDieArea]
 set die_width [ord::dbu_to_microns [$die_box dx]]
 set die_height [ord::dbu_to_microns [$die_box dy]]
-set tm2 [[ord::get_db_tech] findLayer TopMetal2]
-set tap_points [list \
-  [expr {$die_width / 6}] 0 \
-  [expr {$die_width / 2}] 0 \
-  [expr {5 * $die_width / 6}] 0 \
-  0 [expr {$die_height / 4}] \
-  0 [expr {3 * $die_height / 4}]]
+set bottom_points [list [expr {$die_width / 6}] [expr {$die_width / 2}] [expr {5 * $die_width / 6}]]
+set left_points [list [expr {$die_height / 4}] [expr {3 * $die_height / 4}]]
+set tap_offset 20.0
+set tap_size 15.0
+set tap_clearance 5.0
 
+# Give the TopMetal2 strap shapes of a net
+proc tm2_straps {net} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $::tm2} {
+        lappend boxes $box
+      }
+    }
+  }
+  return $boxes
+}
+
+# Give the strap of a net that covers x and lies nearest y
+proc strap_at {net x y} {
+  set nearest ""
+  set best 1e12
+  foreach box [tm2_straps $net] {
+    if {$x < [ord::dbu_to_microns [$box xMin]] || $x > [ord::dbu_to_microns [$box xMax]]} continue
+    set distance [expr {abs(([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2 - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $box
+    }
+  }
+  if {$nearest eq ""} {
+    error "pdn: no TopMetal2 strap of [$net getName] at x = $x"
+  }
+  return $nearest
+}
+
+# Draw a TopMetal2 stub of a net, in microns
+proc tm2_stub {net x0 y0 x1 y1} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire $::tm2 [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] \
+    [ord::microns_to_dbu $y1] STRIPE
+}
+
+set vdd [$top_block findNet VDD]
+set vss [$top_block findNet VSS]
+set pins {VDD {} VSS {}}
+foreach x $bottom_points {
+  set vss_x [expr {$x - $tap_offset}]
+  set vdd_x [expr {$x + $tap_offset}]
+  set half [expr {$tap_size / 2}]
+
+  # Cut the lowest VSS strap under the VDD stub, with its cuts to TopMetal1
+  set lowest [strap_at $vss $vdd_x 0]
+  set strap_low [ord::dbu_to_microns [$lowest yMin]]
+  set strap_high [ord::dbu_to_microns [$lowest yMax]]
+  set vdd_strap [strap_at $vdd $vdd_x 0]
+  if {[ord::dbu_to_microns [$vdd_strap yMin]] < $strap_high} {
+    error "pdn: the lowest TopMetal2 strap at x = $vdd_x is not VSS"
+  }
+  set cut_low [ord::microns_to_dbu [expr {$vdd_x - $half - $tap_clearance}]]
+  set cut_high [ord::microns_to_dbu [expr {$vdd_x + $half + $tap_clearance}]]
+  set swire [$lowest getSWire]
+  lassign [list [$lowest xMin] [$lowest yMin] [$lowest xMax] [$lowest yMax]] x0 y0 x1 y1
+  odb::dbSBox_destroy $lowest
+  odb::dbSBox_create $swire $tm2 $x0 $y0 $cut_low $y1 STRIPE
+  odb::dbSBox_create $swire $tm2 $cut_high $y0 $x1 $y1 STRIPE
+  set removed 0
+  foreach other [$vss getSWires] {
+    foreach box [$other getWires] {
+      if {![$box isVia] || [$box xMax] <= $cut_low || [$box xMin] >= $cut_high || [$box yMin] >= $y1
+          || [$box yMax] <= $y0} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[$via getTopLayer] ne $tm2} continue
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+
+  # Draw both stubs from the edge onto their straps
+  tm2_stub $vss [expr {$vss_x - $half}] 0 [expr {$vss_x + $half}] $strap_high
+  tm2_stub $vdd [expr {$vdd_x - $half}] 0 [expr {$vdd_x + $half}] [ord::dbu_to_microns [$vdd_strap yMax]]
+  dict lappend pins VSS [list [expr {$vss_x - $half}] 0 [expr {$vss_x + $half}] $tap_size]
+  dict lappend pins VDD [list [expr {$vdd_x - $half}] 0 [expr {$vdd_x + $half}] $tap_size]
+  puts [format "pdn: VSS strap cut from %.2f to %.2f um for the VDD tap, %d cuts taken off" \
+    [ord::dbu_to_microns $cut_low] [ord::dbu_to_microns $cut_high] $removed]
+}
+foreach y $left_points {
+  foreach net [list $vdd $vss] {
+    set strap [strap_at $net 0 $y]
+    set low [ord::dbu_to_microns [$strap yMin]]
+    set high [ord::dbu_to_microns [$strap yMax]]
+    dict lappend pins [$net getName] [list 0 $low [expr {$high - $low}] $high]
+  }
+}
+
+# Make the pins and list them for the sign-off
 file mkdir $build/floorplan
 set sources [open $build/floorplan/power_sources.toml w]
 puts $sources "# Supply taps of sorgue_iqe, written by the floorplan"
-foreach net_name {VDD VSS} {
-  set net [$top_block findNet $net_name]
-  set strap_boxes {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $tm2} {
-        lappend strap_boxes $box
-      }
-    }
-  }
-  set bterm [odb::dbBTerm_create $net $net_name]
+foreach net [list $vdd $vss] {
+  set bterm [odb::dbBTerm_create $net [$net getName]]
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
   set entries {}
-  foreach {x y} $tap_points {
-    set nearest ""
-    set best 1e12
-    foreach box $strap_boxes {
-      set low [ord::dbu_to_microns [$box yMin]]
-      set high [ord::dbu_to_microns [$box yMax]]
-      set start [ord::dbu_to_microns [$box xMin]]
-      set end [ord::dbu_to_microns [$box xMax]]
-      if {$x < $start || $x > $end} continue
-      set distance [expr {abs(($low + $high) / 2 - $y)}]
-      if {$distance < $best} {
-        set best $distance
-        set nearest $box
-      }
-    }
-    set low [$nearest yMin]
-    set high [$nearest yMax]
-    set strap_width [expr {$high - $low}]
-    set centre [expr {($low + $high) / 2}]
-    set left [expr {max([ord::microns_to_dbu $x] - $strap_width / 2, [$die_box xMin])}]
+  foreach box [dict get $pins [$net getName]] {
+    lassign $box x0 y0 x1 y1
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $tm2 $left $low [expr {$left + $strap_width}] $high
+    odb::dbBox_create $bpin $tm2 {*}[lmap value $box {ord::microns_to_dbu $value}]
     $bpin setPlacementStatus FIRM
-    set point [format {["TopMetal2", %.2f, %.2f]} [ord::dbu_to_microns [expr {$left + $strap_width / 2}]] \
-      [ord::dbu_to_microns $centre]]
+    set point [format {["TopMetal2", %.2f, %.2f]} [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
     lappend entries $point
-    puts "pdn: $net_name tap at $point"
+    puts "pdn: [$net getName] tap at $point"
   }
-  puts $sources "power.sources.$net_name = \[[join $entries {, }]\]"
+  puts $sources "power.sources.[$net getName] = \[[join $entries {, }]\]"
 }
 close $sources
