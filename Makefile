@@ -57,7 +57,7 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOG := build/signoff_steps
 SIGNOFF_STEPS := layout-channel layout-top signoff-channel signoff-top flat-timing-top check-reset-x \
   check-scan-channel-final check-scan-top-final check-scan-flat-final check-current-channel check-current-top \
-  check-tm2-top-final check-floorplan-channel-final check-floorplan-top-final check-abstract-channel-final
+  check-taps-current-top check-tm2-top-final check-floorplan-channel-final check-floorplan-top-final check-abstract-channel-final
 
 .PHONY: signoff handoff layout-channel layout-top signoff-channel signoff-top
 signoff:

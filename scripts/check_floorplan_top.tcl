@@ -2,9 +2,10 @@
 # Top-level floorplan check
 
 set usage "usage: check_floorplan_top.tcl --def FILE --lef FILE.. --setup FILE --floorplan FILE --pdn FILE\
-  --place FILE --scan FILE --chains FILE --sources FILE \[--perturb WHAT\]"
+  --place FILE --scan FILE --chains FILE --sources FILE \[--layout placed|final\] \[--perturb WHAT\]"
 set lefs {}
 set perturb ""
+set layout placed
 if {[llength $argv] % 2} { puts $usage; exit 2 }
 foreach {option value} $argv {
   switch -- $option {
@@ -18,6 +19,7 @@ foreach {option value} $argv {
     --chains { set chains_file $value }
     --sources { set sources_file $value }
     --perturb { set perturb $value }
+    --layout { set layout $value }
     default { puts $usage; exit 2 }
   }
 }
@@ -25,7 +27,7 @@ set inputs {def_file setup_file floorplan_file pdn_file place_file scan_file cha
 foreach name $inputs {
   if {![info exists $name]} { puts $usage; exit 2 }
 }
-if {![llength $lefs]} { puts $usage; exit 2 }
+if {![llength $lefs] || $layout ni {placed final}} { puts $usage; exit 2 }
 set perturbations {outline partitions gaps region memories pins utilization keepout layers scan chains taps}
 if {$perturb ne "" && $perturb ni $perturbations} {
   puts "check_floorplan_top: unknown perturbation $perturb, one of: $perturbations"
@@ -54,9 +56,12 @@ set edge_ports {
   left {reg_* core_clk core_rst_n}
   notch {tap_*}
 }
-# The region is sized for its own cells at the placement density, which bounds its fill from above. Below half full,
-# much of the region's logic has been placed outside it.
+# The region is sized for its own cells at the placement density, which bounds its fill from above once placed. Below
+# half full, much of the region's logic has been placed outside it. After placement the flow only adds or resizes cells
+# in place: in run signoff-01 the clock tree took 1.98 points of the region's rows, repair after the tree 0.27, hold
+# cells 0.64, antenna diodes and the ECO 0.10, so the final layout may hold 3 points more.
 set utilization_least 0.50
+set utilization_after_placement 0.03
 set top_signal_layer TopMetal1
 set supply_layer TopMetal2
 set chain_target 8
@@ -812,7 +817,8 @@ item utilization {
     }
   }
   set utilization [expr {$row_area > 0 ? $cell_area / $row_area : 1e9}]
-  set ok [expr {$utilization >= $utilization_least && $utilization <= $setting(place_density)}]
+  set utilization_most [expr {$setting(place_density) + ($layout eq "final" ? $utilization_after_placement : 0.0)}]
+  set ok [expr {$utilization >= $utilization_least && $utilization <= $utilization_most + 1e-9}]
 
   # Report the fill of the whole L too, with each partition counted at its outline
   set placed_area 0.0
@@ -824,9 +830,10 @@ item utilization {
   }
   set l_area [expr {$width * $height - ($die_x1 - $half_x) * ($die_y1 - $half_y)}]
   verdict [expr {$ok ? {} : [list "outside the bounds"]}] \
-    [format "%.1f%% (%.0f of %.0f um2 of rows in the region), from %.0f%% to the placement density of %.0f%%; the L holds %.1f%% (%.0f of %.0f um2); %d fill cells left out" \
+    [format "%.1f%% (%.0f of %.0f um2 of rows in the region), from %.0f%% to %.0f%% on the %s layout (placement density %.0f%%); the L holds %.1f%% (%.0f of %.0f um2); %d fill cells left out" \
       [expr {100 * $utilization}] $cell_area $row_area [expr {100 * $utilization_least}] \
-      [expr {100 * $setting(place_density)}] [expr {100 * $placed_area / $l_area}] $placed_area $l_area $fillers]
+      [expr {100 * $utilization_most}] $layout [expr {100 * $setting(place_density)}] \
+      [expr {100 * $placed_area / $l_area}] $placed_area $l_area $fillers]
 }
 
 # Keep-outs: rows and cells off the blocks' halos, and no short row piece

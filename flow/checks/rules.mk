@@ -11,7 +11,7 @@ CHECKS_DENSITY_SHARE := 0.70
 # The flow's folders are set by the block rules, which are read after this file, so each
 # check builds its inputs in a make call of its own.
 .PHONY: check-reset-x check-scan-top check-scan-channel check-scan-flat check-current-top check-current-channel \
-  check-tm2-top check-floorplan-top check-abstract-channel test-own-checks own-checks-final
+  check-taps-current-top check-tm2-top check-floorplan-top check-abstract-channel test-own-checks own-checks-final
 
 # Stop a check whose input is missing, for a target that builds nothing
 need_files = @for file in $(1); do \
@@ -59,6 +59,16 @@ check-current-channel:
 	$(call need_files,$(CURRENT_CHANNEL_DEF) $(CURRENT_CHANNEL_IR))
 	$(CURRENT_DENSITY) --def $(CURRENT_CHANNEL_DEF) $(foreach lef,$(iqe_channel_LEFS),--lef $(lef)) \
 	  --ir $(CURRENT_CHANNEL_IR) $(OPENROAD_QUIET)
+
+# Current of each supply tap of the top level, on the same run's currents: every bottom tap at least 10 % of its
+# rail and no tap over 35 %, the project's own aim for the grid
+TAPS_AIM := --bottom-least 0.10 --most 0.35
+
+check-taps-current-top:
+	$(call need_files,$(CURRENT_TOP_DEF) $(CURRENT_TOP_IR))
+	@mkdir -p build/own_checks
+	$(CHECKS_PYTHON) scripts/power/tap_currents.py --def $(CURRENT_TOP_DEF) --ir $(CURRENT_TOP_IR) $(TAPS_AIM) \
+	  --out build/own_checks/tap_currents.txt
 
 # TopMetal2 spacing of the top level's grid, on its placed DEF or, with TM2_TOP_GDS, on a GDS
 TM2_TOP_DEF ?= $(TOP_BUILD)/place/place.def
@@ -163,7 +173,7 @@ check-floorplan-channel-final:
 
 check-floorplan-top-final:
 	$(call need_files,$(FINAL_TOP_DEF) $(FINAL_TOP_CHAINS))
-	$(CHECK_FLOORPLAN_TOP) --def $(FINAL_TOP_DEF) --chains $(FINAL_TOP_CHAINS) $(FLOORPLAN_TOP_OPTIONS)
+	$(CHECK_FLOORPLAN_TOP) --def $(FINAL_TOP_DEF) --chains $(FINAL_TOP_CHAINS) --layout final $(FLOORPLAN_TOP_OPTIONS)
 
 check-tm2-top-final:
 	$(call need_files,$(FINAL_TOP_DEF))
@@ -177,7 +187,7 @@ check-abstract-channel-final:
 # one line with its time, its output goes to a log beside the summary, and any failure fails the whole run.
 OWN_CHECKS_FINAL := check-reset-x check-scan-channel-final check-scan-top-final check-scan-flat-final \
   check-floorplan-channel-final check-floorplan-top-final check-tm2-top-final check-current-channel \
-  check-current-top check-abstract-channel-final
+  check-current-top check-taps-current-top check-abstract-channel-final
 
 own-checks-final:
 	@mkdir -p $(FINAL_OUT); passed=0; failed=0; : > $(FINAL_OUT)/summary.txt; \
