@@ -155,6 +155,10 @@ $(TOP_GDS): $(TOP_BUILD)/eco/eco.def $(FLOW_LIB)/gds.py $(TOP_CHANNEL_GDS)
 	  --gds $(TOP_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds > $(dir $@)gds.log 2>&1 || (tail -5 $(dir $@)gds.log; false)
 	@tail -1 $(dir $@)gds.log
 
+# Picture of the supply taps at W/6 on the bottom edge, from the stream
+$(TOP_BUILD)/gds/taps.png: $(TOP_GDS) flow/sorgue_iqe/picture_taps.py
+	$(FLOW_PYTHON) flow/sorgue_iqe/picture_taps.py --gds $< --out $@
+
 # Picture of the placed layout
 $(TOP_BUILD)/place/place.png: $(TOP_BUILD)/place/place.odb flow/sorgue_iqe/picture.tcl
 	PICTURE_DEF=$(TOP_BUILD)/place/place.def PICTURE_PNG=$@ FLOW_LEFS="$(sorgue_iqe_LEFS)" \
@@ -179,7 +183,7 @@ report-top: $(TOP_BUILD)/report/summary.txt
 eco-top: $(TOP_BUILD)/eco/eco.odb
 flat-timing-top: $(TOP_FLAT)/summary_slow.txt $(TOP_FLAT)/summary_fast.txt
 gds-top: $(TOP_GDS)
-picture-top: $(TOP_BUILD)/place/place.png $(TOP_BUILD)/eco/eco.png
+picture-top: $(TOP_BUILD)/place/place.png $(TOP_BUILD)/eco/eco.png $(TOP_BUILD)/gds/taps.png
 
 # Global routing of the placed layout, for its congestion
 $(TOP_BUILD)/place/congestion.log: $(TOP_BUILD)/place/place.odb flow/sorgue_iqe/congestion.tcl
