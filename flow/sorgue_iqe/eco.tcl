@@ -133,10 +133,13 @@ remove_fillers
 global_route -start_incremental
 set changed {}
 
-# Size up each clock buffer whose output edge at the slow corner is slower than the tree's aim
+# Size up each clock buffer that drives registers and whose output edge at the slow corner is slower than the tree's aim
 # Routing can load a tree buffer past what the tree was built for. Such a branch comes late, as the one that left
 # u_tap_tx.tap_valid 0.56 ns after the mean of the port registers against the sign-off's 0.5 ns, with its lone
-# register on a buffer slowed by a 0.32 ns input edge.
+# register on a buffer slowed by a 0.32 ns input edge. A buffer that drives only other tree buffers is left alone,
+# because its net spans the branch: routed again in the finished layout, clknet_3_0__f_core_clk went from Metal4 and
+# Metal5 with 45 cuts to Metal2 to Metal5 with 146, and its far buffer's stage from 0.13 to 0.32 ns at the fast
+# corner, which broke hold behind it.
 set tree_slew 0.20
 set sized 0
 foreach inst [$block_db getInsts] {
@@ -147,6 +150,19 @@ foreach inst [$block_db getInsts] {
   set output [get_pins [$inst getName]/X]
   set slew [get_property $output slew_max]
   if {$slew eq "" || $slew <= $tree_slew} continue
+  set registers 0
+  foreach load [$inst getITerms] {
+    if {![$load isOutputSignal] || [set net [$load getNet]] eq "NULL"} continue
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && ![string match clkbuf_* [[$sink getInst] getName]]} {
+        incr registers
+      }
+    }
+  }
+  if {$registers == 0} {
+    puts [format "eco: %s left at %s, a %.3f ns edge on a branch between tree buffers" [$inst getName] $master $slew]
+    continue
+  }
   replace_cell [get_cells [$inst getName]] sg13g2_buf_[expr {2 * $drive}]
   lappend changed $inst
   incr sized
@@ -373,6 +389,7 @@ write_verilog -remove_cells $fill_cells $reports/$top.v
 save_stage eco
 
 # Extract at nominal and scale for each corner
+kit_cut_resistance
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $reports/$top.spef
 set channel [open $reports/$top.spef]
