@@ -167,6 +167,41 @@ estimates, later top-level runs on the partition's own views.
      - 0 (DRC), LVS clean
      - 389,907
      - 61.6% of the region's rows
+   * - top-13-reset-views
+     - 2026-12-25
+     - e30e6d1
+     - reset paths read flat and through the views, on release 1.0's layouts
+       and on both levels rebuilt in the working tree
+     - +0.279 (flat, rebuilt)
+     - 0
+     - +0.072 (flat, rebuilt)
+     - not read
+     - 0 (router)
+     - not read
+     - 62.2% of the region's rows
+   * - top-14-bottom-taps
+     - 2026-12-25
+     - e30e6d1
+     - bottom taps on the edge and the lower arm's pairs run to the bottom
+       and top straps, top level rebuilt in the working tree: three trials
+     - +0.366 (flow)
+     - 0
+     - +0.072 (flow)
+     - not read
+     - 480 (router, trial C's first route), then 0
+     - not read
+     - 59.8% placed, 62.2% final, of the region's rows
+   * - signoff-02-clean-checkout
+     - 2026-12-25
+     - c8ce770
+     - make signoff from a clean checkout: SIGNOFF PASS at both levels, own checks pass (a first attempt on e30e6d1 failed top-level hold, -0.055 ns)
+     - +0.417 (top), +0.565 (channel)
+     - 0
+     - +0.138 (top), +0.116 (channel)
+     - 1,402
+     - 0 (DRC), LVS clean
+     - 394,904
+     - 62.4% of the region's rows
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7
