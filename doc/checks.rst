@@ -29,6 +29,15 @@ cannot read or a crash is a failure.
      - ``check-current-top``, ``check-current-channel``
      - the currents of a whole sign-off run and the DEF that it judged
      - ``scripts/power/current_density.py``
+   * - supply tap currents
+     - ``check-taps-current-top``
+     - the currents of the top level's whole sign-off run and the DEF that it
+       judged
+     - ``scripts/power/tap_currents.py``
+   * - reset paths, flat and through the views
+     - ``flat-timing-top``
+     - both levels' routed netlists and parasitics, and the partition's views
+     - ``flow/sorgue_iqe/flat_timing.tcl``, ``flow/sorgue_iqe/reset_views.tcl``
    * - TopMetal2 spacing
      - ``check-tm2-top``
      - the top level's placed DEF, or a GDS
@@ -218,6 +227,39 @@ target builds nothing, so a missing DEF or folder fails it. When the current
 files are older than the DEF, the report says so, because they may then come
 from an earlier layout and match few of its shapes.
 
+Supply tap currents
+-------------------
+
+The script sums, for each supply pin of the top level's DEF, the current of
+every row of ``ir/NET.current.csv`` that has one node inside the pin's box and
+one outside it, which is the current that the tap feeds into the grid. A tap
+whose box touches the bottom edge is a bottom tap. Each bottom tap must carry at
+least 10 % of its rail and no tap more than 35 %, the project's own aim for the
+grid (Sorgue-IQE power grid, section Supply taps). A missing file, a row that
+it cannot read, a net without pins and a pin that no row leaves fail the
+check. It writes its table to ``build/own_checks/tap_currents.txt``. It failed
+on the layout of release 1.0, whose bottom taps lay inside the edge and whose
+left taps at H/4 carried 51 % and 53 % of their rails.
+
+Reset paths
+-----------
+
+The top level times each partition by its timing views, and the views check
+the release of a reset at the partition's reset pins with the whole path from
+the pin to the partition's synchronizers behind it. ``make flat-timing-top``
+first reads every reset check that a reset port reaches through the views,
+one corner a session (``flow/sorgue_iqe/reset_views.tcl``), and then, in the
+flat session, reads the same checks flat: a check of the top level by its own
+pin, a partition's by the worst path through its reset pin. In both modes every
+release must meet the block's bound (5.0 ns, and 10.0 ns in shift), the top
+level's part up to a partition's first cell must stay within 3.0 ns, and the
+partition's part from there, with the check's recovery time, within 2.0 ns
+(7.0 ns in shift). In the functional mode the ten worst checks must read
+within 20 ps of the views. The table goes to
+``build/sorgue_iqe/flat/resets_CORNER.txt``. The check failed on the layouts
+and views of release 1.0, where the views read the eight partition paths 0.43
+to 0.47 ns short and the top level's part to channel 2 took 3.551 ns.
+
 TopMetal2 spacing
 -----------------
 
@@ -284,7 +326,9 @@ or an instance that is missing, and an item that cannot be evaluated all fail.
        edges. Any other signal pin fails.
    * - utilization
      - the standard cells whose centre lies in the region fill from 50% of
-       its rows up to the placement density (``place_density``)
+       its rows up to the placement density (``place_density``) on the placed
+       layout, and up to 3 points more on the final layout (``--layout
+       final``)
    * - keep-outs
      - no row or standard cell comes within the floorplan's ``halo`` of a
        partition or memory, and no row is shorter than the row cut's
@@ -298,16 +342,18 @@ or an instance that is missing, and an item that cannot be evaluated all fail.
        ``scan_out``, within one flop of the mean and none over 400, and each
        chain traced in the DEF has the reported length
    * - taps
-     - each rail has five TopMetal2 pins on straps of its own: on the bottom
-       at W/6, W/2 and 5W/6 (within 0.01 um, on a strap within one TopMetal2
-       pitch of the edge), on the left edge near H/4 and 3H/4 (within half a
-       pitch), and the list gives the same centres within 0.01 um
+     - each rail has five TopMetal2 pins on shapes of its own: on the bottom
+       edge within 25 um of W/6, W/2 and 5W/6 and touching it, on the left
+       edge near H/4 and 3H/4 (within half a pitch), and the list gives the
+       same centres within 0.01 um
 
 Fill and decap cells are left out of the utilization, and the item counts
 them. The region's fill has no bound in the floorplan's derivation. The upper
-bound is the placement density, at which the region was sized for its own
-cells, and a fill under 50% means that much of the region's logic was placed
-outside it. The trace follows buffers, delay cells and inverter pairs that
+bound on the placed layout is the placement density, at which the region was
+sized for its own cells, and a fill under 50% means that much of the region's
+logic was placed outside it. On the final layout the bound is 3 points higher,
+for the clock tree, repair, hold cells and diodes that the later stages add in
+place (Sorgue-IQE floorplan, section Region fill). The trace follows buffers, delay cells and inverter pairs that
 repair added to a chain. An element reached through an odd number of inverters
 breaks it.
 
@@ -426,6 +472,8 @@ each check to ``build/own_checks/TARGET.log``.
      - ``FINAL_TOP_DEF``
    * - ``check-current-channel``, ``check-current-top``
      - each level's sign-off currents and DEF
+   * - ``check-taps-current-top``
+     - the top level's sign-off currents and DEF
    * - ``check-abstract-channel-final``
      - ``FINAL_CHANNEL_DEF``, ``FINAL_CHANNEL_LEF``
 
@@ -455,7 +503,7 @@ another layout.
 Results on the current design
 -----------------------------
 
-Every result below comes from run signoff-01, which ran each check on the
+Every result below comes from run signoff-02, which ran each check on the
 final layout of both levels.
 
 .. list-table::
@@ -478,24 +526,34 @@ final layout of both levels.
      - PASS: 72 chains
    * - current density, channel
      - currents of the channel's whole sign-off run, DEF after the ECO
-     - PASS: 191,948 rows, worst Metal1 at 20.4 % (a 0.26 um cell finger),
-       every via layer at 4.2 % or less. TopMetal1 carries no current,
+     - PASS: 194,707 rows, worst Metal1 at 24.7 % (a 0.27 um cell finger),
+       every via layer at 4.6 % or less. TopMetal1 carries no current,
        because the sign-off feeds the straps over their length.
    * - current density, top level
      - currents of the top level's whole sign-off run, DEF after the ECO
-     - PASS: 332,816 rows, worst Metal1 at 33.4 % (a 0.26 um cell finger),
-       TopMetal1 at 27.9 % (a partition's 2.2 um VDD pin beside the left tap
-       at H/4), TopMetal2 at 23.2 %, every via layer at 20.2 % or less
+     - PASS: 337,975 rows, worst Metal1 at 32.3 % (a 0.26 um cell finger),
+       TopMetal1 at 13.8 % (channel 0's 2.2 um VSS pin beside the left tap at
+       H/4), TopMetal2 at 13.0 %, every via layer at 11.0 % or less
+   * - supply tap currents
+     - the same currents and DEF
+     - PASS: bottom taps 14.1 to 18.0 % of their rail, the most 28.3 % (the
+       left VDD tap at 3H/4)
+   * - reset paths
+     - both levels' netlists and parasitics, the partition's views
+     - PASS: worst release +2.126 ns against 5.0 ns and +3.534 ns against
+       10.0 ns in shift, the top level's part at most 1.741 ns, the
+       partition's 1.334 ns, the ten worst paths 9 to 10 ps from the views
    * - TopMetal2 spacing
      - top level's DEF after the ECO
      - PASS: the closest wide lines are 7.085 um apart over 1,721.6 um, the
        lower arm's 2.0 um VSS strap at y = 955.585 and the VDD strap below it
    * - top-level floorplan
      - top level's DEF after the ECO
-     - PASS on all 12 items. The L is 83.4% full and the region's rows 61.6%.
+     - PASS on all 12 items. The L is 83.5% full and the region's rows 62.4%,
+       against 65% on the final layout.
    * - channel floorplan and chains
      - channel's DEF after the ECO
-     - PASS on all 11 items: 55.7% of the core, 16 chains of 111 and 112
+     - PASS on all 11 items: 55.9% of the core, 16 chains of 111 and 112
        holding all 1,789 scan flops, with the 8 spare flops apart
    * - partition abstract
      - the channel's abstract and its DEF after the ECO
@@ -503,4 +561,6 @@ final layout of both levels.
        no shape open to another net
 
 Each check was seen to fail on a bad input, as the records
-``checks-01-reset-x`` to ``checks-05-floorplan-top`` in ``runs/`` show.
+``checks-01-reset-x`` to ``checks-05-floorplan-top`` in ``runs/`` show. The
+tap current and reset checks failed on the layouts of release 1.0 (runs
+top-13 and top-14).

@@ -108,7 +108,7 @@ taps.
        window in which all four channels process while the solver fits; power,
        drop and current density are taken over that window.
      - Sign-off power and drop at both levels, and the current-density check, over that window
-     - passed in run signoff-01: 101.0 mW over the window (72.8 to 1,252 us); drop 0.804 % at the top and 0.108 % in a channel; current density at most 33.4 % of the limit
+     - passed in run signoff-02: 105.8 mW over the window (72.8 to 1,252 us); drop 0.563 % at the top and 0.123 % in a channel; current density at most 32.3 % of the limit
    * - R10
      - low
      - The SRAMs' write-side hold at the slow corner (0.8 to 1.0 ns) needs
@@ -116,7 +116,7 @@ taps.
      - Bit masks tied to write-all, every write a whole word, and about two
        delay cells per remaining input pin budgeted along each pin edge.
      - Hold at the slow and fast corners after the clock tree, with the hold buffer count
-     - passed in run signoff-01: hold +0.105 ns in the channel with 815 hold cells, +0.112 ns at the top with 1,488
+     - passed in run signoff-02: hold +0.116 ns in the channel with 862 hold cells, +0.138 ns at the top with 1,736
    * - R11
      - low
      - The locked cell ceiling is twice each level's estimate, and the size
@@ -133,7 +133,7 @@ taps.
      - The top level runs its own TopMetal1 straps over the partitions on
        tracks that each partition keeps free.
      - Top-level drop with the five taps per rail as the only sources, and partition drop
-     - passed in run signoff-01: top-level drop 0.804 % (limit 1.0 %) from the five taps per rail as the only sources, channel drop 0.108 % (limit 0.6 %)
+     - passed in run signoff-02: top-level drop 0.563 % (limit 1.0 %) from the five taps per rail as the only sources, each bottom tap at 14 to 18 % of its rail, channel drop 0.123 % (limit 0.6 %)
    * - S1
      - high
      - A channel that waits long for the solver (for example 2 ms of

@@ -173,6 +173,30 @@ resets, scan enable and test mode are built once, under the fanout limit of
 8, and kept as they are, since setup repair would string chains of buffers
 onto the reset trees' far branches.
 
+Region fill
+-----------
+
+The region holds the top level's own rows, sized for its cells at the
+placement density of 0.62. That density bounds the placed layout: the
+floorplan check holds the region's rows, fill and decap cells left out,
+between 50 % and 62 % full on the placed DEF. After placement the flow only
+adds cells or resizes them in place, and the check holds the final DEF to 3
+points more, 65 %. The 3 points are what the later stages added in run
+signoff-01 on its own databases: the clock tree 1.98, repair after the tree
+0.27, hold cells 0.64, antenna diodes 0.05 and the ECO 0.04, which took the
+region from 58.6 % at placement to 61.6 %. The spare cells are placed with
+the placed layout and count there. Routability is judged on the routed
+layout itself: at 61.6 % the first global routes left 3 of the die's 1,419
+overflowing gcells in the region, and the router closed with no marker. Run
+signoff-02 placed the region at 59.8 % and ended at 62.4 %.
+
+Of the top level's hold cells in run signoff-01, 840 of 1,488 came from hold
+repair at global routing, 477 of them on paths from partition outputs into the
+top level's link registers. On the final extraction, 688 of those 840 paths
+keep 0.08 ns of hold without their cells, by an estimate that takes the cells'
+delay off each path (run top-14). They are kept, because the ECO takes back
+only hold cells on paths under 0.30 ns of setup.
+
 Pins
 ----
 
@@ -254,9 +278,12 @@ The TopMetal2 straps are wider than 5 um, so VDD and VSS keep 15 um between
 them, three times what lines of that width need where they run side by side
 for over 50 um.
 
-The sign-off's static drop on this grid, with the five taps a rail as the
-only sources, meets the top level's 1.0% share at 0.804% (VSS) at peak in run
-signoff-01. The figures of both levels are in the Sorgue-IQE power grid,
+The top level's pairs over channels 0 to 2 also run down across the bottom
+band onto the bottom straps and up into the band above, so that the bottom
+taps feed the lower arm (Sorgue-IQE power grid, section Straps). The
+sign-off's static drop on this grid, with the five taps a rail as the only
+sources, meets the top level's 1.0% share at 0.563% (VSS) at peak in run
+signoff-02. The figures of both levels are in the Sorgue-IQE power grid,
 section Peak load.
 
 Supply taps

@@ -112,19 +112,54 @@ TopMetal2 taps a rail. The Sorgue-IQE power grid gives the taps' places
 Peak load). Your chip's grid must bring each rail to all ten taps, because the
 block's drop was measured with all of them fed.
 
-The left taps touch the left edge. The bottom taps do not touch the bottom
-edge. The VSS taps stand 2.5 um inside it, and the VDD taps 32.5 um inside it,
-behind the VSS strap that runs along the whole bottom edge at y = 10.
-TopMetal2 is the top metal, so a connection across the bottom edge can reach
-the VSS taps but not the VDD taps. Settle how your grid meets the bottom VDD
-taps before you draw it. A connection at the end of a strap adds the strap's
-drop up to the tap, which then counts against your grid's share.
+Every tap touches its edge. The two left taps of each rail are the ends of
+TopMetal2 straps at the left edge, at H/4 and 3H/4. On the bottom edge the
+rails' taps stand side by side, VSS 20 um left and VDD 20 um right of W/6, W/2
+and 5W/6, each the lower end of a 15 um stub of its own rail, and the block's
+VSS strap along the bottom is cut around each VDD stub. Your grid reaches each
+bottom tap straight from below on TopMetal2 without crossing the other rail.
+Keep 5 um between your TopMetal2 lines and the block's where both are over
+5 um wide and run side by side for more than 50 um.
+
+.. list-table:: Supply taps, centres in micrometres and current at peak (run signoff-02)
+   :header-rows: 1
+
+   * - tap
+     - VDD centre
+     - VDD current
+     - VSS centre
+     - VSS current
+   * - bottom, W/6
+     - 645.92, 7.50
+     - 15.73 mA
+     - 605.92, 7.50
+     - 12.44 mA
+   * - bottom, W/2
+     - 1897.76, 7.50
+     - 15.49 mA
+     - 1857.76, 7.50
+     - 14.48 mA
+   * - bottom, 5W/6
+     - 3149.60, 7.50
+     - 15.88 mA
+     - 3109.60, 7.50
+     - 13.29 mA
+   * - left, H/4
+     - 7.50, 460.00
+     - 16.06 mA
+     - 7.50, 490.00
+     - 23.55 mA
+   * - left, 3H/4
+     - 7.50, 1480.00
+     - 24.99 mA
+     - 7.50, 1450.00
+     - 24.34 mA
 
 Clocks
 ------
 
 The latency is the mean clock arrival at the block's port registers, from
-the clock pin, as the sign-off's clock check reports it (run signoff-01). The
+the clock pin, as the sign-off's clock check reports it (run signoff-02). The
 port budgets count from that arrival, so your tree must bring the clock to the
 registers that face the block at the same time, or you take the difference
 from the budget.
@@ -140,13 +175,13 @@ from the budget.
    * - ``core_clk``
      - 7.2727 ns (137.5 MHz)
      - 40.0 ns
-     - 2.072, 1.352, 0.939
-     - 131, at most 0.183 ns from the mean
+     - 2.022, 1.292, 0.871
+     - 128, at most 0.093 ns from the mean
    * - ``sample_clk``
      - 32.552 ns (30.72 MHz)
      - 40.0 ns
-     - 1.072, 0.680, 0.463
-     - 132, at most 0.195 ns from the mean
+     - 1.200, 0.778, 0.541
+     - 132, at most 0.082 ns from the mean
 
 The two clocks are asynchronous in the functional mode. In scan shift the
 tester drives both from one 25 MHz source. The corners are slow (1.08 V,
@@ -339,5 +374,5 @@ them:
   sign-off or of the repository, so run it again on your merged layout.
 * LVS of the chip with the block's stream and netlists.
 * scan shift through your tester paths. Hold in shift across both levels,
-  timed flat between registers, meets by 0.085 ns at the fast corner, as
-  does the functional mode (run signoff-01).
+  timed flat between registers, meets by 0.126 ns at the fast corner, as
+  does the functional mode (run signoff-02).

@@ -38,7 +38,9 @@ distance between two straps of one net.
      - 100.8
      - VSS at x = 49.10 + 100.8k (k = 0 to 36), 2.0 right of a partition's
        own pair over channels 0 and 3, and on the same lines over the bands,
-       the region and the right margin
+       the region and the right margin. Over channel 0 each pair runs from
+       the bottom straps up into channel 3's pair, VSS from y = 2.5 and VDD
+       from y = 32.5
    * - top
      - TopMetal1, vertical, VSS left
      - 4.0
@@ -46,7 +48,8 @@ distance between two straps of one net.
      - 100.8
      - over channels 1 and 2 only, VSS at x = 1242.90 + 100.8k and
        2450.58 + 100.8k (k = 0 to 11), 2.0 left of the mirrored partition's
-       own pair
+       own pair, VSS from y = 2.5 to 917.5 (977.5 under the region) and VDD
+       from y = 32.5 to 947.5
    * - top
      - Metal5, horizontal
      - 2.0
@@ -78,6 +81,16 @@ distance between two straps of one net.
      -
      - 3.78
      - every row
+
+The top level's pairs over channels 0 to 2 run down across the bottom band
+onto the lowest TopMetal2 strap of their net, VSS at y = 10 and VDD at y = 40,
+and up into the band above onto the highest full strap of their net below the
+upper arm, VDD at y = 940 and, left of the notch, VSS at y = 970. pdngen stops
+them at their first and last crossing inside the partition, and without the
+runs the bottom taps fed little more than the bottom band's rows, and the
+region drew almost all its current from the upper left taps. Where a pair of
+channel 3 already joins the strap at y = 970 on the same line, the run adds
+no second cut array there.
 
 The channels between the bottom partitions hold no strap. In the upper arm
 the TopMetal2 straps end at the last TopMetal1 strap of their net, at
@@ -125,10 +138,16 @@ y = 970, which would cross the notch's edge, and its topmost VSS strap is
 Supply taps
 -----------
 
-Each tap is a 15 x 15 um TopMetal2 pin on its rail's strap, and the sign-off
-holds the ten pins at the ideal supply. The left taps touch the left edge. The
-bottom taps lie on the straps next to the bottom edge, VSS 2.5 um and VDD
-32.5 um inside it.
+Each tap is a 15 x 15 um TopMetal2 pin that touches its edge, and the sign-off
+holds the ten pins at the ideal supply. A left tap is the end of the rail's
+strap nearest H/4 or 3H/4 at the left edge. At W/6, W/2 and 5W/6 the two
+rails' taps stand side by side on the bottom edge, VSS 20 um left and VDD
+20 um right of the point, each the lower end of a 15 um TopMetal2 stub of its
+own rail, VSS up to its strap at y = 10 and VDD up to its strap at y = 40. The
+VSS strap at y = 10 is cut from 12.5 um left to 12.5 um right of the VDD stub,
+which keeps 5 um of TopMetal2 clear on each side, and its cut arrays under
+that gap are taken off. The chip's grid reaches every tap from below or from
+the left without crossing the other rail.
 
 .. list-table:: Tap centres
    :header-rows: 1
@@ -137,14 +156,14 @@ bottom taps lie on the straps next to the bottom edge, VSS 2.5 um and VDD
      - VDD
      - VSS
    * - bottom, W/6
-     - 625.92, 40.00
-     - 625.92, 10.00
+     - 645.92, 7.50
+     - 605.92, 7.50
    * - bottom, W/2
-     - 1877.76, 40.00
-     - 1877.76, 10.00
+     - 1897.76, 7.50
+     - 1857.76, 7.50
    * - bottom, 5W/6
-     - 3129.60, 40.00
-     - 3129.60, 10.00
+     - 3149.60, 7.50
+     - 3109.60, 7.50
    * - left, H/4
      - 7.50, 460.00
      - 7.50, 490.00
@@ -152,11 +171,13 @@ bottom taps lie on the straps next to the bottom edge, VSS 2.5 um and VDD
      - 7.50, 1480.00
      - 7.50, 1450.00
 
-In the bottom band the top level's TopMetal1 joins only the TopMetal2 straps
-at y = 10 and 40, and it stops short of the partitions. The taps at W/6 and
-W/2 therefore feed only the bottom band's rows, and the tap at 5W/6 also the
-lower arm through the full-height pair at x = 3677.90 in the right margin.
-The left taps carry about 90 % of each rail.
+Each bottom tap feeds the strap at y = 10 or 40, and from it the 12 pairs of
+the partition above it straight up, through 7 x 4 cut arrays on the 8 um
+straps over channel 0 and 7 x 2 on the 4 um straps over channels 1 and 2.
+The pairs join every TopMetal2 strap over the partition, which feeds the
+partition's TopMetal1 pins through 7 x 1 arrays. The project's aim is that
+each bottom tap carries at least 10 % of its rail and no tap more than 35 %,
+which ``make check-taps-current-top`` holds on the sign-off's currents.
 
 Peak load
 ---------
@@ -175,67 +196,89 @@ technology LEF's DC limit.
      - value
      - run
    * - power, one channel partition
-     - 20.52 mW
-     - signoff-01
+     - 21.76 mW
+     - signoff-02
    * - power, whole block
-     - 101.00 mW
-     - signoff-01
+     - 105.79 mW
+     - signoff-02
    * - of which the four partitions
-     - 82.10 mW
-     - signoff-01, each at the channel's figure of the same run
+     - 87.02 mW
+     - signoff-02, each at the channel's figure of the same run
    * - of which the top level's own cells and memories
-     - 18.90 mW
-     - signoff-01
+     - 18.77 mW
+     - signoff-02
    * - current per rail, at peak and at 1.25 x peak
-     - 84.2 mA, 105.2 mA
-     - signoff-01
+     - 88.2 mA, 110.2 mA
+     - signoff-02
    * - current per rail into one partition
-     - 17.1 mA
-     - signoff-01
-   * - VDD tap currents, bottom W/6, W/2, 5W/6, left H/4, 3H/4
-     - 0.35, 0.50, 7.86, 42.82, 32.63 mA
-     - signoff-01
-   * - VSS tap currents, in the same order
-     - 0.35, 0.50, 7.18, 44.46, 31.67 mA
-     - signoff-01
+     - 18.1 mA
+     - signoff-02
+
+.. list-table:: Tap currents at peak, mA and share of the rail (run signoff-02)
+   :header-rows: 1
+
+   * - tap
+     - VDD
+     - VSS
+   * - bottom, W/6
+     - 15.73 (17.8 %)
+     - 12.44 (14.1 %)
+   * - bottom, W/2
+     - 15.49 (17.6 %)
+     - 14.48 (16.4 %)
+   * - bottom, 5W/6
+     - 15.88 (18.0 %)
+     - 13.29 (15.1 %)
+   * - left, H/4
+     - 16.06 (18.2 %)
+     - 23.55 (26.7 %)
+   * - left, 3H/4
+     - 24.99 (28.3 %)
+     - 24.34 (27.6 %)
+
+Every bottom tap carries at least 10 % of its rail and no tap more than 35 %.
+The left tap at 3H/4 carries the most, because it is the only tap next to the
+upper arm, which holds channel 3 and the region, more than a third of the
+load. The bottom taps reach the upper arm only through the pairs that run up
+from the lower arm into the band between the arms.
 
 .. list-table:: Drop and current density
    :header-rows: 1
 
    * - figure
      - limit
-     - top level, run signoff-01
-     - channel, run signoff-01
+     - top level, run signoff-02
+     - channel, run signoff-02
      - both levels added
    * - worst static drop at peak, VDD
      - 1.0 %, 0.6 %, 1.6 %
-     - 0.634 % (7.61 mV)
-     - 0.108 % (1.29 mV)
-     - 0.742 %
+     - 0.521 % (6.25 mV)
+     - 0.123 % (1.48 mV)
+     - 0.644 %
    * - worst static drop at peak, VSS
      - 1.0 %, 0.6 %, 1.6 %
-     - 0.804 % (9.64 mV)
-     - 0.103 % (1.24 mV)
-     - 0.907 %
+     - 0.563 % (6.76 mV)
+     - 0.112 % (1.34 mV)
+     - 0.675 %
    * - static drop at 1.25 x peak, VDD
      - 2 %
-     - 0.793 %
-     - 0.135 %
-     - 0.928 %
+     - 0.651 %
+     - 0.154 %
+     - 0.805 %
    * - static drop at 1.25 x peak, VSS
      - 2 %
-     - 1.005 %
-     - 0.129 %
-     - 1.134 %
+     - 0.704 %
+     - 0.140 %
+     - 0.844 %
    * - left for the chip's grid up to the taps, at 1.25 x peak
      -
      -
      -
-     - VDD 1.072 % (12.9 mV), VSS 0.866 % (10.4 mV)
+     - VDD 1.195 % (14.3 mV), VSS 1.156 % (13.9 mV)
    * - current density, Metal1
      - 70 %
-     - 33.4 %
-     - 20.4 %
+     - 32.3 %
+     - 24.7 %
      -
    * - current density, Metal2 and Metal3
      - 70 %
@@ -244,37 +287,37 @@ technology LEF's DC limit.
      -
    * - current density, Metal4
      - 70 %
-     - 1.6 %
+     - 1.5 %
      - 1.0 %
      -
    * - current density, Metal5
      - 70 %
-     - 1.5 %
+     - 1.4 %
      - 2.9 %
      -
    * - current density, TopMetal1
      - 70 %
-     - 27.9 %
+     - 13.8 %
      - 0.0 %, fed over its length
      -
    * - current density, TopMetal2
      - 70 %
-     - 23.2 %
+     - 13.0 %
      - none in the partition
      -
    * - current density, Via1 to Via4
      - 70 %
-     - 7.4 %
-     - 4.2 %
+     - 8.9 %
+     - 4.6 %
      -
    * - current density, TopVia1
      - 70 %
-     - 2.1 %
+     - 2.5 %
      - 4.0 %
      -
    * - current density, TopVia2
      - 70 %
-     - 20.2 %
+     - 11.0 %
      - none in the partition
      -
 
@@ -282,10 +325,11 @@ No run was made at 1.25 times peak. Because a static drop grows in
 proportion to the load, those rows are the peak drops times 1.25. The sum of
 both levels adds each level's worst point, which lie in different places, so
 it is on the safe side. The tap currents are summed from the branch currents
-of run signoff-01 at the edge of each tap pin, and they add up to the rail
-current. The channel's run holds its TopMetal1 pins at the supply over their
-whole length, so they carry no current there. The top level's run carries the
-partitions' current through those pins, and its worst TopMetal1 item is the
-2.2 um VDD pin of channel 0 beside the left VDD tap at H/4. Current density
-is judged by the project's own check (Sorgue-IQE own checks, section Supply
-current density), and drop and power by the sign-off.
+of run signoff-02 at the edge of each tap pin by the project's own check
+(Sorgue-IQE own checks, section Supply tap currents), and they add up to the
+rail current. The channel's run holds its TopMetal1 pins at the supply over
+their whole length, so they carry no current there. The top level's run
+carries the partitions' current through those pins, and its worst TopMetal1
+item is channel 0's 2.2 um VSS pin beside the left VSS tap at H/4. Current
+density is judged by the project's own check (Sorgue-IQE own checks, section
+Supply current density), and drop and power by the sign-off.
