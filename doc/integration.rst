@@ -369,8 +369,8 @@ them:
   TopMetal2 lines along the block's edges. The kit's antenna deck, made
   stricter so that diodes do not count for a driver that only a higher metal
   joins, found no violation of rules Ant.a to Ant.i on any metal or via layer
-  of the block's GDS of run signoff-01 (md5
-  9b343ffe9c30aaa0ffa8814ddf5fb3d6). That deck is not part of the block's
+  of the block's GDS of run signoff-02 (md5
+  5422dee0a4b12439dbe16ae3e2529a5c). That deck is not part of the block's
   sign-off or of the repository, so run it again on your merged layout.
 * LVS of the chip with the block's stream and netlists.
 * scan shift through your tester paths. Hold in shift across both levels,

@@ -202,6 +202,17 @@ estimates, later top-level runs on the partition's own views.
      - 0 (DRC), LVS clean
      - 394,904
      - 62.4% of the region's rows
+   * - release-1.1
+     - 2026-12-25
+     - c8ce770
+     - signoff run --release at both levels on the databases of signoff-02: SIGNOFF PASS
+     - +0.417 (top), +0.565 (channel)
+     - 0
+     - +0.138 (top), +0.116 (channel)
+     - 1,402
+     - 0 (DRC), LVS clean
+     - 394,904
+     - 62.4% of the region's rows
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7

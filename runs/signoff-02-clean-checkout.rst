@@ -118,5 +118,6 @@ W/6 from the stream: TopMetal2 (red), the TopMetal1 straps (blue), TopVia2
 Not run
 -------
 
-The kit's stricter antenna deck was not run on this release's GDS. The removal
-checks of the reset pins are not read by any bound.
+The kit's stricter antenna deck is not part of ``make signoff``. It was run
+by hand on this run's top-level GDS afterwards, with no violation (run
+release-1.1). The removal checks of the reset pins are not read by any bound.
