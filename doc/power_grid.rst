@@ -144,9 +144,9 @@ strap nearest H/4 or 3H/4 at the left edge. At W/6, W/2 and 5W/6 the two
 rails' taps stand side by side on the bottom edge, VSS 20 um left and VDD
 20 um right of the point, each the lower end of a 15 um TopMetal2 stub of its
 own rail, VSS up to its strap at y = 10 and VDD up to its strap at y = 40. The
-VSS strap at y = 10 is cut from 12.5 um left to 12.5 um right of the VDD stub,
-which keeps 5 um of TopMetal2 clear on each side, and its cut arrays under
-that gap are taken off. The chip's grid reaches every tap from below or from
+VSS strap at y = 10 is cut from 12.5 um left to 12.5 um right of the VDD
+stub's centre, which keeps 5 um of TopMetal2 clear on each side of the stub,
+and its cut arrays under that gap are taken off. The chip's grid reaches every tap from below or from
 the left without crossing the other rail.
 
 .. list-table:: Tap centres
@@ -171,9 +171,10 @@ the left without crossing the other rail.
      - 7.50, 1480.00
      - 7.50, 1450.00
 
-Each bottom tap feeds the strap at y = 10 or 40, and from it the 12 pairs of
-the partition above it straight up, through 7 x 4 cut arrays on the 8 um
-straps over channel 0 and 7 x 2 on the 4 um straps over channels 1 and 2.
+Each bottom tap feeds the strap at y = 10 or 40, and from it the top level's
+36 pairs over the lower arm straight up, 12 over each partition, through 7 x 4
+cut arrays on the 8 um straps over channel 0 and 7 x 2 on the 4 um straps over
+channels 1 and 2. Each tap pair lies under one partition, near its middle.
 The pairs join every TopMetal2 strap over the partition, which feeds the
 partition's TopMetal1 pins through 7 x 1 arrays. The project's aim is that
 each bottom tap carries at least 10 % of its rail and no tap more than 35 %,
