@@ -190,3 +190,187 @@ taps.
        sample clock periods.
      - ``test=resets``, ``test=sweep_core`` and ``test=sweep_sample``
      - passed
+
+Power recovery of release 1.2
+-----------------------------
+
+The power recovery job was read twice before it was built. A first reading of
+the job itself, with the requirements, the plan, the locked limits and the
+released repository, gave rows P1 to P5. The changed plan (the specification's
+sections Power, Clock gating and Clock trees) was then read by two readers who
+had only the requirements and those sections, one hunting faults of function,
+equivalence and test (rows A1 to A7), the other of timing, clock trees and power
+(rows B1 to B6). Checked without a fault: the aim's arithmetic (4 x 21.76 +
+18.77 = 105.8 mW, 95.2 mW at 10 % below), the drop shares, tap aims, current
+density and cell ceilings against the locked limits, glitch-free gating from
+registered enables, gates forced open in shift and capture, X on a gated clock
+with a known load condition, scan chain lengths, leaf slew of a drive-4 buffer
+with 8 registers, enable hold at an early gate, and that the savings can reach
+the aim.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - P1
+     - high
+     - The aim can be met by doing less work: M = 2, accepted by the
+       requirements, accumulates one frame in three, and a longer peak window
+       lowers the power of the same energy.
+     - M stays 4, the frame interval 2.000, the power settings as released and
+       the window within 2 % of release 1.1's; the workload energy is given
+       beside the power.
+     - run signoff-03, release 1.2's table
+     - open
+   * - P2
+     - high
+     - A changed locked file, listed as pending, fails the lock check and is a
+       different workload.
+     - The testbench and its cases stay as locked.
+     - the sign-off's lock check in CI and in run signoff-03
+     - open
+   * - P3
+     - high
+     - The sign-off's equivalence checks compare netlists with the new RTL, so
+       a gating change that breaks a behaviour the testbench does not reach
+       passes them.
+     - Every changed module is proved equal at its outputs to its frozen
+       version by an unbounded sequential equivalence check; an undecided proof
+       is a miss.
+     - make equiv-seq
+     - open
+   * - P4
+     - medium
+     - A new top-level tree moves the port registers' latency that the chip
+       team balances to, and hold cells and link nets move at the partitions'
+       edges where the stricter antenna deck last ran on release 1.1.
+     - Latency at three corners before and after in the integration guide; the
+       stricter antenna deck on the new GDS.
+     - run signoff-03, release 1.2's record
+     - open
+   * - P5
+     - medium
+     - Gating and a new clock structure were to go straight to implementation
+       without the review that the requirements ask for.
+     - This review, before anything was built.
+     - this table
+     - done
+   * - A1
+     - high
+     - A frozen wrapper that held the read enable high during writes would
+       write through, so a read data register gated on reads would keep a
+       stale word; and a proof with the macro as a black box sees a free output
+       and fails at once.
+     - The specification states that every wrapper drives the read enable as
+       its enable without its write (as the frozen wrappers do); the wrapper
+       proofs share one macro model whose output changes only at an edge with
+       memory and read enables high.
+     - make equiv-seq
+     - open
+   * - A2
+     - medium
+     - An enable taken from a registered phase or event is one edge late:
+       ``frame_seq`` loads the grid index at the edge that enters the load
+       phase, while its state register still reads idle.
+     - Every enable is the OR of the process's own assignment conditions in
+       the cycle before the edge, or a wider condition that includes the entry
+       condition.
+     - make equiv-seq; the locked testbench
+     - open
+   * - A3
+     - medium
+     - A gate enable held open changes no value anywhere, so no test can catch
+       that mutant.
+     - The sign-off sets aside mutants that a proof shows change no output.
+       The activity probe fails when a gate's duty over the peak window
+       reaches one half, which a gate held open breaks.
+     - make power-activity
+     - open
+   * - A4
+     - medium
+     - Hold-cell removal judged in the functional mode alone removes a cell
+       that a scan path needs in shift.
+     - A cell stays if a path through it would fall below 0.10 ns of hold at
+       either corner in either mode; the scan shift simulation runs on the
+       final netlist.
+     - the top level's ECO stage; check-scan-top-final
+     - open
+   * - A5
+     - medium
+     - An asynchronous clear of the frame sequencer decoded from its state
+       would break a frame that must complete.
+     - None needed: the sequencer abandons a load synchronously when the
+       synchronized acknowledge falls, and only the request flop takes the
+       handshake reset (specification, section Clocks, resets and modes).
+     - ``test=resets``, ``test=sweep_sample``
+     - passed (release 1.1)
+   * - A6
+     - low
+     - The outcome of a request held high across the release of the core reset
+       seemed undefined.
+     - None needed: a request is one cycle with ``reg_req`` high, and the first
+       request taken after the release is the one sampled at the third edge
+       (interface specification, section Register port).
+     - ``test=resets``
+     - passed (release 1.1)
+   * - A7
+     - low
+     - No engine was named for proofs over wide sums, and the installed Yices
+       can pass a false property there.
+     - Proofs over the solver's sums run on z3 or property-directed
+       reachability, never on Yices.
+     - make equiv-seq
+     - open
+   * - B1
+     - medium
+     - The only clock gate has drive 1: driving 8 register pins it gives a 155
+       ps edge at the slow corner, and beyond 37 um of wire into a drive-16
+       buffer it passes 150 ps.
+     - A gate drives one tree buffer of drive 4 or 8 beside it.
+     - the clock stage's gate check; the sign-off's slew check
+     - open
+   * - B2
+     - medium
+     - The gate takes the clock about 0.6 ns before its registers, so an enable
+       at the channel's worst slack would miss the gate's setup.
+     - Enables are a few gates from registers, and the flow times every gate's
+       enable on the built tree; the run record gives the worst enable slack.
+     - the flow's timing reports; the sign-off's setup check
+     - open
+   * - B3
+     - medium
+     - The channels gain gated groups but kept the platform's cut resistance,
+       the error behind the top level's 0.41 ns spread.
+     - Both levels use the kit's cut resistance in every stage, and each
+       level's register spread is reported against its skew aim.
+     - clock spread report of both levels, run signoff-03
+     - open
+   * - B4
+     - medium
+     - Judging each hold cell alone can remove three cells in series that
+       together are needed.
+     - Cells are removed one at a time, each removal timed again before the
+       next, and the layout is extracted and timed after the last.
+     - the top level's ECO stage
+     - open
+   * - B5
+     - low
+     - As A1: the read enable during writes was not stated.
+     - As A1.
+     - make equiv-seq
+     - open
+   * - B6
+     - low
+     - The reset bound's reasoning took 1.2 ns of clock latency, which the top
+       level's tree cannot have, since the partitions' own trees add 1.07 ns.
+     - The reasoning now uses the spread of clock arrival between
+       synchronizers, which is what counts for a release timed without
+       latency.
+     - flat timing's reset section, run signoff-03
+     - open

@@ -103,10 +103,12 @@ The release of a reset must reach every reset synchronizer of the block within
 **5.0 ns** of its port, and in scan shift every flop within **10.0 ns**, the
 synchronizer's recovery time included. These bounds ignore clock latency and
 carry no clock uncertainty, because the release is asynchronous. 5.0 ns keeps
-the release, with up to 1.2 ns of the core clock tree's latency and the 0.22 ns
-of setup uncertainty, inside one core period (7.27 ns), so every synchronizer of
-the block sees the release within the same cycle, give or take the one cycle
-that a synchronizer itself may add. 10.0 ns is a quarter of the shift period,
+the release, with the core clock's arrival at the synchronizers spread by up to
+1.2 ns and the 0.22 ns of setup uncertainty, inside one core period (7.27 ns),
+so every synchronizer of the block sees the release within the same cycle,
+give or take the one cycle that a synchronizer itself may add. What counts is
+the difference in clock arrival between synchronizers, not the tree's latency,
+because the release is timed from its port without clock latency. 10.0 ns is a quarter of the shift period,
 while the tester holds the resets still. The bounds are shared out between the
 levels:
 
@@ -607,6 +609,154 @@ group, um, in the level's own coordinates).
      - 1687.68, 1156.68
      - 1308.00, 1568.70
      - 1674.24, 1530.90
+
+Power
+-----
+
+The block's power is the sign-off's figure over the peak window of the
+testbench's workload run, in which all four channels transform and accumulate
+back to back while the solver fits (``FIGURE peak_start_ns`` to
+``FIGURE peak_end_ns``, 72.8 to 1,252.2 us). Release 1.1 took 105.8 mW there:
+21.8 mW in each channel and 18.8 mW in the top level's own cells and memories.
+The run record power-01 breaks it down by level, group and unit. Two causes
+stand out. Registers are clocked in every cycle, also in cycles in which they
+hold, and a flop costs about 5 uW at 137.5 MHz whether or not its value changes
+(about 1.4 uW behind a closed gate). The clock trees build leaves of about four
+registers, twice as many buffers as the fanout limit needs.
+
+These rules hold from release 1.2 on. They change no function, no cycle at a
+port and no register's name.
+
+Clock gating
+~~~~~~~~~~~~
+
+A group of at least 8 register bits of one clock whose loads are rare is
+placed behind a clock gate of its own. Every register of the group keeps its
+load condition in its own process, so a gate only removes edges at which the
+register holds its value, and the group's values in every cycle, its reset and
+its scan behaviour are those of the frozen RTL. The gate's enable is taken in
+the cycle before the edge at which the registers load: it is the OR of the
+conditions under which the process assigns them, written with the same
+signals, or a wider condition that is true whenever one of them is (a state of
+the unit's sequencer together with the condition that enters it, for example).
+A condition that registers an event one cycle later than the load would open
+the gate one edge late. The enable is computed from registers and registered
+inputs of the unit in at most a few gates, never from a memory's read data or
+from logic of another clock. The gate receives the clock earlier than its
+registers by the delay of the tree behind it (about 0.6 ns for 64 registers),
+so the enable has that much less time than an ordinary path; the flow times
+every gate's enable on the built tree, and the run record gives each level's
+worst enable slack. A gate drives one tree buffer of drive 4 or 8 beside it,
+never register pins or a buffer of drive 16 directly, because the gate has
+drive 1 and its edge would otherwise exceed the clock slew limit. The gate is the clock gate wrapper
+with ``scan_en | test_mode`` on its test input, as every gate of the frozen RTL.
+A group gets a gate when its enable is on in less than half of the core cycles
+of the peak window, as the project's activity probe measures it, and stays
+free otherwise.
+
+The read data register of each memory wrapper loads in the cycle after a read
+and in the first cycle after its reset ends, and is gated by the same
+condition. A macro sets its read data only at a clock edge with its memory and
+read enables both high (with the write enable high too it writes through), and
+every wrapper drives the read enable as its enable without its write, so the
+read data change only at a read and hold from one read to the next. The
+register therefore holds the value that it would have loaded. The wrappers gain
+an input for the test enable.
+
+.. list-table:: Gated groups
+   :header-rows: 1
+
+   * - level
+     - unit
+     - registers
+     - enable
+   * - channel
+     - memory wrappers (capture, bank0, bank1, accum)
+     - read data, 32, 64, 64 and 64 bits
+     - a read in the previous cycle, or the first cycle after reset
+   * - channel
+     - ``butterfly``
+     - bank write data, 128 bits
+     - a loaded point, or a real or imaginary result to write
+   * - channel
+     - ``accumulate``
+     - accumulator write data, 64 bits
+     - a write of either word of a pair
+   * - channel
+     - ``stat_port``
+     - statistics read data and count, 76 bits
+     - the read data's arrival from the accumulator memory
+   * - channel
+     - ``frame_seq``, ``window``, ``fft_agu``
+     - counters, addresses and coefficients of 8 bits or more with an enable
+     - the unit's own phase (load, transform, accumulate)
+   * - top
+     - memory wrappers (est_mem, tap_mem)
+     - read data, 48 bits each
+     - as in the channel
+   * - top
+     - ``solver`` with ``solver_cmac`` and ``solver_divider``
+     - accumulators, divider registers, pair, estimate, weight and fit
+       registers, in groups by the states of the solver's sequencer that load
+       them
+     - those states, or the multiply-accumulate and divide steps that load them
+   * - top
+     - ``reg_if``
+     - read data, 32 bits
+     - an acknowledged read
+
+The groups and enables that were built are listed, with their measured duty,
+in the run record of release 1.2.
+
+Sequential equivalence with the frozen RTL is proved for every module that
+changed, because the sign-off's equivalence checks compare netlists with the
+new RTL alone (section Sequential equivalence against the frozen RTL of the
+project's own check guide). The proofs are unbounded, and those over the
+solver's wide sums run on z3 or on property-directed reachability, never on
+Yices. A memory wrapper is proved with one model of its macro shared by both
+versions, whose read data change only at an edge with the memory and read
+enables high. The activity probe checks that no gate's duty over the peak
+window reaches one half, which a gate held open would break.
+
+Clock trees
+~~~~~~~~~~~
+
+A leaf of a tree drives at most 8 register clock pins, the Liberty fanout limit,
+within a span of 100 um. At the channels' register density (one register in
+about 280 um2 of the core) 8 registers span about 50 um on average, so the
+earlier bound of 50 um split most leaves to 3 or 4 registers. Tree buffers are
+the kit's buffers of drive 4, 8 and 16, without inverters.
+
+Every stage that builds, repairs or times a tree, at both levels, uses the
+kit's cut resistance, as the extraction does, so that branches are balanced on
+the delays that sign-off reads. Each level's register spread (the difference
+between the latest and the earliest clock arrival at its registers at the slow
+corner, on the final extraction, as the project's clock spread report gives it)
+aims at the tree's skew aim, 0.15 ns in a channel and 0.20 ns at the top level.
+
+At the top level the partitions' clock pins are sinks whose timing views give
+their own tree's latency (about 1.07 ns of core clock at the slow corner), and
+the tree delivers the clock there that much earlier than at the top level's
+registers. Release 1.1's top level had a register spread of 0.41 ns, although the tree
+stood within 0.16 ns when it was built: the latest registers are the groups
+behind the statistics pipelines' clock gates, whose branches were balanced on
+the platform's wire values and a tenth of the kit's cut resistance, and came
+out up to 0.4 ns later once extracted. The plan for the top level's tree is:
+
+* each clock gate stands at the centre of the registers that it drives, and a
+  gated group is balanced against the free registers around it, not against
+  the root;
+* the link registers at the partitions' outputs are clocked no later than the
+  mean of the top level's registers, so that the paths from the partitions'
+  registers into them, which are short in time and long in wire, keep their
+  hold without delay cells;
+* after the ECO, hold cells that no path needs on the final extraction are
+  taken out one at a time, each removal timed again at both corners in both
+  modes before the next, and a cell stays when a path through it would fall
+  below 0.10 ns of hold without it; the layout is extracted and timed again
+  after the last removal, the scan shift simulation runs on the final netlist,
+  and the count that remains and the reason for it are given in the release's
+  run record.
 
 RTL freeze
 ----------
