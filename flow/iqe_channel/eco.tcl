@@ -19,6 +19,7 @@ foreach lib [concat $::env(FLOW_LIBS_SLOW) $::env(FLOW_LIBS_FAST)] {
   read_liberty $lib
 }
 source $rc_file
+kit_cut_resistance
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set block_db [ord::get_db_block]
 foreach corner {slow fast} {
@@ -156,12 +157,16 @@ dict for {pin_name limit} $crowded {
   puts "eco: $pin_name shares [llength $loads] loads among buffers of $limit"
 }
 
-# Repair setup on the extracted wires, take back hold cells on setup-critical paths, then repair hold
+# Repair setup and hold on the extracted wires, then take back every hold cell that no path needs
+# A hold cell goes when every path through it keeps 0.10 ns of hold without it at both corners in both modes, a
+# little over the repair's target, since the wires that its removal joins are timed on estimates until the layout is
+# extracted again. Taken back before the repair, cells went in again at the same places.
 lappend changed {*}[repair_setup_extracted $setup_target]
-lassign [recover_hold_cells $setup_guard $hold_target] recovered merged
+lappend changed {*}[repair_hold_extracted $hold_target $setup_guard]
+set hold_keep 0.10
+lassign [recover_hold_cells $setup_guard $hold_keep] recovered merged
 lappend changed {*}$recovered
 lappend touched {*}$merged
-lappend changed {*}[repair_hold_extracted $hold_target $setup_guard]
 
 # Legalize the changed cells alone
 # Every other cell is locked, so that no routed cell moves under its wires.

@@ -1,13 +1,15 @@
 # ECO timing procedures
 
-# Take hold cells off the worst setup paths where the extracted layout no longer needs them
-# A cell is taken out first and its endpoints timed without it, so every scene judges it on the wires as they are.
-# Where any of them then falls under the hold target, a cell of the same master goes back in front of the same
-# loads. The procedure returns the names of the new cells and of the nets that lost their wires.
+# Take back hold cells that no path needs on the current parasitics
+# Cells on paths under the setup target come first, then every other hold cell. Each cell is taken out and its
+# endpoints timed without it at every scene, both corners in both modes, on the wires as they are. Where any of them
+# then falls under the hold target, a cell of the same master goes back in front of the same loads, before the next
+# cell is judged, so cells in series are never removed together. The procedure returns the names of the cells put
+# back and of the nets that lost their wires.
 proc recover_hold_cells {setup_target hold_target} {
   set block [ord::get_db_block]
 
-  # Collect hold cells on setup-critical paths
+  # Collect hold cells on setup-critical paths, then the rest
   set candidates {}
   foreach scene [get_scenes slow*] {
     set paths [find_timing_paths -path_delay max -scenes $scene -slack_max $setup_target -sort_by_slack \
@@ -23,6 +25,18 @@ proc recover_hold_cells {setup_target hold_target} {
           lappend candidates $name
         }
       }
+    }
+  }
+  set critical [llength $candidates]
+  set listed [dict create]
+  foreach name $candidates {
+    dict set listed $name 1
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match hold* $name] && [regexp {^sg13g2_(dlygate|buf)} [[$inst getMaster] getName]]
+        && ![dict exists $listed $name]} {
+      lappend candidates $name
     }
   }
 
@@ -87,8 +101,8 @@ proc recover_hold_cells {setup_target hold_target} {
       $worst_scene]
     incr kept
   }
-  puts [format "eco: %d hold cells on paths under %.3f ns of setup, %d removed, %d kept" [llength $candidates] \
-    $setup_target $removed $kept]
+  puts [format "eco: %d hold cells, %d of them on paths under %.3f ns of setup, %d removed, %d kept" \
+    [llength $candidates] $critical $setup_target $removed $kept]
   return [list $changed [lsort -unique $touched]]
 }
 

@@ -10,9 +10,7 @@ foreach lib [concat $::env(FLOW_LIBS_SLOW) $::env(FLOW_LIBS_FAST)] {
 }
 
 # Extract at nominal, then write a copy of the parasitics for each corner
-if {[info procs kit_cut_resistance] ne ""} {
-  kit_cut_resistance
-}
+kit_cut_resistance
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $reports/$top.spef
 set channel [open $reports/$top.spef]

@@ -29,6 +29,39 @@ proc read_modes {} {
   }
 }
 
+# Take each cut layer's resistance from the kit
+# The platform's RC settings give each cut a tenth of the kit's resistance,
+# while the sign-off extracts with the kit's. A clock net with many cuts then
+# read 0.16 ns slower there than in the flow, enough to break hold, and trees
+# were balanced on delays that extraction did not repeat. Every stage's
+# estimates and the extraction take the technology LEF's values.
+proc kit_cut_resistance {} {
+  set tech_lef [lindex $::env(FLOW_LEFS) 0]
+  set channel [open $tech_lef]
+  set layer ""
+  set cut 0
+  set count 0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+      incr count
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+      set layer ""
+    }
+  }
+  close $channel
+  if {$count == 0} {
+    error "setup: no cut resistance in $tech_lef"
+  }
+  puts "setup: $count cut layers at the resistance of $tech_lef"
+}
+
 # Open a stage: the design from a netlist or an earlier database, the slow
 # and fast libraries, and the constraints of both modes at both corners
 proc open_stage {design} {
@@ -57,6 +90,7 @@ proc open_stage {design} {
   read_modes
 
   source $::rc_file
+  kit_cut_resistance
   set_dont_use $::dont_use
   if {[file extension $design] eq ".odb"} {
     set_routing_layers -signal $::signal_layers -clock $::signal_layers

@@ -5,13 +5,18 @@ set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set root_buffer sg13g2_buf_16
 set tree_cells {^sg13g2_buf_}
 
+# Clock gates and the buffer that each drives
+set gate_cell sg13g2_slgcp_1
+set gate_buffer sg13g2_buf_8
+
 # Leaves and edges
-# The Liberty fanout limit of 8 holds on clock nets too, so a leaf drives at most 8 registers. The constraints set no
+# The Liberty fanout limit of 8 holds on clock nets too, so a leaf drives at most 8 registers. A leaf may span 100 um,
+# twice the mean span of 8 registers; at 50 um most leaves held three or four registers. The constraints set no
 # clock slew, and sign-off allows 150 ps at the clock pins at the typical corner, which is about 0.20 ns at the slow
 # one. The partitions' clock pins are sinks whose timing views give their own tree's latency, about 1.0 ns on core_clk
 # and 0.43 ns on sample_clk at the slow corner, and the tree balances the top level's registers against it.
 set cluster_size 8
-set cluster_diameter 50
+set cluster_diameter 100
 set clock_slew 0.20
 set clock_skew 0.20
 

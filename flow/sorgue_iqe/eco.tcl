@@ -23,6 +23,7 @@ foreach lib [concat $::env(FLOW_LIBS_SLOW) $::env(FLOW_LIBS_FAST)] {
   read_liberty $lib
 }
 source $rc_file
+kit_cut_resistance
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set block_db [ord::get_db_block]
 foreach corner {slow fast} {
@@ -284,7 +285,7 @@ foreach bterm [$block_db getBTerms] {
   incr index
 }
 
-# Repair setup on the extracted wires, take back hold cells on setup-critical paths, then repair hold
+# Repair setup and hold on the extracted wires, then take back every hold cell that no path needs
 # The setup target is the project's own 0.15 ns margin and some room for the wires that the edits add. Hold repair at
 # global routing pads to no margin, on estimates that read hold worse than extraction does, so the margin is given
 # here. The nets held against repair stay held for setup and are freed for hold, as at global routing.
@@ -297,8 +298,12 @@ set held_nets [lmap net [$block_db getNets] {expr {[$net isDoNotTouch] ? $net : 
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-lassign [recover_hold_cells $setup_guard $hold_target] recovered merged
 lappend repaired {*}[repair_hold_extracted $hold_target $setup_guard]
+# A hold cell goes when every path through it keeps 0.10 ns of hold without it at both corners in both modes, a
+# little over the repair's target, since the wires that its removal joins are timed on estimates until the layout is
+# extracted again. Taken back before the repair, cells went in again at the same places.
+set hold_keep 0.10
+lassign [recover_hold_cells $setup_guard $hold_keep] recovered merged
 # Repair the limits with test mode and scan enable free, as the sign-off checks them, since under case analysis
 # repair merged the loads of a test net onto one buffer past the fanout limit.
 free_test_ports
@@ -389,7 +394,6 @@ write_verilog -remove_cells $fill_cells $reports/$top.v
 save_stage eco
 
 # Extract at nominal and scale for each corner
-kit_cut_resistance
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $reports/$top.spef
 set channel [open $reports/$top.spef]

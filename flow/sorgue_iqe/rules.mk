@@ -142,6 +142,25 @@ $(TOP_FLAT)/summary_%.txt: $(TOP_BUILD)/eco/eco.odb $(CHANNEL_BUILD)/eco/iqe_cha
 	  FLAT_SDC_FUNC=$(sorgue_iqe_SDC_FUNC) FLAT_SDC_SHIFT=$(sorgue_iqe_SDC_SHIFT))
 	@cat $@
 
+# Clock arrival at each level's registers on its final extraction, one corner a session: the register spread and the
+# latency of the port registers, which the integration guide hands on
+CLOCK_SPREAD := build/clock_spread
+CLOCK_SPREAD_CORNERS := slow typ fast
+
+$(CLOCK_SPREAD)/sorgue_iqe/spread_%.txt: $(TOP_BUILD)/eco/eco.odb scripts/clock_spread.tcl $(sorgue_iqe_SDC)
+	$(call run_pnr,scripts/clock_spread.tcl,$(CLOCK_SPREAD)/sorgue_iqe/spread_$*.log,SPREAD_ODB=$< \
+	  SPREAD_SPEF=$(TOP_BUILD)/eco/sorgue_iqe_$*.spef SPREAD_LIBS="$(sorgue_iqe_LIBS_$(shell echo $* | tr a-z A-Z))" \
+	  SPREAD_SDC=$(sorgue_iqe_SDC_FUNC) SPREAD_CORNER=$* SPREAD_OUT=$(CLOCK_SPREAD)/sorgue_iqe)
+
+$(CLOCK_SPREAD)/iqe_channel/spread_%.txt: $(CHANNEL_BUILD)/eco/eco.odb scripts/clock_spread.tcl $(iqe_channel_SDC)
+	$(call run_pnr,scripts/clock_spread.tcl,$(CLOCK_SPREAD)/iqe_channel/spread_$*.log,SPREAD_ODB=$< \
+	  SPREAD_SPEF=$(CHANNEL_BUILD)/eco/iqe_channel_$*.spef SPREAD_LIBS="$(iqe_channel_LIBS_$(shell echo $* | tr a-z A-Z))" \
+	  SPREAD_SDC=$(iqe_channel_SDC_FUNC) SPREAD_CORNER=$* SPREAD_OUT=$(CLOCK_SPREAD)/iqe_channel)
+
+.PHONY: clock-spread
+clock-spread: $(foreach level,iqe_channel sorgue_iqe,$(foreach corner,$(CLOCK_SPREAD_CORNERS),$(CLOCK_SPREAD)/$(level)/spread_$(corner).txt))
+	@grep -h -E "registers|port registers" $^
+
 # Stream of the routed top level, with the kit's cells, the memories and the partition's own stream
 TOP_CHANNEL_GDS ?= $(CHANNEL_BUILD)/gds/iqe_channel.gds
 TOP_GDS := $(TOP_BUILD)/gds/sorgue_iqe.gds

@@ -51,34 +51,3 @@ proc block_constraints {} {
   }
   set_mode func
 }
-
-# Via resistance for extraction
-# The platform's RC settings, which the stages write into the database, give each cut a tenth of the kit's
-# resistance. The sign-off extracts with the kit's, and a long clock net with many cuts then read 0.16 ns slower
-# there than in the flow, enough to break hold. Extraction takes each cut layer's resistance from the kit's
-# technology LEF.
-proc kit_cut_resistance {} {
-  set tech_lef [lindex $::env(FLOW_LEFS) 0]
-  set channel [open $tech_lef]
-  set layer ""
-  set cut 0
-  set count 0
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-      set layer $name
-      set cut 0
-    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-      incr count
-    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
-      set layer ""
-    }
-  }
-  close $channel
-  if {$count == 0} {
-    error "setup: no cut resistance in $tech_lef"
-  }
-  puts "setup: $count cut layers at the resistance of $tech_lef"
-}
