@@ -203,3 +203,12 @@ own-checks-final:
 	done; \
 	echo "$$passed passed, $$failed failed" | tee -a $(FINAL_OUT)/summary.txt; \
 	[ $$failed -eq 0 ]
+
+# Activity over the workload's peak window: clock gate duty, memory accesses, and the register toggles of channel 0
+# and the top level's units while each has no work. The register records of synthesis add the bits it kept.
+ACTIVITY_RECORDS = $(CHANNEL_BUILD)/synth/registers.tsv:sorgue_iqe_tb.dut.u_channel0 \
+  $(TOP_BUILD)/synth/registers.tsv:sorgue_iqe_tb.dut
+
+.PHONY: power-activity
+power-activity:
+	ACTIVITY_PYTHON=$(CHECKS_PYTHON) ACTIVITY_RECORDS="$(ACTIVITY_RECORDS)" scripts/power/activity_run.sh
