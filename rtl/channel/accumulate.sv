@@ -36,6 +36,9 @@ module accumulate #(
   localparam int CI = 3;
 
   logic                        pass_clk;
+  logic                        write_data_clk;
+  logic                        address_load;
+  logic                        address_clk;
   logic                        active;
   logic [7:0]                  slot;
   logic [1:0]                  phase;
@@ -273,25 +276,59 @@ module accumulate #(
   // Accumulator memory controls, straight from flops to the macro
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accum_enable     <= 1'b0;
-      accum_write      <= 1'b0;
-      accum_addr       <= '0;
-      accum_write_data <= '0;
+      accum_enable <= 1'b0;
+      accum_write  <= 1'b0;
     end else begin
       accum_enable <= 1'b0;
       accum_write  <= 1'b0;
       if (write0 || write1) begin
-        accum_enable     <= 1'b1;
-        accum_write      <= 1'b1;
-        accum_addr       <= {write_pair, write1};
-        accum_write_data <= {sum[1], sum[0]};
+        accum_enable <= 1'b1;
+        accum_write  <= 1'b1;
       end else if (read0 || read1) begin
         accum_enable <= 1'b1;
-        accum_addr   <= {read_pair, read1};
       end else if (stat_read) begin
         accum_enable <= 1'b1;
-        accum_addr   <= stat_addr;
       end
+    end
+  end
+
+  // Gate the address outside accesses
+  assign address_load = write0 | write1 | read0 | read1 | stat_read;
+
+  iqe_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_load),
+    .test_enable (test_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accum_addr <= '0;
+    end else begin
+      if (write0 || write1) begin
+        accum_addr <= {write_pair, write1};
+      end else if (read0 || read1) begin
+        accum_addr <= {read_pair, read1};
+      end else if (stat_read) begin
+        accum_addr <= stat_addr;
+      end
+    end
+  end
+
+  // Gate the write data outside writes
+  iqe_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (write0 | write1),
+    .test_enable (test_enable),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accum_write_data <= '0;
+    end else if (write0 || write1) begin
+      accum_write_data <= {sum[1], sum[0]};
     end
   end
 

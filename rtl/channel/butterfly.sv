@@ -67,6 +67,8 @@ module butterfly #(
   logic                      b_half;
   logic                      b_im_bank;
   logic                      b_im_half;
+  logic [1:0][1:0]           write_load;
+  logic [1:0][1:0]           write_clk;
   logic [1:0][1:0][31:0]     write_data;
 
   function automatic logic signed [15:0] saturate16(input logic signed [33:0] value);
@@ -194,23 +196,44 @@ module butterfly #(
   assign b_im_bank = (im_last ? im_index : 1'b1) ^ im_swap;
   assign b_im_half = im_last ? 1'b1 : im_index;
 
-  // Bank write data, straight from these flops to the macros
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_data <= '0;
-    end else begin
-      for (int bank = 0; bank < 2; bank++) begin
-        for (int half = 0; half < 2; half++) begin
-          if (point_valid && (point_bank == bank[0]) && (point_upper == half[0])) begin
+  // Collect the loads of each half of each bank word
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        write_load[bank][half] = (point_valid && (point_bank == bank[0]) && (point_upper == half[0]))
+                              || (re_load && (a_bank == bank[0]) && (a_half == half[0]))
+                              || (re_load && (b_bank == bank[0]) && (b_half == half[0]))
+                              || (im_load && (b_im_bank == bank[0]) && (b_im_half == half[0]));
+      end
+    end
+  end
+
+  // Bank write data, straight from these flops to the macros. Each half of each bank
+  // word has its own gate, open in about a quarter of a frame's cycles, because one
+  // gate for all four would be open in more than half of them.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_write_bank
+    for (genvar half = 0; half < 2; half++) begin : g_write_half
+      iqe_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_load[bank][half]),
+        .test_enable (test_enable),
+        .gated_clk   (write_clk[bank][half])
+      );
+
+      always_ff @(posedge write_clk[bank][half] or negedge rst_n) begin
+        if (!rst_n) begin
+          write_data[bank][half] <= '0;
+        end else begin
+          if (point_valid && (point_bank == 1'(bank)) && (point_upper == 1'(half))) begin
             write_data[bank][half] <= point;
           end
-          if (re_load && (a_bank == bank[0]) && (a_half == half[0])) begin
+          if (re_load && (a_bank == 1'(bank)) && (a_half == 1'(half))) begin
             write_data[bank][half] <= a_out_line[2];
           end
-          if (re_load && (b_bank == bank[0]) && (b_half == half[0])) begin
+          if (re_load && (b_bank == 1'(bank)) && (b_half == 1'(half))) begin
             write_data[bank][half][31:16] <= result_re;
           end
-          if (im_load && (b_im_bank == bank[0]) && (b_im_half == half[0])) begin
+          if (im_load && (b_im_bank == 1'(bank)) && (b_im_half == 1'(half))) begin
             write_data[bank][half][15:0] <= result_im;
           end
         end

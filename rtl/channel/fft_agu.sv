@@ -4,6 +4,7 @@ module fft_agu #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
   input  logic                    point_valid,
   input  logic                    point_upper,
   input  logic [6:0]              point_word,
@@ -57,6 +58,8 @@ module fft_agu #(
   logic [LATENCY-1:0]      issue_line;
   logic                    read_issue;
   logic                    write_issue;
+  logic                    write_pair_load;
+  logic                    write_pair_clk;
   logic [2:0]              position;
   logic                    last_stage;
   logic [6:0]              read_word0;
@@ -82,6 +85,7 @@ module fft_agu #(
   logic                    m_pending;
   logic [6:0]              m_pending_word;
   logic                    m_pending_half;
+  logic                    pending_clk;
   logic                    m_issue;
   logic [6:0]              m_issue_word;
   logic                    m_issue_half;
@@ -104,9 +108,7 @@ module fft_agu #(
     if (!rst_n) begin
       fft_active <= 1'b0;
       reading    <= 1'b0;
-      stage      <= '0;
       read_pair  <= '0;
-      write_pair <= '0;
       slot       <= '0;
       fft_done   <= 1'b0;
     end else begin
@@ -114,9 +116,7 @@ module fft_agu #(
       if (fft_start) begin
         fft_active <= 1'b1;
         reading    <= 1'b1;
-        stage      <= '0;
         read_pair  <= '0;
-        write_pair <= '0;
         slot       <= '0;
       end else if (fft_active) begin
         if (reading) begin
@@ -129,18 +129,41 @@ module fft_agu #(
           end
         end
         if (write_issue) begin
-          write_pair <= write_pair + 6'd1;
           if (write_pair == 6'd63) begin
             if (stage == 3'd7) begin
               fft_active <= 1'b0;
               fft_done   <= 1'b1;
             end else begin
-              stage   <= stage + 3'd1;
               reading <= 1'b1;
               slot    <= '0;
             end
           end
         end
+      end
+    end
+  end
+
+  // Gate the write pair and stage outside write-backs
+  assign write_pair_load = fft_start | write_issue;
+
+  iqe_clock_gate u_write_pair_gate (
+    .clk         (clk),
+    .enable      (write_pair_load),
+    .test_enable (test_enable),
+    .gated_clk   (write_pair_clk)
+  );
+
+  always_ff @(posedge write_pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage      <= '0;
+      write_pair <= '0;
+    end else if (fft_start) begin
+      stage      <= '0;
+      write_pair <= '0;
+    end else if (fft_active && write_issue) begin
+      write_pair <= write_pair + 6'd1;
+      if ((write_pair == 6'd63) && (stage != 3'd7)) begin
+        stage <= stage + 3'd1;
       end
     end
   end
@@ -226,15 +249,27 @@ module fft_agu #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_pending      <= 1'b0;
-      m_pending_word <= '0;
-      m_pending_half <= 1'b0;
+      m_pending <= 1'b0;
     end else begin
       m_pending <= m_conflict;
-      if (m_conflict) begin
-        m_pending_word <= point_m[7:1];
-        m_pending_half <= point_m[0];
-      end
+    end
+  end
+
+  // Gate the held bin outside the bin reads
+  iqe_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (bin_read),
+    .test_enable (test_enable),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_pending_word <= '0;
+      m_pending_half <= 1'b0;
+    end else if (m_conflict) begin
+      m_pending_word <= point_m[7:1];
+      m_pending_half <= point_m[0];
     end
   end
 

@@ -50,6 +50,10 @@ module frame_seq (
   logic        restart_pending;
   logic        period_done;
   logic        start_frame;
+  logic        load_start;
+  logic        load_phase;
+  logic        load_clk;
+  logic        grid_clk;
   logic        abandon;
   logic [15:0] frame_grid;
   logic [15:0] first_grid;
@@ -75,11 +79,8 @@ module frame_seq (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= IDLE;
-      load_count   <= '0;
       capture_read <= 1'b0;
-      capture_addr <= '0;
       fft_start    <= 1'b0;
-      frame_grid   <= '0;
     end else begin
       fft_start    <= 1'b0;
       capture_read <= 1'b0;
@@ -88,25 +89,18 @@ module frame_seq (
           if (start_frame) begin
             state        <= LOAD;
             capture_read <= 1'b1;
-            capture_addr <= '0;
-            load_count   <= 9'd1;
-            frame_grid   <= grid_index;
           end
         end
         LOAD: begin
           if (abandon) begin
             state <= IDLE;
           end else if (load_count == 9'd256) begin
-            state      <= DRAIN;
-            load_count <= '0;
+            state <= DRAIN;
           end else begin
             capture_read <= 1'b1;
-            capture_addr <= {load_count[0], load_count[7:1]};
-            load_count   <= load_count + 9'd1;
           end
         end
         DRAIN: begin
-          load_count <= load_count + 9'd1;
           if (abandon) begin
             state <= IDLE;
           end else if (load_count == 9'(DRAIN_CYCLES - 1)) begin
@@ -130,6 +124,52 @@ module frame_seq (
           end
         end
       endcase
+    end
+  end
+
+  // Gate the load counter and capture address outside the load
+  assign load_start = (state == IDLE) && start_frame;
+  assign load_phase = load_start || (state == LOAD) || (state == DRAIN);
+
+  iqe_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load_phase),
+    .test_enable (test_enable),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_count   <= '0;
+      capture_addr <= '0;
+    end else if (load_start) begin
+      capture_addr <= '0;
+      load_count   <= 9'd1;
+    end else if ((state == LOAD) && !abandon) begin
+      if (load_count == 9'd256) begin
+        load_count <= '0;
+      end else begin
+        capture_addr <= {load_count[0], load_count[7:1]};
+        load_count   <= load_count + 9'd1;
+      end
+    end else if (state == DRAIN) begin
+      load_count <= load_count + 9'd1;
+    end
+  end
+
+  // Gate the frame's grid index, taken once a frame
+  iqe_clock_gate u_grid_gate (
+    .clk         (clk),
+    .enable      (load_start),
+    .test_enable (test_enable),
+    .gated_clk   (grid_clk)
+  );
+
+  always_ff @(posedge grid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_grid <= '0;
+    end else if (load_start) begin
+      frame_grid <= grid_index;
     end
   end
 

@@ -166,15 +166,16 @@ module iqe_channel #(parameter int MULTIPLIERS = iqe_pkg::MULTIPLIERS) (
   );
 
   iqe_sram_2p_256x32 capture_mem (
-    .write_clk  (sample_clk),
-    .write_en   (capture_write_en),
-    .write_addr (capture_write_addr),
-    .write_data (capture_write_data),
-    .read_clk   (core_clk),
-    .read_rst_n (core_reset_n),
-    .read_en    (capture_read),
-    .read_addr  (capture_addr),
-    .read_data  (capture_data)
+    .write_clk   (sample_clk),
+    .write_en    (capture_write_en),
+    .write_addr  (capture_write_addr),
+    .write_data  (capture_write_data),
+    .read_clk    (core_clk),
+    .read_rst_n  (core_reset_n),
+    .test_enable (test_enable),
+    .read_en     (capture_read),
+    .read_addr   (capture_addr),
+    .read_data   (capture_data)
   );
 
   frame_seq u_frame_seq (
@@ -210,6 +211,7 @@ module iqe_channel #(parameter int MULTIPLIERS = iqe_pkg::MULTIPLIERS) (
   window u_window (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_enable  (test_enable),
     .read_valid   (capture_read),
     .read_addr    (capture_addr),
     .capture_data (capture_data),
@@ -226,6 +228,7 @@ module iqe_channel #(parameter int MULTIPLIERS = iqe_pkg::MULTIPLIERS) (
   fft_agu #(.MULTIPLIERS(MULTIPLIERS)) u_fft_agu (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .test_enable     (test_enable),
     .point_valid     (point_valid),
     .point_upper     (point_upper),
     .point_word      (point_word),
@@ -278,13 +281,14 @@ module iqe_channel #(parameter int MULTIPLIERS = iqe_pkg::MULTIPLIERS) (
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     iqe_sram_1p_64x64 bank_mem (
-      .clk        (core_clk),
-      .rst_n      (core_reset_n),
-      .enable     (bank_enable[bank]),
-      .write      (bank_write[bank]),
-      .addr       (bank_addr[bank]),
-      .write_data (bank_write_data[bank]),
-      .read_data  (bank_read_data[bank])
+      .clk         (core_clk),
+      .rst_n       (core_reset_n),
+      .test_enable (test_enable),
+      .enable      (bank_enable[bank]),
+      .write       (bank_write[bank]),
+      .addr        (bank_addr[bank]),
+      .write_data  (bank_write_data[bank]),
+      .read_data   (bank_read_data[bank])
     );
   end
 
@@ -333,18 +337,20 @@ module iqe_channel #(parameter int MULTIPLIERS = iqe_pkg::MULTIPLIERS) (
   );
 
   iqe_sram_1p_256x64 accum_mem (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .enable     (accum_enable),
-    .write      (accum_write),
-    .addr       (accum_addr),
-    .write_data (accum_write_data),
-    .read_data  (accum_read_data)
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .test_enable (test_enable),
+    .enable      (accum_enable),
+    .write       (accum_write),
+    .addr        (accum_addr),
+    .write_data  (accum_write_data),
+    .read_data   (accum_read_data)
   );
 
   stat_port u_stat_port (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_enable       (test_enable),
     .request           (stat_req_reg),
     .request_pair      (stat_pair_reg),
     .accumulate_window (accumulate_window),

@@ -2,6 +2,7 @@
 module stat_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        request,
   input  logic [6:0]  request_pair,
   input  logic        accumulate_window,
@@ -19,6 +20,7 @@ module stat_port (
   logic [6:0] pair;
   logic       second;
   logic [3:0] data_line;
+  logic       reply_clk;
 
   // Hold a request until the accumulate phase is over
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,11 +55,25 @@ module stat_port (
   // Reply beats, straight from flops to the ports
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stat_ack   <= 1'b0;
+      stat_ack <= 1'b0;
+    end else begin
+      stat_ack <= data_line[2];
+    end
+  end
+
+  // Gate the reply data outside replies
+  iqe_clock_gate u_reply_gate (
+    .clk         (clk),
+    .enable      (data_line[2]),
+    .test_enable (test_enable),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stat_rdata <= '0;
       stat_count <= '0;
     end else begin
-      stat_ack <= data_line[2];
       if (data_line[2]) begin
         stat_rdata <= accum_read_data;
       end

@@ -2,6 +2,7 @@
 module window (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             read_valid,
   input  logic [7:0]       read_addr,
   input  logic [31:0]      capture_data,
@@ -21,9 +22,21 @@ module window (
   logic [3:0]  valid_line;
   logic [3:0]  upper_line;
   logic [3:0][6:0] word_line;
+  logic            coefficient_load;
+  logic            coefficient_clk;
+
+  // Gate the index and coefficient outside the load
+  assign coefficient_load = read_valid | valid_line[0];
+
+  iqe_clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      (coefficient_load),
+    .test_enable (test_enable),
+    .gated_clk   (coefficient_clk)
+  );
 
   // Fold the sample number onto the symmetric half
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge coefficient_clk or negedge rst_n) begin
     if (!rst_n) begin
       index <= '0;
     end else if (read_valid) begin
@@ -36,7 +49,7 @@ module window (
     .coefficient (rom_coefficient)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge coefficient_clk or negedge rst_n) begin
     if (!rst_n) begin
       coefficient <= '0;
     end else if (valid_line[0]) begin

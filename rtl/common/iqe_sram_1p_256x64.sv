@@ -2,6 +2,7 @@
 module iqe_sram_1p_256x64 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
   input  logic              enable,
   input  logic              write,
   input  logic [7:0]  addr,
@@ -11,7 +12,13 @@ module iqe_sram_1p_256x64 (
 
   logic [63:0] macro_dout;
   logic        read_en;
+  logic        read_done;
+  logic        reset_done;
+  logic        read_load;
+  logic        read_data_clk;
 
+  // The macro sets its read data only at an edge with MEN and REN high. REN stays
+  // low in a write, so the read data hold from one read to the next.
   assign read_en = enable & ~write;
 
   // Single port: a cycle either reads or writes a whole word
@@ -35,11 +42,32 @@ module iqe_sram_1p_256x64 (
     .A_BIST_BM   (64'd0)
   );
 
-  // Register read data at the pin edge, because clock to output is over 5 ns
+  // Note the last read and the first cycle out of reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_data <= '0;
+      read_done  <= 1'b0;
+      reset_done <= 1'b0;
     end else begin
+      read_done  <= read_en;
+      reset_done <= 1'b1;
+    end
+  end
+
+  assign read_load = read_done | ~reset_done;
+
+  // Gate the read data between reads
+  iqe_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clk)
+  );
+
+  // Register read data at the pin edge, because clock to output is over 5 ns
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else if (read_load) begin
       read_data <= macro_dout;
     end
   end

@@ -6,14 +6,20 @@ module iqe_sram_2p_256x32 (
   input  logic [31:0] write_data,
   input  logic        read_clk,
   input  logic        read_rst_n,
+  input  logic        test_enable,
   input  logic        read_en,
   input  logic [7:0]  read_addr,
   output logic [31:0] read_data
 );
 
   logic [31:0] macro_dout;
+  logic        read_done;
+  logic        reset_done;
+  logic        read_load;
+  logic        read_data_clk;
 
-  // Port A writes on the sample clock, port B reads on the core clock
+  // Port A writes on the sample clock, port B reads on the core clock. Port B sets
+  // its read data only at an edge with MEN and REN high, which is a read here.
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (write_clk),
     .A_MEN       (write_en),
@@ -51,11 +57,32 @@ module iqe_sram_2p_256x32 (
     .B_BIST_BM   (32'd0)
   );
 
-  // Register read data at the pin edge, because clock to output is over 5 ns
+  // Note the last read and the first cycle out of reset
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      read_data <= '0;
+      read_done  <= 1'b0;
+      reset_done <= 1'b0;
     end else begin
+      read_done  <= read_en;
+      reset_done <= 1'b1;
+    end
+  end
+
+  assign read_load = read_done | ~reset_done;
+
+  // Gate the read data between reads
+  iqe_clock_gate u_read_gate (
+    .clk         (read_clk),
+    .enable      (read_load),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clk)
+  );
+
+  // Register read data at the pin edge, because clock to output is over 5 ns
+  always_ff @(posedge read_data_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_data <= '0;
+    end else if (read_load) begin
       read_data <= macro_dout;
     end
   end
