@@ -56,6 +56,9 @@ module iqe_sram_1p_64x64 (
   assign read_load = read_done | ~reset_done;
 
   // Gate the read data between reads
+  // The register has no enable of its own, so that the macro's late output meets no
+  // multiplexer; the gate alone holds it, and in test mode it loads in every cycle
+  // as before.
   iqe_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_load),
@@ -67,7 +70,7 @@ module iqe_sram_1p_64x64 (
   always_ff @(posedge read_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (read_load) begin
+    end else begin
       read_data <= macro_dout;
     end
   end

@@ -71,6 +71,9 @@ module iqe_sram_2p_256x32 (
   assign read_load = read_done | ~reset_done;
 
   // Gate the read data between reads
+  // The register has no enable of its own, so that the macro's late output meets no
+  // multiplexer; the gate alone holds it, and in test mode it loads in every cycle
+  // as before.
   iqe_clock_gate u_read_gate (
     .clk         (read_clk),
     .enable      (read_load),
@@ -82,7 +85,7 @@ module iqe_sram_2p_256x32 (
   always_ff @(posedge read_data_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_data <= '0;
-    end else if (read_load) begin
+    end else begin
       read_data <= macro_dout;
     end
   end
