@@ -85,6 +85,8 @@ module reg_if (
   logic        control_clk;
   logic        threshold_clk;
   logic [3:0]  written_n;
+  logic        answer_load;
+  logic        answer_clk;
 
   // Round a stored tap to the link format
   function automatic logic [15:0] link_tap(input logic [23:0] value);
@@ -258,10 +260,27 @@ module reg_if (
   // Answer from flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_ack   <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= finish;
+    end
+  end
+
+  // Clock the read data at an answer and at the edge after it, which clears them. At every
+  // other edge the data are already zero and would load zero.
+  assign answer_load = finish | reg_ack;
+
+  iqe_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer_load),
+    .test_enable (test_enable),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       reg_rdata <= '0;
     end else begin
-      reg_ack   <= finish;
       reg_rdata <= read_data;
     end
   end

@@ -2,6 +2,7 @@
 module solver (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        solver_enable,
   input  logic [3:0]  period_n,
   input  logic [31:0] threshold,
@@ -313,6 +314,31 @@ module solver (
   logic signed [16:0] tap_re_rounded;
   logic signed [16:0] tap_im_rounded;
 
+  // Clock gates
+  logic               service_clk;
+  logic               pair_clk;
+  logic               estimate_load;
+  logic               estimate_clk;
+  logic               write_load;
+  logic               write_clk;
+  logic               xn_clk;
+  logic               u_load;
+  logic               u_clk;
+  logic               v_load;
+  logic               v_clk;
+  logic               field_load;
+  logic               field_clk;
+  logic               slot_load;
+  logic               slot_clk;
+  logic               pass_load;
+  logic               pass_clk;
+  logic               coefficient_load;
+  logic               coefficient_clk;
+  logic               error_load;
+  logic               error_clk;
+  logic               packet_load;
+  logic               packet_clk;
+
   assign tap_free   = ~tap_req | tap_gnt;
   assign est_free   = ~est_req | est_gnt;
   assign word_taken = word_valid & word_ready;
@@ -399,6 +425,7 @@ module solver (
   solver_divider u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .start       (divide_start),
     .numerator   (divide_numerator),
     .denominator (divide_denominator),
@@ -510,6 +537,7 @@ module solver (
   solver_cmac u_cmac (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .issue           (mac_issue),
     .operand_a       (operand_a),
     .operand_b       (operand_b),
@@ -1029,71 +1057,33 @@ module solver (
       state              <= IDLE;
       kind               <= K_GPASS;
       lev_step           <= L_BETA;
-      channel            <= '0;
-      period_q           <= '0;
-      limit_q            <= '0;
-      occupied_count     <= '0;
       fit_ok             <= 1'b0;
       step               <= '0;
-      pair_q             <= '0;
       stat_req           <= 1'b0;
-      stat_pair          <= '0;
       restart            <= '0;
-      pk_q               <= '0;
-      pm_q               <= '0;
-      cr_q               <= '0;
-      ci_q               <= '0;
-      count_q            <= '0;
       pair_ready         <= 1'b0;
-      captured_pair      <= '0;
       limit_step         <= '0;
       pair_decided       <= 1'b0;
       occupied_q         <= 1'b0;
       divide_ready       <= 1'b0;
       divide_use_q       <= D_GAIN;
       numerator_negative <= 1'b0;
-      xn                 <= '0;
       u_ready            <= 1'b0;
       v_ready            <= 1'b0;
       xn_valid           <= 1'b0;
-      u_re               <= '0;
-      u_im               <= '0;
-      v_re               <= '0;
-      v_im               <= '0;
-      gain_q             <= '0;
-      phase_q            <= '0;
-      gain_phase_q       <= '0;
-      coef_re            <= '0;
-      coef_im            <= '0;
-      error_q            <= '0;
-      pass               <= '0;
-      scale              <= '0;
       order              <= '0;
       bank               <= 1'b0;
-      slot               <= '0;
-      slot_last          <= '0;
       cycle              <= '0;
       hold               <= 1'b0;
-      angle_1            <= '0;
-      angle_2            <= '0;
-      angle_step_1       <= '0;
-      angle_step_2       <= '0;
       want_u             <= 1'b0;
       want_v             <= 1'b0;
       want_xn            <= 1'b0;
       want_write         <= 1'b0;
-      write_addr_q       <= '0;
-      est_wdata          <= '0;
-      tap_wdata          <= '0;
       taps_valid         <= '0;
-      sent               <= '0;
       word_valid         <= 1'b0;
       word_first         <= 1'b0;
       word_last          <= 1'b0;
       word_index         <= '0;
-      for (int i = 0; i < 4; i++) begin
-        packet_info[i] <= '0;
-      end
     end else begin
       stat_req   <= 1'b0;
       restart    <= '0;
@@ -1131,36 +1121,21 @@ module solver (
       case (state)
         IDLE: begin
           if (start_service) begin
-            channel        <= queue[0];
-            period_q       <= period_n;
-            limit_q        <= threshold;
-            occupied_count <= '0;
-            fit_ok         <= 1'b0;
-            stat_req       <= 1'b1;
-            stat_pair      <= '0;
-            state          <= EST_WAIT;
+            fit_ok   <= 1'b0;
+            stat_req <= 1'b1;
+            state    <= EST_WAIT;
           end
         end
 
         // Estimates and weights, one pair at a time
         EST_WAIT: begin
           if (pair_decided && occupied_q) begin
-            pair_decided   <= 1'b0;
-            pair_q         <= captured_pair;
-            occupied_count <= occupied_count + 7'd1;
-            state          <= EST_DIVIDE;
+            pair_decided <= 1'b0;
+            state        <= EST_DIVIDE;
           end else if (fsm_tap_post) begin
             pair_decided <= 1'b0;
-            pair_q       <= captured_pair;
-            if (captured_pair[0]) begin
-              est_wdata[23:0] <= 24'h800800;
-            end else begin
-              est_wdata[47:24] <= 24'h800800;
-            end
-            tap_wdata <= '0;
             if (captured_pair != 7'd127) begin
-              stat_req  <= 1'b1;
-              stat_pair <= captured_pair + 7'd1;
+              stat_req <= 1'b1;
             end else begin
               state <= FIT_START;
             end
@@ -1170,30 +1145,15 @@ module solver (
         EST_DIVIDE: begin
           if (divide_consume) begin
             case (divide_use_q)
-              D_GAIN: begin
-                if (pair_q[0]) begin
-                  est_wdata[23:12] <= estimate_value;
-                end else begin
-                  est_wdata[47:36] <= estimate_value;
-                end
-              end
-              D_PHASE: begin
-                if (pair_q[0]) begin
-                  est_wdata[11:0] <= estimate_value;
-                end else begin
-                  est_wdata[35:24] <= estimate_value;
-                end
+              D_GAIN, D_PHASE: begin
               end
               D_WK: begin
-                tap_wdata[47:24] <= weight_value;
                 if (pair_q != 7'd127) begin
-                  stat_req  <= 1'b1;
-                  stat_pair <= pair_q + 7'd1;
+                  stat_req <= 1'b1;
                 end
               end
               default: begin
-                tap_wdata[23:0] <= weight_value;
-                state           <= (pair_q == 7'd127) ? FIT_START : EST_WAIT;
+                state <= (pair_q == 7'd127) ? FIT_START : EST_WAIT;
               end
             endcase
           end
@@ -1205,17 +1165,12 @@ module solver (
           if (occupied_count < 7'd12) begin
             state <= SEND_HEADER;
           end else begin
-            pass         <= '0;
-            kind         <= K_GPASS;
-            angle_step_1 <= '0;
-            angle_step_2 <= '0;
-            state        <= LOOP_ENTER;
+            kind  <= K_GPASS;
+            state <= LOOP_ENTER;
           end
         end
 
         LOOP_ENTER: begin
-          slot       <= first_slot(kind) - 8'sd1;
-          slot_last  <= final_slot(kind, order);
           cycle      <= final_cycle(kind);
           hold       <= 1'b1;
           want_u     <= need_u(kind, first_slot(kind), final_slot(kind, order), order);
@@ -1223,8 +1178,6 @@ module solver (
           want_xn    <= need_x(kind, first_slot(kind), final_slot(kind, order));
           want_write <= 1'b0;
           xn_valid   <= 1'b0;
-          angle_1    <= angle_step_1;
-          angle_2    <= angle_step_2;
           state      <= LOOP_RUN;
         end
 
@@ -1232,22 +1185,12 @@ module solver (
           if (start_slot) begin
             logic signed [7:0] s;
             s = slot + 8'sd1;
-            slot     <= s;
-            cycle    <= '0;
-            hold     <= 1'b0;
-            angle_1  <= angle_1 + angle_step_1;
-            angle_2  <= angle_2 + angle_step_2;
+            cycle <= '0;
+            hold  <= 1'b0;
             if (kind == K_GPASS) begin
-              gain_q       <= xn_half[23:12];
-              phase_q      <= xn_half[11:0];
-              gain_phase_q <= 13'(signed'(xn_half[23:12])) + 13'(signed'(xn_half[11:0]));
               if (!s[0]) begin
                 xn_valid <= 1'b0;
               end
-            end
-            if (!fit_loop && !need_u(kind, s, slot_last, order)) begin
-              u_re <= '0;
-              u_im <= '0;
             end
           end else if (cycle == cycle_last) begin
             if (!hold) begin
@@ -1262,23 +1205,10 @@ module solver (
             cycle <= cycle + 3'd1;
           end
 
-          // Keep the rounded products that later cycles of the slot multiply again
-          if (kind == K_GPASS && cycle == 3'd2) begin
-            v_re <= product_rounded;
-          end
-          if (kind == K_GPASS && cycle == 3'd3) begin
-            v_im <= product_rounded;
-          end
-
           // Write the result of the previous slot of an update loop
           if ((kind == K_AUPD || kind == K_XUPD) && slot != first_slot(kind)) begin
-            if (cycle == 3'd1) begin
-              tap_wdata[47:24] <= norm_value;
-            end
             if (cycle == 3'd2) begin
-              tap_wdata[23:0] <= norm_value;
-              write_addr_q    <= write_address(kind, slot - 8'sd1, order, bank, channel);
-              want_write      <= 1'b1;
+              want_write <= 1'b1;
             end
           end
         end
@@ -1307,12 +1237,10 @@ module solver (
             end
             4'd1: begin
               if (!tap_req && !want_write) begin
-                tap_wdata[47:24] <= norm_value;
-                step             <= 4'd2;
+                step <= 4'd2;
               end
             end
             4'd2: begin
-              tap_wdata[23:0] <= norm_value;
               if (fsm_tap_post) begin
                 step <= 4'd3;
               end
@@ -1345,26 +1273,16 @@ module solver (
                 if (pass == 4'd0 && read_value == '0) begin
                   state <= SEND_HEADER;
                 end else begin
-                  if (pass == 4'd0) begin
-                    scale <= 7'(bit_length) - 7'sd22;
-                  end
                   step <= (pass >= 4'd6 && pass < 4'd12) ? 4'd8 : 4'd6;
                 end
               end
             end
             4'd6, 4'd8: begin
               if (!tap_req) begin
-                if (step == 4'd6 && pass == 4'd0) begin
-                  tap_wdata[47:24] <= loaded_value;
-                  error_q          <= loaded_value;
-                end else begin
-                  tap_wdata[47:24] <= norm_value;
-                end
                 step <= step + 4'd1;
               end
             end
             4'd7, 4'd9: begin
-              tap_wdata[23:0] <= norm_value;
               if (fsm_tap_post) begin
                 step <= step + 4'd1;
               end
@@ -1377,16 +1295,11 @@ module solver (
                 end else begin
                   logic [3:0] next;
                   next  = pass + 4'd1;
-                  pass  <= next;
                   state <= LOOP_ENTER;
                   if (next >= 4'd12) begin
-                    kind         <= K_RPASS;
-                    angle_step_1 <= 8'({next, 1'b0}) - 8'd18;
-                    angle_step_2 <= 8'({next, 1'b0}) - 8'd17;
+                    kind <= K_RPASS;
                   end else begin
-                    kind         <= K_GPASS;
-                    angle_step_1 <= (next <= 4'd5) ? 8'(next) : 8'd5 - 8'(next);
-                    angle_step_2 <= '0;
+                    kind <= K_GPASS;
                   end
                 end
               end
@@ -1396,7 +1309,6 @@ module solver (
 
         // Start the recursion with a(0) = 2^20 in both predictor banks, then order 0 gives x(0)
         LEV_INIT: begin
-          tap_wdata <= {24'h100000, 24'd0};
           if (step <= 4'd1) begin
             if (fsm_tap_post) begin
               step <= step + 4'd1;
@@ -1444,13 +1356,11 @@ module solver (
             end
             4'd1: begin
               if (divide_done) begin
-                coef_re <= coefficient_value;
-                step    <= 4'd2;
+                step <= 4'd2;
               end
             end
             default: begin
               if (divide_done) begin
-                coef_im  <= coefficient_value;
                 lev_step <= (lev_step == L_KAPPA) ? L_AUPD : L_XUPD;
                 state    <= LEV_NEXT;
               end
@@ -1466,7 +1376,6 @@ module solver (
               end
             end
             4'd5: begin
-              error_q  <= (norm_value < 24'sd1) ? 24'sd1 : norm_value;
               lev_step <= L_DELTA;
               state    <= LEV_NEXT;
             end
@@ -1488,11 +1397,9 @@ module solver (
         SEND_WAIT: begin
           if (word_taken) begin
             if (word_last) begin
-              word_valid           <= 1'b0;
-              word_last            <= 1'b0;
-              packet_info[channel] <= {occupied_count, 6'd0, status, sequence_number};
-              sent[channel]        <= 1'b1;
-              state                <= IDLE;
+              word_valid <= 1'b0;
+              word_last  <= 1'b0;
+              state      <= IDLE;
             end else begin
               word_index <= word_index + 4'd1;
               word_first <= 1'b0;
@@ -1526,28 +1433,13 @@ module solver (
 
       // Capture a pair, and restart the channel once its last pair is read
       if (stat_valid) begin
-        pk_q          <= stat_pk;
-        pm_q          <= stat_pm;
-        cr_q          <= stat_cr;
-        ci_q          <= stat_ci;
-        count_q       <= stat_count;
-        pair_ready    <= 1'b1;
-        captured_pair <= stat_pair;
+        pair_ready <= 1'b1;
         if (stat_pair == 7'd127) begin
           restart[channel] <= 1'b1;
         end
       end
 
-      // Capture read data, which a slot starting at this edge takes at once
-      if (tap_tag_2[2]) begin
-        if (tap_tag_2[1]) begin
-          v_re <= read_re;
-          v_im <= read_im;
-        end else begin
-          u_re <= read_re;
-          u_im <= read_im;
-        end
-      end
+      // Flag the read data, which a slot starting at this edge takes at once
       if (start_slot || (state == SEND_FETCH && step == 4'd0) || state == LOOP_ENTER) begin
         u_ready <= 1'b0;
         v_ready <= 1'b0;
@@ -1556,9 +1448,516 @@ module solver (
         v_ready <= v_now;
       end
       if (est_tag_2) begin
-        xn       <= est_rdata;
         xn_valid <= 1'b1;
       end
+    end
+  end
+
+  // Gate the service's settings outside its start
+  iqe_clock_gate u_service_gate (
+    .clk         (clk),
+    .enable      (start_service),
+    .test_enable (test_enable),
+    .gated_clk   (service_clk)
+  );
+
+  always_ff @(posedge service_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel  <= '0;
+      period_q <= '0;
+      limit_q  <= '0;
+    end else if (state == IDLE && start_service) begin
+      channel  <= queue[0];
+      period_q <= period_n;
+      limit_q  <= threshold;
+    end
+  end
+
+  // Gate the pair under estimate outside its arrival
+  iqe_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (stat_valid),
+    .test_enable (test_enable),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pk_q          <= '0;
+      pm_q          <= '0;
+      cr_q          <= '0;
+      ci_q          <= '0;
+      count_q       <= '0;
+      captured_pair <= '0;
+    end else if (stat_valid) begin
+      pk_q          <= stat_pk;
+      pm_q          <= stat_pm;
+      cr_q          <= stat_cr;
+      ci_q          <= stat_ci;
+      count_q       <= stat_count;
+      captured_pair <= stat_pair;
+    end
+  end
+
+  // Gate the estimate words and pair counters outside a decided pair or a quotient
+  assign estimate_load = start_service
+                       || (state == EST_WAIT && pair_decided)
+                       || (state == EST_DIVIDE && divide_available);
+
+  iqe_clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (estimate_load),
+    .test_enable (test_enable),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupied_count <= '0;
+      pair_q         <= '0;
+      stat_pair      <= '0;
+      est_wdata      <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start_service) begin
+            occupied_count <= '0;
+            stat_pair      <= '0;
+          end
+        end
+
+        EST_WAIT: begin
+          if (pair_decided && occupied_q) begin
+            pair_q         <= captured_pair;
+            occupied_count <= occupied_count + 7'd1;
+          end else if (fsm_tap_post) begin
+            pair_q <= captured_pair;
+            if (captured_pair[0]) begin
+              est_wdata[23:0] <= 24'h800800;
+            end else begin
+              est_wdata[47:24] <= 24'h800800;
+            end
+            if (captured_pair != 7'd127) begin
+              stat_pair <= captured_pair + 7'd1;
+            end
+          end
+        end
+
+        EST_DIVIDE: begin
+          if (divide_consume) begin
+            case (divide_use_q)
+              D_GAIN: begin
+                if (pair_q[0]) begin
+                  est_wdata[23:12] <= estimate_value;
+                end else begin
+                  est_wdata[47:36] <= estimate_value;
+                end
+              end
+              D_PHASE: begin
+                if (pair_q[0]) begin
+                  est_wdata[11:0] <= estimate_value;
+                end else begin
+                  est_wdata[35:24] <= estimate_value;
+                end
+              end
+              D_WK: begin
+                if (pair_q != 7'd127) begin
+                  stat_pair <= pair_q + 7'd1;
+                end
+              end
+              default: begin
+              end
+            endcase
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Gate the tap_mem write data outside the states that store a word
+  assign write_load = (state == EST_WAIT && pair_decided)
+                    || (state == EST_DIVIDE && divide_available)
+                    || (state == LOOP_RUN && (kind == K_AUPD || kind == K_XUPD))
+                    || state == LOOP_DRAIN
+                    || state == PASS_END
+                    || state == LEV_INIT;
+
+  iqe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_addr_q <= '0;
+      tap_wdata    <= '0;
+    end else begin
+      case (state)
+        EST_WAIT: begin
+          if (fsm_tap_post) begin
+            tap_wdata <= '0;
+          end
+        end
+
+        EST_DIVIDE: begin
+          if (divide_consume) begin
+            case (divide_use_q)
+              D_GAIN, D_PHASE: begin
+              end
+              D_WK: begin
+                tap_wdata[47:24] <= weight_value;
+              end
+              default: begin
+                tap_wdata[23:0] <= weight_value;
+              end
+            endcase
+          end
+        end
+
+        LOOP_RUN: begin
+          if ((kind == K_AUPD || kind == K_XUPD) && slot != first_slot(kind)) begin
+            if (cycle == 3'd1) begin
+              tap_wdata[47:24] <= norm_value;
+            end
+            if (cycle == 3'd2) begin
+              tap_wdata[23:0] <= norm_value;
+              write_addr_q    <= write_address(kind, slot - 8'sd1, order, bank, channel);
+            end
+          end
+        end
+
+        LOOP_DRAIN: begin
+          case (step)
+            4'd1: begin
+              if (!tap_req && !want_write) begin
+                tap_wdata[47:24] <= norm_value;
+              end
+            end
+            4'd2: begin
+              tap_wdata[23:0] <= norm_value;
+            end
+            default: begin
+            end
+          endcase
+        end
+
+        PASS_END: begin
+          case (step)
+            4'd6, 4'd8: begin
+              if (!tap_req) begin
+                if (step == 4'd6 && pass == 4'd0) begin
+                  tap_wdata[47:24] <= loaded_value;
+                end else begin
+                  tap_wdata[47:24] <= norm_value;
+                end
+              end
+            end
+            4'd7, 4'd9: begin
+              tap_wdata[23:0] <= norm_value;
+            end
+            default: begin
+            end
+          endcase
+        end
+
+        LEV_INIT: begin
+          tap_wdata <= {24'h100000, 24'd0};
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Gate the estimate word of the fit outside its read data
+  iqe_clock_gate u_xn_gate (
+    .clk         (clk),
+    .enable      (est_tag_2),
+    .test_enable (test_enable),
+    .gated_clk   (xn_clk)
+  );
+
+  always_ff @(posedge xn_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xn <= '0;
+    end else if (est_tag_2) begin
+      xn <= est_rdata;
+    end
+  end
+
+  // Gate U outside its read data and the Levinson loops, which clear it
+  assign u_load = (tap_tag_2[2] && !tap_tag_2[1]) || (state == LOOP_RUN && !fit_loop);
+
+  iqe_clock_gate u_u_gate (
+    .clk         (clk),
+    .enable      (u_load),
+    .test_enable (test_enable),
+    .gated_clk   (u_clk)
+  );
+
+  always_ff @(posedge u_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      u_re <= '0;
+      u_im <= '0;
+    end else begin
+      if (start_slot) begin
+        logic signed [7:0] s;
+        s = slot + 8'sd1;
+        if (!fit_loop && !need_u(kind, s, slot_last, order)) begin
+          u_re <= '0;
+          u_im <= '0;
+        end
+      end
+      if (tap_tag_2[2] && !tap_tag_2[1]) begin
+        u_re <= read_re;
+        u_im <= read_im;
+      end
+    end
+  end
+
+  // Gate V outside its read data and the products that a G pass keeps
+  assign v_load = (tap_tag_2[2] && tap_tag_2[1])
+                || (state == LOOP_RUN && kind == K_GPASS && (cycle == 3'd2 || cycle == 3'd3));
+
+  iqe_clock_gate u_v_gate (
+    .clk         (clk),
+    .enable      (v_load),
+    .test_enable (test_enable),
+    .gated_clk   (v_clk)
+  );
+
+  always_ff @(posedge v_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v_re <= '0;
+      v_im <= '0;
+    end else begin
+      if (state == LOOP_RUN) begin
+        if (kind == K_GPASS && cycle == 3'd2) begin
+          v_re <= product_rounded;
+        end
+        if (kind == K_GPASS && cycle == 3'd3) begin
+          v_im <= product_rounded;
+        end
+      end
+      if (tap_tag_2[2] && tap_tag_2[1]) begin
+        v_re <= read_re;
+        v_im <= read_im;
+      end
+    end
+  end
+
+  // Gate the estimate fields outside the last cycle of a G pass slot
+  assign field_load = state == LOOP_RUN && kind == K_GPASS && cycle == cycle_last;
+
+  iqe_clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (field_load),
+    .test_enable (test_enable),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_q       <= '0;
+      phase_q      <= '0;
+      gain_phase_q <= '0;
+    end else if (start_slot) begin
+      if (kind == K_GPASS) begin
+        gain_q       <= xn_half[23:12];
+        phase_q      <= xn_half[11:0];
+        gain_phase_q <= 13'(signed'(xn_half[23:12])) + 13'(signed'(xn_half[11:0]));
+      end
+    end
+  end
+
+  // Gate the slot and its angles outside a loop's entry and the last cycle of a slot
+  assign slot_load = state == LOOP_ENTER || (state == LOOP_RUN && cycle == cycle_last);
+
+  iqe_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_load),
+    .test_enable (test_enable),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot      <= '0;
+      slot_last <= '0;
+      angle_1   <= '0;
+      angle_2   <= '0;
+    end else begin
+      case (state)
+        LOOP_ENTER: begin
+          slot      <= first_slot(kind) - 8'sd1;
+          slot_last <= final_slot(kind, order);
+          angle_1   <= angle_step_1;
+          angle_2   <= angle_step_2;
+        end
+
+        LOOP_RUN: begin
+          if (start_slot) begin
+            slot    <= slot + 8'sd1;
+            angle_1 <= angle_1 + angle_step_1;
+            angle_2 <= angle_2 + angle_step_2;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Gate the pass, its scale and its angle steps outside the fit's start and a pass's end
+  assign pass_load = state == FIT_START || state == PASS_END;
+
+  iqe_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_load),
+    .test_enable (test_enable),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass         <= '0;
+      scale        <= '0;
+      angle_step_1 <= '0;
+      angle_step_2 <= '0;
+    end else begin
+      case (state)
+        FIT_START: begin
+          if (occupied_count >= 7'd12) begin
+            pass         <= '0;
+            angle_step_1 <= '0;
+            angle_step_2 <= '0;
+          end
+        end
+
+        PASS_END: begin
+          case (step)
+            4'd0: begin
+              if (mac_idle && pass == 4'd0 && read_value != '0) begin
+                scale <= 7'(bit_length) - 7'sd22;
+              end
+            end
+            4'd6, 4'd7, 4'd8, 4'd9: begin
+            end
+            default: begin
+              if (!tap_req && pass != 4'd14) begin
+                logic [3:0] next;
+                next = pass + 4'd1;
+                pass <= next;
+                if (next >= 4'd12) begin
+                  angle_step_1 <= 8'({next, 1'b0}) - 8'd18;
+                  angle_step_2 <= 8'({next, 1'b0}) - 8'd17;
+                end else begin
+                  angle_step_1 <= (next <= 4'd5) ? 8'(next) : 8'd5 - 8'(next);
+                  angle_step_2 <= '0;
+                end
+              end
+            end
+          endcase
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Gate the Levinson coefficient outside a quotient
+  assign coefficient_load = state == LEV_DIVIDE && divide_done;
+
+  iqe_clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      (coefficient_load),
+    .test_enable (test_enable),
+    .gated_clk   (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_re <= '0;
+      coef_im <= '0;
+    end else if (state == LEV_DIVIDE) begin
+      case (step)
+        4'd0, 4'd2: begin
+        end
+        4'd1: begin
+          if (divide_done) begin
+            coef_re <= coefficient_value;
+          end
+        end
+        default: begin
+          if (divide_done) begin
+            coef_im <= coefficient_value;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Gate the prediction error outside the load of r(0) and the error step
+  assign error_load = (state == PASS_END && step == 4'd6 && pass == 4'd0)
+                    || (state == LEV_ERROR && step == 4'd5);
+
+  iqe_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (error_load),
+    .test_enable (test_enable),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_q <= '0;
+    end else begin
+      case (state)
+        PASS_END: begin
+          if (step == 4'd6 && !tap_req && pass == 4'd0) begin
+            error_q <= loaded_value;
+          end
+        end
+
+        LEV_ERROR: begin
+          if (step == 4'd5) begin
+            error_q <= (norm_value < 24'sd1) ? 24'sd1 : norm_value;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Gate the packet records outside the last word of a packet
+  assign packet_load = state == SEND_WAIT && word_last;
+
+  iqe_clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (packet_load),
+    .test_enable (test_enable),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent <= '0;
+      for (int i = 0; i < 4; i++) begin
+        packet_info[i] <= '0;
+      end
+    end else if (state == SEND_WAIT && word_taken && word_last) begin
+      packet_info[channel] <= {occupied_count, 6'd0, status, sequence_number};
+      sent[channel]        <= 1'b1;
     end
   end
 

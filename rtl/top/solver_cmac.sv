@@ -2,6 +2,7 @@
 module solver_cmac (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               issue,
   input  logic signed [25:0] operand_a,
   input  logic signed [24:0] operand_b,
@@ -45,6 +46,8 @@ module solver_cmac (
   logic [1:0]         partner;
   logic signed [53:0] partner_sum;
   logic signed [35:0] product_high;
+  logic [3:0]         accumulator_load;
+  logic [3:0]         accumulator_clk;
 
   // Register the operands
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,15 +106,28 @@ module solver_cmac (
   assign partner     = {target_2[1], 1'b1};
   assign partner_sum = (load_2 ? external : accumulator[partner]) + 54'(product);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
+  // Gate each accumulator outside the steps that write it. One gate for all four would be
+  // open in almost every cycle of a fit pass.
+  for (genvar i = 0; i < 4; i++) begin : g_accumulator
+    assign accumulator_load[i] = valid_2 & ((target_2 == 2'(i)) | (dual_2 & (partner == 2'(i))));
+
+    iqe_clock_gate u_accumulator_gate (
+      .clk         (clk),
+      .enable      (accumulator_load[i]),
+      .test_enable (test_enable),
+      .gated_clk   (accumulator_clk[i])
+    );
+
+    always_ff @(posedge accumulator_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
         accumulator[i] <= '0;
-      end
-    end else if (valid_2) begin
-      accumulator[target_2] <= sum;
-      if (dual_2) begin
-        accumulator[partner] <= partner_sum;
+      end else if (valid_2) begin
+        if (target_2 == 2'(i)) begin
+          accumulator[i] <= sum;
+        end
+        if (dual_2 && partner == 2'(i)) begin
+          accumulator[i] <= partner_sum;
+        end
       end
     end
   end

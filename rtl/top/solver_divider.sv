@@ -2,6 +2,7 @@
 module solver_divider (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        start,
   input  logic [57:0] numerator,
   input  logic [32:0] denominator,
@@ -34,6 +35,9 @@ module solver_divider (
   logic [33:0] second_difference;
   logic [32:0] second_remainder;
   logic [25:0] mask;
+  logic        operand_clk;
+  logic        step_load;
+  logic        step_clk;
 
   // Split the numerator at the quotient length
   always_comb begin
@@ -74,40 +78,74 @@ module solver_divider (
   // Sequence the division
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      work      <= '0;
-      divisor   <= '0;
-      remainder <= '0;
-      length_q  <= '0;
-      count     <= '0;
-      prepare   <= 1'b0;
-      running   <= 1'b0;
-      overflow  <= 1'b0;
-      done      <= 1'b0;
+      prepare  <= 1'b0;
+      running  <= 1'b0;
+      overflow <= 1'b0;
+      done     <= 1'b0;
     end else begin
       done <= 1'b0;
       if (start) begin
-        work     <= numerator;
-        divisor  <= denominator;
-        length_q <= length;
         prepare  <= 1'b1;
         running  <= 1'b0;
         overflow <= 1'b0;
       end else if (prepare) begin
-        prepare   <= 1'b0;
-        overflow  <= high_overflow;
-        remainder <= high[32:0];
-        work      <= aligned;
-        count     <= pairs;
-        running   <= ~high_overflow;
-        done      <= high_overflow;
+        prepare  <= 1'b0;
+        overflow <= high_overflow;
+        running  <= ~high_overflow;
+        done     <= high_overflow;
       end else if (running) begin
-        remainder <= second_remainder;
-        work      <= {work[55:0], ~first_difference[33], ~second_difference[33]};
-        count     <= count - 4'd1;
         if (count == 4'd1) begin
           running <= 1'b0;
           done    <= 1'b1;
         end
+      end
+    end
+  end
+
+  // Gate the divisor outside a start
+  iqe_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divisor  <= '0;
+      length_q <= '0;
+    end else if (start) begin
+      divisor  <= denominator;
+      length_q <= length;
+    end
+  end
+
+  // Gate the working registers outside a division
+  assign step_load = start | prepare | running;
+
+  iqe_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_load),
+    .test_enable (test_enable),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work      <= '0;
+      remainder <= '0;
+      count     <= '0;
+    end else begin
+      if (start) begin
+        work <= numerator;
+      end else if (prepare) begin
+        remainder <= high[32:0];
+        work      <= aligned;
+        count     <= pairs;
+      end else if (running) begin
+        remainder <= second_remainder;
+        work      <= {work[55:0], ~first_difference[33], ~second_difference[33]};
+        count     <= count - 4'd1;
       end
     end
   end

@@ -504,6 +504,7 @@ module sorgue_iqe (
   solver u_solver (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .test_enable   (test_enable),
     .solver_enable (solver_enable),
     .period_n      (period_n),
     .threshold     (threshold),
@@ -555,13 +556,14 @@ module sorgue_iqe (
   );
 
   iqe_sram_1p_256x48 u_est_mem (
-    .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .enable     (est_enable),
-    .write      (est_write),
-    .addr       (est_addr),
-    .write_data (solver_est_wdata),
-    .read_data  (est_rdata)
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (test_enable),
+    .enable      (est_enable),
+    .write       (est_write),
+    .addr        (est_addr),
+    .write_data  (solver_est_wdata),
+    .read_data   (est_rdata)
   );
 
   // Tap memory
@@ -578,13 +580,14 @@ module sorgue_iqe (
   );
 
   iqe_sram_1p_256x48 u_tap_mem (
-    .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .enable     (tap_enable),
-    .write      (tap_write),
-    .addr       (tap_addr),
-    .write_data (solver_tap_wdata),
-    .read_data  (tap_rdata)
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (test_enable),
+    .enable      (tap_enable),
+    .write       (tap_write),
+    .addr        (tap_addr),
+    .write_data  (solver_tap_wdata),
+    .read_data   (tap_rdata)
   );
 
   // Tap link
