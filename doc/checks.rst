@@ -54,6 +54,10 @@ cannot read or a crash is a failure.
      - ``check-abstract-channel``
      - the channel's abstract and its DEF after the ECO
      - ``scripts/check_abstract.py``
+   * - sequential equivalence against the frozen RTL
+     - ``equiv-seq``
+     - the RTL and its version at the freeze
+     - ``scripts/equiv_seq/run.sh``
 
 You run each check with its make target. A target builds only the flow stage
 that its check reads, so ``make check-scan-top`` may first run the top level's
@@ -437,6 +441,184 @@ shapes that lie open to other nets, and the last line is ``ABSTRACT PASS`` or
 ``make check-abstract-channel`` builds the abstract and compares it with the
 DEF after the ECO, from which it is written. ``ABSTRACT_LEF`` and
 ``ABSTRACT_DEF`` name another abstract and DEF.
+
+Sequential equivalence against the frozen RTL
+---------------------------------------------
+
+The RTL was frozen at commit 481d2a8. A module that changes after it, for
+example to put registers behind a clock gate, must still give the same value
+at every output in every cycle from reset. The sign-off's equivalence check
+cannot show that, because it compares a netlist with the RTL it was built
+from. This check proves each changed module against its own frozen version.
+
+You list the changed modules in ``scripts/equiv_seq/modules.txt`` and run
+``make equiv-seq``. For each line the script writes the frozen sources with
+``git show 481d2a8:PATH`` into ``build/equiv_seq/NAME/old``, elaborates both
+versions from the four file lists of the RTL, flattens them and joins them in
+a miter in which both versions share every input. One assertion compares
+every output of the two versions. Each module ends with one line, such as::
+
+   equiv-seq: stat_port PROVED in 2 s, induction at depth 1
+
+The verdict is PROVED, FAILED or UNDECIDED. A proof that runs out of its
+budget, a module that cannot be elaborated or modelled and a boxed module that
+is not covered (see `Parent modules`_) are UNDECIDED. Before a FAILED line the
+script names the outputs that differ, and it writes a counterexample (see
+`Provers`_). The last lines count the verdicts and end with ``EQUIV-SEQ PASS``
+or ``EQUIV-SEQ FAIL``, and the target fails unless every listed module is
+PROVED. The module lines are also written to ``build/equiv_seq/summary.txt``.
+An empty list passes with a line that says that nothing was proved.
+``EQUIV_SEQ_OPTIONS`` passes options to the script: ``--list FILE`` for
+another list, ``--new DIR`` for a folder whose ``rtl`` takes the place of the
+working RTL, and ``--out DIR``.
+
+A line of the list holds the module's name and any of these options:
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - effect
+   * - ``name=RUN``
+     - names the run's folder and report line, so that one module can be
+       proved twice with other parameters
+   * - ``box=MODULE``
+     - keeps every instance of ``MODULE`` as a box; repeat it for each module
+   * - ``param=NAME=VALUE``
+     - sets a parameter of the module, as a parent sets it
+   * - ``clock=PORT``, ``reset=PORT``
+     - names a clock or an active-low reset, where the names do not end in
+       ``clk`` and ``rst_n``
+   * - ``budget=SECONDS``
+     - sets the time for the proof, 600 s by default
+
+Model
+~~~~~
+
+Both versions run on one global step, in which a flop takes the data of the
+step before its clock rises and a latch follows its data while its enable is
+on (Yosys ``clk2fflogic``). A clock is an input like any other, so the proof
+covers every period, phase and duty cycle of every clock, and of two clocks
+together. The clock gate cell ``sg13g2_slgcp_1`` is modelled in
+``scripts/equiv_seq/sg13g2_slgcp_1.sv`` as a latch that follows ``GATE | SCE``
+while ``CLK`` is low, and ``GCLK`` as ``CLK`` AND the latch. A gated flop
+therefore sees an edge exactly when the enable was high in the step before the
+clock rose. A gate whose enable misses a load, or opens at the wrong edge,
+shows a difference, and so does a plain AND gate whose enable changes after
+the edge.
+
+The proof rests on these assumptions:
+
+* In the first step every clock is low and every reset is asserted. After
+  that each reset may assert or release in any step.
+* Every other input is free in every step and the same in both versions. An
+  input that only the working version has (a ``test_enable``) is free too.
+  Because ``test_enable`` opens the gate in any cycle, a register that loses
+  its own load condition fails the check.
+* Every flop and latch starts at a free value, and cells of the same name in
+  both versions start at the same value. The registers must therefore keep
+  their names. The resets, asserted in the first step, then set every flop
+  that has one.
+* A reset that releases in the step of a clock edge still holds its flop in
+  that step. Both versions share this behaviour of the model.
+* A memory macro changes its read data only at a clock edge with its memory
+  and read enables high, as the kit's model does, to a free value that both
+  versions share. Its BIST multiplexer is modelled as well. Every other pin of
+  the macro is compared like an output.
+
+The proof says nothing about timing. The setup of a gate's enable, the delay of
+the gate and the clock tree are left to the flow, which times every enable.
+Glitches are outside the model too, since it holds the cell's function alone.
+The model is two-valued, so the check cannot show an X that reaches an output.
+The netlists are checked against the new RTL by the sign-off.
+
+Parent modules
+~~~~~~~~~~~~~~
+
+A parent whose change only wires ``test_enable`` to its children is proved
+with those children as boxes (``box=``). A boxed instance's outputs become
+inputs that both versions share, and its inputs are compared like outputs in
+every step. A pin that only the working child has (its ``test_enable``) is
+left out. Since each boxed child is proved on its own to give the same outputs
+for the same inputs, the parent's proof and the children's together cover the
+whole parent. The script therefore accepts a box only if its module is listed
+too or its source file is unchanged since the freeze, and gives UNDECIDED
+otherwise. A child that its parents use with other parameters must be listed
+once for each set (``name=`` and ``param=``). Memory macros are always
+modelled as described above, whether or not their wrapper is boxed.
+
+Box every changed child of a parent. A line for the channel, for example,
+names each changed unit and memory wrapper with ``box=``, and the unchanged
+units are then proved inside it. With its changed units flattened inside it
+instead, the channel finds no answer in 600 s, while the units take seconds
+each on their own.
+
+Provers
+~~~~~~~
+
+The miter goes to ABC's ``dprove`` as an and-inverter graph. It runs a
+short bounded check, then induction that merges the flops that it
+shows equal in both versions, and then property-directed reachability (pdr)
+on what is left. The proof is unbounded, and the report line gives the
+induction depth or the frame of pdr's invariant. A module without flops is
+compared combinationally. When the versions differ, SymbiYosys runs pdr on the
+same miter and replays the counterexample with z3 into
+``build/equiv_seq/NAME/trace/engine_0/trace.vcd``. ``counterexample.txt``
+beside the miter lists the one-bit inputs step by step and the first step at
+which each output differs. The search for the counterexample gets the budget
+again, and if pdr proves the versions equal instead, the verdict is UNDECIDED.
+No step uses Yices.
+
+A gated register holds the same value as its frozen version in every cycle,
+so induction can match the two one to one, and a unit proves in seconds. The
+size that the provers reach shows in a proof of the frozen RTL against itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - storage bits
+     - result
+   * - ``solver``
+     - 1,324
+     - PROVED in 34 s
+   * - ``iqe_channel``, nothing boxed
+     - 1,794, and five memory read ports
+     - PROVED in 30 s
+   * - ``sorgue_iqe``, nothing boxed
+     - 10,087, and 22 memory read ports
+     - PROVED in 136 s
+
+Seen to fail
+~~~~~~~~~~~~
+
+``make equiv-seq-demo`` runs the check on three versions of ``stat_port`` in
+copies of the RTL under ``build/equiv_seq/demo``, where each must get the
+verdict of the table. The versions lie in ``scripts/equiv_seq/demo``. The good
+one puts ``stat_rdata`` and ``stat_count`` behind a clock gate whose enable is
+``data_line[2]``, keeps both load conditions and adds the input
+``test_enable``. pdr's search depends on time, so the trace of a failure can
+differ from one run to the next (the ``missing`` case has also given 22
+steps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - change
+     - verdict
+   * - ``gated``
+     - the good gate
+     - PROVED in 2 s, induction at depth 1
+   * - ``wrong``
+     - enable ``data_line[2] & ~data_line[3]`` (the first beat only), both
+       load conditions removed
+     - FAILED in 2 s: ``stat_count`` loads in step 2 of 4, where
+       ``test_enable`` had opened the gate
+   * - ``missing``
+     - the same enable, both load conditions kept
+     - FAILED in 19 s: a request in step 1 reads both words, and in step 12 of
+       14 the frozen version loads the second word while the gate stays shut
 
 Final layout
 ------------

@@ -134,6 +134,16 @@ test-own-checks:
 	if [ $$missing -eq 0 ]; then echo "floorplan: the routed case failed with its fill, spare flop and broken chain as expected"; \
 	else echo "floorplan: the routed case did not report as expected"; false; fi
 
+# Sequential equivalence of each listed module against the frozen RTL, and the same check on good and bad clock
+# gates of stat_port in copies of the RTL under build/equiv_seq/demo
+.PHONY: equiv-seq equiv-seq-demo
+
+equiv-seq:
+	scripts/equiv_seq/run.sh $(EQUIV_SEQ_OPTIONS)
+
+equiv-seq-demo:
+	scripts/equiv_seq/demo.sh
+
 # Own checks on the final layout
 # They read what the sign-off judges: each level's layout and netlist after the ECO, with the chain report of its
 # stitch, which no later stage changes. These targets build nothing, so a check whose file is missing fails.
