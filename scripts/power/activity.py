@@ -62,6 +62,10 @@ def parse_arguments():
     parser.add_argument("--record", action="append", default=[], metavar="FILE:INSTANCE",
                         help="register record of synthesis and the instance its names start from")
     parser.add_argument("--out", required=True, help="folder for activity.tsv and summary.txt")
+    parser.add_argument("--frozen-gates", default="",
+                        help="instance names of the clock gates of the frozen RTL, parted by blanks")
+    parser.add_argument("--duty-limit", type=float, default=0.5,
+                        help="duty that no gate added after the freeze may reach")
     return parser.parse_args()
 
 
@@ -839,6 +843,24 @@ def main():
 
     write_report(arguments, structure, units, registers, register_by_name, works, gates, memories, frames,
                  core_cycles, sample_cycles, gated_rises, untraced, unclocked, untraced_gates, butterfly_total)
+
+    # Hold every gate added after the freeze under the duty limit
+    # A gate whose registers keep their own enable changes no value when it is held open, so only its duty shows it.
+    frozen = set(arguments.frozen_gates.split())
+    if not frozen:
+        fail("no gate names of the frozen RTL were given")
+    over = []
+    for gate in gates:
+        if gate["path"].rsplit(".", 1)[1] in frozen or gate["edges"] == 0:
+            continue
+        duty = gate["enabled"] / gate["edges"]
+        if duty >= arguments.duty_limit:
+            over.append(f"{short(gate['path'])} {duty:.1%}")
+    added = sum(1 for gate in gates if gate["path"].rsplit(".", 1)[1] not in frozen)
+    if over:
+        fail(f"{len(over)} gates added after the freeze are open {arguments.duty_limit:.0%} of the edges or more: "
+             + ", ".join(over))
+    print(f"activity: {added} gates added after the freeze, each open under {arguments.duty_limit:.0%} of its edges")
 
 
 def write_report(arguments, structure, units, registers, register_by_name, works, gates, memories, frames,

@@ -96,7 +96,15 @@ for record in ${ACTIVITY_RECORDS:-}; do
   fi
 done
 
+# Name the clock gates of the frozen RTL, which the duty limit leaves alone
+frozen_gates=$(git grep -h -o -E "iqe_clock_gate +u_[a-z_]+" 481d2a8 -- rtl | awk '{print $2}' | sort -u | tr '\n' ' ')
+if [ -z "$frozen_gates" ]; then
+  echo "activity: the frozen RTL (481d2a8) is not in this checkout's history"
+  echo "ACTIVITY FAIL"
+  exit 1
+fi
+
 echo "activity: counting with scripts/power/activity.py"
 "$python" scripts/power/activity.py --tree "$out/tree/Vsorgue_iqe_tb.tree.json" --vcd "$out/peak.vcd" \
-  --start-ns "$start_ns" --end-ns "$end_ns" --out "$out" "${records[@]}" || exit 1
+  --start-ns "$start_ns" --end-ns "$end_ns" --out "$out" --frozen-gates "$frozen_gates" "${records[@]}" || exit 1
 echo "activity: done in $(( $(date +%s) - began )) s"
