@@ -28,9 +28,10 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -no_inverter
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -max_slew $clock_slew -max_skew $clock_skew
 
-# Give every clock gate one tree buffer beside it
+# Keep every clock gate's load to tree buffers of drive 4 or 8
 # The gate has drive 1. Driving register pins, or a drive-16 buffer at some distance, its edge passes the clock slew
-# limit at the slow corner, and the tree builder leaves a small gated group with no tree of its own.
+# limit at the slow corner, and the tree builder leaves a small gated group with no tree of its own. A gate that
+# drives register pins gets a buffer beside it, and a drive-16 buffer behind a gate becomes one of drive 8.
 set gate_buffers 0
 set gate_resized 0
 foreach inst [$block_db getInsts] {
@@ -39,17 +40,21 @@ foreach inst [$block_db getInsts] {
   if {$net eq "NULL"} continue
   set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
   set tree_loads [lmap pin $loads {expr {[regexp $tree_cells [[[$pin getInst] getMaster] getName]] ? $pin : [continue]}}]
-  if {[llength $loads] != 1 || [llength $tree_loads] != 1} {
+  if {[llength $tree_loads] < [llength $loads]} {
     lassign [$inst getLocation] x y
     insert_buffer -net [$net getName] -buffer_cell $gate_buffer \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkgate_buf -net_name clkgate_net
     incr gate_buffers
-  } elseif {[[[[lindex $tree_loads 0] getInst] getMaster] getName] eq "sg13g2_buf_16"} {
-    replace_cell [[[lindex $tree_loads 0] getInst] getName] $gate_buffer
-    incr gate_resized
+  } else {
+    foreach pin $tree_loads {
+      if {[[[$pin getInst] getMaster] getName] eq "sg13g2_buf_16"} {
+        replace_cell [[$pin getInst] getName] $gate_buffer
+        incr gate_resized
+      }
+    }
   }
 }
-puts "cts: $gate_buffers clock gates given a buffer of their own, $gate_resized drive-16 first buffers set to $gate_buffer"
+puts "cts: $gate_buffers clock gates given a buffer of their own, $gate_resized drive-16 buffers behind gates set to $gate_buffer"
 
 # Nets of a tree below a net, through the cells whose masters match a pattern
 proc tree_nets {net pattern} {

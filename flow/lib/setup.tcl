@@ -31,10 +31,10 @@ proc read_modes {} {
 
 # Take each cut layer's resistance from the kit
 # The platform's RC settings give each cut a tenth of the kit's resistance,
-# while the sign-off extracts with the kit's. A clock net with many cuts then
-# read 0.16 ns slower there than in the flow, enough to break hold, and trees
-# were balanced on delays that extraction did not repeat. Every stage's
-# estimates and the extraction take the technology LEF's values.
+# while the sign-off extracts with the kit's, and a clock net with many cuts
+# then read 0.16 ns slower there than in the flow, enough to break hold. The
+# extraction and the ECO take the kit's values at both levels, and the stages
+# before routing where the level's setup asks for it (estimate_cuts).
 proc kit_cut_resistance {} {
   set tech_lef [lindex $::env(FLOW_LEFS) 0]
   set channel [open $tech_lef]
@@ -90,7 +90,9 @@ proc open_stage {design} {
   read_modes
 
   source $::rc_file
-  kit_cut_resistance
+  if {$::estimate_cuts eq "kit"} {
+    kit_cut_resistance
+  }
   set_dont_use $::dont_use
   if {[file extension $design] eq ".odb"} {
     set_routing_layers -signal $::signal_layers -clock $::signal_layers

@@ -5,6 +5,13 @@
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set signal_layers Metal2-TopMetal1
 
+# Cut resistance of the stages before routing
+# The platform's, while extraction and the ECO take the kit's. With the kit's
+# values the global routes read the late branches of the tree another 0.3 ns
+# late, and hold repair put a 0.64 ns delay cell on the reset's trunk to the
+# link registers, which left 0.03 ns for the reset's recovery elsewhere.
+set estimate_cuts platform
+
 # Cells
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
 set tie_high {sg13g2_tiehi L_HI}
