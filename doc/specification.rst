@@ -703,7 +703,8 @@ an input for the test enable.
    * - top
      - ``reg_if``
      - read data, 32 bits
-     - an acknowledged read
+     - a finished read or the acknowledge, after which the register returns
+       to zero; the edges removed would load zero over zero
 
 The groups and enables that were built are listed, with their measured duty,
 in the run record of release 1.2.
@@ -727,9 +728,13 @@ about 280 um2 of the core) 8 registers span about 50 um on average, so the
 earlier bound of 50 um split most leaves to 3 or 4 registers. Tree buffers are
 the kit's buffers of drive 4, 8 and 16, without inverters.
 
-Every stage that builds, repairs or times a tree, at both levels, uses the
-kit's cut resistance, as the extraction does, so that branches are balanced on
-the delays that sign-off reads. Each level's register spread (the difference
+Both levels extract, and run their ECO, with the kit's cut resistance, as the
+sign-off does. A channel builds and repairs its tree on the kit's values too,
+so that its branches are balanced on the delays that sign-off reads. The top
+level builds its tree on the platform's values, a tenth of the kit's: on the
+kit's, the global routes read its late branches later still, and hold repair
+padded the reset's trunk by 0.64 ns, which took the reset's recovery to 0.03
+ns (run power-02). Each level's register spread (the difference
 between the latest and the earliest clock arrival at its registers at the slow
 corner, on the final extraction, as the project's clock spread report gives it)
 aims at the tree's skew aim, 0.15 ns in a channel and 0.20 ns at the top level.
@@ -771,6 +776,29 @@ of the rows in the top level's region, and 52.1 % of a partition's core
 (cells, at the size of their scan twins, and memories) at its global
 placement. A later RTL change needs a reason from a report, a review or a
 failing test, and is recorded in the runs.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - release
+     - change
+     - reason
+   * - 1.2
+     - Clock gates in front of register groups that load rarely, each
+       register keeping its own load condition: the memory wrappers' read
+       data, the butterfly's bank write data (four gates), the accumulator's
+       write data and address, the statistics port's reply, the sequencer's
+       load counter and grid index, the window's index and coefficient, the
+       address generator's write pair and held bin; at the top level the
+       multiply-accumulate unit's four accumulators, the divider's step and
+       operands, thirteen groups of the solver and the register port's read
+       data. New ``test_enable`` inputs on the wrappers, ``window``,
+       ``fft_agu``, ``stat_port``, ``solver``, ``solver_cmac`` and
+       ``solver_divider``.
+     - Run power-01: 933 registers of each channel and 1,853 of the top level
+       were clocked in every cycle, about 5.4 and 10.2 mW, most of them
+       holding. Every changed module is proved sequentially equal to its
+       frozen version, and no cycle at a port moves.
 
 Memories
 --------
