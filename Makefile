@@ -20,7 +20,7 @@ help:
 # Each step runs even when an earlier one failed, and the last line counts
 # them. A step that fails makes the whole run fail.
 CI_STEPS := ci-function ci-channel equiv-channel ci-early-channel ci-early-top check-floorplan-channel \
-  check-scan-channel check-reset-x test-own-checks check-floorplan-top
+  check-scan-channel check-reset-x test-own-checks check-floorplan-top equiv-seq
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -57,7 +57,8 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOG := build/signoff_steps
 SIGNOFF_STEPS := layout-channel layout-top signoff-channel signoff-top flat-timing-top check-reset-x \
   check-scan-channel-final check-scan-top-final check-scan-flat-final check-current-channel check-current-top \
-  check-taps-current-top check-tm2-top-final check-floorplan-channel-final check-floorplan-top-final check-abstract-channel-final
+  check-taps-current-top check-tm2-top-final check-floorplan-channel-final check-floorplan-top-final check-abstract-channel-final \
+  equiv-seq power-activity clock-spread
 
 .PHONY: signoff handoff layout-channel layout-top signoff-channel signoff-top
 signoff:

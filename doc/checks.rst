@@ -58,6 +58,14 @@ cannot read or a crash is a failure.
      - ``equiv-seq``
      - the RTL and its version at the freeze
      - ``scripts/equiv_seq/run.sh``
+   * - activity over the peak window, and the duty of added clock gates
+     - ``power-activity``
+     - the RTL in the testbench's workload run
+     - ``scripts/power/activity_run.sh``, ``scripts/power/activity.py``
+   * - clock arrival at each level's registers
+     - ``clock-spread``
+     - each level's database and parasitics after the ECO, one corner a session
+     - ``scripts/clock_spread.tcl``
 
 You run each check with its make target. A target builds only the flow stage
 that its check reads, so ``make check-scan-top`` may first run the top level's
@@ -619,6 +627,36 @@ steps).
      - the same enable, both load conditions kept
      - FAILED in 19 s: a request in step 1 reads both words, and in step 12 of
        14 the frozen version loads the second word while the gate stays shut
+
+Activity over the peak window
+-----------------------------
+
+``make power-activity`` builds the locked testbench with a probe of its own
+(``scripts/power/activity_probe.sv``), runs the workload run once to read the
+peak window from its FIGURE lines, and again with a dump of channel 0 and the
+top level's own units from the window's start. The reader finds every clock
+gate, register and memory wrapper in the elaborated design and writes
+``build/power/activity/summary.txt``: each gate's duty and gated bits, each
+memory's enabled cycles, reads and writes per accumulated frame or solver
+service, and each unit's busy share and the register toggles that it makes
+without work. It fails when the run does not pass, a FIGURE line is missing,
+the dump lacks a scope or ends before the window does, or a clock gate added
+after the freeze is open on half of its edges or more, since a gate held open
+changes no value and only its duty shows it. The gates of the frozen RTL are
+found by name in its history. With the read data gates of bank0 and bank1
+forced open in a copy of the RTL, the check failed with both at 100 %.
+
+Clock arrival
+-------------
+
+``make clock-spread`` reads each level's database after the ECO with one
+corner's libraries and parasitics (slow, typical and fast in sessions of their
+own) and writes, for each clock, the late arrival at every register's clock
+pin, the register spread (latest less earliest), and the arrival of the port
+registers, those at the end of a path from an input port or the start of one to
+an output port. Memories and partitions are left out. It is a measure, not a
+pass or fail: the specification's section Clock trees gives the aims, and the
+integration guide hands the port registers' latency on.
 
 Final layout
 ------------

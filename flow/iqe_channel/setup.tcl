@@ -5,10 +5,12 @@ set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set signal_layers Metal2-Metal5
 
 # Cut resistance of the stages before routing
-# The kit's, as extraction takes it: on the platform's tenth the tree and the
-# repairs saw the wires too fast, and setup came out 0.16 ns lower once
-# extracted, with a register spread of 0.29 ns against 0.23.
-set estimate_cuts kit
+# The platform's, as at the top level, while extraction and the ECO take the
+# kit's. With the kit's the channel's setup came out 0.16 ns better, but its
+# tree 0.2 ns longer, and its statistics outputs as much later: the top level's
+# repair then buffered their wires into the band above the bottom partitions,
+# where the router could no longer close.
+set estimate_cuts platform
 
 # Cells
 # Clock gates come only from the RTL, and the channel has no use for

@@ -15,12 +15,13 @@ set diode_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Setup repair keeps 0.3 ns in hand, and hold repair may not eat into it, because paths read up to 0.45 ns slower
-# once extracted than on the global routes. Hold repair pads only the ends that miss: on the global routes hold
-# reads worse than once extracted, and padding to a margin there put some 500 delay cells into the crowded band
-# above the bottom partitions and two onto the worst setup path. The ECO gives hold its margin on the extracted
-# layout.
+# once extracted than on the global routes. Hold repair pads only the ends that miss by more than 0.3 ns: on the
+# global routes hold reads worse than once extracted, by up to 1 ns where a branch of the tree crosses a partition.
+# Padding to a margin there put some 500 delay cells into the crowded band above the bottom partitions, and with the
+# gated groups of release 1.2 padding to 0 put in 2,055 cells. The ECO gives hold its margin on the extracted
+# layout, and takes back the cells that it does not need.
 set setup_margin 0.30
-set hold_margin 0.0
+set hold_margin -0.30
 
 # Put a diode on a net at a point, for a while lifting the net's hold against changes
 proc add_diode {net x y} {
