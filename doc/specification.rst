@@ -729,12 +729,13 @@ earlier bound of 50 um split most leaves to 3 or 4 registers. Tree buffers are
 the kit's buffers of drive 4, 8 and 16, without inverters.
 
 Both levels extract, and run their ECO, with the kit's cut resistance, as the
-sign-off does. A channel builds and repairs its tree on the kit's values too,
-so that its branches are balanced on the delays that sign-off reads. The top
-level builds its tree on the platform's values, a tenth of the kit's: on the
-kit's, the global routes read its late branches later still, and hold repair
-padded the reset's trunk by 0.64 ns, which took the reset's recovery to 0.03
-ns (run power-02). Each level's register spread (the difference
+sign-off does. The stages before routing keep the platform's values, a tenth
+of the kit's. On the kit's values the top level's global routes read its late
+branches later still, and hold repair padded the reset's trunk by 0.64 ns,
+which took the reset's recovery to 0.03 ns; the channel's tree came out 0.2 ns
+longer, its statistics outputs as much later, and the top level's repair then
+crowded the band above the bottom partitions until its routes no longer
+closed (runs power-02 and power-03). Each level's register spread (the difference
 between the latest and the earliest clock arrival at its registers at the slow
 corner, on the final extraction, as the project's clock spread report gives it)
 aims at the tree's skew aim, 0.15 ns in a channel and 0.20 ns at the top level.

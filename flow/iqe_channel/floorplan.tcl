@@ -178,6 +178,27 @@ set_io_pin_constraint -pin_names $bottom_pins \
   -region bottom:[expr {$capture_right + 20}]-[expr {$die_width - 20}]
 set_io_pin_constraint -pin_names $right_pins \
   -region right:[expr {$die_height / 2}]-[expr {$die_height - 20}]
+
+# Keep the statistics replies and the status words each in one block, in bit order
+# The top level sets its port registers out in the order of these pins and runs their wires up the channel beside
+# the partition into the band above it. Left to the pin placer, the blocks interleaved in another order with each
+# netlist, and the wires of channel 2 crossed where they turn into the band until the top level's routes no longer
+# closed there.
+set reply_pins {}
+foreach bus {stat_rdata stat_count} width {64 12} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend reply_pins [get_ports "$bus\[$bit\]"]
+  }
+}
+lappend reply_pins [get_ports stat_ack]
+set_io_pin_constraint -group -order -pin_names $reply_pins
+set status_pins [get_ports sts_done]
+foreach bus {sts_frames sts_grid_span sts_max_cycles} width {16 16 12} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend status_pins [get_ports "$bus\[$bit\]"]
+  }
+}
+set_io_pin_constraint -group -order -pin_names $status_pins
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
 
 # Power grid
