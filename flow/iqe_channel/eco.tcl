@@ -168,6 +168,7 @@ lassign [recover_hold_cells $setup_guard $hold_keep] recovered merged
 lappend changed {*}$recovered
 lappend touched {*}$merged
 
+
 # Legalize the changed cells alone
 # Every other cell is locked, so that no routed cell moves under its wires.
 set changed [lsort -unique [lmap name $changed {

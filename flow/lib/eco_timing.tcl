@@ -3,9 +3,9 @@
 # Take back hold cells that no path needs on the current parasitics
 # Cells on paths under the setup target come first, then every other hold cell. Each cell is taken out and its
 # endpoints timed without it at every scene, both corners in both modes, on the wires as they are. Where any of them
-# then falls under the hold target, a cell of the same master goes back in front of the same loads, before the next
-# cell is judged, so cells in series are never removed together. The procedure returns the names of the cells put
-# back and of the nets that lost their wires.
+# then falls under the hold target, or the joined wire breaks a slew or capacitance limit, a cell of the same master
+# goes back in front of the same loads, before the next cell is judged, so cells in series are never removed together.
+# The procedure returns the names of the cells put back and of the nets that lost their wires.
 proc recover_hold_cells {setup_target hold_target} {
   set block [ord::get_db_block]
 
@@ -80,15 +80,25 @@ proc recover_hold_cells {setup_target hold_target} {
         set worst_scene [get_name $scene]
       }
     }
-    if {$worst_scene eq ""} {
+    # Keep the cell where its driver would break a slew or capacitance limit on the joined wire
+    # A bank write data register that drove its memory's data pin through a hold cell gave a 1.1 ns edge without it.
+    with_output_to_variable limits {
+      report_check_types -max_slew -max_capacitance -violators -net $merged
+    }
+    set limited [regexp {VIOLATED} $limits]
+    if {!$limited && $worst_scene eq ""} {
       puts "eco: $name ($master) removed, its endpoints have no hold check"
       incr removed
       continue
     }
-    if {$worst >= $hold_target} {
+    if {!$limited && $worst >= $hold_target} {
       puts [format "eco: %s (%s) removed, hold %.3f ns without it (%s)" $name $master $worst $worst_scene]
       incr removed
       continue
+    }
+    if {$limited} {
+      set worst_scene "a limit of its driver"
+      set worst 0.0
     }
 
     # Put a cell of the same master back in front of its loads
