@@ -338,6 +338,8 @@ foreach inst $locked {
 }
 
 # Take the wires off every net of a changed cell and every net that lost a hold cell, and route them again
+# A cell that a later repair took out again is no longer there to take wires from.
+set changed [lmap inst $changed {expr {[catch {$inst getName}] ? [continue] : $inst}}]
 set touched $merged_nets
 foreach inst $changed {
   foreach iterm [$inst getITerms] {

@@ -38,10 +38,38 @@ proc add_diode {net x y} {
 # The partition's abstract holds no gate or diffusion areas, so the router would check the wires across its edge
 # against nothing. A diode goes beside each partition input and beside each gate that a partition output drives, and
 # one at the first cell of every input port. The channels between the bottom partitions lose their blockages, so
-# that the diodes of the statistics pins can stand in the channels' rows beside them.
-foreach blockage [$block_db getBlockages] {
-  odb::dbBlockage_destroy $blockage
+# that the diodes of the statistics pins can stand in the channels' rows beside them. The band above the bottom
+# partitions keeps its blockages, but for 100 um beside the region, where the diodes and hold cells of channel 1's
+# port registers need room: without them hold repair at global routing put 246 delay cells into the band beside
+# channel 2, in chains behind its statistics outputs, where the detailed routes then did not close, and with them
+# whole, 14 of channel 1's port registers lost their pin access.
+set partitions_top 0
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] ne "iqe_channel"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] < [$box yMax] - [$box yMin]} {
+    set partitions_top [expr {max($partitions_top, [$box yMax])}]
+  }
 }
+set band_blockages {}
+foreach blockage [$block_db getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMin] < $partitions_top - [ord::microns_to_dbu 1.0] || [$box yMax] > $partitions_top + [ord::microns_to_dbu 60.0]} {
+    odb::dbBlockage_destroy $blockage
+  } else {
+    lappend band_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+set region_edge [lindex [lsort -integer [lmap box $band_blockages {lindex $box 0}]] 0]
+foreach box $band_blockages {
+  lassign [lmap value $box {ord::dbu_to_microns $value}] x_low y_low x_high y_high
+  if {[lindex $box 0] == $region_edge} {
+    set x_low [expr {$x_low + 100.0}]
+  }
+  create_blockage -region [list $x_low $y_low $x_high $y_high]
+}
+puts "route: [llength $band_blockages] blockages kept in the band above the bottom partitions"
 set diodes 0
 set partition_diodes 0
 foreach inst [$block_db getInsts] {
@@ -151,6 +179,11 @@ set markers [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 puts "route: $markers router markers, $antennas antenna violations"
 report_design_area
+
+# Free the band's rows again for the ECO, whose few cells find their places nearest their loads
+foreach blockage [$block_db getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Save before any extraction, which would drop the router's patches
 write_verilog -remove_cells $fill_cells $build/route/$top.v
