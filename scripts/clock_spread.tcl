@@ -108,6 +108,27 @@ foreach clock [all_clocks] {
     puts $summary [format "  %-28s %5d  %.3f to %.3f ns, mean %.3f" $unit $count $least $most $mean]
   }
 }
+
+# Worst setup slack at the clock gates' enable pins
+# A gate takes the clock ahead of its registers, so its enable has less of the
+# period than a register's data; the functional constraints time the enable
+# pin as the gate cell's setup check.
+set gate_slacks {}
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1"] {
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF"} {
+    error "clock spread: no setup slack at [get_full_name $pin]"
+  }
+  lappend gate_slacks [list $slack [get_full_name $pin]]
+}
+if {[llength $gate_slacks]} {
+  lassign [lindex [lsort -real -index 0 $gate_slacks] 0] worst worst_pin
+  puts $summary [format "%s gate enables: %d, worst setup slack %.3f ns at %s" \
+    $corner [llength $gate_slacks] $worst $worst_pin]
+} else {
+  puts $summary "$corner gate enables: none"
+}
 close $table
 close $summary
 puts [exec cat $out/spread_$corner.txt]
