@@ -654,9 +654,14 @@ corner's libraries and parasitics (slow, typical and fast in sessions of their
 own) and writes, for each clock, the late arrival at every register's clock
 pin, the register spread (latest less earliest), and the arrival of the port
 registers, those at the end of a path from an input port or the start of one to
-an output port. Memories and partitions are left out. It is a measure, not a
-pass or fail: the specification's section Clock trees gives the aims, and the
-integration guide hands the port registers' latency on.
+an output port. Memories and partitions are left out. It also gives the worst
+setup slack at the clock gates' enable pins, which the functional constraints
+time as the gate cell's setup check: a gate takes the clock ahead of its
+registers, so its enable has less of the period than their data. Run by hand
+on the databases of run signoff-03 at the slow corner, it gave +1.291 ns over
+the channel's 21 gates and +0.911 ns over the top level's 45. It is a measure,
+not a pass or fail: the specification's section Clock trees gives the aims,
+and the integration guide hands the port registers' latency on.
 
 Final layout
 ------------
@@ -723,8 +728,8 @@ another layout.
 Results on the current design
 -----------------------------
 
-Every result below comes from run signoff-02, which ran each check on the
-final layout of both levels.
+Every result below comes from run signoff-03 (release 1.2), which ran each
+check on the final layout of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -737,48 +742,59 @@ final layout of both levels.
      - PASS: 86,673 core edges, 206 acknowledges and 52 tap words, with no X
    * - scan shift, top level
      - netlist after the ECO
-     - PASS: 8 chains of 357 and 358
+     - PASS: 8 chains of 358 and 359
    * - scan shift, channel
      - netlist after the ECO
-     - PASS: 16 chains of 111 and 112
+     - PASS: 16 chains of 112 and 113
    * - scan shift, flat
      - both netlists after the ECO
      - PASS: 72 chains
    * - current density, channel
      - currents of the channel's whole sign-off run, DEF after the ECO
-     - PASS: 194,707 rows, worst Metal1 at 24.7 % (a 0.27 um cell finger),
-       every via layer at 4.6 % or less. TopMetal1 carries no current,
-       because the sign-off feeds the straps over their length.
+     - PASS: 188,392 rows, worst Metal1 at 22.4 % (a 0.25 um cell pin of a
+       hold cell), every via layer at 4.0 % or less. TopMetal1 carries no
+       current, because the sign-off feeds the straps over their length.
    * - current density, top level
      - currents of the top level's whole sign-off run, DEF after the ECO
-     - PASS: 337,975 rows, worst Metal1 at 32.3 % (a 0.26 um cell finger),
-       TopMetal1 at 13.8 % (channel 0's 2.2 um VSS pin beside the left tap at
-       H/4), TopMetal2 at 13.0 %, every via layer at 11.0 % or less
+     - PASS: 329,403 rows, worst Metal1 at 26.6 % (a 0.44 um rail end),
+       TopMetal1 at 10.4 % (a via stack beside the left VSS tap at H/4),
+       TopMetal2 at 9.2 %, every via layer at 8.2 % or less
    * - supply tap currents
      - the same currents and DEF
-     - PASS: bottom taps 14.1 to 18.0 % of their rail, the most 28.3 % (the
-       left VDD tap at 3H/4)
+     - PASS: bottom taps 14.2 to 18.5 % of their rail, the most 26.9 % (the
+       left VSS tap at 3H/4)
    * - reset paths
      - both levels' netlists and parasitics, the partition's views
-     - PASS: worst release +2.126 ns against 5.0 ns and +3.534 ns against
-       10.0 ns in shift, the top level's part at most 1.741 ns, the
-       partition's 1.334 ns, the ten worst paths 9 to 10 ps from the views
+     - PASS: worst release +1.885 ns against 5.0 ns and +2.567 ns against
+       10.0 ns in shift, the top level's part at most 1.879 ns, the
+       partition's 1.238 ns, the ten worst paths within 14 ps of the views
    * - TopMetal2 spacing
      - top level's DEF after the ECO
-     - PASS: the closest wide lines are 7.085 um apart over 1,721.6 um, the
-       lower arm's 2.0 um VSS strap at y = 955.585 and the VDD strap below it
+     - PASS: the closest wide lines are 7.085 um apart over 1,721.6 um
    * - top-level floorplan
      - top level's DEF after the ECO
-     - PASS on all 12 items. The L is 83.5% full and the region's rows 62.4%,
+     - PASS on all 12 items. The L is 83.2% full and the region's rows 61.5%,
        against 65% on the final layout.
    * - channel floorplan and chains
      - channel's DEF after the ECO
-     - PASS on all 11 items: 55.9% of the core, 16 chains of 111 and 112
-       holding all 1,789 scan flops, with the 8 spare flops apart
+     - PASS on all 11 items: 55.2% of the core, 16 chains of 112 and 113
+       holding all 1,797 scan flops, with the 8 spare flops apart
    * - partition abstract
      - the channel's abstract and its DEF after the ECO
      - PASS: 69 Metal2 and 140 Metal3 windows, none shared by two nets, and
        no shape open to another net
+   * - sequential equivalence with the frozen RTL
+     - RTL of both commits
+     - PASS: 20 of 20 runs proved, none undecided
+   * - clock gate duty
+     - activity of the workload's run
+     - PASS: 36 gates added after the freeze, each open under 50 % of its
+       edges
+   * - clock spread
+     - both levels' final databases and parasitics
+     - reported: core_clk 0.263 ns in the channel and 0.363 ns at the top
+       level at the slow corner; a measure without a bar (see section Clock
+       arrival)
 
 Each check was seen to fail on a bad input, as the records
 ``checks-01-reset-x`` to ``checks-05-floorplan-top`` in ``runs/`` show. The

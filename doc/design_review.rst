@@ -227,14 +227,14 @@ the aim.
        the window within 2 % of release 1.1's; the workload energy is given
        beside the power.
      - run signoff-03, release 1.2's table
-     - open
+     - passed in run signoff-03: M = 4, frame interval 2.000, window 72.771 to 1,252.246 us in both releases, 93,278 against 124,776 nJ beside 79.08 against 105.79 mW
    * - P2
      - high
      - A changed locked file, listed as pending, fails the lock check and is a
        different workload.
      - The testbench and its cases stay as locked.
      - the sign-off's lock check in CI and in run signoff-03
-     - open
+     - passed: the lock check 3 of 3 in run signoff-03 and in both release runs
    * - P3
      - high
      - The sign-off's equivalence checks compare netlists with the new RTL, so
@@ -244,7 +244,7 @@ the aim.
        version by an unbounded sequential equivalence check; an undecided proof
        is a miss.
      - make equiv-seq
-     - open
+     - passed in run signoff-03: 20 of 20 proofs, none undecided
    * - P4
      - medium
      - A new top-level tree moves the port registers' latency that the chip
@@ -253,7 +253,7 @@ the aim.
      - Latency at three corners before and after in the integration guide; the
        stricter antenna deck on the new GDS.
      - run signoff-03, release 1.2's record
-     - open
+     - passed in run signoff-03: latencies in the integration guide, section Clocks; the stricter antenna deck, run by hand, found no violation on its top-level GDS
    * - P5
      - medium
      - Gating and a new clock structure were to go straight to implementation
@@ -272,7 +272,7 @@ the aim.
        proofs share one macro model whose output changes only at an edge with
        memory and read enables high.
      - make equiv-seq
-     - open
+     - passed in run signoff-03 (the wrappers' proofs)
    * - A2
      - medium
      - An enable taken from a registered phase or event is one edge late:
@@ -282,7 +282,7 @@ the aim.
        the cycle before the edge, or a wider condition that includes the entry
        condition.
      - make equiv-seq; the locked testbench
-     - open
+     - passed in run signoff-03: the proofs and every bench run
    * - A3
      - medium
      - A gate enable held open changes no value anywhere, so no test can catch
@@ -291,7 +291,7 @@ the aim.
        The activity probe fails when a gate's duty over the peak window
        reaches one half, which a gate held open breaks.
      - make power-activity
-     - open
+     - partly: the activity probe passes, and failed with two gates forced open; the sign-off did not set aside the mutant that holds every gate's test enable high (signoff/pending)
    * - A4
      - medium
      - Hold-cell removal judged in the functional mode alone removes a cell
@@ -300,7 +300,7 @@ the aim.
        either corner in either mode; the scan shift simulation runs on the
        final netlist.
      - the top level's ECO stage; check-scan-top-final
-     - open
+     - passed in run signoff-03: flat hold in shift +0.078 ns at the fast corner; scan shift passes on the final netlists
    * - A5
      - medium
      - An asynchronous clear of the frame sequencer decoded from its state
@@ -326,7 +326,7 @@ the aim.
      - Proofs over the solver's sums run on z3 or property-directed
        reachability, never on Yices.
      - make equiv-seq
-     - open
+     - passed: the proofs run on ABC's engines, and replay a trace on z3
    * - B1
      - medium
      - The only clock gate has drive 1: driving 8 register pins it gives a 155
@@ -334,7 +334,7 @@ the aim.
        buffer it passes 150 ps.
      - A gate drives one tree buffer of drive 4 or 8 beside it.
      - the clock stage's gate check; the sign-off's slew check
-     - open
+     - passed in run signoff-03: the sign-off's slew checks at both levels
    * - B2
      - medium
      - The gate takes the clock about 0.6 ns before its registers, so an enable
@@ -342,7 +342,7 @@ the aim.
      - Enables are a few gates from registers, and the flow times every gate's
        enable on the built tree; the run record gives the worst enable slack.
      - the flow's timing reports; the sign-off's setup check
-     - open
+     - passed: worst enable slack +1.291 ns in the channel and +0.911 ns at the top level, slow corner, on run signoff-03's databases
    * - B3
      - medium
      - The channels gain gated groups but kept the platform's cut resistance,
@@ -350,7 +350,7 @@ the aim.
      - Both levels use the kit's cut resistance in every stage, and each
        level's register spread is reported against its skew aim.
      - clock spread report of both levels, run signoff-03
-     - open
+     - not met: spread 0.263 ns in the channel (aim 0.15) and 0.363 ns at the top level (aim 0.20) in run signoff-03
    * - B4
      - medium
      - Judging each hold cell alone can remove three cells in series that
@@ -358,13 +358,13 @@ the aim.
      - Cells are removed one at a time, each removal timed again before the
        next, and the layout is extracted and timed after the last.
      - the top level's ECO stage
-     - open
+     - passed in run signoff-03: 465 hold cells at the top level, hold +0.097 ns at sign-off
    * - B5
      - low
      - As A1: the read enable during writes was not stated.
      - As A1.
      - make equiv-seq
-     - open
+     - passed, as A1
    * - B6
      - low
      - The reset bound's reasoning took 1.2 ns of clock latency, which the top
@@ -373,4 +373,4 @@ the aim.
        synchronizers, which is what counts for a release timed without
        latency.
      - flat timing's reset section, run signoff-03
-     - open
+     - passed in run signoff-03: worst reset slack +1.885 ns against 5.0 ns, the top level's part at most 1.879 ns

@@ -161,6 +161,13 @@ the partition:
      - once along the band to their pipeline registers or buffers in the
        region's lowest ten rows at the inner corner
 
+The channel's replies and status words leave it from two blocks of pins in bit
+order, so that these wires keep their order from the pins to the registers.
+The band above channels 1 and 2 holds no cells but channel 2's port registers
+until routing, and the route stage keeps it so through its repairs and
+detailed routing, but for the 100 um beside the region, where channel 1's port
+registers take their diodes and hold cells. The ECO may use the whole band.
+
 Channel 1's 135 rising wires need one TopMetal1 track each over its 640 um
 beneath the region. The partitions' own straps and the top level's pairs
 leave 125 tracks there at full strap width, so the top level's pairs over
@@ -188,14 +195,18 @@ region from 58.6 % at placement to 61.6 %. The spare cells are placed with
 the placed layout and count there. Routability is judged on the routed
 layout itself: at 61.6 % the first global routes left 3 of the die's 1,419
 overflowing gcells in the region, and the router closed with no marker. Run
-signoff-02 placed the region at 59.8 % and ended at 62.4 %.
+signoff-02 placed the region at 59.8 % and ended at 62.4 %; run signoff-03,
+with 465 hold cells at the end in place of 1,736, ended at 61.5 %.
 
 Of the top level's hold cells in run signoff-01, 840 of 1,488 came from hold
 repair at global routing, 477 of them on paths from partition outputs into the
-top level's link registers. On the final extraction, 688 of those 840 paths
-keep 0.08 ns of hold without their cells, by an estimate that takes the cells'
-delay off each path (run top-14). They are kept, because the ECO takes back
-only hold cells on paths under 0.30 ns of setup.
+top level's link registers, and 688 of those 840 paths kept 0.08 ns of hold
+without their cells on the final extraction (run top-14). From release 1.2 on,
+the ECO takes back every hold cell that no path needs once its own hold repair
+has run: a cell goes when every path through it keeps 0.10 ns of hold without
+it at both corners in both modes and its driver keeps its slew and capacitance
+limits on the joined wire. In run signoff-03 that left 465 hold cells at the top
+level (1,736 in release 1.1) and 486 in a channel (862).
 
 Pins
 ----
@@ -282,8 +293,8 @@ The top level's pairs over channels 0 to 2 also run down across the bottom
 band onto the bottom straps and up into the band above, so that the bottom
 taps feed the lower arm (Sorgue-IQE power grid, section Straps). The
 sign-off's static drop on this grid, with the five taps a rail as the only
-sources, meets the top level's 1.0% share at 0.563% (VSS) at peak in run
-signoff-02. The figures of both levels are in the Sorgue-IQE power grid,
+sources, meets the top level's 1.0% share at 0.505% (VSS) at peak in run
+signoff-03 (0.563% in run signoff-02, release 1.1). The figures of both levels are in the Sorgue-IQE power grid,
 section Peak load.
 
 Supply taps

@@ -121,7 +121,7 @@ bottom tap straight from below on TopMetal2 without crossing the other rail.
 Keep 5 um between your TopMetal2 lines and the block's where both are over
 5 um wide and run side by side for more than 50 um.
 
-.. list-table:: Supply taps, centres in micrometres and current at peak (run signoff-02)
+.. list-table:: Supply taps, centres in micrometres and current at peak (run signoff-03)
    :header-rows: 1
 
    * - tap
@@ -131,35 +131,35 @@ Keep 5 um between your TopMetal2 lines and the block's where both are over
      - VSS current
    * - bottom, W/6
      - 645.92, 7.50
-     - 15.73 mA
+     - 12.02 mA
      - 605.92, 7.50
-     - 12.44 mA
+     - 9.36 mA
    * - bottom, W/2
      - 1897.76, 7.50
-     - 15.49 mA
+     - 11.82 mA
      - 1857.76, 7.50
-     - 14.48 mA
+     - 10.96 mA
    * - bottom, 5W/6
      - 3149.60, 7.50
-     - 15.88 mA
+     - 12.19 mA
      - 3109.60, 7.50
-     - 13.29 mA
+     - 10.15 mA
    * - left, H/4
      - 7.50, 460.00
-     - 16.06 mA
+     - 12.25 mA
      - 7.50, 490.00
-     - 23.55 mA
+     - 17.68 mA
    * - left, 3H/4
      - 7.50, 1480.00
-     - 24.99 mA
+     - 17.63 mA
      - 7.50, 1450.00
-     - 24.34 mA
+     - 17.72 mA
 
 Clocks
 ------
 
 The latency is the mean clock arrival at the block's port registers, from
-the clock pin, as the sign-off's clock check reports it (run signoff-02). The
+the clock pin, as the sign-off's clock check reports it (run signoff-03). The
 port budgets count from that arrival, so your tree must bring the clock to the
 registers that face the block at the same time, or you take the difference
 from the budget.
@@ -175,13 +175,13 @@ from the budget.
    * - ``core_clk``
      - 7.2727 ns (137.5 MHz)
      - 40.0 ns
-     - 2.022, 1.292, 0.871
-     - 128, at most 0.093 ns from the mean
+     - 2.295, 1.460, 0.983
+     - 129, at most 0.162 ns from the mean
    * - ``sample_clk``
      - 32.552 ns (30.72 MHz)
      - 40.0 ns
-     - 1.200, 0.778, 0.541
-     - 132, at most 0.082 ns from the mean
+     - 1.181, 0.763, 0.523
+     - 132, at most 0.069 ns from the mean
 
 The two clocks are asynchronous in the functional mode. In scan shift the
 tester drives both from one 25 MHz source. The corners are slow (1.08 V,
@@ -369,10 +369,10 @@ them:
   TopMetal2 lines along the block's edges. The kit's antenna deck, made
   stricter so that diodes do not count for a driver that only a higher metal
   joins, found no violation of rules Ant.a to Ant.i on any metal or via layer
-  of the block's GDS of run signoff-02 (md5
-  5422dee0a4b12439dbe16ae3e2529a5c). That deck is not part of the block's
+  of the block's GDS of run signoff-03 (md5
+  72f690a18835294c37fdc396c41883d5). That deck is not part of the block's
   sign-off or of the repository, so run it again on your merged layout.
 * LVS of the chip with the block's stream and netlists.
 * scan shift through your tester paths. Hold in shift across both levels,
-  timed flat between registers, meets by 0.126 ns at the fast corner, as
-  does the functional mode (run signoff-02).
+  timed flat between registers, meets by 0.078 ns at the fast corner, and
+  the functional mode by 0.079 ns (run signoff-03).

@@ -190,96 +190,101 @@ top level takes 1.0 % of it and a channel 0.6 %. Current density counts every
 supply wire and via at 1.25 times its peak current against 70 % of the
 technology LEF's DC limit.
 
-.. list-table:: Power and current
+.. list-table:: Power and current (release 1.2)
    :header-rows: 1
 
    * - figure
      - value
      - run
    * - power, one channel partition
-     - 21.76 mW
-     - signoff-02
+     - 17.14 mW (release 1.1: 21.76 mW)
+     - signoff-03
    * - power, whole block
-     - 105.79 mW
-     - signoff-02
+     - 79.08 mW (release 1.1: 105.79 mW)
+     - signoff-03
    * - of which the four partitions
-     - 87.02 mW
-     - signoff-02, each at the channel's figure of the same run
+     - 68.58 mW
+     - signoff-03, each at the channel's figure of the same run
    * - of which the top level's own cells and memories
-     - 18.77 mW
-     - signoff-02
+     - 10.51 mW (release 1.1: 18.77 mW)
+     - signoff-03
+   * - workload energy, whole block
+     - 93,278 nJ (release 1.1: 124,776 nJ)
+     - signoff-03
    * - current per rail, at peak and at 1.25 x peak
-     - 88.2 mA, 110.2 mA
-     - signoff-02
+     - 65.9 mA, 82.4 mA
+     - signoff-03, the sum of the tap currents
    * - current per rail into one partition
-     - 18.1 mA
-     - signoff-02
+     - 14.3 mA
+     - signoff-03
 
-.. list-table:: Tap currents at peak, mA and share of the rail (run signoff-02)
+.. list-table:: Tap currents at peak, mA and share of the rail (run signoff-03)
    :header-rows: 1
 
    * - tap
      - VDD
      - VSS
    * - bottom, W/6
-     - 15.73 (17.8 %)
-     - 12.44 (14.1 %)
+     - 12.02 (18.2 %)
+     - 9.36 (14.2 %)
    * - bottom, W/2
-     - 15.49 (17.6 %)
-     - 14.48 (16.4 %)
+     - 11.82 (17.9 %)
+     - 10.96 (16.6 %)
    * - bottom, 5W/6
-     - 15.88 (18.0 %)
-     - 13.29 (15.1 %)
+     - 12.19 (18.5 %)
+     - 10.15 (15.4 %)
    * - left, H/4
-     - 16.06 (18.2 %)
-     - 23.55 (26.7 %)
+     - 12.25 (18.6 %)
+     - 17.68 (26.8 %)
    * - left, 3H/4
-     - 24.99 (28.3 %)
-     - 24.34 (27.6 %)
+     - 17.63 (26.7 %)
+     - 17.72 (26.9 %)
 
 Every bottom tap carries at least 10 % of its rail and no tap more than 35 %.
-The left tap at 3H/4 carries the most, because it is the only tap next to the
+The left taps carry the most, because they are the only taps next to the
 upper arm, which holds channel 3 and the region, more than a third of the
 load. The bottom taps reach the upper arm only through the pairs that run up
-from the lower arm into the band between the arms.
+from the lower arm into the band between the arms. Release 1.1's figures
+(run signoff-02) were 15.5 to 15.9 mA on the bottom VDD taps and 16.1 and
+25.0 mA on the left ones, 12.4 to 14.5 and 23.6 and 24.3 mA for VSS.
 
-.. list-table:: Drop and current density
+.. list-table:: Drop and current density (release 1.2)
    :header-rows: 1
 
    * - figure
      - limit
-     - top level, run signoff-02
-     - channel, run signoff-02
+     - top level, run signoff-03
+     - channel, run signoff-03
      - both levels added
    * - worst static drop at peak, VDD
      - 1.0 %, 0.6 %, 1.6 %
-     - 0.521 % (6.25 mV)
-     - 0.123 % (1.48 mV)
-     - 0.644 %
+     - 0.360 % (4.32 mV)
+     - 0.076 % (0.92 mV)
+     - 0.436 %
    * - worst static drop at peak, VSS
      - 1.0 %, 0.6 %, 1.6 %
-     - 0.563 % (6.76 mV)
-     - 0.112 % (1.34 mV)
-     - 0.675 %
+     - 0.505 % (6.05 mV)
+     - 0.098 % (1.18 mV)
+     - 0.603 %
    * - static drop at 1.25 x peak, VDD
      - 2 %
-     - 0.651 %
-     - 0.154 %
-     - 0.805 %
+     - 0.450 %
+     - 0.095 %
+     - 0.545 %
    * - static drop at 1.25 x peak, VSS
      - 2 %
-     - 0.704 %
-     - 0.140 %
-     - 0.844 %
+     - 0.631 %
+     - 0.123 %
+     - 0.754 %
    * - left for the chip's grid up to the taps, at 1.25 x peak
      -
      -
      -
-     - VDD 1.195 % (14.3 mV), VSS 1.156 % (13.9 mV)
+     - VDD 1.455 % (17.5 mV), VSS 1.246 % (15.0 mV)
    * - current density, Metal1
      - 70 %
-     - 32.3 %
-     - 24.7 %
+     - 26.6 %
+     - 22.4 %
      -
    * - current density, Metal2 and Metal3
      - 70 %
@@ -288,37 +293,37 @@ from the lower arm into the band between the arms.
      -
    * - current density, Metal4
      - 70 %
-     - 1.5 %
+     - 0.9 %
      - 1.0 %
      -
    * - current density, Metal5
      - 70 %
-     - 1.4 %
+     - 0.9 %
      - 2.9 %
      -
    * - current density, TopMetal1
      - 70 %
-     - 13.8 %
+     - 10.4 %
      - 0.0 %, fed over its length
      -
    * - current density, TopMetal2
      - 70 %
-     - 13.0 %
+     - 9.2 %
      - none in the partition
      -
    * - current density, Via1 to Via4
      - 70 %
-     - 8.9 %
-     - 4.6 %
+     - 5.7 %
+     - 2.7 %
      -
    * - current density, TopVia1
      - 70 %
-     - 2.5 %
+     - 1.6 %
      - 4.0 %
      -
    * - current density, TopVia2
      - 70 %
-     - 11.0 %
+     - 8.2 %
      - none in the partition
      -
 
@@ -326,11 +331,12 @@ No run was made at 1.25 times peak. Because a static drop grows in
 proportion to the load, those rows are the peak drops times 1.25. The sum of
 both levels adds each level's worst point, which lie in different places, so
 it is on the safe side. The tap currents are summed from the branch currents
-of run signoff-02 at the edge of each tap pin by the project's own check
+of run signoff-03 at the edge of each tap pin by the project's own check
 (Sorgue-IQE own checks, section Supply tap currents), and they add up to the
 rail current. The channel's run holds its TopMetal1 pins at the supply over
 their whole length, so they carry no current there. The top level's run
 carries the partitions' current through those pins, and its worst TopMetal1
-item is channel 0's 2.2 um VSS pin beside the left VSS tap at H/4. Current
+item is the TopMetal1 end of a 2.2 um via stack from TopMetal2 at
+(37.6, 490) beside the left VSS tap at H/4. Current
 density is judged by the project's own check (Sorgue-IQE own checks, section
 Supply current density), and drop and power by the sign-off.

@@ -213,6 +213,67 @@ estimates, later top-level runs on the partition's own views.
      - 0 (DRC), LVS clean
      - 394,904
      - 62.4% of the region's rows
+   * - power-01-release-1.1
+     - 2026-12-25
+     - c8ce770
+     - where release 1.1's power goes: the sign-off's power split, an activity
+       probe on the workload's run, clock trees and hold cells; no layout
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     -
+   * - power-02-trees-and-hold-cells
+     - 2026-12-25
+     - 97051a9 to 3990abb
+     - tree leaves, cut resistance, gate buffers and the ECO's take-back of
+       hold cells on release 1.1's RTL, both levels in scratch folders
+     - see record
+     - 0
+     - see record
+     - 2,084 in the stopped trial
+     - see record
+     -
+     -
+   * - power-03-gated-layout
+     - 2026-12-25
+     - dc13ef1 to a6d0175
+     - first layouts of the gated RTL: four builds, routing closed at the top
+       level once the channel's reply and status pins were kept in order
+     - +0.253 (top, flow)
+     - 0
+     - +0.094 (top, flow)
+     - not read
+     - 1,800 markers, then 0 (router)
+     -
+     -
+   * - signoff-03-clean-checkout
+     - 2026-12-25
+     - 22aa5d4
+     - make signoff from a clean checkout: channel SIGNOFF PASS, top level
+       passes all but mutants (25 of 30, 26 needed; in signoff/pending); two
+       earlier attempts on a6d0175 and 91d24c2 recorded
+     - +0.634 (top), +0.501 (channel)
+     - 0
+     - +0.097 (top), +0.099 (channel)
+     - 8,239
+     - 0 (DRC), LVS clean
+     - 381,160
+     - 61.5% of the region's rows
+   * - release-1.2
+     - 2026-12-25
+     - a7d1864
+     - signoff run --release at both levels on the databases of signoff-03:
+       channel SIGNOFF PASS, top level SIGNOFF FAIL on mutants alone
+     - +0.634 (top), +0.501 (channel)
+     - 0
+     - +0.097 (top), +0.099 (channel)
+     - 8,239
+     - 0 (DRC), LVS clean
+     - 381,160
+     - 61.5% of the region's rows
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7
