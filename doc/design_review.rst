@@ -194,13 +194,13 @@ taps.
 Power recovery of release 1.2
 -----------------------------
 
-The power recovery job was read twice before it was built. A first reading of
-the job itself, with the requirements, the plan, the locked limits and the
-released repository, gave rows P1 to P5. The changed plan (the specification's
-sections Power, Clock gating and Clock trees) was then read by two readers who
-had only the requirements and those sections, one hunting faults of function,
-equivalence and test (rows A1 to A7), the other of timing, clock trees and power
-(rows B1 to B6). Checked without a fault: the aim's arithmetic (4 x 21.76 +
+The power recovery was read twice before it was built. A first reading of its
+aim, with the requirements, the plan, the locked limits and the released
+repository, gave rows P1 to P5. The changed plan (the specification's sections
+Power, Clock gating and Clock trees) was then read in two separate passes, each
+given only the requirements and those sections, one hunting faults of
+function, equivalence and test (rows A1 to A7), the other of timing, clock
+trees and power (rows B1 to B6). Checked without a fault: the aim's arithmetic (4 x 21.76 +
 18.77 = 105.8 mW, 95.2 mW at 10 % below), the drop shares, tap aims, current
 density and cell ceilings against the locked limits, glitch-free gating from
 registered enables, gates forced open in shift and capture, X on a gated clock
