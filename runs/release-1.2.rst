@@ -345,7 +345,8 @@ the copy, the engines found the copy not equal, with no trace found in 600 s;
 by the reading, a dual step into accumulator 0 or 1 differs, which the
 module's free inputs allow and the solver never issues. At the
 solver's ports, where only target 2 takes dual steps, the proof stayed
-undecided within 600 s. Neither proof is part of ``make``.
+undecided within 600 s, and again within 2,400 s. Neither proof is part of
+``make``.
 
 Release 1.1 stays buildable: check out commit a42f9b4 (its databases come from
 c8ce770) and run ``make signoff``.
