@@ -80,7 +80,8 @@
       "+test=tap_reset",
       "+test=readback",
       "+test=fullscale",
-      "+test=registers"
+      "+test=registers",
+      "+test=gates_open"
     ]
   },
   "spec": "doc/specification.rst",

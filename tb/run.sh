@@ -21,6 +21,7 @@ runs=(
   "+test=readback"
   "+test=fullscale"
   "+test=registers"
+  "+test=gates_open"
 )
 period_ns=7.2727
 rtl_lists=${RTL_LISTS:-"rtl/common/files.f rtl/channel/files.f rtl/top/solver_files.f rtl/top/files.f"}

@@ -243,6 +243,7 @@ module sorgue_iqe_tb;
   // combinational logic (the clock-gate latch) only at the next clock edge.
   logic        drive_core_rst_n = 1'b1;
   logic        drive_sample_rst_n = 1'b1;
+  logic        drive_test_mode = 1'b0;
   logic        drive_req = 1'b0;
   logic        drive_write = 1'b0;
   logic [11:0] drive_addr = '0;
@@ -252,6 +253,7 @@ module sorgue_iqe_tb;
   always @(ports_change) begin
     core_rst_n = drive_core_rst_n;
     sample_rst_n = drive_sample_rst_n;
+    test_mode = drive_test_mode;
     reg_req = drive_req;
     reg_write = drive_write;
     reg_addr = drive_addr;
@@ -269,6 +271,11 @@ module sorgue_iqe_tb;
   function automatic void drive_resets(logic core_level, logic sample_level);
     drive_core_rst_n = core_level;
     drive_sample_rst_n = sample_level;
+    -> ports_change;
+  endfunction
+
+  function automatic void drive_test(logic level);
+    drive_test_mode = level;
     -> ports_change;
   endfunction
 
@@ -1242,6 +1249,47 @@ module sorgue_iqe_tb;
       for (int c = 0; c < CHANNELS; c++) check_all_pairs(c);
     endtask
 
+    // Case random at full rate with test_mode high and scan_en low from after
+    // reset until the link is quiet. Every clock gate is then open and every
+    // reset synchronizer passes its pin, which stays high, so the packets and
+    // read-back must equal the model's as in the functional mode.
+    task run_gates_open();
+      int multipliers;
+
+      watchdog_us = 3500.0;
+      load_case("random");
+      power_up();
+      configure(4'hF, 4'h0, 1'b1);
+      for (int c = 0; c < CHANNELS; c++) packet_expect[c] = EXPECT_MODEL;
+      read_capability(multipliers);
+
+      note("test_mode high with scan_en low");
+      drive_test(1'b1);
+      wait_cycles(4);
+      drive_all(DRIVE_FULL);
+      resume_samples(8);
+      for (int c = 0; c < CHANNELS; c++) wait_frames(c, 1, 100.0, "first frame");
+      traffic_with_readback(2, 1500.0, 4'hF, 1'b1);
+
+      samples_paused = 1'b1;
+      wait_quiet(1000.0);
+      check(test_mode === 1'b1 && scan_en === 1'b0, "test_mode high and scan_en low through the fits");
+
+      // Lower test_mode before the last read-back, which must not see the change
+      note("test_mode low again");
+      drive_test(1'b0);
+      wait_cycles(4);
+      for (int c = 0; c < CHANNELS; c++) begin
+        check_tap_seq(c);
+        check_tap_registers(c);
+        check(taps_valid[c] == (model_status[c] == 0),
+              $sformatf("channel %0d taps-valid %0d, model status %0d", c, taps_valid[c], model_status[c]));
+      end
+      check_taps_valid_bits();
+      check_frame_cycles(4'hF, multipliers);
+      for (int c = 0; c < CHANNELS; c++) check_all_pairs(c);
+    endtask
+
     access_t in_flight_result;
 
     task read_in_flight();
@@ -2027,6 +2075,7 @@ module sorgue_iqe_tb;
       "readback":     steps.run_readback();
       "fullscale":    steps.run_fullscale();
       "registers":    steps.run_registers();
+      "gates_open":   steps.run_gates_open();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
