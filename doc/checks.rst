@@ -497,6 +497,8 @@ A line of the list holds the module's name and any of these options:
    * - ``clock=PORT``, ``reset=PORT``
      - names a clock or an active-low reset, where the names do not end in
        ``clk`` and ``rst_n``
+   * - ``hold=PORT=VALUE``
+     - holds an input at a value in every step, in both versions
    * - ``budget=SECONDS``
      - sets the time for the proof, 600 s by default
 
@@ -522,7 +524,14 @@ The proof rests on these assumptions:
 * Every other input is free in every step and the same in both versions. An
   input that only the working version has (a ``test_enable``) is free too.
   Because ``test_enable`` opens the gate in any cycle, a register that loses
-  its own load condition fails the check.
+  its own load condition fails the check. The exceptions are ``reg_if``,
+  ``stat_client`` and ``sorgue_iqe``, listed with ``hold=`` so that the test
+  enable (``test_mode`` and ``scan_en`` at the top level) stays low. Their
+  frozen versions had registers that their gates alone held, which loaded at
+  every edge while the test enable was high; release 1.2 gave them their load
+  conditions. With the test enable free, ``reg_if`` fails, as it must (CONTROL
+  and THRESHOLD differ from step 2 on), and so does ``stat_client``. The
+  testbench's run gates_open covers these modules with the test enable high.
 * Every flop and latch starts at a free value, and cells of the same name in
   both versions start at the same value. The registers must therefore keep
   their names. The resets, asserted in the first step, then set every flop

@@ -374,3 +374,35 @@ the aim.
        latency.
      - flat timing's reset section, run signoff-03
      - passed in run signoff-03: worst reset slack +1.885 ns against 5.0 ns, the top level's part at most 1.879 ns
+
+Test mode run of release 1.2
+----------------------------
+
+This finding came from a failing testbench run, not from a reading of the
+plan. The fix changes RTL that was frozen, so it is recorded here with the
+plan's other findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - G1
+     - medium
+     - With ``test_mode`` high and ``scan_en`` low after reset, the register
+       port's request, CONTROL and THRESHOLD registers and the statistics
+       reader's reply registers load at every edge, because their clock gates
+       alone hold them: CONTROL takes every request's write data, no packet
+       leaves, and statistics items come from the wrong beat (run gates_open,
+       5,348 errors in 9,049 checks).
+     - Each of these registers takes its load condition in its own process,
+       as the specification's section Clock gating asks of every gated
+       register. Both modules are proved sequentially equal to the frozen RTL
+       with the test enable low.
+     - ``test=gates_open``; make equiv-seq
+     - passed in RTL in Verilator; make equiv-seq passes

@@ -144,7 +144,11 @@ The modes are ``func`` (functional) and ``shift`` (scan shift, both clocks at
 25 MHz from the tester). With ``test_mode`` high every reset synchronizer passes
 its reset pin straight through, so the tester controls the resets, and every
 clock gate is forced open. The clock gates are ``sg13g2_slgcp_1`` cells behind
-the clock gate wrapper, with ``scan_en | test_mode`` on their test input. Scan
+the clock gate wrapper, with ``scan_en | test_mode`` on their test input. With
+``test_mode`` raised after both resets have been released and ``scan_en`` low,
+the function is that of the functional mode, because the resets stay released
+and every gated register keeps its own load condition, so an open gate only
+adds edges at which registers hold. Scan
 flops replace plain flops after the floorplan. The chains are stitched by
 location, balanced within one flop of the mean length of their level, and none
 is longer than 400 flops. A chain that crosses from one clock domain to the
@@ -707,14 +711,20 @@ an input for the test enable.
        to zero; the edges removed would load zero over zero
 
 The groups and enables that were built are listed, with their measured duty,
-in the run record of release 1.2.
+in the run record of release 1.2. Five groups gated before the freeze were held
+by their gates alone: the register port's request, CONTROL and THRESHOLD
+registers and the statistics reader's two reply registers. They loaded at every
+edge while ``test_mode`` held the gates open, and now take their load condition
+in their own process too.
 
 Sequential equivalence with the frozen RTL is proved for every module that
 changed, because the sign-off's equivalence checks compare netlists with the
 new RTL alone (section Sequential equivalence against the frozen RTL of the
 project's own check guide). The proofs are unbounded, and those over the
 solver's wide sums run on z3 or on property-directed reachability, never on
-Yices. A memory wrapper is proved with one model of its macro shared by both
+Yices. The test enable is free in every proof except those of ``reg_if``,
+``stat_client`` and the top level, which hold it low, because there the frozen
+versions load at every edge while it is high. A memory wrapper is proved with one model of its macro shared by both
 versions, whose read data change only at an edge with the memory and read
 enables high. The activity probe checks that no gate's duty over the peak
 window reaches one half, which a gate held open would break.
@@ -800,6 +810,16 @@ failing test, and is recorded in the runs.
        were clocked in every cycle, about 5.4 and 10.2 mW, most of them
        holding. Every changed module is proved sequentially equal to its
        frozen version, and no cycle at a port moves.
+   * - 1.2
+     - Own load conditions for the register port's request, CONTROL and
+       THRESHOLD registers and for the statistics reader's two reply
+       registers, which their clock gates alone held since release 1.0.
+     - Testbench run gates_open: with ``test_mode`` high and ``scan_en`` low
+       these registers loaded at every edge, so CONTROL and THRESHOLD took
+       the write data of every request and statistics items came from the
+       wrong beat (5,348 errors in 9,049 checks, no packet). Both modules are
+       proved sequentially equal to their frozen versions with the test
+       enable low.
 
 Memories
 --------

@@ -114,7 +114,7 @@ module reg_if (
       req_write <= 1'b0;
       req_addr  <= '0;
       req_wdata <= '0;
-    end else begin
+    end else if (accept) begin
       req_write <= reg_write;
       req_addr  <= reg_addr;
       req_wdata <= reg_wdata;
@@ -323,7 +323,7 @@ module reg_if (
       cfg_hold      <= 4'h0;
       period_n      <= 4'd4;
       solver_enable <= 1'b1;
-    end else begin
+    end else if (control_write) begin
       cfg_enable    <= req_wdata[3:0];
       cfg_hold      <= req_wdata[7:4];
       period_n      <= written_n;
@@ -342,7 +342,7 @@ module reg_if (
   always_ff @(posedge threshold_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= 32'h0000_0100;
-    end else begin
+    end else if (threshold_write) begin
       threshold <= req_wdata;
     end
   end

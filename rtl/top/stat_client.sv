@@ -77,7 +77,7 @@ module stat_client (
       result_pk    <= '0;
       result_pm    <= '0;
       result_count <= '0;
-    end else begin
+    end else if (load_first) begin
       result_pk    <= selected_data[63:32];
       result_pm    <= selected_data[31:0];
       result_count <= reply_count[channel_q];
@@ -96,7 +96,7 @@ module stat_client (
     if (!rst_n) begin
       result_cr <= '0;
       result_ci <= '0;
-    end else begin
+    end else if (load_second) begin
       result_cr <= selected_data[63:32];
       result_ci <= selected_data[31:0];
     end

@@ -86,6 +86,17 @@ for port in clocks + resets:
         sys.exit(2)
 report("clocks " + (" ".join(clocks) or "none") + ", resets " + (" ".join(resets) or "none"))
 
+# Take the held inputs as PORT=VALUE
+holds = {}
+for item in os.environ.get("EQUIV_HOLDS", "").split():
+    port, _, value = item.partition("=")
+    if port not in inputs or not value.isdigit():
+        report(f"cannot hold {item}: no such input or no value")
+        sys.exit(2)
+    holds[port] = int(value)
+if holds:
+    report("held in every step: " + " ".join(f"{port}={value}" for port, value in holds.items()))
+
 # Build the miter, one assertion on all outputs and pins of boxed instances
 run(f"miter -equiv -flatten -make_assert old_{name} {name} miter")
 run("hierarchy -top miter")
@@ -96,6 +107,12 @@ first_step = miter.Initstate(new_id())
 for port in clocks + resets:
     signal = ys.SigSpec(miter.wire(ident("in_" + port)))
     miter.addAssume(new_id(), miter.LogicNot(new_id(), signal), first_step)
+
+# Hold the listed inputs in every step
+for port, value in holds.items():
+    signal = ys.SigSpec(miter.wire(ident("in_" + port)))
+    held = miter.Eq(new_id(), signal, ys.SigSpec(value, signal.size()))
+    miter.addAssume(new_id(), held, ys.SigSpec(ys.State.S1, 1))
 
 
 # Model each read port of a memory macro, shared by both versions

@@ -59,7 +59,7 @@ while read -r module options <&3; do
   [ -n "$module" ] || continue
   name=$module
   budget=600
-  clocks=""; resets=""
+  clocks=""; resets=""; holds=""
   parameters=(); box_modules=(); box_options=()
   for option in ${options%%#*}; do
     case $option in
@@ -69,6 +69,7 @@ while read -r module options <&3; do
       param=*) parameters+=(-G "${option#param=}") ;;
       clock=*) clocks+=" ${option#clock=}" ;;
       reset=*) resets+=" ${option#reset=}" ;;
+      hold=*) holds+=" ${option#hold=}" ;;
       *) echo "equiv-seq: $module: unknown option $option"; echo "EQUIV-SEQ FAIL"; exit 2 ;;
     esac
   done
@@ -113,12 +114,12 @@ while read -r module options <&3; do
   # Build the miter
   # The model assumes that every clock is low and every reset asserted in the first step, and
   # leaves them free after it, with every other input (a new test_enable too) free in every
-  # step and shared by both versions. Storage cells start at free values, the same for cells
+  # step and shared by both versions, except an input that the list holds at a value. Storage cells start at free values, the same for cells
   # of the same name. A flop takes the data of the step before its clock rises, and a reset
   # releasing in that step still holds it. A memory macro's read data change only at its
   # clock edge with the memory and read enables high.
   if [ $status = ok ]; then
-    EQUIV_WORK=$work EQUIV_MODULE=$module EQUIV_NAME=$name EQUIV_CLOCKS=$clocks EQUIV_RESETS=$resets \
+    EQUIV_WORK=$work EQUIV_MODULE=$module EQUIV_NAME=$name EQUIV_CLOCKS=$clocks EQUIV_RESETS=$resets EQUIV_HOLDS=$holds \
       yosys -q -l "$work/miter.log" -y "$here/miter.py" > "$work/miter.out" 2>&1
     case $? in
       0) ;;
