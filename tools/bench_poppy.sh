@@ -18,6 +18,7 @@ runs=(
   "+test=readback"
   "+test=fullscale"
   "+test=registers"
+  "+test=gates_open"
 )
 period_ns=7.2727
 threads=${THREADS:-4}
