@@ -5,8 +5,9 @@
 # endpoints timed without it at every scene, both corners in both modes, on the wires as they are. Where any of them
 # then falls under the hold target, or the joined wire breaks a slew or capacitance limit, a cell of the same master
 # goes back in front of the same loads, before the next cell is judged, so cells in series are never removed together.
+# A cell whose endpoints include a pin of a cell whose master matches one of keep_masters is kept without a trial.
 # The procedure returns the names of the cells put back and of the nets that lost their wires.
-proc recover_hold_cells {setup_target hold_target} {
+proc recover_hold_cells {setup_target hold_target {keep_masters {}}} {
   set block [ord::get_db_block]
 
   # Collect hold cells on setup-critical paths, then the rest
@@ -55,6 +56,20 @@ proc recover_hold_cells {setup_target hold_target} {
     set endpoints [get_fanout -from $output -endpoints_only]
     if {[llength [get_ports -quiet -of_objects $net]] || [llength $endpoints] == 0} {
       puts "eco: $name ($master) kept, it drives a port or no endpoint"
+      incr kept
+      continue
+    }
+    set guarded ""
+    foreach pin $endpoints {
+      set load_master [get_property [get_cells -of_objects $pin] ref_name]
+      foreach pattern $keep_masters {
+        if {[string match $pattern $load_master]} {
+          set guarded $load_master
+        }
+      }
+    }
+    if {$guarded ne ""} {
+      puts "eco: $name ($master) kept, it leads to a pin of $guarded"
       incr kept
       continue
     }

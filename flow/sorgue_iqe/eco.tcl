@@ -302,8 +302,11 @@ lappend repaired {*}[repair_hold_extracted $hold_target $setup_guard]
 # A hold cell goes when every path through it keeps 0.10 ns of hold without it at both corners in both modes, a
 # little over the repair's target, since the wires that its removal joins are timed on estimates until the layout is
 # extracted again. Taken back before the repair, cells went in again at the same places.
+# Cells in front of a memory's pins stay. The macro's hold time of about 0.3 ns leaves these paths the least room,
+# and their wires run far to the pin edge: est_mem's address lost both cells of one path, each judged at 0.10 ns on
+# estimates, and the final extraction read -0.04 ns there.
 set hold_keep 0.10
-lassign [recover_hold_cells $setup_guard $hold_keep] recovered merged
+lassign [recover_hold_cells $setup_guard $hold_keep {RM_IHPSG13_*}] recovered merged
 # Repair the limits with test mode and scan enable free, as the sign-off checks them, since under case analysis
 # repair merged the loads of a test net onto one buffer past the fanout limit.
 free_test_ports
