@@ -181,33 +181,46 @@ proc on_held_net {net script} {
   return $result
 }
 
+# Buffer a pin of each partition beside it, with the diodes near the pin
+proc buffer_partition_pins {terminal prefix} {
+  set block_db [ord::get_db_block]
+  set buffers {}
+  set index 0
+  foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] ne "iqe_channel"} continue
+    set pin [$inst findITerm $terminal]
+    set net [$pin getNet]
+    lassign [$pin getAvgXY] found x y
+    set loads [list [sta::db_to_sta_pin $pin]]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne $::diode_cell} continue
+      lassign [$iterm getAvgXY] found diode_x diode_y
+      if {abs($diode_x - $x) + abs($diode_y - $y) < [ord::microns_to_dbu 50.0]} {
+        lappend loads [sta::db_to_sta_pin $iterm]
+      }
+    }
+    set buffer [on_held_net $net {
+      insert_buffer -buffer_cell $::enable_buffer -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${prefix}_buffer_$index \
+        -net_name ${prefix}_$index
+    }]
+    lappend buffers [$block_db findInst [get_full_name $buffer]]
+    puts "eco: [$inst getName]/$terminal buffered by [get_full_name $buffer], [expr {[llength $loads] - 1}] diode"
+    incr index
+  }
+  return $buffers
+}
+
 # Buffer each partition's scan enable pin beside it
 # One net carries scan enable from its port buffer to all four partitions, over millimetres of wire. A buffer at
 # each pin leaves that net a trunk into four small gates, and the partition pin and its diode a short net of their
 # own.
-set index 0
-foreach inst [$block_db getInsts] {
-  if {[[$inst getMaster] getName] ne "iqe_channel"} continue
-  set pin [$inst findITerm $scan_enable]
-  set net [$pin getNet]
-  lassign [$pin getAvgXY] found x y
-  set loads [list [sta::db_to_sta_pin $pin]]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] ne $diode_cell} continue
-    lassign [$iterm getAvgXY] found diode_x diode_y
-    if {abs($diode_x - $x) + abs($diode_y - $y) < [ord::microns_to_dbu 50.0]} {
-      lappend loads [sta::db_to_sta_pin $iterm]
-    }
-  }
-  set buffer [on_held_net $net {
-    insert_buffer -buffer_cell $enable_buffer -load_pins $loads \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name scan_enable_buffer_$index \
-      -net_name scan_enable_$index
-  }]
-  lappend changed [$block_db findInst [get_full_name $buffer]]
-  puts "eco: [$inst getName]/$scan_enable buffered by [get_full_name $buffer], [expr {[llength $loads] - 1}] diode"
-  incr index
-}
+lappend changed {*}[buffer_partition_pins $scan_enable scan_enable]
+
+# Buffer each partition's core reset pin beside it too
+# Inside a partition the pin has two loads, so one net to three partitions with their diodes had a fanout of 9 in
+# flat timing, over the limit of 8.
+lappend changed {*}[buffer_partition_pins core_rst_n core_reset]
 
 # Size up or buffer each driver over its limits
 # The drive is the smallest that keeps the load, as extracted before the edits, under the share of its limit. A
