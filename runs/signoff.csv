@@ -22,18 +22,18 @@ sorgue_iqe,bench_frame_interval,2
 sorgue_iqe,bench_multipliers,4
 sorgue_iqe,bench_peak_end_ns,1.25225e+06
 sorgue_iqe,bench_peak_start_ns,72771
-sorgue_iqe,cell_area_um2,381160
+sorgue_iqe,cell_area_um2,394494
 sorgue_iqe,core_area_um2,7.31087e+06
 sorgue_iqe,die_area_um2,7.3156e+06
 sorgue_iqe,excepted_endpoints,4352
 sorgue_iqe,exceptions,10
 sorgue_iqe,frame_cycle_margin,345
 sorgue_iqe,frame_interval_margin,0
-sorgue_iqe,hold_slack_ns,0.097095
+sorgue_iqe,hold_slack_ns,0.068174
 sorgue_iqe,max_delays_ns,22
 sorgue_iqe,period_ns,7.2727
-sorgue_iqe,power_mw,79.0847
-sorgue_iqe,setup_slack_ns,0.633698
-sorgue_iqe,synth_cells,18211
+sorgue_iqe,power_mw,79.5886
+sorgue_iqe,setup_slack_ns,0.54567
+sorgue_iqe,synth_cells,19060
 sorgue_iqe,timed_endpoints,16860
-sorgue_iqe,wire_length_um,2.41262e+06
+sorgue_iqe,wire_length_um,2.58833e+06
