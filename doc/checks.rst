@@ -666,9 +666,10 @@ registers, those at the end of a path from an input port or the start of one to
 an output port. Memories and partitions are left out. It also gives the worst
 setup slack at the clock gates' enable pins, which the functional constraints
 time as the gate cell's setup check: a gate takes the clock ahead of its
-registers, so its enable has less of the period than their data. Run by hand
-on the databases of run signoff-03 at the slow corner, it gave +1.291 ns over
-the channel's 21 gates and +0.911 ns over the top level's 45. It is a measure,
+registers, so its enable has less of the period than their data. In run
+signoff-04 it gave +1.291 ns over the channel's 21 gates and +0.798 ns over the
+top level's 45 at the slow corner (at the register port's request gate, whose
+enable now also feeds the request registers' load condition). It is a measure,
 not a pass or fail: the specification's section Clock trees gives the aims,
 and the integration guide hands the port registers' latency on.
 
@@ -737,7 +738,7 @@ another layout.
 Results on the current design
 -----------------------------
 
-Every result below comes from run signoff-03 (release 1.2), which ran each
+Every result below comes from run signoff-04 (release 1.2), which ran each
 check on the final layout of both levels.
 
 .. list-table::
@@ -760,29 +761,29 @@ check on the final layout of both levels.
      - PASS: 72 chains
    * - current density, channel
      - currents of the channel's whole sign-off run, DEF after the ECO
-     - PASS: 188,392 rows, worst Metal1 at 22.4 % (a 0.25 um cell pin of a
-       hold cell), every via layer at 4.0 % or less. TopMetal1 carries no
+     - PASS: worst Metal1 at 22.4 % (a 0.25 um cell pin of a hold cell),
+       every via layer at 4.0 % or less. TopMetal1 carries no
        current, because the sign-off feeds the straps over their length.
    * - current density, top level
      - currents of the top level's whole sign-off run, DEF after the ECO
-     - PASS: 329,403 rows, worst Metal1 at 26.6 % (a 0.44 um rail end),
-       TopMetal1 at 10.4 % (a via stack beside the left VSS tap at H/4),
-       TopMetal2 at 9.2 %, every via layer at 8.2 % or less
+     - PASS: worst Metal1 at 33.4 % (the 0.26 um supply pin of a buffer),
+       TopMetal1 at 10.5 % (a via stack beside the left VSS tap at H/4),
+       TopMetal2 at 9.3 %, every via layer at 8.3 % or less
    * - supply tap currents
      - the same currents and DEF
-     - PASS: bottom taps 14.2 to 18.5 % of their rail, the most 26.9 % (the
+     - PASS: bottom taps 14.2 to 18.4 % of their rail, the most 26.9 % (the
        left VSS tap at 3H/4)
    * - reset paths
      - both levels' netlists and parasitics, the partition's views
-     - PASS: worst release +1.885 ns against 5.0 ns and +2.567 ns against
-       10.0 ns in shift, the top level's part at most 1.879 ns, the
-       partition's 1.238 ns, the ten worst paths within 14 ps of the views
+     - PASS: worst release +1.482 ns against 5.0 ns and +2.349 ns against
+       10.0 ns in shift, the top level's part at most 2.340 ns, the
+       partition's 1.232 ns, the ten worst paths within 15 ps of the views
    * - TopMetal2 spacing
      - top level's DEF after the ECO
      - PASS: the closest wide lines are 7.085 um apart over 1,721.6 um
    * - top-level floorplan
      - top level's DEF after the ECO
-     - PASS on all 12 items. The L is 83.2% full and the region's rows 61.5%,
+     - PASS on all 12 items. The L is 83.5% full and the region's rows 63.3%,
        against 65% on the final layout.
    * - channel floorplan and chains
      - channel's DEF after the ECO
@@ -794,14 +795,14 @@ check on the final layout of both levels.
        no shape open to another net
    * - sequential equivalence with the frozen RTL
      - RTL of both commits
-     - PASS: 20 of 20 runs proved, none undecided
+     - PASS: 21 of 21 runs proved, none undecided
    * - clock gate duty
      - activity of the workload's run
      - PASS: 36 gates added after the freeze, each open under 50 % of its
        edges
    * - clock spread
      - both levels' final databases and parasitics
-     - reported: core_clk 0.263 ns in the channel and 0.363 ns at the top
+     - reported: core_clk 0.263 ns in the channel and 0.764 ns at the top
        level at the slow corner; a measure without a bar (see section Clock
        arrival)
 

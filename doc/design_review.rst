@@ -226,15 +226,15 @@ the aim.
      - M stays 4, the frame interval 2.000, the power settings as released and
        the window within 2 % of release 1.1's; the workload energy is given
        beside the power.
-     - run signoff-03, release 1.2's table
-     - passed in run signoff-03: M = 4, frame interval 2.000, window 72.771 to 1,252.246 us in both releases, 93,278 against 124,776 nJ beside 79.08 against 105.79 mW
+     - runs signoff-03 and signoff-04, release 1.2's table
+     - passed in run signoff-04: M = 4, frame interval 2.000, window 72.771 to 1,252.246 us in both releases, 93,872 against 124,776 nJ beside 79.59 against 105.79 mW; the workload run prints the same lines with the testbench before and after the run gates_open was added
    * - P2
      - high
      - A changed locked file, listed as pending, fails the lock check and is a
        different workload.
      - The testbench and its cases stay as locked.
-     - the sign-off's lock check in CI and in run signoff-03
-     - passed: the lock check 3 of 3 in run signoff-03 and in both release runs
+     - the sign-off's lock check in CI and in runs signoff-03 and signoff-04
+     - passed: the lock check 3 of 3 in runs signoff-03 and signoff-04 and in the release runs. The testbench later gained one run, gates_open, when its three files left the lock; the workload's printed lines are unchanged (row P1)
    * - P3
      - high
      - The sign-off's equivalence checks compare netlists with the new RTL, so
@@ -244,7 +244,7 @@ the aim.
        version by an unbounded sequential equivalence check; an undecided proof
        is a miss.
      - make equiv-seq
-     - passed in run signoff-03: 20 of 20 proofs, none undecided
+     - passed in run signoff-04: 21 of 21 proofs, none undecided; ``reg_if``, ``stat_client`` and the top level with the test enable held low (row G1)
    * - P4
      - medium
      - A new top-level tree moves the port registers' latency that the chip
@@ -252,8 +252,8 @@ the aim.
        edges where the stricter antenna deck last ran on release 1.1.
      - Latency at three corners before and after in the integration guide; the
        stricter antenna deck on the new GDS.
-     - run signoff-03, release 1.2's record
-     - passed in run signoff-03: latencies in the integration guide, section Clocks; the stricter antenna deck, run by hand, found no violation on its top-level GDS
+     - runs signoff-03 and signoff-04, release 1.2's record
+     - passed in run signoff-04: latencies in the integration guide, section Clocks; the stricter antenna deck, run by hand, found no violation on its top-level GDS
    * - P5
      - medium
      - Gating and a new clock structure were to go straight to implementation
@@ -300,7 +300,7 @@ the aim.
        either corner in either mode; the scan shift simulation runs on the
        final netlist.
      - the top level's ECO stage; check-scan-top-final
-     - passed in run signoff-03: flat hold in shift +0.078 ns at the fast corner; scan shift passes on the final netlists
+     - passed in run signoff-04: flat hold in shift +0.092 ns at the fast corner; scan shift passes on the final netlists
    * - A5
      - medium
      - An asynchronous clear of the frame sequencer decoded from its state
@@ -334,7 +334,7 @@ the aim.
        buffer it passes 150 ps.
      - A gate drives one tree buffer of drive 4 or 8 beside it.
      - the clock stage's gate check; the sign-off's slew check
-     - passed in run signoff-03: the sign-off's slew checks at both levels
+     - passed in run signoff-04: the sign-off's slew checks at both levels
    * - B2
      - medium
      - The gate takes the clock about 0.6 ns before its registers, so an enable
@@ -342,15 +342,15 @@ the aim.
      - Enables are a few gates from registers, and the flow times every gate's
        enable on the built tree; the run record gives the worst enable slack.
      - the flow's timing reports; the sign-off's setup check
-     - passed: worst enable slack +1.291 ns in the channel and +0.911 ns at the top level, slow corner, on run signoff-03's databases
+     - passed: worst enable slack +1.291 ns in the channel and +0.798 ns at the top level, slow corner, in run signoff-04
    * - B3
      - medium
      - The channels gain gated groups but kept the platform's cut resistance,
        the error behind the top level's 0.41 ns spread.
      - Both levels use the kit's cut resistance in every stage, and each
        level's register spread is reported against its skew aim.
-     - clock spread report of both levels, run signoff-03
-     - not met: spread 0.263 ns in the channel (aim 0.15) and 0.363 ns at the top level (aim 0.20) in run signoff-03
+     - clock spread report of both levels, runs signoff-03 and signoff-04
+     - not met: spread 0.263 ns in the channel (aim 0.15) and 0.764 ns at the top level (aim 0.20) in run signoff-04
    * - B4
      - medium
      - Judging each hold cell alone can remove three cells in series that
@@ -358,7 +358,7 @@ the aim.
      - Cells are removed one at a time, each removal timed again before the
        next, and the layout is extracted and timed after the last.
      - the top level's ECO stage
-     - passed in run signoff-03: 465 hold cells at the top level, hold +0.097 ns at sign-off
+     - passed in run signoff-04: 686 hold cells at the top level, those in front of memory pins kept, hold +0.068 ns at sign-off
    * - B5
      - low
      - As A1: the read enable during writes was not stated.
@@ -372,8 +372,8 @@ the aim.
      - The reasoning now uses the spread of clock arrival between
        synchronizers, which is what counts for a release timed without
        latency.
-     - flat timing's reset section, run signoff-03
-     - passed in run signoff-03: worst reset slack +1.885 ns against 5.0 ns, the top level's part at most 1.879 ns
+     - flat timing's reset section, runs signoff-03 and signoff-04
+     - passed in run signoff-04: worst reset slack +1.482 ns against 5.0 ns, the top level's part at most 2.340 ns
 
 Test mode run of release 1.2
 ----------------------------
@@ -405,4 +405,4 @@ plan's other findings.
        register. Both modules are proved sequentially equal to the frozen RTL
        with the test enable low.
      - ``test=gates_open``; make equiv-seq
-     - passed in RTL in Verilator; make equiv-seq passes
+     - passed in run signoff-04: the run passes in RTL and on both netlists, and make equiv-seq proves 21 of 21

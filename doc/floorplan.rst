@@ -196,7 +196,8 @@ the placed layout and count there. Routability is judged on the routed
 layout itself: at 61.6 % the first global routes left 3 of the die's 1,419
 overflowing gcells in the region, and the router closed with no marker. Run
 signoff-02 placed the region at 59.8 % and ended at 62.4 %; run signoff-03,
-with 465 hold cells at the end in place of 1,736, ended at 61.5 %.
+with 465 hold cells at the end in place of 1,736, ended at 61.5 %, and run
+signoff-04, with 686, at 63.3 %.
 
 Of the top level's hold cells in run signoff-01, 840 of 1,488 came from hold
 repair at global routing, 477 of them on paths from partition outputs into the
@@ -205,7 +206,9 @@ without their cells on the final extraction (run top-14). From release 1.2 on,
 the ECO takes back every hold cell that no path needs once its own hold repair
 has run: a cell goes when every path through it keeps 0.10 ns of hold without
 it at both corners in both modes and its driver keeps its slew and capacitance
-limits on the joined wire. In run signoff-03 that left 465 hold cells at the top
+limits on the joined wire. At the top level a cell in front of a memory pin
+stays in any case, since the macro's hold time of about 0.3 ns leaves those
+paths the least room. In run signoff-04 that left 686 hold cells at the top
 level (1,736 in release 1.1) and 486 in a channel (862).
 
 Pins
@@ -293,8 +296,8 @@ The top level's pairs over channels 0 to 2 also run down across the bottom
 band onto the bottom straps and up into the band above, so that the bottom
 taps feed the lower arm (Sorgue-IQE power grid, section Straps). The
 sign-off's static drop on this grid, with the five taps a rail as the only
-sources, meets the top level's 1.0% share at 0.505% (VSS) at peak in run
-signoff-03 (0.563% in run signoff-02, release 1.1). The figures of both levels are in the Sorgue-IQE power grid,
+sources, meets the top level's 1.0% share at 0.482% (VSS) at peak in run
+signoff-04 (0.563% in run signoff-02, release 1.1). The figures of both levels are in the Sorgue-IQE power grid,
 section Peak load.
 
 Supply taps

@@ -121,7 +121,7 @@ bottom tap straight from below on TopMetal2 without crossing the other rail.
 Keep 5 um between your TopMetal2 lines and the block's where both are over
 5 um wide and run side by side for more than 50 um.
 
-.. list-table:: Supply taps, centres in micrometres and current at peak (run signoff-03)
+.. list-table:: Supply taps, centres in micrometres and current at peak (run signoff-04)
    :header-rows: 1
 
    * - tap
@@ -131,35 +131,35 @@ Keep 5 um between your TopMetal2 lines and the block's where both are over
      - VSS current
    * - bottom, W/6
      - 645.92, 7.50
-     - 12.02 mA
+     - 12.09 mA
      - 605.92, 7.50
-     - 9.36 mA
+     - 9.41 mA
    * - bottom, W/2
      - 1897.76, 7.50
-     - 11.82 mA
+     - 11.91 mA
      - 1857.76, 7.50
-     - 10.96 mA
+     - 11.05 mA
    * - bottom, 5W/6
      - 3149.60, 7.50
-     - 12.19 mA
+     - 12.23 mA
      - 3109.60, 7.50
-     - 10.15 mA
+     - 10.19 mA
    * - left, H/4
      - 7.50, 460.00
-     - 12.25 mA
+     - 12.31 mA
      - 7.50, 490.00
-     - 17.68 mA
+     - 17.78 mA
    * - left, 3H/4
      - 7.50, 1480.00
-     - 17.63 mA
+     - 17.78 mA
      - 7.50, 1450.00
-     - 17.72 mA
+     - 17.86 mA
 
 Clocks
 ------
 
 The latency is the mean clock arrival at the block's port registers, from
-the clock pin, as the sign-off's clock check reports it (run signoff-03). The
+the clock pin, as the sign-off's clock check reports it (run signoff-04). The
 port budgets count from that arrival, so your tree must bring the clock to the
 registers that face the block at the same time, or you take the difference
 from the budget.
@@ -175,13 +175,13 @@ from the budget.
    * - ``core_clk``
      - 7.2727 ns (137.5 MHz)
      - 40.0 ns
-     - 2.295, 1.460, 0.983
-     - 129, at most 0.162 ns from the mean
+     - 2.075, 1.335, 0.912
+     - 131, at most 0.241 ns from the mean
    * - ``sample_clk``
      - 32.552 ns (30.72 MHz)
      - 40.0 ns
-     - 1.181, 0.763, 0.523
-     - 132, at most 0.069 ns from the mean
+     - 1.193, 0.744, 0.495
+     - 132, at most 0.038 ns from the mean
 
 The two clocks are asynchronous in the functional mode. In scan shift the
 tester drives both from one 25 MHz source. The corners are slow (1.08 V,
@@ -369,10 +369,10 @@ them:
   TopMetal2 lines along the block's edges. The kit's antenna deck, made
   stricter so that diodes do not count for a driver that only a higher metal
   joins, found no violation of rules Ant.a to Ant.i on any metal or via layer
-  of the block's GDS of run signoff-03 (md5
-  72f690a18835294c37fdc396c41883d5). That deck is not part of the block's
+  of the block's GDS of run signoff-04 (md5
+  a6b46281134ccbc56d15d04a1c6b7926). That deck is not part of the block's
   sign-off or of the repository, so run it again on your merged layout.
 * LVS of the chip with the block's stream and netlists.
 * scan shift through your tester paths. Hold in shift across both levels,
-  timed flat between registers, meets by 0.078 ns at the fast corner, and
-  the functional mode by 0.079 ns (run signoff-03).
+  timed flat between registers, meets by 0.092 ns at the fast corner, and
+  so does the functional mode (run signoff-04).

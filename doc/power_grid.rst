@@ -198,47 +198,47 @@ technology LEF's DC limit.
      - run
    * - power, one channel partition
      - 17.14 mW (release 1.1: 21.76 mW)
-     - signoff-03
+     - signoff-04
    * - power, whole block
-     - 79.08 mW (release 1.1: 105.79 mW)
-     - signoff-03
+     - 79.59 mW (release 1.1: 105.79 mW)
+     - signoff-04
    * - of which the four partitions
      - 68.58 mW
-     - signoff-03, each at the channel's figure of the same run
+     - signoff-04, each at the channel's figure of the same run
    * - of which the top level's own cells and memories
-     - 10.51 mW (release 1.1: 18.77 mW)
-     - signoff-03
+     - 11.01 mW (release 1.1: 18.77 mW)
+     - signoff-04
    * - workload energy, whole block
-     - 93,278 nJ (release 1.1: 124,776 nJ)
-     - signoff-03
+     - 93,872 nJ (release 1.1: 124,776 nJ)
+     - signoff-04
    * - current per rail, at peak and at 1.25 x peak
-     - 65.9 mA, 82.4 mA
-     - signoff-03, the sum of the tap currents
+     - 66.3 mA, 82.9 mA
+     - signoff-04, the sum of the tap currents
    * - current per rail into one partition
      - 14.3 mA
-     - signoff-03
+     - signoff-04
 
-.. list-table:: Tap currents at peak, mA and share of the rail (run signoff-03)
+.. list-table:: Tap currents at peak, mA and share of the rail (run signoff-04)
    :header-rows: 1
 
    * - tap
      - VDD
      - VSS
    * - bottom, W/6
-     - 12.02 (18.2 %)
-     - 9.36 (14.2 %)
+     - 12.09 (18.2 %)
+     - 9.41 (14.2 %)
    * - bottom, W/2
-     - 11.82 (17.9 %)
-     - 10.96 (16.6 %)
+     - 11.91 (18.0 %)
+     - 11.05 (16.7 %)
    * - bottom, 5W/6
-     - 12.19 (18.5 %)
-     - 10.15 (15.4 %)
+     - 12.23 (18.4 %)
+     - 10.19 (15.4 %)
    * - left, H/4
-     - 12.25 (18.6 %)
-     - 17.68 (26.8 %)
+     - 12.31 (18.6 %)
+     - 17.78 (26.8 %)
    * - left, 3H/4
-     - 17.63 (26.7 %)
-     - 17.72 (26.9 %)
+     - 17.78 (26.8 %)
+     - 17.86 (26.9 %)
 
 Every bottom tap carries at least 10 % of its rail and no tap more than 35 %.
 The left taps carry the most, because they are the only taps next to the
@@ -253,37 +253,37 @@ from the lower arm into the band between the arms. Release 1.1's figures
 
    * - figure
      - limit
-     - top level, run signoff-03
-     - channel, run signoff-03
+     - top level, run signoff-04
+     - channel, run signoff-04
      - both levels added
    * - worst static drop at peak, VDD
      - 1.0 %, 0.6 %, 1.6 %
-     - 0.360 % (4.32 mV)
+     - 0.370 % (4.44 mV)
      - 0.076 % (0.92 mV)
-     - 0.436 %
+     - 0.446 %
    * - worst static drop at peak, VSS
      - 1.0 %, 0.6 %, 1.6 %
-     - 0.505 % (6.05 mV)
+     - 0.482 % (5.78 mV)
      - 0.098 % (1.18 mV)
-     - 0.603 %
+     - 0.580 %
    * - static drop at 1.25 x peak, VDD
      - 2 %
-     - 0.450 %
+     - 0.462 %
      - 0.095 %
-     - 0.545 %
+     - 0.557 %
    * - static drop at 1.25 x peak, VSS
      - 2 %
-     - 0.631 %
+     - 0.602 %
      - 0.123 %
-     - 0.754 %
+     - 0.725 %
    * - left for the chip's grid up to the taps, at 1.25 x peak
      -
      -
      -
-     - VDD 1.455 % (17.5 mV), VSS 1.246 % (15.0 mV)
+     - VDD 1.443 % (17.3 mV), VSS 1.275 % (15.3 mV)
    * - current density, Metal1
      - 70 %
-     - 26.6 %
+     - 33.4 %
      - 22.4 %
      -
    * - current density, Metal2 and Metal3
@@ -303,27 +303,27 @@ from the lower arm into the band between the arms. Release 1.1's figures
      -
    * - current density, TopMetal1
      - 70 %
-     - 10.4 %
+     - 10.5 %
      - 0.0 %, fed over its length
      -
    * - current density, TopMetal2
      - 70 %
-     - 9.2 %
+     - 9.3 %
      - none in the partition
      -
    * - current density, Via1 to Via4
      - 70 %
-     - 5.7 %
+     - 6.4 %
      - 2.7 %
      -
    * - current density, TopVia1
      - 70 %
-     - 1.6 %
+     - 1.8 %
      - 4.0 %
      -
    * - current density, TopVia2
      - 70 %
-     - 8.2 %
+     - 8.3 %
      - none in the partition
      -
 
@@ -331,7 +331,7 @@ No run was made at 1.25 times peak. Because a static drop grows in
 proportion to the load, those rows are the peak drops times 1.25. The sum of
 both levels adds each level's worst point, which lie in different places, so
 it is on the safe side. The tap currents are summed from the branch currents
-of run signoff-03 at the edge of each tap pin by the project's own check
+of run signoff-04 at the edge of each tap pin by the project's own check
 (Sorgue-IQE own checks, section Supply tap currents), and they add up to the
 rail current. The channel's run holds its TopMetal1 pins at the supply over
 their whole length, so they carry no current there. The top level's run
