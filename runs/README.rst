@@ -262,7 +262,7 @@ estimates, later top-level runs on the partition's own views.
      - 0 (DRC), LVS clean
      - 381,160
      - 61.5% of the region's rows
-   * - release-1.2
+   * - release-1.2 (first release runs)
      - 2026-12-25
      - a7d1864
      - signoff run --release at both levels on the databases of signoff-03:
@@ -274,6 +274,33 @@ estimates, later top-level runs on the partition's own views.
      - 0 (DRC), LVS clean
      - 381,160
      - 61.5% of the region's rows
+   * - signoff-04-clean-checkout
+     - 2026-12-25
+     - 3b8d447
+     - make signoff from a clean checkout with the testbench run gates_open
+       and the register load conditions that it asked for: SIGNOFF PASS at
+       both levels, 19 of 19 steps; a first attempt on ade8a52 failed hold
+       at est_mem's address and flat fanout, and a second on 3707d8c was
+       stopped, both recorded
+     - +0.546 (top), +0.501 (channel)
+     - 0
+     - +0.068 (top), +0.099 (channel)
+     - 6,352
+     - 0 (DRC), LVS clean
+     - 394,494
+     - 63.3% of the region's rows
+   * - release-1.2
+     - 2026-12-25
+     - 3b8d447
+     - signoff run --release at both levels on the databases of signoff-04:
+       SIGNOFF PASS at both, nothing pending
+     - +0.546 (top), +0.501 (channel)
+     - 0
+     - +0.068 (top), +0.099 (channel)
+     - 6,352
+     - 0 (DRC), LVS clean
+     - 394,494
+     - 63.3% of the region's rows
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7
