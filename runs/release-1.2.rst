@@ -495,7 +495,10 @@ signed off::
 
 ``signoff/pending`` is empty. ``make handoff`` then collected 10 files a level
 under ``build/handoff/`` (GDS, abstract LEF, Liberty at three corners, netlist,
-SPEF at two corners, SDC of both modes).
+SPEF at two corners, SDC of both modes). CI (``.ci/run``) ran on a clean clone
+of 5539fe5 with an empty environment and passed all 11 steps in 722 s; its
+function step passed the bench (12 runs) and the mutants check with nothing
+pending.
 
 The first release runs of release 1.2, on run signoff-03's databases at
 commit a7d1864, had given SIGNOFF PASS for the channel and SIGNOFF FAIL for

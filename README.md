@@ -87,7 +87,7 @@ the channel's flow through global placement with its own checks, the
 equivalence check of that netlist against the RTL, the early sign-off of both
 levels, the floorplan and scan checks of both levels, the scan shift simulation
 of the channel, the four-state reset check and the sequential equivalence of
-every changed module against the frozen RTL, in about 16 minutes (969 s on a clean clone of a7d1864).
+every changed module against the frozen RTL, in about 12 minutes (722 s on a clean clone of 5539fe5).
 
 `make signoff` rebuilds both levels from a clean checkout through their ECO,
 streams and views, runs each level's sign-off and records its figures in
