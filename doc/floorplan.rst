@@ -250,6 +250,147 @@ and a pin on the edge touches it. Channel 3's sample and scan wires run
 straight up over channel 0 on TopMetal1 and enter its bottom edge from the
 channel between channels 0 and 3.
 
+Clock distribution
+------------------
+
+The core clock enters on the left edge in the channel between channels 0 and
+3, about 1,200 um from the inner corner, where the top level's registers,
+three of the four partition pins and the ends of the statistics pipelines lie.
+Its sinks are:
+
+.. list-table:: Core clock sinks in run signoff-04
+   :header-rows: 1
+
+   * - group
+     - place
+     - registers
+   * - region
+     - the region, with the register port's registers at its left edge and the
+       tap link at the notch edge, and the channel between channel 3 and the
+       region
+     - 2,069, of them 1,717 behind gates
+   * - band beneath the region
+     - channel 0's port registers and their pipelines, rows of the band above
+       channel 1 under the region
+     - 323, 265 behind gates
+   * - bottom band
+     - channel 1's port registers under the region
+     - 142, 83 behind gates
+   * - channel 2's port
+     - the band above the channel between channels 1 and 2
+     - 135, 83 behind gates
+   * - channel between channels 0 and 3
+     - channel 3's link registers next to the centre
+     - 59, 32 behind gates
+   * - partition pins
+     - right edge of channels 0 and 3 (x 1177), left edge of channels 1 and 2
+       (x 1227 and 2435), at y 604 and 1527
+     - 4
+
+The register port's registers stand at the region's left edge (x 1194 to
+1260, y 1100 to 1400), beside the centre, and its ``reg_*`` wires cross
+channel 3 from the pins on the left edge. Its group is therefore part of the
+region's branch and needs neither a feed of its own nor padding.
+
+The trunk is made of these cells and nets, each placed by a query on the
+floorplan's objects (the core_clk pin, the partition instances, the rows and
+the blockages) and never by typed coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell or net
+     - place
+     - derivation
+   * - root buffer, drive 16
+     - first row of the channel between channels 0 and 3 at the core's left
+       edge
+     - beside the pin, which has no port buffer
+   * - first stretch
+     - Metal5 along the middle of that channel, one repeater of drive 16 at
+       its middle
+     - 1,180 um; a Metal5 wire of that length has about 600 ohm, which one
+       repeater halves
+   * - centre buffers, drive 16
+     - four rows up the channel between channel 3 and the region, at its
+       middle
+     - the meeting of the channel between channels 0 and 3 with the channel
+       between channels 0 and 1 is the top level's worst congestion, so the
+       centre stands above it, not in it
+   * - feeds of channels 0 and 1
+     - one buffer at the centre, one TopMetal1 drop down the channel between
+       channels 0 and 1 to both pins (y 604)
+     - the channel has no rows and no strap; TopMetal1 at 1.64 um has 0.013
+       ohm/um, 5 ohm over the 390 um
+   * - feed of channel 3
+     - one buffer at the centre, up the channel between channel 3 and the
+       region to the pin (y 1527)
+     - 530 um
+   * - feed of channel 2
+     - one buffer at the centre, along the band above channel 1 and down the
+       channel between channels 1 and 2 to the pin (x 2435, y 604)
+     - 1,580 um, the longest feed, which sets the partitions' arrival
+   * - bottom drop
+     - one buffer at the centre, one TopMetal1 drop down the channel between
+       channels 0 and 1 to a driver in the bottom band at the channel's x
+     - 980 um; the bottom band's registers lie 25 to 680 um right of the drop
+   * - channel 2's port segment
+     - a driver in the free rows beneath the region at its east end, one
+       Metal5 segment along the band to the registers (x 2400 to 2640)
+     - the band right of the region stays blocked for cells, so the segment
+       has no repeater; about 560 um
+   * - region tap and band tap
+     - centre buffers, and a driver in the rows beneath the region
+     - the tree builder builds the leaf trees below these taps
+
+Each clock gate is moved to the centre of the registers that it drives, and its
+subtree is built first, alone. The gate then joins its tap as a sink whose
+insertion delay is its own delay and its subtree's, and the tree builder is
+named every gated net. In release 1.2 the gated groups were the latest
+registers, since their branches reached them over long Metal2 to Metal5 wires
+from gates that stood up to 30 um from their registers' centre.
+
+Padding is placed at the head of each branch, in the centre's rows or beside
+the branch's driver, as buffers of drive 4 in series, never on the far side of
+a segment.
+
+.. list-table:: Planned latency of the core clock at the slow corner
+   :header-rows: 1
+
+   * - point
+     - arrival (ns)
+     - derivation
+   * - centre
+     - 0.45
+     - pin 0.05, root buffer and half the stretch 0.2, repeater and the other
+       half 0.2
+   * - channel 2's pin
+     - 0.75
+     - a buffer of drive 16 driving 1,580 um of wire, about 0.35 pF
+   * - channels 0, 1 and 3's pins
+     - 0.75
+     - 0.65 from their feeds, padded to channel 2's
+   * - top level's registers, common arrival T
+     - 2.07
+     - the pins' 0.75 and the view's insertion delay of 1.32
+   * - top level's registers without padding
+     - 1.3 to 1.5
+     - centre, branch driver and about 0.8 for a gate, its buffer and two
+       levels of leaves; each branch is padded by 0.6 to 0.8 ns
+
+The common arrival of about 2.07 ns replaces release 1.2's mean of 2.305 ns, so
+the port registers' latency, which the integration guide hands on, falls by
+about 0.2 ns. The sample clock is unchanged: its partition pins take it at
+about 0.81 ns (the top level's sample registers at 1.28 ns less the partition
+view's 0.47), so ``core_clk`` reaches each pin about 0.06 ns before
+``sample_clk``, inside the 0.45 ns that the channel's shift constraints cover.
+The skew of the two clocks at each pin is checked at the tree stage and on the
+final extraction.
+
+The tree is judged at the tree stage, with clock nets estimated at the kit's
+cut resistance, and again at global routing, before any detailed route: the
+spread, the partition pins' arrivals, hold before repair and the overflow.
+
 Power grid
 ----------
 

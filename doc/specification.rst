@@ -738,41 +738,57 @@ about 280 um2 of the core) 8 registers span about 50 um on average, so the
 earlier bound of 50 um split most leaves to 3 or 4 registers. Tree buffers are
 the kit's buffers of drive 4, 8 and 16, without inverters.
 
+Each level's register spread is the difference between the latest and the
+earliest clock arrival at its own registers at the slow corner, on the final
+extraction, as the project's clock spread report gives it. It must be at most
+0.15 ns in a channel and 0.20 ns at the top level. Release 1.2 measured 0.263
+and 0.764 ns (run signoff-04). At the top level most of the 0.764 ns came after
+the tree stage: the tree stood at 0.236 ns on placement estimates, and the
+latest groups, which hang on gated branches that run up to 900 um on Metal2 to
+Metal5, came out 0.5 to 0.7 ns later once routed and extracted.
+
 Both levels extract, and run their ECO, with the kit's cut resistance, as the
-sign-off does. The stages before routing keep the platform's values, a tenth
-of the kit's. On the kit's values the top level's global routes read its late
-branches later still, and hold repair padded the reset's trunk by 0.64 ns,
-which took the reset's recovery to 0.03 ns; the channel's tree came out 0.2 ns
-longer, its statistics outputs as much later, and the top level's repair then
-crowded the band above the bottom partitions until its routes no longer
-closed (runs power-02 and power-03). Each level's register spread (the difference
-between the latest and the earliest clock arrival at its registers at the slow
-corner, on the final extraction, as the project's clock spread report gives it)
-aims at the tree's skew aim, 0.15 ns in a channel and 0.20 ns at the top level.
+sign-off does. From release 1.3 on, the clock tree stage, the route stage and
+the ECO estimate clock nets with the kit's cut resistance as well, while signal
+nets keep the platform's values (a tenth of the kit's) before extraction. The
+tree is then balanced on the values that extraction will read. Signal nets keep
+the platform's values because on the kit's values the top level's global routes
+read the reset's far branches late, and hold repair padded the reset's trunk by
+0.64 ns, which took the reset's recovery to 0.03 ns (runs power-02 and
+power-03).
 
-At the top level the partitions' clock pins are sinks whose timing views give
-their own tree's latency (about 1.07 ns of core clock at the slow corner), and
-the tree delivers the clock there that much earlier than at the top level's
-registers. Release 1.1's top level had a register spread of 0.41 ns, although the tree
-stood within 0.16 ns when it was built: the latest registers are the groups
-behind the statistics pipelines' clock gates, whose branches were balanced on
-the platform's wire values and a tenth of the kit's cut resistance, and came
-out up to 0.4 ns later once extracted. The plan for the top level's tree is:
+At the top level the core clock is a planned distribution, not the tree
+builder's own. Its trunk runs from the ``core_clk`` pin to a centre beside the
+inner corner, and its branches, taps and padding are placed by the floorplan's
+objects, as the Sorgue-IQE top-level floorplan, section Clock distribution,
+derives. The tree builder builds only the leaf trees below the taps and below
+each clock gate. The plan is:
 
-* each clock gate stands at the centre of the registers that it drives, and a
-  gated group is balanced against the free registers around it, not against
-  the root;
-* the link registers at the partitions' outputs are clocked no later than the
-  mean of the top level's registers, so that the paths from the partitions'
-  registers into them, which are short in time and long in wire, keep their
-  hold without delay cells;
+* each clock gate stands at the centre of the registers that it drives, its
+  own subtree is built first, and the gate is a sink of the tap above it with
+  the delay of the gate and its subtree as its insertion delay, so that a
+  gated group arrives with the free registers around it;
+* each partition's ``core_clk`` pin has a feed of its own from the centre,
+  padded so that the pin takes the clock exactly the partition view's insertion
+  delay (1.32 ns at the slow corner for a 0.1 ns edge, run signoff-04's view)
+  before the top level's registers;
+* ``core_clk`` reaches each partition pin at most 0.45 ns after ``sample_clk``
+  at the slow corner, the skew that the channel's shift constraints cover with
+  their 0.50 ns hold uncertainty from ``sample_clk`` to ``core_clk``; the
+  sample clock's tree stays the tree builder's own;
+* each branch is padded at its head, in rows near the centre or at the
+  branch's driver, to the common arrival of the top level's registers;
+* the trunk's cells are fixed before the leaf trees are built, and no later
+  repair sizes or moves them;
 * after the ECO, hold cells that no path needs on the final extraction are
-  taken out one at a time, each removal timed again at both corners in both
-  modes before the next, and a cell stays when a path through it would fall
-  below 0.10 ns of hold without it; the layout is extracted and timed again
-  after the last removal, the scan shift simulation runs on the final netlist,
-  and the count that remains and the reason for it are given in the release's
-  run record.
+  taken out one at a time, as in release 1.2 (section Power of this
+  specification and the floorplan's section Region fill).
+
+In the channel the late and early groups of release 1.2 are named by the clock
+spread report (the accumulator memory's registers late, the statistics port
+and multiplier datapath early). Their cause is fixed in the channel's tree, by
+gate placement, by balancing the gated groups against the free registers around
+them and by leaf sizes, never by delay cells on data paths.
 
 RTL freeze
 ----------
