@@ -12,6 +12,11 @@ set signal_layers Metal2-Metal5
 # where the router could no longer close.
 set estimate_cuts platform
 
+# Cut resistance of clock nets before routing
+set estimate_clock_cuts platform
+set clock_ports {core_clk sample_clk}
+set clock_tree_masters {^sg13g2_(buf_[0-9]+|slgcp_1)$}
+
 # Cells
 # Clock gates come only from the RTL, and the channel has no use for
 # three-state drivers or signal holders.

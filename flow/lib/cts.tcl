@@ -23,38 +23,46 @@ foreach inst [$block_db getInsts] {
 }
 puts "cts: [llength $macro_clocks] memory clock pins held off the tree"
 
-# Build the trees
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -no_inverters \
-  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-  -max_slew $clock_slew -max_skew $clock_skew
-
 # Keep every clock gate's load to tree buffers of drive 4 or 8
 # The gate has drive 1. Driving register pins, or a drive-16 buffer at some distance, its edge passes the clock slew
 # limit at the slow corner, and the tree builder leaves a small gated group with no tree of its own. A gate that
 # drives register pins gets a buffer beside it, and a drive-16 buffer behind a gate becomes one of drive 8.
-set gate_buffers 0
-set gate_resized 0
-foreach inst [$block_db getInsts] {
-  if {[[$inst getMaster] getName] ne $gate_cell} continue
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} continue
-  set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-  set tree_loads [lmap pin $loads {expr {[regexp $tree_cells [[[$pin getInst] getMaster] getName]] ? $pin : [continue]}}]
-  if {[llength $tree_loads] < [llength $loads]} {
-    lassign [$inst getLocation] x y
-    insert_buffer -net [$net getName] -buffer_cell $gate_buffer \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkgate_buf -net_name clkgate_net
-    incr gate_buffers
-  } else {
-    foreach pin $tree_loads {
-      if {[[[$pin getInst] getMaster] getName] eq "sg13g2_buf_16"} {
-        replace_cell [[$pin getInst] getName] $gate_buffer
-        incr gate_resized
+proc buffer_gate_loads {} {
+  set gate_buffers 0
+  set gate_resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::gate_cell} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    set tree_loads [lmap pin $loads {expr {[regexp $::tree_cells [[[$pin getInst] getMaster] getName]] ? $pin : [continue]}}]
+    if {[llength $tree_loads] < [llength $loads]} {
+      lassign [$inst getLocation] x y
+      insert_buffer -net [$net getName] -buffer_cell $::gate_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkgate_buf -net_name clkgate_net
+      incr gate_buffers
+    } else {
+      foreach pin $tree_loads {
+        if {[[[$pin getInst] getMaster] getName] eq "sg13g2_buf_16"} {
+          replace_cell [[$pin getInst] getName] $::gate_buffer
+          incr gate_resized
+        }
       }
     }
   }
+  puts "cts: $gate_buffers clock gates given a buffer of their own, $gate_resized drive-16 buffers behind gates set to $::gate_buffer"
 }
-puts "cts: $gate_buffers clock gates given a buffer of their own, $gate_resized drive-16 buffers behind gates set to $gate_buffer"
+
+# Build the trees
+# A level with a planned distribution builds it in a script of its own.
+if {[file exists flow/$block/clock_trees.tcl]} {
+  source flow/$block/clock_trees.tcl
+} else {
+  clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -no_inverters \
+    -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+    -max_slew $clock_slew -max_skew $clock_skew
+  buffer_gate_loads
+}
 
 # Nets of a tree below a net, through the cells whose masters match a pattern
 proc tree_nets {net pattern} {
@@ -115,24 +123,24 @@ foreach entry $macro_clocks {
 # Read the constraints again on the built tree
 # The port budgets now count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
-estimate_parasitics -placement
+estimate_wires placement
 read_modes
 report_scenes $reports/tree
 
 # Repair slew, capacitance and fanout, then setup
 repair_design
 detailed_placement
-estimate_parasitics -placement
+estimate_wires placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
 # Pad hold at both corners
 # The memories' write pins hold for up to 1.0 ns at the slow corner.
-estimate_parasitics -placement
+estimate_wires placement
 set placed_hold [llength [get_cells -quiet hold*]]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-estimate_parasitics -placement
+estimate_wires placement
 check_stage
 
 # Count the hold cells of placement and of this stage

@@ -69,14 +69,14 @@ $(2)/place/place.odb: $(2)/place/inputs.md5
 
 # Clock trees, port budgets on the tree, and timing and hold repair
 $(2)/cts/inputs.md5: $(2)/place/place.odb FORCE
-	$$(call stamp,$$@,$$< $$(sort $$($(1)_SDC) $$($(1)_SDC_FUNC) $$($(1)_SDC_SHIFT)) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/cts.tcl flow/$(1)/setup.tcl flow/$(1)/scan.tcl flow/$(1)/cts.tcl)
+	$$(call stamp,$$@,$$< $$(sort $$($(1)_SDC) $$($(1)_SDC_FUNC) $$($(1)_SDC_SHIFT)) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/cts.tcl flow/$(1)/setup.tcl flow/$(1)/scan.tcl flow/$(1)/cts.tcl $$(wildcard flow/$(1)/clock_trees.tcl) tools/layout.tcl)
 
 $(2)/cts/cts.odb: $(2)/cts/inputs.md5
 	$$(call run_pnr,$(FLOW_LIB)/cts.tcl,$(2)/cts/cts.log,$$($(1)_ENV))
 
 # Global routing, antennas, detailed routing and fill
 $(2)/route/inputs.md5: $(2)/cts/cts.odb FORCE
-	$$(call stamp,$$@,$$< $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/route.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl)
+	$$(call stamp,$$@,$$< $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/route.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl tools/layout.tcl)
 
 $(2)/route/route.odb: $(2)/route/inputs.md5
 	$$(call run_pnr,$(FLOW_LIB)/route.tcl,$(2)/route/route.log,$$($(1)_ENV))

@@ -37,14 +37,14 @@ repair_antennas $diode_cell -ratio_margin $antenna_margin
 check_antennas -report_file $reports/antennas_global.txt
 
 # Repair hold and setup on the global routes
-estimate_parasitics -global_routing
+estimate_wires global_routing
 report_scenes $reports/global
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_wires global_routing
 report_scenes $reports/repaired
 puts "route: [llength [get_cells -quiet hold*]] hold cells"
 

@@ -4,6 +4,7 @@ set block $::env(FLOW_BLOCK)
 set build $::env(FLOW_BUILD)
 set top $::env(FLOW_TOP)
 source flow/$block/setup.tcl
+source tools/layout.tcl
 
 # Read the constraints of both modes, and stop on one that matches nothing
 # Once ::clock_tree_built is set, the clocks are propagated and the port
@@ -60,6 +61,173 @@ proc kit_cut_resistance {} {
     error "setup: no cut resistance in $tech_lef"
   }
   puts "setup: $count cut layers at the resistance of $tech_lef"
+}
+
+# Nets of the clock trees, from the clock ports through tree buffers and clock gates
+proc clock_nets {} {
+  set found {}
+  set queue {}
+  foreach port $::clock_ports {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    lappend queue $net
+    dict set found [$net getName] $net
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach pin [$current getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal] || ![regexp $::clock_tree_masters [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        set net [$output getNet]
+        if {[$output isOutputSignal] && $net ne "NULL" && ![dict exists $found [$net getName]]} {
+          dict set found [$net getName] $net
+          lappend queue $net
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Estimate the wires, the clock nets at the kit's cut resistance where the level asks for it
+# The timer keeps what a parasitics file gives a net and its estimate for every other net. The clock nets are
+# estimated once at the kit's values and written out, every net is estimated again at the platform's, and the clock
+# nets are read back over them.
+proc estimate_wires {source} {
+  if {$::estimate_clock_cuts ne "kit"} {
+    estimate_parasitics -$source
+    return
+  }
+  set folder $::build/estimates
+  file mkdir $folder
+  foreach old [glob -nocomplain $folder/all*.spef] {
+    file delete $old
+  }
+  kit_cut_resistance
+  estimate_parasitics -$source -spef_file $folder/all.spef
+  source $::rc_file
+  if {$::estimate_cuts eq "kit"} {
+    kit_cut_resistance
+  }
+  estimate_parasitics -$source
+
+  # Keep the header, the name map and the clock nets' sections of one scene's file
+  set keep [dict create]
+  foreach net [clock_nets] {
+    dict set keep [$net getName] 1
+  }
+  set input [open [lindex [lsort [glob $folder/all*.spef]] 0]]
+  set output [open $folder/clock.spef w]
+  set names [dict create]
+  set in_net 0
+  set header 1
+  set kept 0
+  while {[gets $input line] >= 0} {
+    if {$header && [regexp {^\*([0-9]+) (\S+)$} $line -> index name]} {
+      dict set names "*$index" [string map {\\ {}} $name]
+    }
+    if {[string match {\*D_NET *} $line]} {
+      set header 0
+      set name [lindex [split $line] 1]
+      if {[dict exists $names $name]} {
+        set name [dict get $names $name]
+      }
+      set in_net [dict exists $keep $name]
+      incr kept $in_net
+    }
+    if {$header || $in_net} {
+      puts $output $line
+    }
+    if {$in_net && [string match {\*END*} $line]} {
+      set in_net 0
+    }
+  }
+  close $input
+  close $output
+  if {$kept != [dict size $keep]} {
+    error "estimate: $kept of [dict size $keep] clock nets found in the estimate at the kit's cut resistance"
+  }
+  read_spef $folder/clock.spef
+  puts "estimate: $kept clock nets at the kit's cut resistance, the other nets at the platform's"
+
+  # Give the trunk's long nets the layers that they are routed on
+  # Before routing, every net is estimated on the platform's mean layer, which reads a 1,500 um clock net on its
+  # own layers about 0.5 ns late with a 1.1 ns edge.
+  if {$source eq "placement" && [llength [trunk_nets]]} {
+    write_trunk_parasitics $folder/trunk.spef
+    read_spef $folder/trunk.spef
+    puts "estimate: [llength [trunk_nets]] trunk nets on $::trunk_layers"
+  }
+}
+
+# Nets of a planned clock trunk, by name
+proc trunk_nets {} {
+  if {![info exists ::trunk_net_pattern]} {
+    return {}
+  }
+  return [lmap net [[ord::get_db_block] getNets] {expr {[regexp $::trunk_net_pattern [$net getName]] ? $net : [continue]}}]
+}
+
+# Write the trunk's nets as parasitics: a wire from the driver to each load along x on the first layer and along y on
+# the second, with a stack of cuts at each end
+proc write_trunk_parasitics {file} {
+  set tech [ord::get_db_tech]
+  set per_um {}
+  foreach layer $::trunk_layers {
+    set tech_layer [$tech findLayer $layer]
+    set width [ord::dbu_to_microns [$tech_layer getWidth]]
+    lappend per_um [expr {[$tech_layer getResistance] / $width}] \
+      [expr {[$tech_layer getCapacitance] * $width + 2 * [$tech_layer getEdgeCapacitance]}]
+  }
+  lassign $per_um x_ohms x_pf y_ohms y_pf
+  set stack 0.0
+  foreach cut [$tech getLayers] {
+    if {[$cut getType] eq "CUT" && [$cut getRoutingLevel] == 0 && [$cut getResistance] > 0} {
+      if {[[$cut getUpperLayer] getRoutingLevel] <= [[$tech findLayer [lindex $::trunk_layers 1]] getRoutingLevel]} {
+        set stack [expr {$stack + [$cut getResistance]}]
+      }
+    }
+  }
+  set output [open $file w]
+  puts $output "*SPEF \"ieee 1481-1999\"\n*DESIGN \"$::top\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"trunk\"\n*VERSION \"1\""
+  puts $output "*DESIGN_FLOW \"NAME_SCOPE LOCAL\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[\]"
+  puts $output "*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
+  foreach net [trunk_nets] {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found x0 y0
+    set driver_name "[[$driver getInst] getName]:[[$driver getMTerm] getName]"
+    set caps [list [list $driver_name 0.0]]
+    set resistors {}
+    set total 0.0
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      lassign [$pin getAvgXY] found x y
+      set dx [ord::dbu_to_microns [expr {abs($x - $x0)}]]
+      set dy [ord::dbu_to_microns [expr {abs($y - $y0)}]]
+      set wire [expr {$dx * $x_pf + $dy * $y_pf}]
+      set name "[[$pin getInst] getName]:[[$pin getMTerm] getName]"
+      lappend caps [list $name [expr {$wire / 2}]]
+      lset caps 0 1 [expr {[lindex $caps 0 1] + $wire / 2}]
+      lappend resistors [list $driver_name $name [expr {$dx * $x_ohms + $dy * $y_ohms + 2 * $stack}]]
+      set total [expr {$total + $wire}]
+    }
+    puts $output "*D_NET [$net getName] $total\n*CONN\n*I $driver_name O"
+    foreach entry [lrange $caps 1 end] {
+      puts $output "*I [lindex $entry 0] I"
+    }
+    puts $output "*CAP"
+    set index 0
+    foreach entry $caps {
+      puts $output "[incr index] [lindex $entry 0] [lindex $entry 1]"
+    }
+    puts $output "*RES"
+    set index 0
+    foreach entry $resistors {
+      puts $output "[incr index] [join $entry]"
+    }
+    puts $output "*END\n"
+  }
+  close $output
 }
 
 # Open a stage: the design from a netlist or an earlier database, the slow
@@ -131,6 +299,12 @@ proc check_stage {} {
     set kept {}
     set idle 0
     foreach line [split $text "\n"] {
+      # Skip the count of nets without parasitics
+      # With the clock nets' parasitics read from a file over the estimates, the timer counts the nets that the
+      # estimate leaves out, the constants of case analysis and the ties, which it leaves out without the file too.
+      if {[string match {\[WARNING STA-3366\]*} $line]} {
+        continue
+      }
       set bterm [[ord::get_db_block] findBTerm [string trim $line]]
       if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
           && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {

@@ -20,6 +20,14 @@ set cluster_diameter 100
 set clock_slew 0.20
 set clock_skew 0.20
 
+# Trunk and padding
+# The trunk's cells are the strongest buffer. A pad is a buffer of drive 4, about 0.12 ns at the slow corner before
+# the first round measures it. Rows stop 5 um short of every block.
+set trunk_buffer sg13g2_buf_16
+set pad_cell sg13g2_buf_4
+set pad_estimate 0.12
+set halo 5.0
+
 # Memory clock pins, joined to the register tree after it is built
 set macro_clock_pins {A_CLK}
 

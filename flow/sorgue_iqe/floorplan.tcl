@@ -304,7 +304,10 @@ place_port_registers u_channel2 -increasing 0 $above_rows $channel2_left [expr {
   $region_rows [expr {$half_width - $halo - 250.0}] [expr {$half_width - $halo}]
 
 # Keep other cells out of the band right of the region, where channel 2's statistics wires run to the inner corner
-set channel2_end [expr {$channel2_left + 250.0 + $halo}]
+# The rows right of the port registers stay open for 100 um. The registers fill their own rows to 86 %, and the
+# clock tree's leaves and the repairs of the port need about 500 um2 more, which the tree builder would otherwise
+# find by pushing reset buffers down to the bottom band.
+set channel2_end [expr {$channel2_left + 250.0 + 100.0 + $halo}]
 create_blockage -region [list $half_width [expr {$bottom + $channel_height}] $channel2_left $half_height]
 create_blockage -region [list $channel2_end [expr {$bottom + $channel_height}] \
   [expr {$left + 2 * $column + $channel_width}] $half_height]

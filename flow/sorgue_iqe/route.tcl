@@ -104,7 +104,8 @@ detailed_placement
 global_connect
 puts "route: $partition_diodes diodes at the partitions' pins, $port_diodes at the input ports"
 
-# Route globally
+# Route globally, the clock trunk's long nets on their own layers
+keep_nets_on_layers [lmap net [trunk_nets] {$net getName}] [join $trunk_layers -]
 foreach {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
@@ -124,7 +125,7 @@ check_antennas -report_file $reports/antennas_global.txt
 
 # Repair setup and hold on the global routes
 # Hold repair may pad the nets held against setup repair, since its delay cells stand at the far end of a wire.
-estimate_parasitics -global_routing
+estimate_wires global_routing
 report_scenes $reports/global
 repair_timing -setup -setup_margin $setup_margin
 set held_nets [lmap net [$block_db getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
@@ -138,7 +139,7 @@ foreach net $held_nets {
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_wires global_routing
 report_scenes $reports/repaired
 puts "route: [llength [get_cells -quiet hold*]] hold cells"
 

@@ -79,7 +79,7 @@ $(TOP_BUILD)/place/place.odb: $(TOP_BUILD)/place/inputs.md5
 # Clock trees, the port budgets read again on them, and repair
 $(TOP_BUILD)/cts/inputs.md5: $(TOP_BUILD)/place/place.odb FORCE
 	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/cts.tcl flow/sorgue_iqe/setup.tcl \
-	  flow/sorgue_iqe/scan.tcl flow/sorgue_iqe/cts.tcl)
+	  flow/sorgue_iqe/scan.tcl flow/sorgue_iqe/cts.tcl flow/sorgue_iqe/clock_trees.tcl tools/layout.tcl)
 
 $(TOP_BUILD)/cts/cts.odb: $(TOP_BUILD)/cts/inputs.md5
 	$(call run_pnr,$(FLOW_LIB)/cts.tcl,$(TOP_BUILD)/cts/cts.log,$(TOP_ENV))
@@ -88,7 +88,7 @@ $(TOP_BUILD)/cts/cts.odb: $(TOP_BUILD)/cts/inputs.md5
 # Partition diodes, global and detailed routing, fill
 $(TOP_BUILD)/route/inputs.md5: $(TOP_BUILD)/cts/cts.odb FORCE
 	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/reroute.tcl flow/sorgue_iqe/setup.tcl \
-	  flow/sorgue_iqe/route.tcl)
+	  flow/sorgue_iqe/route.tcl tools/layout.tcl)
 
 $(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/inputs.md5
 	$(call run_pnr,flow/sorgue_iqe/route.tcl,$(TOP_BUILD)/route/route.log,$(TOP_ENV))

@@ -12,6 +12,16 @@ set signal_layers Metal2-TopMetal1
 # link registers, which left 0.03 ns for the reset's recovery elsewhere.
 set estimate_cuts platform
 
+# Cut resistance of clock nets from the tree stage on
+# The tree is balanced on the values that extraction reads, so its late branches do not come out later once routed.
+set estimate_clock_cuts kit
+set clock_ports {core_clk sample_clk}
+set clock_tree_masters {^sg13g2_(buf_[0-9]+|slgcp_1)$}
+
+# Long nets of the core clock's trunk, and their layers across and along the die
+set trunk_net_pattern {^clock_(root|repeater|feed[0-9]+|bottom|band|bottom_gates|bottom_registers|port2_gates|port2_registers)_net$}
+set trunk_layers {Metal5 TopMetal1}
+
 # Cells
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
 set tie_high {sg13g2_tiehi L_HI}

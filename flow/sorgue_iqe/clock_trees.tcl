@@ -1,0 +1,310 @@
+# Core clock distribution
+
+# Floorplan objects
+# Every point of the trunk follows from the partitions' outlines, the rows and the core clock pin.
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+foreach index {0 1 2 3} {
+  set box [[$block_db findInst u_channel$index] getBBox]
+  set partition($index) [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+lassign $partition(0) - - channel0_right channel0_top
+lassign $partition(1) channel1_left channel1_bottom - -
+lassign $partition(3) - channel3_bottom - -
+set core_left [microns [[$block_db getCoreArea] xMin]]
+set row_height [microns [[[lindex [$block_db getRows] 0] getSite] getHeight]]
+
+# Find the region's right edge, where the rows above the band end
+set region_right 0
+foreach row [$block_db getRows] {
+  set box [$row getBBox]
+  if {[microns [$box yMin]] > $channel3_bottom} {
+    set region_right [expr {max($region_right, [microns [$box xMax]])}]
+  }
+}
+
+# Trunk points
+# The stretch runs along the middle of the channel between channels 0 and 3. The centre stands four rows up the
+# channel between channel 3 and the region, clear of the crowded mouth of the channel between channels 0 and 1.
+set stretch_y [expr {($channel0_top + $channel3_bottom) / 2}]
+set centre_x [expr {($channel0_right + $channel1_left) / 2}]
+set centre_y [expr {$channel3_bottom + $halo + 4 * $row_height}]
+set root_point [list [expr {$core_left + 2.0}] $stretch_y]
+set repeater_point [list [expr {($core_left + $centre_x) / 2}] $stretch_y]
+set bottom_point [list $centre_x [expr {$channel1_bottom / 2}]]
+set band_point [list [expr {$region_right - 20.0}] [expr {($channel0_top + $channel3_bottom) / 2}]]
+puts [format "clock trunk: centre %.1f %.1f, band driver %.1f %.1f, bottom driver %.1f %.1f" $centre_x $centre_y \
+  {*}$band_point {*}$bottom_point]
+
+# Group each core clock sink by place
+# Below the partitions: the bottom band. In the band right of the region: channel 2's port. Every other sink hangs on
+# the region's tap beside the centre.
+proc sink_group {x y} {
+  if {$y < $::channel1_bottom} {
+    return bottom
+  }
+  if {$x > $::region_right && $y < $::channel3_bottom} {
+    return port2
+  }
+  return region
+}
+
+# Take the memory clock pins off, then read the core clock's sinks
+set core_net [[$block_db findBTerm core_clk] getNet]
+set partition_pins {}
+set gates {}
+dict set group_pins region {}
+dict set group_pins bottom {}
+dict set group_pins port2 {}
+foreach pin [$core_net getITerms] {
+  if {![$pin isInputSignal]} continue
+  set inst [$pin getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "iqe_channel"} {
+    lappend partition_pins $pin
+    continue
+  }
+  if {$master eq $gate_cell} {
+    lappend gates $inst
+  }
+  lassign [$pin getAvgXY] found x y
+  dict lappend group_pins [sink_group [microns $x] [microns $y]] $pin
+}
+puts "clock trunk: [llength $partition_pins] partition pins, [llength $gates] clock gates, region\
+  [llength [dict get $group_pins region]], bottom [llength [dict get $group_pins bottom]],\
+  port2 [llength [dict get $group_pins port2]] sinks"
+
+# Move each clock gate to the centre of its registers
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    lassign [$pin getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count} {
+    $gate setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  }
+}
+detailed_placement
+
+# Build each gate's subtree first, alone
+set gated_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_buffers -root_buf $gate_buffer -no_inverters \
+  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter -max_slew $clock_slew
+buffer_gate_loads
+
+# Make one trunk cell at a point, driving a new net
+set trunk_cells {}
+set trunk_nets {}
+proc trunk_cell {name master point input_net} {
+  set inst [odb::dbInst_create $::block_db [[ord::get_db] findMaster $master] $name]
+  lassign $point x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block_db ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output
+  lappend ::trunk_cells $inst
+  lappend ::trunk_nets $output
+  return $output
+}
+
+# Lay the stretch from the pin to the centre
+set root_net [trunk_cell clock_root $trunk_buffer $root_point $core_net]
+set centre_net [trunk_cell clock_repeater $trunk_buffer $repeater_point $root_net]
+
+# Put the branch heads in the centre's rows, one row each
+# Each group has a tap for its clock gates and one for its free registers, so that the gates can be fed earlier by
+# their subtrees' delay at the head of their branch and the tree builder need not delay the free registers in the
+# crowded rows around them.
+set head_cell [dict create]
+set head_net [dict create]
+proc add_head {branch point input_net} {
+  dict set ::head_net $branch [trunk_cell clock_$branch $::trunk_buffer $point $input_net]
+  dict set ::head_cell $branch [lindex $::trunk_cells end]
+}
+set row 0
+foreach branch {region_gates region_registers feed01 feed3 feed2 bottom band} {
+  add_head $branch [list $centre_x [expr {$centre_y + $row * $row_height}]] $centre_net
+  incr row
+}
+
+# Put the bottom band's heads at the foot of the drop, and channel 2's port's at the east end of the band
+lassign $bottom_point x y
+add_head bottom_gates [list [expr {$x - 10.0}] $y] [dict get $head_net bottom]
+add_head bottom_registers [list [expr {$x + 10.0}] $y] [dict get $head_net bottom]
+lassign $band_point x y
+add_head port2_gates [list $x [expr {$y - $row_height}]] [dict get $head_net band]
+add_head port2_registers [list $x [expr {$y + $row_height}]] [dict get $head_net band]
+
+# Move the sinks onto their taps and the partition pins onto their feeds
+dict for {group pins} $group_pins {
+  foreach pin $pins {
+    set kind [expr {[[[$pin getInst] getMaster] getName] eq $gate_cell ? "gates" : "registers"}]
+    $pin disconnect
+    $pin connect [dict get $head_net ${group}_$kind]
+  }
+}
+foreach pin $partition_pins {
+  set name [[$pin getInst] getName]
+  set feed [dict get {u_channel0 feed01 u_channel1 feed01 u_channel2 feed2 u_channel3 feed3} $name]
+  $pin disconnect
+  $pin connect [dict get $head_net $feed]
+}
+detailed_placement
+global_connect
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+keep_nets_on_layers [lmap net [trunk_nets] {$net getName}] [join $trunk_layers -]
+
+# Build the leaf trees below the taps, and the sample clock's tree
+# The gates join their tap as sinks whose insertion delay is their own and their subtree's.
+set tap_branches {region_gates region_registers bottom_gates bottom_registers port2_gates port2_registers}
+set tap_nets [lmap branch $tap_branches {[dict get $head_net $branch] getName}]
+clock_tree_synthesis -clk_nets $tap_nets -buf_list $tree_buffers -root_buf $root_buffer -no_inverters \
+  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -max_slew $clock_slew -max_skew $clock_skew
+clock_tree_synthesis -clk_nets [[[$block_db findBTerm sample_clk] getNet] getName] -buf_list $tree_buffers -root_buf $root_buffer -no_inverters \
+  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -max_slew $clock_slew -max_skew $clock_skew
+
+# Registers of a group, through the tree and its gates
+proc group_registers {net} {
+  set registers {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp $::clock_tree_masters $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend registers {*}[group_registers [$output getNet]]
+        }
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend registers "[$inst getName]/[[$pin getMTerm] getName]"
+    }
+  }
+  return $registers
+}
+
+# Read the partition view's clock insertion delay at an edge
+# The view gives the core clock's path to the partition's registers as a table over the edge at the pin.
+proc view_insertion {edge} {
+  set view [lsearch -inline -glob $::env(FLOW_LIBS_SLOW) *iqe_channel*]
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> \
+      template values]} {
+    error "clock trunk: no insertion delay for core_clk in $view"
+  }
+  set start [string first "lu_table_template($template)" $text]
+  regexp -start $start {index_1\("([^"]+)"\)} $text -> edges
+  set edges [split $edges ,]
+  set values [split $values ,]
+  for {set index 1} {$index < [llength $edges] - 1 && $edge > [lindex $edges $index]} {incr index} {}
+  set low [lindex $edges [expr {$index - 1}]]
+  set high [lindex $edges $index]
+  set share [expr {($edge - $low) / ($high - $low)}]
+  return [expr {[lindex $values [expr {$index - 1}]] * (1 - $share) + [lindex $values $index] * $share}]
+}
+
+# Read each branch's arrival: a group's mean at its registers, a partition pin's plus its view's insertion delay
+proc branch_arrivals {} {
+  set arrivals [dict create]
+  foreach group $::tap_branches {
+    set sum 0.0
+    set registers [group_registers [dict get $::head_net $group]]
+    foreach name $registers {
+      set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+    }
+    dict set arrivals $group [expr {$sum / [llength $registers]}]
+  }
+  foreach feed {feed01 feed3 feed2} {
+    set latest 0.0
+    foreach pin [[dict get $::head_net $feed] getITerms] {
+      if {![$pin isInputSignal]} continue
+      set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+      set edge [get_property [get_pins $name] slew_max]
+      set arrival [expr {[get_property [get_pins $name] arrival_max_rise] + [view_insertion $edge]}]
+      set latest [expr {max($latest, $arrival)}]
+      puts [format "clock trunk: %s at %.3f ns, edge %.3f ns, insertion %.3f ns" $name \
+        [get_property [get_pins $name] arrival_max_rise] $edge [view_insertion $edge]]
+    }
+    dict set arrivals $feed $latest
+  }
+  return $arrivals
+}
+
+# Pad each branch at its head to the latest branch
+# Each round puts in front of a head as many buffers as its shortfall takes at the delay that a pad had last round.
+# The partitions' pins are padded to the common arrival less their view's insertion delay.
+set ::clock_tree_built 1
+read_modes
+set pad_delay [dict create]
+set last_pads [dict create]
+set pads [dict create]
+foreach branch [concat $tap_branches {feed01 feed3 feed2}] {
+  dict set pad_delay $branch $pad_estimate
+  dict set pads $branch 0
+}
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_wires placement
+  set arrivals [branch_arrivals]
+  if {$round == 1} {
+    set common [tcl::mathfunc::max {*}[dict values $arrivals]]
+  }
+  set added 0
+  dict for {branch arrival} $arrivals {
+    puts [format "clock trunk: round %d, %s at %.3f ns, %.3f short of %.3f, %d pads" $round $branch $arrival \
+      [expr {$common - $arrival}] $common [dict get $pads $branch]]
+    if {$round > 1 && [dict get $last_pads $branch] != [dict get $pads $branch]} {
+      set step [expr {($arrival - [dict get $last_arrivals $branch]) / ([dict get $pads $branch] - [dict get $last_pads $branch])}]
+      if {$step > 0.02} {
+        dict set pad_delay $branch $step
+      }
+    }
+    set count [expr {int(floor(($common - $arrival) / [dict get $pad_delay $branch] + 0.4))}]
+    set head [dict get $head_cell $branch]
+    for {set pad 0} {$pad < $count} {incr pad} {
+      lassign [$head getLocation] x y
+      insert_buffer -load_pins [list "[$head getName]/A"] -buffer_cell $pad_cell \
+        -location [list [microns $x] [microns $y]] -buffer_name clock_pad_$branch -net_name clock_pad_${branch}_net
+      dict incr pads $branch
+      incr added
+    }
+  }
+  set last_arrivals $arrivals
+  set last_pads $pads
+  if {$added == 0} break
+  detailed_placement
+  global_connect
+}
+
+# Hold the trunk and its pads as built
+# The later repairs may neither move, size nor buffer them.
+foreach inst [$block_db getInsts] {
+  if {[string match clock_pad_* [$inst getName]]} {
+    lappend trunk_cells $inst
+  }
+}
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      [$pin getNet] setDoNotTouch 1
+    }
+  }
+}
+puts "clock trunk: [llength $trunk_cells] trunk cells and pads held"
