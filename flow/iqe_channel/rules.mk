@@ -75,22 +75,34 @@ $(CHANNEL_GDS): $(CHANNEL_BUILD)/eco/eco.def $(FLOW_LIB)/gds.py
 	@tail -1 $(dir $@)gds.log
 
 # Views for the top level from the routed partition: the abstract, and one
-# timing view per corner, each from a session that holds that corner alone
+# timing view per mode and corner, each from a session that holds that corner
+# alone. The shift views are handed off for the chip's own shift timing, and
+# the top level reads only the functional ones.
 CHANNEL_VIEWS := $(CHANNEL_BUILD)/views
+CHANNEL_VIEW_CORNERS := slow fast typ
 
 $(CHANNEL_VIEWS)/iqe_channel.lef: $(CHANNEL_BUILD)/eco/eco.odb $(FLOW_LIB)/abstract.tcl $(FLOW_LIB)/cover.tcl
 	$(call run_pnr,$(FLOW_LIB)/abstract.tcl,$(CHANNEL_VIEWS)/abstract.log,$(iqe_channel_ENV) VIEW_STAGE=eco)
 
 $(CHANNEL_VIEWS)/iqe_channel_%.lib: $(CHANNEL_BUILD)/eco/iqe_channel_%.spef $(FLOW_LIB)/views.tcl $(iqe_channel_SDC)
 	$(call run_pnr,$(FLOW_LIB)/views.tcl,$(CHANNEL_VIEWS)/views_$*.log,\
-	  $(iqe_channel_ENV) VIEW_STAGE=eco VIEW_CORNER=$* VIEW_RESETS="$(iqe_channel_RESETS)" \
+	  $(iqe_channel_ENV) VIEW_STAGE=eco VIEW_MODE=func VIEW_CORNER=$* VIEW_RESETS="$(iqe_channel_RESETS)" \
 	  VIEW_LIBS="$(iqe_channel_LIBS_$(shell echo $* | tr a-z A-Z))")
 	@tail -2 $(CHANNEL_VIEWS)/views_$*.log
 
+# The shorter stem makes this rule, not the one above, build the shift views
+$(CHANNEL_VIEWS)/iqe_channel_shift_%.lib: $(CHANNEL_BUILD)/eco/iqe_channel_%.spef $(FLOW_LIB)/views.tcl $(iqe_channel_SDC)
+	$(call run_pnr,$(FLOW_LIB)/views.tcl,$(CHANNEL_VIEWS)/views_shift_$*.log,\
+	  $(iqe_channel_ENV) VIEW_STAGE=eco VIEW_MODE=shift VIEW_CORNER=$* VIEW_RESETS="$(iqe_channel_RESETS)" \
+	  VIEW_LIBS="$(iqe_channel_LIBS_$(shell echo $* | tr a-z A-Z))")
+	@tail -2 $(CHANNEL_VIEWS)/views_shift_$*.log
+
+CHANNEL_VIEW_LIBS := $(foreach corner,$(CHANNEL_VIEW_CORNERS),$(CHANNEL_VIEWS)/iqe_channel_$(corner).lib) \
+  $(foreach corner,$(CHANNEL_VIEW_CORNERS),$(CHANNEL_VIEWS)/iqe_channel_shift_$(corner).lib)
+
 # Hand-off to the top level
 CHANNEL_HANDOFF := build/handoff/iqe_channel
-CHANNEL_HANDOFF_FILES := $(CHANNEL_GDS) $(CHANNEL_VIEWS)/iqe_channel.lef \
-  $(foreach corner,slow fast typ,$(CHANNEL_VIEWS)/iqe_channel_$(corner).lib) \
+CHANNEL_HANDOFF_FILES := $(CHANNEL_GDS) $(CHANNEL_VIEWS)/iqe_channel.lef $(CHANNEL_VIEW_LIBS) \
   $(CHANNEL_BUILD)/eco/iqe_channel.v \
   $(foreach corner,slow fast,$(CHANNEL_BUILD)/eco/iqe_channel_$(corner).spef) \
   $(foreach mode,func shift,$(CHANNEL_BUILD)/eco/iqe_channel_$(mode).sdc)
@@ -126,10 +138,11 @@ eco-channel: $(CHANNEL_BUILD)/eco/eco.odb
 report-channel: $(CHANNEL_BUILD)/report/summary.txt
 	@cat $<
 gds-channel: $(CHANNEL_GDS)
-views-channel: $(CHANNEL_VIEWS)/iqe_channel.lef $(foreach corner,slow fast typ,$(CHANNEL_VIEWS)/iqe_channel_$(corner).lib)
+views-channel: $(CHANNEL_VIEWS)/iqe_channel.lef $(CHANNEL_VIEW_LIBS)
 handoff-channel: $(CHANNEL_HANDOFF_FILES)
 	@mkdir -p $(CHANNEL_HANDOFF)
 	cp $^ $(CHANNEL_HANDOFF)/
+	@echo "handoff: $(CHANNEL_HANDOFF), $(words $^) files"
 picture-channel: $(CHANNEL_BUILD)/place/place.png $(CHANNEL_BUILD)/eco/eco.png
 congestion-channel: $(CHANNEL_BUILD)/place/congestion.log
 

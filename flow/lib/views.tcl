@@ -1,8 +1,16 @@
-# Partition timing view of one corner
+# Partition timing view of one mode and corner
 source flow/lib/setup.tcl
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set stage $::env(VIEW_STAGE)
 file mkdir $build/views
+
+# Name the functional view by its corner alone and any other by mode and corner
+if {$mode ni {func shift}} {
+  error "views: unknown mode $mode"
+}
+set view_name [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+puts "views: mode $mode, corner $corner, library ${top}_$view_name"
 
 # Read the final partition with this corner's libraries and parasitics alone
 read_db $build/$stage/$stage.odb
@@ -11,34 +19,36 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_spef $build/$stage/${top}_$corner.spef
 
-# Read the functional constraints without their drivers, on the built tree
+# Read the mode's constraints without their drivers, on the built tree
 # Every driving cell names a cell of the slow library, whose delays would
 # then enter the other corners' views. The clocks are propagated, so the
 # view carries the tree's latency.
 set ::clock_tree_built 1
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc $::env(FLOW_SDC_FUNC)
+read_sdc $::env(FLOW_SDC_[string toupper $mode])
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
 set_propagated_clock [all_clocks]
 
-report_checks -path_delay max -group_path_count 1 -digits 3 > $build/views/checks_$corner.txt
-report_clock_latency -digits 3 > $build/views/latency_$corner.txt
-set view_file $build/views/${top}_$corner.lib
-write_timing_model -library_name ${top}_$corner $view_file
+report_checks -path_delay max -group_path_count 1 -digits 3 > $build/views/checks_$view_name.txt
+report_clock_latency -digits 3 > $build/views/latency_$view_name.txt
+set view_file $build/views/${top}_$view_name.lib
+write_timing_model -library_name ${top}_$view_name $view_file
 
 # Write the reset pins' checks again, on ideal clocks without uncertainty
 # The reset bounds at both levels are maximum delays that ignore clock
 # latency and take no uncertainty. A model on the built tree gives each check
 # less the partition's own clock latency and plus the uncertainty, so the top
 # level would read the path from a reset pin to the synchronizers short. This
-# model gives that whole path and the synchronizer's recovery time.
-set ideal_file $build/views/${top}_${corner}_ideal.lib
+# model gives that whole path and the synchronizer's recovery time. In shift
+# the resets pass the synchronizers, and the path runs on to every flop,
+# with that flop's recovery time.
+set ideal_file $build/views/${top}_${view_name}_ideal.lib
 unset_propagated_clock [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
-write_timing_model -library_name ${top}_$corner $ideal_file
+write_timing_model -library_name ${top}_$view_name $ideal_file
 
 # Find what each output's driver has left for the wire outside
 # The limit is the driver's own less the partition's wire and pins on the
@@ -82,10 +92,11 @@ set ideal_groups [pin_groups $ideal_text]
 
 # Write the limits into the view, and the reset pins' checks from the ideal model
 # The timing model gives each output the driver's whole limit, and checks the
-# reset pins as setup and hold of data pins. The resets reach only the
-# partition's reset synchronizers, so their checks are the recovery and
-# removal that they are, and the top level times the pins as asynchronous
-# inputs. The ideal model's tables keep their own templates, renamed.
+# reset pins as setup and hold of data pins. The resets end only at
+# asynchronous pins (the synchronizers' in the functional mode, every flop's
+# in shift), so their checks are the recovery and removal that they are, and
+# the top level times the pins as asynchronous inputs. The ideal model's
+# tables keep their own templates, renamed.
 set limited 0
 set renamed 0
 set templates {}

@@ -95,21 +95,27 @@ foreach mode {func shift} {
 # within 10.0 ns in shift. Of that, the top level's own part is 3.0 ns to a partition's reset pin, counted here at the
 # partition's first cell, and the partition's 2.0 ns and 7.0 ns from there, with the check's recovery time. In the
 # functional mode each check that the top level reads through a view (a partition's reset pin) or of its own is
-# read flat too, the partition's by the worst check behind its pin, and the ten worst must agree within 20 ps.
+# read flat too, the partition's by the worst check behind its pin, and the ten worst must agree within 20 ps. In
+# shift every partition's reset pin is read flat and through the shift views, and each must agree within 20 ps.
 set reset_bound {func 5.0 shift 10.0}
 set top_part 3.0
 set channel_part {func 2.0 shift 7.0}
 set agreement 0.020
 set hier {}
-set channel [open $::env(FLAT_RESETS_HIER)]
-foreach line [split [read $channel] "\n"] {
-  if {[llength $line] == 3} {
-    dict set hier [lindex $line 0]/[lindex $line 1] [lindex $line 2]
+foreach mode {func shift} {
+  set hier_file $::env(FLAT_RESETS_HIER_[string toupper $mode])
+  set channel [open $hier_file]
+  set count 0
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 3} {
+      dict set hier $mode [lindex $line 0]/[lindex $line 1] [lindex $line 2]
+      incr count
+    }
   }
-}
-close $channel
-if {![dict size $hier]} {
-  error "flat: no reset checks in $::env(FLAT_RESETS_HIER)"
+  close $channel
+  if {!$count} {
+    error "flat: no reset checks in $hier_file"
+  }
 }
 set table [open $folder/resets_$corner.txt w]
 puts $table [format "%-6s %-13s %-52s %8s %8s %8s %8s %8s" mode port check flat views diff top channel]
@@ -179,25 +185,21 @@ proc figure {value} {
   format %.3f $value
 }
 
-set compared 0
-set disagreed 0
+set compared {func 0 shift 0}
+set disagreed {func 0 shift 0}
 set missed {}
 foreach row [lsort -real -index 3 $reset_rows] {
   lassign $row mode port check slack entry inside
-  set views ""
-  set difference ""
-  if {$mode eq "func"} {
-    if {![dict exists $hier $port/$check]} {
-      error "flat: $port to $check is not in the reading through the views"
-    }
-    set views [dict get $hier $port/$check]
-    set difference [expr {$slack - $views}]
-    if {$compared < 10 && abs($difference) > $agreement} {
-      lappend missed "$port to $check differs by [format %.3f $difference] ns"
-      incr disagreed
-    }
-    incr compared
+  if {![dict exists $hier $mode $port/$check]} {
+    error "flat: $port to $check is not in the $mode reading through the views"
   }
+  set views [dict get $hier $mode $port/$check]
+  set difference [expr {$slack - $views}]
+  if {($mode eq "shift" || [dict get $compared func] < 10) && abs($difference) > $agreement} {
+    lappend missed "$port to $check differs by [format %.3f $difference] ns in $mode"
+    dict incr disagreed $mode
+  }
+  dict incr compared $mode
   if {$mode eq "func" && $entry ne "" && $entry > $top_part} {
     lappend missed "$port reaches $check at [format %.3f $entry] ns, over the top level's $top_part ns"
   }
@@ -208,9 +210,12 @@ foreach row [lsort -real -index 3 $reset_rows] {
     [figure $difference] [figure $entry] [figure $inside]]
 }
 close $table
-set line [format "%-12s reset paths: %d read through the views, %d of the ten worst over %.0f ps apart, %d parts over\
-  top %.1f ns or partition %.1f and %.1f ns" $corner $compared $disagreed [expr {1000 * $agreement}] \
-  [expr {[llength $missed] - $disagreed}] $top_part [dict get $channel_part func] [dict get $channel_part shift]]
+set apart [expr {1000 * $agreement}]
+set line [format "%-12s reset paths: %d read through the views, %d of the ten worst over %.0f ps apart, %d in shift,\
+  %d of them over %.0f ps apart, %d parts over top %.1f ns or partition %.1f and %.1f ns" $corner \
+  [dict get $compared func] [dict get $disagreed func] $apart [dict get $compared shift] [dict get $disagreed shift] \
+  $apart [expr {[llength $missed] - [dict get $disagreed func] - [dict get $disagreed shift]}] $top_part \
+  [dict get $channel_part func] [dict get $channel_part shift]]
 puts $summary $line
 puts "flat: $line"
 foreach miss $missed {

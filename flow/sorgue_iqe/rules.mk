@@ -14,6 +14,9 @@ TOP_PARTITION_LEF := $(TOP_CHANNEL_LEF)
 TOP_PARTITION_SLOW := $(CHANNEL_VIEWS)/iqe_channel_slow.lib
 TOP_PARTITION_FAST := $(CHANNEL_VIEWS)/iqe_channel_fast.lib
 TOP_PARTITION_TYP := $(CHANNEL_VIEWS)/iqe_channel_typ.lib
+TOP_PARTITION_SHIFT_SLOW := $(CHANNEL_VIEWS)/iqe_channel_shift_slow.lib
+TOP_PARTITION_SHIFT_FAST := $(CHANNEL_VIEWS)/iqe_channel_shift_fast.lib
+TOP_PARTITION_SHIFT_TYP := $(CHANNEL_VIEWS)/iqe_channel_shift_typ.lib
 
 # The partition enters synthesis and layout as a library cell, by its views
 sorgue_iqe_TOP := sorgue_iqe
@@ -118,24 +121,40 @@ $(TOP_BUILD)/eco/eco.def $(TOP_BUILD)/eco/sorgue_iqe.v: $(TOP_BUILD)/eco/eco.odb
 
 # Flat timing of the routed top level with the partition's routed netlist and parasitics, one corner a session
 TOP_FLAT := $(TOP_BUILD)/flat
+TOP_FLAT_CORNERS := slow typ fast
 TOP_FLAT_LIBS_SLOW := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(TOP_REFS)/sg13g2_sram/lib/$(TOP_MEMORY)_slow_1p08V_125C.lib $(filter-out $(firstword $(iqe_channel_LIBS_SLOW)),$(iqe_channel_LIBS_SLOW))
 TOP_FLAT_LIBS_FAST := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(TOP_REFS)/sg13g2_sram/lib/$(TOP_MEMORY)_fast_1p32V_m55C.lib $(filter-out $(firstword $(iqe_channel_LIBS_FAST)),$(iqe_channel_LIBS_FAST))
+TOP_FLAT_LIBS_TYP := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(TOP_REFS)/sg13g2_sram/lib/$(TOP_MEMORY)_typ_1p20V_25C.lib $(filter-out $(firstword $(iqe_channel_LIBS_TYP)),$(iqe_channel_LIBS_TYP))
 
-# The top level's reading of the reset paths through the partition's views, which flat timing compares with its own
-.PRECIOUS: $(TOP_FLAT)/resets_hier_%.txt
-$(TOP_FLAT)/resets_hier_%.txt: $(TOP_BUILD)/eco/eco.odb $(TOP_PARTITION_SLOW) $(TOP_PARTITION_FAST) \
+# The top level's reading of the reset paths through the partition's views, which flat timing compares with its own:
+# the functional views in the functional mode, as the top level's sign-off reads them, and the shift views in shift
+TOP_FLAT_SHIFT_LIBS = $(filter-out $(TOP_PARTITION_$(1)),$(sorgue_iqe_LIBS_$(1))) $(TOP_PARTITION_SHIFT_$(1))
+
+.PRECIOUS: $(TOP_FLAT)/resets_hier_%.txt $(TOP_FLAT)/resets_hier_shift_%.txt
+$(TOP_FLAT)/resets_hier_%.txt: $(TOP_BUILD)/eco/eco.odb $(TOP_PARTITION_SLOW) $(TOP_PARTITION_FAST) $(TOP_PARTITION_TYP) \
   flow/sorgue_iqe/reset_views.tcl $(sorgue_iqe_SDC)
-	$(call run_pnr,flow/sorgue_iqe/reset_views.tcl,$(TOP_FLAT)/resets_hier_$*.log,FLAT_CORNER=$* FLAT_OUT=$(TOP_FLAT) \
-	  FLAT_HIER_LIBS="$(sorgue_iqe_LIBS_$(shell echo $* | tr a-z A-Z))" FLAT_TOP_NETLIST=$(TOP_BUILD)/eco/sorgue_iqe.v \
-	  FLAT_TOP_SPEF=$(TOP_BUILD)/eco/sorgue_iqe_$*.spef FLAT_SDC_FUNC=$(sorgue_iqe_SDC_FUNC))
+	$(call run_pnr,flow/sorgue_iqe/reset_views.tcl,$(TOP_FLAT)/resets_hier_$*.log,FLAT_MODE=func FLAT_CORNER=$* \
+	  FLAT_OUT=$(TOP_FLAT) FLAT_HIER_LIBS="$(sorgue_iqe_LIBS_$(shell echo $* | tr a-z A-Z))" \
+	  FLAT_TOP_NETLIST=$(TOP_BUILD)/eco/sorgue_iqe.v FLAT_TOP_SPEF=$(TOP_BUILD)/eco/sorgue_iqe_$*.spef \
+	  FLAT_SDC=$(sorgue_iqe_SDC_FUNC))
 	@grep "^resets:" $(TOP_FLAT)/resets_hier_$*.log | tail -3
 
+# The shorter stem makes this rule, not the one above, read the shift views
+$(TOP_FLAT)/resets_hier_shift_%.txt: $(TOP_BUILD)/eco/eco.odb $(TOP_PARTITION_SHIFT_SLOW) $(TOP_PARTITION_SHIFT_FAST) \
+  $(TOP_PARTITION_SHIFT_TYP) flow/sorgue_iqe/reset_views.tcl $(sorgue_iqe_SDC)
+	$(call run_pnr,flow/sorgue_iqe/reset_views.tcl,$(TOP_FLAT)/resets_hier_shift_$*.log,FLAT_MODE=shift FLAT_CORNER=$* \
+	  FLAT_OUT=$(TOP_FLAT) FLAT_HIER_LIBS="$(call TOP_FLAT_SHIFT_LIBS,$(shell echo $* | tr a-z A-Z))" \
+	  FLAT_TOP_NETLIST=$(TOP_BUILD)/eco/sorgue_iqe.v FLAT_TOP_SPEF=$(TOP_BUILD)/eco/sorgue_iqe_$*.spef \
+	  FLAT_SDC=$(sorgue_iqe_SDC_SHIFT))
+	@grep "^resets:" $(TOP_FLAT)/resets_hier_shift_$*.log | tail -3
+
 $(TOP_FLAT)/summary_%.txt: $(TOP_BUILD)/eco/eco.odb $(CHANNEL_BUILD)/eco/iqe_channel_%.spef flow/sorgue_iqe/flat_timing.tcl \
-  $(sorgue_iqe_SDC) $(TOP_FLAT)/resets_hier_%.txt
+  $(sorgue_iqe_SDC) $(TOP_FLAT)/resets_hier_%.txt $(TOP_FLAT)/resets_hier_shift_%.txt
 	$(call run_pnr,flow/sorgue_iqe/flat_timing.tcl,$(TOP_FLAT)/flat_$*.log,FLAT_CORNER=$* FLAT_OUT=$(TOP_FLAT) \
-	  FLAT_RESETS_HIER=$(TOP_FLAT)/resets_hier_$*.txt \
+	  FLAT_RESETS_HIER_FUNC=$(TOP_FLAT)/resets_hier_$*.txt FLAT_RESETS_HIER_SHIFT=$(TOP_FLAT)/resets_hier_shift_$*.txt \
 	  FLAT_LIBS="$(TOP_FLAT_LIBS_$(shell echo $* | tr a-z A-Z))" FLAT_PARTITION_NETLIST=$(CHANNEL_BUILD)/eco/iqe_channel.v \
 	  FLAT_TOP_NETLIST=$(TOP_BUILD)/eco/sorgue_iqe.v FLAT_TOP_SPEF=$(TOP_BUILD)/eco/sorgue_iqe_$*.spef \
 	  FLAT_PARTITION_SPEF=$(CHANNEL_BUILD)/eco/iqe_channel_$*.spef \
@@ -200,7 +219,7 @@ cts-top: $(TOP_BUILD)/cts/cts.odb
 route-top: $(TOP_BUILD)/route/route.odb
 report-top: $(TOP_BUILD)/report/summary.txt
 eco-top: $(TOP_BUILD)/eco/eco.odb
-flat-timing-top: $(TOP_FLAT)/summary_slow.txt $(TOP_FLAT)/summary_fast.txt
+flat-timing-top: $(foreach corner,$(TOP_FLAT_CORNERS),$(TOP_FLAT)/summary_$(corner).txt)
 gds-top: $(TOP_GDS)
 picture-top: $(TOP_BUILD)/place/place.png $(TOP_BUILD)/eco/eco.png $(TOP_BUILD)/gds/taps.png
 
@@ -224,7 +243,7 @@ $(TOP_VIEWS)/sorgue_iqe.lef: $(TOP_BUILD)/eco/eco.odb flow/sorgue_iqe/abstract.t
 
 $(TOP_VIEWS)/sorgue_iqe_%.lib: $(TOP_BUILD)/eco/eco.odb $(FLOW_LIB)/views.tcl $(sorgue_iqe_SDC)
 	$(call run_pnr,$(FLOW_LIB)/views.tcl,$(TOP_VIEWS)/views_$*.log,\
-	  $(TOP_ENV) VIEW_STAGE=eco VIEW_CORNER=$* VIEW_RESETS="$(sorgue_iqe_RESETS)" \
+	  $(TOP_ENV) VIEW_STAGE=eco VIEW_MODE=func VIEW_CORNER=$* VIEW_RESETS="$(sorgue_iqe_RESETS)" \
 	  VIEW_LIBS="$(sorgue_iqe_LIBS_$(shell echo $* | tr a-z A-Z))")
 	@tail -2 $(TOP_VIEWS)/views_$*.log
 
