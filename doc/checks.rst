@@ -36,7 +36,8 @@ cannot read or a crash is a failure.
      - ``scripts/power/tap_currents.py``
    * - reset paths, flat and through the views
      - ``flat-timing-top``
-     - both levels' routed netlists and parasitics, and the partition's views
+     - both levels' routed netlists and parasitics, and the partition's
+       functional and shift views
      - ``flow/sorgue_iqe/flat_timing.tcl``, ``flow/sorgue_iqe/reset_views.tcl``
    * - TopMetal2 spacing
      - ``check-tm2-top``
@@ -259,10 +260,11 @@ Reset paths
 The top level times each partition by its timing views, and the views check
 the release of a reset at the partition's reset pins with the whole path from
 the pin to the partition's synchronizers behind it. ``make flat-timing-top``
-first reads every reset check that a reset port reaches through the views,
-one corner a session (``flow/sorgue_iqe/reset_views.tcl``), and then, in the
-flat session, reads the same checks flat: a check of the top level by its own
-pin, a partition's by the worst path through its reset pin. In both modes every
+runs at the slow, typical and fast corners. It first reads every reset check
+that a reset port reaches through the functional views, one corner a session
+(``flow/sorgue_iqe/reset_views.tcl``), and then, in the flat session,
+reads the same checks flat: a check of the top level by its own pin, a
+partition's by the worst path through its reset pin. In both modes every
 release must meet the block's bound (5.0 ns, and 10.0 ns in shift), the top
 level's part up to a partition's first cell must stay within 3.0 ns, and the
 partition's part from there, with the check's recovery time, within 2.0 ns
@@ -271,6 +273,55 @@ within 20 ps of the views. The table goes to
 ``build/sorgue_iqe/flat/resets_CORNER.txt``. The check failed on the layouts
 and views of release 1.0, where the views read the eight partition paths 0.43
 to 0.47 ns short and the top level's part to channel 2 took 3.551 ns.
+
+The same target checks the partition's shift views, which the partition hands
+off but the top level's sign-off does not read. A second session reads the
+top level with the shift constraints and each partition by its shift view,
+and writes the check at each partition reset pin
+(``resets_hier_shift_CORNER.txt``). The top level's own flops are left out,
+because both readings time them through the same cells. Every one of the
+eight partition pins must read within 20 ps of flat timing in shift. On run
+signoff-04's databases they agree within 14 ps at the slow corner, 7 ps at the
+typical corner and 2 ps at the fast corner.
+
+The shift comparison was seen to fail on the functional view, which gives a
+reset pin only its path to the synchronizers. You can repeat that at the slow
+corner, into a folder of its own:
+
+.. code-block:: sh
+
+   make build/sorgue_iqe/flat_demo/summary_slow.txt TOP_FLAT=build/sorgue_iqe/flat_demo \
+     TOP_PARTITION_SHIFT_SLOW=build/iqe_channel/views/iqe_channel_slow.lib
+
+Every partition pin then differs by more than the 20 ps, and the target
+fails with ``flat: misses in slow reset parts or agreement``:
+
+.. list-table:: Slack of the release in shift at the slow corner (ns), run signoff-04's databases
+   :header-rows: 1
+
+   * - check
+     - flat
+     - shift view
+     - functional view
+     - functional view's miss
+   * - ``core_rst_n`` to ``u_channel2/core_rst_n``
+     - 4.072
+     - 4.058
+     - 6.468
+     - -2.396
+   * - ``core_rst_n`` to ``u_channel0/core_rst_n``
+     - 4.247
+     - 4.234
+     - 6.643
+     - -2.396
+   * - ``sample_rst_n`` to ``u_channel3/sample_rst_n``
+     - 7.201
+     - 7.193
+     - 8.103
+     - -0.901
+
+The other five pins miss by the same amounts, because the four instances
+share one netlist and one extraction.
 
 TopMetal2 spacing
 -----------------

@@ -502,6 +502,15 @@ pin, is held in the flow by a bound on each pin of 3.0 ns plus the check that
 the pin has in the view at that stage, and judged on the final layout by flat
 timing.
 
+The partition also writes a view of each corner for scan shift, from its shift
+constraints and under a library name of its own (``iqe_channel_shift_slow``,
+for example), with the reset pins' checks made the same way. In shift the
+resets pass the synchronizers, so those checks hold the path to every flop.
+The top level does not read these views. In shift it times each partition by
+its functional view, which gives a reset pin only its path to the
+synchronizers, so flat timing judges the shift reset bound of 10.0 ns and
+also compares the shift views with its own reading.
+
 ``make flat-timing-top`` times the routed top level flat, one corner a
 session: both levels' routed netlists, the top level's extracted parasitics
 and the partition's for each of its four instances, and the top level's

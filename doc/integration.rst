@@ -277,6 +277,19 @@ path. A view written on the built tree would take the partition's clock latency
 (about 1.0 ns of ``core_clk`` and 0.45 ns of ``sample_clk``) off every such
 check, which reads the path that much short.
 
+In scan shift the resets pass the synchronizers and reach every flop. The
+partition's shift views check the release at its reset pins the same way, as
+recovery against both clocks on ideal clocks, and there each check holds the
+whole path from the pin to every flop of the partition with that flop's
+recovery time. At the slow corner of run signoff-04 that part, read flat, is at
+most 3.643 ns from ``core_rst_n`` and 1.996 ns from ``sample_rst_n``, against
+the partition's 7.0 ns.
+
+The block's own sign-off reads each partition by its functional view in both
+modes. In shift it therefore gives a partition's reset pin only the path to
+the synchronizers, and flat timing alone holds the block's 10.0 ns shift bound
+at the top level. The shift views are for your own timing of scan shift.
+
 Test mode and scan
 ------------------
 
@@ -340,7 +353,11 @@ top level's netlist holds ``iqe_channel`` as a cell.
      - the abstract, with the outline and the pins, the top level's with the
        supply taps as pins
    * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - the timing view of each corner
+     - the timing view of each corner, functional mode
+   * - ``iqe_channel_shift_slow.lib``, ``_shift_typ.lib``, ``_shift_fast.lib``
+     - the partition's timing view of each corner in scan shift, with the
+       library names ``iqe_channel_shift_slow``, ``_shift_typ`` and
+       ``_shift_fast``. The top level has none.
    * - ``<level>.v``
      - the netlist
    * - ``<level>_slow.spef``, ``_fast.spef``

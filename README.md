@@ -95,8 +95,8 @@ streams and views, runs each level's sign-off and records its figures in
 sequential equivalence, the activity probe of the peak window and the clock
 spread report, printing one line a step (about 35 minutes on 12 threads; set
 `THREADS` and `SIGNOFF_JOBS`). `make handoff` collects each level's GDS, abstract LEF,
-Liberty at three corners, netlist, SPEF at two corners and SDC of both modes
-under `build/handoff/`. `make help` lists the flow's stages.
+Liberty at three corners (the partition's for scan shift as well), netlist, SPEF
+at two corners and SDC of both modes under `build/handoff/`. `make help` lists the flow's stages.
 
 The project needs the installed sign-off command `signoff`, whose verdict
 SIGNOFF PASS alone signs a level off; the IHP SG13G2 kit in `$PDK_ROOT`;
