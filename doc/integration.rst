@@ -325,6 +325,67 @@ A chain load takes 358 shift cycles, 14.3 us at 25 MHz, for 10,019 scan flops.
 The checks of the chains and of a shift through both levels are described in
 the Sorgue-IQE own checks, section Scan shift.
 
+Scan input timing
+~~~~~~~~~~~~~~~~~
+
+In shift each ``scan_in`` bit feeds the first flop of its chain on
+``core_clk``. Its budget (section Port budgets) lets it change from 0.0 ns to
+10.0 ns after the rising edge of ``core_clk``, counted from the block's
+latency (section Clocks), and hold at the fast corner binds. Your tester path must
+keep each bit stable until the rising edge has reached the block's port
+registers, 0.912 ns after the edge at the ``core_clk`` pin at the fast corner
+(0.866 ns with the early derate at
+``u_link0.u_reply_pipe.g_stage[1].data_q[56]``, the register that the budget
+counts from). Launch the bits on a rising edge of ``core_clk`` with your tree
+at that latency, and make sure no faster path changes a bit earlier.
+
+The tightest bit is ``scan_in[69]``, the top level's chain 5. It passes the
+input buffer that the top level's ECO put at the port and a hold delay cell
+into the scan input of ``u_solver.u_cmac.target_2[1]``. At the fast corner it
+must hold for 0.80 ns after the rising edge at the ``core_clk`` pin, so a bit
+that changes at the block's latency leaves 0.068 ns. The functional mode times
+the same path with the same figures.
+
+Flat timing of both levels (``make flat-timing-top``) reads this path at
+-0.087 ns, because it counts the same 0.0 ns from another register. The
+constraints take the register whose clock arrival lies nearest the mean of
+``core_clk``. The sign-off times each partition by its timing view, so its
+mean is that of the top level's own registers. Flat timing links the
+partitions as netlists, and its mean takes in all 9,495 registers of both
+levels, so it counts from ``u_channel0/u_stat_port.stat_count[7]`` inside
+channel 0, whose clock arrives 0.128 ns before that of the sign-off's register
+in the same session. Counted from the sign-off's register, flat timing keeps
+0.040 ns. The other 0.028 ns comes from the two readings' own extractions and
+libraries, which put the capturing flop's clock 0.042 ns later in flat timing.
+
+.. list-table:: Hold of ``scan_in[69]`` in shift at the fast corner (run signoff-04)
+   :header-rows: 1
+
+   * - reading
+     - input delay counted from
+     - early clock arrival there (ns)
+     - hold needed after the edge at the ``core_clk`` pin (ns)
+     - slack (ns)
+   * - sign-off, the budget
+     - ``u_link0.u_reply_pipe.g_stage[1].data_q[56]``
+     - 0.866
+     - 0.798
+     - +0.068
+   * - flat timing
+     - ``u_channel0/u_stat_port.stat_count[7]``
+     - 0.748
+     - 0.835
+     - -0.087
+   * - flat timing, from the sign-off's register
+     - ``u_link0.u_reply_pipe.g_stage[1].data_q[56]``
+     - 0.876
+     - 0.835
+     - +0.040
+
+A scan input that changes no earlier than 0.84 ns after the rising edge at the
+``core_clk`` pin at the fast corner meets both readings. If you time the block
+flat, count the scan inputs from the top level's registers, as the budget does.
+
 Tap link and register port
 --------------------------
 
@@ -390,6 +451,7 @@ them:
   a6b46281134ccbc56d15d04a1c6b7926). That deck is not part of the block's
   sign-off or of the repository, so run it again on your merged layout.
 * LVS of the chip with the block's stream and netlists.
-* scan shift through your tester paths. Hold in shift across both levels,
-  timed flat between registers, meets by 0.092 ns at the fast corner, and
-  so does the functional mode (run signoff-04).
+* scan shift through your tester paths, with the scan inputs held as section
+  Scan input timing gives. Hold in shift across both levels, timed flat
+  between registers, meets by 0.092 ns at the fast corner, and so does the
+  functional mode (run signoff-04).
