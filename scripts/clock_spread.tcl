@@ -69,6 +69,7 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
 set table [open $out/arrival_$corner.tsv w]
 puts $table "clock\tregister\tunit\tport_register\tarrival_ns"
 set summary [open $out/spread_$corner.txt w]
+set spreads [dict create]
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set all {}
@@ -100,6 +101,7 @@ foreach clock [all_clocks] {
   lassign [stats $all] count least mean most
   puts $summary [format "%s %s: %d registers, arrival %.3f to %.3f ns, mean %.3f, spread %.3f ns" \
     $corner $clock_name $count $least $most $mean [expr {$most - $least}]]
+  dict set spreads $clock_name [expr {$most - $least}]
   lassign [stats $ports] count least mean most
   puts $summary [format "%s %s port registers: %d, arrival %.3f to %.3f ns, mean %.3f, spread %.3f ns" \
     $corner $clock_name $count $least $most $mean [expr {$most - $least}]]
@@ -129,6 +131,40 @@ if {[llength $gate_slacks]} {
 } else {
   puts $summary "$corner gate enables: none"
 }
+# Skew of the two clocks at each partition's pins: the core clock's late arrival less the sample clock's early one
+# The channel's shift constraints cover 0.45 ns of it with their hold uncertainty from sample_clk to core_clk.
+set pin_skews {}
+foreach cell [get_cells -quiet -filter "ref_name == iqe_channel" *] {
+  set name [get_full_name $cell]
+  set core [get_property [get_pins $name/core_clk] arrival_max_rise]
+  set sample [get_property [get_pins $name/sample_clk] arrival_min_rise]
+  if {$core eq "" || $sample eq ""} {
+    error "clock spread: no clock arrival at the pins of $name"
+  }
+  set skew [expr {$core - $sample}]
+  lappend pin_skews $skew
+  puts $summary [format "%s %s pins: core_clk %.3f ns late, sample_clk %.3f ns early, skew %.3f ns" \
+    $corner $name $core $sample $skew]
+}
+
+# Hold the spread to its aim at the slow corner, and the pins' skew to what the partition covers
+set misses 0
+if {[info exists ::env(SPREAD_AIM)] && $corner eq "slow"} {
+  set spread [dict get $spreads core_clk]
+  if {$spread > $::env(SPREAD_AIM)} {
+    puts $summary [format "%s core_clk spread %.3f ns over the aim of %.2f ns" $corner $spread $::env(SPREAD_AIM)]
+    incr misses
+  }
+  foreach skew $pin_skews {
+    if {$skew > 0.45} {
+      puts $summary [format "%s partition pin skew %.3f ns over 0.45 ns" $corner $skew]
+      incr misses
+    }
+  }
+}
 close $table
 close $summary
 puts [exec cat $out/spread_$corner.txt]
+if {$misses} {
+  error "clock spread: $misses misses at the slow corner"
+}

@@ -156,9 +156,10 @@ foreach net $enable_nets {
 }
 puts "cts: scan enable tree of [expr {[llength $enable_nets] - 1}] buffers and inverters, fanout at most $widest"
 
-# Report the tree and each scene
+# Report the tree, its register spread and each scene
 report_clock_skew -digits 3 > $reports/skew.txt
 report_clock_latency -digits 3 > $reports/latency.txt
+report_register_spread $reports/spread.txt
 report_scenes $reports
 report_design_area
 report_cell_usage > $reports/cells.txt

@@ -39,6 +39,7 @@ check_antennas -report_file $reports/antennas_global.txt
 # Repair hold and setup on the global routes
 estimate_wires global_routing
 report_scenes $reports/global
+report_register_spread $reports/spread_global.txt
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

@@ -345,6 +345,35 @@ proc report_scenes {folder} {
   close $summary
 }
 
+# Write each clock's register spread at the slow corner: latest less earliest clock arrival at the level's own
+# registers, memories and partitions left out
+proc report_register_spread {file} {
+  set output [open $file w]
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property [get_lib_cells -of_objects $cell] is_macro]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+        lappend arrivals $arrival
+      }
+    }
+    if {![llength $arrivals]} continue
+    set sorted [lsort -real $arrivals]
+    set sum 0.0
+    foreach arrival $arrivals {
+      set sum [expr {$sum + $arrival}]
+    }
+    set line [format "%s: %d registers, arrival %.3f to %.3f ns, mean %.3f, spread %.3f ns" [get_name $clock] \
+      [llength $arrivals] [lindex $sorted 0] [lindex $sorted end] [expr {$sum / [llength $arrivals]}] \
+      [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+    puts $output $line
+    puts "spread: $line"
+  }
+  close $output
+}
+
 # Save a stage as database and DEF
 proc save_stage {name} {
   set folder $::build/$name

@@ -122,9 +122,6 @@ set root_net [trunk_cell clock_root $trunk_buffer $root_point $core_net]
 set centre_net [trunk_cell clock_repeater $trunk_buffer $repeater_point $root_net]
 
 # Put the branch heads in the centre's rows, one row each
-# Each group has a tap for its clock gates and one for its free registers, so that the gates can be fed earlier by
-# their subtrees' delay at the head of their branch and the tree builder need not delay the free registers in the
-# crowded rows around them.
 set head_cell [dict create]
 set head_net [dict create]
 proc add_head {branch point input_net} {
@@ -132,32 +129,33 @@ proc add_head {branch point input_net} {
   dict set ::head_cell $branch [lindex $::trunk_cells end]
 }
 set row 0
-foreach branch {region_gates region_registers feed01 feed3 feed2 bottom band} {
+foreach branch {region feed01 feed3 feed2 bottom port2} {
   add_head $branch [list $centre_x [expr {$centre_y + $row * $row_height}]] $centre_net
   incr row
 }
 
-# Put the bottom band's heads at the foot of the drop, and channel 2's port's at the east end of the band
-lassign $bottom_point x y
-add_head bottom_gates [list [expr {$x - 10.0}] $y] [dict get $head_net bottom]
-add_head bottom_registers [list [expr {$x + 10.0}] $y] [dict get $head_net bottom]
-lassign $band_point x y
-add_head port2_gates [list $x [expr {$y - $row_height}]] [dict get $head_net band]
-add_head port2_registers [list $x [expr {$y + $row_height}]] [dict get $head_net band]
+# Drive the bottom band's tap from the foot of the drop, and channel 2's port's from the east end of the band
+set bottom_tap [trunk_cell clock_bottom_driver $trunk_buffer $bottom_point [dict get $head_net bottom]]
+set port2_tap [trunk_cell clock_port2_driver $trunk_buffer $band_point [dict get $head_net port2]]
+set taps [dict create region [dict get $head_net region] bottom $bottom_tap port2 $port2_tap]
 
 # Move the sinks onto their taps and the partition pins onto their feeds
 dict for {group pins} $group_pins {
   foreach pin $pins {
-    set kind [expr {[[[$pin getInst] getMaster] getName] eq $gate_cell ? "gates" : "registers"}]
     $pin disconnect
-    $pin connect [dict get $head_net ${group}_$kind]
+    $pin connect [dict get $taps $group]
   }
 }
+# Channel 2's feed takes a repeater at the east end of the band, halfway along its 1,580 um
+set feed_nets [dict create feed01 [dict get $head_net feed01] feed3 [dict get $head_net feed3] \
+  feed2 [trunk_cell clock_feed2_repeater $trunk_buffer $band_point [dict get $head_net feed2]]]
+set feed_pins [dict create]
 foreach pin $partition_pins {
   set name [[$pin getInst] getName]
   set feed [dict get {u_channel0 feed01 u_channel1 feed01 u_channel2 feed2 u_channel3 feed3} $name]
   $pin disconnect
-  $pin connect [dict get $head_net $feed]
+  $pin connect [dict get $feed_nets $feed]
+  dict lappend feed_pins $feed "$name/core_clk"
 }
 detailed_placement
 global_connect
@@ -166,16 +164,81 @@ foreach inst $trunk_cells {
 }
 keep_nets_on_layers [lmap net [trunk_nets] {$net getName}] [join $trunk_layers -]
 
-# Build the leaf trees below the taps, and the sample clock's tree
-# The gates join their tap as sinks whose insertion delay is their own and their subtree's.
-set tap_branches {region_gates region_registers bottom_gates bottom_registers port2_gates port2_registers}
-set tap_nets [lmap branch $tap_branches {[dict get $head_net $branch] getName}]
-clock_tree_synthesis -clk_nets $tap_nets -buf_list $tree_buffers -root_buf $root_buffer -no_inverters \
-  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-  -max_slew $clock_slew -max_skew $clock_skew
-clock_tree_synthesis -clk_nets [[[$block_db findBTerm sample_clk] getNet] getName] -buf_list $tree_buffers -root_buf $root_buffer -no_inverters \
-  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-  -max_slew $clock_slew -max_skew $clock_skew
+# Build the leaf trees below the taps, then the sample clock's tree
+# A gate is a sink of its tap whose insertion delay is its own and its subtree's, so the tree builder feeds it that
+# much earlier than the free registers beside it, on the same tree. The sample clock's tree is built in a call of
+# its own: built together, the tree builder made room for its cells around channel 2's port by moving reset
+# buffers 900 um away.
+set tap_branches {region bottom port2}
+clock_tree_synthesis -clk_nets [lmap net [dict values $taps] {$net getName}] -buf_list $tree_buffers \
+  -root_buf $root_buffer -no_inverters -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter -max_slew $clock_slew -max_skew $clock_skew
+
+# Give the sample clock a tap for each partition's sample registers
+# Left to itself, the tree builder clustered channel 0's registers in the bottom band with channel 3's above
+# channel 0, and the 900 um wire between them put a leaf 0.4 ns late. Each group's driver stands at its registers'
+# centre and its own feed from the pin runs there; channel 3's climbs over channel 0 on TopMetal1. Each partition's
+# sample pin hangs on its group's tap, as a sink with the view's insertion delay.
+set sample_net [[$block_db findBTerm sample_clk] getNet]
+set sample_pin_box [[lindex [[$block_db findBTerm sample_clk] getBPins] 0] getBBox]
+set sample_pin_point [list [microns [expr {([$sample_pin_box xMin] + [$sample_pin_box xMax]) / 2}]] \
+  [expr {[microns [$sample_pin_box yMax]] + 2.0}]]
+set sample_pins [dict create]
+foreach pin [$sample_net getITerms] {
+  if {![$pin isInputSignal]} continue
+  set inst [$pin getInst]
+  if {[[$inst getMaster] getName] eq "iqe_channel"} {
+    regexp {([0-9]+)$} [$inst getName] -> index
+    dict lappend sample_pins sample$index $pin
+    continue
+  }
+  lassign [$pin getAvgXY] found x y
+  set x [microns $x]
+  set y [microns $y]
+  set best ""
+  set best_distance 1e30
+  foreach index {0 1 2 3} {
+    lassign $partition($index) left bottom right top
+    set distance [expr {abs($x - ($left + $right) / 2) + abs($y - $bottom)}]
+    if {$distance < $best_distance} {
+      set best sample$index
+      set best_distance $distance
+    }
+  }
+  dict lappend sample_pins $best $pin
+}
+set row 0
+foreach group {sample0 sample1 sample2 sample3} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach pin [dict get $sample_pins $group] {
+    if {[[[$pin getInst] getMaster] getName] eq "iqe_channel"} continue
+    lassign [$pin getAvgXY] found x y
+    set sum_x [expr {$sum_x + [microns $x]}]
+    set sum_y [expr {$sum_y + [microns $y]}]
+    incr count
+  }
+  lassign $sample_pin_point x y
+  add_head $group [list $x [expr {$y + $row * $row_height}]] $sample_net
+  incr row
+  set tap [trunk_cell clock_${group}_driver $trunk_buffer [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+    [dict get $head_net $group]]
+  dict set taps $group $tap
+  foreach pin [dict get $sample_pins $group] {
+    $pin disconnect
+    $pin connect $tap
+  }
+}
+detailed_placement
+global_connect
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+keep_nets_on_layers [lmap net [trunk_nets] {$net getName}] [join $trunk_layers -]
+clock_tree_synthesis -clk_nets [lmap group {sample0 sample1 sample2 sample3} {[dict get $taps $group] getName}] \
+  -buf_list $tree_buffers -root_buf $root_buffer -no_inverters -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter -max_slew $clock_slew -max_skew $clock_skew
 
 # Registers of a group, through the tree and its gates
 proc group_registers {net} {
@@ -220,76 +283,132 @@ proc view_insertion {edge} {
 }
 
 # Read each branch's arrival: a group's mean at its registers, a partition pin's plus its view's insertion delay
-proc branch_arrivals {} {
+proc branch_arrivals {branches} {
   set arrivals [dict create]
-  foreach group $::tap_branches {
-    set sum 0.0
-    set registers [group_registers [dict get $::head_net $group]]
-    foreach name $registers {
-      set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+  foreach branch $branches {
+    if {[dict exists $::taps $branch]} {
+      set sum 0.0
+      set registers [group_registers [dict get $::taps $branch]]
+      foreach name $registers {
+        set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+      }
+      dict set arrivals $branch [expr {$sum / [llength $registers]}]
+      continue
     }
-    dict set arrivals $group [expr {$sum / [llength $registers]}]
-  }
-  foreach feed {feed01 feed3 feed2} {
     set latest 0.0
-    foreach pin [[dict get $::head_net $feed] getITerms] {
-      if {![$pin isInputSignal]} continue
-      set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    foreach name [dict get $::feed_pins $branch] {
       set edge [get_property [get_pins $name] slew_max]
       set arrival [expr {[get_property [get_pins $name] arrival_max_rise] + [view_insertion $edge]}]
       set latest [expr {max($latest, $arrival)}]
-      puts [format "clock trunk: %s at %.3f ns, edge %.3f ns, insertion %.3f ns" $name \
-        [get_property [get_pins $name] arrival_max_rise] $edge [view_insertion $edge]]
     }
-    dict set arrivals $feed $latest
+    dict set arrivals $branch $latest
   }
   return $arrivals
 }
 
-# Pad each branch at its head to the latest branch
-# Each round puts in front of a head as many buffers as its shortfall takes at the delay that a pad had last round.
-# The partitions' pins are padded to the common arrival less their view's insertion delay.
-set ::clock_tree_built 1
-read_modes
-set pad_delay [dict create]
-set last_pads [dict create]
-set pads [dict create]
-foreach branch [concat $tap_branches {feed01 feed3 feed2}] {
-  dict set pad_delay $branch $pad_estimate
-  dict set pads $branch 0
-}
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_wires placement
-  set arrivals [branch_arrivals]
-  if {$round == 1} {
-    set common [tcl::mathfunc::max {*}[dict values $arrivals]]
+# Pads of a branch, in the order they were put in
+proc branch_pads {branch} {
+  set found {}
+  foreach inst [$::block_db getInsts] {
+    if {[regexp "^clock_pad_${branch}(\[0-9\]+)\$" [$inst getName] -> number]} {
+      lappend found [list $number $inst]
+    }
   }
-  set added 0
-  dict for {branch arrival} $arrivals {
-    puts [format "clock trunk: round %d, %s at %.3f ns, %.3f short of %.3f, %d pads" $round $branch $arrival \
-      [expr {$common - $arrival}] $common [dict get $pads $branch]]
-    if {$round > 1 && [dict get $last_pads $branch] != [dict get $pads $branch]} {
-      set step [expr {($arrival - [dict get $last_arrivals $branch]) / ([dict get $pads $branch] - [dict get $last_pads $branch])}]
-      if {$step > 0.02} {
-        dict set pad_delay $branch $step
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+# Pad each branch at its head to the latest branch
+# Each round puts in front of a head as many buffers as its shortfall takes at the delay that a pad had last round,
+# rounding down. Then up to three rounds trim what is left over 15 ps by giving one more pad a weaker or a stronger
+# buffer, kept only where it brings the branch nearer. The partitions' pins are padded to the common arrival less
+# their view's insertion delay.
+proc pad_branches {name branches} {
+  set pad_delay [dict create]
+  set pads [dict create]
+  foreach branch $branches {
+    dict set pad_delay $branch $::pad_estimate
+    dict set pads $branch 0
+  }
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_wires placement
+    set arrivals [branch_arrivals $branches]
+    if {$round == 1} {
+      set common [tcl::mathfunc::max {*}[dict values $arrivals]]
+    }
+    set added 0
+    dict for {branch arrival} $arrivals {
+      puts [format "clock trunk: %s round %d, %s at %.3f ns, %.3f short of %.3f, %d pads" $name $round $branch \
+        $arrival [expr {$common - $arrival}] $common [dict get $pads $branch]]
+      if {$round > 1 && [dict get $last_pads $branch] != [dict get $pads $branch]} {
+        set step [expr {($arrival - [dict get $last_arrivals $branch]) / \
+          ([dict get $pads $branch] - [dict get $last_pads $branch])}]
+        if {$step > 0.02} {
+          dict set pad_delay $branch $step
+        }
+      }
+      set count [expr {int(floor(($common - $arrival) / [dict get $pad_delay $branch] + 0.3))}]
+      set head [dict get $::head_cell $branch]
+      for {set pad 0} {$pad < $count} {incr pad} {
+        lassign [$head getLocation] x y
+        insert_buffer -load_pins [list "[$head getName]/A"] -buffer_cell $::pad_cell \
+          -location [list [microns $x] [microns $y]] -buffer_name clock_pad_$branch -net_name clock_pad_${branch}_net
+        dict incr pads $branch
+        incr added
       }
     }
-    set count [expr {int(floor(($common - $arrival) / [dict get $pad_delay $branch] + 0.4))}]
-    set head [dict get $head_cell $branch]
-    for {set pad 0} {$pad < $count} {incr pad} {
-      lassign [$head getLocation] x y
-      insert_buffer -load_pins [list "[$head getName]/A"] -buffer_cell $pad_cell \
-        -location [list [microns $x] [microns $y]] -buffer_name clock_pad_$branch -net_name clock_pad_${branch}_net
-      dict incr pads $branch
-      incr added
+    set last_arrivals $arrivals
+    set last_pads $pads
+    if {$added == 0} break
+    detailed_placement
+    global_connect
+  }
+
+  # Trim the rest by the pads' strength
+  set tried [dict create]
+  for {set round 1} {$round <= 3} {incr round} {
+    set swaps [dict create]
+    dict for {branch arrival} $arrivals {
+      set left [expr {$common - $arrival}]
+      if {abs($left) <= 0.015} continue
+      set cell [expr {$left > 0 ? $::pad_slower : $::pad_faster}]
+      foreach pad [branch_pads $branch] {
+        if {[[$pad getMaster] getName] ne $::pad_cell || [dict exists $tried [$pad getName]]} continue
+        dict set tried [$pad getName] 1
+        dict set swaps $branch [list $pad [[$pad getMaster] getName] $left]
+        replace_cell [$pad getName] $cell
+        break
+      }
+
+      # Weaken the head of a branch that is early with no pad left to trim
+      set head [dict get $::head_cell $branch]
+      if {![dict exists $swaps $branch] && $left > 0 && ![dict exists $tried [$head getName]]} {
+        dict set tried [$head getName] 1
+        dict set swaps $branch [list $head [[$head getMaster] getName] $left]
+        replace_cell [$head getName] $::head_slower
+      }
+    }
+    if {![dict size $swaps]} break
+    estimate_wires placement
+    set arrivals [branch_arrivals $branches]
+    dict for {branch swap} $swaps {
+      lassign $swap pad master left
+      set now [expr {$common - [dict get $arrivals $branch]}]
+      if {abs($now) >= abs($left)} {
+        replace_cell [$pad getName] $master
+        dict set arrivals $branch [expr {$common - $left}]
+        set now $left
+      }
+      puts [format "clock trunk: %s trim %d, %s %.3f short of %.3f" $name $round $branch $now $common]
     }
   }
-  set last_arrivals $arrivals
-  set last_pads $pads
-  if {$added == 0} break
-  detailed_placement
-  global_connect
+  return $common
 }
+
+set ::clock_tree_built 1
+read_modes
+set core_arrival [pad_branches core_clk [concat $tap_branches {feed01 feed3 feed2}]]
+set sample_arrival [pad_branches sample_clk {sample0 sample1 sample2 sample3}]
+puts [format "clock trunk: core_clk at %.3f ns, sample_clk at %.3f ns" $core_arrival $sample_arrival]
 
 # Hold the trunk and its pads as built
 # The later repairs may neither move, size nor buffer them.

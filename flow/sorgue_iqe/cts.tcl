@@ -22,10 +22,14 @@ set clock_skew 0.20
 
 # Trunk and padding
 # The trunk's cells are the strongest buffer. A pad is a buffer of drive 4, about 0.12 ns at the slow corner before
-# the first round measures it. Rows stop 5 um short of every block.
+# the first round measures it. The trim swaps single pads for drive 1 (slower) or 8 (faster), or weakens the head of a
+# branch that has no pad to drive 8. Rows stop 5 um short of every block.
 set trunk_buffer sg13g2_buf_16
 set pad_cell sg13g2_buf_4
 set pad_estimate 0.12
+set pad_slower sg13g2_buf_1
+set head_slower sg13g2_buf_8
+set pad_faster sg13g2_buf_8
 set halo 5.0
 
 # Memory clock pins, joined to the register tree after it is built

@@ -300,14 +300,15 @@ for {set row 0} {$row < 10} {incr row} {
   lappend region_rows [expr {ceil($half_height / $row_height) * $row_height + $row * $row_height}]
 }
 set channel2_left [expr {$left + $column + $channel_width + $halo}]
-place_port_registers u_channel2 -increasing 0 $above_rows $channel2_left [expr {$channel2_left + 250.0}] \
+# The port registers spread over 350 um of the band. Over 250 um their rows were 86 % full at placement and 97 % once
+# the clock tree stood, and legalization threw the scan enable's and the resets' buffers of the port 470 to 930 um
+# away, whose wires then ran back along the band beside the statistics bus.
+set channel2_span 350.0
+place_port_registers u_channel2 -increasing 0 $above_rows $channel2_left [expr {$channel2_left + $channel2_span}] \
   $region_rows [expr {$half_width - $halo - 250.0}] [expr {$half_width - $halo}]
 
 # Keep other cells out of the band right of the region, where channel 2's statistics wires run to the inner corner
-# The rows right of the port registers stay open for 100 um. The registers fill their own rows to 86 %, and the
-# clock tree's leaves and the repairs of the port need about 500 um2 more, which the tree builder would otherwise
-# find by pushing reset buffers down to the bottom band.
-set channel2_end [expr {$channel2_left + 250.0 + 100.0 + $halo}]
+set channel2_end [expr {$channel2_left + $channel2_span + $halo}]
 create_blockage -region [list $half_width [expr {$bottom + $channel_height}] $channel2_left $half_height]
 create_blockage -region [list $channel2_end [expr {$bottom + $channel_height}] \
   [expr {$left + 2 * $column + $channel_width}] $half_height]

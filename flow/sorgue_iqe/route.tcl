@@ -127,6 +127,7 @@ check_antennas -report_file $reports/antennas_global.txt
 # Hold repair may pad the nets held against setup repair, since its delay cells stand at the far end of a wire.
 estimate_wires global_routing
 report_scenes $reports/global
+report_register_spread $reports/spread_global.txt
 repair_timing -setup -setup_margin $setup_margin
 set held_nets [lmap net [$block_db getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
 foreach net $held_nets {

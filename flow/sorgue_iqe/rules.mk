@@ -162,19 +162,20 @@ $(TOP_FLAT)/summary_%.txt: $(TOP_BUILD)/eco/eco.odb $(CHANNEL_BUILD)/eco/iqe_cha
 	@cat $@
 
 # Clock arrival at each level's registers on its final extraction, one corner a session: the register spread and the
-# latency of the port registers, which the integration guide hands on
+# latency of the port registers, which the integration guide hands on, and the two clocks' skew at the partition
+# pins. The slow corner fails above the specification's spread aim or past 0.45 ns of skew at a partition pin.
 CLOCK_SPREAD := build/clock_spread
 CLOCK_SPREAD_CORNERS := slow typ fast
 
 $(CLOCK_SPREAD)/sorgue_iqe/spread_%.txt: $(TOP_BUILD)/eco/eco.odb scripts/clock_spread.tcl $(sorgue_iqe_SDC)
 	$(call run_pnr,scripts/clock_spread.tcl,$(CLOCK_SPREAD)/sorgue_iqe/spread_$*.log,SPREAD_ODB=$< \
 	  SPREAD_SPEF=$(TOP_BUILD)/eco/sorgue_iqe_$*.spef SPREAD_LIBS="$(sorgue_iqe_LIBS_$(shell echo $* | tr a-z A-Z))" \
-	  SPREAD_SDC=$(sorgue_iqe_SDC_FUNC) SPREAD_CORNER=$* SPREAD_OUT=$(CLOCK_SPREAD)/sorgue_iqe)
+	  SPREAD_SDC=$(sorgue_iqe_SDC_FUNC) SPREAD_CORNER=$* SPREAD_OUT=$(CLOCK_SPREAD)/sorgue_iqe SPREAD_AIM=0.20)
 
 $(CLOCK_SPREAD)/iqe_channel/spread_%.txt: $(CHANNEL_BUILD)/eco/eco.odb scripts/clock_spread.tcl $(iqe_channel_SDC)
 	$(call run_pnr,scripts/clock_spread.tcl,$(CLOCK_SPREAD)/iqe_channel/spread_$*.log,SPREAD_ODB=$< \
 	  SPREAD_SPEF=$(CHANNEL_BUILD)/eco/iqe_channel_$*.spef SPREAD_LIBS="$(iqe_channel_LIBS_$(shell echo $* | tr a-z A-Z))" \
-	  SPREAD_SDC=$(iqe_channel_SDC_FUNC) SPREAD_CORNER=$* SPREAD_OUT=$(CLOCK_SPREAD)/iqe_channel)
+	  SPREAD_SDC=$(iqe_channel_SDC_FUNC) SPREAD_CORNER=$* SPREAD_OUT=$(CLOCK_SPREAD)/iqe_channel SPREAD_AIM=0.15)
 
 .PHONY: clock-spread
 clock-spread: $(foreach level,iqe_channel sorgue_iqe,$(foreach corner,$(CLOCK_SPREAD_CORNERS),$(CLOCK_SPREAD)/$(level)/spread_$(corner).txt))

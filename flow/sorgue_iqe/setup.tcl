@@ -19,7 +19,7 @@ set clock_ports {core_clk sample_clk}
 set clock_tree_masters {^sg13g2_(buf_[0-9]+|slgcp_1)$}
 
 # Long nets of the core clock's trunk, and their layers across and along the die
-set trunk_net_pattern {^clock_(root|repeater|feed[0-9]+|bottom|band|bottom_gates|bottom_registers|port2_gates|port2_registers)_net$}
+set trunk_net_pattern {^clock_(root|repeater|feed[0-9]+|feed2_repeater|bottom|port2|port2_driver|sample[0-9])_net$}
 set trunk_layers {Metal5 TopMetal1}
 
 # Cells
