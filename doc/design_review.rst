@@ -406,3 +406,160 @@ plan's other findings.
        with the test enable low.
      - ``test=gates_open``; make equiv-seq
      - passed in run signoff-04: the run passes in RTL and on both netlists, and make equiv-seq proves 21 of 21
+
+Clock distribution of release 1.3
+---------------------------------
+
+The clock distribution of release 1.3 was read twice before it was built. A
+first reading of its aim, with the requirements, the plan, the locked limits
+and the released repository, gave rows C1 to C5. The written plan (the
+specification's section Clock trees and the floorplan's section Clock
+distribution) was then read by a reader who had no part in it, with the
+requirements, the measured data of run signoff-04 and the kit, and who built
+each case with the timer on that run's databases (rows C6 to C12). Checked
+without a fault in that reading: the latency table's arithmetic, the wire
+values of Metal5 and TopMetal1, the view's 1.32 ns at a 0.1 ns edge, the layer
+directions and the free TopMetal1 in the channel between channels 0 and 1, rows
+for the root, the repeater, the centre and the bottom driver, the fanout of the
+trunk's nets, hold from the partitions into the link registers and back, the
+5 % derate on the padding (about 0.03 ns), the padding's power (about 0.2 mW)
+and the group counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - C1
+     - high
+     - The late registers of release 1.2 hang on gated leaves with about
+       0.9 ns of subtree behind each gate. Balancing only the trunk leaves
+       them late, and the 0.20 ns aim missed.
+     - Each gate stands at the centre of its registers and its subtree is
+       built first. The gate is then a sink of its group's tap whose
+       insertion delay is its own and its subtree's, and the tree builder
+       feeds it that much earlier on the same tree as the free registers
+       beside it. Every gated net is named to the tree builder.
+     - clock spread report at the tree stage and on the final extraction,
+       per unit
+     - STATUS_C1
+   * - C2
+     - medium
+     - A register port group at the left edge, 2,100 um from the centre by
+       wire, would set every branch's delay, and ``core_clk`` would reach
+       the partitions about 0.62 ns after ``sample_clk``, past the 0.45 ns
+       that the channel's shift constraints cover.
+     - The register port's registers stand at the region's left edge beside
+       the centre, so they take the region's tap with no feed of their own.
+       The clock spread report gives the two clocks' skew at each partition
+       pin and fails past 0.45 ns.
+     - clock spread report, slow corner; flat timing in shift
+     - STATUS_C2
+   * - C3
+     - medium
+     - Branches down the channel between channels 0 and 1 and along the band
+       right of the region, and centre buffers in the mouth of that channel,
+       undo the floorplan's congestion fixes.
+     - The centre stands four rows up the channel beside the region. The
+       bottom drop and channel 2's feed are single nets on Metal5 and
+       TopMetal1, driven from rows beside them, and the band keeps its
+       blockages.
+     - global routing overflow at the route stage
+     - STATUS_C3
+   * - C4
+     - medium
+     - The stages before routing estimate every net with the platform's cut
+       resistance, so the tree reads out of balance later and hold repair
+       pads to the wrong reading.
+     - From the tree stage on, clock nets are estimated with the kit's cut
+       resistance and signal nets with the platform's.
+     - hold cells by stage; spread at the tree stage against the final one
+     - STATUS_C4
+   * - C5
+     - low
+     - A shift comparison on the sign-off's functional view fails by far,
+       and one on new shift views checks files that no sign-off loads.
+     - The partition hands off shift views at three corners under library
+       names of their own, the reset comparison runs in shift on them, and
+       the integration guide states that flat timing alone holds the 10.0 ns
+       shift bound at the top level.
+     - flat timing's reset comparison in make signoff; the integration
+       guide's view table
+     - STATUS_C5
+   * - C6
+     - high
+     - Placement estimates price every wire on the platform's mean layer. A
+       drive-16 feed of 1,580 um to channel 2's pin reads 0.6 ns of wire and
+       a 1.14 ns edge, against about 0.16 ns on its own layers, so padding
+       the other pins to it would put them 0.34 ns late once routed (0.64 ns
+       of ``core_clk`` after ``sample_clk`` at channel 1).
+     - The trunk's long nets are written as parasitics on their own layers
+       (Metal5 along x, TopMetal1 along y, with the kit's cuts) and read over
+       the estimates, and the router keeps them on those layers.
+     - partition pins' arrival and edge at the tree stage against the final
+       extraction
+     - STATUS_C6
+   * - C7
+     - high
+     - The kit's cut resistance alone does not bring the tree stage to the
+       extraction. In run signoff-04 the late registers came from clock nets
+       routed around channel 1 through the channel between channels 0 and 1
+       (0.77 ns for a stage estimated at 0.31 ns).
+     - Every group's tap lies on its own side of the partitions, so no tree
+       net crosses one. The spread is read at global routing before detailed
+       routing as well.
+     - spread at global routing and on the final extraction
+     - STATUS_C7
+   * - C8
+     - medium
+     - The plan blamed the gated groups. In run signoff-04, 115 of the 129
+       registers later than 2.5 ns were free, and the tree builder already
+       balanced gates by their insertion delay.
+     - The specification names the long clock wires across the partitions
+       as the cause, and the gates keep their place in the plan for the
+       groups' balance alone.
+     - the specification's section Clock trees
+     - STATUS_C8
+   * - C9
+     - medium
+     - Channel 2's 1,580 um feed has no repeater: its edge at the pin is
+       0.33 ns, where the view's insertion delay is 1.41 ns, not 1.32.
+     - A repeater at the east end of the band beneath the region halves the
+       feed, and the insertion delay is read from the view at the edge that
+       the pin has.
+     - partition pins' edges at the tree stage and on the final extraction
+     - STATUS_C9
+   * - C10
+     - low
+     - The plan's 0.81 ns for ``sample_clk`` at the partition pins is not
+       what run signoff-04 measured (0.53 to 0.69 ns early), so its margin to
+       0.45 ns was overstated.
+     - The skew is measured at each pin, late ``core_clk`` against early
+       ``sample_clk``, and the sample clock gets a planned tap for each
+       partition.
+     - clock spread report, slow corner
+     - STATUS_C10
+   * - C11
+     - low
+     - The plan's latencies mixed the spread report's late arrival, the
+       sign-off's mean and nominal figures.
+     - Latencies and the spread aim are given in the spread report's
+       measure, the late arrival at the slow corner, and the insertion delay
+       is read from the current view when the trunk is built.
+     - the floorplan's section Clock distribution
+     - STATUS_C11
+   * - C12
+     - low
+     - Facts of the written plan did not match the data: rows in the
+       channel between channels 0 and 1 under a blockage, the pin 1,878 um
+       from the inner corner, channels 0 and 1 sharing a feed, the port
+       segment's length and about 20 registers in no group.
+     - The floorplan's section Clock distribution is brought to the built
+       layout, and every sink falls in a group by place.
+     - the floorplan's section Clock distribution
+     - STATUS_C12
