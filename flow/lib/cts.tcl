@@ -54,9 +54,13 @@ proc buffer_gate_loads {} {
 }
 
 # Build the trees
-# A level with a planned distribution builds it in a script of its own.
+# A level with a planned distribution builds it in a script of its own, and a level may build its trees by a
+# procedure of its own.
 if {[file exists flow/$block/clock_trees.tcl]} {
   source flow/$block/clock_trees.tcl
+} elseif {[info procs build_clock_trees] ne ""} {
+  build_clock_trees
+  buffer_gate_loads
 } else {
   clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -no_inverters \
     -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
