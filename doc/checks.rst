@@ -714,15 +714,26 @@ corner's libraries and parasitics (slow, typical and fast in sessions of their
 own) and writes, for each clock, the late arrival at every register's clock
 pin, the register spread (latest less earliest), and the arrival of the port
 registers, those at the end of a path from an input port or the start of one to
-an output port. Memories and partitions are left out. It also gives the worst
-setup slack at the clock gates' enable pins, which the functional constraints
-time as the gate cell's setup check: a gate takes the clock ahead of its
-registers, so its enable has less of the period than their data. In run
-signoff-04 it gave +1.291 ns over the channel's 21 gates and +0.798 ns over the
-top level's 45 at the slow corner (at the register port's request gate, whose
-enable now also feeds the request registers' load condition). It is a measure,
-not a pass or fail: the specification's section Clock trees gives the aims,
-and the integration guide hands the port registers' latency on.
+an output port. Memories and partitions are left out. At the top level it also
+gives, for each partition, ``core_clk``'s late arrival at its pin, ``sample_clk``'s
+early arrival there and their difference, the skew that the channel's shift
+constraints cover up to 0.45 ns. It gives the worst setup slack at the clock
+gates' enable pins too, which the functional constraints time as the gate
+cell's setup check, since a gate takes the clock ahead of its registers.
+
+At the slow corner the report fails when ``core_clk``'s register spread is over
+the specification's aim (0.15 ns in a channel, 0.20 ns at the top level) or a
+partition pin's skew is over 0.45 ns. It was seen to fail on two bad inputs: on
+run signoff-04's top level, whose spread of 0.764 ns is over the aim ("slow
+core_clk spread 0.764 ns over the aim of 0.20 ns", exit 1), and on the same
+layout with a copy of the functional constraints that delays ``core_clk`` at its
+port by 0.35 ns and an aim of 0.80 ns, where all four pins failed on skew alone
+(0.472 to 0.690 ns over 0.45 ns).
+
+The clock tree stage writes the register spread on its own estimates to
+``cts/spread.txt``, and the route stage on the global routes to
+``route/spread_global.txt``, so that a tree can be judged before detailed
+routing.
 
 Final layout
 ------------

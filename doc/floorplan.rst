@@ -254,142 +254,102 @@ Clock distribution
 ------------------
 
 The core clock enters on the left edge in the channel between channels 0 and
-3, about 1,200 um from the inner corner, where the top level's registers,
-three of the four partition pins and the ends of the statistics pipelines lie.
-Its sinks are:
+3, 1,878 um from the inner corner, where the top level's registers, three of
+the four partition pins and the ends of the statistics pipelines lie. The
+script ``flow/sorgue_iqe/clock_trees.tcl`` builds the distribution in the clock
+tree stage. Every point that it uses comes from the partitions' outlines, the
+rows and the clock pins, never from typed coordinates.
 
-.. list-table:: Core clock sinks in run signoff-04
+.. list-table:: Core clock sinks
    :header-rows: 1
 
-   * - group
+   * - group and tap
      - place
-     - registers
+     - sinks
    * - region
-     - the region, with the register port's registers at its left edge and the
-       tap link at the notch edge, and the channel between channel 3 and the
-       region
-     - 2,069, of them 1,717 behind gates
-   * - band beneath the region
-     - channel 0's port registers and their pipelines, rows of the band above
-       channel 1 under the region
-     - 323, 265 behind gates
-   * - bottom band
-     - channel 1's port registers under the region
-     - 142, 83 behind gates
-   * - channel 2's port
-     - the band above the channel between channels 1 and 2
-     - 135, 83 behind gates
-   * - channel between channels 0 and 3
-     - channel 3's link registers next to the centre
-     - 59, 32 behind gates
+     - everything above the band above channel 1 and left of the notch,
+       with the band beneath the region, the channel between channel 3 and
+       the region, and channel 3's link registers in the channel between
+       channels 0 and 3. The register port's registers stand at the region's
+       left edge beside the centre, and take this tap.
+     - about 475 free registers and gates (2,470 registers)
+   * - bottom
+     - the bottom band below the partitions: channel 1's port registers and
+       the core reset synchronizer
+     - about 60 (140 registers)
+   * - port2
+     - the band right of the region: channel 2's port registers
+     - about 55 (135 registers)
    * - partition pins
      - right edge of channels 0 and 3 (x 1177), left edge of channels 1 and 2
        (x 1227 and 2435), at y 604 and 1527
      - 4
 
-The register port's registers stand at the region's left edge (x 1194 to
-1260, y 1100 to 1400), beside the centre, and its ``reg_*`` wires cross
-channel 3 from the pins on the left edge. Its group is therefore part of the
-region's branch and needs neither a feed of its own nor padding.
-
-The trunk is made of these cells and nets, each placed by a query on the
-floorplan's objects (the core_clk pin, the partition instances, the rows and
-the blockages) and never by typed coordinates:
-
-.. list-table::
+.. list-table:: Trunk cells, all of drive 16
    :header-rows: 1
 
-   * - cell or net
+   * - cell
      - place
-     - derivation
-   * - root buffer, drive 16
-     - first row of the channel between channels 0 and 3 at the core's left
+     - drives
+   * - ``clock_root``
+     - the first row at the core's left edge, in the middle of the channel
+       between channels 0 and 3, beside the pin
+     - the first half of the stretch on Metal5
+   * - ``clock_repeater``
+     - the middle of that channel, halfway to the centre
+     - the second half, 600 um, to the heads
+   * - heads ``clock_region``, ``_feed01``, ``_feed3``, ``_feed2``,
+       ``_bottom``, ``_port2``
+     - the centre: one row each from four rows up the channel between channel
+       3 and the region, at its middle. The meeting of the channel between
+       channels 0 and 3 with the channel between channels 0 and 1 is the top
+       level's worst congestion, so the centre stands above it.
+     - the region's tap; the two feeds down the channel between channels 0
+       and 1 to channels 0 and 1 (390 um) and up to channel 3 (530 um); the
+       feed along the band to channel 2; the bottom drop; the band to channel
+       2's port
+   * - ``clock_bottom_driver``
+     - the bottom band at the foot of the drop (x 1202)
+     - the bottom tap; the drop is 970 um of TopMetal1 in the channel between
+       channels 0 and 1, which holds no cell until the route stage
+   * - ``clock_port2_driver``, ``clock_feed2_repeater``
+     - the east end of the rows beneath the region, 20 um short of its right
        edge
-     - beside the pin, which has no port buffer
-   * - first stretch
-     - Metal5 along the middle of that channel, one repeater of drive 16 at
-       its middle
-     - 1,180 um; a Metal5 wire of that length has about 600 ohm, which one
-       repeater halves
-   * - centre buffers, drive 16
-     - four rows up the channel between channel 3 and the region, at its
-       middle
-     - the meeting of the channel between channels 0 and 3 with the channel
-       between channels 0 and 1 is the top level's worst congestion, so the
-       centre stands above it, not in it
-   * - feeds of channels 0 and 1
-     - one buffer at the centre, one TopMetal1 drop down the channel between
-       channels 0 and 1 to both pins (y 604)
-     - the channel has no rows and no strap; TopMetal1 at 1.64 um has 0.013
-       ohm/um, 5 ohm over the 390 um
-   * - feed of channel 3
-     - one buffer at the centre, up the channel between channel 3 and the
-       region to the pin (y 1527)
-     - 530 um
-   * - feed of channel 2
-     - one buffer at the centre, along the band above channel 1 and down the
-       channel between channels 1 and 2 to the pin (x 2435, y 604)
-     - 1,580 um, the longest feed, which sets the partitions' arrival
-   * - bottom drop
-     - one buffer at the centre, one TopMetal1 drop down the channel between
-       channels 0 and 1 to a driver in the bottom band at the channel's x
-     - 980 um; the bottom band's registers lie 25 to 680 um right of the drop
-   * - channel 2's port segment
-     - a driver in the free rows beneath the region at its east end, one
-       Metal5 segment along the band to the registers (x 2400 to 2640)
-     - the band right of the region stays blocked for cells, so the segment
-       has no repeater; about 560 um
-   * - region tap and band tap
-     - centre buffers, and a driver in the rows beneath the region
-     - the tree builder builds the leaf trees below these taps
+     - the port2 tap, one segment of about 560 to 800 um along the band that
+       stays blocked for cells, and the rest of channel 2's feed (550 um along
+       the band and 350 um down the channel between channels 1 and 2)
 
-Each clock gate is moved to the centre of the registers that it drives, and its
-subtree is built first, alone. The gate then joins its tap as a sink whose
-insertion delay is its own delay and its subtree's, and the tree builder is
-named every gated net. In release 1.2 the gated groups were the latest
-registers, since their branches reached them over long Metal2 to Metal5 wires
-from gates that stood up to 30 um from their registers' centre.
+The tree builder builds the leaf trees below the three taps, with each clock
+gate as a sink. Before that, each gate is moved to the centre of the registers
+that it drives and its subtree is built alone, so the tree builder sees the
+gate's insertion delay (its own delay and its subtree's) and taps it that much
+earlier than the free registers beside it.
 
-Padding is placed at the head of each branch, in the centre's rows or beside
-the branch's driver, as buffers of drive 4 in series, never on the far side of
-a segment.
+The sample clock enters at the bottom edge under channel 0 (x 1005). Its heads
+``clock_sample0`` to ``_sample3`` stand in the rows above the pin, and each
+drives a feed to a driver at the centre of one partition's sample registers:
+under channels 0 to 2 in the bottom band, and for channel 3 in the channel
+between channels 0 and 3, which its feed reaches over channel 0 on TopMetal1.
+Each partition's sample pin is a sink of its group's tap.
 
-.. list-table:: Planned latency of the core clock at the slow corner
-   :header-rows: 1
+Each branch is padded at its head, in the rows beside it, with buffers of drive
+4 in series to the latest branch at the slow corner. A pad is measured at about
+0.13 ns, so a trim then gives single pads drive 1 or 8, or a head without pads
+drive 8, where that brings the branch nearer. A partition pin counts with its
+view's insertion delay, read from the view at the edge that the pin has, so it
+takes the clock that much before the top level's registers. The trunk's nets
+are estimated on their own layers (Metal5 along x, TopMetal1 along y, with the
+kit's cut resistance) and the router keeps them there, because the platform's
+mean layer read channel 2's feed 0.5 ns late with a 1.1 ns edge. The trunk's
+cells and pads are then fixed.
 
-   * - point
-     - arrival (ns)
-     - derivation
-   * - centre
-     - 0.45
-     - pin 0.05, root buffer and half the stretch 0.2, repeater and the other
-       half 0.2
-   * - channel 2's pin
-     - 0.75
-     - a buffer of drive 16 driving 1,580 um of wire, about 0.35 pF
-   * - channels 0, 1 and 3's pins
-     - 0.75
-     - 0.65 from their feeds, padded to channel 2's
-   * - top level's registers, common arrival T
-     - 2.07
-     - the pins' 0.75 and the view's insertion delay of 1.32
-   * - top level's registers without padding
-     - 1.3 to 1.5
-     - centre, branch driver and about 0.8 for a gate, its buffer and two
-       levels of leaves; each branch is padded by 0.6 to 0.8 ns
+Channel 2's port registers spread over 350 um of the band above the channel
+between channels 1 and 2 (250 um in release 1.2), whose rows were 86 % full at
+placement and 97 % once the tree stood. Legalization then threw the port's
+scan enable and reset buffers 470 to 930 um away, and their wires ran back along
+the band beside the statistics bus, the top level's worst overflow.
 
-The common arrival of about 2.07 ns replaces release 1.2's mean of 2.305 ns, so
-the port registers' latency, which the integration guide hands on, falls by
-about 0.2 ns. The sample clock is unchanged: its partition pins take it at
-about 0.81 ns (the top level's sample registers at 1.28 ns less the partition
-view's 0.47), so ``core_clk`` reaches each pin about 0.06 ns before
-``sample_clk``, inside the 0.45 ns that the channel's shift constraints cover.
-The skew of the two clocks at each pin is checked at the tree stage and on the
-final extraction.
-
-The tree is judged at the tree stage, with clock nets estimated at the kit's
-cut resistance, and again at global routing, before any detailed route: the
-spread, the partition pins' arrivals, hold before repair and the overflow.
+FIGURES_CLOCK_DISTRIBUTION
 
 Power grid
 ----------

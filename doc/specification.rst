@@ -739,56 +739,71 @@ earlier bound of 50 um split most leaves to 3 or 4 registers. Tree buffers are
 the kit's buffers of drive 4, 8 and 16, without inverters.
 
 Each level's register spread is the difference between the latest and the
-earliest clock arrival at its own registers at the slow corner, on the final
-extraction, as the project's clock spread report gives it. It must be at most
-0.15 ns in a channel and 0.20 ns at the top level. Release 1.2 measured 0.263
-and 0.764 ns (run signoff-04). At the top level most of the 0.764 ns came after
-the tree stage: the tree stood at 0.236 ns on placement estimates, and the
-latest groups, which hang on gated branches that run up to 900 um on Metal2 to
-Metal5, came out 0.5 to 0.7 ns later once routed and extracted.
+earliest late clock arrival at its own registers at the slow corner, on the
+final extraction, as the project's clock spread report gives it. It must be at
+most 0.15 ns in a channel and 0.20 ns at the top level, and the report fails
+above either. Release 1.2 measured 0.263 and 0.764 ns (run signoff-04).
 
-Both levels extract, and run their ECO, with the kit's cut resistance, as the
-sign-off does. From release 1.3 on, the clock tree stage, the route stage and
-the ECO estimate clock nets with the kit's cut resistance as well, while signal
-nets keep the platform's values (a tenth of the kit's) before extraction. The
-tree is then balanced on the values that extraction will read. Signal nets keep
-the platform's values because on the kit's values the top level's global routes
-read the reset's far branches late, and hold repair padded the reset's trunk by
-0.64 ns, which took the reset's recovery to 0.03 ns (runs power-02 and
-power-03).
-
-At the top level the core clock is a planned distribution, not the tree
-builder's own. Its trunk runs from the ``core_clk`` pin to a centre beside the
-inner corner, and its branches, taps and padding are placed by the floorplan's
-objects, as the Sorgue-IQE top-level floorplan, section Clock distribution,
-derives. The tree builder builds only the leaf trees below the taps and below
-each clock gate. The plan is:
+At the top level most of release 1.2's spread came after the tree stage, where
+the tree stood at 0.236 ns. Its latest registers were free ones, not the gated
+groups: the tree builder had fed the bottom band from the band above channel 1,
+and that net was routed around channel 1 through the channel between channels 0
+and 1, which took 0.77 ns for a stage that placement estimated at 0.31 ns. From
+release 1.3 on the core clock is a planned distribution (the Sorgue-IQE
+top-level floorplan, section Clock distribution). A trunk runs from the
+``core_clk`` pin to a centre beside the inner corner, and each group of sinks
+has a tap on its own side of the partitions, so that no clock net crosses one.
+The tree builder builds only the leaf trees below the taps. The plan is:
 
 * each clock gate stands at the centre of the registers that it drives, its
-  own subtree is built first, and the gate is a sink of the tap above it with
-  the delay of the gate and its subtree as its insertion delay, so that a
-  gated group arrives with the free registers around it;
-* each partition's ``core_clk`` pin has a feed of its own from the centre,
-  padded so that the pin takes the clock exactly the partition view's insertion
-  delay (1.32 ns at the slow corner for a 0.1 ns edge, run signoff-04's view)
-  before the top level's registers;
+  subtree is built first, and the gate is a sink of its group's tap whose
+  insertion delay is its own and its subtree's, so the tree builder feeds it
+  that much earlier on the same tree as the free registers beside it;
+* each partition's ``core_clk`` pin has a feed from the centre, padded so that
+  the pin takes the clock the partition view's insertion delay (read from the
+  view at the edge that the pin has) before the top level's registers;
+* each branch is padded at its head with buffers of drive 4 to the common
+  arrival at the slow corner, and single pads or heads then take drive 1 or 8
+  until every branch lies within about 20 ps of it;
+* the sample clock gets a tap for each partition's sample registers, whose
+  driver stands at their centre and whose feed runs from the pin, padded in
+  the same way; each partition's sample pin is a sink of its group's tap;
 * ``core_clk`` reaches each partition pin at most 0.45 ns after ``sample_clk``
   at the slow corner, the skew that the channel's shift constraints cover with
-  their 0.50 ns hold uncertainty from ``sample_clk`` to ``core_clk``; the
-  sample clock's tree stays the tree builder's own;
-* each branch is padded at its head, in rows near the centre or at the
-  branch's driver, to the common arrival of the top level's registers;
-* the trunk's cells are fixed before the leaf trees are built, and no later
-  repair sizes or moves them;
-* after the ECO, hold cells that no path needs on the final extraction are
-  taken out one at a time, as in release 1.2 (section Power of this
-  specification and the floorplan's section Region fill).
+  their 0.50 ns hold uncertainty from ``sample_clk`` to ``core_clk``, and the
+  clock spread report fails past it;
+* the trunk's cells and pads are fixed, and no later repair sizes, moves or
+  buffers them.
 
-In the channel the late and early groups of release 1.2 are named by the clock
-spread report (the accumulator memory's registers late, the statistics port
-and multiplier datapath early). Their cause is fixed in the channel's tree, by
-gate placement, by balancing the gated groups against the free registers around
-them and by leaf sizes, never by delay cells on data paths.
+Both levels extract, and run their ECO, with the kit's cut resistance, as the
+sign-off does. At the top level the clock tree stage, the route stage and the
+ECO estimate clock nets with the kit's cut resistance as well, and the trunk's
+long nets on the layers that the router keeps them on (Metal5 along x and
+TopMetal1 along y), while signal nets keep the platform's values (a tenth of the
+kit's cut resistance). A placement estimate prices a 1,580 um trunk net on the
+platform's mean layer at 0.6 ns with a 1.1 ns edge, about four times what it
+has on its own layers. Signal nets keep the platform's values because on the
+kit's values the top level's global routes read the reset's far branches late,
+and hold repair padded the reset's trunk by 0.64 ns, which took the reset's
+recovery to 0.03 ns (runs power-02 and power-03).
+
+In the channel the tree builder's own tree had three faults (run signoff-04):
+the accumulator memory's read gate hung on a net from above the memory stack
+that was routed 1,868 um round its end, so that group came out 0.16 ns late;
+the flow resized 17 drive-16 buffers behind gates to drive 8 after the tree had
+been balanced, which made the statistics port and the multiplier datapath early;
+and the gated trees' upper nets were routed without the clock's wiring rule and
+came out of extraction up to 1.5 times as heavy as estimated. The channel's
+tree therefore roots each gated tree at drive 8, gives every clock net above the
+leaves the wiring rule, moves a gate whose registers lie on both sides of the
+memories to the open end of the stack, and balances the built tree by the
+buffers' drives and by moving leaves to a net of the same tree within 150 um,
+never across a memory, on estimates with the kit's cut resistance. No delay
+cell is put on a data path.
+
+After the ECO, hold cells that no path needs on the final extraction are taken
+out one at a time at both levels, as in release 1.2 (the floorplan's section
+Region fill).
 
 RTL freeze
 ----------

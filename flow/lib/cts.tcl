@@ -90,7 +90,8 @@ proc tree_nets {net pattern} {
 
 # Hang each memory clock pin on the nearest leaf of its own tree
 # A leaf is a tree net that reaches registers. The pin joins the leaf whose
-# driver is nearest and that still has room under the fanout limit.
+# driver is nearest and that still has room under the fanout limit. A net that
+# feeds clock gates is no leaf: it takes the clock a gate's subtree earlier.
 foreach entry $macro_clocks {
   lassign $entry pin net
   lassign [$pin getAvgXY] found x y
@@ -102,7 +103,8 @@ foreach entry $macro_clocks {
     foreach load [$leaf_net getITerms] {
       if {![$load isInputSignal]} continue
       incr loads
-      if {![regexp $tree_cells [[[$load getInst] getMaster] getName]]} {
+      set master [[[$load getInst] getMaster] getName]
+      if {![regexp $tree_cells $master] && $master ne $gate_cell} {
         incr registers
       }
     }

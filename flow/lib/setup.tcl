@@ -353,7 +353,7 @@ proc report_register_spread {file} {
     set arrivals {}
     foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
       set cell [get_cells -of_objects $pin]
-      if {[get_property [get_lib_cells -of_objects $cell] is_macro]} continue
+      if {[get_property $cell is_memory] || [get_property [get_lib_cells -of_objects $cell] is_macro]} continue
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
         lappend arrivals $arrival

@@ -198,8 +198,8 @@ foreach pin [$sample_net getITerms] {
   set best ""
   set best_distance 1e30
   foreach index {0 1 2 3} {
-    lassign $partition($index) left bottom right top
-    set distance [expr {abs($x - ($left + $right) / 2) + abs($y - $bottom)}]
+    lassign $partition($index) partition_left partition_bottom partition_right
+    set distance [expr {abs($x - ($partition_left + $partition_right) / 2) + abs($y - $partition_bottom)}]
     if {$distance < $best_distance} {
       set best sample$index
       set best_distance $distance
@@ -401,6 +401,8 @@ proc pad_branches {name branches} {
       puts [format "clock trunk: %s trim %d, %s %.3f short of %.3f" $name $round $branch $now $common]
     }
   }
+  detailed_placement
+  global_connect
   return $common
 }
 

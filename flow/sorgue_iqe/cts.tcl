@@ -13,12 +13,13 @@ set gate_buffer sg13g2_buf_8
 # The Liberty fanout limit of 8 holds on clock nets too, so a leaf drives at most 8 registers. A leaf may span 100 um,
 # twice the mean span of 8 registers; at 50 um most leaves held three or four registers. The constraints set no
 # clock slew, and sign-off allows 150 ps at the clock pins at the typical corner, which is about 0.20 ns at the slow
-# one. The partitions' clock pins are sinks whose timing views give their own tree's latency, about 1.0 ns on core_clk
-# and 0.43 ns on sample_clk at the slow corner, and the tree balances the top level's registers against it.
+# one. The leaf trees below the trunk's taps keep 0.08 ns of skew each, so that with the taps' balance of about
+# 0.02 ns and what extraction moves the register spread stays under its aim of 0.20 ns; the region's tree, with
+# 0.20 ns allowed, took 0.124 ns on its own.
 set cluster_size 8
 set cluster_diameter 100
 set clock_slew 0.20
-set clock_skew 0.20
+set clock_skew 0.08
 
 # Trunk and padding
 # The trunk's cells are the strongest buffer. A pad is a buffer of drive 4, about 0.12 ns at the slow corner before
