@@ -152,12 +152,10 @@ the partition:
      - the band above channel 1 beneath the region, rows 5 to 8
      - up the upper half of the channel between channels 0 and 1
    * - channel 1
-     - the bottom band under the region, rows 5 to 8, for its outputs; the
-       band above channel 1 beneath the region, rows 1 to 4, for its inputs
-     - outputs down the lower half of that channel and along the bottom band,
-       and from each register one straight TopMetal1 wire rises over channel 1
-       to the pipeline register or buffer at the same x in the band above it;
-       inputs down the upper half of the channel
+     - the bottom band under the region, rows 5 to 8
+     - down the lower half of that channel and along the bottom band; from
+       each register one straight TopMetal1 wire rises over channel 1 to the
+       pipeline register or buffer at the same x in the band above it
    * - channel 2
      - the band above the channel between channels 1 and 2, ten rows
      - once along the band to their pipeline registers or buffers in the
@@ -170,14 +168,7 @@ until routing, and the route stage keeps it so through its repairs and
 detailed routing, but for the 100 um beside the region, where channel 1's port
 registers take their diodes and hold cells. The ECO may use the whole band.
 
-The registers of channel 1's 13 inputs (the request address, the request
-and the configuration) stand in the band above, in the places that their
-partners would take, because their data come from the region. In the bottom
-band each of them cost a wire down over channel 1 and another back up the
-lower half of the channel, and that half overflowed along its whole length
-at global routing (1,796 of the top level's 4,708 in the channel).
-
-Channel 1's 122 rising wires need one TopMetal1 track each over its 640 um
+Channel 1's 135 rising wires need one TopMetal1 track each over its 640 um
 beneath the region. The partitions' own straps and the top level's pairs
 leave 125 tracks there at full strap width, so the top level's pairs over
 the mirrored partitions are half as wide, which leaves 144. The channel

@@ -178,7 +178,7 @@ proc port_registers {inst_name patterns planned} {
         if {$planned} {
           odb::dbBoolProperty_create [$iterm getNet] planned_route 1
         }
-        lappend entries [list [ord::dbu_to_microns [lindex [$iterm getAvgXY] 2]] [$other getInst] [$iterm isInputSignal]]
+        lappend entries [list [ord::dbu_to_microns [lindex [$iterm getAvgXY] 2]] [$other getInst]]
       }
     }
   }
@@ -243,10 +243,8 @@ proc drive_two {cell} {
 # Spread a partition's port registers evenly along rows, column by column in the order of their pins
 # The pins farthest from the rows take the columns nearest the partition, so that no pin's wire runs much longer than
 # the others. With partner rows, the register or buffer at the far end of each register's wire goes to the same place
-# in the partner rows and span. With inputs_at_partner, a register that drives a partition input takes that place
-# itself and has no partner, since its data come from the partner's side.
-proc place_port_registers {partition order planned rows x_low x_high {partner_rows {}} {partner_low 0} {partner_high 0}
-  {inputs_at_partner 0}} {
+# in the partner rows and span.
+proc place_port_registers {partition order planned rows x_low x_high {partner_rows {}} {partner_low 0} {partner_high 0}} {
   set entries [lsort -real $order -index 0 [port_registers $partition {stat_* sts_* cfg_*} $planned]]
   set row_count [llength $rows]
   set per_row [expr {int(ceil([llength $entries] / double($row_count)))}]
@@ -254,9 +252,8 @@ proc place_port_registers {partition order planned rows x_low x_high {partner_ro
   set partner_step [expr {($partner_high - $partner_low) / $per_row}]
   set index 0
   set partners 0
-  set moved 0
   foreach entry $entries {
-    lassign $entry - cell drives_partition
+    set cell [lindex $entry 1]
     drive_two $cell
     set master [[ord::get_db] findMaster [dict get $::scan_twins [[$cell getMaster] getName]]]
     if {min($step, [llength $partner_rows] ? $partner_step : $step) < [ord::dbu_to_microns [$master getWidth]]} {
@@ -264,13 +261,6 @@ proc place_port_registers {partition order planned rows x_low x_high {partner_ro
     }
     set row [expr {$index % $row_count}]
     set column [expr {$index / $row_count}]
-    set partner_x [expr {ceil(($partner_low + $column * $partner_step) / 0.48 - 1e-6) * 0.48}]
-    if {$inputs_at_partner && $drives_partition} {
-      place_cell $cell $partner_x [lindex $partner_rows $row]
-      incr moved
-      incr index
-      continue
-    }
     set x [expr {ceil(($x_low + $column * $step) / 0.48 - 1e-6) * 0.48}]
     place_cell $cell $x [lindex $rows $row]
     if {[llength $partner_rows]} {
@@ -282,12 +272,12 @@ proc place_port_registers {partition order planned rows x_low x_high {partner_ro
         drive_two $partner
         incr partners
       }
-      place_cell $partner $partner_x [lindex $partner_rows $row]
+      set x [expr {ceil(($partner_low + $column * $partner_step) / 0.48 - 1e-6) * 0.48}]
+      place_cell $partner $x [lindex $partner_rows $row]
     }
     incr index
   }
-  puts "floorplan: $index port registers of $partition from $x_low to $x_high um, $partners pipeline partners,\
-    $moved in the partner rows"
+  puts "floorplan: $index port registers of $partition from $x_low to $x_high um, $partners pipeline partners"
 }
 
 set uplinks 0
@@ -298,11 +288,8 @@ set above_rows {}
 for {set row 0} {$row < 10} {incr row} {
   lappend above_rows [expr {$above_first + $row * $row_height}]
 }
-# Channel 1's registers that drive its inputs take their partners' places in the band above, whose side their data
-# come from. In the bottom band each of them needed a wire down from the region and another back up the lower half of
-# the channel to its pin, and that half overflowed along its whole length.
 place_port_registers u_channel1 -decreasing 1 [lmap row {4 5 6 7} {expr {$row * $row_height}}] $port_left $port_right \
-  [lrange $above_rows 0 3] $port_left $port_right 1
+  [lrange $above_rows 0 3] $port_left $port_right
 place_port_registers u_channel0 -increasing 1 [lrange $above_rows 4 7] $port_left $port_right
 
 # Channel 2's port registers stand in the band above its channel, and the far ends of their wires in the region's
