@@ -198,6 +198,10 @@ $(TOP_GDS): $(TOP_BUILD)/eco/eco.def $(FLOW_LIB)/gds.py $(TOP_CHANNEL_GDS)
 $(TOP_BUILD)/gds/taps.png: $(TOP_GDS) flow/sorgue_iqe/picture_taps.py
 	$(FLOW_PYTHON) flow/sorgue_iqe/picture_taps.py --gds $< --out $@
 
+# Picture of the clock distribution's trunk, feeds and taps on Metal5 and TopMetal1
+$(TOP_BUILD)/eco/trunk.png: $(TOP_BUILD)/eco/eco.def flow/sorgue_iqe/picture_trunk.py
+	$(FLOW_PYTHON) flow/sorgue_iqe/picture_trunk.py --def $< --partition-size $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(CHANNEL_VIEWS)/iqe_channel.lef) --out $@
+
 # Picture of the placed layout
 $(TOP_BUILD)/place/place.png: $(TOP_BUILD)/place/place.odb flow/sorgue_iqe/picture.tcl
 	PICTURE_DEF=$(TOP_BUILD)/place/place.def PICTURE_PNG=$@ FLOW_LEFS="$(sorgue_iqe_LEFS)" \
@@ -222,7 +226,7 @@ report-top: $(TOP_BUILD)/report/summary.txt
 eco-top: $(TOP_BUILD)/eco/eco.odb
 flat-timing-top: $(foreach corner,$(TOP_FLAT_CORNERS),$(TOP_FLAT)/summary_$(corner).txt)
 gds-top: $(TOP_GDS)
-picture-top: $(TOP_BUILD)/place/place.png $(TOP_BUILD)/eco/eco.png $(TOP_BUILD)/gds/taps.png
+picture-top: $(TOP_BUILD)/place/place.png $(TOP_BUILD)/eco/eco.png $(TOP_BUILD)/gds/taps.png $(TOP_BUILD)/eco/trunk.png
 
 # Global routing of the placed layout, for its congestion
 $(TOP_BUILD)/place/congestion.log: $(TOP_BUILD)/place/place.odb flow/sorgue_iqe/congestion.tcl
