@@ -4,36 +4,36 @@ iqe_channel,bench_frame_interval,2
 iqe_channel,bench_multipliers,4
 iqe_channel,bench_peak_end_ns,1.25225e+06
 iqe_channel,bench_peak_start_ns,72771
-iqe_channel,cell_area_um2,258209
+iqe_channel,cell_area_um2,261771
 iqe_channel,core_area_um2,993870
 iqe_channel,die_area_um2,1.01093e+06
 iqe_channel,excepted_endpoints,3664
 iqe_channel,exceptions,10
-iqe_channel,hold_slack_ns,0.098828
+iqe_channel,hold_slack_ns,0.098537
 iqe_channel,max_delays_ns,16.2727
 iqe_channel,period_ns,7.2727
-iqe_channel,power_mw,17.1442
-iqe_channel,setup_slack_ns,0.50145
+iqe_channel,power_mw,17.5358
+iqe_channel,setup_slack_ns,0.467662
 iqe_channel,synth_cells,13881
 iqe_channel,timed_endpoints,11637
-iqe_channel,wire_length_um,1.07744e+06
+iqe_channel,wire_length_um,1.10918e+06
 sorgue_iqe,bench_frame_cycles,1855
 sorgue_iqe,bench_frame_interval,2
 sorgue_iqe,bench_multipliers,4
 sorgue_iqe,bench_peak_end_ns,1.25225e+06
 sorgue_iqe,bench_peak_start_ns,72771
-sorgue_iqe,cell_area_um2,394494
+sorgue_iqe,cell_area_um2,396900
 sorgue_iqe,core_area_um2,7.31087e+06
 sorgue_iqe,die_area_um2,7.3156e+06
 sorgue_iqe,excepted_endpoints,4352
 sorgue_iqe,exceptions,10
 sorgue_iqe,frame_cycle_margin,345
 sorgue_iqe,frame_interval_margin,0
-sorgue_iqe,hold_slack_ns,0.068174
+sorgue_iqe,hold_slack_ns,0.118963
 sorgue_iqe,max_delays_ns,22
 sorgue_iqe,period_ns,7.2727
-sorgue_iqe,power_mw,79.5886
-sorgue_iqe,setup_slack_ns,0.54567
-sorgue_iqe,synth_cells,19060
+sorgue_iqe,power_mw,81.736
+sorgue_iqe,setup_slack_ns,0.509927
+sorgue_iqe,synth_cells,19050
 sorgue_iqe,timed_endpoints,16860
-sorgue_iqe,wire_length_um,2.58833e+06
+sorgue_iqe,wire_length_um,2.3775e+06
