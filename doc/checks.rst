@@ -282,7 +282,8 @@ and writes the check at each partition reset pin
 because both readings time them through the same cells. Every one of the
 eight partition pins must read within 20 ps of flat timing in shift. On run
 signoff-04's databases they agree within 14 ps at the slow corner, 7 ps at the
-typical corner and 2 ps at the fast corner.
+typical corner and 2 ps at the fast corner, and on run signoff-05's within
+16 ps at the slow corner.
 
 The shift comparison was seen to fail on the functional view, which gives a
 reset pin only its path to the synchronizers. You can repeat that at the slow
@@ -800,7 +801,7 @@ another layout.
 Results on the current design
 -----------------------------
 
-Every result below comes from run signoff-04 (release 1.2), which ran each
+Every result below comes from run signoff-05 (release 1.3), which ran each
 check on the final layout of both levels.
 
 .. list-table::
@@ -823,33 +824,35 @@ check on the final layout of both levels.
      - PASS: 72 chains
    * - current density, channel
      - currents of the channel's whole sign-off run, DEF after the ECO
-     - PASS: worst Metal1 at 22.4 % (a 0.25 um cell pin of a hold cell),
+     - PASS: worst Metal1 at 24.0 % (a 0.26 um cell pin),
        every via layer at 4.0 % or less. TopMetal1 carries no
        current, because the sign-off feeds the straps over their length.
    * - current density, top level
      - currents of the top level's whole sign-off run, DEF after the ECO
-     - PASS: worst Metal1 at 33.4 % (the 0.26 um supply pin of a buffer),
-       TopMetal1 at 10.5 % (a via stack beside the left VSS tap at H/4),
-       TopMetal2 at 9.3 %, every via layer at 8.3 % or less
+     - PASS: worst Metal1 at 49.4 % (the 0.26 um supply pin of a cell),
+       TopMetal1 at 10.7 % (a via stack beside the left VSS tap at H/4),
+       TopMetal2 at 9.6 %, every via layer at 8.5 % or less
    * - supply tap currents
      - the same currents and DEF
-     - PASS: bottom taps 14.2 to 18.4 % of their rail, the most 26.9 % (the
+     - PASS: bottom taps 14.2 to 18.4 % of their rail, the most 27.0 % (the
        left VSS tap at 3H/4)
    * - reset paths
      - both levels' netlists and parasitics, the partition's views
-     - PASS: worst release +1.482 ns against 5.0 ns and +2.349 ns against
-       10.0 ns in shift, the top level's part at most 2.340 ns, the
-       partition's 1.232 ns, the ten worst paths within 15 ps of the views
+     - PASS: worst release +1.288 ns against 5.0 ns and +2.650 ns against
+       10.0 ns in shift, the top level's part at most 2.289 ns, the
+       partition's 1.432 ns, the ten worst paths within 20 ps of the views,
+       and the 8 partition reset pins in shift within 20 ps of the shift views
+       at each corner
    * - TopMetal2 spacing
      - top level's DEF after the ECO
      - PASS: the closest wide lines are 7.085 um apart over 1,721.6 um
    * - top-level floorplan
      - top level's DEF after the ECO
-     - PASS on all 12 items. The L is 83.5% full and the region's rows 63.3%,
+     - PASS on all 12 items. The L is 83.5% full and the region's rows 63.7%,
        against 65% on the final layout.
    * - channel floorplan and chains
      - channel's DEF after the ECO
-     - PASS on all 11 items: 55.2% of the core, 16 chains of 112 and 113
+     - PASS on all 11 items: 55.6% of the core, 16 chains of 112 and 113
        holding all 1,797 scan flops, with the 8 spare flops apart
    * - partition abstract
      - the channel's abstract and its DEF after the ECO
@@ -864,9 +867,9 @@ check on the final layout of both levels.
        edges
    * - clock spread
      - both levels' final databases and parasitics
-     - reported: core_clk 0.263 ns in the channel and 0.764 ns at the top
-       level at the slow corner; a measure without a bar (see section Clock
-       arrival)
+     - PASS: core_clk 0.117 ns in the channel (aim 0.15 ns) and 0.164 ns at
+       the top level (aim 0.20 ns) at the slow corner, and core_clk at most
+       0.158 ns after sample_clk at a partition pin (0.45 ns allowed)
 
 Each check was seen to fail on a bad input, as the records
 ``checks-01-reset-x`` to ``checks-05-floorplan-top`` in ``runs/`` show. The

@@ -447,7 +447,7 @@ and the group counts.
        beside it. Every gated net is named to the tree builder.
      - clock spread report at the tree stage and on the final extraction,
        per unit
-     - STATUS_C1
+     - passed in run signoff-05: top level 0.101 ns at the tree stage and 0.164 ns on the final extraction, against 0.20 ns; all 45 gated nets built first
    * - C2
      - medium
      - A register port group at the left edge, 2,100 um from the centre by
@@ -459,7 +459,7 @@ and the group counts.
        The clock spread report gives the two clocks' skew at each partition
        pin and fails past 0.45 ns.
      - clock spread report, slow corner; flat timing in shift
-     - STATUS_C2
+     - passed in run signoff-05: at most 0.158 ns at the partition pins; flat timing in shift passes (reset +2.650 ns against 10.0 ns)
    * - C3
      - medium
      - Branches down the channel between channels 0 and 1 and along the band
@@ -470,7 +470,7 @@ and the group counts.
        TopMetal1, driven from rows beside them, and the band keeps its
        blockages.
      - global routing overflow at the route stage
-     - STATUS_C3
+     - centre and drops built as planned; the overflow fell from 6,352 to 2,799 in run signoff-05 but misses the aim of 1,402 (release record 1.3)
    * - C4
      - medium
      - The stages before routing estimate every net with the platform's cut
@@ -479,7 +479,7 @@ and the group counts.
      - From the tree stage on, clock nets are estimated with the kit's cut
        resistance and signal nets with the platform's.
      - hold cells by stage; spread at the tree stage against the final one
-     - STATUS_C4
+     - passed in run signoff-05: 277, 1,232, 1,232 and 572 hold cells after placement, the tree, the route stage and the ECO; spread 0.101 ns at the tree stage against 0.164 ns final
    * - C5
      - low
      - A shift comparison on the sign-off's functional view fails by far,
@@ -490,7 +490,7 @@ and the group counts.
        shift bound at the top level.
      - flat timing's reset comparison in make signoff; the integration
        guide's view table
-     - STATUS_C5
+     - passed in run signoff-05: three shift views in make handoff, and all 8 partition reset pins within 20 ps of flat timing in shift at each corner
    * - C6
      - high
      - Placement estimates price every wire on the platform's mean layer. A
@@ -503,7 +503,7 @@ and the group counts.
        the estimates, and the router keeps them on those layers.
      - partition pins' arrival and edge at the tree stage against the final
        extraction
-     - STATUS_C6
+     - passed in run signoff-05: the four pins take core_clk from 0.803 to 0.838 ns late on the final extraction
    * - C7
      - high
      - The kit's cut resistance alone does not bring the tree stage to the
@@ -514,7 +514,7 @@ and the group counts.
        net crosses one. The spread is read at global routing before detailed
        routing as well.
      - spread at global routing and on the final extraction
-     - STATUS_C7
+     - passed in run signoff-05: 0.184 ns at global routing, 0.164 ns final
    * - C8
      - medium
      - The plan blamed the gated groups. In run signoff-04, 115 of the 129
@@ -524,7 +524,7 @@ and the group counts.
        as the cause, and the gates keep their place in the plan for the
        groups' balance alone.
      - the specification's section Clock trees
-     - STATUS_C8
+     - done
    * - C9
      - medium
      - Channel 2's 1,580 um feed has no repeater: its edge at the pin is
@@ -533,7 +533,7 @@ and the group counts.
        feed, and the insertion delay is read from the view at the edge that
        the pin has.
      - partition pins' edges at the tree stage and on the final extraction
-     - STATUS_C9
+     - passed in run signoff-05: channel 2's pin within 0.035 ns of the others
    * - C10
      - low
      - The plan's 0.81 ns for ``sample_clk`` at the partition pins is not
@@ -543,7 +543,7 @@ and the group counts.
        ``sample_clk``, and the sample clock gets a planned tap for each
        partition.
      - clock spread report, slow corner
-     - STATUS_C10
+     - passed in run signoff-05: 0.111 to 0.158 ns
    * - C11
      - low
      - The plan's latencies mixed the spread report's late arrival, the
@@ -552,7 +552,7 @@ and the group counts.
        measure, the late arrival at the slow corner, and the insertion delay
        is read from the current view when the trunk is built.
      - the floorplan's section Clock distribution
-     - STATUS_C11
+     - done
    * - C12
      - low
      - Facts of the written plan did not match the data: rows in the
@@ -562,4 +562,4 @@ and the group counts.
      - The floorplan's section Clock distribution is brought to the built
        layout, and every sink falls in a group by place.
      - the floorplan's section Clock distribution
-     - STATUS_C12
+     - done

@@ -197,7 +197,8 @@ layout itself: at 61.6 % the first global routes left 3 of the die's 1,419
 overflowing gcells in the region, and the router closed with no marker. Run
 signoff-02 placed the region at 59.8 % and ended at 62.4 %; run signoff-03,
 with 465 hold cells at the end in place of 1,736, ended at 61.5 %, and run
-signoff-04, with 686, at 63.3 %.
+signoff-04, with 686, at 63.3 %, and run signoff-05, with 572 and the clock
+trunk's 38 cells, at 63.7 %.
 
 Of the top level's hold cells in run signoff-01, 840 of 1,488 came from hold
 repair at global routing, 477 of them on paths from partition outputs into the
@@ -209,7 +210,9 @@ it at both corners in both modes and its driver keeps its slew and capacitance
 limits on the joined wire. At the top level a cell in front of a memory pin
 stays in any case, since the macro's hold time of about 0.3 ns leaves those
 paths the least room. In run signoff-04 that left 686 hold cells at the top
-level (1,736 in release 1.1) and 486 in a channel (862).
+level (1,736 in release 1.1) and 486 in a channel (862), and in run
+signoff-05, with the planned clock distribution, 572 at the top level and 571
+in a channel.
 
 Pins
 ----
@@ -349,7 +352,37 @@ placement and 97 % once the tree stood. Legalization then threw the port's
 scan enable and reset buffers 470 to 930 um away, and their wires ran back along
 the band beside the statistics bus, the top level's worst overflow.
 
-FIGURES_CLOCK_DISTRIBUTION
+.. list-table:: The distribution in run signoff-05, slow corner
+   :header-rows: 1
+
+   * - figure
+     - core clock
+     - sample clock
+   * - common arrival at the tree stage
+     - 2.142 ns
+     - 1.385 ns
+   * - pads (drive 4, some trimmed to 1 or 8)
+     - region 2, bottom 5, port2 4, feed to channels 0 and 1 1, to channel
+       3 2, to channel 2 none
+     - channels 0 and 3 2 each, channel 1 1, channel 2 none
+   * - branches after the trim, from the common arrival
+     - within 25 ps
+     - within 17 ps
+   * - register spread: tree stage, global routing, final extraction
+     - 0.101, 0.184, 0.164 ns
+     - 0.072, 0.133, 0.145 ns
+   * - ``core_clk`` late less ``sample_clk`` early at the partition pins
+     - channels 0 to 3: 0.158, 0.153, 0.144, 0.111 ns
+     -
+   * - trunk cells and pads
+     - 38, of both clocks
+     -
+
+The register spread grew by 0.06 ns from the tree stage to the final
+extraction, where release 1.2's grew by 0.53 ns, and it stays under the aim of
+0.20 ns. The bottom band's and channel 2's port groups come out of extraction
+about 0.05 ns later than the region against the tree stage's balance, which
+sets most of what is left.
 
 Power grid
 ----------
@@ -397,8 +430,8 @@ The top level's pairs over channels 0 to 2 also run down across the bottom
 band onto the bottom straps and up into the band above, so that the bottom
 taps feed the lower arm (Sorgue-IQE power grid, section Straps). The
 sign-off's static drop on this grid, with the five taps a rail as the only
-sources, meets the top level's 1.0% share at 0.482% (VSS) at peak in run
-signoff-04 (0.563% in run signoff-02, release 1.1). The figures of both levels are in the Sorgue-IQE power grid,
+sources, meets the top level's 1.0% share at 0.460% (VSS) at peak in run
+signoff-05 (0.482% in run signoff-04, 0.563% in run signoff-02). The figures of both levels are in the Sorgue-IQE power grid,
 section Peak load.
 
 Supply taps

@@ -121,7 +121,7 @@ bottom tap straight from below on TopMetal2 without crossing the other rail.
 Keep 5 um between your TopMetal2 lines and the block's where both are over
 5 um wide and run side by side for more than 50 um.
 
-.. list-table:: Supply taps, centres in micrometres and current at peak (run signoff-04)
+.. list-table:: Supply taps, centres in micrometres and current at peak (run signoff-05)
    :header-rows: 1
 
    * - tap
@@ -131,35 +131,35 @@ Keep 5 um between your TopMetal2 lines and the block's where both are over
      - VSS current
    * - bottom, W/6
      - 645.92, 7.50
-     - 12.09 mA
+     - 12.41 mA
      - 605.92, 7.50
-     - 9.41 mA
+     - 9.66 mA
    * - bottom, W/2
      - 1897.76, 7.50
-     - 11.91 mA
+     - 12.18 mA
      - 1857.76, 7.50
-     - 11.05 mA
+     - 11.32 mA
    * - bottom, 5W/6
      - 3149.60, 7.50
-     - 12.23 mA
+     - 12.55 mA
      - 3109.60, 7.50
-     - 10.19 mA
+     - 10.46 mA
    * - left, H/4
      - 7.50, 460.00
-     - 12.31 mA
+     - 12.62 mA
      - 7.50, 490.00
-     - 17.78 mA
+     - 18.25 mA
    * - left, 3H/4
      - 7.50, 1480.00
-     - 17.78 mA
+     - 18.35 mA
      - 7.50, 1450.00
-     - 17.86 mA
+     - 18.38 mA
 
 Clocks
 ------
 
 The latency is the mean clock arrival at the block's port registers, from
-the clock pin, as the sign-off's clock check reports it (run signoff-04). The
+the clock pin, as the sign-off's clock check reports it (run signoff-05). The
 port budgets count from that arrival, so your tree must bring the clock to the
 registers that face the block at the same time, or you take the difference
 from the budget.
@@ -175,13 +175,20 @@ from the budget.
    * - ``core_clk``
      - 7.2727 ns (137.5 MHz)
      - 40.0 ns
-     - 2.075, 1.335, 0.912
-     - 131, at most 0.241 ns from the mean
+     - 1.951, 1.261, 0.870
+     - 131, at most 0.066 ns from the mean
    * - ``sample_clk``
      - 32.552 ns (30.72 MHz)
      - 40.0 ns
-     - 1.193, 0.744, 0.495
-     - 132, at most 0.038 ns from the mean
+     - 1.321, 0.836, 0.572
+     - 132, at most 0.036 ns from the mean
+
+In release 1.2 (run signoff-04) the latencies were 2.075, 1.335 and 0.912 ns
+for ``core_clk`` and 1.193, 0.744 and 0.495 ns for ``sample_clk``, with the core
+clock's port registers up to 0.241 ns from the mean. The planned distribution
+of release 1.3 took the core clock 0.12 ns earlier and the sample clock 0.13 ns
+later at the slow corner, since each sample group now has a feed and padding of
+its own.
 
 The two clocks are asynchronous in the functional mode. In scan shift the
 tester drives both from one 25 MHz source. The corners are slow (1.08 V,
@@ -281,9 +288,10 @@ In scan shift the resets pass the synchronizers and reach every flop. The
 partition's shift views check the release at its reset pins the same way, as
 recovery against both clocks on ideal clocks, and there each check holds the
 whole path from the pin to every flop of the partition with that flop's
-recovery time. At the slow corner of run signoff-04 that part, read flat, is at
-most 3.643 ns from ``core_rst_n`` and 1.996 ns from ``sample_rst_n``, against
-the partition's 7.0 ns.
+recovery time. At the slow corner of run signoff-05 that part, read flat, is at
+most 2.855 ns from ``core_rst_n`` and 2.267 ns from ``sample_rst_n``, against
+the partition's 7.0 ns, and the shift views read each of the eight pins within
+16 ps of flat timing.
 
 The block's own sign-off reads each partition by its functional view in both
 modes. In shift it therefore gives a partition's reset pin only the path to
@@ -333,11 +341,15 @@ In shift each ``scan_in`` bit feeds the first flop of its chain on
 10.0 ns after the rising edge of ``core_clk``, counted from the block's
 latency (section Clocks), and hold at the fast corner binds. Your tester path must
 keep each bit stable until the rising edge has reached the block's port
-registers, 0.912 ns after the edge at the ``core_clk`` pin at the fast corner
-(0.866 ns with the early derate at
-``u_link0.u_reply_pipe.g_stage[1].data_q[56]``, the register that the budget
-counts from). Launch the bits on a rising edge of ``core_clk`` with your tree
-at that latency, and make sure no faster path changes a bit earlier.
+registers, 0.870 ns after the edge at the ``core_clk`` pin at the fast corner
+in run signoff-05 (0.912 ns in run signoff-04). Launch the bits on a rising
+edge of ``core_clk`` with your tree at that latency, and make sure no faster
+path changes a bit earlier. In run signoff-05 flat timing reads every path
+from a port, the scan inputs among them, with at least +0.044 ns of hold at the
+fast corner, and the sign-off's worst hold of the block is +0.119 ns.
+
+The rest of this section reads the tightest bit of run signoff-04, where the
+two readings disagreed, to show how they count.
 
 The tightest bit is ``scan_in[69]``, the top level's chain 5. It passes the
 input buffer that the top level's ECO put at the port and a hold delay cell
@@ -447,11 +459,12 @@ them:
   TopMetal2 lines along the block's edges. The kit's antenna deck, made
   stricter so that diodes do not count for a driver that only a higher metal
   joins, found no violation of rules Ant.a to Ant.i on any metal or via layer
-  of the block's GDS of run signoff-04 (md5
-  a6b46281134ccbc56d15d04a1c6b7926). That deck is not part of the block's
+  of the block's GDS of run signoff-05 (md5
+  48a6e8e76791bf72bc6dce3d3f6df89a, 559 s), as on that of run signoff-04.
+  That deck is not part of the block's
   sign-off or of the repository, so run it again on your merged layout.
 * LVS of the chip with the block's stream and netlists.
 * scan shift through your tester paths, with the scan inputs held as section
   Scan input timing gives. Hold in shift across both levels, timed flat
-  between registers, meets by 0.092 ns at the fast corner, and so does the
-  functional mode (run signoff-04).
+  between registers, meets by 0.094 ns at the fast corner, and so does the
+  functional mode (run signoff-05).

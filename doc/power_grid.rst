@@ -190,55 +190,55 @@ top level takes 1.0 % of it and a channel 0.6 %. Current density counts every
 supply wire and via at 1.25 times its peak current against 70 % of the
 technology LEF's DC limit.
 
-.. list-table:: Power and current (release 1.2)
+.. list-table:: Power and current (release 1.3)
    :header-rows: 1
 
    * - figure
      - value
      - run
    * - power, one channel partition
-     - 17.14 mW (release 1.1: 21.76 mW)
-     - signoff-04
+     - 17.54 mW (release 1.2: 17.14 mW)
+     - signoff-05
    * - power, whole block
-     - 79.59 mW (release 1.1: 105.79 mW)
-     - signoff-04
+     - 81.74 mW (release 1.2: 79.59 mW)
+     - signoff-05
    * - of which the four partitions
-     - 68.58 mW
-     - signoff-04, each at the channel's figure of the same run
+     - 70.14 mW
+     - signoff-05, each at the channel's figure of the same run
    * - of which the top level's own cells and memories
-     - 11.01 mW (release 1.1: 18.77 mW)
-     - signoff-04
+     - 11.59 mW (release 1.2: 11.01 mW)
+     - signoff-05
    * - workload energy, whole block
-     - 93,872 nJ (release 1.1: 124,776 nJ)
-     - signoff-04
+     - 96,406 nJ (release 1.2: 93,872 nJ)
+     - signoff-05
    * - current per rail, at peak and at 1.25 x peak
-     - 66.3 mA, 82.9 mA
-     - signoff-04, the sum of the tap currents
+     - 68.1 mA, 85.1 mA
+     - signoff-05, the sum of the tap currents
    * - current per rail into one partition
-     - 14.3 mA
-     - signoff-04
+     - 14.6 mA
+     - signoff-05
 
-.. list-table:: Tap currents at peak, mA and share of the rail (run signoff-04)
+.. list-table:: Tap currents at peak, mA and share of the rail (run signoff-05)
    :header-rows: 1
 
    * - tap
      - VDD
      - VSS
    * - bottom, W/6
-     - 12.09 (18.2 %)
-     - 9.41 (14.2 %)
+     - 12.41 (18.2 %)
+     - 9.66 (14.2 %)
    * - bottom, W/2
-     - 11.91 (18.0 %)
-     - 11.05 (16.7 %)
+     - 12.18 (17.9 %)
+     - 11.32 (16.6 %)
    * - bottom, 5W/6
-     - 12.23 (18.4 %)
-     - 10.19 (15.4 %)
+     - 12.55 (18.4 %)
+     - 10.46 (15.4 %)
    * - left, H/4
-     - 12.31 (18.6 %)
-     - 17.78 (26.8 %)
+     - 12.62 (18.5 %)
+     - 18.25 (26.8 %)
    * - left, 3H/4
-     - 17.78 (26.8 %)
-     - 17.86 (26.9 %)
+     - 18.35 (26.9 %)
+     - 18.38 (27.0 %)
 
 Every bottom tap carries at least 10 % of its rail and no tap more than 35 %.
 The left taps carry the most, because they are the only taps next to the
@@ -248,43 +248,43 @@ from the lower arm into the band between the arms. Release 1.1's figures
 (run signoff-02) were 15.5 to 15.9 mA on the bottom VDD taps and 16.1 and
 25.0 mA on the left ones, 12.4 to 14.5 and 23.6 and 24.3 mA for VSS.
 
-.. list-table:: Drop and current density (release 1.2)
+.. list-table:: Drop and current density (release 1.3)
    :header-rows: 1
 
    * - figure
      - limit
-     - top level, run signoff-04
-     - channel, run signoff-04
+     - top level, run signoff-05
+     - channel, run signoff-05
      - both levels added
    * - worst static drop at peak, VDD
      - 1.0 %, 0.6 %, 1.6 %
-     - 0.370 % (4.44 mV)
-     - 0.076 % (0.92 mV)
-     - 0.446 %
+     - 0.444 % (5.32 mV)
+     - 0.084 % (1.01 mV)
+     - 0.528 %
    * - worst static drop at peak, VSS
      - 1.0 %, 0.6 %, 1.6 %
-     - 0.482 % (5.78 mV)
-     - 0.098 % (1.18 mV)
-     - 0.580 %
+     - 0.460 % (5.52 mV)
+     - 0.092 % (1.10 mV)
+     - 0.552 %
    * - static drop at 1.25 x peak, VDD
      - 2 %
-     - 0.462 %
-     - 0.095 %
-     - 0.557 %
+     - 0.555 %
+     - 0.105 %
+     - 0.660 %
    * - static drop at 1.25 x peak, VSS
      - 2 %
-     - 0.602 %
-     - 0.123 %
-     - 0.725 %
+     - 0.575 %
+     - 0.115 %
+     - 0.690 %
    * - left for the chip's grid up to the taps, at 1.25 x peak
      -
      -
      -
-     - VDD 1.443 % (17.3 mV), VSS 1.275 % (15.3 mV)
+     - VDD 1.340 % (16.1 mV), VSS 1.310 % (15.7 mV)
    * - current density, Metal1
      - 70 %
-     - 33.4 %
-     - 22.4 %
+     - 49.4 %
+     - 24.0 %
      -
    * - current density, Metal2 and Metal3
      - 70 %
@@ -303,35 +303,40 @@ from the lower arm into the band between the arms. Release 1.1's figures
      -
    * - current density, TopMetal1
      - 70 %
-     - 10.5 %
+     - 10.7 %
      - 0.0 %, fed over its length
      -
    * - current density, TopMetal2
      - 70 %
-     - 9.3 %
+     - 9.6 %
      - none in the partition
      -
    * - current density, Via1 to Via4
      - 70 %
-     - 6.4 %
-     - 2.7 %
+     - 7.2 %
+     - 3.2 %
      -
    * - current density, TopVia1
      - 70 %
-     - 1.8 %
+     - 2.1 %
      - 4.0 %
      -
    * - current density, TopVia2
      - 70 %
-     - 8.3 %
+     - 8.5 %
      - none in the partition
      -
+
+The worst Metal1 item at the top level, 49.4 % (33.4 % in release 1.2), is the
+VDD pin of a cell at (1810, 979) in the rows at the east end of the band
+beneath the region, 33 um from two drive-16 cells of the clock trunk in the
+same rows.
 
 No run was made at 1.25 times peak. Because a static drop grows in
 proportion to the load, those rows are the peak drops times 1.25. The sum of
 both levels adds each level's worst point, which lie in different places, so
 it is on the safe side. The tap currents are summed from the branch currents
-of run signoff-04 at the edge of each tap pin by the project's own check
+of run signoff-05 at the edge of each tap pin by the project's own check
 (Sorgue-IQE own checks, section Supply tap currents), and they add up to the
 rail current. The channel's run holds its TopMetal1 pins at the supply over
 their whole length, so they carry no current there. The top level's run

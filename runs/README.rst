@@ -301,6 +301,43 @@ estimates, later top-level runs on the partition's own views.
      - 0 (DRC), LVS clean
      - 394,494
      - 63.3% of the region's rows
+   * - release-1.3 (trials)
+     - 2026-12-26
+     - 0737fd7 to b42200f
+     - five trials of the planned clock distribution in the integration
+       build, judged at the tree stage and global routing (release record)
+     - +0.256 (top, trial 4)
+     - 0
+     - +0.101 (top, trial 4)
+     - 10,655 to 2,553
+     - 0 (DRC) where routed
+     - 396,900 (trial 4)
+     - 63.7% of the region's rows (trial 4)
+   * - signoff-05-clean-checkout
+     - 2026-12-26
+     - 905388c
+     - make signoff from a clean checkout with the planned clock
+       distribution: SIGNOFF PASS at both levels, 19 of 19 steps; register
+       spread 0.164 ns (top) and 0.117 ns (channel)
+     - +0.510 (top), +0.468 (channel)
+     - 0
+     - +0.119 (top), +0.099 (channel)
+     - 2,799
+     - 0 (DRC), LVS clean
+     - 396,900
+     - 63.7% of the region's rows
+   * - release-1.3
+     - 2026-12-26
+     - 8044e7b
+     - signoff run --release at both levels on the databases of signoff-05:
+       SIGNOFF PASS at both, nothing pending; lock 3 of 3, record 20 of 20 (channel) and 22 of 22 (top level)
+     - +0.510 (top), +0.468 (channel)
+     - 0
+     - +0.119 (top), +0.099 (channel)
+     - 2,799
+     - 0 (DRC), LVS clean
+     - 396,900
+     - 63.7% of the region's rows
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7
