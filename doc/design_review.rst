@@ -503,7 +503,7 @@ and the group counts.
        the estimates, and the router keeps them on those layers.
      - partition pins' arrival and edge at the tree stage against the final
        extraction
-     - passed in run signoff-05: the four pins take core_clk from 0.803 to 0.838 ns late on the final extraction
+     - passed in run signoff-05: the router kept the trunk's 11.1 mm of wire on Metal5 and TopMetal1 but for 30 um, and the four pins take core_clk from 0.803 to 0.838 ns late on the final extraction
    * - C7
      - high
      - The kit's cut resistance alone does not bring the tree stage to the

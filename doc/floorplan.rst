@@ -288,7 +288,7 @@ rows and the clock pins, never from typed coordinates.
        (x 1227 and 2435), at y 604 and 1527
      - 4
 
-.. list-table:: Trunk cells, all of drive 16
+.. list-table:: Trunk cells, of drive 16 but where the trim weakens a head
    :header-rows: 1
 
    * - cell

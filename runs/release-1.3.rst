@@ -12,7 +12,7 @@ report now fails ``make signoff`` above either aim. It rests on run signoff-05,
 --release`` at both levels on its databases (section Release runs).
 **Both levels are signed off**: SIGNOFF PASS in run signoff-05 (19 of 19
 steps) and in both release runs, with ``signoff/pending`` empty. Two of the
-release's own aims are missed and stay open (section What missed): the block's
+release's own aims are missed and stay open (section What missed or stayed open): the block's
 power over the peak window is 81.74 mW against the 81.18 mW that release 1.2
 plus 2 % allows, and the top level's global routes overflow by 2,799 at the
 route stage against an aim of 1,402.
@@ -27,12 +27,12 @@ What was late, and why
 ----------------------
 
 At the top level release 1.2's tree stood at 0.236 ns on placement estimates
-and came out at 0.764 ns. Its latest registers were free ones in the bottom
-band (2.74 to 2.80 ns against a mean of 2.31), which the tree builder fed from
-a buffer in the band above channel 1; that net was routed round channel 1
-through the channel between channels 0 and 1 and took 0.77 ns for a stage that
-placement had estimated at 0.31 ns. The gated groups were not the cause: 115 of
-the 129 registers later than 2.5 ns were free.
+and came out at 0.764 ns. Most of its late registers were free ones: 115 of
+the 129 registers later than 2.5 ns, among them the bottom band's 58 at 2.74 to
+2.80 ns against a mean of 2.31 ns. The tree builder fed the bottom band from a
+buffer in the band above channel 1, and that net was routed round channel 1
+through the channel between channels 0 and 1, where it took 0.77 ns for a
+stage that placement had estimated at 0.31 ns.
 
 In the channel the accumulator memory's read gate hung on a net from above the
 memory stack that was routed 1,868 um round its end (that group 0.16 ns late),
@@ -71,6 +71,14 @@ What was done
   own, in ``make handoff``, and flat timing's reset comparison in shift on them
   (integration guide, sections Resets and Hand-off views).
 
+.. figure:: signoff-05-trunk.png
+
+   The clock distribution of run signoff-05: the nets of both clocks' trunks,
+   feeds and taps on Metal5 (red) and TopMetal1 (blue) over the outline and
+   the partitions, drawn from the final DEF by
+   ``flow/sorgue_iqe/picture_trunk.py``. The router kept 11.1 mm of these
+   wires on those two layers and 30 um on others.
+
 Trials before the clean checkout
 --------------------------------
 
@@ -106,10 +114,11 @@ level's register spread at the slow corner and the route-stage overflow.
      - the channel's balanced tree joined
      - 0.131, 0.193, 0.203
      - 2,553
-     - top spread 3 ps over its aim; the tap memory's clock pin hung on a
-       leaf that feeds gates, 0.74 ns early
+     - top spread 3 ps over its aim; carried on
    * - 4 (137c273)
-     - leaf trees held to 0.08 ns of skew, memory pins on register leaves
+     - leaf trees held to 0.08 ns of skew; memory pins on register leaves,
+       after the tree stage of this trial had hung the tap memory's clock pin
+       on a leaf that feeds gates, 0.74 ns early
      - 0.101, 0.184, 0.164
      - 2,799
      - taken to the clean checkout
@@ -126,7 +135,7 @@ builder had made 472 of the leaf trees' 607 buffers drive 16), which gave a
 final spread of 0.270 ns and 697 hold cells, and leaf trees at 0.12 ns of skew
 or with a drive-8 root, which left 450 and 454 drive-16 buffers. None was
 kept. The drive-16 buffers turned out not to be where the power went (section
-What missed).
+What missed or stayed open).
 
 Before and after
 ----------------
@@ -228,12 +237,14 @@ What missed or stayed open
 
 * **Block power, 81.74 mW against 81.18 mW.** The aim was release 1.2's
   79.59 mW plus 2 %. The planned trunk costs 0.72 mW at the top level (19
-  trunk cells of drive 16 and 8 that drive about 5 mm of trunk wire, and 19
-  pads), and the channel's balanced tree 0.19 mW of clock and about 0.2 mW of
-  repair and hold cells a channel, 1.57 mW for four. The trials above on the
-  top level's leaf trees did not reduce it, and a lighter channel tree (run
-  without its balance) would have left its spread at 0.142 ns for about
-  0.24 mW. No further attempt was made. The sign-off's own power check passes.
+  trunk cells of drive 16 and 8 that drive 11.1 mm of trunk wire of both
+  clocks, and 19 pads), and the channel's balanced tree 0.19 mW of clock and
+  about 0.2 mW of repair and hold cells a channel, 1.57 mW for four. The
+  trials above on the top level's leaf trees did not reduce it. A trial of the
+  channel's tree without its balance pass gave 0.142 ns of spread and, on the
+  flow's own estimate, about 0.06 mW less clock power a channel, which would
+  not have closed the gap either. No further attempt was made. The sign-off's
+  own power check passes.
 * **Route-stage overflow, 2,799 against 1,402.** Three changes were tried:
   channel 2's port registers over 350 um (6,352 to 4,708 on the commit of that
   time), channel 1's input registers moved to the band above (4,708 to 2,649
@@ -245,8 +256,6 @@ What missed or stayed open
   and TopMetal1 over channel 1, of which global routing counts one of a
   gcell's two tracks as taken. Detailed routing closes with no marker at both
   levels.
-* The stricter antenna deck was run by hand on the handed-off GDS (section
-  Release runs).
 * The tree stage's estimates still read the bottom band's and channel 2's
   port groups about 0.05 ns early against the final extraction, which is most
   of the top level's remaining spread.
