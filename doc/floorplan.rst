@@ -352,6 +352,26 @@ placement and 97 % once the tree stood. Legalization then threw the port's
 scan enable and reset buffers 470 to 930 um away, and their wires ran back along
 the band beside the statistics bus, the top level's worst overflow.
 
+The common arrival follows from channel 2's pin, the latest branch before
+padding. In run signoff-05 the repeater's output reaches the centre's heads at
+0.29 ns on the final extraction, channel 2's feed brings the clock to its pin
+0.84 ns late there, and at the tree stage that pin's arrival and the
+partition view's insertion delay at the pin's edge (1.3 to 1.4 ns, as the edge
+goes) sum to 2.14 ns, the common arrival. Unpadded, the
+region's tap reached its registers at 1.92 ns on the tree stage's estimates,
+the bottom band's at 1.58 ns and channel 2's port at 1.68 ns, and the feeds of
+channels 0, 1 and 3 fell 0.16 and 0.22 ns short; the pads make up those
+differences. The sample clock's latest group, channel 2's, sets 1.39 ns in the
+same way.
+
+The link registers, the first and last registers of each statistics port, lie
+in their groups (channel 0's and channel 3's in the region's tap, channel 1's
+in the bottom band's, channel 2's in the port2 tap) and take the common
+arrival. The partitions' registers that face them take the clock at the
+partition view's insertion delay after the pin, so both sides of a link meet
+at about the same time at the slow corner. Hold across the links is judged at
+the fast corner by flat timing, +0.094 ns on run signoff-05's layout.
+
 .. list-table:: The distribution in run signoff-05, slow corner
    :header-rows: 1
 
