@@ -764,7 +764,7 @@ The tree builder builds only the leaf trees below the taps. The plan is:
   view at the edge that the pin has) before the top level's registers;
 * each branch is padded at its head with buffers of drive 4 to the common
   arrival at the slow corner, and single pads or heads then take drive 1 or 8
-  until every branch lies within about 20 ps of it;
+  until every branch lies within about 25 ps of it;
 * the sample clock gets a tap for each partition's sample registers, whose
   driver stands at their centre and whose feed runs from the pin, padded in
   the same way; each partition's sample pin is a sink of its group's tap;
