@@ -91,7 +91,7 @@ the channel's flow through global placement with its own checks, the
 equivalence check of that netlist against the RTL, the early sign-off of both
 levels, the floorplan and scan checks of both levels, the scan shift simulation
 of the channel, the four-state reset check and the sequential equivalence of
-every changed module against the frozen RTL, in about 12 minutes (722 s on a clean clone of 5539fe5; CI_TIME).
+every changed module against the frozen RTL, in about 14 minutes (825 s on a clean clone of 91d69a4).
 
 `make signoff` rebuilds both levels from a clean checkout through their ECO,
 streams and views, runs each level's sign-off and records its figures in
