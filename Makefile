@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/lib/flow.mk
 include $(wildcard flow/*/rules.mk)
+include eco/rev2/rules.mk
 
 .PHONY: help
 help:

@@ -1,146 +1,8 @@
 # Sign-off configuration of the top level
-include = ["signoff/sorgue_iqe.limits.toml", "flow/sorgue_iqe/power_sources.toml"]
+include = ["signoff/sorgue_iqe.limits.toml", "flow/sorgue_iqe/power_sources.toml", "signoff/sorgue_iqe_common.toml"]
 design = "designs/sorgue_iqe.json"
 
 [files]
 synth = "build/sorgue_iqe/synth/sorgue_iqe.v"
 def = "build/sorgue_iqe/eco/eco.def"
 gds = "build/sorgue_iqe/gds/sorgue_iqe.gds"
-
-# Port budgets in scan shift, the same as in the functional mode
-[[timing.port]]
-name = "rx_*"
-modes = ["shift"]
-input_ns = [0.0, 13.0]
-
-[[timing.port]]
-name = "reg_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "tap_*"
-modes = ["shift"]
-input_ns = [0.0, 2.6]
-output_ns = [0.0, 2.6]
-
-# Scan ports: the tester's budget, and a partition's in the functional mode
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# Drivers and loads of the ports, as the constraints set them
-[[timing.port]]
-name = "rx_*"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "sample_rst_n"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "tap_ready"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "tap_*"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "test_mode"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "reg_*"
-driver = "sg13g2_buf_8"
-load_ff = 20
-
-[[timing.port]]
-name = "core_*"
-driver = "sg13g2_buf_8"
-
-[[timing.port]]
-name = "sample_clk"
-driver = "sg13g2_buf_8"
-
-# The layout is built on the kit's own technology LEF, whose via rules are
-# named otherwise than in the flow platform's copy.
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/sorgue_iqe/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sorgue_iqe/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-# The channel partition's abstract, stream and timing views, one corner each, as its flow hands them off
-[[macro]]
-name = "iqe_channel"
-lef = "build/iqe_channel/views/iqe_channel.lef"
-gds = "build/iqe_channel/gds/iqe_channel.gds"
-lib = { slow = "build/iqe_channel/views/iqe_channel_slow.lib", typical = "build/iqe_channel/views/iqe_channel_typ.lib", fast = "build/iqe_channel/views/iqe_channel_fast.lib" }
-
-# Power over the workload's peak window, as the testbench prints it
-[power]
-workload = "test=workload"
-from_ns = "peak_start_ns"
-to_ns = "peak_end_ns"
-
-# Scan is put in after synthesis
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, chains and lockup latches are put in after the floorplan"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from the sample to the core domain"
-
-# Crossings of the top level's own logic
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "sample_rst_n"]
-to = ["u_channel*.core_rst_n", "u_channel*.sample_rst_n"]
-reason = "each partition takes the reset pins raw and synchronizes them in each of its clock domains, which the partition's own sign-off holds to the reset scheme"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-to = ["u_channel*.scan_in"]
-reason = "a scan input is read only while scan enable shifts the chains; in the functional mode it is held and the partition's first scan flop takes its functional data"
-
-[[crossing]]
-scheme = "reset"
-from = ["sample_rst_n", "core_rst_n"]
-reason = "asynchronous assertion, release through the reset synchronizers"
