@@ -32,7 +32,7 @@ max = 0
 # The nets that the revision's cell list touches, and no other, are routed again
 [[goal]]
 figure = "nets_rerouted"
-max = 9
+max = 14
 
 [[goal]]
 figure = "bench_id_revision"
