@@ -8,11 +8,20 @@ log=$out/reset_x.log
 mkdir -p "$out"
 
 # Collect the RTL, the memory and clock gate models and the bench
-sources=(-f rtl/common/files.f -f rtl/channel/files.f -f rtl/top/solver_files.f -f rtl/top/files.f
-  -f tb/models/sram.f scripts/reset_x/reset_x_tb.sv)
-for list in rtl/common/files.f rtl/channel/files.f rtl/top/solver_files.f rtl/top/files.f tb/models/sram.f; do
+# RESET_X_LISTS names a folder of file lists with paths from the project's root, as the revision patch step writes
+# them (rtl/top/files.f as rtl_top_files.f), so that the check runs on patched copies of the RTL.
+lists=(rtl/common/files.f rtl/channel/files.f rtl/top/solver_files.f rtl/top/files.f tb/models/sram.f)
+if [ -n "${RESET_X_LISTS:-}" ]; then
+  lists=("${lists[@]//\//_}")
+  lists=("${lists[@]/#/$RESET_X_LISTS/}")
+fi
+sources=()
+for list in "${lists[@]}"; do
   [ -f "$list" ] || { echo "reset-x: missing $list"; echo "RESET-X FAIL"; exit 1; }
+  sources+=(-f "$list")
 done
+sources+=(scripts/reset_x/reset_x_tb.sv)
+echo "reset-x: RTL by ${lists[*]}"
 
 # Run from X, with any options given (+skip_reset=core or =sample to leave one reset out)
 echo "reset-x: resets at 4 sample periods, from an unknown start"
