@@ -119,6 +119,9 @@ $(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/eco/inputs.md5
 
 $(TOP_BUILD)/eco/eco.def $(TOP_BUILD)/eco/sorgue_iqe.v: $(TOP_BUILD)/eco/eco.odb ;
 
+# Final files that flat timing and the clock spread report read, which a revision of the top level sets to its own
+TOP_FINAL ?= $(TOP_BUILD)/eco
+
 # Flat timing of the routed top level with the partition's routed netlist and parasitics, one corner a session
 TOP_FLAT := $(TOP_BUILD)/flat
 TOP_FLAT_CORNERS := slow typ fast
@@ -134,29 +137,29 @@ TOP_FLAT_LIBS_TYP := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C
 TOP_FLAT_SHIFT_LIBS = $(filter-out $(TOP_PARTITION_$(1)),$(sorgue_iqe_LIBS_$(1))) $(TOP_PARTITION_SHIFT_$(1))
 
 .PRECIOUS: $(TOP_FLAT)/resets_hier_%.txt $(TOP_FLAT)/resets_hier_shift_%.txt
-$(TOP_FLAT)/resets_hier_%.txt: $(TOP_BUILD)/eco/eco.odb $(TOP_PARTITION_SLOW) $(TOP_PARTITION_FAST) $(TOP_PARTITION_TYP) \
+$(TOP_FLAT)/resets_hier_%.txt: $(TOP_FINAL)/eco.odb $(TOP_PARTITION_SLOW) $(TOP_PARTITION_FAST) $(TOP_PARTITION_TYP) \
   flow/sorgue_iqe/reset_views.tcl $(sorgue_iqe_SDC)
 	$(call run_pnr,flow/sorgue_iqe/reset_views.tcl,$(TOP_FLAT)/resets_hier_$*.log,FLAT_MODE=func FLAT_CORNER=$* \
 	  FLAT_OUT=$(TOP_FLAT) FLAT_HIER_LIBS="$(sorgue_iqe_LIBS_$(shell echo $* | tr a-z A-Z))" \
-	  FLAT_TOP_NETLIST=$(TOP_BUILD)/eco/sorgue_iqe.v FLAT_TOP_SPEF=$(TOP_BUILD)/eco/sorgue_iqe_$*.spef \
+	  FLAT_TOP_NETLIST=$(TOP_FINAL)/sorgue_iqe.v FLAT_TOP_SPEF=$(TOP_FINAL)/sorgue_iqe_$*.spef \
 	  FLAT_SDC=$(sorgue_iqe_SDC_FUNC))
 	@grep "^resets:" $(TOP_FLAT)/resets_hier_$*.log | tail -3
 
 # The shorter stem makes this rule, not the one above, read the shift views
-$(TOP_FLAT)/resets_hier_shift_%.txt: $(TOP_BUILD)/eco/eco.odb $(TOP_PARTITION_SHIFT_SLOW) $(TOP_PARTITION_SHIFT_FAST) \
+$(TOP_FLAT)/resets_hier_shift_%.txt: $(TOP_FINAL)/eco.odb $(TOP_PARTITION_SHIFT_SLOW) $(TOP_PARTITION_SHIFT_FAST) \
   $(TOP_PARTITION_SHIFT_TYP) flow/sorgue_iqe/reset_views.tcl $(sorgue_iqe_SDC)
 	$(call run_pnr,flow/sorgue_iqe/reset_views.tcl,$(TOP_FLAT)/resets_hier_shift_$*.log,FLAT_MODE=shift FLAT_CORNER=$* \
 	  FLAT_OUT=$(TOP_FLAT) FLAT_HIER_LIBS="$(call TOP_FLAT_SHIFT_LIBS,$(shell echo $* | tr a-z A-Z))" \
-	  FLAT_TOP_NETLIST=$(TOP_BUILD)/eco/sorgue_iqe.v FLAT_TOP_SPEF=$(TOP_BUILD)/eco/sorgue_iqe_$*.spef \
+	  FLAT_TOP_NETLIST=$(TOP_FINAL)/sorgue_iqe.v FLAT_TOP_SPEF=$(TOP_FINAL)/sorgue_iqe_$*.spef \
 	  FLAT_SDC=$(sorgue_iqe_SDC_SHIFT))
 	@grep "^resets:" $(TOP_FLAT)/resets_hier_shift_$*.log | tail -3
 
-$(TOP_FLAT)/summary_%.txt: $(TOP_BUILD)/eco/eco.odb $(CHANNEL_BUILD)/eco/iqe_channel_%.spef flow/sorgue_iqe/flat_timing.tcl \
+$(TOP_FLAT)/summary_%.txt: $(TOP_FINAL)/eco.odb $(CHANNEL_BUILD)/eco/iqe_channel_%.spef flow/sorgue_iqe/flat_timing.tcl \
   $(sorgue_iqe_SDC) $(TOP_FLAT)/resets_hier_%.txt $(TOP_FLAT)/resets_hier_shift_%.txt
 	$(call run_pnr,flow/sorgue_iqe/flat_timing.tcl,$(TOP_FLAT)/flat_$*.log,FLAT_CORNER=$* FLAT_OUT=$(TOP_FLAT) \
 	  FLAT_RESETS_HIER_FUNC=$(TOP_FLAT)/resets_hier_$*.txt FLAT_RESETS_HIER_SHIFT=$(TOP_FLAT)/resets_hier_shift_$*.txt \
 	  FLAT_LIBS="$(TOP_FLAT_LIBS_$(shell echo $* | tr a-z A-Z))" FLAT_PARTITION_NETLIST=$(CHANNEL_BUILD)/eco/iqe_channel.v \
-	  FLAT_TOP_NETLIST=$(TOP_BUILD)/eco/sorgue_iqe.v FLAT_TOP_SPEF=$(TOP_BUILD)/eco/sorgue_iqe_$*.spef \
+	  FLAT_TOP_NETLIST=$(TOP_FINAL)/sorgue_iqe.v FLAT_TOP_SPEF=$(TOP_FINAL)/sorgue_iqe_$*.spef \
 	  FLAT_PARTITION_SPEF=$(CHANNEL_BUILD)/eco/iqe_channel_$*.spef \
 	  FLAT_SDC_FUNC=$(sorgue_iqe_SDC_FUNC) FLAT_SDC_SHIFT=$(sorgue_iqe_SDC_SHIFT))
 	@cat $@
@@ -167,9 +170,9 @@ $(TOP_FLAT)/summary_%.txt: $(TOP_BUILD)/eco/eco.odb $(CHANNEL_BUILD)/eco/iqe_cha
 CLOCK_SPREAD := build/clock_spread
 CLOCK_SPREAD_CORNERS := slow typ fast
 
-$(CLOCK_SPREAD)/sorgue_iqe/spread_%.txt: $(TOP_BUILD)/eco/eco.odb scripts/clock_spread.tcl $(sorgue_iqe_SDC)
+$(CLOCK_SPREAD)/sorgue_iqe/spread_%.txt: $(TOP_FINAL)/eco.odb scripts/clock_spread.tcl $(sorgue_iqe_SDC)
 	$(call run_pnr,scripts/clock_spread.tcl,$(CLOCK_SPREAD)/sorgue_iqe/spread_$*.log,SPREAD_ODB=$< \
-	  SPREAD_SPEF=$(TOP_BUILD)/eco/sorgue_iqe_$*.spef SPREAD_LIBS="$(sorgue_iqe_LIBS_$(shell echo $* | tr a-z A-Z))" \
+	  SPREAD_SPEF=$(TOP_FINAL)/sorgue_iqe_$*.spef SPREAD_LIBS="$(sorgue_iqe_LIBS_$(shell echo $* | tr a-z A-Z))" \
 	  SPREAD_SDC=$(sorgue_iqe_SDC_FUNC) SPREAD_CORNER=$* SPREAD_OUT=$(CLOCK_SPREAD)/sorgue_iqe SPREAD_AIM=0.20)
 
 $(CLOCK_SPREAD)/iqe_channel/spread_%.txt: $(CHANNEL_BUILD)/eco/eco.odb scripts/clock_spread.tcl $(iqe_channel_SDC)
