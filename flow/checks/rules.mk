@@ -63,12 +63,13 @@ check-current-channel:
 # Current of each supply tap of the top level, on the same run's currents: every bottom tap at least 10 % of its
 # rail and no tap over 35 %, the project's own aim for the grid
 TAPS_AIM := --bottom-least 0.10 --most 0.35
+TAPS_CURRENT_OUT ?= build/own_checks/tap_currents.txt
 
 check-taps-current-top:
 	$(call need_files,$(CURRENT_TOP_DEF) $(CURRENT_TOP_IR))
-	@mkdir -p build/own_checks
+	@mkdir -p $(dir $(TAPS_CURRENT_OUT))
 	$(CHECKS_PYTHON) scripts/power/tap_currents.py --def $(CURRENT_TOP_DEF) --ir $(CURRENT_TOP_IR) $(TAPS_AIM) \
-	  --out build/own_checks/tap_currents.txt
+	  --out $(TAPS_CURRENT_OUT)
 
 # TopMetal2 spacing of the top level's grid, on its placed DEF or, with TM2_TOP_GDS, on a GDS
 TM2_TOP_DEF ?= $(TOP_BUILD)/place/place.def
