@@ -798,6 +798,78 @@ another layout.
    * - ``FINAL_TOP_CHAINS``
      - ``build/sorgue_iqe/global/chains.txt``
 
+Revision 2 of the top level
+---------------------------
+
+Revision 2 is a metal-only change of the top level's final database, and its
+files stand under ``build/sorgue_iqe_rev2``. ``make own-checks-rev2`` runs the
+own checks of the final layout on them, each by revision 1's own rule in a make
+call of its own, in the same way as ``make own-checks-final``. Every check
+writes into revision 2's folders, so both revisions can be checked in one
+sign-off. The lines go to ``build/sorgue_iqe_rev2/own_checks/summary.txt`` and
+the output of each check to ``build/sorgue_iqe_rev2/own_checks/TARGET.log``.
+The scan and floorplan checks read revision 1's chain report, which holds
+because the change keeps every scan flop, its place and its chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - reads
+     - writes
+   * - ``flat-timing-rev2``
+     - ``eco/eco.odb``, ``eco/sorgue_iqe.v`` and the three corners' parasitics,
+       the channel's final netlist, parasitics and views
+     - ``flat/``
+   * - ``check-reset-x-rev2``
+     - the patched copies under ``source/``, by their lists in ``source/lists``
+     - ``own_checks/reset_x/``
+   * - ``check-scan-top-rev2``
+     - ``eco/sorgue_iqe.v``, revision 1's chain report, the channel's RTL
+     - ``own_checks/scan_top/``
+   * - ``check-scan-flat-rev2``
+     - ``eco/sorgue_iqe.v``, both levels' chain reports, the channel's final
+       netlist
+     - ``own_checks/scan_flat/``
+   * - ``check-floorplan-rev2``
+     - ``eco/eco.def``, revision 1's chain report
+     - nothing
+   * - ``check-tm2-rev2``
+     - ``eco/eco.def``
+     - nothing
+   * - ``check-current-rev2``
+     - ``build/signoff/sorgue_iqe_rev2/ir`` and the DEF of revision 2's sign-off
+       configuration
+     - nothing
+   * - ``check-taps-current-rev2``
+     - the same currents and DEF
+     - ``own_checks/tap_currents.txt``
+   * - ``clock-spread-rev2``
+     - ``eco/eco.odb`` and the three corners' parasitics
+     - ``clock_spread/sorgue_iqe/``
+   * - ``compare-spread-rev2``
+     - both revisions' ``spread_slow.txt``
+     - nothing
+
+The paths in the table are under ``build/sorgue_iqe_rev2`` unless they begin
+with ``build/``. Flat timing and the clock spread report take the top level's
+final files from ``TOP_FINAL`` (by default ``build/sorgue_iqe/eco``), the tap
+current table goes to ``TAPS_CURRENT_OUT``, and the reset check reads the file
+lists in ``RESET_X_LISTS`` in place of those under ``rtl/`` and ``tb/``. The
+reset check makes the patched copies first when they are missing or stale.
+The other targets build nothing, so a missing file fails its check.
+
+The clock tree keeps its cells and places in revision 2, so
+``compare-spread-rev2`` fails when ``core_clk``'s register spread at the slow
+corner differs from revision 1's by more than 5 ps. It reads
+``build/clock_spread/sorgue_iqe/spread_slow.txt`` and revision 2's report as
+they stand, and a missing report fails. You therefore run ``make
+clock-spread`` before it. Both figures are read to the report's 1 ps. The
+comparison passed on copies of revision 1's layout standing in for revision
+2 (164 ps in both), and failed on a copy of that report with the spread
+raised to 170 ps ("core_clk spread moved by +6 ps, over 5 ps"), lowered to
+158 ps, or without its ``core_clk`` line.
+
 Results on the current design
 -----------------------------
 
