@@ -59,6 +59,10 @@ cannot read or a crash is a failure.
      - ``equiv-seq``
      - the RTL and its version at the freeze
      - ``scripts/equiv_seq/run.sh``
+   * - equivalence of revision 2 with revision 1
+     - ``equiv-rev2``
+     - the RTL and its copy patched to revision 2
+     - ``scripts/equiv_rev2/run.sh``
    * - activity over the peak window, and the duty of added clock gates
      - ``power-activity``
      - the RTL in the testbench's workload run
@@ -688,6 +692,131 @@ steps).
      - the same enable, both load conditions kept
      - FAILED in 19 s: a request in step 1 reads both words, and in step 12 of
        14 the frozen version loads the second word while the gate stays shut
+
+Equivalence of revision 2 with revision 1
+-----------------------------------------
+
+Revision 2 of the top level changes two read values. ID reads 0x4951_4502
+instead of 0x4951_4501, and STATUS bit 9 reads ``tap_valid & ~tap_ready`` as
+sampled at the edge that loads ``reg_rdata``, where revision 1 reads 0. This
+check proves that revision 2's RTL changes nothing else. It proves the patched
+copy equal to revision 1's RTL with an overlay that replaces only those bits,
+and it proves that without the overlay the two revisions differ.
+
+You run ``make equiv-rev2``. The script patches copies of ``rtl`` and ``tb``
+into ``build/equiv_rev2/rev2`` with the revision's own patch step, elaborates
+both revisions with ``iqe_channel``, ``solver`` and the memory macros as boxes,
+and runs two proofs side by side, one thread each. Each proof uses the miter,
+model and provers of the sequential check (section Sequential equivalence
+against the frozen RTL), and compares every output of the top level and every
+pin of a box in every step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - revision 1 side
+     - verdict that passes
+   * - ``overlay``
+     - revision 1 with the overlay
+     - PROVED
+   * - ``bare``
+     - revision 1 as it is
+     - FAILED, with a counterexample in which only ``reg_rdata`` differs,
+       in bits 9, 1 or 0
+
+Each proof ends with a line such as::
+
+   equiv-rev2: overlay PROVED in 24 s, pdr invariant at frame 10
+
+The script then prints its judgement of both verdicts and ends with
+``EQUIV-REV2 PASS`` or ``EQUIV-REV2 FAIL``. An UNDECIDED proof fails the
+target, and so does a bare proof that fails on any other output or bit, since
+then the overlay would not hold the whole change. The work of each proof is
+written to ``build/equiv_rev2/overlay`` and ``build/equiv_rev2/bare``, with
+``counterexample.txt`` beside a failed miter. ``EQUIV_REV2_OPTIONS`` passes
+``--budget SECONDS`` (300 by default), ``--out DIR``, ``--only RUNS`` and
+``--patch FILE``, which applies another patch after revision 2's.
+
+Overlay
+~~~~~~~
+
+The overlay (``scripts/equiv_rev2/overlay.sv``) is put between revision 1's
+``reg_rdata`` register and the port. Its three flops are clocked by
+``reg_if``'s ``answer_clk`` with the ``reg_if`` reset, so they load exactly
+when ``reg_rdata`` loads. At each load they note an ID read (``finish`` with
+``req_write`` low and ``req_addr`` 0x000), a STATUS read (``req_addr`` 0x004)
+and ``tap_valid & ~tap_ready``. After an ID read, bits 1:0 read 10, and after
+a STATUS read, bit 9 reads the noted value. Every other bit, and these bits
+after any other read, come from revision 1.
+
+The overlay reads revision 1's own registered address, and both selects decode
+all 12 bits of it. Every bit of ``reg_rdata`` is compared at every address, so
+a revision 2 whose ID select ignored an address bit (``req_addr[1]``, which
+also hits CONTROL at 0x002) fails in CONTROL's bits 1:0. A check that left bits
+9, 1 and 0 out of the comparison would pass it.
+
+Boxes
+~~~~~
+
+The four instances of ``iqe_channel`` and the solver are boxes on both sides.
+A box's outputs become inputs that both sides share, and its inputs are
+compared like outputs in every step. Because a box stands for the same module,
+read from the same source in both revisions, equal inputs in every step give
+equal outputs. Free shared outputs therefore cover every behaviour of the real
+partition, and a box can only make the proof fail where the top level would
+not. The script compares every file of the common, channel and solver file
+lists, and the four file lists, between the two copies, and stops before
+elaborating if one differs. The top level's own units, among them ``reg_if``,
+``tap_tx``, the channel links, the statistics reader and the memory wrappers,
+are flattened into the proof.
+
+The model's assumptions are those of the sequential check, with one
+difference. ``test_mode`` and ``scan_en`` are free in every step, because both
+revisions load the same registers when the test enable opens their gates. The
+proof therefore covers the test enable and the reset synchronizers' bypass.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - result
+   * - ``overlay``
+     - PROVED in 24 s, pdr invariant at frame 10. 1,594 storage bits paired
+       by name, and the overlay's 3 flops unpaired
+   * - ``bare``
+     - FAILED in 12 s: a STATUS read loads ``reg_rdata`` in step 4 of 6 with
+       0x702 in revision 2 and 0x502 in revision 1, which differ in bit 9
+   * - whole target
+     - PASS in 25 s
+
+``dprove``'s verdict on the overlay was checked once by ABC's ``scorr``
+followed by ``pdr`` on the same and-inverter graph, which proved it in 8 s with
+a verified invariant. SymbiYosys with pdr alone found no answer in 600 s. No
+step uses Yices.
+
+``make equiv-rev2-demo`` runs the overlay proof on two bad copies of revision
+2 under ``build/equiv_rev2/demo``, each made by a patch in
+``scripts/equiv_rev2/demo`` over revision 2's. Each must fail with a
+counterexample in the bits of the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - verdict
+   * - ``id_select``
+     - ID_VALUE left at 0x4951_4501, and bits 1:0 set to 10 where
+       ``{req_addr[11:2], req_addr[0]}`` is zero
+     - FAILED in 17 s: a CONTROL read after reset, bit 0 reads 0 against 1
+   * - ``status_ready``
+     - ``link_waiting`` from ``tap_valid & tap_ready``
+     - FAILED in 17 s: a STATUS read with ``tap_valid`` and ``tap_ready``
+       high, and bit 9 reads 1 against 0
 
 Activity over the peak window
 -----------------------------
