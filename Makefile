@@ -8,6 +8,8 @@ include tools/tools.mk
 include flow/lib/flow.mk
 include $(wildcard flow/*/rules.mk)
 include eco/rev2/rules.mk
+include eco/rev2/checks.mk
+include eco/rev2/equiv.mk
 
 .PHONY: help
 help:
@@ -20,8 +22,8 @@ help:
 # Continuous integration
 # Each step runs even when an earlier one failed, and the last line counts
 # them. A step that fails makes the whole run fail.
-CI_STEPS := ci-function ci-channel equiv-channel ci-early-channel ci-early-top check-floorplan-channel \
-  check-scan-channel check-reset-x test-own-checks check-floorplan-top equiv-seq
+CI_STEPS := ci-function ci-rev2 ci-channel equiv-channel ci-early-channel ci-early-top check-floorplan-channel \
+  check-scan-channel check-reset-x test-own-checks check-floorplan-top equiv-seq equiv-rev2
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -41,6 +43,10 @@ ci:
 ci-function:
 	signoff run signoff/sorgue_iqe.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 8
 
+# Revision 2's patches, design and testbench; its mutants and coverage run in the sign-off
+ci-rev2: $(REV2_SOURCE)/applied
+	signoff run signoff/sorgue_iqe_rev2.toml --only lock,design,bench --out build/ci/rev2 -j 8
+
 # Constraints of each level against its limits
 ci-early-channel: $(CHANNEL_BUILD)/global/global.def
 	signoff run signoff/iqe_channel.toml --early $< --out build/ci/early_channel -j 4
@@ -56,10 +62,10 @@ ci-early-top: $(TOP_BUILD)/place/place.odb
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOG := build/signoff_steps
-SIGNOFF_STEPS := layout-channel layout-top signoff-channel signoff-top flat-timing-top check-reset-x \
-  check-scan-channel-final check-scan-top-final check-scan-flat-final check-current-channel check-current-top \
-  check-taps-current-top check-tm2-top-final check-floorplan-channel-final check-floorplan-top-final check-abstract-channel-final \
-  equiv-seq power-activity clock-spread
+SIGNOFF_STEPS := layout-channel layout-top layout-rev2 signoff-channel signoff-top signoff-rev2 flat-timing-top \
+  check-reset-x check-scan-channel-final check-scan-top-final check-scan-flat-final check-current-channel \
+  check-current-top check-taps-current-top check-tm2-top-final check-floorplan-channel-final check-floorplan-top-final \
+  check-abstract-channel-final equiv-seq equiv-rev2 power-activity clock-spread own-checks-rev2
 
 .PHONY: signoff handoff layout-channel layout-top signoff-channel signoff-top
 signoff:

@@ -134,6 +134,8 @@ test-own-checks:
 	done < $(FLOORPLAN_CASE)/expected.txt; \
 	if [ $$missing -eq 0 ]; then echo "floorplan: the routed case failed with its fill, spare flop and broken chain as expected"; \
 	else echo "floorplan: the routed case did not report as expected"; false; fi
+	eco/rev2/test_apply.sh
+	@$(MAKE) --no-print-directory equiv-rev2-demo
 
 # Sequential equivalence of each listed module against the frozen RTL, and the same check on good and bad clock
 # gates of stat_port in copies of the RTL under build/equiv_seq/demo
