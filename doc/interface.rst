@@ -262,7 +262,8 @@ Registers
    * - 0x000
      - ID
      - RO
-     - ``0x49514501``
+     - ``0x49514502`` in revision 2, ``0x49514501`` in revision 1; 7:0 is the
+       revision
    * - 0x001
      - CAPABILITY
      - RO
@@ -282,7 +283,8 @@ Registers
      - STATUS
      - RO
      - 3:0 ``sts_done`` of channels 3..0; 7:4 taps-valid bits; 8 solver busy;
-       11:10 the channel being served
+       9 ``link_waiting`` (revision 2; 0 in revision 1); 11:10 the channel
+       being served
    * - 0x005
      - RESTART
      - WO
@@ -322,6 +324,13 @@ Registers
      - STAT(c, p, item)
      - RO
      - item 0: PK; 1: PM; 2: CR; 3: CI of pair p of channel c
+
+STATUS bit 9, ``link_waiting``, is 1 when a tap word waits on the link: it is
+``tap_valid`` high and ``tap_ready`` low at the rising edge of ``core_clk`` at
+which ``reg_ack`` rises for the read, the edge that loads ``reg_rdata``, and 0
+otherwise. It reads 0 after a core reset and in the first read after one, and a
+sample reset alone does not change it. Revision 1 reads the bit as 0. The two
+revisions differ in nothing else that the ports show.
 
 The statistics window keeps a snapshot of one pair. A read of item 0 reads the
 pair from the channel, stores its four sums and count in the snapshot and

@@ -614,6 +614,132 @@ group, um, in the level's own coordinates).
      - 1308.00, 1568.70
      - 1674.24, 1530.90
 
+Revisions
+---------
+
+Release 1.4 adds revision 2 of the top level, a metal-only change made after
+the base layers of revision 1 (release 1.3) are released. It changes two reads
+of the register port, and nothing else: no port, budget, other register, field
+or reset value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - revision 1
+     - revision 2
+   * - ID (0x000)
+     - ``0x49514501``
+     - ``0x49514502``, revision byte 0x02
+   * - STATUS bit 9
+     - 0
+     - ``link_waiting``: ``tap_valid`` high and ``tap_ready`` low at the edge
+       that loads ``reg_rdata``, the complement of the tap transmitter's
+       ``port_free``
+
+The function is written as a patch on the RTL and one on the testbench, both
+applied to copies, so that ``rtl/``, ``tb/`` and every script of the flow stay
+as they were and ``make`` still builds revision 1. Revision 2 is a script on
+revision 1's final database, after its timing ECO, and follows these rules:
+
+* Only spare cells carry the new logic. No cell is added, removed, sized or
+  moved, fill included, so no repair, buffer, diode or hold step runs.
+* An existing gate may have an input moved to another net or to a tie, and is
+  never resized or replaced.
+* The change enters the plain-register term of the read data before it joins
+  the tap, estimate and snapshot terms, and never stands in series in front of
+  a ``reg_rdata`` flop, since the tap read-back's rounding and saturation run
+  through every bit of it.
+* Only the touched nets are routed. Every other net keeps its wires, and no
+  clock net is touched.
+* Antenna rules are met by the router's layer changes alone.
+
+Cell list
+~~~~~~~~~
+
+Synthesis left no named net for the ID and STATUS selects, so the cell list
+reuses nets of revision 1's netlist that carry the terms. Each one is proved
+equal to its expression over the register outputs and ports before any edit
+(``make terms-rev2``, which also sees two wrong expressions fail).
+
+.. list-table:: Terms reused from revision 1
+   :header-rows: 1
+
+   * - net
+     - driver
+     - term
+   * - ``_15278_``
+     - ``_31408_`` (``inv_1``)
+     - ID select, ``start & ~req_write & (req_addr == 0x000)``
+   * - ``_05191_``
+     - ``_21321_`` (``and2_1``)
+     - STATUS select, ``start & ~req_write & (req_addr == 0x004)``
+   * - ``_15010_``
+     - ``_31140_`` (``nor3_1``)
+     - ``req_addr == 0x000``
+   * - ``_00701_``
+     - ``_16831_`` (``nand2b_1``)
+     - ``port_free``, ``~tap_valid | tap_ready``
+   * - ``_15251_``
+     - ``_31381_`` (``and4_1``)
+     - low when a plain register read sets bit 9 (frame counts, grid spans,
+       cycle counts of the links)
+   * - ``_15088_``
+     - ``_31218_`` (``and4_1``)
+     - low when a plain register read sets bit 1 (the same registers)
+
+The two ``and4_1`` terms hold no snapshot, estimate or tap register in their
+cone, and each feeds one input of the gate that joins the plain term to the
+others.
+
+.. list-table:: Changes
+   :header-rows: 1
+
+   * - bit
+     - cell
+     - inputs
+     - output
+     - wire of the new or changed nets (um)
+   * - 0
+     - ``_31141_`` (``a21oi_1``), input ``B1``
+     - from ``_15010_`` to the tie ``spare_lower_left_low_0``
+     - ``_15011_``, unchanged
+     - 110.0 (tie net)
+   * - 1
+     - ``spare_lower_left_mux2_1_0``
+     - ``A0`` ``_15088_``, ``S`` ``_15278_``, ``A1`` stays tied low
+     - ``eco_id_term`` to ``_31239_`` (``nand4_1``) input ``B``
+     - 180.0 (``_15088_``), 171.3 (``_15278_``), 109.4
+   * - 9
+     - ``spare_lower_right_inv_2_0``
+     - ``A`` ``_00701_``
+     - ``eco_link_waiting``
+     - 256.3 (``_00701_``), 358.9
+   * - 9
+     - ``spare_lower_left_inv_2_0``
+     - ``A`` ``_15251_``
+     - ``eco_status_term_n``
+     - 205.5 (``_15251_``), 8.5
+   * - 9
+     - ``spare_lower_left_a21oi_1_0``
+     - ``A1`` ``_05191_``, ``A2`` ``eco_link_waiting``, ``B1``
+       ``eco_status_term_n``
+     - ``eco_status_term`` to ``_31388_`` (``nand3_1``) input ``B``
+     - 128.9 (``_05191_``), 149.5
+
+Bit 1 becomes ``_15088_`` held low while the ID select is high, which sets
+bit 1 of the read data at ID. Bit 9 becomes ``_15251_ & ~(select & ~port_free)``,
+which sets bit 9 at STATUS while a word waits. Bit 0 loses the ID select from
+the gate that brings it into the plain term. The inverter of ``port_free`` is
+taken from the lower-right group, 250 um from ``port_free``'s driver, because
+``port_free`` lies on the late ``tap_ready`` paths of the tap transmitter.
+
+The change uses four spares and moves three gate inputs, and touches 14 nets:
+the four new ones, the six nets that gain or lose a pin
+(``_00701_``, ``_05191_``, ``_15010_``, ``_15088_``, ``_15251_``,
+``_15278_``) and four tie nets. The spares left are 8 NAND2, 8 NOR2, 6 INV,
+3 MUX2, 3 A21OI, 4 BUF4 and the 8 flops.
+
 Power
 -----
 
@@ -851,6 +977,12 @@ failing test, and is recorded in the runs.
        wrong beat (5,348 errors in 9,049 checks, no packet). Both modules are
        proved sequentially equal to their frozen versions with the test
        enable low.
+   * - 1.4
+     - Revision 2 of the top level, ID ``0x49514502`` and STATUS bit 9
+       ``link_waiting``, as a patch applied to copies (see Revisions).
+     - A metal-only change on revision 1's released base layers. The frozen
+       RTL stays as it is, and revision 2's RTL is proved equal to revision
+       1's with the two reads replaced.
 
 Memories
 --------

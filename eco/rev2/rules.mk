@@ -24,7 +24,7 @@ REV2_SYNTH_ENV = SYNTH_TOP=sorgue_iqe SYNTH_FILELISTS="$(REV2_FILELISTS)" SYNTH_
   SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF)" SYNTH_SDC=$(sorgue_iqe_SDC_FUNC) SYNTH_RESETS="$(sorgue_iqe_RESETS)"
 
 $(REV2_BUILD)/synth/inputs.md5: $(REV2_SOURCE)/applied $(TOP_PARTITION_SLOW) FORCE
-	$(call stamp,$@,$(REV2_PATCHES) $(sorgue_iqe_SOURCES) $(sorgue_iqe_SDC_FUNC) $(TOP_PARTITION_SLOW) tools/synth.tcl)
+	$(call stamp,$@,eco/rev2/rtl.patch $(sorgue_iqe_SOURCES) $(sorgue_iqe_SDC_FUNC) $(TOP_PARTITION_SLOW) tools/synth.tcl)
 
 $(REV2_BUILD)/synth/sorgue_iqe.v: $(REV2_BUILD)/synth/inputs.md5
 	$(call run_synth,$(REV2_BUILD)/synth,$(REV2_SYNTH_ENV))
