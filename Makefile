@@ -17,6 +17,8 @@ help:
 	@echo "         gds-channel views-channel handoff-channel picture-channel"
 	@echo "         check-floorplan-channel equiv-channel ci-channel (MULTIPLIERS=2 for the other count)"
 	@echo "top:     synth-top floorplan-top place-top picture-top congestion-top check-taps-top"
+	@echo "rev2:    patch-rev2 synth-rev2 terms-rev2 edit-rev2 route-rev2 eco-rev2 gds-rev2 views-rev2 layout-rev2"
+	@echo "         signoff-rev2 handoff-rev2 equiv-rev2 own-checks-rev2"
 	@echo "checks:  ci"
 
 # Continuous integration
@@ -98,4 +100,4 @@ signoff-top:
 	signoff run signoff/sorgue_iqe.toml $(SIGNOFF_FLAGS) --out build/signoff/sorgue_iqe -j $(SIGNOFF_JOBS)
 
 # Hand-off views of both levels, the files that the sign-off ran on
-handoff: handoff-channel handoff-top
+handoff: handoff-channel handoff-top handoff-rev2
