@@ -406,11 +406,32 @@ The tap link is a valid/ready stream to the correction filter on
 ``core_clk``. Their protocols, the packet words and the register map are in
 the Sorgue-IQE interface, sections Register port, Registers and Tap link.
 
+Revisions
+---------
+
+Release 1.4 hands off revision 2 of the top level, which you should take.
+Its register ``ID`` reads ``0x49514502`` and its ``STATUS`` bit 9 shows a tap
+word waiting on the link (Sorgue-IQE interface, section Registers). It is a
+metal-only change of revision 1, so its outline, pins, supply taps, cells,
+their places and the partitions' views are revision 1's, and only four spare
+cells and 14 nets differ. Its abstract holds the same pins and shapes, with the
+supply pins listed in another order. Its stream, netlist, parasitics and
+timing views are its own, under ``build/handoff/sorgue_iqe_rev2``, with the
+same file names as revision 1's.
+
+``tap_ready`` now also reaches ``reg_rdata[9]`` through the new status bit. In
+the slow timing view its setup requirement against ``core_clk`` rises from
+-0.39 ns in revision 1 to 1.49 ns, and the path keeps 0.86 ns of slack on its
+2.6 ns budget at the slow corner of revision 2's final extraction. The tap
+transmitter's own ``tap_ready`` paths keep at least 2.72 ns. Every other port
+budget and figure of this guide holds for both revisions.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level to ``build/handoff/<level>/``,
-that is ``build/handoff/sorgue_iqe`` and ``build/handoff/iqe_channel``. You
+that is ``build/handoff/sorgue_iqe_rev2``, ``build/handoff/sorgue_iqe`` and
+``build/handoff/iqe_channel``. You
 need the partition's views as well for flat timing and for LVS, because the
 top level's netlist holds ``iqe_channel`` as a cell.
 

@@ -329,8 +329,8 @@ STATUS bit 9, ``link_waiting``, is 1 when a tap word waits on the link: it is
 ``tap_valid`` high and ``tap_ready`` low at the rising edge of ``core_clk`` at
 which ``reg_ack`` rises for the read, the edge that loads ``reg_rdata``, and 0
 otherwise. It reads 0 after a core reset and in the first read after one, and a
-sample reset alone does not change it. Revision 1 reads the bit as 0. The two
-revisions differ in nothing else that the ports show.
+sample reset alone does not change it. Revision 1 reads the bit as 0. No
+other register value differs between the revisions.
 
 The statistics window keeps a snapshot of one pair. A read of item 0 reads the
 pair from the channel, stores its four sums and count in the snapshot and

@@ -699,46 +699,71 @@ others.
      - cell
      - inputs
      - output
-     - wire of the new or changed nets (um)
+     - wire of the nets, revision 1 to 2 (um)
    * - 0
      - ``_31141_`` (``a21oi_1``), input ``B1``
      - from ``_15010_`` to the tie ``spare_lower_left_low_0``
      - ``_15011_``, unchanged
-     - 110.0 (tie net)
+     - tie net 39.8 to 110.0
    * - 1
      - ``spare_lower_left_mux2_1_0``
      - ``A0`` ``_15088_``, ``S`` ``_15278_``, ``A1`` stays tied low
      - ``eco_id_term`` to ``_31239_`` (``nand4_1``) input ``B``
-     - 180.0 (``_15088_``), 171.3 (``_15278_``), 109.4
+     - ``_15088_`` 83.5 to 180.0, ``_15278_`` 97.7 to 171.3,
+       ``eco_id_term`` 109.4
    * - 9
      - ``spare_lower_right_inv_2_0``
      - ``A`` ``_00701_``
      - ``eco_link_waiting``
-     - 256.3 (``_00701_``), 358.9
+     - ``_00701_`` 53.4 to 256.3, ``eco_link_waiting`` 358.9
    * - 9
      - ``spare_lower_left_inv_2_0``
      - ``A`` ``_15251_``
      - ``eco_status_term_n``
-     - 205.5 (``_15251_``), 8.5
+     - ``_15251_`` 96.3 to 205.5, ``eco_status_term_n`` 8.5
    * - 9
      - ``spare_lower_left_a21oi_1_0``
      - ``A1`` ``_05191_``, ``A2`` ``eco_link_waiting``, ``B1``
        ``eco_status_term_n``
      - ``eco_status_term`` to ``_31388_`` (``nand3_1``) input ``B``
-     - 128.9 (``_05191_``), 149.5
+     - ``_05191_`` 40.2 to 128.9, ``eco_status_term`` 149.5
 
 Bit 1 becomes ``_15088_`` held low while the ID select is high, which sets
 bit 1 of the read data at ID. Bit 9 becomes ``_15251_ & ~(select & ~port_free)``,
-which sets bit 9 at STATUS while a word waits. Bit 0 loses the ID select from
-the gate that brings it into the plain term. The inverter of ``port_free`` is
+which sets bit 9 at STATUS while a word waits. Bit 0 loses the ID address
+decode (``_15010_``) at ``_31141_``, where it was ORed with STATUS's
+``sts_done[0]`` term into the active-low plain term of bit 0. The inverter of ``port_free`` is
 taken from the lower-right group, 250 um from ``port_free``'s driver, because
 ``port_free`` lies on the late ``tap_ready`` paths of the tap transmitter.
 
-The change uses four spares and moves three gate inputs, and touches 14 nets:
+The change uses four spares and moves three gate inputs, adds about 1,250 um
+of wire, and touches 14 nets:
 the four new ones, the six nets that gain or lose a pin
 (``_00701_``, ``_05191_``, ``_15010_``, ``_15088_``, ``_15251_``,
 ``_15278_``) and four tie nets. The spares left are 8 NAND2, 8 NOR2, 6 INV,
 3 MUX2, 3 A21OI, 4 BUF4 and the 8 flops.
+
+Verification of revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench patch checks ``ID`` against ``0x49514502`` in every run that
+reads it, and the registers run prints ``FIGURE id_revision`` from the value
+read, which the sign-off holds at 2. Every ``STATUS`` read checks bit 9
+against the link as the testbench drives and sees it at the rising edge where
+``reg_ack`` rises: ``tap_valid`` high and ``tap_ready`` low. The lowlevel run,
+whose ``tap_ready`` is high in 30 % of cycles, reads ``STATUS`` back to back
+while a packet crosses the link and fails unless both states were read, and
+tap_reset expects the bit set after its long stall. The testbench keeps its
+twelve runs.
+
+``make equiv-rev2`` proves revision 2's RTL equal to revision 1's with an
+overlay that replaces ``ID`` bits 1:0 and ``STATUS`` bit 9 where the
+registered address selected them, over every output, and requires the same
+proof without the overlay to fail in ``reg_rdata``. The existing sequential
+equivalence against the frozen RTL is unchanged. The sign-off of revision 2
+compares its final netlist with the resynthesized patched RTL, holds its
+layout to revision 1's by a frozen table, and its own checks run on its final
+layout as on revision 1's (own checks' guide).
 
 Power
 -----
