@@ -40,8 +40,12 @@ $(REV2_BUILD)/terms/passed: $(TOP_BUILD)/eco/sorgue_iqe.v eco/rev2/terms.py
 	$(FLOW_PYTHON) eco/rev2/terms.py --netlist $< --liberty $(REV2_TERMS_LIB) --out $(REV2_BUILD)/terms
 	@touch $@
 
-.PHONY: terms-rev2
+.PHONY: terms-rev2 search-rev2
 terms-rev2: $(REV2_BUILD)/terms/passed
+
+# The search that found those nets, by random simulation of the netlist; it prints candidates and proves nothing
+search-rev2: $(TOP_BUILD)/eco/sorgue_iqe.v
+	cd eco/rev2 && $(FLOW_PYTHON) search.py --netlist ../../$< --liberty $(REV2_TERMS_LIB)
 
 # Spare cells connected on revision 1's final database, and the touched endpoints timed before routing
 REV2_ENV = $(TOP_ENV) FLOW_BUILD=$(REV2_BUILD) REV2_START_ODB=$(TOP_BUILD)/eco/eco.odb
