@@ -74,19 +74,58 @@ diff -ru a/tb/sorgue_iqe_tb.sv b/tb/sorgue_iqe_tb.sv
      endtask
  
      task read_register(input logic [11:0] addr, output logic [31:0] data);
-@@ -1213,6 +1241,19 @@
+@@ -1213,6 +1241,58 @@
        for (int c = 0; c < CHANNELS; c++) check_tap_seq(c);
      endtask
  
-+    bit link_poll_stop = 1'b0;
-+    bit link_poll_running = 1'b0;
++    bit          link_poll_stop = 1'b0;
++    bit          link_poll_running = 1'b0;
++    logic [11:0] polled [$];
++    int          polled_waiting [$];
 +
-+    // Read STATUS back to back while a packet is on the link
-+    task poll_link_status();
++    // Read STATUS and the plain registers in turn while a packet is on the link
++    task poll_link_status(int multipliers);
 +      logic [31:0] status;
++      logic [31:0] data;
++      logic [31:0] expected;
++      logic [31:0] mask;
++      int          turn;
++
++      polled = '{ADDR_ID, ADDR_CAPABILITY, ADDR_CONTROL, ADDR_THRESHOLD, ADDR_SNAP_COUNT, 12'h007,
++                 frames_addr(0), grid_span_addr(1), tap_seq_addr(2), frames_addr(3)};
++      foreach (polled[i]) polled_waiting.push_back(0);
++      turn = 0;
 +      while (!link_poll_stop) begin
-+        if (tap_valid === 1'b1 || in_packet) read_status(status);
-+        else @(negedge core_clk);
++        if (tap_valid !== 1'b1 && !in_packet) begin
++          @(negedge core_clk);
++          continue;
++        end
++        read_status(status);
++
++        // Counts stay below 512 and every fit succeeds in the lowlevel case,
++        // so the upper bits and the TAP_SEQ status must read 0
++        expected = 32'd0;
++        mask = 32'hFFFF_FE00;
++        case (polled[turn])
++          ADDR_ID:         begin expected = ID_VALUE; mask = '1; end
++          ADDR_CAPABILITY: begin expected = 32'h000C_0804 | 32'(multipliers) << 4; mask = '1; end
++          ADDR_CONTROL:    begin expected = control_value(); mask = '1; end
++          ADDR_THRESHOLD:  begin expected = case_threshold; mask = '1; end
++          12'h007:         mask = '1;
++          tap_seq_addr(2): mask = 32'hFF80_FF00;
++          default: ;
++        endcase
++
++        // Move on once a word waited at the answering edge, whose link state
++        // is still held on return
++        read_register(polled[turn], data);
++        check_value(data & mask, expected & mask,
++                    $sformatf("%03h read with tap_valid %0d and tap_ready %0d at the answering edge",
++                              polled[turn], link_valid_at_edge, link_ready_at_edge));
++        if (link_valid_at_edge && !link_ready_at_edge) begin
++          polled_waiting[turn]++;
++          turn = (turn + 1) % polled.size();
++        end
 +      end
 +      link_poll_running = 1'b0;
 +    endtask
@@ -94,20 +133,20 @@ diff -ru a/tb/sorgue_iqe_tb.sv b/tb/sorgue_iqe_tb.sv
      // A case at full rate, compared with the model
      task run_case(string name, bit random_ready);
        int multipliers;
-@@ -1227,7 +1268,11 @@
+@@ -1227,7 +1307,11 @@
        if (random_ready) begin
          ready_mode = READY_RANDOM;
          ready_percent = 30;
 -        note("tap_ready high in 30 % of cycles");
-+        note("tap_ready high in 30 % of cycles, STATUS read while packets cross the link");
++        note("tap_ready high in 30 % of cycles, STATUS and plain registers read while packets cross the link");
 +        link_poll_running = 1'b1;
 +        fork
-+          poll_link_status();
++          poll_link_status(multipliers);
 +        join_none
        end
        drive_all(DRIVE_FULL);
        resume_samples(8);
-@@ -1236,6 +1281,14 @@
+@@ -1236,6 +1320,18 @@
  
        samples_paused = 1'b1;
        wait_quiet(1000.0);
@@ -118,11 +157,15 @@ diff -ru a/tb/sorgue_iqe_tb.sv b/tb/sorgue_iqe_tb.sv
 +                       status_reads_waiting, status_reads_moving));
 +        check(status_reads_waiting > 0 && status_reads_moving > 0,
 +              "STATUS not read both with a tap word waiting and with one moving");
++        foreach (polled[i]) begin
++          note($sformatf("%03h read with a tap word waiting %0d times", polled[i], polled_waiting[i]));
++          check(polled_waiting[i] > 0, $sformatf("%03h never read with a tap word waiting", polled[i]));
++        end
 +      end
        for (int c = 0; c < CHANNELS; c++) begin
          check_tap_seq(c);
          check_tap_registers(c);
-@@ -1916,6 +1969,9 @@
+@@ -1916,6 +2012,9 @@
        power_up();
  
        note("identity and reset values");
