@@ -114,6 +114,14 @@ $(REV2_BUILD)/eco/eco.png: $(REV2_BUILD)/eco/eco.odb flow/sorgue_iqe/picture.tcl
 	PICTURE_DEF=$(REV2_BUILD)/eco/eco.def PICTURE_PNG=$@ PICTURE_LAYER=TopMetal1 FLOW_LEFS="$(sorgue_iqe_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit flow/sorgue_iqe/picture.tcl > $(REV2_BUILD)/eco/picture.log 2>&1
 
+# Picture of the change: the touched nets' wires by layer, the used spares and the rewired gates
+REV2_MARKED := $(shell sed -n 's/^  \(spare_[a-z0-9_]*\) .*/\1/p' eco/rev2/cells.tcl) \
+  $(shell sed -n 's/^  \(_[0-9]*_\) .*/\1/p' eco/rev2/cells.tcl)
+
+$(REV2_BUILD)/eco/change.png: $(REV2_BUILD)/eco/eco.odb eco/rev2/picture.py eco/rev2/cells.tcl
+	$(FLOW_PYTHON) eco/rev2/picture.py --def $(REV2_BUILD)/eco/eco.def --touched $(REV2_BUILD)/edit/touched.txt \
+	  --cells $(REV2_MARKED) --out $@
+
 REV2_HANDOFF := build/handoff/sorgue_iqe_rev2
 REV2_HANDOFF_FILES := $(REV2_GDS) $(REV2_VIEWS)/sorgue_iqe.lef \
   $(foreach corner,slow fast typ,$(REV2_VIEWS)/sorgue_iqe_$(corner).lib) \
@@ -126,7 +134,8 @@ views-rev2: $(REV2_VIEWS)/sorgue_iqe.lef $(foreach corner,slow fast typ,$(REV2_V
 
 # Revision 2 from its patches to its final database, stream, views and picture
 layout-rev2:
-	$(MAKE) --no-print-directory patch-rev2 synth-rev2 eco-rev2 gds-rev2 views-rev2 $(REV2_BUILD)/eco/eco.png
+	$(MAKE) --no-print-directory patch-rev2 synth-rev2 eco-rev2 gds-rev2 views-rev2 $(REV2_BUILD)/eco/eco.png \
+	  $(REV2_BUILD)/eco/change.png
 
 handoff-rev2: $(REV2_HANDOFF_FILES)
 	@mkdir -p $(REV2_HANDOFF)
