@@ -1,5 +1,10 @@
 # Top-level sign-off settings shared by both revisions
 
+# Give the command's tools three times their time-outs
+# The proof that a mutant of stat_port's count enable changes no output finished within its time-out for revision 1
+# and ran out of it for revision 2 in the same run, which left the mutant draw at 25 of 30 against 26.
+patience = 3
+
 # Port budgets in scan shift, the same as in the functional mode
 [[timing.port]]
 name = "rx_*"
