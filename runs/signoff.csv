@@ -37,3 +37,24 @@ sorgue_iqe,setup_slack_ns,0.509927
 sorgue_iqe,synth_cells,19050
 sorgue_iqe,timed_endpoints,16860
 sorgue_iqe,wire_length_um,2.3775e+06
+sorgue_iqe_rev2,bench_frame_cycles,1855
+sorgue_iqe_rev2,bench_frame_interval,2
+sorgue_iqe_rev2,bench_id_revision,2
+sorgue_iqe_rev2,bench_multipliers,4
+sorgue_iqe_rev2,bench_peak_end_ns,1.25225e+06
+sorgue_iqe_rev2,bench_peak_start_ns,72771
+sorgue_iqe_rev2,cell_area_um2,396900
+sorgue_iqe_rev2,core_area_um2,7.31087e+06
+sorgue_iqe_rev2,die_area_um2,7.3156e+06
+sorgue_iqe_rev2,excepted_endpoints,4352
+sorgue_iqe_rev2,exceptions,10
+sorgue_iqe_rev2,frame_cycle_margin,345
+sorgue_iqe_rev2,frame_interval_margin,0
+sorgue_iqe_rev2,hold_slack_ns,0.118963
+sorgue_iqe_rev2,max_delays_ns,22
+sorgue_iqe_rev2,period_ns,7.2727
+sorgue_iqe_rev2,power_mw,81.7364
+sorgue_iqe_rev2,setup_slack_ns,0.510155
+sorgue_iqe_rev2,synth_cells,19205
+sorgue_iqe_rev2,timed_endpoints,16860
+sorgue_iqe_rev2,wire_length_um,2.37875e+06
