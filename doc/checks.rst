@@ -89,6 +89,18 @@ must pass or fail as stated:
   layout with fill cells, a spare flop, one chain through an inverter pair and
   one chain broken by a single inverter. The script must fail, and every line
   of ``expected.txt`` must appear in its output.
+* revision 2's patch step (``eco/rev2/test_apply.sh``) on its own RTL patch
+  with the first hunk moved three lines down and with one line of context
+  changed, both of which it must refuse without leaving copies, and on the
+  project's two patches, which must apply;
+* the equivalence of revision 2 with revision 1 on two bad copies of revision
+  2 (``make equiv-rev2-demo``), each of which must fail.
+
+``make terms-rev2``, which runs before revision 2's edit, proves the four
+terms of revision 1's netlist that the cell list reuses (specification,
+section Revisions) by SAT on their cones, and in the same run must see two
+wrong expressions fail: an ID select that ignores ``req_addr[1]`` and a
+``port_free`` with ``tap_ready`` inverted.
 
 The simulations run in the four-state simulator through
 ``tools/simulate.sh``, which ``tools/README.rst`` describes.
@@ -779,16 +791,18 @@ proof therefore covers the test enable and the reset synchronizers' bypass.
 Results
 ~~~~~~~
 
+The results below are those of run signoff-06.
+
 .. list-table::
    :header-rows: 1
 
    * - proof
      - result
    * - ``overlay``
-     - PROVED in 24 s, pdr invariant at frame 10. 1,594 storage bits paired
+     - PROVED in 25 s, pdr invariant at frame 10. 1,594 storage bits paired
        by name, and the overlay's 3 flops unpaired
    * - ``bare``
-     - FAILED in 12 s: a STATUS read loads ``reg_rdata`` in step 4 of 6 with
+     - FAILED in 13 s: a STATUS read loads ``reg_rdata`` in step 4 of 6 with
        0x702 in revision 2 and 0x502 in revision 1, which differ in bit 9
    * - whole target
      - PASS in 25 s
@@ -1002,8 +1016,10 @@ raised to 170 ps ("core_clk spread moved by +6 ps, over 5 ps"), lowered to
 Results on the current design
 -----------------------------
 
-Every result below comes from run signoff-05 (release 1.3), which ran each
-check on the final layout of both levels.
+Every result below comes from run signoff-06 (release 1.4), which ran each
+check on the final layout of the channel and of both revisions of the top
+level. Each check on revision 2 gave the same figures as on revision 1 unless
+its row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -1071,6 +1087,20 @@ check on the final layout of both levels.
      - PASS: core_clk 0.117 ns in the channel (aim 0.15 ns) and 0.164 ns at
        the top level (aim 0.20 ns) at the slow corner, and core_clk at most
        0.158 ns after sample_clk at a partition pin (0.45 ns allowed)
+   * - revision 2's own checks (``own-checks-rev2``)
+     - revision 2's final database, DEF, netlist, parasitics and sign-off
+       currents, and the patched RTL
+     - PASS on all 10: flat timing, the reset check on the patched copies,
+       scan shift top and flat, floorplan, TopMetal2 spacing, current density,
+       tap currents and the clock spread with the figures of revision 1, and
+       the spread at the slow corner 0 ps from revision 1's (5 ps allowed)
+   * - equivalence of revision 2 with revision 1
+     - RTL and its patched copy
+     - PASS: the overlay proof PROVED in 25 s, the bare proof FAILED in 13 s
+       in ``reg_rdata`` bit 9
+   * - terms reused by revision 2
+     - revision 1's final netlist
+     - PASS: 4 terms proved, 2 wrong expressions rejected
 
 Each check was seen to fail on a bad input, as the records
 ``checks-01-reset-x`` to ``checks-05-floorplan-top`` in ``runs/`` show. The

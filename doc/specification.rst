@@ -699,7 +699,7 @@ others.
      - cell
      - inputs
      - output
-     - wire of the nets, revision 1 to 2 (um)
+     - wire of the nets, revision 1 to 2 (um, run signoff-06)
    * - 0
      - ``_31141_`` (``a21oi_1``), input ``B1``
      - from ``_15010_`` to the tie ``spare_lower_left_low_0``
