@@ -563,3 +563,143 @@ and the group counts.
        layout, and every sink falls in a group by place.
      - the floorplan's section Clock distribution
      - done
+
+Metal-only revision 2 of release 1.4
+------------------------------------
+
+The plan of revision 2 was read by a reader who had no part in it, with the
+requirements, the plan, the locked limits and release 1.3's repository, which
+gave rows E1 to E5. That reading checked without a fault: that ``~port_free``
+is exactly a waiting word at the edge where ``reg_ack`` rises, since
+``reg_rdata`` loads at that edge; that the bit reads 0 after a core reset and
+in the first access after it, and that a sample reset alone does not touch it;
+setup of the new ``tap_ready`` path and the cost of a longer ``port_free`` net
+to the existing ``tap_ready`` paths (hand estimates from the kit's Liberty);
+hold at the fast corner; slew and capacitance of the drive-1 spares; antenna by
+layer change; revision 2's limits; the testbench staying at twelve runs; and
+the power bar.
+
+The written revision (the specification's section Revisions, the interface's
+register table, the scripts under ``eco/rev2`` and the built databases) was
+then read by a reader who had no part in it, with the requirements, who gave
+rows E6 to E8. Checked without a fault in that reading: each of the 32
+``reg_rdata`` next-state functions of revision 2's netlist against revision
+1's, proved with a SAT check on the extracted cones (29 bits unchanged, bits 0,
+1 and 9 exactly as the RTL, unreachable combinations included) and simulated
+in concrete states; that the changed nets reach no other flop; the two DEFs
+(components, supply nets, vias and rules identical, 14 nets different, no
+clock net among them); slack, slew and load of the touched nets on the final
+extraction; antennas; the patch step on shifted, stale, reversed and fuzzy
+patches; the testbench's sampling edge, with a mutant whose ``link_waiting``
+is one cycle late; the overlay equivalence; and the frozen table and goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - E1
+     - high
+     - A spare in series in front of the ``reg_rdata`` flops of bits 0, 1
+       and 9, which also carry the tap read-back's rounding and saturation
+       (``reg_rdata[1]`` was the second-worst core endpoint in run top-11),
+       would cost 0.30 to 0.55 ns at the slow corner with no sizing allowed,
+       about -0.3 ns.
+     - The change enters the plain-register term before it joins the tap,
+       estimate and snapshot terms. Every touched endpoint is timed on the
+       first ECO netlist before routing, and the edit stops below 0.15 ns of
+       setup or any negative hold.
+     - the edit's endpoint table before routing, the final extraction's,
+       flat timing and the sign-off of revision 2
+     - passed in run signoff-06: ``reg_rdata[9]`` +0.614 ns before
+       routing and +0.540 ns on the final extraction, every touched endpoint
+       at least 0.540 ns of setup and 0.218 ns of hold, sign-off setup
+       +0.510 ns
+   * - E2
+     - medium
+     - The ``ID`` and ``STATUS`` selects are case items, so no net keeps
+       their names after synthesis, and a query by name finds nothing.
+       Built from the registered address, the change would take about 20
+       spares, every NOR2 of the four groups.
+     - Revision 1's netlist was searched for nets that carry the terms, and
+       each one is proved equal to its expression before the edit. Both
+       selects, ``port_free`` and two plain-register terms already exist, so
+       the change takes four spares and moves three gate inputs.
+     - ``make terms-rev2``; the specification's cell list
+     - done: 4 terms proved and 2 wrong ones rejected in run signoff-06;
+       4 spares used
+   * - E3
+     - medium
+     - Routing a finished layout again moves wires of other nets, clocks
+       among them (a clock net of the top level once went from 0.13 to
+       0.32 ns a stage at the fast corner), and the frozen clock tree check
+       covers cells, places and sinks, not wires.
+     - The touched nets are routed in a session where every other net is
+       held as fixed shapes, and only their wires are spliced back. No clock
+       net may be touched. The sign-off bounds ``nets_rerouted`` at the 14
+       touched nets, and the clock spread report runs on revision 2 and is
+       compared with revision 1's.
+     - the ``frozen`` figures and goals of revision 2's sign-off; the clock
+       spread comparison
+     - passed in run signoff-06: ``nets_rerouted`` 14 of at most 14,
+       ``clock_tree`` 0 changes, spread +0 ps against revision 1
+   * - E4
+     - medium
+     - The sequential equivalence against the frozen RTL cannot leave bits
+       out, and leaving bits 9, 1 and 0 out at every address would also pass
+       an ID select that ignores ``req_addr[1]``.
+     - ``make equiv-rev2`` proves revision 2's RTL equal to revision 1's
+       with an overlay that replaces ID bits 1:0 and STATUS bit 9, selected
+       by the registered address, over every output, and requires the proof
+       without the overlay to fail in those bits. Two bad copies are seen to
+       fail.
+     - ``make equiv-rev2``, ``make equiv-rev2-demo``
+     - passed in run signoff-06: overlay PROVED, bare FAILED in
+       ``reg_rdata`` bit 9; both bad copies FAILED in CI
+   * - E5
+     - medium
+     - Revision 2's design file names patched copies under ``build/``,
+       which only make writes, so a clean checkout fails the sign-off's
+       design check, and GNU patch applies with fuzz and exits 0 on a shifted
+       hunk.
+     - Every revision 2 target depends on the patch step, which applies with
+       no fuzz and fails on an offset, a reversal or a reject. CI runs it
+       with revision 2's lock, design and bench.
+     - CI on a clean clone; ``eco/rev2/test_apply.sh`` in the own checks'
+       test
+     - passed: CI on a clean clone of aa74483, 13 of 13 steps in 941 s;
+       the shifted and the stale patch refused
+   * - E6
+     - medium
+     - A revision 2 that sets bit 9 on every plain register read while a
+       word waits passes all twelve runs, because only ``STATUS`` is read
+       while ``tap_ready`` is random.
+     - The lowlevel run also reads the other plain registers and an unmapped
+       address while a word waits, checks their values, and fails unless it
+       made such reads.
+     - the testbench patch, run lowlevel
+     - passed: the leaking revision fails lowlevel with 22 errors; all
+       twelve runs pass on revision 2 in run signoff-06
+   * - E7
+     - low
+     - Revision 2 changes ``tap_ready``'s setup requirement in the slow view
+       from -0.39 to 1.49 ns, and the hand-off and integration guide did not
+       say which views are revision 2's.
+     - ``make handoff`` writes revision 2's views beside revision 1's, and
+       the integration guide, section Revisions, names them with the new
+       requirement and its slack.
+     - the integration guide; ``make handoff``
+     - done: ``make handoff`` writes 10 files of revision 2
+       beside revision 1's 10 and the channel's 13
+   * - E8
+     - low
+     - The specification said that bit 0 loses the ID select at ``_31141_``,
+       whose moved input carried only the address decode ``req_addr == 0``.
+     - The sentence names the address decode and the term it was ORed with.
+     - the specification's section Revisions
+     - done

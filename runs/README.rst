@@ -338,6 +338,47 @@ estimates, later top-level runs on the partition's own views.
      - 0 (DRC), LVS clean
      - 396,900
      - 63.7% of the region's rows
+   * - release-1.4 (clean trials)
+     - 2026-12-26
+     - c79f336, 5ad59fd
+     - make signoff from clean checkouts with revision 2: the first stopped
+       after revision 1's sign-off for a testbench change; the second passed
+       22 of 23 steps, revision 2's mutants at 25 of 30 on a proof's time-out
+       (release record 1.4)
+     - +0.510 (revision 2)
+     - 0
+     - +0.119 (revision 2)
+     - 2,799 (revision 1's route stage)
+     - 0 (DRC), LVS clean
+     - 396,900
+     - 63.7% of the region's rows
+   * - signoff-06-clean-checkout
+     - 2026-12-26
+     - aa74483
+     - make signoff from a clean checkout with revision 2 of the top level:
+       SIGNOFF PASS for the channel and both revisions, 23 of 23 steps;
+       revision 2 with 0 cells added, removed, moved or resized and 14 nets
+       rerouted
+     - +0.510 (both revisions), +0.468 (channel)
+     - 0
+     - +0.119 (both revisions), +0.099 (channel)
+     - 2,799 (revision 1's route stage)
+     - 0 (DRC), LVS clean
+     - 396,900
+     - 63.7% of the region's rows
+   * - release-1.4
+     - 2026-12-26
+     - 920c85b
+     - signoff run --release for the channel and revision 2 on the
+       databases of signoff-06: SIGNOFF PASS at both, nothing pending; lock
+       3 of 3, record 20 of 20 (channel) and 23 of 23 (revision 2)
+     - +0.510 (revision 2), +0.468 (channel)
+     - 0
+     - +0.119 (revision 2), +0.099 (channel)
+     - 2,799 (revision 1's route stage)
+     - 0 (DRC), LVS clean
+     - 396,900
+     - 63.7% of the region's rows
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7

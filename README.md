@@ -10,54 +10,55 @@ fits 12 complex image-cancelling taps per channel and sends them to the
 correction filter over a valid/ready link. A register port configures the block
 and reads statistics, estimates and taps back.
 
-![The routed top level after its ECO, TopMetal1 (run signoff-05)](runs/signoff-05-top.png)
+![The routed top level, revision 2, TopMetal1 (run signoff-06)](runs/signoff-06-top-rev2.png)
 
-## Release 1.3
+## Release 1.4
 
-**Both levels are signed off.** `make signoff` from a clean checkout of commit
-`905388c` (run signoff-05, 32 minutes on 8 threads) rebuilt both levels to
-their final databases and gave SIGNOFF PASS at both, with every own check
-passing, and `signoff run --release` gave SIGNOFF PASS at both levels on those
-databases with `signoff/pending` empty (run release-1.3, commit `8044e7b`).
+**The partition and both revisions of the top level are signed off.** `make
+signoff` from a clean checkout of commit `aa74483` (run signoff-06,
+53 minutes on 8 threads, 23 of 23 steps) rebuilt every level, made revision 2 on the
+top level's final database and gave SIGNOFF PASS for `iqe_channel`,
+`sorgue_iqe` and `sorgue_iqe_rev2`, with every own check passing, and
+`signoff run --release` gave SIGNOFF PASS for `iqe_channel` and
+`sorgue_iqe_rev2` on those databases with `signoff/pending` empty (run
+release-1.4, commit `920c85b`, which carries run signoff-06's record).
+Commits after `aa74483` add records and documents only. CI passed on a clean
+clone of `aa74483` (section Using the repository).
 
-Release 1.3 replaces the top level's clock tree, which the tree builder made
-over the whole L, by a planned distribution: a trunk from the `core_clk` pin to
-a centre beside the inner corner, a tap for each group of registers on its own
-side of the partitions, a feed to each partition pin that the partition's
-timing view times, and buffer padding that brings every branch to one arrival
-(floorplan guide, section Clock distribution). The sample clock gets a tap for
-each partition, and the channel's own tree is rebalanced. The register spread
-at the slow corner falls from 0.764 to 0.164 ns at the top level (aim 0.20 ns)
-and from 0.263 to 0.117 ns in a channel (aim 0.15 ns), and `make signoff` now
-fails above either aim. The top level keeps 572 hold cells (686 in release
-1.2), its route-stage overflow falls from 6,352 to 2,799, and the partition
-hands off Liberty views for scan shift beside the functional ones. No RTL,
-testbench, case or limit changed. `runs/release-1.3.rst` compares the two
-releases, with the trials before the clean checkout, and the plan's review is
-in `doc/design_review.rst` (rows C1 to C12).
+Release 1.4 is revision 2 of the top level, a metal-only change made after
+the base layers of release 1.3 were released: `ID` reads `0x49514502` and
+`STATUS` bit 9 shows a tap word waiting on the link. Revision 2 is made by a
+script on release 1.3's final database with four spare cells and three moved
+gate inputs, and routes its 14 touched nets alone while every other wire stays
+(specification, section Revisions). Its sign-off holds every cell, fill
+included, in its place and master, and the outline, pins, ports and clock tree
+unchanged, with 14 nets rerouted. Its RTL and testbench changes are patches in
+`eco/rev2/` that make applies to copies, so `rtl/`, `tb/`, the flow's stage
+scripts and release 1.3's databases stay as they were. Timing, power, drop and clock
+spread are within a few picoseconds and microwatts of release 1.3's (release
+record `runs/release-1.4.rst`), and the plan's review is in
+`doc/design_review.rst` (rows E1 to E8).
 
-Two aims of the release are missed: the block takes 81.74 mW over the
-workload's peak window, against the 81.18 mW (release 1.2 plus 2 %) that the
-release aimed at, because the trunk and the channel's balanced tree add 2.15 mW
-of clock and repair power; and the route-stage overflow is 2,799 against 1,402,
-after three changes to the floorplan (section Open items).
-
-Release 1.2 (run signoff-04, both levels signed off) stays buildable from its
-commit `230723c`, whose databases come from `3b8d447`; release 1.1 from
-`a42f9b4` (databases of `c8ce770`).
+Release 1.3 (run signoff-05, both levels signed off) stays buildable from its
+commit `905388c` and is revision 1 of the top level; `make` in this checkout
+still builds it, as `sorgue_iqe`. Release 1.2 from `230723c` (databases of
+`3b8d447`), release 1.1 from `a42f9b4` (databases of `c8ce770`).
 
 ## Targets and results
 
-Every figure comes from run signoff-05 on commit `905388c`, from the sign-off
-command unless the row names an own check or another source; the run records
-in `runs/` give the report lines.
+Every figure comes from run signoff-06 on commit `aa74483`, for revision 2 of
+the top level (`sorgue_iqe_rev2`) and the channel, from the sign-off command
+unless the row names an own check or another source; the run records in
+`runs/` give the report lines. Revision 1's figures in the same run are
+release 1.3's (run signoff-05) and differ from revision 2's by at most 1 ps
+and 1 uW (release record 1.4).
 
 | target | required | measured |
 |---|---|---|
 | setup, slow corner, 5 % OCV, core clock 7.2727 ns | slack at least 0 | top +0.510 ns, channel +0.468 ns; flat across both levels +0.256 ns (own check, margin 0.15 ns) |
 | hold, slow and fast corners | slack at least 0 | top +0.119 ns, channel +0.099 ns; flat +0.094 ns in both modes at the fast corner (own check, margin 0.03 ns) |
 | reset release, port to every synchronizer | 5.0 ns (10.0 ns in shift): top level 3.0 ns, partition 2.0 ns (7.0 ns) | flat +1.288 ns (+2.650 ns in shift), top level's part at most 2.289 ns, partition's 1.432 ns; the top level's reading through the views within 20 ps of flat on the ten worst paths, and on the partitions' reset pins in shift through the shift views (own check) |
-| register spread at the slow corner, final extraction | top 0.20 ns, channel 0.15 ns (specification's aims) | top 0.164 ns, channel 0.117 ns; `core_clk` at most 0.158 ns after `sample_clk` at a partition pin, against 0.45 ns (own check) |
+| register spread at the slow corner, final extraction | top 0.20 ns, channel 0.15 ns (specification's aims); revision 2 within 5 ps of revision 1 | top 0.164 ns (revision 1 0.164 ns), channel 0.117 ns; `core_clk` at most 0.158 ns after `sample_clk` at a partition pin, against 0.45 ns (own check) |
 | frame cycles, M = 4 | at most 2,200 | 1,855 |
 | frame interval, M = 4 | at most 2.0 | 2.000 |
 | multipliers M | 2 to 4 | 4 |
@@ -66,7 +67,9 @@ in `runs/` give the report lines.
 | supply current density at 1.25 x peak | under 70 % of the LEF's limit | worst 49.4 % (top), 24.0 % (channel); own check on each level's currents |
 | TopMetal2 lines over 5 um wide | 5 um apart where side by side over 50 um | at least 7.085 um; own check on the routed top level |
 | scan chains | balanced, at most 400 flops | channel 16 of 112 to 113; top 8 of 358 to 359; shift through every chain passes (own check) |
-| power over the peak window | (measured; release 1.3 aims at 81.18 mW) | 81.74 mW, of which 17.54 mW per channel; workload energy 96,406 nJ (missed, see Open items) |
+| power over the peak window | within 1 % of release 1.3's 81.74 mW (release 1.4's aim) | 81.74 mW, of which 17.54 mW per channel; workload energy 96,406 nJ |
+| metal-only revision 2 | no cell added, removed, moved or resized; at most the 14 touched nets rerouted | 0, 0, 0, 0; 14 nets; base layers, placement, pins, pin order, outline, ports and clock tree unchanged |
+| revision read back | `ID` revision byte 2 (testbench's `FIGURE id_revision`) | 2 |
 | cells, channel | about 18,000 | 13,881 at synthesis, 17,392 placed (final DEF) |
 | cells, top level's own | about 14,000 | 19,050 at synthesis, 24,386 placed (final DEF) |
 | placed cells, whole | about 86,000 | 93,954 (final DEFs) |
@@ -87,20 +90,28 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks,
-the channel's flow through global placement with its own checks, the
-equivalence check of that netlist against the RTL, the early sign-off of both
-levels, the floorplan and scan checks of both levels, the scan shift simulation
-of the channel, the four-state reset check and the sequential equivalence of
-every changed module against the frozen RTL, in about 14 minutes (825 s on a clean clone of 91d69a4).
+applies revision 2's patches and runs its lock, design and bench checks, the
+channel's flow through global placement with its own checks, the equivalence
+check of that netlist against the RTL, the early sign-off of both levels, the
+floorplan and scan checks of both levels, the scan shift simulation of the
+channel, the four-state reset check, the tests of the own checks (the patch
+step and revision 2's equivalence among them), the sequential equivalence of
+every changed module against the frozen RTL and the equivalence of revision 2
+with revision 1, in about 16 minutes (941 s on a clean clone of aa74483 with
+an empty environment, 13 of 13 steps).
 
 `make signoff` rebuilds both levels from a clean checkout through their ECO,
-streams and views, runs each level's sign-off and records its figures in
-`runs/signoff.csv`, and runs every own check on the final layout, the
-sequential equivalence, the activity probe of the peak window and the clock
-spread report, printing one line a step (about 32 minutes on 8 threads; set
-`THREADS` and `SIGNOFF_JOBS`). `make handoff` collects each level's GDS, abstract LEF,
-Liberty at three corners (the partition's for scan shift as well), netlist, SPEF
-at two corners and SDC of both modes under `build/handoff/`. `make help` lists the flow's stages.
+streams and views, builds revision 2 from its patches and its ECO on the top
+level's final database, runs the sign-off of the partition and of both
+revisions of the top level and records their figures in `runs/signoff.csv`,
+and runs every own check on the final layouts, the sequential equivalence, the
+equivalence of revision 2 with revision 1, the activity probe of the peak
+window and the clock spread report, printing one line a step (about
+53 minutes on 8 threads; set `THREADS` and `SIGNOFF_JOBS`). `make
+handoff` collects each level's GDS, abstract LEF, Liberty at three corners (the
+partition's for scan shift as well), netlist, SPEF at two corners and SDC of
+both modes under `build/handoff/`, revision 2's in `build/handoff/sorgue_iqe_rev2`.
+`make help` lists the flow's stages.
 
 The project needs the installed sign-off command `signoff`, whose verdict
 SIGNOFF PASS alone signs a level off; the IHP SG13G2 kit in `$PDK_ROOT`;
@@ -116,6 +127,7 @@ simulation and equivalence tools, whose use is described in `tools/`.
 | `tests/` | cases written by the model, unit benches, model self-tests, own-check cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis, floorplan, scan, placement, clock tree, routing, ECO, GDS, view and check stages, driven by make |
+| `eco/rev2/` | revision 2: RTL and testbench patches, the patch step, the search and proof of the reused terms, the cell list, the edit, route and splice scripts, its own checks and its equivalence with revision 1 |
 | `scripts/` | the floorplan checks and the own checks |
 | `signoff/`, `designs/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table, run records and the run record file of the sign-off |
@@ -123,14 +135,31 @@ simulation and equivalence tools, whose use is described in `tools/`.
 
 ## Open items
 
-`signoff/pending` is empty: both levels are signed off. These weaknesses
-remain:
+`signoff/pending` is empty: the partition and both revisions of the top level
+are signed off. These weaknesses remain:
 
+* The mutant draw over all modules is caught at 26 of 30 at both revisions of
+  the top level, exactly at the bar. In a clean run of 5ad59fd the proof that
+  stat_port's count-enable mutant changes no output ran out of its time-out
+  for revision 2 (proved for revision 1 in the same run), which left revision 2
+  at 25 of 30. The top level's sign-off now gives its tools three times their
+  time-outs (`patience`). In run signoff-06 the command set that mutant aside
+  for revision 2, as one that changes only reads that no output uses, and
+  proved it equivalent for revision 1. A slower machine could still leave it
+  undecided.
+* Revision 2's twelve testbench runs took 36.5 s together on a loaded machine,
+  against the 40 s that the sign-off asks the bench to keep to.
+* Revision 2 leaves 8 NAND2, 8 NOR2, 6 INV, 3 MUX2, 3 A21OI, 4 BUF4 and 8 flops
+  of the top level's spares. The inverter of `port_free` came from the
+  lower-right group, which keeps one inverter near the tap link.
+* The locked testbench never checks `STATUS` bit 9, so on revision 2's RTL it
+  fails only at its `ID` reads; revision 2's checks of the bit live in the
+  testbench patch.
 * The block's power over the peak window is 81.74 mW, over the 81.18 mW that
   release 1.3 aimed at (release 1.2's 79.59 mW plus 2 %). The trunk's cells,
   wires and pads take 0.72 mW at the top level, and the channel's balanced
   tree 0.19 mW of clock and about 0.2 mW of repair and hold cells a channel.
-  The sign-off's power check passes; the aim is the release's own.
+  The sign-off's power check passes, and revision 2 adds 0.4 uW.
 * The top level's global routes overflow by 2,799 tracks at the route stage,
   against 1,402 in release 1.1, after three floorplan changes (release record
   1.3): the channel between channels 0 and 1, channel 2's register slot and
