@@ -1,5 +1,5 @@
 release-1.4: Sorgue-IQE release 1.4, metal-only revision 2 of the top level
-==========================================================================
+===========================================================================
 
 Release 1.4 makes revision 2 of the top level on release 1.3's routed
 database with the spare cells alone: ``ID`` reads ``0x49514502`` and

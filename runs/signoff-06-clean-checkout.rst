@@ -1,5 +1,5 @@
 signoff-06: release 1.4 with revision 2 of the top level, from a clean checkout
-==============================================================================
+===============================================================================
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=8`` ran on a fresh clone of commit
 aa74483 beside the locked limits, with ``build/`` linked to an empty folder. It
