@@ -97,8 +97,8 @@ floorplan and scan checks of both levels, the scan shift simulation of the
 channel, the four-state reset check, the tests of the own checks (the patch
 step and revision 2's equivalence among them), the sequential equivalence of
 every changed module against the frozen RTL and the equivalence of revision 2
-with revision 1, in about 16 minutes (941 s on a clean clone of aa74483 with
-an empty environment, 13 of 13 steps).
+with revision 1, in about 15 minutes (13 of 13 steps with an empty
+environment: 941 s on a clean clone of aa74483, 873 s on one of bc74d7f).
 
 `make signoff` rebuilds both levels from a clean checkout through their ECO,
 streams and views, builds revision 2 from its patches and its ECO on the top
