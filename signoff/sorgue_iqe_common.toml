@@ -1,4 +1,4 @@
-# Top-level sign-off settings shared by both revisions
+# Top-level sign-off settings shared by both revisions and both grades
 
 # Give the command's tools three times their time-outs
 # The proof that a mutant of stat_port's count enable changes no output finished within its time-out for revision 1
@@ -80,14 +80,6 @@ driver = "sg13g2_buf_8"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/sorgue_iqe/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sorgue_iqe/shift.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -99,13 +91,6 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-# The channel partition's abstract, stream and timing views, one corner each, as its flow hands them off
-[[macro]]
-name = "iqe_channel"
-lef = "build/iqe_channel/views/iqe_channel.lef"
-gds = "build/iqe_channel/gds/iqe_channel.gds"
-lib = { slow = "build/iqe_channel/views/iqe_channel_slow.lib", typical = "build/iqe_channel/views/iqe_channel_typ.lib", fast = "build/iqe_channel/views/iqe_channel_fast.lib" }
 
 # Power over the workload's peak window, as the testbench prints it
 [power]

@@ -7,6 +7,21 @@ synth = "build/sorgue_iqe_rev2/synth/sorgue_iqe.v"
 def = "build/sorgue_iqe_rev2/eco/eco.def"
 gds = "build/sorgue_iqe_rev2/gds/sorgue_iqe.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/sorgue_iqe/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sorgue_iqe/shift.sdc"]
+
+# The channel partition's abstract, stream and timing views, one corner each, as its flow hands them off
+[[macro]]
+name = "iqe_channel"
+lef = "build/iqe_channel/views/iqe_channel.lef"
+gds = "build/iqe_channel/gds/iqe_channel.gds"
+lib = { slow = "build/iqe_channel/views/iqe_channel_slow.lib", typical = "build/iqe_channel/views/iqe_channel_typ.lib", fast = "build/iqe_channel/views/iqe_channel_fast.lib" }
+
 # Revision 2 is made on revision 1's final database with the spare cells alone
 [frozen]
 start = "build/sorgue_iqe/eco/eco.def"
