@@ -10,6 +10,7 @@ include $(wildcard flow/*/rules.mk)
 include eco/rev2/rules.mk
 include eco/rev2/checks.mk
 include eco/rev2/equiv.mk
+include flow/grade160.mk
 
 .PHONY: help
 help:

@@ -147,6 +147,29 @@ foreach cell [get_cells -quiet -filter "ref_name == iqe_channel" *] {
     $corner $name $core $sample $skew]
 }
 
+# Each memory clock pin's arrival against the mean clock arrival of the registers that its read data reaches
+foreach cell [get_cells -quiet -filter "is_memory == 1" -hierarchical *] {
+  set name [get_full_name $cell]
+  foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
+    set port [string index [get_property $clock_pin lib_pin_name] 0]
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output && lib_pin_name =~ ${port}_DOUT*"]
+    if {![llength $outputs]} continue
+    set arrivals {}
+    foreach end [get_fanout -from $outputs -endpoints_only] {
+      if {[get_property $end is_port]} continue
+      set register_clock [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_clock == 1"]
+      if {[llength $register_clock]} {
+        lappend arrivals [get_property [lindex $register_clock 0] arrival_max_rise]
+      }
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {![llength $arrivals] || $arrival eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    lassign [stats $arrivals] count least mean most
+    puts $summary [format "%s memory clock %s: %.3f ns, its %d read registers %.3f ns on average, %.3f ns later" \
+      $corner [get_full_name $clock_pin] $arrival $count $mean [expr {$mean - $arrival}]]
+  }
+}
+
 # Hold the spread to its aim at the slow corner, and the pins' skew to what the partition covers
 set misses 0
 if {[info exists ::env(SPREAD_AIM)] && $corner eq "slow"} {

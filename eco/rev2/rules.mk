@@ -145,3 +145,9 @@ handoff-rev2: $(REV2_HANDOFF_FILES)
 # Revision 2's sign-off, with its figures written to runs/signoff.csv
 signoff-rev2: $(REV2_SOURCE)/applied
 	signoff run signoff/sorgue_iqe_rev2.toml $(SIGNOFF_FLAGS) --out build/signoff/sorgue_iqe_rev2 -j $(SIGNOFF_JOBS)
+
+# The 160 MHz grade builds the top level from revision 2's patched copies
+ifdef GRADE
+sorgue_iqe_FILELISTS := $(REV2_FILELISTS)
+$(TOP_BUILD)/synth/inputs.md5: $(REV2_SOURCE)/applied
+endif

@@ -71,6 +71,11 @@ set bank1_height [rows_for [macro_height $bank1]]
 set core_height [expr {$capture_height + $band_a + $accum_height + $back_gap + $bank0_height + $band_b + $bank1_height}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# Take a given width instead, where a grade of the partition must keep another grade's outline
+if {[info exists fixed_core_width]} {
+  set core_width $fixed_core_width
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $site \

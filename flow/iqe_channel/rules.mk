@@ -4,11 +4,15 @@ IHP_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 IHP_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 CHANNEL_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
+# Speed grade: the released 137.5 MHz grade, or with GRADE=160 the 160 MHz grade, which takes its constraints, flow
+# settings and build folder under the name iqe_channel_160
+CHANNEL_NAME := iqe_channel$(if $(GRADE),_$(GRADE))
+
 iqe_channel_TOP := iqe_channel
 iqe_channel_FILELISTS ?= rtl/common/files.f rtl/channel/files.f
-iqe_channel_SDC_FUNC := constraints/iqe_channel/func.sdc
-iqe_channel_SDC_SHIFT := constraints/iqe_channel/shift.sdc
-iqe_channel_SDC := $(wildcard constraints/iqe_channel/*.sdc)
+iqe_channel_SDC_FUNC := constraints/$(CHANNEL_NAME)/func.sdc
+iqe_channel_SDC_SHIFT := constraints/$(CHANNEL_NAME)/shift.sdc
+iqe_channel_SDC := $(wildcard constraints/$(CHANNEL_NAME)/*.sdc)
 iqe_channel_LEFS := $(IHP_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(IHP_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(CHANNEL_MACROS),$(IHP_REFS)/sg13g2_sram/lef/$(macro).lef)
 iqe_channel_LIBS_SLOW := $(IHP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -35,10 +39,10 @@ $(CHANNEL_BUILD)/rtl/files.f: rtl/common/files.f rtl/common/iqe_pkg.sv
 
 $(CHANNEL_BUILD)/synth/inputs.md5: $(CHANNEL_BUILD)/rtl/files.f
 else
-CHANNEL_BUILD := build/iqe_channel
+CHANNEL_BUILD := build/$(CHANNEL_NAME)
 endif
 
-$(eval $(call block_flow,iqe_channel,$(CHANNEL_BUILD)))
+$(eval $(call block_flow,iqe_channel,$(CHANNEL_BUILD),$(CHANNEL_NAME)))
 
 $(CHANNEL_BUILD)/global/global.def: $(CHANNEL_BUILD)/global/global.odb ;
 $(CHANNEL_BUILD)/place/place.def: $(CHANNEL_BUILD)/place/place.odb ;
@@ -51,11 +55,11 @@ $(foreach corner,slow fast typ,$(CHANNEL_BUILD)/report/iqe_channel_$(corner).spe
 $(CHANNEL_BUILD)/eco/inputs.md5: $(CHANNEL_BUILD)/report/summary.txt FORCE
 	$(call stamp,$@,$(CHANNEL_BUILD)/route/route.odb $(CHANNEL_BUILD)/report/iqe_channel_slow.spef \
 	  $(CHANNEL_BUILD)/report/iqe_channel_fast.spef $(iqe_channel_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/eco_timing.tcl \
-	  $(FLOW_LIB)/reroute.tcl flow/iqe_channel/setup.tcl flow/iqe_channel/scan.tcl flow/iqe_channel/route.tcl \
-	  flow/iqe_channel/eco.tcl)
+	  $(FLOW_LIB)/reroute.tcl $(call flow_files,iqe_channel,$(CHANNEL_NAME),setup.tcl scan.tcl route.tcl \
+	  eco.tcl))
 
 $(CHANNEL_BUILD)/eco/eco.odb: $(CHANNEL_BUILD)/eco/inputs.md5
-	$(call run_pnr,flow/iqe_channel/eco.tcl,$(CHANNEL_BUILD)/eco/eco.log,$(iqe_channel_ENV))
+	$(call run_pnr,flow/$(CHANNEL_NAME)/eco.tcl,$(CHANNEL_BUILD)/eco/eco.log,$(iqe_channel_ENV))
 	@grep -E "^eco:" $(CHANNEL_BUILD)/eco/eco.log | tail -5
 	@cat $(CHANNEL_BUILD)/eco/summary.txt
 
@@ -157,3 +161,9 @@ equiv-channel: $(CHANNEL_BUILD)/equiv/passed
 # a constraint that matches nothing, an illegal placement or a supply pin
 # left open
 ci-channel: $(CHANNEL_BUILD)/global/global.odb
+
+# Worst setup paths by group at the slow corner, on the placed or the tree stage
+$(foreach stage,place cts,$(CHANNEL_BUILD)/$(stage)/path_groups.txt): $(CHANNEL_BUILD)/%/path_groups.txt: \
+  $(CHANNEL_BUILD)/%/inputs.md5 $(FLOW_LIB)/path_groups.tcl
+	$(call run_pnr,$(FLOW_LIB)/path_groups.tcl,$(CHANNEL_BUILD)/$*/path_groups.log,$(iqe_channel_ENV) GROUPS_STAGE=$*)
+	@cat $@

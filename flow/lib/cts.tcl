@@ -92,38 +92,43 @@ proc tree_nets {net pattern} {
 # A leaf is a tree net that reaches registers. The pin joins the leaf whose
 # driver is nearest and that still has room under the fanout limit. A net that
 # feeds clock gates is no leaf: it takes the clock a gate's subtree earlier.
-foreach entry $macro_clocks {
-  lassign $entry pin net
-  lassign [$pin getAvgXY] found x y
-  set best ""
-  set best_distance 1e30
-  foreach leaf_net [tree_nets $net $tree_cells] {
-    set loads 0
-    set registers 0
-    foreach load [$leaf_net getITerms] {
-      if {![$load isInputSignal]} continue
-      incr loads
-      set master [[[$load getInst] getMaster] getName]
-      if {![regexp $tree_cells $master] && $master ne $gate_cell} {
-        incr registers
+# A level may hang them by a procedure of its own.
+if {[info procs hang_memory_clocks] ne ""} {
+  hang_memory_clocks $macro_clocks
+} else {
+  foreach entry $macro_clocks {
+    lassign $entry pin net
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf_net [tree_nets $net $tree_cells] {
+      set loads 0
+      set registers 0
+      foreach load [$leaf_net getITerms] {
+        if {![$load isInputSignal]} continue
+        incr loads
+        set master [[[$load getInst] getMaster] getName]
+        if {![regexp $tree_cells $master] && $master ne $gate_cell} {
+          incr registers
+        }
+      }
+      if {$registers == 0 || $loads >= $cluster_size} continue
+      set driver [$leaf_net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
       }
     }
-    if {$registers == 0 || $loads >= $cluster_size} continue
-    set driver [$leaf_net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf_net
-      set best_distance $distance
+    if {$best eq ""} {
+      error "cts: no leaf of [$net getName] has room for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
     }
+    $pin connect $best
+    puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+      [$best getName] [ord::dbu_to_microns $best_distance]]
   }
-  if {$best eq ""} {
-    error "cts: no leaf of [$net getName] has room for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
-  }
-  $pin connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] \
-    [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # Read the constraints again on the built tree
@@ -166,6 +171,9 @@ puts "cts: scan enable tree of [expr {[llength $enable_nets] - 1}] buffers and i
 report_clock_skew -digits 3 > $reports/skew.txt
 report_clock_latency -digits 3 > $reports/latency.txt
 report_register_spread $reports/spread.txt
+if {[info procs report_memory_offsets] ne ""} {
+  report_memory_offsets $reports/memory_clocks.txt
+}
 report_scenes $reports
 report_design_area
 report_cell_usage > $reports/cells.txt

@@ -91,14 +91,15 @@ foreach mode {func shift} {
 }
 
 # Check the reset paths, and compare them with the reading through the partition's views
-# A reset's release must reach every synchronizer within 5.0 ns of its port in the functional mode and every flop
-# within 10.0 ns in shift. Of that, the top level's own part is 3.0 ns to a partition's reset pin, counted here at the
+# A reset's release must reach every synchronizer within the grade's bound of its port in the functional mode (5.0 ns
+# at 137.5 MHz, 4.8 ns at 160 MHz) and every flop within 10.0 ns in shift. Of that, the top level's own part is 3.0 ns
+# (2.8 ns at 160 MHz) to a partition's reset pin, counted here at the
 # partition's first cell, and the partition's 2.0 ns and 7.0 ns from there, with the check's recovery time. In the
 # functional mode each check that the top level reads through a view (a partition's reset pin) or of its own is
 # read flat too, the partition's by the worst check behind its pin, and the ten worst must agree within 20 ps. In
 # shift every partition's reset pin is read flat and through the shift views, and each must agree within 20 ps.
-set reset_bound {func 5.0 shift 10.0}
-set top_part 3.0
+set reset_bound [dict create func $::env(FLAT_RESET_BOUND) shift 10.0]
+set top_part $::env(FLAT_RESET_TOP_PART)
 set channel_part {func 2.0 shift 7.0}
 set agreement 0.020
 set hier {}

@@ -10,7 +10,7 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 
 # Place the spare cell groups for metal-only changes
 source flow/lib/spares.tcl
-place_spares spare [spare_sites $block]
+place_spares spare [spare_sites $top]
 puts "place: [spare_count] spare cells"
 
 # Repair slew, capacitance and fanout

@@ -1,6 +1,9 @@
 # Top-level rules
 
-TOP_BUILD := build/sorgue_iqe
+# Speed grade: the released 137.5 MHz grade, or with GRADE=160 the 160 MHz grade, which takes its constraints, flow
+# settings and build folder under the name sorgue_iqe_160, revision 2's patched sources and the grade's partition
+TOP_NAME := sorgue_iqe$(if $(GRADE),_$(GRADE))
+TOP_BUILD := build/$(TOP_NAME)
 TOP_MEMORY := RM_IHPSG13_1P_256x48_c2_bm_bist
 TOP_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TOP_TECH_LEF := $(TOP_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -21,8 +24,8 @@ TOP_PARTITION_SHIFT_TYP := $(CHANNEL_VIEWS)/iqe_channel_shift_typ.lib
 # The partition enters synthesis and layout as a library cell, by its views
 sorgue_iqe_TOP := sorgue_iqe
 sorgue_iqe_FILELISTS ?= rtl/common/files.f rtl/top/solver_files.f rtl/top/files.f
-sorgue_iqe_SDC_FUNC := constraints/sorgue_iqe/func.sdc
-sorgue_iqe_SDC_SHIFT := constraints/sorgue_iqe/shift.sdc
+sorgue_iqe_SDC_FUNC := constraints/$(TOP_NAME)/func.sdc
+sorgue_iqe_SDC_SHIFT := constraints/$(TOP_NAME)/shift.sdc
 sorgue_iqe_SDC := $(sorgue_iqe_SDC_FUNC) $(sorgue_iqe_SDC_SHIFT)
 sorgue_iqe_LEFS := $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_REFS)/sg13g2_sram/lef/$(TOP_MEMORY).lef $(TOP_PARTITION_LEF)
 sorgue_iqe_LIBS_SLOW := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -32,9 +35,12 @@ sorgue_iqe_LIBS_FAST := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V
 sorgue_iqe_RESETS := core_rst_n sample_rst_n
 sorgue_iqe_SOURCES = $(call filelist_sources,$(sorgue_iqe_FILELISTS))
 
+# The grade's settings files, and the released level's that they source
+TOP_FLOW_FILES = $(call flow_files,sorgue_iqe,$(TOP_NAME),$(1))
+
 TOP_SYNTH_ENV = SYNTH_TOP=sorgue_iqe SYNTH_FILELISTS="$(sorgue_iqe_FILELISTS)" SYNTH_LIBS="$(sorgue_iqe_LIBS_SLOW)" \
   SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF)" SYNTH_SDC=$(sorgue_iqe_SDC_FUNC) SYNTH_RESETS="$(sorgue_iqe_RESETS)"
-TOP_ENV = FLOW_BLOCK=sorgue_iqe FLOW_BUILD=$(TOP_BUILD) FLOW_TOP=sorgue_iqe \
+TOP_ENV = FLOW_BLOCK=$(TOP_NAME) FLOW_BUILD=$(TOP_BUILD) FLOW_TOP=sorgue_iqe \
   FLOW_LIBS_SLOW="$(sorgue_iqe_LIBS_SLOW)" FLOW_LIBS_FAST="$(sorgue_iqe_LIBS_FAST)" FLOW_LEFS="$(sorgue_iqe_LEFS)" \
   FLOW_SDC_FUNC=$(sorgue_iqe_SDC_FUNC) FLOW_SDC_SHIFT=$(sorgue_iqe_SDC_SHIFT)
 
@@ -49,7 +55,7 @@ $(TOP_BUILD)/synth/sorgue_iqe.v: $(TOP_BUILD)/synth/inputs.md5
 $(TOP_BUILD)/floorplan/inputs.md5: $(TOP_BUILD)/synth/sorgue_iqe.v $(TOP_PARTITION_LEF) $(TOP_PARTITION_FAST) \
   $(TOP_PARTITION_TYP) FORCE
 	$(call stamp,$@,$< $(TOP_PARTITION_LEF) $(TOP_PARTITION_FAST) $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl \
-	  $(FLOW_LIB)/floorplan.tcl flow/sorgue_iqe/setup.tcl flow/sorgue_iqe/floorplan.tcl flow/sorgue_iqe/pdn.tcl)
+	  $(FLOW_LIB)/floorplan.tcl $(call TOP_FLOW_FILES,setup.tcl floorplan.tcl pdn.tcl))
 
 $(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_BUILD)/floorplan/inputs.md5
 	$(call run_pnr,$(FLOW_LIB)/floorplan.tcl,$(TOP_BUILD)/floorplan/floorplan.log,$(TOP_ENV))
@@ -57,23 +63,23 @@ $(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_BUILD)/floorplan/inputs.md5
 
 # Scan flops in place of plain flops
 $(TOP_BUILD)/scan/inputs.md5: $(TOP_BUILD)/floorplan/floorplan.odb FORCE
-	$(call stamp,$@,$< $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/scan_swap.tcl flow/sorgue_iqe/setup.tcl flow/sorgue_iqe/scan.tcl)
+	$(call stamp,$@,$< $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/scan_swap.tcl $(call TOP_FLOW_FILES,setup.tcl scan.tcl))
 
 $(TOP_BUILD)/scan/scan.odb: $(TOP_BUILD)/scan/inputs.md5
 	$(call run_pnr,$(FLOW_LIB)/scan_swap.tcl,$(TOP_BUILD)/scan/scan.log,$(TOP_ENV))
 
 # First global placement, with a buffer at every port
 $(TOP_BUILD)/global/inputs.md5: $(TOP_BUILD)/scan/scan.odb FORCE
-	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl flow/sorgue_iqe/setup.tcl flow/sorgue_iqe/global_place.tcl \
-	  flow/sorgue_iqe/place.tcl)
+	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(call TOP_FLOW_FILES,setup.tcl) flow/sorgue_iqe/global_place.tcl \
+	  $(call TOP_FLOW_FILES,place.tcl))
 
 $(TOP_BUILD)/global/global.odb: $(TOP_BUILD)/global/inputs.md5
 	$(call run_pnr,flow/sorgue_iqe/global_place.tcl,$(TOP_BUILD)/global/global.log,$(TOP_ENV))
 
 # Timing-driven placement, repair and detailed placement
 $(TOP_BUILD)/place/inputs.md5: $(TOP_BUILD)/global/global.odb FORCE
-	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/spares.tcl flow/sorgue_iqe/place_repair.tcl flow/sorgue_iqe/setup.tcl \
-	  flow/sorgue_iqe/place.tcl)
+	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/spares.tcl flow/sorgue_iqe/place_repair.tcl $(call TOP_FLOW_FILES,setup.tcl) \
+	  $(call TOP_FLOW_FILES,place.tcl))
 
 $(TOP_BUILD)/place/place.odb: $(TOP_BUILD)/place/inputs.md5
 	$(call run_pnr,flow/sorgue_iqe/place_repair.tcl,$(TOP_BUILD)/place/place.log,$(TOP_ENV))
@@ -81,8 +87,8 @@ $(TOP_BUILD)/place/place.odb: $(TOP_BUILD)/place/inputs.md5
 
 # Clock trees, the port budgets read again on them, and repair
 $(TOP_BUILD)/cts/inputs.md5: $(TOP_BUILD)/place/place.odb FORCE
-	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/cts.tcl flow/sorgue_iqe/setup.tcl \
-	  flow/sorgue_iqe/scan.tcl flow/sorgue_iqe/cts.tcl flow/sorgue_iqe/clock_trees.tcl tools/layout.tcl)
+	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/memory_clocks.tcl $(call TOP_FLOW_FILES,setup.tcl) \
+	  $(call TOP_FLOW_FILES,scan.tcl cts.tcl clock_trees.tcl) tools/layout.tcl)
 
 $(TOP_BUILD)/cts/cts.odb: $(TOP_BUILD)/cts/inputs.md5
 	$(call run_pnr,$(FLOW_LIB)/cts.tcl,$(TOP_BUILD)/cts/cts.log,$(TOP_ENV))
@@ -90,7 +96,7 @@ $(TOP_BUILD)/cts/cts.odb: $(TOP_BUILD)/cts/inputs.md5
 
 # Partition diodes, global and detailed routing, fill
 $(TOP_BUILD)/route/inputs.md5: $(TOP_BUILD)/cts/cts.odb FORCE
-	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/reroute.tcl flow/sorgue_iqe/setup.tcl \
+	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/reroute.tcl $(call TOP_FLOW_FILES,setup.tcl) \
 	  flow/sorgue_iqe/route.tcl tools/layout.tcl)
 
 $(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/inputs.md5
@@ -100,7 +106,7 @@ $(TOP_BUILD)/route/route.def $(TOP_BUILD)/route/sorgue_iqe.v: $(TOP_BUILD)/route
 
 # Timing of the routed layout on extracted parasitics
 $(TOP_BUILD)/report/inputs.md5: $(TOP_BUILD)/route/route.odb FORCE
-	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/report.tcl flow/sorgue_iqe/setup.tcl)
+	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/report.tcl $(call TOP_FLOW_FILES,setup.tcl))
 
 $(TOP_BUILD)/report/summary.txt: $(TOP_BUILD)/report/inputs.md5
 	$(call run_pnr,$(FLOW_LIB)/report.tcl,$(TOP_BUILD)/report/report.log,$(TOP_ENV))
@@ -110,11 +116,11 @@ $(TOP_BUILD)/report/summary.txt: $(TOP_BUILD)/report/inputs.md5
 # free, and for input ports left without a buffer, with its own extracted timing
 $(TOP_BUILD)/eco/inputs.md5: $(TOP_BUILD)/report/summary.txt FORCE
 	$(call stamp,$@,$(TOP_BUILD)/route/route.odb $(TOP_BUILD)/report/sorgue_iqe_slow.spef \
-	  $(TOP_BUILD)/report/sorgue_iqe_fast.spef $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl flow/sorgue_iqe/setup.tcl \
-	  flow/sorgue_iqe/scan.tcl $(FLOW_LIB)/eco_timing.tcl $(FLOW_LIB)/reroute.tcl flow/sorgue_iqe/eco.tcl)
+	  $(TOP_BUILD)/report/sorgue_iqe_fast.spef $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(call TOP_FLOW_FILES,setup.tcl) \
+	  $(call TOP_FLOW_FILES,scan.tcl) $(FLOW_LIB)/eco_timing.tcl $(FLOW_LIB)/reroute.tcl $(call TOP_FLOW_FILES,eco.tcl))
 
 $(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/eco/inputs.md5
-	$(call run_pnr,flow/sorgue_iqe/eco.tcl,$(TOP_BUILD)/eco/eco.log,$(TOP_ENV))
+	$(call run_pnr,flow/$(TOP_NAME)/eco.tcl,$(TOP_BUILD)/eco/eco.log,$(TOP_ENV))
 	@grep -E "^(eco|timing):" $(TOP_BUILD)/eco/eco.log
 
 $(TOP_BUILD)/eco/eco.def $(TOP_BUILD)/eco/sorgue_iqe.v: $(TOP_BUILD)/eco/eco.odb ;
@@ -122,7 +128,10 @@ $(TOP_BUILD)/eco/eco.def $(TOP_BUILD)/eco/sorgue_iqe.v: $(TOP_BUILD)/eco/eco.odb
 # Final files that flat timing and the clock spread report read, which a revision of the top level sets to its own
 TOP_FINAL ?= $(TOP_BUILD)/eco
 
-# Flat timing of the routed top level with the partition's routed netlist and parasitics, one corner a session
+# Flat timing of the routed top level with the partition's routed netlist and parasitics, one corner a session, with
+# the grade's reset bound and the top level's part of it in the functional mode
+TOP_RESET_BOUND := $(if $(GRADE),4.8,5.0)
+TOP_RESET_PART := $(if $(GRADE),2.8,3.0)
 TOP_FLAT := $(TOP_BUILD)/flat
 TOP_FLAT_CORNERS := slow typ fast
 TOP_FLAT_LIBS_SLOW := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -161,7 +170,8 @@ $(TOP_FLAT)/summary_%.txt: $(TOP_FINAL)/eco.odb $(CHANNEL_BUILD)/eco/iqe_channel
 	  FLAT_LIBS="$(TOP_FLAT_LIBS_$(shell echo $* | tr a-z A-Z))" FLAT_PARTITION_NETLIST=$(CHANNEL_BUILD)/eco/iqe_channel.v \
 	  FLAT_TOP_NETLIST=$(TOP_FINAL)/sorgue_iqe.v FLAT_TOP_SPEF=$(TOP_FINAL)/sorgue_iqe_$*.spef \
 	  FLAT_PARTITION_SPEF=$(CHANNEL_BUILD)/eco/iqe_channel_$*.spef \
-	  FLAT_SDC_FUNC=$(sorgue_iqe_SDC_FUNC) FLAT_SDC_SHIFT=$(sorgue_iqe_SDC_SHIFT))
+	  FLAT_SDC_FUNC=$(sorgue_iqe_SDC_FUNC) FLAT_SDC_SHIFT=$(sorgue_iqe_SDC_SHIFT) \
+	  FLAT_RESET_BOUND=$(TOP_RESET_BOUND) FLAT_RESET_TOP_PART=$(TOP_RESET_PART))
 	@cat $@
 
 # Clock arrival at each level's registers on its final extraction, one corner a session: the register spread and the
@@ -268,3 +278,9 @@ handoff-top: $(TOP_HANDOFF_FILES)
 	@mkdir -p $(TOP_HANDOFF)
 	cp $^ $(TOP_HANDOFF)/
 	@echo "handoff: $(TOP_HANDOFF), $(words $^) files"
+
+# Worst setup paths by group at the slow corner, on the placed or the tree stage
+$(foreach stage,place cts,$(TOP_BUILD)/$(stage)/path_groups.txt): $(TOP_BUILD)/%/path_groups.txt: \
+  $(TOP_BUILD)/%/inputs.md5 $(FLOW_LIB)/path_groups.tcl
+	$(call run_pnr,$(FLOW_LIB)/path_groups.tcl,$(TOP_BUILD)/$*/path_groups.log,$(TOP_ENV) GROUPS_STAGE=$*)
+	@cat $@
