@@ -41,7 +41,12 @@ if {$::env(SYNTH_RESETS) ne ""} {
   set_reset_inputs $::env(SYNTH_RESETS)
 }
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-synthesize -stages $out_dir/stages
+# A level may ask for more effort than the default
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize -stages $out_dir/stages {*}$effort
 
 # Report and write
 report_results > $out_dir/results.txt
