@@ -20,13 +20,15 @@ help:
 	@echo "top:     synth-top floorplan-top place-top picture-top congestion-top check-taps-top"
 	@echo "rev2:    patch-rev2 synth-rev2 terms-rev2 edit-rev2 route-rev2 eco-rev2 gds-rev2 views-rev2 layout-rev2"
 	@echo "         signoff-rev2 handoff-rev2 equiv-rev2 own-checks-rev2"
+	@echo "160 MHz: layout-channel-160 layout-top-160 signoff-channel-160 signoff-top-160 own-checks-160 handoff-160"
+	@echo "         check-release-1.4 ci-160 (or any level's target with GRADE=160)"
 	@echo "checks:  ci"
 
 # Continuous integration
 # Each step runs even when an earlier one failed, and the last line counts
 # them. A step that fails makes the whole run fail.
 CI_STEPS := ci-function ci-rev2 ci-channel equiv-channel ci-early-channel ci-early-top check-floorplan-channel \
-  check-scan-channel check-reset-x test-own-checks check-floorplan-top equiv-seq equiv-rev2
+  check-scan-channel check-reset-x test-own-checks check-floorplan-top equiv-seq equiv-rev2 ci-160
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -68,7 +70,8 @@ SIGNOFF_LOG := build/signoff_steps
 SIGNOFF_STEPS := layout-channel layout-top layout-rev2 signoff-channel signoff-top signoff-rev2 flat-timing-top \
   check-reset-x check-scan-channel-final check-scan-top-final check-scan-flat-final check-current-channel \
   check-current-top check-taps-current-top check-tm2-top-final check-floorplan-channel-final check-floorplan-top-final \
-  check-abstract-channel-final equiv-seq equiv-rev2 power-activity clock-spread own-checks-rev2
+  check-abstract-channel-final equiv-seq equiv-rev2 power-activity clock-spread own-checks-rev2 \
+  layout-channel-160 layout-top-160 signoff-channel-160 signoff-top-160 own-checks-160 check-release-1.4
 
 .PHONY: signoff handoff layout-channel layout-top signoff-channel signoff-top
 signoff:
@@ -100,5 +103,5 @@ signoff-channel:
 signoff-top:
 	signoff run signoff/sorgue_iqe.toml $(SIGNOFF_FLAGS) --out build/signoff/sorgue_iqe -j $(SIGNOFF_JOBS)
 
-# Hand-off views of both levels, the files that the sign-off ran on
-handoff: handoff-channel handoff-top handoff-rev2
+# Hand-off views of both levels and both grades, the files that the sign-off ran on
+handoff: handoff-channel handoff-top handoff-rev2 handoff-160

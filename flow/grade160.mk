@@ -133,13 +133,10 @@ own-checks-160:
 	[ $$failed -eq 0 ]
 
 # Release 1.4's databases against their checksums from run signoff-06
-# A change to a script or file that both grades use must leave them byte for byte as they were. The test runs the
-# same script on a scratch copy with one byte changed, which must fail.
+# A change to a script or file that both grades use must leave them byte for byte as they were. The own checks' test
+# runs the same script on a scratch copy with one byte changed, which must fail.
 RELEASE_14_SUMS := runs/release-1.4.sha256
 
-.PHONY: check-release-1.4 test-release-1.4
+.PHONY: check-release-1.4
 check-release-1.4:
 	scripts/release_files.sh $(RELEASE_14_SUMS) .
-
-test-release-1.4:
-	scripts/release_files.sh --self-test

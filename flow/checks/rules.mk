@@ -87,7 +87,7 @@ FLOORPLAN_TOP_DEF ?= $(TOP_BUILD)/place/place.def
 FLOORPLAN_TOP_CHAINS ?= $(TOP_BUILD)/global/chains.txt
 CHECK_FLOORPLAN_TOP = tclsh scripts/check_floorplan_top.tcl $(foreach lef,$(sorgue_iqe_LEFS),--lef $(lef)) \
   --setup flow/sorgue_iqe/setup.tcl --floorplan flow/sorgue_iqe/floorplan.tcl --pdn flow/sorgue_iqe/pdn.tcl \
-  --place flow/sorgue_iqe/place.tcl --scan flow/sorgue_iqe/scan.tcl --sources flow/sorgue_iqe/power_sources.toml
+  --place flow/$(TOP_NAME)/place.tcl --scan flow/sorgue_iqe/scan.tcl --sources flow/sorgue_iqe/power_sources.toml
 
 check-floorplan-top:
 	@$(MAKE) --no-print-directory $(TOP_BUILD)/place/place.odb
@@ -135,6 +135,7 @@ test-own-checks:
 	if [ $$missing -eq 0 ]; then echo "floorplan: the routed case failed with its fill, spare flop and broken chain as expected"; \
 	else echo "floorplan: the routed case did not report as expected"; false; fi
 	eco/rev2/test_apply.sh
+	scripts/release_files.sh --self-test
 	@$(MAKE) --no-print-directory equiv-rev2-demo
 
 # Sequential equivalence of each listed module against the frozen RTL, and the same check on good and bad clock

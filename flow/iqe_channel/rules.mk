@@ -162,8 +162,8 @@ equiv-channel: $(CHANNEL_BUILD)/equiv/passed
 # left open
 ci-channel: $(CHANNEL_BUILD)/global/global.odb
 
-# Worst setup paths by group at the slow corner, on the placed or the tree stage
-$(foreach stage,place cts,$(CHANNEL_BUILD)/$(stage)/path_groups.txt): $(CHANNEL_BUILD)/%/path_groups.txt: \
+# Worst setup paths by group at the slow corner, on the placed, the tree or the final stage
+$(foreach stage,place cts eco,$(CHANNEL_BUILD)/$(stage)/path_groups.txt): $(CHANNEL_BUILD)/%/path_groups.txt: \
   $(CHANNEL_BUILD)/%/inputs.md5 $(FLOW_LIB)/path_groups.tcl
 	$(call run_pnr,$(FLOW_LIB)/path_groups.tcl,$(CHANNEL_BUILD)/$*/path_groups.log,$(iqe_channel_ENV) GROUPS_STAGE=$*)
 	@cat $@

@@ -11,4 +11,6 @@ set memory_clock_lead 0.30
 set memory_clock_reach 400
 set memory_clock_wire_ns 0.0003
 set memory_clock_tries 12
+set memory_clock_buffer sg13g2_buf_8
+set memory_clock_buffer_delay 0.12
 source flow/lib/memory_clocks.tcl

@@ -52,7 +52,8 @@ proc report_slack {file} {
 # partitions, so the port budgets differ from those that each level's sign-off and the flow time. Port paths are
 # reported apart and judged there. Any negative slack between registers fails the run. The project's own margins for
 # extraction error, 0.15 ns of setup at the slow corner and 0.03 ns of hold beyond the uncertainty at the fast one,
-# are reported against each scene.
+# are reported against each scene, and fail the run where the grade holds them as bars (FLAT_MARGINS=bar, the 160 MHz
+# grade).
 set setup_goal 0.15
 set hold_goal 0.03
 set failed {}
@@ -80,11 +81,16 @@ foreach mode {func shift} {
     lappend failed $scene
   }
   if {$corner eq "slow"} {
+    set met [expr {$setup >= $setup_goal}]
     set line [format "%-12s setup margin %s: %.3f ns against %.2f ns" $scene \
-      [expr {$setup >= $setup_goal ? "met" : "missed"}] $setup $setup_goal]
+      [expr {$met ? "met" : "missed"}] $setup $setup_goal]
   } else {
+    set met [expr {$hold >= $hold_goal}]
     set line [format "%-12s hold margin %s: %.3f ns against %.2f ns" $scene \
-      [expr {$hold >= $hold_goal ? "met" : "missed"}] $hold $hold_goal]
+      [expr {$met ? "met" : "missed"}] $hold $hold_goal]
+  }
+  if {!$met && $::env(FLAT_MARGINS) eq "bar"} {
+    lappend failed "$scene margin"
   }
   puts $summary $line
   puts "flat: $line"

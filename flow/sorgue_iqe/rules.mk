@@ -27,6 +27,12 @@ sorgue_iqe_FILELISTS ?= rtl/common/files.f rtl/top/solver_files.f rtl/top/files.
 sorgue_iqe_SDC_FUNC := constraints/$(TOP_NAME)/func.sdc
 sorgue_iqe_SDC_SHIFT := constraints/$(TOP_NAME)/shift.sdc
 sorgue_iqe_SDC := $(sorgue_iqe_SDC_FUNC) $(sorgue_iqe_SDC_SHIFT)
+TOP_SYNTH_SDC := $(sorgue_iqe_SDC_FUNC)
+# The 160 MHz grade's top level is synthesized at high effort. At the default effort the solver's paths from its
+# sequencer into the error and tap registers came out of synthesis between 0.01 ns inside and 0.05 ns outside the
+# period, by the estimate, depending on the partition's views, and the netlist that missed was 1,100 cells larger and
+# overflowed global routing by 12,700 tracks.
+TOP_SYNTH_EFFORT := $(if $(GRADE),high)
 sorgue_iqe_LEFS := $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_REFS)/sg13g2_sram/lef/$(TOP_MEMORY).lef $(TOP_PARTITION_LEF)
 sorgue_iqe_LIBS_SLOW := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(TOP_REFS)/sg13g2_sram/lib/$(TOP_MEMORY)_slow_1p08V_125C.lib $(TOP_PARTITION_SLOW)
@@ -39,14 +45,16 @@ sorgue_iqe_SOURCES = $(call filelist_sources,$(sorgue_iqe_FILELISTS))
 TOP_FLOW_FILES = $(call flow_files,sorgue_iqe,$(TOP_NAME),$(1))
 
 TOP_SYNTH_ENV = SYNTH_TOP=sorgue_iqe SYNTH_FILELISTS="$(sorgue_iqe_FILELISTS)" SYNTH_LIBS="$(sorgue_iqe_LIBS_SLOW)" \
-  SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF)" SYNTH_SDC=$(sorgue_iqe_SDC_FUNC) SYNTH_RESETS="$(sorgue_iqe_RESETS)"
+  SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF)" SYNTH_SDC=$(TOP_SYNTH_SDC) SYNTH_RESETS="$(sorgue_iqe_RESETS)" \
+  SYNTH_EFFORT=$(TOP_SYNTH_EFFORT)
 TOP_ENV = FLOW_BLOCK=$(TOP_NAME) FLOW_BUILD=$(TOP_BUILD) FLOW_TOP=sorgue_iqe \
   FLOW_LIBS_SLOW="$(sorgue_iqe_LIBS_SLOW)" FLOW_LIBS_FAST="$(sorgue_iqe_LIBS_FAST)" FLOW_LEFS="$(sorgue_iqe_LEFS)" \
   FLOW_SDC_FUNC=$(sorgue_iqe_SDC_FUNC) FLOW_SDC_SHIFT=$(sorgue_iqe_SDC_SHIFT)
 
 # Synthesis
 $(TOP_BUILD)/synth/inputs.md5: $(TOP_PARTITION_SLOW) $(TOP_PARTITION_FAST) $(TOP_PARTITION_TYP) FORCE
-	$(call stamp,$@,$(sorgue_iqe_FILELISTS) $(sorgue_iqe_SOURCES) $(sorgue_iqe_SDC_FUNC) $(TOP_PARTITION_SLOW) tools/synth.tcl)
+	$(call stamp,$@,$(sorgue_iqe_FILELISTS) $(sorgue_iqe_SOURCES) $(sorgue_iqe_SDC_FUNC) $(TOP_PARTITION_SLOW) tools/synth.tcl \
+	  $(if $(TOP_SYNTH_EFFORT),flow/sorgue_iqe/rules.mk))
 
 $(TOP_BUILD)/synth/sorgue_iqe.v: $(TOP_BUILD)/synth/inputs.md5
 	$(call run_synth,$(TOP_BUILD)/synth,$(TOP_SYNTH_ENV))
@@ -132,6 +140,8 @@ TOP_FINAL ?= $(TOP_BUILD)/eco
 # the grade's reset bound and the top level's part of it in the functional mode
 TOP_RESET_BOUND := $(if $(GRADE),4.8,5.0)
 TOP_RESET_PART := $(if $(GRADE),2.8,3.0)
+# The 160 MHz grade holds flat timing's own margins as bars, the released grade reports them
+TOP_FLAT_MARGINS := $(if $(GRADE),bar,report)
 TOP_FLAT := $(TOP_BUILD)/flat
 TOP_FLAT_CORNERS := slow typ fast
 TOP_FLAT_LIBS_SLOW := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -171,7 +181,7 @@ $(TOP_FLAT)/summary_%.txt: $(TOP_FINAL)/eco.odb $(CHANNEL_BUILD)/eco/iqe_channel
 	  FLAT_TOP_NETLIST=$(TOP_FINAL)/sorgue_iqe.v FLAT_TOP_SPEF=$(TOP_FINAL)/sorgue_iqe_$*.spef \
 	  FLAT_PARTITION_SPEF=$(CHANNEL_BUILD)/eco/iqe_channel_$*.spef \
 	  FLAT_SDC_FUNC=$(sorgue_iqe_SDC_FUNC) FLAT_SDC_SHIFT=$(sorgue_iqe_SDC_SHIFT) \
-	  FLAT_RESET_BOUND=$(TOP_RESET_BOUND) FLAT_RESET_TOP_PART=$(TOP_RESET_PART))
+	  FLAT_RESET_BOUND=$(TOP_RESET_BOUND) FLAT_RESET_TOP_PART=$(TOP_RESET_PART) FLAT_MARGINS=$(TOP_FLAT_MARGINS))
 	@cat $@
 
 # Clock arrival at each level's registers on its final extraction, one corner a session: the register spread and the
@@ -279,8 +289,8 @@ handoff-top: $(TOP_HANDOFF_FILES)
 	cp $^ $(TOP_HANDOFF)/
 	@echo "handoff: $(TOP_HANDOFF), $(words $^) files"
 
-# Worst setup paths by group at the slow corner, on the placed or the tree stage
-$(foreach stage,place cts,$(TOP_BUILD)/$(stage)/path_groups.txt): $(TOP_BUILD)/%/path_groups.txt: \
+# Worst setup paths by group at the slow corner, on the placed, the tree or the final stage
+$(foreach stage,place cts eco,$(TOP_BUILD)/$(stage)/path_groups.txt): $(TOP_BUILD)/%/path_groups.txt: \
   $(TOP_BUILD)/%/inputs.md5 $(FLOW_LIB)/path_groups.tcl
 	$(call run_pnr,$(FLOW_LIB)/path_groups.tcl,$(TOP_BUILD)/$*/path_groups.log,$(TOP_ENV) GROUPS_STAGE=$*)
 	@cat $@

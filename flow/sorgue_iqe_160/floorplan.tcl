@@ -1,4 +1,25 @@
-# Top-level floorplan settings of the 160 MHz grade
+# Top-level floorplan of the 160 MHz grade
 
-# The same as the 137.5 MHz grade's
+# The 137.5 MHz grade's outline, partition slots, memories, pins, grid and taps
 source flow/sorgue_iqe/floorplan.tcl
+
+# Thin out the cells at the mouth of the channel between channels 0 and 1
+# In the trials 740 of the detailed router's 760 markers lay within 70 um of the corner where the band above the
+# bottom partitions meets that channel and channel 3's lower edge. The grade's placement put 105 cells of the
+# region's logic there against 42 in the 137.5 MHz grade, among the statistics and link wires that turn there. A
+# blockage from 60 um left of the channel and below the band's bottom to channel 1's left edge and 30 um above
+# channel 3's lower edge lets placement fill at most 30 % of the corner. It stops at channel 1's edge, where the
+# floorplan fixes channel 1's request registers in the band. Routing lifts it, as it lifts every blockage outside the
+# band.
+set junction_margin 60.0
+set junction_density 30
+set corner_box0 [[[ord::get_db_block] findInst u_channel0] getBBox]
+set corner_box1 [[[ord::get_db_block] findInst u_channel1] getBBox]
+set corner_box3 [[[ord::get_db_block] findInst u_channel3] getBBox]
+set junction [list [expr {[ord::dbu_to_microns [$corner_box0 xMax]] - $junction_margin}] \
+  [expr {[ord::dbu_to_microns [$corner_box0 yMax]] - $junction_margin}] \
+  [ord::dbu_to_microns [$corner_box1 xMin]] \
+  [expr {[ord::dbu_to_microns [$corner_box3 yMin]] + 30.0}]]
+create_blockage -region $junction -max_density $junction_density
+puts [format "floorplan: corner of the channel between channels 0 and 1 held to %d %% from %.1f %.1f to %.1f %.1f" \
+  $junction_density {*}$junction]
