@@ -3,6 +3,12 @@
 # Every rule of a level runs in a make call of its own with GRADE=160, which points the level's names, constraints,
 # flow settings and build folders at the grade's. The top level's sign-off reads revision 2's patched copies.
 GRADE_MAKE := $(MAKE) --no-print-directory GRADE=160
+GRADE_OWN_GOALS := $(filter signoff ci handoff %-160 check-release-1.4,$(MAKECMDGOALS))
+ifdef GRADE
+ifneq ($(GRADE_OWN_GOALS),)
+$(error $(GRADE_OWN_GOALS) must run without GRADE, which the rules set themselves where a level needs it)
+endif
+endif
 GRADE_CHANNEL := build/iqe_channel_160
 GRADE_TOP := build/sorgue_iqe_160
 GRADE_CHECKS := $(GRADE_TOP)/own_checks
@@ -53,9 +59,10 @@ GRADE_SPREAD := $(GRADE_TOP)/clock_spread
 flat-timing-160:
 	$(GRADE_MAKE) flat-timing-top
 
-# The grade's RTL is revision 2's patched copies
+# The grade's RTL is revision 2's patched copies, at the grade's core period
 check-reset-x-160: $(REV2_SOURCE)/applied
-	@RESET_X_LISTS=$(REV2_LISTS) RESET_X_OUT=$(GRADE_CHECKS)/reset_x $(MAKE) --no-print-directory check-reset-x
+	@RESET_X_LISTS=$(REV2_LISTS) RESET_X_OUT=$(GRADE_CHECKS)/reset_x $(MAKE) --no-print-directory check-reset-x \
+	  RESET_X_OPTIONS=+core_period_ns=6.25
 
 check-scan-channel-160:
 	$(GRADE_MAKE) check-scan-channel-final $(GRADE_FINAL)
@@ -95,15 +102,16 @@ clock-spread-160:
 # Outline, ports, pin order, supply taps and partition slots of the grade's top level against revision 1's
 # The released top level's final DEF is the reference, so it must be built first. Each deliberate change of the
 # grade's layout must fail the check.
-FOOTPRINT := $(CHECKS_PYTHON) scripts/check_footprint.py --reference $(TOP_BUILD)/eco/eco.def \
+FOOTPRINT_REFERENCE := build/sorgue_iqe/eco/eco.def
+FOOTPRINT := $(CHECKS_PYTHON) scripts/check_footprint.py --reference $(FOOTPRINT_REFERENCE) \
   --layout $(GRADE_TOP)/eco/eco.def
 
 check-footprint-160:
-	$(call need_files,$(TOP_BUILD)/eco/eco.def $(GRADE_TOP)/eco/eco.def)
+	$(call need_files,$(FOOTPRINT_REFERENCE) $(GRADE_TOP)/eco/eco.def)
 	$(FOOTPRINT)
 
 check-footprint-160-changed:
-	$(call need_files,$(TOP_BUILD)/eco/eco.def $(GRADE_TOP)/eco/eco.def)
+	$(call need_files,$(FOOTPRINT_REFERENCE) $(GRADE_TOP)/eco/eco.def)
 	@for change in port tap order outline slot; do \
 	  if $(FOOTPRINT) --perturb $$change > $(GRADE_CHECKS)/footprint_$$change.log; then \
 	    cat $(GRADE_CHECKS)/footprint_$$change.log; echo "footprint: a changed $$change passed"; exit 1; \

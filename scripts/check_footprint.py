@@ -2,6 +2,7 @@
 # Drop-in footprint check
 
 import argparse
+import os
 import re
 import sys
 
@@ -68,6 +69,8 @@ def main():
     parser.add_argument("--perturb", choices=["port", "tap", "order", "outline", "slot"])
     args = parser.parse_args()
 
+    if os.path.samefile(args.reference, args.layout):
+        sys.exit(f"footprint: the reference and the layout are the same file, {args.layout}")
     reference = read_def(args.reference)
     layout = read_def(args.layout)
     if args.perturb:
@@ -105,6 +108,8 @@ def main():
     for name, place in sorted(reference["slots"].items()):
         if layout["slots"].get(name) != place:
             faults.append(f"partition {name} at {layout['slots'].get(name)} against {place}")
+    for name in sorted(set(layout["slots"]) - set(reference["slots"])):
+        faults.append(f"partition {name} is not in the reference")
 
     print(f"footprint: {len(layout['pins'])} pins with {taps} supply tap shapes, "
           f"{len(layout['slots'])} partition slots and the outline compared with {args.reference}")

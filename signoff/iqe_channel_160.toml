@@ -39,6 +39,17 @@ name = "rx_*"
 input_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 
+# The configuration words from the register port across the die keep 2.6 ns
+[[timing.port]]
+name = "cfg_enable"
+input_ns = [0.0, 2.6]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "cfg_period*"
+input_ns = [0.0, 2.6]
+driver = "sg13g2_buf_4"
+
 [[timing.port]]
 name = "cfg_*"
 input_ns = [0.0, 2.0]

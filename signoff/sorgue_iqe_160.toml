@@ -27,3 +27,9 @@ lib = { slow = "build/iqe_channel_160/views/iqe_channel_slow.lib", typical = "bu
 figure = "bench_id_revision"
 min = 2
 max = 2
+
+# Block power over the workload's peak window, at most release 1.3's energy per core cycle and 5 % more at 160 MHz
+# (81.74 mW x 160 / 137.5 x 1.05 = 99.9 mW)
+[[goal]]
+figure = "power_mw"
+max = 100

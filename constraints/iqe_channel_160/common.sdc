@@ -23,12 +23,18 @@ source /opt/signoff/sdc.tcl
 
 # Core interface: configuration, status and statistics
 # Both ends are registered. The top level keeps 2.0 ns of the period for
-# its own register and wire, and the channel the rest.
+# its own register and wire, and the channel the rest. On the grade's top
+# level the wires took at most 1.40 ns to the statistics request and address
+# and 1.39 ns from the outputs, but 2.44 ns to cfg_enable and cfg_period,
+# which run from the register port across the die, so those two keep 2.6 ns.
 set outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {cfg_enable cfg_hold cfg_restart cfg_period[*] stat_req stat_addr[*]}]
+set core_inputs [get_ports {cfg_hold cfg_restart stat_req stat_addr[*]}]
+set far_inputs [get_ports {cfg_enable cfg_period[*]}]
 set core_outputs [get_ports {sts_done sts_frames[*] sts_grid_span[*] sts_max_cycles[*] stat_ack stat_rdata[*] stat_count[*]}]
 set_input_delay {*}$outside -max 2.0 $core_inputs
 set_input_delay {*}$outside -min 0.0 $core_inputs
+set_input_delay {*}$outside -max 2.6 $far_inputs
+set_input_delay {*}$outside -min 0.0 $far_inputs
 set_output_delay {*}$outside -max 2.0 $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
 

@@ -163,7 +163,9 @@ equiv-channel: $(CHANNEL_BUILD)/equiv/passed
 ci-channel: $(CHANNEL_BUILD)/global/global.odb
 
 # Worst setup paths by group at the slow corner, on the placed, the tree or the final stage
-$(foreach stage,place cts eco,$(CHANNEL_BUILD)/$(stage)/path_groups.txt): $(CHANNEL_BUILD)/%/path_groups.txt: \
-  $(CHANNEL_BUILD)/%/inputs.md5 $(FLOW_LIB)/path_groups.tcl
-	$(call run_pnr,$(FLOW_LIB)/path_groups.tcl,$(CHANNEL_BUILD)/$*/path_groups.log,$(iqe_channel_ENV) GROUPS_STAGE=$*)
-	@cat $@
+define channel_path_groups
+$$(CHANNEL_BUILD)/$(1)/path_groups.txt: $$(CHANNEL_BUILD)/$(1)/$(1).odb $$(FLOW_LIB)/path_groups.tcl
+	$$(call run_pnr,$$(FLOW_LIB)/path_groups.tcl,$$(CHANNEL_BUILD)/$(1)/path_groups.log,$$(iqe_channel_ENV) GROUPS_STAGE=$(1))
+	@cat $$@
+endef
+$(foreach stage,place cts eco,$(eval $(call channel_path_groups,$(stage))))

@@ -6,7 +6,7 @@ source flow/iqe_channel/cts.tcl
 # Memory clocks
 # Each memory's clock is taken from the tree a planned 0.30 ns before its read registers' mean arrival, from a net
 # within 400 um of its pin. A stub of wire adds about 0.3 ps a micron at the slow corner, which ranks the nets, and
-# the six nearest are tried on the timer.
+# the twelve nearest are tried on the timer.
 set memory_clock_lead 0.30
 set memory_clock_reach 400
 set memory_clock_wire_ns 0.0003

@@ -56,7 +56,7 @@ proc clock_arrival {inst_name pin_name} {
 # its read registers' mean
 # The memory's clock to output binds its read path, while its input setup is negative and its write hold long, so a
 # clock that comes earlier by about a register's setup moves the margin from the inputs to the read. A pin whose
-# memory has no read register on that clock (a write port) goes on the nearest leaf, as for the released grade.
+# memory has no read register on that clock (a write port) goes on the nearest net of its tree with room.
 proc hang_memory_clocks {macro_clocks} {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]

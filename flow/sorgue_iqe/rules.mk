@@ -290,7 +290,9 @@ handoff-top: $(TOP_HANDOFF_FILES)
 	@echo "handoff: $(TOP_HANDOFF), $(words $^) files"
 
 # Worst setup paths by group at the slow corner, on the placed, the tree or the final stage
-$(foreach stage,place cts eco,$(TOP_BUILD)/$(stage)/path_groups.txt): $(TOP_BUILD)/%/path_groups.txt: \
-  $(TOP_BUILD)/%/inputs.md5 $(FLOW_LIB)/path_groups.tcl
-	$(call run_pnr,$(FLOW_LIB)/path_groups.tcl,$(TOP_BUILD)/$*/path_groups.log,$(TOP_ENV) GROUPS_STAGE=$*)
-	@cat $@
+define top_path_groups
+$$(TOP_BUILD)/$(1)/path_groups.txt: $$(TOP_BUILD)/$(1)/$(1).odb $$(FLOW_LIB)/path_groups.tcl
+	$$(call run_pnr,$$(FLOW_LIB)/path_groups.tcl,$$(TOP_BUILD)/$(1)/path_groups.log,$$(TOP_ENV) GROUPS_STAGE=$(1))
+	@cat $$@
+endef
+$(foreach stage,place cts eco,$(eval $(call top_path_groups,$(stage))))

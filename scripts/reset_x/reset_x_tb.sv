@@ -3,7 +3,6 @@
 
 module reset_x_tb;
 
-  localparam realtime CORE_PERIOD = 7.2727;
   localparam realtime SAMPLE_PERIOD = 32.552;
   localparam int RESET_SAMPLE_PERIODS = 4;
   localparam int CHANNELS = 4;
@@ -72,7 +71,13 @@ module reset_x_tb;
   );
 
   // Clocks, the sample clock at an offset so that the edges do not line up
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  // Take the grade's core period from +core_period_ns, 7.2727 ns unless given
+  realtime core_period = 7.2727;
+  initial begin
+    void'($value$plusargs("core_period_ns=%f", core_period));
+    $display("reset-x: core clock period %0.4f ns", core_period);
+  end
+  always #(core_period / 2) core_clk = ~core_clk;
 
   initial begin
     #(SAMPLE_PERIOD / 3);
