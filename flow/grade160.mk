@@ -19,7 +19,7 @@ GRADE_CHECKS := $(GRADE_TOP)/own_checks
 layout-channel-160:
 	$(GRADE_MAKE) layout-channel
 
-layout-top-160: $(REV2_SOURCE)/applied
+layout-top-160: $(REV2_SOURCE)/applied $(TOP_BUILD)/eco/eco.def
 	$(GRADE_MAKE) layout-top
 
 # Each level's sign-off, with its figures written to runs/signoff.csv

@@ -445,6 +445,12 @@ foreach name $names {
 puts "floorplan: channel 3's [llength $names] sample and scan pins on TopMetal1 from\
   [ord::dbu_to_microns [lindex $free_tracks $first]] to [ord::dbu_to_microns $x] um"
 
+# Put every port where a released layout has it, where a grade of the level must keep that layout's ports
+if {[info exists port_places]} {
+  source $port_places
+  puts "floorplan: ports placed as in $port_places"
+}
+
 # Buffer every port, and set the buffers of the bottom edge in the first rows above their pins
 # Channel 3's wires cross channel 0, where no row can take a repeater, so their buffers are the strongest allowed.
 buffer_ports

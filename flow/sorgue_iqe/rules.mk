@@ -63,7 +63,18 @@ $(TOP_BUILD)/synth/sorgue_iqe.v: $(TOP_BUILD)/synth/inputs.md5
 $(TOP_BUILD)/floorplan/inputs.md5: $(TOP_BUILD)/synth/sorgue_iqe.v $(TOP_PARTITION_LEF) $(TOP_PARTITION_FAST) \
   $(TOP_PARTITION_TYP) FORCE
 	$(call stamp,$@,$< $(TOP_PARTITION_LEF) $(TOP_PARTITION_FAST) $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl \
-	  $(FLOW_LIB)/floorplan.tcl $(call TOP_FLOW_FILES,setup.tcl floorplan.tcl pdn.tcl))
+	  $(FLOW_LIB)/floorplan.tcl $(call TOP_FLOW_FILES,setup.tcl floorplan.tcl pdn.tcl) \
+	  $(if $(GRADE),$(TOP_BUILD)/floorplan/ports.tcl))
+
+# A grade keeps release 1.3's ports, which the floorplan places from a list written from that release's final layout
+ifdef GRADE
+TOP_RELEASED_DEF := build/sorgue_iqe/eco/eco.def
+$(TOP_BUILD)/floorplan/ports.tcl: $(TOP_RELEASED_DEF) scripts/port_places.py
+	@mkdir -p $(dir $@)
+	$(FLOW_PYTHON) scripts/port_places.py --def $< --out $@
+
+$(TOP_BUILD)/floorplan/inputs.md5: $(TOP_BUILD)/floorplan/ports.tcl
+endif
 
 $(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_BUILD)/floorplan/inputs.md5
 	$(call run_pnr,$(FLOW_LIB)/floorplan.tcl,$(TOP_BUILD)/floorplan/floorplan.log,$(TOP_ENV))

@@ -19,5 +19,6 @@ source flow/lib/memory_clocks.tcl
 # With drive 4 allowed, the region's tree hung the solver's sequencer three drive-4 buffers below the point where its
 # branch leaves the branches of the gated registers that it launches into. Extracted, with the late and early
 # derates on either side, that branch took the launch 0.35 ns after the capture and the solver's paths to -0.08 ns.
-# The leaf trees take drive 8 and 16 alone.
-set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
+# The leaf trees take drive 8 alone: with drive 16 as well, a leaf of drive 16 beside a register drew 78 % of the
+# current limit of the rail between their supply pins at 1.25 times peak power, against 70 %.
+set tree_buffers {sg13g2_buf_8}

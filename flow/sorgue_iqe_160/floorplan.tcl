@@ -1,6 +1,11 @@
 # Top-level floorplan of the 160 MHz grade
 
-# The 137.5 MHz grade's outline, partition slots, memories, pins, grid and taps
+# Keep release 1.3's ports
+# The pin placer puts the ports by the netlist's wires, so the grade's netlist would move them. Every port takes the
+# layer, place and size that release 1.3's final layout gives it, from a list that make writes from that layout.
+set port_places $build/floorplan/ports.tcl
+
+# The 137.5 MHz grade's outline, partition slots, memories, grid and taps
 source flow/sorgue_iqe/floorplan.tcl
 
 # Thin out the cells at the mouth of the channel between channels 0 and 1
