@@ -17,6 +17,24 @@ iqe_channel,setup_slack_ns,0.467662
 iqe_channel,synth_cells,13881
 iqe_channel,timed_endpoints,11637
 iqe_channel,wire_length_um,1.10918e+06
+iqe_channel_160,bench_frame_cycles,1856
+iqe_channel_160,bench_frame_interval,2
+iqe_channel_160,bench_multipliers,4
+iqe_channel_160,bench_peak_end_ns,1.06677e+06
+iqe_channel_160,bench_peak_start_ns,70838
+iqe_channel_160,cell_area_um2,260786
+iqe_channel_160,core_area_um2,993870
+iqe_channel_160,die_area_um2,1.01093e+06
+iqe_channel_160,excepted_endpoints,3664
+iqe_channel_160,exceptions,10
+iqe_channel_160,hold_slack_ns,0.091812
+iqe_channel_160,max_delays_ns,15.25
+iqe_channel_160,period_ns,6.25
+iqe_channel_160,power_mw,17.3868
+iqe_channel_160,setup_slack_ns,0.421575
+iqe_channel_160,synth_cells,14136
+iqe_channel_160,timed_endpoints,11637
+iqe_channel_160,wire_length_um,1.08517e+06
 sorgue_iqe,bench_frame_cycles,1855
 sorgue_iqe,bench_frame_interval,2
 sorgue_iqe,bench_multipliers,4
@@ -37,6 +55,27 @@ sorgue_iqe,setup_slack_ns,0.509927
 sorgue_iqe,synth_cells,19050
 sorgue_iqe,timed_endpoints,16860
 sorgue_iqe,wire_length_um,2.3775e+06
+sorgue_iqe_160,bench_frame_cycles,1856
+sorgue_iqe_160,bench_frame_interval,2
+sorgue_iqe_160,bench_id_revision,2
+sorgue_iqe_160,bench_multipliers,4
+sorgue_iqe_160,bench_peak_end_ns,1.06677e+06
+sorgue_iqe_160,bench_peak_start_ns,70838
+sorgue_iqe_160,cell_area_um2,409575
+sorgue_iqe_160,core_area_um2,7.31087e+06
+sorgue_iqe_160,die_area_um2,7.3156e+06
+sorgue_iqe_160,excepted_endpoints,4352
+sorgue_iqe_160,exceptions,10
+sorgue_iqe_160,frame_cycle_margin,344
+sorgue_iqe_160,frame_interval_margin,0
+sorgue_iqe_160,hold_slack_ns,0.113298
+sorgue_iqe_160,max_delays_ns,20.8
+sorgue_iqe_160,period_ns,6.25
+sorgue_iqe_160,power_mw,83.7613
+sorgue_iqe_160,setup_slack_ns,0.310557
+sorgue_iqe_160,synth_cells,19675
+sorgue_iqe_160,timed_endpoints,16860
+sorgue_iqe_160,wire_length_um,2.44751e+06
 sorgue_iqe_rev2,bench_frame_cycles,1855
 sorgue_iqe_rev2,bench_frame_interval,2
 sorgue_iqe_rev2,bench_id_revision,2
