@@ -57,7 +57,7 @@ GRADE_SPREAD := $(GRADE_TOP)/clock_spread
   own-checks-160
 
 flat-timing-160:
-	$(GRADE_MAKE) flat-timing-top
+	$(GRADE_MAKE) -k flat-timing-top
 
 # The grade's RTL is revision 2's patched copies, at the grade's core period
 check-reset-x-160: $(REV2_SOURCE)/applied
@@ -97,7 +97,7 @@ check-abstract-channel-160:
 # Register spread and port registers at three corners, with each memory clock's lead over its read registers, and
 # the aims of 0.20 ns at the top level and 0.15 ns in a channel at the slow corner
 clock-spread-160:
-	$(GRADE_MAKE) clock-spread CLOCK_SPREAD=$(GRADE_SPREAD)
+	$(GRADE_MAKE) -k clock-spread CLOCK_SPREAD=$(GRADE_SPREAD)
 
 # Outline, ports, pin order, supply taps and partition slots of the grade's top level against revision 1's
 # The released top level's final DEF is the reference, so it must be built first. Each deliberate change of the
