@@ -1013,6 +1013,34 @@ comparison passed on copies of revision 1's layout standing in for revision
 raised to 170 ps ("core_clk spread moved by +6 ps, over 5 ps"), lowered to
 158 ps, or without its ``core_clk`` line.
 
+The 160 MHz grade
+-----------------
+
+``make own-checks-160`` runs the released checks on the grade's final files,
+each in a make call of its own with ``GRADE=160``, which points the level's
+folders, constraints and settings at the grade's, and writes into
+``build/sorgue_iqe_160/own_checks``. The grade's checks differ in three ways.
+Flat timing holds the grade's margins, 0.15 ns of setup at the slow corner and
+0.03 ns of hold at the fast one, as bars, and reads the reset paths against
+the grade's bound of 4.8 ns, with 2.8 ns for the top level. The reset check
+runs the patched copies of the RTL at the grade's core period
+(``+core_period_ns=6.25``). The clock spread report also gives each memory
+clock's lead over its read registers, on both grades.
+
+Two checks are the grade's own. ``check-footprint-160`` compares the grade's
+final top-level DEF with release 1.3's (``build/sorgue_iqe/eco/eco.def``): the
+outline, every pin with its layers, shapes and places, the pin order, the
+supply taps and the partitions' slots and orientations, and fails on any
+difference, on a partition that the reference lacks, or when both paths name
+the same file. ``check-footprint-160-changed`` runs it five times, each with one change
+made to the grade's layout as read (``--perturb``: a port moved by 0.48 um, a
+tap by 2 um, two pins swapped, the outline moved by 10 nm, a partition moved by
+0.96 um), and fails unless each run fails. ``make check-release-1.4`` compares release 1.4's
+netlists and final DEFs with their checksums from run signoff-06
+(``runs/release-1.4.sha256``), builds nothing and fails on a missing or
+changed file; the own checks' test runs the same script on a scratch copy with
+one byte changed, which must fail.
+
 Results on the current design
 -----------------------------
 
@@ -1101,6 +1129,43 @@ its row says otherwise.
    * - terms reused by revision 2
      - revision 1's final netlist
      - PASS: 4 terms proved, 2 wrong expressions rejected
+
+The 160 MHz grade's own checks in run signoff-07, 13 of 15 passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing
+     - FAIL: setup 0.138 ns at the slow corner against the grade's margin of
+       0.15 ns, on four solver paths, no path negative; hold +0.085 ns at the
+       fast corner (read on the development build's byte-identical databases,
+       since the run stopped after the slow corner); reset release +1.827 ns
+       against 4.8 ns, the top level's part at most 1.888 ns, the partition's
+       1.085 ns
+   * - clock spread
+     - FAIL: core_clk 0.260 ns at the top level (aim 0.20 ns) and 0.137 ns in
+       the channel (aim 0.15 ns) at the slow corner
+   * - reset from an unknown state
+     - PASS at 6.25 ns
+   * - scan shift, channel, top level and flat
+     - PASS: 72 chains, the longest 359 flops
+   * - floorplan, channel and top level
+     - PASS
+   * - TopMetal2 spacing
+     - PASS: 7.085 um
+   * - current density
+     - PASS: worst Metal1 at 58.7 % (top level) and 27.7 % (channel)
+   * - supply tap currents
+     - PASS: bottom taps 14.1 to 18.2 %, the most 27.6 %
+   * - partition abstract
+     - PASS
+   * - footprint against release 1.3, and its five changes
+     - PASS: 399 pins with 10 tap shapes and 4 slots the same; each change
+       fails
+   * - release 1.4's checksums
+     - PASS: 9 files the same
 
 Each check was seen to fail on a bad input, as the records
 ``checks-01-reset-x`` to ``checks-05-floorplan-top`` in ``runs/`` show. The

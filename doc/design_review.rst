@@ -703,3 +703,206 @@ is one cycle late; the overlay equivalence; and the frozen table and goals.
      - The sentence names the address decode and the term it was ORed with.
      - the specification's section Revisions
      - done
+
+160 MHz grade of release 1.5
+----------------------------
+
+The plan of the 160 MHz grade was read by a reader who had no part in it, with
+the requirements, the plan and release 1.4's repository, by reading and hand
+calculation from the kit's Liberty and the repository's runs. That reading gave
+rows F1 to F5 and checked without a fault: power scaled to 160 MHz (81.74 mW x
+160 / 137.5 x 1.05 = 99.9 mW, the bar), static drop and current density scaled
+the same way, the frame interval (a frame is 1,333 core cycles at 6.25 ns, so
+1,855 cycles still fit within two frames), the channel's crossing bounds
+following the core period, and the testbench's ``+period_ns`` giving exactly
+6,250 ps.
+
+The built grade (its scripts, constraints, floorplan settings, the checks on
+it and the development build's reports) was then read by a reader who had no
+part in it, which gave rows F6 to F15. Checked without a fault in that
+reading: that the grade's constraints differ from the released ones only in the
+period, the crossing bounds and the reset bound, with every exception's reason
+kept; that no change to a shared script alters the released path; the
+stage stamps and the dependency on revision 2's patched sources; the
+checksum comparison's logic; that each of the five deliberate changes fails the
+footprint check; that the other own checks read the grade's files; and the
+documents' figures (read path, frame cycles, 21 cycles, 95 and 99.9 mW, the
+reset parts of release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - F1
+     - high
+     - The memory read was budgeted with about 0.18 ns of register setup.
+       The macros' clock to output at the slow corner is 5.31 ns (256x48,
+       0.107 ns clock slew, 5.1 fF), 5.58 ns with the 5 % derate, the scan
+       register's setup 0.32 to 0.34 ns and the uncertainty 0.22 ns, so the
+       path takes 6.12 ns before wire and skew: -0.02 ns against the 0.15 ns
+       flat margin, and -0.17 ns with the macro clocked 0.15 ns after its
+       register.
+     - Each memory's clock is taken from the tree a planned 0.30 ns before
+       its read registers' mean arrival, like the clock gates and partition
+       pins. The memories' negative input setup and long write hold absorb
+       the lead. The read registers behind clock gates are timed by their own
+       branch.
+     - the memory read path group at placement and after the tree; the
+       grade's sign-off and flat timing; the memory clock leads in the clock
+       spread report
+     - passed in run signoff-07: memory read paths +0.414 ns (channel) and
+       +0.402 ns (top level) on the flow's extraction, leads 0.26 to 0.55 ns,
+       sign-off setup +0.422 and +0.311 ns
+   * - F2
+     - medium
+     - The block's reset release bound of 5.0 ns was derived from 7.27 ns
+       (5.0 ns plus 1.2 ns of spread between synchronizers plus 0.22 ns). At
+       6.25 ns that sum is 6.42 ns, so synchronizers could release two
+       cycles apart while every check passes.
+     - The grade's bound is 4.8 ns (at most 4.83 ns from its period),
+       shared as 2.8 ns for the top level and 2.0 ns for the partition.
+     - the grade's constraints and flat timing of the reset paths, with the
+       views compared against flat timing
+     - passed in run signoff-07: flat reset +1.827 ns against 4.8 ns, top
+       level's part at most 1.888 ns, partition's 1.085 ns, the views within
+       20 ps
+   * - F3
+     - medium
+     - A grade RTL patch had to pass the locked testbench, which fails on
+       revision 2's top level at its ``ID`` reads, so no top-level change
+       could ever pass.
+     - A top-level change must pass revision 2's patched testbench and a
+       channel change the locked testbench. Both patch files of revision 2
+       are locked.
+     - the grade's bench, mutants and coverage at both levels
+     - passed in run signoff-07 with no grade patch: bench, mutants (top 26 of
+       30, channel 26 of 30) and coverage at both levels
+   * - F4
+     - low
+     - At 6.25 ns the runs, paced by the sample clock, hold 1.16 times as
+       many core edges, about 38 to 42 s for the twelve against the 40 s
+       above which the sign-off notes that gate simulation and mutants slow
+       down.
+     - The run time is measured at 6.25 ns and recorded, and the grade's
+       configurations take the released top level's patience of 3.
+     - the grade's ``rtl_simulation_s`` and its note
+     - done: 31.8 s for the twelve runs in run signoff-07, 35.8 s alone before
+       it; patience 3 in both grade configurations
+   * - F5
+     - low
+     - The minimum reset length of 4 sample periods (131 ns) was also given
+       as 18 core cycles, which at 6.25 ns is 112.5 ns.
+     - The grade's documents give 4 sample periods, 21 core cycles at
+       6.25 ns.
+     - the specification's section Speed grades; the integration guide
+     - done
+   * - F6
+     - high
+     - The development build missed the grade's spread aims on the final
+       extraction: 0.212 ns at the top level (aim 0.20 ns) and 0.185 ns in the
+       channel (aim 0.15 ns), so the clock spread report, the grade's own
+       checks and ``make signoff`` fail.
+     - The spread aims stay. The causes found and fixed are in the release
+       record of release 1.5: memory clock stubs that slowed the leaves below
+       them, drive-4 chains in the region's tree and the crowded corner of the
+       channel between channels 0 and 1.
+     - the clock spread report of the grade, in its own checks
+     - missed at the top level in run signoff-07, 0.260 ns (channel 0.137 ns);
+       listed in signoff/pending
+   * - F7
+     - medium
+     - The partition's port budgets were the released ones, 2.0 ns for the
+       top level's register and wire, while the grade's top level took
+       2.44 ns to ``cfg_enable`` and ``cfg_period``.
+     - The budgets are derived from the grade's top level: 2.6 ns for
+       ``cfg_enable`` and ``cfg_period``, 2.0 ns for the other inputs (at most
+       1.40 ns measured) and the outputs (at most 1.39 ns).
+     - the grade's partition constraints; the top level's sign-off and flat
+       timing of those paths
+     - passed in run signoff-07: the channel signed off on the new budgets,
+       setup +0.422 ns
+   * - F8
+     - medium
+     - Nothing held the block's power to the grade's 100 mW.
+     - A goal of the top level's sign-off holds ``power_mw`` to at most
+       100 mW.
+     - the goals of ``sorgue_iqe_160``
+     - passed in run signoff-07: 83.76 mW, goal at most 100 mW
+   * - F9
+     - medium
+     - With ``GRADE=160`` revision 2's rules took the grade's constraints and
+       database and wrote into revision 2's folder (``make GRADE=160
+       synth-rev2`` resynthesized revision 2 at 6.25 ns), and ``make
+       GRADE=160 signoff`` mixed the grades.
+     - Revision 2's rules are defined only without ``GRADE``, and the
+       project's and the grade's own targets stop when ``GRADE`` is given.
+     - ``make -n GRADE=160 synth-rev2`` and ``make -n GRADE=160 signoff``
+       stop
+     - done
+   * - F10
+     - medium
+     - The footprint check took its reference from the top level's build
+       folder, which is the grade's own with ``GRADE=160``, so it could
+       compare the grade with itself and pass.
+     - The reference is revision 1's final DEF by its path, the check refuses
+       a reference that is the layout itself, and a partition that the
+       reference lacks fails it. Revision 1 is the reference because the
+       drop-in rule names release 1.3's top level; revision 2 is metal-only
+       and has the same ports, taps and slots.
+     - the footprint check and its five changed layouts in the grade's own
+       checks
+     - passed in run signoff-07: the grade's footprint equals release 1.3's,
+       and each of the five changes fails
+   * - F11
+     - low
+     - The four-state reset check ran the grade's RTL at the released core
+       period of 7.2727 ns.
+     - The check takes the core period from ``+core_period_ns`` and runs the
+       grade at 6.25 ns, and prints the period.
+     - the grade's four-state reset check
+     - passed in run signoff-07 at 6.25 ns
+   * - F12
+     - low
+     - The path group reports depended on a stage's input checksums, not on
+       its database, and could read a stale database.
+     - Each report depends on its stage's database.
+     - the path group reports of the release record
+     - done
+   * - F13
+     - low
+     - The memory clock procedure may pick any net of the tree with room, a
+       held trunk net included, and for a write port the nearest such net,
+       not only a leaf.
+     - None in this release. Excluding held nets and non-leaves changes the
+       tree stage of both levels and, through the partition's views, the top
+       level's synthesis, and the build that tried it missed the grade's
+       setup. No held net is chosen in the grade's trees (their tree logs),
+       and the specification describes the procedure as it stands.
+     - the tree logs of both levels
+     - open
+   * - F14
+     - low
+     - The checksums of release 1.4 covered netlists and final DEFs, not
+       revision 2's synthesized netlist, the views or the hand-off files, and
+       the comparison builds nothing.
+     - Revision 2's synthesized netlist is added. ``make signoff`` runs the
+       comparison after every level is built. The views and hand-off files
+       stay out, because they are written from the listed databases.
+     - the comparison in ``make signoff``
+     - passed in run signoff-07: 9 files the same
+   * - F15
+     - low
+     - The grade's early sign-off in CI runs on the synthesized netlists,
+       before the scan chains are stitched, so the crossing exceptions of the
+       chains are not matched to a path there.
+     - None: CI runs the grade's early sign-off on its synthesized netlists,
+       and the whole sign-off of ``make signoff`` matches every exception on
+       the final layout.
+     - the grade's sign-off in ``make signoff``
+     - open

@@ -489,3 +489,144 @@ them:
   Scan input timing gives. Hold in shift across both levels, timed flat
   between registers, meets by 0.094 ns at the fast corner, and so does the
   functional mode (run signoff-05).
+
+Speed grades
+------------
+
+The block is handed off in two speed grades. The 137.5 MHz grade is the one
+that the rest of this guide describes. The 160 MHz grade runs ``core_clk`` at
+6.25 ns (160 MHz) at the slow corner and is a drop-in part for revision 2 (see
+Revisions). Its function, including the value that ``ID`` reads, its outline,
+pins, pin order, supply taps and port budgets in ns are revision 2's, so your
+floorplan, grid and port timing need no change when you move between the
+grades. The grade is timed at the same corners, with the same uncertainties and
+5 % on-chip variation, as given in section Clocks. What differs for your chip
+is listed in this section, and the derivations are in the Sorgue-IQE
+specification, section Speed grades.
+
+Because ``ID`` is the same in both grades, software cannot tell them apart.
+The grade of a block is known only from the views that your chip was built
+with.
+
+Views of each grade
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the views of both grades, each level in a folder of
+its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - grade
+     - level
+     - files
+   * - ``build/handoff/iqe_channel``
+     - 137.5 MHz
+     - partition
+     - 13
+   * - ``build/handoff/sorgue_iqe``
+     - 137.5 MHz
+     - top level, revision 1
+     - 10
+   * - ``build/handoff/sorgue_iqe_rev2``
+     - 137.5 MHz
+     - top level, revision 2
+     - 10
+   * - ``build/handoff/iqe_channel_160``
+     - 160 MHz
+     - partition
+     - 13
+   * - ``build/handoff/sorgue_iqe_160``
+     - 160 MHz
+     - top level
+     - 10
+
+A partition's folder holds the GDS, the abstract, the timing views of the
+three corners in the functional mode and in scan shift, the netlist, the
+parasitics of the slow and fast corners and the constraints of both modes. A
+top level's folder holds the GDS, the abstract, the timing views of the three
+corners, the netlist, the parasitics of the slow and fast corners and the
+constraints of both modes. The files are those of section Hand-off views.
+
+The two grades' files have the same names, and so do their cells
+(``iqe_channel``, ``sorgue_iqe``) and libraries (``iqe_channel_slow``,
+``sorgue_iqe_fast`` and so on). A tool that reads both sets takes whichever it
+finds first, without a warning. Never mix the views of the grades. Take every
+view of the top level and of the partition from ``build/handoff/sorgue_iqe_160``
+and ``build/handoff/iqe_channel_160`` for the 160 MHz grade, and from
+``build/handoff/sorgue_iqe_rev2`` and ``build/handoff/iqe_channel`` for the
+137.5 MHz grade. The grade's partition is laid out again, with its memory
+clocks taken early from the tree, so its netlist, parasitics and timing views
+do not fit the other grade's top level even where the cells are the same.
+
+Clocks of the 160 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latency is defined as in section Clocks, and the port budgets count from
+it in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, functional
+     - period, shift
+     - latency, slow, typical, fast (ns)
+     - port registers
+   * - ``core_clk``
+     - 6.25 ns (160 MHz)
+     - 40.0 ns
+     - 2.123, 1.400, 0.961
+     - 129 to 131, at most 0.153 ns from the mean
+   * - ``sample_clk``
+     - 32.552 ns (30.72 MHz)
+     - 40.0 ns
+     - 1.403, 0.915, 0.628
+     - 134, at most 0.057 ns from the mean
+
+The latencies are the own clock spread report's on run signoff-07's final
+databases. Section Scan input timing holds for the grade with the fast latency
+of ``core_clk`` above in place of the 137.5 MHz grade's.
+
+Port timing of the 160 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget of section Port budgets holds in ns, although the period is
+shorter, so the block keeps less of the period at each port and your side
+keeps the same. ``tap_ready`` reaches ``reg_rdata[9]`` through the status bit
+of revision 2 as well. In the slow timing view its setup requirement against
+``core_clk`` is 0.66 ns (1.49 ns in revision 2 of the 137.5 MHz grade), and the path keeps
+0.606 ns of slack on its 2.6 ns budget at the slow
+corner of the grade's final extraction.
+
+Resets of the 160 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 131 ns, 4 periods of ``sample_clk``,
+with both clocks running, as in the 137.5 MHz grade. At 6.25 ns that is
+**21 core cycles**. If your reset controller counts core cycles, it must count
+21 for this grade, because the 18 cycles of the 137.5 MHz grade last only
+112.5 ns at 160 MHz.
+
+The release of a reset must reach every synchronizer of the block within
+**4.8 ns** of its port, instead of 5.0 ns. The bound is split into 2.8 ns for
+the top level, from a reset port to a partition's reset pin, and 2.0 ns for the
+partition, from its pin to its synchronizers. In scan shift the bound stays
+10.0 ns to every flop, with 3.0 ns for the top level and 7.0 ns for the
+partition. The grade's partition views check the release at their reset pins
+as section Resets describes. If you time a partition by its view, bound the
+path from your reset source with ``set_max_delay -ignore_clock_latency`` at
+4.8 ns, and the view then adds its part from the pin.
+
+Supplies of the 160 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's power grows about in proportion to the clock, to about 95 mW over
+the peak window against 81.74 mW in the 137.5 MHz grade, and it must stay below
+100 mW. The tap currents of the Sorgue-IQE power grid, section Peak load, are
+those of the 137.5 MHz grade and rise in about the same proportion. Size your
+grid's links to the taps for the larger currents. The block's own drop stays
+within the limits of the 137.5 MHz grade (1.0 % at the top level and 0.6 % in a
+channel, at peak), and the drop of your grid, added to the block's, must stay
+within 2 % at 1.25 times peak power, as section Your chip's sign-off gives.

@@ -345,3 +345,50 @@ item is the TopMetal1 end of a 2.2 um via stack from TopMetal2 at
 (37.6, 490) beside the left VSS tap at H/4. Current
 density is judged by the project's own check (Sorgue-IQE own checks, section
 Supply current density), and drop and power by the sign-off.
+
+The 160 MHz grade
+-----------------
+
+The 160 MHz grade keeps the grid, the straps and the ten taps of the
+137.5 MHz grade, and the same limits. Its figures come from run signoff-07,
+over the workload's peak window at 6.25 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 137.5 MHz grade
+     - 160 MHz grade
+   * - power over the peak window, block
+     - 81.74 mW
+     - 83.76 mW
+   * - power over the peak window, a channel
+     - 17.54 mW
+     - 17.39 mW
+   * - static drop at peak, top level (limit 1.0 %)
+     - 0.460 %
+     - 0.662 % (7.95 mV)
+   * - static drop at peak, channel (limit 0.6 %)
+     - 0.092 %
+     - 0.088 % (1.05 mV)
+   * - worst current density at 1.25 times peak, top level (limit 70 %)
+     - 49.4 %
+     - 58.7 %
+   * - worst current density at 1.25 times peak, channel (limit 70 %)
+     - 24.0 %
+     - 27.7 %
+   * - bottom taps' share of their rail (aim at least 10 %)
+     - 14.2 to 18.4 %
+     - 14.1 to 18.2 %
+   * - largest tap's share (aim at most 35 %)
+     - 27.0 %
+     - 27.6 %
+
+The power rose less than in proportion to the clock, because the workload's
+peak window is shorter at 6.25 ns while its work is the same: its energy is
+83,420 nJ against 96,406 nJ. The worst Metal1 item at the top level is the VDD
+pin of a repair buffer at (1262, 1009), below the region's lower edge, and with
+drive-16 leaves in the region's tree a leaf beside a register reached 78.2 %,
+so the grade's tree takes drive-8 buffers alone. The worst drop of VDD lies at
+channel 3's link registers at (1191, 1009), next to where it lies in the
+137.5 MHz grade (1191, 1025).

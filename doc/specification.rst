@@ -95,12 +95,13 @@ soon as the pin falls. The minimum length of each reset is set by the slowest
 clock that its synchronizers must see, so that the synchronizers of both domains
 hold the reset for at least one full cycle of their clock before release: each
 reset must be held low for at least **4 periods of** ``sample_clk``
-**(131 ns, 18 core cycles)**. Both clocks must run during a reset. A shorter
+**(131 ns, 18 core cycles, or 21 core cycles in the 160 MHz grade)**. Both
+clocks must run during a reset. A shorter
 pulse clears the flops but may release one domain before the other has seen a
 clock edge, and is not supported.
 
 The release of a reset must reach every reset synchronizer of the block within
-**5.0 ns** of its port, and in scan shift every flop within **10.0 ns**, the
+**5.0 ns** of its port (4.8 ns in the 160 MHz grade, section Speed grades), and in scan shift every flop within **10.0 ns**, the
 synchronizer's recovery time included. These bounds ignore clock latency and
 carry no clock uncertainty, because the release is asynchronous. 5.0 ns keeps
 the release, with the core clock's arrival at the synchronizers spread by up to
@@ -764,6 +765,317 @@ equivalence against the frozen RTL is unchanged. The sign-off of revision 2
 compares its final netlist with the resynthesized patched RTL, holds its
 layout to revision 1's by a frozen table, and its own checks run on its final
 layout as on revision 1's (own checks' guide).
+
+Speed grades
+------------
+
+The block comes in two speed grades. The 137.5 MHz grade is the one that the
+rest of this document describes. The 160 MHz grade runs ``core_clk`` at
+6.25 ns at the slow corner (1.08 V, 125 C) and is timed with the same 5 %
+on-chip variation, 0.22 ns of setup uncertainty on ``core_clk`` and 0.65 ns on
+``sample_clk``, and 0.05 ns for hold. ``sample_clk`` stays at 30.72 MHz and
+scan shift at 25 MHz.
+
+The 160 MHz grade is a drop-in part for revision 2 of the top level (see
+Revisions). It has the same function, ports and port budgets in ns, the same L
+outline, port positions, pin order and supply taps, and each of the four
+``iqe_channel`` partitions stands in the same outline, slot and orientation.
+An own check (``make check-footprint-160``) compares the grade's final layout with revision
+1's and fails on any change of outline, port, pin order, supply tap or
+partition slot. The table lists what differs.
+
+.. list-table:: Differences between the grades
+   :header-rows: 1
+
+   * - item
+     - 137.5 MHz grade
+     - 160 MHz grade
+   * - ``core_clk`` period at the slow corner
+     - 7.2727 ns
+     - 6.25 ns
+   * - grid frame of 256 samples (8,333 ns)
+     - 1,146 core cycles
+     - 1,333 core cycles
+   * - reset release bound, functional mode
+     - 5.0 ns
+     - 4.8 ns
+   * - its share, top level and partition
+     - 3.0 ns and 2.0 ns
+     - 2.8 ns and 2.0 ns
+   * - minimum reset length (4 periods of ``sample_clk``, 131 ns)
+     - 18 core cycles
+     - 21 core cycles
+   * - bound on the crossings between ``core_clk`` and ``sample_clk``,
+       channel
+     - 7.2727 ns
+     - 6.25 ns
+   * - bound on the crossings between ``core_clk`` and ``sample_clk``, top
+       level
+     - 7.0 ns
+     - 6.0 ns
+   * - memory clock pins
+     - on the nearest leaf of the tree
+     - 0.30 ns before the read registers (see Early memory clocks)
+   * - configurations (modules ``iqe_channel`` and ``sorgue_iqe``)
+     - ``iqe_channel``, ``sorgue_iqe``, ``sorgue_iqe_rev2``
+     - ``iqe_channel_160``, ``sorgue_iqe_160``
+   * - build folders
+     - ``build/iqe_channel``, ``build/sorgue_iqe``, ``build/sorgue_iqe_rev2``
+     - ``build/iqe_channel_160``, ``build/sorgue_iqe_160``
+
+The bounds in scan shift are the same in both grades (10.0 ns from a reset
+port to every flop, 3.0 ns for the top level and 7.0 ns for the partition).
+Both crossing bounds are one core period or just under it. In the channel they
+cover the request and acknowledge levels and the grid index. At the top level
+they cover only the scan chain paths between the clocks, which carry data in
+shift alone.
+
+The frame limits are counted in core cycles and do not change. At M = 4 a
+frame must finish within 2,200 core cycles, and every second grid frame is
+accumulated. Two grid frames last 2,666 core cycles at 6.25 ns, so a frame that
+meets the 2,200-cycle limit also meets the frame interval.
+
+Memory read path
+~~~~~~~~~~~~~~~~
+
+The read data of every memory go straight into a scan register
+(``sg13g2_sdfrbpq_*``) at the macro's pin edge (see Memories). At 6.25 ns this
+path decides how the grade clocks its memories. The figures come from the kit's
+slow Liberty files (1.08 V, 125 C).
+
+The clock-to-output time is read at a clock slew of 0.1072 ns and a load of
+0.0051 pF, which are the table points nearest to 0.1 ns and 5 fF, so nothing is
+interpolated. The rising output is the later one for every macro. The
+register's setup is that of the ``D`` pin of ``sg13g2_sdfrbpq_1`` at the
+table's smallest point (0.0186 ns on ``D`` and on ``CLK``), 0.318 ns rising and
+0.342 ns falling, and the table takes the falling one. Interpolated at the read
+data's slew (about 0.07 ns) and a 0.107 ns clock it is 0.329 ns. The 5 % late
+derate applies to the macro's delay and not to the setup check.
+
+.. list-table:: Read path at 6.25 ns, without skew or wire (ns)
+   :header-rows: 1
+
+   * - macro
+     - instances
+     - clock to read data
+     - with 5 % derate
+     - register setup
+     - total with 0.22 uncertainty
+     - left of 6.25
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist, port B
+     - capture
+     - 5.3075
+     - 5.573
+     - 0.342
+     - 6.135
+     - 0.115
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - bank0, bank1
+     - 5.2048
+     - 5.465
+     - 0.342
+     - 6.027
+     - 0.223
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - accum
+     - 5.2030
+     - 5.463
+     - 0.342
+     - 6.025
+     - 0.225
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - est_mem, tap_mem
+     - 5.3105
+     - 5.576
+     - 0.342
+     - 6.138
+     - 0.112
+
+No macro leaves room for the 0.15 ns margin that flat timing keeps on setup
+together with any clock skew between the macro and its register and the wire
+between them. The 256 x 48 macros and the capture memory do not even leave the
+margin. At the table's smallest clock slew and load the same arcs give the
+5.15 to 5.26 ns of section Memories.
+
+Early memory clocks
+~~~~~~~~~~~~~~~~~~~
+
+In the 160 MHz grade each memory's clock is taken from the clock tree a
+planned 0.30 ns before the mean clock arrival at its read registers, the
+registers that the read data reach directly or through buffers. The memory's
+clock pin is driven by an ``sg13g2_buf_8`` of its own, placed beside the driver
+of the chosen tree net. The buffer carries the wire to the memory, so the tree
+net takes only the buffer's input and the other
+registers on that net keep their arrival. The tree net is chosen among those
+within 400 um of the clock pin that have room for one more load. They are
+ranked by their arrival plus about 0.12 ns for the buffer and 0.3 ps a micron
+of wire, and the best candidates are tried on the timer. The capture memory's
+write port on ``sample_clk`` has no read register on its clock and stays on the
+nearest leaf, as in the 137.5 MHz grade. The clock spread report gives each
+memory clock's lead over its read registers.
+
+The lead is almost free on the input side, because the macros' address and
+data setup is negative and their write hold is long. The table gives the
+input checks from the same Liberty files, at a clock slew of 0.1072 ns and a
+pin slew of 0.1072 ns, taking the larger of the rising and falling values.
+
+.. list-table:: Input setup and hold of the macros at the slow corner (ns)
+   :header-rows: 1
+
+   * - pins
+     - macros
+     - setup
+     - hold
+   * - address (``A_ADDR``, ``B_ADDR``)
+     - all four
+     - -0.5965
+     - 0.8488
+   * - write data (``A_DIN``)
+     - RM_IHPSG13_2P_256x32_c2_bm_bist, on ``sample_clk``
+     - -0.8030
+     - 0.9775
+   * - write data (``A_DIN``)
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - -0.7690
+     - 0.9922
+   * - write data (``A_DIN``)
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - -0.7683
+     - 0.9915
+   * - write data (``A_DIN``)
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - -0.8553
+     - 1.0204
+   * - memory enable (``MEN``)
+     - all four
+     - 0.4465
+     - 0.3762
+   * - write enable (``WEN``)
+     - all four
+     - 0.4387
+     - 0.3762
+   * - read enable (``REN``)
+     - all four
+     - 0.1223
+     - 0.4074
+
+Over the pin slews from 0.0616 to 0.1072 ns the address setup lies between
+-0.60 and -0.78 ns and the write data setup between -0.77 and -0.95 ns. With
+the clock 0.30 ns early an address still has about 0.64 ns more of the period
+than a path into a scan register, and write data more again. The enables have a
+positive setup of up to 0.45 ns, so their paths have about 0.4 ns less than a
+path into a scan register. They are timed like any other path.
+
+On the hold side the lead helps. A write needs its address and data held about
+0.85 to 1.02 ns after the edge at the macro. With the lead that hold ends
+0.30 ns sooner after the edge at the registers that launch them, which takes
+that much hold padding off the write paths. The capture memory's write side
+is not led and keeps its hold.
+
+Reset bound
+~~~~~~~~~~~
+
+The release of a reset must reach every reset synchronizer within 4.8 ns of
+its port in the functional mode. The bound comes from the same rule as in the
+137.5 MHz grade (see Clocks, resets and modes). The bound, the spread of up to
+1.2 ns in clock arrival between synchronizers and the 0.22 ns of setup
+uncertainty must fit in one core period, which allows 6.25 - 1.2 - 0.22 =
+4.83 ns. The 5.0 ns of the 137.5 MHz grade would take 6.42 ns and could let
+two synchronizers release a cycle apart while every check passes.
+
+.. list-table:: Reset bounds of the 160 MHz grade
+   :header-rows: 1
+
+   * - part
+     - functional mode
+     - scan shift
+     - release 1.4, functional mode
+   * - top level, from a reset port to a partition's reset pin
+     - 2.8 ns
+     - 3.0 ns
+     - 2.289 ns
+   * - partition, from its reset pin to its synchronizers, and in shift to
+       every flop
+     - 2.0 ns
+     - 7.0 ns
+     - 1.432 ns
+   * - whole block
+     - 4.8 ns
+     - 10.0 ns
+     -
+
+Release 1.4's reset paths fit both shares of the grade. The top level's own
+synchronizers take the whole 4.8 ns from the ports.
+
+Reset length
+~~~~~~~~~~~~
+
+Each reset must be held low for at least 4 periods of ``sample_clk`` (131 ns)
+in both grades, with both clocks running. At 6.25 ns that is
+4 x 32.552 / 6.25 = 20.8, so **21 core cycles**. If you count the reset in core
+cycles, count 21 for the 160 MHz grade. The 18 core cycles of the 137.5 MHz
+grade last only 112.5 ns at 6.25 ns.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's core interface keeps the top level's share of the period in
+ns, derived from the grade's own top level. There the wires from the top
+level's registers took at most 1.40 ns to the statistics request and address
+and 1.35 ns to ``cfg_hold`` and ``cfg_restart``, and 1.39 ns from the
+partition's outputs to the top level's registers, all measured from the mean
+clock arrival at the slow corner. ``cfg_enable`` and ``cfg_period`` come from
+the register port across the die and took up to 2.44 ns.
+
+.. list-table:: Top level's share at the partition's core interface
+   :header-rows: 1
+
+   * - pins
+     - 137.5 MHz grade
+     - 160 MHz grade
+   * - ``cfg_enable``, ``cfg_period``
+     - 2.0 ns
+     - 2.6 ns
+   * - other inputs (``cfg_hold``, ``cfg_restart``, ``stat_req``,
+       ``stat_addr``)
+     - 2.0 ns
+     - 2.0 ns
+   * - outputs (``sts_*``, ``stat_ack``, ``stat_rdata``, ``stat_count``)
+     - 2.0 ns
+     - 2.0 ns
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the floorplan, the partition slots, the clock trunk and the
+power grid of the 137.5 MHz grade. It differs where its trial asked for it:
+
+* The partition keeps its released outline at 52.3 % starting utilization,
+  since its synthesis is 1.5 % larger.
+* The top level is synthesized at high effort. At the default effort its
+  solver paths came out of synthesis at the edge of the period and, depending
+  on the partition's views, as a netlist 1,100 cells larger that overflowed
+  global routing.
+* The top level places at a density of 0.66 instead of 0.62, and at most 30 %
+  of the corner where the band above the bottom partitions meets the channel
+  between channels 0 and 1 is filled, where the grade's first routes left most
+  of the router's markers.
+* Every port of the top level is placed as in release 1.3's final layout.
+* The top level's tree below the trunk takes drive-8 buffers alone.
+* Every memory clock is taken early, as described above.
+
+Power
+~~~~~
+
+At the same energy per core cycle the power scales with the clock, so the
+workload's peak window takes about 95 mW at 160 MHz against 81.74 mW at
+137.5 MHz (release 1.3). The grade's power must stay below 100 mW, which is
+release 1.3's energy per core cycle with 5 % added
+(81.74 x 160 / 137.5 x 1.05 = 99.9 mW). The limits of the grid are those of
+the 137.5 MHz grade (Sorgue-IQE power grid, section Peak load). The static drop
+at peak is at most 1.0 % at the top level and 0.6 % in a channel, and the
+current density at 1.25 times peak stays under 70 % of the technology LEF's
+limit.
 
 Power
 -----

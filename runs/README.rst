@@ -379,6 +379,33 @@ estimates, later top-level runs on the partition's own views.
      - 0 (DRC), LVS clean
      - 396,900
      - 63.7% of the region's rows
+   * - release-1.5 (trials)
+     - 2026-12-26
+     - 2ba1200 to 9cceaee
+     - the 160 MHz grade's layouts in the development build, channel and top
+       level (release record 1.5, section Trial and path groups)
+     - first top level stopped at 21,602 router markers; then -0.080 to
+       +0.138 (top, flow's extraction), +0.215 to +0.276 (channel)
+     - 0 from the fourth layout on
+     - +0.085 to +0.102 (top), +0.075 to +0.092 (channel)
+     - 18,194 at placement (0.62), then 1,848 to 4,917 at the route stage
+     - 0 from the fourth layout on
+     - 409,575 (top, final)
+     - 62.9% (top), 55.5% (channel)
+   * - signoff-07-clean-checkout
+     - 2026-12-26
+     - 9cceaee
+     - make signoff from a clean checkout with the 160 MHz grade: SIGNOFF PASS
+       for both grade levels, the channel and revision 1, FAIL for revision 2
+       on its mutant draw alone; 27 of 29 steps, the grade's flat timing margin
+       and spread missed
+     - +0.311 (grade top), +0.422 (grade channel); release 1.4 as signoff-06
+     - 0
+     - +0.113 (grade top), +0.092 (grade channel)
+     - 1,848 (grade top's route stage)
+     - 0 (DRC), LVS clean
+     - 409,575 (grade top)
+     - 62.9% (grade top)
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7
