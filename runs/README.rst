@@ -406,6 +406,21 @@ estimates, later top-level runs on the partition's own views.
      - 0 (DRC), LVS clean
      - 409,575 (grade top)
      - 62.9% (grade top)
+   * - release-1.5
+     - 2026-12-26
+     - 3b24076
+     - signoff run --release for both grade levels on the databases of
+       signoff-07: SIGNOFF PASS for the channel (lock 3 of 3, record 20 of
+       20), FAIL for the top level on its mutant draw alone (25 of 30, record
+       23 of 23); make handoff 13 and 10 files of the grade; stricter antenna
+       deck 0 on the grade's top-level GDS
+     - +0.311 (grade top), +0.422 (grade channel)
+     - 0
+     - +0.113 (grade top), +0.092 (grade channel)
+     - 1,848 (grade top's route stage)
+     - 0 (DRC), LVS clean
+     - 409,575 (grade top)
+     - 62.9% (grade top)
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7
