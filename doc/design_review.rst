@@ -898,11 +898,13 @@ reset parts of release 1.4).
      - passed in run signoff-07: 9 files the same
    * - F15
      - low
-     - The grade's early sign-off in CI runs on the synthesized netlists,
-       before the scan chains are stitched, so the crossing exceptions of the
-       chains are not matched to a path there.
-     - None: CI runs the grade's early sign-off on its synthesized netlists,
-       and the whole sign-off of ``make signoff`` matches every exception on
-       the final layout.
-     - the grade's sign-off in ``make signoff``
-     - open
+     - The grade's early sign-off in CI ran on the synthesized netlists,
+       before the scan chains are stitched. On a clean clone the top level's
+       two exceptions between the clocks, which time its chains, matched no
+       path there, and CI failed.
+     - The top level's early sign-off runs on its placed DEF, as the released
+       top level's does, and the channel's on its synthesized netlist. CI
+       builds release 1.3's top level first, whose final DEF gives the grade's
+       ports.
+     - ``make ci-160`` in CI on a clean clone
+     - CI_F15

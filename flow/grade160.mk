@@ -34,13 +34,17 @@ handoff-160:
 	$(GRADE_MAKE) handoff-channel handoff-top CHANNEL_HANDOFF=build/handoff/iqe_channel_160 \
 	  TOP_HANDOFF=build/handoff/sorgue_iqe_160
 
-# Lock, design and testbench of both levels, and the early sign-off of each on its synthesized netlist
-ci-160: $(REV2_SOURCE)/applied
+# Lock, design and testbench of both levels, and the early sign-off of the channel on its synthesized netlist and of
+# the top level on its placed DEF
+# The top level's exceptions between the clocks time its scan chains, which are stitched at placement: on the
+# synthesized netlist two of them matched no path. Its floorplan reads release 1.3's ports from that release's final
+# DEF, which is built first.
+ci-160: $(REV2_SOURCE)/applied $(TOP_BUILD)/eco/eco.def
 	signoff run signoff/iqe_channel_160.toml --only lock,design,bench --out build/ci/channel_160 -j 8
 	signoff run signoff/sorgue_iqe_160.toml --only lock,design,bench --out build/ci/top_160 -j 8
-	$(GRADE_MAKE) synth-channel views-channel synth-top
+	$(GRADE_MAKE) synth-channel views-channel place-top
 	signoff run signoff/iqe_channel_160.toml --early $(GRADE_CHANNEL)/synth/iqe_channel.v --out build/ci/early_channel_160 -j 4
-	signoff run signoff/sorgue_iqe_160.toml --early $(GRADE_TOP)/synth/sorgue_iqe.v --out build/ci/early_top_160 -j 4
+	signoff run signoff/sorgue_iqe_160.toml --early $(GRADE_TOP)/place/place.def --out build/ci/early_top_160 -j 4
 
 # Own checks of the grade
 # Each is the released levels' own rule, run with GRADE=160 on the grade's final files and its sign-off's currents,
