@@ -333,4 +333,7 @@ What failed or went unchecked
   +0.085 ns at the fast corner). Both targets now go on after a failed corner.
 * The memory clock procedure may choose a held trunk net (design review, row
   F13); none was chosen.
-* The grade's CI runs its early sign-off on synthesized netlists (row F15).
+* CI on a clean clone of 56221d3 failed in the grade's step: on the top
+  level's synthesized netlist two exceptions between the clocks, which time the
+  scan chains, matched no path. The top level's early sign-off now runs on its
+  placed DEF (row F15).
