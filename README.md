@@ -31,7 +31,10 @@ for `iqe_channel_160` and SIGNOFF FAIL for `sorgue_iqe_160` on its mutant draw
 alone (25 of 30): the command left one mutant undecided that run signoff-07 had
 proved equivalent on the same databases (`signoff/pending`). `make handoff`
 writes the grade's views beside release 1.4's, and the kit's stricter antenna
-deck finds no violation on the grade's top-level GDS.
+deck finds no violation on the grade's top-level GDS. Commits after `9cceaee`
+add records and documents, let the grade's flat timing and clock spread go on
+after a failed corner, and move CI's early sign-off of the grade's top level
+to its placed DEF; no layout rule changed.
 
 **The 160 MHz grade is not signed off**, because two of its own bars are
 missed (`signoff/pending`): flat timing across both levels reads 0.138 ns of
