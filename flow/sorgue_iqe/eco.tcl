@@ -307,6 +307,15 @@ set setup_target 0.25
 set hold_target 0.08
 set setup_guard 0.30
 set repaired [repair_setup_extracted $setup_target]
+
+# Balance the register clocks and raise setup by the clocks of capture registers, where the level's settings ask for it
+if {[info exists balance_width]} {
+  source flow/lib/clock_balance.tcl
+  for {set round 1} {$round <= $balance_rounds} {incr round} {
+    lappend repaired {*}[balance_register_clocks [get_clocks core_clk] $balance_width $balance_setup_floor]
+    lappend repaired {*}[skew_for_setup [get_clocks core_clk] $skew_setup_target $skew_hold_floor]
+  }
+}
 set held_nets [lmap net [$block_db getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
 foreach net $held_nets {
   $net setDoNotTouch 0

@@ -1,4 +1,33 @@
 # Top-level ECO of the 160 MHz grade
 
-# The same as the 137.5 MHz grade's
+# Register clock balance
+# Routed and extracted, the tree put the tap link's output registers 0.26 ns before the register port's read data,
+# against the aim of 0.20 ns, and each rebuild of the tree moved the extremes by some 0.05 ns. After setup repair the
+# ECO evens out the arrivals on the extracted wires, by the drive of the tree buffers and by pads, inside a window of
+# 0.15 ns centred between the extremes, which leaves 0.05 ns for the wires that the changed buffers get when they are
+# routed again. A move may take setup no lower than 0.15 ns, and no clock edge slower than the tree's aim.
+set balance_width 0.15
+set balance_setup_floor 0.15
+set balance_range_give 0.003
+set balance_buffer_names clkbuf_*
+set balance_gates {^sg13g2_slgcp_}
+set balance_levels 4
+set balance_drives {2 4 8 16}
+set balance_pad sg13g2_buf_4
+set balance_pad_delay 0.12
+set balance_slew 0.20
+set balance_moves 400
+
+# Setup by the clocks of capture and launch registers
+# Setup repair left the solver's error register, the multiply-accumulate's products and the register port's read
+# data under 0.16 ns, with their capture registers among the earliest of the level: the error register's gated
+# branch came 0.30 ns before the sequencer that launches into it. Their clocks come later, and those of the registers
+# that launch into them earlier, inside the balanced range, toward 0.20 ns of setup, which leaves room for the routing
+# of the changes. Balance and setup take two rounds, since each gives the other room.
+set skew_setup_target 0.20
+set skew_hold_floor 0.0
+set skew_endpoints 12
+set balance_rounds 2
+
+# The 137.5 MHz grade's ECO
 source flow/sorgue_iqe/eco.tcl

@@ -1,0 +1,327 @@
+# Register clock balance on extracted wires
+
+# Read the late arrival at each register clock pin of a clock, memories left out
+# With several scenes defined, the timer gives a pin's arrival in the first, the slow corner's functional mode.
+proc register_arrivals {clock} {
+  set arrivals [dict create]
+  foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory] || [get_property [get_lib_cells -of_objects $cell] is_macro]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    dict set arrivals [get_full_name $pin] $arrival
+  }
+  return $arrivals
+}
+
+# Sum the arrivals' distances outside a window, in ps, and give the earliest and latest arrival
+proc window_excess {arrivals low high} {
+  set excess 0.0
+  dict for {pin arrival} $arrivals {
+    if {$arrival < $low} {
+      set excess [expr {$excess + 1000.0 * ($low - $arrival)}]
+    } elseif {$arrival > $high} {
+      set excess [expr {$excess + 1000.0 * ($arrival - $high)}]
+    }
+  }
+  set values [dict values $arrivals]
+  return [list $excess [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# List the tree buffers on a register's clock path, from its leaf up through clock gates, to the first other cell
+proc buffers_above {pin_name levels} {
+  set buffers {}
+  set pin [get_pins $pin_name]
+  while {[llength $buffers] < $levels} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[regexp $::balance_gates $master]} {
+      set pin [get_pins -of_objects $cell -filter "is_clock"]
+      continue
+    }
+    if {![string match $::balance_buffer_names [get_full_name $cell]] || ![regexp {^sg13g2_buf_(\d+)$} $master]} break
+    lappend buffers [get_full_name $cell]
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return $buffers
+}
+
+# List the moves of a tree buffer that make its edges later (+1) or earlier (-1)
+# A buffer may take another drive, and a pad may go in front of it unless the net into it is held against changes.
+# A pad in front of a buffer that a clock gate drives is tried like a drive. Any other is only estimated, because
+# trying it takes off the routed wire of the net into the buffer, which spans a branch of the tree and comes out of
+# routing again with other delays.
+proc clock_moves {buffer direction} {
+  set moves {}
+  regexp {^sg13g2_buf_(\d+)$} [get_property [get_cells $buffer] ref_name] -> drive
+  foreach other $::balance_drives {
+    if {($direction > 0 && $other < $drive) || ($direction < 0 && $other > $drive)} {
+      lappend moves sg13g2_buf_$other
+    }
+  }
+  set input [[[[ord::get_db_block] findInst $buffer] findITerm A] getNet]
+  set driver [$input getFirstOutput]
+  if {$direction > 0 && ![$input isDoNotTouch] && $driver ne "NULL"} {
+    lappend moves [expr {[regexp $::balance_gates [[[$driver getInst] getMaster] getName]] ? "pad" : "estimated pad"}]
+  }
+  return $moves
+}
+
+# List the register clock pins below a tree buffer, through buffers and clock gates
+proc registers_below {buffer} {
+  set pins {}
+  set queue [list [[[ord::get_db_block] findInst $buffer] findITerm X]]
+  while {[llength $queue]} {
+    set queue [lassign $queue output]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_buf_} $master] || [regexp $::balance_gates $master]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal]} {
+            lappend queue $pin
+          }
+        }
+      } else {
+        lappend pins "[$inst getName]/[[$load getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+# Estimate the arrivals with a pad in front of a buffer, which delays every register below it by the pad's delay
+proc padded_arrivals {arrivals buffer} {
+  foreach pin [registers_below $buffer] {
+    if {[dict exists $arrivals $pin]} {
+      dict set arrivals $pin [expr {[dict get $arrivals $pin] + $::balance_pad_delay}]
+    }
+  }
+  return $arrivals
+}
+
+# Make a move on a tree buffer, and give what undoes it and the cell whose output edge it changed
+proc apply_clock_move {buffer move name} {
+  if {$move eq "pad"} {
+    lassign [[[ord::get_db_block] findInst $buffer] getLocation] x y
+    set pad [insert_buffer -buffer_cell $::balance_pad -load_pins [get_pins $buffer/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net]
+    set pad [get_full_name $pad]
+    return [list [list pad $pad] $pad]
+  }
+  set master [get_property [get_cells $buffer] ref_name]
+  replace_cell [get_cells $buffer] $move
+  return [list [list size $buffer $master] $buffer]
+}
+
+# Take a move back
+proc undo_clock_move {undo} {
+  lassign $undo kind name master
+  if {$kind eq "pad"} {
+    remove_buffers [get_cells $name]
+  } else {
+    replace_cell [get_cells $name] $master
+  }
+}
+
+# Judge a move: the arrivals' distance outside the window, their range, setup at the slow corner, hold at the fast
+# corner and the slew on the changed cell's output
+proc judge_clock_move {clock low high cell} {
+  lassign [window_excess [register_arrivals $clock] $low $high] excess earliest latest
+  return [list $excess $earliest $latest [worst_slack -max -scene slow_func] [worst_slack -min -scene fast_func] \
+    [get_property [get_pins $cell/X] slew_max]]
+}
+
+# Balance the registers of a clock by the drive of its tree buffers and by pads
+# The window of the given width stands midway between the earliest and the latest arrival. The register furthest
+# outside it is taken first, and each tree buffer within a few levels above it may take another drive, or a pad in
+# front of it when the register is early. The move that takes the most from the total distance outside the window is
+# kept, as long as no register arrives more than a small give outside the first range of arrivals, setup at the slow
+# corner stays over its floor, and no changed cell's output edge is slower than the tree's aim. The give lets a leaf
+# take a lower drive although its siblings, on a parent net that it then loads less, come a little earlier. A
+# register with no such move is left as it is. The procedure returns the names of the buffers that it changed and of
+# the pads, and of the buffers in front of which a pad was made and taken out again.
+proc balance_register_clocks {clock width setup_floor} {
+  set arrivals [register_arrivals $clock]
+  set sorted [lsort -real [dict values $arrivals]]
+  set low [expr {([lindex $sorted 0] + [lindex $sorted end] - $width) / 2.0}]
+  set high [expr {$low + $width}]
+  lassign [window_excess $arrivals $low $high] excess earliest latest
+  puts [format "balance: %s, %d registers from %.3f to %.3f ns, window %.3f to %.3f ns, %.0f ps outside" \
+    [get_name $clock] [dict size $arrivals] $earliest $latest $low $high $excess]
+  set first_bound [expr {$earliest - $::balance_range_give}]
+  set last_bound [expr {$latest + $::balance_range_give}]
+
+  set changed {}
+  set settled [dict create]
+  set refused [dict create]
+  for {set round 0} {$round < $::balance_moves && $excess > 0.0} {incr round} {
+
+    # Centre the window between the earliest and latest arrival
+    set low [expr {($earliest + $latest - $width) / 2.0}]
+    set high [expr {$low + $width}]
+    set excess [lindex [window_excess $arrivals $low $high] 0]
+
+    # Find the register furthest outside the window that may still move
+    set worst ""
+    set distance 0.0
+    dict for {pin arrival} $arrivals {
+      if {[dict exists $settled $pin]} continue
+      set outside [expr {$arrival < $low ? $low - $arrival : $arrival - $high}]
+      if {$outside > $distance} {
+        set worst $pin
+        set distance $outside
+      }
+    }
+    if {$worst eq ""} break
+    set direction [expr {[dict get $arrivals $worst] < $low ? 1 : -1}]
+    set best_excess $excess
+
+    # Try each move of each buffer above it
+    set floor [expr {min([worst_slack -max -scene slow_func], $setup_floor)}]
+    set best ""
+    foreach buffer [buffers_above $worst $::balance_levels] {
+      foreach move [clock_moves $buffer $direction] {
+        if {$move eq "estimated pad"} {
+          if {[dict exists $refused $buffer]} continue
+          lassign [window_excess [padded_arrivals $arrivals $buffer] $low $high] trial first last
+          if {$trial < $best_excess - 1.0 && $first >= $first_bound && $last <= $last_bound} {
+            set best [list $buffer $move]
+            set best_excess $trial
+          }
+          continue
+        }
+        lassign [apply_clock_move $buffer $move balance_trial] undo cell
+        lassign [judge_clock_move $clock $low $high $cell] trial first last setup hold slew
+        undo_clock_move $undo
+        if {$trial < $best_excess - 1.0 && $first >= $first_bound && $last <= $last_bound
+            && $setup >= $floor && $slew <= $::balance_slew} {
+          set best [list $buffer $move]
+          set best_excess $trial
+        }
+      }
+    }
+    if {$best eq ""} {
+      dict set settled $worst 1
+      continue
+    }
+
+    # Keep the best move, and an estimated pad only where it holds once made
+    lassign $best buffer move
+    if {$move eq "estimated pad"} {
+      lassign [apply_clock_move $buffer pad balance_pad] undo cell
+      lassign [judge_clock_move $clock $low $high $cell] trial first last setup hold slew
+      if {$trial >= $excess - 1.0 || $first < $first_bound || $last > $last_bound || $setup < $floor
+          || $slew > $::balance_slew} {
+        undo_clock_move $undo
+        dict set refused $buffer 1
+        lappend changed $buffer
+        puts [format "balance: a pad in front of %s refused, %.0f ps outside, range %.3f to %.3f ns, setup %.3f ns" \
+          $buffer $trial $first $last $setup]
+        continue
+      }
+      set move pad
+    } else {
+      lassign [apply_clock_move $buffer $move balance_pad] undo cell
+    }
+    lappend changed $cell
+    set arrivals [register_arrivals $clock]
+    lassign [window_excess $arrivals $low $high] excess earliest latest
+    puts [format "balance: %s takes %s for %s, %.0f ps outside, spread %.3f ns" $buffer \
+      [expr {$move eq "pad" ? "the pad $cell" : $move}] $worst $excess [expr {$latest - $earliest}]]
+  }
+
+  puts [format "balance: %s, %d moves, registers from %.3f to %.3f ns, spread %.3f ns, %.0f ps outside" \
+    [get_name $clock] [llength $changed] $earliest $latest [expr {$latest - $earliest}] $excess]
+  return [lsort -unique $changed]
+}
+
+# Sum how far the endpoints under a setup target at the slow corner fall short of it, in ps, and list the worst
+proc setup_deficit {target} {
+  set deficit 0.0
+  set endpoints {}
+  set startpoints {}
+  foreach path [find_timing_paths -path_delay max -scenes slow_func -slack_max $target -group_path_count 100000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    set deficit [expr {$deficit + 1000.0 * ($target - [get_property $path slack])}]
+    lappend endpoints [get_property $path endpoint]
+    lappend startpoints [get_property $path startpoint]
+  }
+  return [list $deficit $endpoints $startpoints]
+}
+
+# Raise setup at the slow corner by the clocks of the registers that end and start the worst paths
+# The worst paths under the target are taken. Each tree buffer within a few levels above their capture registers may
+# take a lower drive, or a pad where a clock gate drives it, and each above their launch registers a higher drive.
+# The move that takes the most from the endpoints' total shortfall is kept, as long as the worst slack does not fall,
+# no register arrives outside the arrivals' range, and hold at the fast corner stays over its floor. The procedure
+# stops at the target or with no such move, and returns the names of the buffers that it changed and of the pads.
+proc skew_for_setup {clock target hold_floor} {
+  set changed {}
+  lassign [setup_deficit $target] deficit endpoints startpoints
+  puts [format "skew: %d endpoints under %.3f ns at the slow corner, %.0f ps short, worst %.3f ns" \
+    [llength $endpoints] $target $deficit [worst_slack -max -scene slow_func]]
+  for {set round 0} {$round < $::balance_moves && $deficit > 0.0} {incr round} {
+    set slack [worst_slack -max -scene slow_func]
+    lassign [window_excess [register_arrivals $clock] 0.0 0.0] unused earliest latest
+    set floor [expr {min([worst_slack -min -scene fast_func], $hold_floor)}]
+
+    # Collect the buffers above the capture registers of the worst paths, to come later, and above their launch
+    # registers, to come earlier
+    set candidates {}
+    foreach endpoint [lrange $endpoints 0 [expr {$::skew_endpoints - 1}]] \
+        startpoint [lrange $startpoints 0 [expr {$::skew_endpoints - 1}]] {
+      foreach pin [list $endpoint $startpoint] direction {1 -1} {
+        set clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $pin] -filter "is_clock"]
+        if {[llength $clock_pin] != 1} continue
+        foreach buffer [buffers_above [get_full_name $clock_pin] $::balance_levels] {
+          if {[list $buffer $direction] ni $candidates} {
+            lappend candidates [list $buffer $direction]
+          }
+        }
+      }
+    }
+
+    # Try each move
+    set best ""
+    set best_deficit $deficit
+    foreach candidate $candidates {
+      lassign $candidate buffer direction
+      foreach move [clock_moves $buffer $direction] {
+        if {$move eq "estimated pad"} continue
+        lassign [apply_clock_move $buffer $move skew_trial] undo cell
+        lassign [judge_clock_move $clock 0.0 0.0 $cell] unused first last setup hold slew
+        if {$setup >= $slack - 1e-4 && $first >= $earliest - 1e-4 && $last <= $latest + 1e-4 && $hold >= $floor
+            && $slew <= $::balance_slew} {
+          set trial [lindex [setup_deficit $target] 0]
+          if {$trial < $best_deficit - 1.0} {
+            set best [list $buffer $move]
+            set best_deficit $trial
+          }
+        }
+        undo_clock_move $undo
+      }
+    }
+    if {$best eq ""} {
+      puts "skew: no move shortens the shortfall"
+      break
+    }
+
+    # Keep the best move
+    lassign $best buffer move
+    lassign [apply_clock_move $buffer $move skew_pad] undo cell
+    lappend changed $cell
+    lassign [setup_deficit $target] deficit endpoints startpoints
+    puts [format "skew: %s takes %s, %d endpoints %.0f ps short, worst %.3f ns" $buffer \
+      [expr {$move eq "pad" ? "the pad $cell" : $move}] [llength $endpoints] $deficit \
+      [worst_slack -max -scene slow_func]]
+  }
+  puts [format "skew: %d moves, worst setup %.3f ns at the slow corner" [llength $changed] \
+    [worst_slack -max -scene slow_func]]
+  return [lsort -unique $changed]
+}
