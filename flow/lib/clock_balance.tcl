@@ -88,7 +88,7 @@ proc registers_below {buffer} {
           }
         }
       } else {
-        lappend pins "[$inst getName]/[[$load getMTerm] getName]"
+        lappend pins [get_full_name [sta::db_to_sta_pin $load]]
       }
     }
   }
@@ -120,21 +120,32 @@ proc apply_clock_move {buffer move name} {
 }
 
 # Take a move back
+# Given no instance, remove_buffers strips every buffer of the design, clock trees included.
 proc undo_clock_move {undo} {
   lassign $undo kind name master
   if {$kind eq "pad"} {
-    remove_buffers [get_cells $name]
+    set pad [get_cells -quiet $name]
+    if {[llength $pad] != 1} {
+      error "balance: pad $name not found to take out"
+    }
+    remove_buffers $pad
   } else {
     replace_cell [get_cells $name] $master
   }
 }
 
 # Judge a move: the arrivals' distance outside the window, their range, setup at the slow corner, hold at the fast
-# corner and the slew on the changed cell's output
+# corner in both modes and the slew on the changed cell's output
 proc judge_clock_move {clock low high cell} {
   lassign [window_excess [register_arrivals $clock] $low $high] excess earliest latest
-  return [list $excess $earliest $latest [worst_slack -max -scene slow_func] [worst_slack -min -scene fast_func] \
+  set hold [expr {min([worst_slack -min -scene fast_func], [worst_slack -min -scene fast_shift])}]
+  return [list $excess $earliest $latest [worst_slack -max -scene slow_func] $hold \
     [get_property [get_pins $cell/X] slew_max]]
+}
+
+# Give the worst hold slack at the fast corner in both modes
+proc fast_hold {} {
+  return [expr {min([worst_slack -min -scene fast_func], [worst_slack -min -scene fast_shift])}]
 }
 
 # Balance the registers of a clock by the drive of its tree buffers and by pads
@@ -142,11 +153,12 @@ proc judge_clock_move {clock low high cell} {
 # outside it is taken first, and each tree buffer within a few levels above it may take another drive, or a pad in
 # front of it when the register is early. The move that takes the most from the total distance outside the window is
 # kept, as long as no register arrives more than a small give outside the first range of arrivals, setup at the slow
-# corner stays over its floor, and no changed cell's output edge is slower than the tree's aim. The give lets a leaf
-# take a lower drive although its siblings, on a parent net that it then loads less, come a little earlier. A
+# corner stays over the lower of its floor and its value at the start, hold at the fast corner over the lower of its
+# floor and its value before the move, and no changed cell's output edge is slower than the tree's aim. The give lets
+# a leaf take a lower drive although its siblings, on a parent net that it then loads less, come a little earlier. A
 # register with no such move is left as it is. The procedure returns the names of the buffers that it changed and of
-# the pads, and of the buffers in front of which a pad was made and taken out again.
-proc balance_register_clocks {clock width setup_floor} {
+# the pads.
+proc balance_register_clocks {clock width setup_floor hold_floor} {
   set arrivals [register_arrivals $clock]
   set sorted [lsort -real [dict values $arrivals]]
   set low [expr {([lindex $sorted 0] + [lindex $sorted end] - $width) / 2.0}]
@@ -156,8 +168,10 @@ proc balance_register_clocks {clock width setup_floor} {
     [get_name $clock] [dict size $arrivals] $earliest $latest $low $high $excess]
   set first_bound [expr {$earliest - $::balance_range_give}]
   set last_bound [expr {$latest + $::balance_range_give}]
+  set floor [expr {min([worst_slack -max -scene slow_func], $setup_floor)}]
 
   set changed {}
+  set refusals 0
   set settled [dict create]
   set refused [dict create]
   for {set round 0} {$round < $::balance_moves && $excess > 0.0} {incr round} {
@@ -183,7 +197,7 @@ proc balance_register_clocks {clock width setup_floor} {
     set best_excess $excess
 
     # Try each move of each buffer above it
-    set floor [expr {min([worst_slack -max -scene slow_func], $setup_floor)}]
+    set hold_limit [expr {min([fast_hold], $hold_floor)}]
     set best ""
     foreach buffer [buffers_above $worst $::balance_levels] {
       foreach move [clock_moves $buffer $direction] {
@@ -200,7 +214,7 @@ proc balance_register_clocks {clock width setup_floor} {
         lassign [judge_clock_move $clock $low $high $cell] trial first last setup hold slew
         undo_clock_move $undo
         if {$trial < $best_excess - 1.0 && $first >= $first_bound && $last <= $last_bound
-            && $setup >= $floor && $slew <= $::balance_slew} {
+            && $setup >= $floor && $hold >= $hold_limit && $slew <= $::balance_slew} {
           set best [list $buffer $move]
           set best_excess $trial
         }
@@ -217,10 +231,10 @@ proc balance_register_clocks {clock width setup_floor} {
       lassign [apply_clock_move $buffer pad balance_pad] undo cell
       lassign [judge_clock_move $clock $low $high $cell] trial first last setup hold slew
       if {$trial >= $excess - 1.0 || $first < $first_bound || $last > $last_bound || $setup < $floor
-          || $slew > $::balance_slew} {
+          || $hold < $hold_limit || $slew > $::balance_slew} {
         undo_clock_move $undo
         dict set refused $buffer 1
-        lappend changed $buffer
+        incr refusals
         puts [format "balance: a pad in front of %s refused, %.0f ps outside, range %.3f to %.3f ns, setup %.3f ns" \
           $buffer $trial $first $last $setup]
         continue
@@ -236,8 +250,8 @@ proc balance_register_clocks {clock width setup_floor} {
       [expr {$move eq "pad" ? "the pad $cell" : $move}] $worst $excess [expr {$latest - $earliest}]]
   }
 
-  puts [format "balance: %s, %d moves, registers from %.3f to %.3f ns, spread %.3f ns, %.0f ps outside" \
-    [get_name $clock] [llength $changed] $earliest $latest [expr {$latest - $earliest}] $excess]
+  puts [format "balance: %s, %d moves, %d pads refused, registers from %.3f to %.3f ns, spread %.3f ns" \
+    [get_name $clock] [llength $changed] $refusals $earliest $latest [expr {$latest - $earliest}]]
   return [lsort -unique $changed]
 }
 
@@ -259,8 +273,9 @@ proc setup_deficit {target} {
 # The worst paths under the target are taken. Each tree buffer within a few levels above their capture registers may
 # take a lower drive, or a pad where a clock gate drives it, and each above their launch registers a higher drive.
 # The move that takes the most from the endpoints' total shortfall is kept, as long as the worst slack does not fall,
-# no register arrives outside the arrivals' range, and hold at the fast corner stays over its floor. The procedure
-# stops at the target or with no such move, and returns the names of the buffers that it changed and of the pads.
+# no register arrives outside the arrivals' range, and hold at the fast corner in both modes stays over the lower of
+# its floor and its value before the move. The procedure stops at the target or with no such move, and returns the
+# names of the buffers that it changed and of the pads.
 proc skew_for_setup {clock target hold_floor} {
   set changed {}
   lassign [setup_deficit $target] deficit endpoints startpoints
@@ -269,7 +284,7 @@ proc skew_for_setup {clock target hold_floor} {
   for {set round 0} {$round < $::balance_moves && $deficit > 0.0} {incr round} {
     set slack [worst_slack -max -scene slow_func]
     lassign [window_excess [register_arrivals $clock] 0.0 0.0] unused earliest latest
-    set floor [expr {min([worst_slack -min -scene fast_func], $hold_floor)}]
+    set floor [expr {min([fast_hold], $hold_floor)}]
 
     # Collect the buffers above the capture registers of the worst paths, to come later, and above their launch
     # registers, to come earlier

@@ -312,7 +312,8 @@ set repaired [repair_setup_extracted $setup_target]
 if {[info exists balance_width]} {
   source flow/lib/clock_balance.tcl
   for {set round 1} {$round <= $balance_rounds} {incr round} {
-    lappend repaired {*}[balance_register_clocks [get_clocks core_clk] $balance_width $balance_setup_floor]
+    lappend repaired {*}[balance_register_clocks [get_clocks core_clk] $balance_width $balance_setup_floor \
+      $balance_hold_floor]
     lappend repaired {*}[skew_for_setup [get_clocks core_clk] $skew_setup_target $skew_hold_floor]
   }
 }

@@ -5,9 +5,12 @@
 # against the aim of 0.20 ns, and each rebuild of the tree moved the extremes by some 0.05 ns. After setup repair the
 # ECO evens out the arrivals on the extracted wires, by the drive of the tree buffers and by pads, inside a window of
 # 0.15 ns centred between the extremes, which leaves 0.05 ns for the wires that the changed buffers get when they are
-# routed again. A move may take setup no lower than 0.15 ns, and no clock edge slower than the tree's aim.
+# routed again. A move may take setup no lower than the setup target below or than where the balance found it, hold
+# at the fast corner no lower than the project's 0.03 ns or than where the move found it, and no clock edge slower
+# than the tree's aim.
 set balance_width 0.15
-set balance_setup_floor 0.15
+set balance_setup_floor 0.20
+set balance_hold_floor 0.03
 set balance_range_give 0.003
 set balance_buffer_names clkbuf_*
 set balance_gates {^sg13g2_slgcp_}
@@ -25,7 +28,7 @@ set balance_moves 400
 # that launch into them earlier, inside the balanced range, toward 0.20 ns of setup, which leaves room for the routing
 # of the changes. Balance and setup take two rounds, since each gives the other room.
 set skew_setup_target 0.20
-set skew_hold_floor 0.0
+set skew_hold_floor 0.03
 set skew_endpoints 12
 set balance_rounds 2
 
