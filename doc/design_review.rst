@@ -729,6 +729,17 @@ footprint check; that the other own checks read the grade's files; and the
 documents' figures (read path, frame cycles, 21 cycles, 95 and 99.9 mW, the
 reset parts of release 1.4).
 
+The clock balance and setup skew that the grade's top-level ECO gained after
+run signoff-07 were read in the same way, from the procedures, the settings,
+the shared ECO script and the log and reports of the development build, which
+gave rows F16 to F24. Checked without a fault in that reading: that the
+balance measures the spread as the own clock spread report does (the same
+registers, memories left out, the slow corner's functional scene), the walk
+through clock gates, that port and macro endpoints are skipped, that every
+trial drive is taken back with its recorded cell, that every net that a trial
+stripped was routed again with no router marker, and that the setup skew loop
+ends.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 30 30 17 10
@@ -908,3 +919,96 @@ reset parts of release 1.4).
        ports.
      - ``make ci-160`` in CI on a clean clone
      - passed: CI on a clean clone of 2dbc6e4, 14 of 14 steps in 1,286 s
+   * - F16
+     - high
+     - The pad estimate looked the registers below a buffer up by the
+       database's names, whose bus brackets are escaped, while the arrivals
+       are kept by the timer's names. It shifted 97 of the 2,741 registers, 39
+       of the 399 below ``clkbuf_leaf_2_clock_region_net``, and 10 of the 11
+       estimated pads were refused once made.
+     - The registers below a buffer are named through the timer.
+     - the ECO's log in run signoff-09
+     - done for the names. The estimate stays coarse, because a pad's own
+       delay and its load on the net into it differ from one buffer to the
+       next: in run signoff-09 three estimated pads were kept and 42 refused
+       once made, 15 of them on setup and the rest on their arrivals
+   * - F17
+     - high
+     - A refused pad put its buffer's nets up for routing again, and the
+       balance sizes buffers that drive only other tree buffers, which the
+       ECO's own sizing step leaves alone. Upper nets of the region's tree
+       came out of routing with other wires (18 % more capacitance on one),
+       and the spread rose from 0.172 ns at the end of the balance to
+       0.182 ns on the final extraction.
+     - A refused pad no longer returns its buffer; the net that its trial
+       stripped is routed again as any changed net. Moves on upper buffers
+       stay, because they are the ones that delay a whole group of early
+       registers, and the window of 0.15 ns leaves room for their routing.
+     - run signoff-09's spread at the end of the balance and on the final
+       extraction
+     - open: the upper nets are still routed again
+   * - F18
+     - medium
+     - The second balance pass spent the setup that the setup skew had
+       gained, down to its floor of 0.15 ns, and moved one branch back and
+       forth.
+     - A pass keeps setup over the lower of the setup target and its value
+       when the pass starts.
+     - the ECO's log in run signoff-09
+     - done
+   * - F19
+     - medium
+     - The balance read no hold, and the setup skew read hold at
+       ``fast_func`` alone, down to 0 ns, against the 0.03 ns bar.
+     - Both keep hold in both modes at the fast corner over the lower of
+       0.03 ns and its value before the move.
+     - flat hold in run signoff-09
+     - done
+   * - F20
+     - low
+     - The slew guard reads the changed cell's own output, not the net into
+       it or the clock pins further down.
+     - None. The sign-off's clock and electrical checks read every pin of the
+       tree, and the tree's aim of 0.20 ns at the slow corner is under their
+       limits.
+     - run signoff-09's clocks and electrical checks
+     - open
+   * - F21
+     - low
+     - The settings' comments gave a setup floor of 0.15 ns where setup
+       repair had left 0.142 ns, room of 0.05 ns that the passes, ending
+       outside the window, did not leave, and a move count that included
+       refused pads.
+     - The comments give the floors as the procedures take them, and the log
+       counts refused pads apart.
+     - reading
+     - done
+   * - F22
+     - low
+     - The window is centred again every round, so the measure that a move
+       must lower changes between rounds, and only the cap of 400 rounds
+       bounds a pass.
+     - None. A register with no move is set aside for the pass. In run
+       signoff-09 the two passes kept 13 and 2 moves and refused 34 and 8
+       pads.
+     - the ECO's log in run signoff-09
+     - open
+   * - F23
+     - low
+     - Taking a trial pad out called ``remove_buffers`` on a name without
+       checking that it matched one cell; given none, the command strips every
+       buffer of the design.
+     - The pad must be found once, or the ECO stops with an error.
+     - reading
+     - done
+   * - F24
+     - low
+     - The setup skew takes the worst paths of every group, so paths that no
+       clock move helps (port paths under a bound without latency) could take
+       its slots, and a sample clock buffer could be moved outside the range
+       guard, which reads the core clock alone.
+     - None in this release: in run signoff-09 the worst such paths kept
+       0.564 ns (reset recovery) and 0.700 ns (scan input), and no sample
+       clock buffer was chosen.
+     - the ECO's log in run signoff-09
+     - open

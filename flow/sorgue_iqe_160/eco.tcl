@@ -1,13 +1,13 @@
 # Top-level ECO of the 160 MHz grade
 
 # Register clock balance
-# Routed and extracted, the tree put the tap link's output registers 0.26 ns before the register port's read data,
-# against the aim of 0.20 ns, and each rebuild of the tree moved the extremes by some 0.05 ns. After setup repair the
-# ECO evens out the arrivals on the extracted wires, by the drive of the tree buffers and by pads, inside a window of
-# 0.15 ns centred between the extremes, which leaves 0.05 ns for the wires that the changed buffers get when they are
-# routed again. A move may take setup no lower than the setup target below or than where the balance found it, hold
-# at the fast corner no lower than the project's 0.03 ns or than where the move found it, and no clock edge slower
-# than the tree's aim.
+# In run signoff-07 the final extraction put the tap link's output registers 0.26 ns before the register port's read
+# data, against the aim of 0.20 ns, and each rebuild of the tree moved the extremes by some 0.05 ns. After setup
+# repair the ECO evens out the arrivals on the extracted wires, by the drive of the tree buffers and by pads, toward a
+# window of 0.15 ns centred between the extremes, which leaves room for the wires that the changed buffers get when
+# they are routed again. A move keeps setup over the lower of the setup target below and its value when the pass
+# starts, hold at the fast corner over the lower of the project's 0.03 ns and its value before the move, and every
+# changed clock edge within the tree's aim.
 set balance_width 0.15
 set balance_setup_floor 0.20
 set balance_hold_floor 0.03
