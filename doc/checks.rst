@@ -1130,7 +1130,7 @@ its row says otherwise.
      - revision 1's final netlist
      - PASS: 4 terms proved, 2 wrong expressions rejected
 
-The 160 MHz grade's own checks in run signoff-07, 13 of 15 passing:
+The 160 MHz grade's own checks in run signoff-09, 15 of 15 passing:
 
 .. list-table::
    :header-rows: 1
@@ -1138,15 +1138,14 @@ The 160 MHz grade's own checks in run signoff-07, 13 of 15 passing:
    * - check
      - result
    * - flat timing
-     - FAIL: setup 0.138 ns at the slow corner against the grade's margin of
-       0.15 ns, on four solver paths, no path negative; hold +0.085 ns at the
-       fast corner (read on the development build's byte-identical databases,
-       since the run stopped after the slow corner); reset release +1.827 ns
-       against 4.8 ns, the top level's part at most 1.888 ns, the partition's
-       1.085 ns
+     - PASS: setup +0.161 ns at the slow corner against the grade's margin of
+       0.15 ns (+0.138 ns in run signoff-07, before the ECO's clock balance);
+       hold +0.086 ns at the fast corner in both modes; reset release
+       +1.874 ns against 4.8 ns, the top level's part at most 1.852 ns, the
+       partition's 1.075 ns
    * - clock spread
-     - FAIL: core_clk 0.260 ns at the top level (aim 0.20 ns) and 0.137 ns in
-       the channel (aim 0.15 ns) at the slow corner
+     - PASS: core_clk 0.178 ns at the top level (aim 0.20 ns; 0.260 ns in run
+       signoff-07) and 0.137 ns in the channel (aim 0.15 ns) at the slow corner
    * - reset from an unknown state
      - PASS at 6.25 ns
    * - scan shift, channel, top level and flat
@@ -1156,7 +1155,7 @@ The 160 MHz grade's own checks in run signoff-07, 13 of 15 passing:
    * - TopMetal2 spacing
      - PASS: 7.085 um
    * - current density
-     - PASS: worst Metal1 at 58.7 % (top level) and 27.7 % (channel)
+     - PASS: worst Metal1 at 58.8 % (top level) and 27.7 % (channel)
    * - supply tap currents
      - PASS: bottom taps 14.1 to 18.2 %, the most 27.6 %
    * - partition abstract

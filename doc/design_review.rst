@@ -767,9 +767,9 @@ ends.
      - the memory read path group at placement and after the tree; the
        grade's sign-off and flat timing; the memory clock leads in the clock
        spread report
-     - passed in run signoff-07: memory read paths +0.414 ns (channel) and
-       +0.402 ns (top level) on the flow's extraction, leads 0.26 to 0.55 ns,
-       sign-off setup +0.422 and +0.311 ns
+     - passed in run signoff-09: memory read paths +0.414 ns (channel) and
+       +0.392 ns (top level) on the flow's extraction, leads 0.26 to 0.55 ns,
+       sign-off setup +0.422 and +0.345 ns
    * - F2
      - medium
      - The block's reset release bound of 5.0 ns was derived from 7.27 ns
@@ -780,8 +780,8 @@ ends.
        shared as 2.8 ns for the top level and 2.0 ns for the partition.
      - the grade's constraints and flat timing of the reset paths, with the
        views compared against flat timing
-     - passed in run signoff-07: flat reset +1.827 ns against 4.8 ns, top
-       level's part at most 1.888 ns, partition's 1.085 ns, the views within
+     - passed in run signoff-09: flat reset +1.874 ns against 4.8 ns, top
+       level's part at most 1.852 ns, partition's 1.075 ns, the views within
        20 ps
    * - F3
      - medium
@@ -792,8 +792,8 @@ ends.
        channel change the locked testbench. Both patch files of revision 2
        are locked.
      - the grade's bench, mutants and coverage at both levels
-     - passed in run signoff-07 with no grade patch: bench, mutants (top 26 of
-       30, channel 26 of 30) and coverage at both levels
+     - passed in runs signoff-07 and signoff-09 with no grade patch: bench,
+       mutants (top 26 of 30, channel 26 of 30) and coverage at both levels
    * - F4
      - low
      - At 6.25 ns the runs, paced by the sample clock, hold 1.16 times as
@@ -803,8 +803,9 @@ ends.
      - The run time is measured at 6.25 ns and recorded, and the grade's
        configurations take the released top level's patience of 3.
      - the grade's ``rtl_simulation_s`` and its note
-     - done: 31.8 s for the twelve runs in run signoff-07, 35.8 s alone before
-       it; patience 3 in both grade configurations
+     - done: 31.8 s for the twelve runs in run signoff-07, 43.0 s in run
+       signoff-09 (noted by the sign-off, whose gate simulation and mutants
+       passed), 35.8 s alone; patience 3 in both grade configurations
    * - F5
      - low
      - The minimum reset length of 4 sample periods (131 ns) was also given
@@ -824,8 +825,9 @@ ends.
        them, drive-4 chains in the region's tree and the crowded corner of the
        channel between channels 0 and 1.
      - the clock spread report of the grade, in its own checks
-     - missed at the top level in run signoff-07, 0.260 ns (channel 0.137 ns);
-       listed in signoff/pending
+     - missed at the top level in run signoff-07, 0.260 ns; met in run
+       signoff-09 after the ECO's clock balance (rows F16 to F24), 0.178 ns
+       at the top level and 0.137 ns in the channel
    * - F7
      - medium
      - The partition's port budgets were the released ones, 2.0 ns for the

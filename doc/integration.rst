@@ -577,15 +577,15 @@ it in the same way.
    * - ``core_clk``
      - 6.25 ns (160 MHz)
      - 40.0 ns
-     - 2.123, 1.400, 0.961
-     - 129 to 131, at most 0.153 ns from the mean
+     - 2.169, 1.402, 0.963
+     - 129 to 131, at most 0.090 ns from the mean
    * - ``sample_clk``
      - 32.552 ns (30.72 MHz)
      - 40.0 ns
-     - 1.403, 0.915, 0.628
+     - 1.403, 0.894, 0.617
      - 134, at most 0.057 ns from the mean
 
-The latencies are the own clock spread report's on run signoff-07's final
+The latencies are the own clock spread report's on run signoff-09's final
 databases. Section Scan input timing holds for the grade with the fast latency
 of ``core_clk`` above in place of the 137.5 MHz grade's.
 
@@ -597,7 +597,7 @@ shorter, so the block keeps less of the period at each port and your side
 keeps the same. ``tap_ready`` reaches ``reg_rdata[9]`` through the status bit
 of revision 2 as well. In the slow timing view its setup requirement against
 ``core_clk`` is 0.66 ns (1.49 ns in revision 2 of the 137.5 MHz grade), and the path keeps
-0.606 ns of slack on its 2.6 ns budget at the slow
+0.597 ns of slack on its 2.6 ns budget at the slow
 corner of the grade's final extraction.
 
 Resets of the 160 MHz grade

@@ -350,7 +350,7 @@ The 160 MHz grade
 -----------------
 
 The 160 MHz grade keeps the grid, the straps and the ten taps of the
-137.5 MHz grade, and the same limits. Its figures come from run signoff-07,
+137.5 MHz grade, and the same limits. Its figures come from run signoff-09,
 over the workload's peak window at 6.25 ns.
 
 .. list-table::
@@ -367,13 +367,13 @@ over the workload's peak window at 6.25 ns.
      - 17.39 mW
    * - static drop at peak, top level (limit 1.0 %)
      - 0.460 %
-     - 0.662 % (7.95 mV)
+     - 0.664 % (7.97 mV)
    * - static drop at peak, channel (limit 0.6 %)
      - 0.092 %
      - 0.088 % (1.05 mV)
    * - worst current density at 1.25 times peak, top level (limit 70 %)
      - 49.4 %
-     - 58.7 %
+     - 58.8 %
    * - worst current density at 1.25 times peak, channel (limit 70 %)
      - 24.0 %
      - 27.7 %
@@ -386,7 +386,7 @@ over the workload's peak window at 6.25 ns.
 
 The power rose less than in proportion to the clock, because the workload's
 peak window is shorter at 6.25 ns while its work is the same: its energy is
-83,420 nJ against 96,406 nJ. The worst Metal1 item at the top level is the VDD
+83,415 nJ against 96,406 nJ. The worst Metal1 item at the top level is the VDD
 pin of a repair buffer at (1262, 1009), below the region's lower edge, and with
 drive-16 leaves in the region's tree a leaf beside a register reached 78.2 %,
 so the grade's tree takes drive-8 buffers alone. The worst drop of VDD lies at

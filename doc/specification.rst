@@ -1063,6 +1063,14 @@ power grid of the 137.5 MHz grade. It differs where its trial asked for it:
 * Every port of the top level is placed as in release 1.3's final layout.
 * The top level's tree below the trunk takes drive-8 buffers alone.
 * Every memory clock is taken early, as described above.
+* After setup repair, the top level's ECO balances the core clock's register
+  arrivals on the extracted wires, by the drive of the tree buffers and by
+  pads, toward a window of 0.15 ns, and then moves the clocks of the worst
+  paths' capture registers later and of their launch registers earlier toward
+  0.20 ns of setup, inside the balanced range. Each rebuild of the tree had
+  moved the spread's extremes by some 0.05 ns, and the solver's error register
+  came 0.30 ns before the sequencer that launches into it, so both own bars of
+  the grade were missed before the ECO took them.
 
 Power
 ~~~~~

@@ -406,6 +406,48 @@ estimates, later top-level runs on the partition's own views.
      - 0 (DRC), LVS clean
      - 409,575 (grade top)
      - 62.9% (grade top)
+   * - release-1.5 (ECO trials)
+     - 2026-12-26
+     - 473ca56 and trials before it
+     - the grade's top-level ECO alone on the development build of
+       signoff-07's databases, with the clock balance and setup skew (release
+       record 1.5, section Closing at the ECO)
+     - +0.136 to +0.190 (grade top, flow's extraction); spread 0.182 to 0.259
+     - 0
+     - +0.084 to +0.093 (grade top, fast)
+     - 1,848 (grade top's route stage)
+     - 0 (router)
+     - 409,296 (grade top, kept trial)
+     - 62.8% (grade top, kept trial)
+   * - signoff-08
+     - 2026-12-26
+     - 473ca56
+     - make signoff from a clean checkout, stopped after its first two
+       sign-off steps (channel and revision 1 passed) when a reading of the
+       clock balance found the pad estimate's name fault (design review, row
+       F16)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-09-clean-checkout
+     - 2026-12-26
+     - 8d5ad73
+     - make signoff from a clean checkout with the grade closed at the ECO:
+       SIGNOFF PASS for both grade levels, the channel and revision 1, OPEN
+       for revision 2 on its mutant draw alone (a fault of the command); 29 of
+       29 steps, every own check of the grade passing
+     - +0.345 (grade top), +0.422 (grade channel); flat +0.161; release 1.4 as
+       signoff-06
+     - 0
+     - +0.108 (grade top), +0.092 (grade channel); flat +0.086
+     - 1,848 (grade top's route stage)
+     - 0 (DRC), LVS clean
+     - 409,296 (grade top)
+     - 62.8% (grade top)
    * - release-1.5
      - 2026-12-26
      - 3b24076
