@@ -463,6 +463,22 @@ estimates, later top-level runs on the partition's own views.
      - 0 (DRC), LVS clean
      - 409,575 (grade top)
      - 62.9% (grade top)
+   * - release-1.5 (signoff-09)
+     - 2026-12-26
+     - 72524f6
+     - signoff run --release for both grade levels on the databases of
+       signoff-09: SIGNOFF PASS for the channel (lock 3 of 3, record 20 of
+       20); the top level FAIL beside it on one undecided mutant proof (25 of
+       30), then SIGNOFF PASS run again alone (26 of 30, record 23 of 23); make
+       handoff 13 and 10 files of the grade; stricter antenna deck 0 on the
+       grade's top-level GDS
+     - +0.345 (grade top), +0.422 (grade channel)
+     - 0
+     - +0.108 (grade top), +0.092 (grade channel)
+     - 1,848 (grade top's route stage)
+     - 0 (DRC), LVS clean
+     - 409,296 (grade top)
+     - 62.8% (grade top)
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7

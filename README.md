@@ -12,7 +12,7 @@ fits 12 complex image-cancelling taps per channel and sends them to the
 correction filter over a valid/ready link. A register port configures the block
 and reads statistics, estimates and taps back.
 
-![The routed top level of the 160 MHz grade, TopMetal1 (run signoff-07)](runs/signoff-07-top-160.png)
+![The routed top level of the 160 MHz grade, TopMetal1 (run signoff-09)](runs/signoff-09-top-160.png)
 
 ## Release 1.5
 
@@ -21,36 +21,35 @@ Release 1.5 adds the 160 MHz speed grade of both levels (`iqe_channel_160`,
 `core_clk` at 6.25 ns at the slow corner, with revision 2's function and the
 same ports, port budgets in ns, L outline, port places, pin order, supply taps
 and partition slots as release 1.3's top level (specification, section Speed
-grades). `make signoff` from a clean checkout of commit `9cceaee` (run
-signoff-07, 83 minutes on 8 threads, 27 of 29 steps) gave **SIGNOFF PASS for
-`iqe_channel_160` and `sorgue_iqe_160`**, and for `iqe_channel` and
-`sorgue_iqe`, and rebuilt release 1.4's netlists and final DEFs byte for byte
-(`make check-release-1.4`). `signoff run --release` on those databases (from
-a clone of `3b24076`, which carries run signoff-07's records) gave SIGNOFF PASS
-for `iqe_channel_160` and SIGNOFF FAIL for `sorgue_iqe_160` on its mutant draw
-alone (25 of 30): the command left one mutant undecided that run signoff-07 had
-proved equivalent on the same databases (`signoff/pending`). `make handoff`
-writes the grade's views beside release 1.4's, and the kit's stricter antenna
-deck finds no violation on the grade's top-level GDS. Commits after `9cceaee`
-add records and documents, let the grade's flat timing and clock spread go on
-after a failed corner, and move CI's early sign-off of the grade's top level
-to its placed DEF; no layout rule changed.
+grades). `make signoff` from a clean checkout of commit `8d5ad73` (run
+signoff-09, 90 minutes on 8 threads, 29 of 29 steps) gave **SIGNOFF PASS for
+`iqe_channel_160` and `sorgue_iqe_160` with every own check of the grade
+passing**, and for `iqe_channel` and `sorgue_iqe`, and rebuilt release 1.4's
+netlists and final DEFs byte for byte (`make check-release-1.4`).
+`signoff run --release` on those databases (from a clone of `72524f6`, which
+carries run signoff-09's records) gave **SIGNOFF PASS for `iqe_channel_160`
+and for `sorgue_iqe_160`**, the top level at its second run: its first, beside
+the channel's, failed on one mutant that the command's proof left undecided,
+and the second set that mutant aside by the command's own rule and drew
+another. `make handoff` writes the grade's views beside release 1.4's, and
+the kit's stricter antenna deck finds no violation on the grade's top-level
+GDS. Commits after `8d5ad73` add records, documents and comments.
 
-**The 160 MHz grade is not signed off**, because two of its own bars are
-missed (`signoff/pending`): flat timing across both levels reads 0.138 ns of
-setup on four solver paths against the grade's margin of 0.15 ns (no path is
-negative, and the top level's sign-off reads +0.311 ns), and the top level's
-register spread is 0.260 ns against the aim of 0.20 ns, and its top level's
-release run did not pass, as above. In run signoff-07
-`sorgue_iqe_rev2` also gave SIGNOFF FAIL, on its mutant draw alone (25 of 30):
-the command's proof of one mutant, which run signoff-06 set aside on the same
-databases, ended without an answer; it is listed as a fault of the command.
-Release 1.4 stays signed off by run signoff-06, whose databases run signoff-07
-rebuilt byte for byte.
+The grade's top level was closed at its ECO: after setup repair the ECO
+balances the register clocks on the extracted wires and moves the clocks of the
+worst paths' registers, which took flat setup from 0.138 ns (run signoff-07)
+to 0.161 ns against the grade's margin of 0.15 ns and the register spread from
+0.260 ns to 0.178 ns against the aim of 0.20 ns. In run signoff-09
+`sorgue_iqe_rev2` gave SIGNOFF OPEN on its mutant draw alone (25 of 30), the
+one item in `signoff/pending`: the command's proof of one mutant, which run
+signoff-06 set aside on the same databases, ended without an answer, and it is
+listed as a fault of the command. Release 1.4 stays signed off by run
+signoff-06, whose databases run signoff-09 rebuilt byte for byte.
 
-The grade's plan was read before it was built (design review, rows F1 to F5)
-and the built grade after (rows F6 to F15). The trial, the path groups and
-what fixed each, the memory clocks, both grades side by side and what failed
+The grade's plan was read before it was built (design review, rows F1 to F5),
+the built grade after (rows F6 to F15) and the ECO's clock balance after run
+signoff-07 (rows F16 to F24). The trial, the path groups and what fixed each,
+the ECO's trials, the memory clocks, both grades side by side and what failed
 are in the release record `runs/release-1.5.rst`.
 
 ## Release 1.4
@@ -87,38 +86,38 @@ still builds it, as `sorgue_iqe`. Release 1.2 from `230723c` (databases of
 
 ## Targets and results, 160 MHz grade
 
-Every figure comes from run signoff-07 on commit `9cceaee`, from the sign-off
+Every figure comes from run signoff-09 on commit `8d5ad73`, from the sign-off
 command unless the row names an own check; the run records in `runs/` give the
 report lines.
 
 | target | required | measured |
 |---|---|---|
-| setup, slow corner, 5 % OCV, core clock 6.25 ns | slack at least 0 | top +0.311 ns, channel +0.422 ns; **flat across both levels +0.138 ns against the grade's own margin of 0.15 ns (missed)** |
-| hold, slow and fast corners | slack at least 0 | top +0.113 ns, channel +0.092 ns; flat +0.085 ns at the fast corner in both modes (own check, margin 0.03 ns) |
-| reset release, port to every synchronizer | 4.8 ns (10.0 ns in shift): top level 2.8 ns, partition 2.0 ns (7.0 ns) | flat +1.827 ns (+2.653 ns in shift), top level's part at most 1.888 ns, partition's 1.085 ns; the views within 20 ps of flat (own check) |
-| register spread at the slow corner, final extraction | top 0.20 ns, channel 0.15 ns (specification's aims) | **top 0.260 ns (missed)**, channel 0.137 ns |
-| memory clocks | about 0.30 ns before their read registers | 0.26 to 0.55 ns (channel), 0.43 and 0.49 ns (top), own clock spread report |
+| setup, slow corner, 5 % OCV, core clock 6.25 ns | slack at least 0 | top +0.345 ns, channel +0.422 ns; flat across both levels +0.161 ns (own check, the grade's margin 0.15 ns) |
+| hold, slow and fast corners | slack at least 0 | top +0.108 ns, channel +0.092 ns; flat +0.086 ns at the fast corner in both modes (own check, margin 0.03 ns) |
+| reset release, port to every synchronizer | 4.8 ns (10.0 ns in shift): top level 2.8 ns, partition 2.0 ns (7.0 ns) | flat +1.874 ns (+2.700 ns in shift), top level's part at most 1.852 ns, partition's 1.075 ns; the views within 20 ps of flat (own check) |
+| register spread at the slow corner, final extraction | top 0.20 ns, channel 0.15 ns (specification's aims) | top 0.178 ns, channel 0.137 ns (own check) |
+| memory clocks | about 0.30 ns before their read registers | 0.26 to 0.55 ns (channel), 0.42 and 0.49 ns (top), own clock spread report |
 | frame cycles, M = 4 | at most 2,200 | 1,856 |
 | frame interval, M = 4 | at most 2.0 | 2.000 |
-| static IR drop at peak power | top 1.0 %, channel 0.6 % | top 0.662 %, channel 0.088 % |
+| static IR drop at peak power | top 1.0 %, channel 0.6 % | top 0.664 %, channel 0.088 % |
 | supply tap currents at peak | each bottom tap at least 10 % of its rail, no tap over 35 % (own aim) | bottom taps 14.1 to 18.2 %, the most 27.6 % (own check) |
-| supply current density at 1.25 x peak | under 70 % of the LEF's limit | worst 58.7 % (top), 27.7 % (channel); own check |
+| supply current density at 1.25 x peak | under 70 % of the LEF's limit | worst 58.8 % (top), 27.7 % (channel); own check |
 | TopMetal2 lines over 5 um wide | 5 um apart where side by side over 50 um | at least 7.085 um (own check) |
 | scan chains | balanced, at most 400 flops | channel 16 of 112 to 113; top 8; shift through all 72 chains passes (own check) |
-| power over the peak window | at most 100 mW (release 1.3's energy per core cycle plus 5 %) | 83.76 mW, of which 17.39 mW per channel; workload energy 83,420 nJ |
+| power over the peak window | at most 100 mW (release 1.3's energy per core cycle plus 5 %) | 83.76 mW, of which 17.39 mW per channel; workload energy 83,415 nJ |
 | drop-in footprint | outline, ports, pin order, supply taps and partition slots of release 1.3 | the same (own check, which fails on each of five changes) |
 | revision read back | `ID` revision byte 2 | 2 |
-| cells | channel about 18,000, top level about 14,000 | channel 14,136 at synthesis, 17,293 placed; top level 19,675 at synthesis, 25,244 placed |
+| cells | channel about 18,000, top level about 14,000 | channel 14,136 at synthesis, 17,293 placed; top level 19,675 at synthesis, 25,230 placed |
 | outline | the released L and partition | die_area_um2 7,315,603 (at most 7,316,000); channel 1,010,933 (at most 1,011,000) |
 | mutants | 26 of 30 and 14 of 20 | top 86.7 % (26 of 30) and 85 %, channel 86.7 % and 80 % |
 | coverage | 90 % of lines and branches | top 99.2 % and 98.0 %, channel 98.9 % and 96.7 % |
-| testbench time, twelve runs at 6.25 ns | the sign-off notes runs over 40 s | 31.8 s (top, run signoff-07) |
+| testbench time, twelve runs at 6.25 ns | the sign-off notes runs over 40 s | 43.0 s (top, run signoff-09, noted by the sign-off), 31.8 s in run signoff-07 |
 
 ## Targets and results, 137.5 MHz grade
 
 ![The routed top level, revision 2, TopMetal1 (run signoff-06)](runs/signoff-06-top-rev2.png)
 
-Every figure comes from run signoff-07 on commit `9cceaee`, which rebuilt
+Every figure comes from run signoff-09 on commit `8d5ad73`, which rebuilt
 release 1.4's databases byte for byte and whose sign-off wrote the same
 figures as run signoff-06 on commit `aa74483` into `runs/signoff.csv`, for revision
 2 of the top level (`sorgue_iqe_rev2`) and the channel, from the sign-off command
@@ -149,7 +148,7 @@ and 1 uW (release record 1.4).
 | placed cells, whole | about 86,000 | 93,954 (final DEFs) |
 | outline | L, notch a quarter of the bounding box | 3,755.52 x 1,947.96 um, die_area_um2 7,315,603 (goal at most 7,316,000); channel 1,010,933 (at most 1,011,000) |
 | image rejection after the fit (model) | (not set) | wide occupancy 32.5 to 42.5 dB, one-sided 35.7 to 71.4 dB (reference model's check, model guide) |
-| mutants | 26 of 30 and 14 of 20 | top 86.7 % (26 of 30) and 85 %, channel 86.7 % and 80 % killed; in run signoff-07 revision 2 25 of 30 (one mutant left undecided by the command, `signoff/pending`) |
+| mutants | 26 of 30 and 14 of 20 | top 86.7 % (26 of 30) and 85 %, channel 86.7 % and 80 % killed; in runs signoff-07 and signoff-09 revision 2 25 of 30 (one mutant left undecided by the command, `signoff/pending`) |
 | coverage | 90 % of lines and branches | passed |
 
 The cell counts are over the plan's estimates because the solver alone takes
@@ -175,8 +174,8 @@ with revision 1, and the 160 MHz grade's lock, design and bench checks at both
 levels with its early sign-off, of the channel on its synthesized netlist and
 of the top level on its placed DEF (the grade's channel is laid out to its
 views, and release 1.3's top level to its final DEF for the grade's ports),
-in about 21 minutes (14 of 14 steps with an empty environment: 1,286 s on a
-clean clone of 2dbc6e4, of which 370 s in the grade's step).
+in about 22 minutes (14 of 14 steps with an empty environment: 1,303 s on a
+clean clone of 8d5ad73, of which 380 s in the grade's step).
 
 `make signoff` rebuilds both levels from a clean checkout through their ECO,
 streams and views, builds revision 2 from its patches and its ECO on the top
@@ -189,7 +188,7 @@ levels, runs their sign-off and the grade's own checks (flat timing with its
 margins as bars, the clock spread, the footprint check against release 1.3,
 the currents, scan, floorplan and reset checks), and compares release 1.4's
 netlists and final DEFs with their checksums from run signoff-06, printing one
-line a step (83 minutes on 8 threads in run signoff-07; set `THREADS` and
+line a step (90 minutes on 8 threads in run signoff-09; set `THREADS` and
 `SIGNOFF_JOBS`). Any level's target runs for the 160 MHz grade with
 `GRADE=160` (for example `make GRADE=160 eco-top`). `make handoff` collects
 each level's GDS, abstract LEF, Liberty at three corners (the partition's for
@@ -220,34 +219,33 @@ simulation and equivalence tools, whose use is described in `tools/`.
 
 ## Open items
 
-`signoff/pending` lists four items, each with its figure and what was tried:
+`signoff/pending` lists one item, with its figure and what was tried:
 
-* The 160 MHz grade's flat timing reads 0.138 ns of setup at the slow corner on
-  four solver paths from the sequencer into the error registers, against the
-  grade's own margin of 0.15 ns. No path is negative; the top level's sign-off
-  reads +0.311 ns, on an older revision of the cells' Liberty. Each rebuild of
-  the partition's views moved the top level's result between -0.18 and
-  +0.14 ns, since the top level's synthesis follows the views.
-* The 160 MHz grade's top-level register spread is 0.260 ns on the final
-  extraction against the aim of 0.20 ns (the channel's 0.137 ns is within its
-  0.15 ns): the tap link's output registers come 0.15 ns before the mean and the
-  register port's read data 0.11 ns after it, though the tree stage had all
-  registers within 0.196 ns.
-* Revision 2 caught 25 of its 30 drawn mutants in run signoff-07, on databases
-  byte-identical to run signoff-06's, where it caught 26. The command's proof of
-  stat_port's count-enable mutant, which run signoff-06 set aside, left an empty
-  log in run signoff-07, and the same command proved that mutant equivalent for
-  revision 1 in the same run. The grade's top level caught 26 of 30 in run
-  signoff-07, with that mutant proved equivalent, and 25 of 30 in its release
-  run on the same databases, where the proof again left an empty log. Both rows
-  are marked as faults of the command. The testbench is locked, so no test can
-  be added for either.
+* Revision 2 caught 25 of its 30 drawn mutants in runs signoff-07 and
+  signoff-09, on databases byte-identical to run signoff-06's, where it caught
+  26. The command's proof of stat_port's count-enable mutant, which run
+  signoff-06 set aside, left an empty log under its CPU limit, while the same
+  command proved that mutant equivalent for revision 1, and in run signoff-09
+  for the grade's top level, which has revision 2's RTL. The row is marked as
+  a fault of the command. The testbench is locked, so no test can be added.
 
 These weaknesses remain as well:
 
-* The grade's twelve testbench runs took 31.8 s in run signoff-07 and 35.8 s on
-  a lightly loaded machine before it (top level), against the 40 s that the
-  sign-off asks the bench to keep to.
+* The command's verdict on stat_port's count-enable mutant varies from run to
+  run on the same databases: proved equivalent (run signoff-09), left
+  undecided (the grade's first release run, revision 2 in runs signoff-07 and
+  signoff-09) or set aside by its own rule (the grade's second release run,
+  revision 2 in run signoff-06).
+* The grade's twelve testbench runs took 43.0 s in run signoff-09, 31.8 s in
+  run signoff-07 and 35.8 s on a lightly loaded machine before it (top level),
+  against the 40 s over which the sign-off notes that its gate simulation and
+  mutants slow down; both passed in run signoff-09.
+* The ECO's clock balance routes again the upper tree nets whose buffers it
+  resizes or whose pads it tries, so the spread rose from 0.167 ns at the end
+  of the balance to 0.178 ns on the final extraction; its pad estimate is
+  coarse (3 estimated pads kept and 42 refused once made), its slew guard reads
+  the changed cell's output alone, and its setup skew may take paths of other
+  groups (design review, rows F17, F20, F22 and F24).
 * The grade's memory clocks lead their read registers by 0.26 to 0.55 ns on the
   final extraction, against the planned 0.30 ns, because the clock is taken
   from whole tree nets: the early ones cost the memories' enables up to 0.25 ns
