@@ -731,8 +731,8 @@ reset parts of release 1.4).
 
 The clock balance and setup skew that the grade's top-level ECO gained after
 run signoff-07 were read in the same way, from the procedures, the settings,
-the shared ECO script and the log and reports of the development build, which
-gave rows F16 to F24. Checked without a fault in that reading: that the
+the ECO script that both grades run and the log and reports of the
+development build, which gave rows F16 to F24. Checked without a fault in that reading: that the
 balance measures the spread as the own clock spread report does (the same
 registers, memories left out, the slow corner's functional scene), the walk
 through clock gates, that port and macro endpoints are skipped, that every
