@@ -438,8 +438,9 @@ What failed or went unchecked
   this mutant varies from run to run.
 * In runs signoff-07 and signoff-09 revision 2 of the 137.5 MHz grade caught
   25 of its 30 mutants, on databases byte-identical to run signoff-06's, where
-  it caught 26, on the same undecided proof. It stands in ``signoff/pending``
-  as a fault of the command.
+  it caught 26, on the same undecided proof, and again when its sign-off was
+  run alone on run signoff-09's databases (SIGNOFF OPEN). It stands in
+  ``signoff/pending`` as a fault of the command.
 * The ECO's clock balance routes the upper tree nets that it changes or tries
   again after its edits, judges pads off the gates' nets by a coarse estimate,
   and guards slew at the changed cell's output alone (design review, rows F17,

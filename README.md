@@ -222,7 +222,8 @@ simulation and equivalence tools, whose use is described in `tools/`.
 `signoff/pending` lists one item, with its figure and what was tried:
 
 * Revision 2 caught 25 of its 30 drawn mutants in runs signoff-07 and
-  signoff-09, on databases byte-identical to run signoff-06's, where it caught
+  signoff-09, and again when its sign-off was run alone on run signoff-09's
+  databases, which are byte-identical to run signoff-06's, where it caught
   26. The command's proof of stat_port's count-enable mutant, which run
   signoff-06 set aside, left an empty log under its CPU limit, while the same
   command proved that mutant equivalent for revision 1, and in run signoff-09
