@@ -3,7 +3,7 @@
 # Every rule of a level runs in a make call of its own with GRADE=160, which points the level's names, constraints,
 # flow settings and build folders at the grade's. The top level's sign-off reads revision 2's patched copies.
 GRADE_MAKE := $(MAKE) --no-print-directory GRADE=160
-GRADE_OWN_GOALS := $(filter signoff ci handoff %-160 check-release-1.4,$(MAKECMDGOALS))
+GRADE_OWN_GOALS := $(filter signoff ci handoff %-160 check-release-1.4 check-release-1.5,$(MAKECMDGOALS))
 ifdef GRADE
 ifneq ($(GRADE_OWN_GOALS),)
 $(error $(GRADE_OWN_GOALS) must run without GRADE, which the rules set themselves where a level needs it)
@@ -152,3 +152,10 @@ RELEASE_14_SUMS := runs/release-1.4.sha256
 .PHONY: check-release-1.4
 check-release-1.4:
 	scripts/release_files.sh $(RELEASE_14_SUMS) .
+
+# Release 1.5's databases against their checksums from a rebuild that matched run signoff-09's final DEFs
+RELEASE_15_SUMS := runs/release-1.5.sha256
+
+.PHONY: check-release-1.5
+check-release-1.5:
+	scripts/release_files.sh $(RELEASE_15_SUMS) .
