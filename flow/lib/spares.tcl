@@ -199,8 +199,9 @@ proc spare_sites {level} {
 }
 
 # Find the top level's own region, in database units
-# The outline is the bounding box less its upper-right quadrant, so the notch's inner corner is the one corner of
-# the outline that lies on no side of the box.
+# In the L the outline is the bounding box less its upper-right quadrant, so the notch's inner corner is the one
+# corner of the outline that lies on no side of the box. In the rectangle the region is the column between the left
+# and right partitions, over the whole height.
 proc spare_top_region {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -212,7 +213,21 @@ proc spare_top_region {} {
     }
   }
   if {$corner eq ""} {
-    error "spares: the outline has no notch"
+    set left [$die xMin]
+    set right [$die xMax]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "iqe_channel"} continue
+      set box [$inst getBBox]
+      if {[$box xMax] < ([$die xMin] + [$die xMax]) / 2} {
+        set left [expr {max($left, [$box xMax])}]
+      } else {
+        set right [expr {min($right, [$box xMin])}]
+      }
+    }
+    if {$left >= $right} {
+      error "spares: the outline has neither a notch nor a column between partitions"
+    }
+    return [list $left [$die yMin] $right [$die yMax]]
   }
   lassign $corner notch_x notch_y
   set left [$die xMin]
