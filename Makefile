@@ -8,11 +8,12 @@ include tools/tools.mk
 include flow/lib/flow.mk
 include $(wildcard flow/*/rules.mk)
 include eco/rev2/rules.mk
-ifndef GRADE
+ifeq ($(GRADE)$(DERIVATIVE),)
 include eco/rev2/checks.mk
 include eco/rev2/equiv.mk
 endif
 include flow/grade160.mk
+include flow/rect.mk
 
 .PHONY: help
 help:
@@ -24,6 +25,8 @@ help:
 	@echo "         signoff-rev2 handoff-rev2 equiv-rev2 own-checks-rev2"
 	@echo "160 MHz: layout-channel-160 layout-top-160 signoff-channel-160 signoff-top-160 own-checks-160 handoff-160"
 	@echo "         check-release-1.4 check-release-1.5 ci-160 (or any level's target with GRADE=160)"
+	@echo "rect:    layout-rect signoff-rect own-checks-rect handoff-rect ci-rect"
+	@echo "         (or any top-level target with DERIVATIVE=rect)"
 	@echo "checks:  ci"
 
 # Continuous integration

@@ -1,5 +1,5 @@
 # Sign-off configuration of the rectangle derivative of the top level, with revision 2's function
-include = ["signoff/sorgue_iqe_rect.limits.toml", "signoff/sorgue_iqe_common.toml"]
+include = ["signoff/sorgue_iqe_rect.limits.toml", "flow/sorgue_iqe_rect/power_sources.toml", "signoff/sorgue_iqe_common.toml"]
 design = "designs/sorgue_iqe_rect.json"
 
 [files]

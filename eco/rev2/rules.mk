@@ -20,9 +20,10 @@ patch-rev2: $(REV2_SOURCE)/applied
 
 # Synthesis of the patched RTL with the top level's own script, for the equivalence of the final netlist
 REV2_FILELISTS := $(REV2_LISTS)/rtl_common_files.f $(REV2_LISTS)/rtl_top_solver_files.f $(REV2_LISTS)/rtl_top_files.f
-# Revision 2's own rules belong to the released grade: with GRADE=160 the top level's names and constraints are the
-# grade's, and these rules would write the grade's netlists into revision 2's folder
-ifndef GRADE
+# Revision 2's own rules belong to the released top level: with GRADE=160 or DERIVATIVE=rect the top level's names
+# and constraints are the grade's or the derivative's, and these rules would write their netlists into revision 2's
+# folder
+ifeq ($(GRADE)$(DERIVATIVE),)
 REV2_SYNTH_ENV = SYNTH_TOP=sorgue_iqe SYNTH_FILELISTS="$(REV2_FILELISTS)" SYNTH_LIBS="$(sorgue_iqe_LIBS_SLOW)" \
   SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF)" SYNTH_SDC=$(sorgue_iqe_SDC_FUNC) SYNTH_RESETS="$(sorgue_iqe_RESETS)"
 
@@ -150,8 +151,8 @@ signoff-rev2: $(REV2_SOURCE)/applied
 	signoff run signoff/sorgue_iqe_rev2.toml $(SIGNOFF_FLAGS) --out build/signoff/sorgue_iqe_rev2 -j $(SIGNOFF_JOBS)
 endif
 
-# The 160 MHz grade builds the top level from revision 2's patched copies
-ifdef GRADE
+# The 160 MHz grade and the rectangle derivative build the top level from revision 2's patched copies
+ifneq ($(GRADE)$(DERIVATIVE),)
 sorgue_iqe_FILELISTS := $(REV2_FILELISTS)
 $(TOP_BUILD)/synth/inputs.md5: $(REV2_SOURCE)/applied
 endif

@@ -1,8 +1,10 @@
 # Top-level rules
 
 # Speed grade: the released 137.5 MHz grade, or with GRADE=160 the 160 MHz grade, which takes its constraints, flow
-# settings and build folder under the name sorgue_iqe_160, revision 2's patched sources and the grade's partition
-TOP_NAME := sorgue_iqe$(if $(GRADE),_$(GRADE))
+# settings and build folder under the name sorgue_iqe_160, revision 2's patched sources and the grade's partition.
+# With DERIVATIVE=rect the rectangle derivative takes them under the name sorgue_iqe_rect, with revision 2's patched
+# sources and the released partition.
+TOP_NAME := sorgue_iqe$(if $(GRADE),_$(GRADE))$(if $(DERIVATIVE),_$(DERIVATIVE))
 TOP_BUILD := build/$(TOP_NAME)
 TOP_MEMORY := RM_IHPSG13_1P_256x48_c2_bm_bist
 TOP_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -107,7 +109,7 @@ $(TOP_BUILD)/place/place.odb: $(TOP_BUILD)/place/inputs.md5
 # Clock trees, the port budgets read again on them, and repair
 $(TOP_BUILD)/cts/inputs.md5: $(TOP_BUILD)/place/place.odb FORCE
 	$(call stamp,$@,$< $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/memory_clocks.tcl $(call TOP_FLOW_FILES,setup.tcl) \
-	  $(call TOP_FLOW_FILES,scan.tcl cts.tcl clock_trees.tcl) tools/layout.tcl)
+	  $(call TOP_FLOW_FILES,scan.tcl cts.tcl clock_trees.tcl) $(FLOW_LIB)/clock_trunk.tcl tools/layout.tcl)
 
 $(TOP_BUILD)/cts/cts.odb: $(TOP_BUILD)/cts/inputs.md5
 	$(call run_pnr,$(FLOW_LIB)/cts.tcl,$(TOP_BUILD)/cts/cts.log,$(TOP_ENV))
@@ -152,8 +154,8 @@ TOP_FINAL ?= $(TOP_BUILD)/eco
 # the grade's reset bound and the top level's part of it in the functional mode
 TOP_RESET_BOUND := $(if $(GRADE),4.8,5.0)
 TOP_RESET_PART := $(if $(GRADE),2.8,3.0)
-# The 160 MHz grade holds flat timing's own margins as bars, the released grade reports them
-TOP_FLAT_MARGINS := $(if $(GRADE),bar,report)
+# The 160 MHz grade and the rectangle hold flat timing's own margins as bars, the released top level reports them
+TOP_FLAT_MARGINS := $(if $(GRADE)$(DERIVATIVE),bar,report)
 TOP_FLAT := $(TOP_BUILD)/flat
 TOP_FLAT_CORNERS := slow typ fast
 TOP_FLAT_LIBS_SLOW := $(TOP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -247,9 +249,11 @@ $(TOP_BUILD)/eco/eco.png: $(TOP_BUILD)/eco/eco.odb flow/sorgue_iqe/picture.tcl
 	PICTURE_DEF=$(TOP_BUILD)/eco/eco.def PICTURE_PNG=$@ PICTURE_LAYER=TopMetal1 FLOW_LEFS="$(sorgue_iqe_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit flow/sorgue_iqe/picture.tcl > $(TOP_BUILD)/eco/picture.log 2>&1
 
-# The supply taps that the floorplan wrote must be the committed list
+# The supply taps that the floorplan wrote must be the committed list, the rectangle's its own
+TOP_SOURCES := flow/$(if $(DERIVATIVE),$(TOP_NAME),sorgue_iqe)/power_sources.toml
+
 check-taps-top: $(TOP_BUILD)/floorplan/floorplan.odb
-	diff flow/sorgue_iqe/power_sources.toml $(TOP_BUILD)/floorplan/power_sources.toml
+	diff $(TOP_SOURCES) $(TOP_BUILD)/floorplan/power_sources.toml
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top report-top eco-top flat-timing-top gds-top picture-top check-taps-top
 synth-top: $(TOP_BUILD)/synth/sorgue_iqe.v
