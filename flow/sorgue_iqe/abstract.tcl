@@ -18,13 +18,19 @@ set points {}
 foreach point [[$block_db getDieAreaPolygon] getPoints] {
   lappend points $point
 }
-set notch_x [lindex [lsort -integer -unique [lmap point $points {lindex $point 0}]] 1]
-set notch_y [lindex [lsort -integer -unique [lmap point $points {lindex $point 1}]] 1]
-set arms [list \
-  [list [$die_box xMin] [$die_box yMin] [$die_box xMax] $notch_y] \
-  [list [$die_box xMin] $notch_y $notch_x [$die_box yMax]]]
-puts [format "abstract: notch right of %.2f um and above %.2f um" [ord::dbu_to_microns $notch_x] \
-  [ord::dbu_to_microns $notch_y]]
+# The rectangle derivative's outline is one arm.
+if {[llength $points] == 4} {
+  set arms [list [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]]
+  puts "abstract: rectangular outline"
+} else {
+  set notch_x [lindex [lsort -integer -unique [lmap point $points {lindex $point 0}]] 1]
+  set notch_y [lindex [lsort -integer -unique [lmap point $points {lindex $point 1}]] 1]
+  set arms [list \
+    [list [$die_box xMin] [$die_box yMin] [$die_box xMax] $notch_y] \
+    [list [$die_box xMin] $notch_y $notch_x [$die_box yMax]]]
+  puts [format "abstract: notch right of %.2f um and above %.2f um" [ord::dbu_to_microns $notch_x] \
+    [ord::dbu_to_microns $notch_y]]
+}
 
 # Open a window at each pin, out to the outline
 # A pin that stands inside the outline, as the tap link pins do by 0.5 um,
