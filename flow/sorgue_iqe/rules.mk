@@ -267,6 +267,14 @@ flat-timing-top: $(foreach corner,$(TOP_FLAT_CORNERS),$(TOP_FLAT)/summary_$(corn
 gds-top: $(TOP_GDS)
 picture-top: $(TOP_BUILD)/place/place.png $(TOP_BUILD)/eco/eco.png $(TOP_BUILD)/gds/taps.png $(TOP_BUILD)/eco/trunk.png
 
+# Each partition input's setup slack against its view's budget, and the wire from its driver, on the placed layout
+$(TOP_BUILD)/place/partition_budgets.txt: $(TOP_BUILD)/place/place.odb $(FLOW_LIB)/partition_budgets.tcl
+	$(call run_pnr,$(FLOW_LIB)/partition_budgets.tcl,$(TOP_BUILD)/place/partition_budgets.log,$(TOP_ENV))
+	@cat $@
+
+.PHONY: budgets-top
+budgets-top: $(TOP_BUILD)/place/partition_budgets.txt
+
 # Global routing of the placed layout, for its congestion
 $(TOP_BUILD)/place/congestion.log: $(TOP_BUILD)/place/place.odb flow/sorgue_iqe/congestion.tcl
 	$(call run_pnr,flow/sorgue_iqe/congestion.tcl,$@,$(TOP_ENV))
