@@ -76,8 +76,8 @@ SIGNOFF_STEPS := layout-channel layout-top layout-rev2 signoff-channel signoff-t
   check-reset-x check-scan-channel-final check-scan-top-final check-scan-flat-final check-current-channel \
   check-current-top check-taps-current-top check-tm2-top-final check-floorplan-channel-final check-floorplan-top-final \
   check-abstract-channel-final equiv-seq equiv-rev2 power-activity clock-spread own-checks-rev2 \
-  layout-channel-160 layout-top-160 signoff-channel-160 signoff-top-160 own-checks-160 check-release-1.4 \
-  check-release-1.5
+  layout-channel-160 layout-top-160 signoff-channel-160 signoff-top-160 own-checks-160 layout-rect signoff-rect \
+  own-checks-rect check-release-1.4 check-release-1.5
 
 .PHONY: signoff handoff layout-channel layout-top signoff-channel signoff-top
 signoff:
@@ -109,5 +109,5 @@ signoff-channel:
 signoff-top:
 	signoff run signoff/sorgue_iqe.toml $(SIGNOFF_FLAGS) --out build/signoff/sorgue_iqe -j $(SIGNOFF_JOBS)
 
-# Hand-off views of both levels and both grades, the files that the sign-off ran on
-handoff: handoff-channel handoff-top handoff-rev2 handoff-160
+# Hand-off views of both levels, both grades and the rectangle, the files that the sign-off ran on
+handoff: handoff-channel handoff-top handoff-rev2 handoff-160 handoff-rect
