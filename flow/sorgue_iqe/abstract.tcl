@@ -19,12 +19,14 @@ foreach point [[$block_db getDieAreaPolygon] getPoints] {
   lappend points $point
 }
 # The rectangle derivative's outline is one arm.
-if {[llength $points] == 4} {
+set xs [lsort -integer -unique [lmap point $points {lindex $point 0}]]
+set ys [lsort -integer -unique [lmap point $points {lindex $point 1}]]
+if {[llength $xs] == 2 && [llength $ys] == 2} {
   set arms [list [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]]
   puts "abstract: rectangular outline"
 } else {
-  set notch_x [lindex [lsort -integer -unique [lmap point $points {lindex $point 0}]] 1]
-  set notch_y [lindex [lsort -integer -unique [lmap point $points {lindex $point 1}]] 1]
+  set notch_x [lindex $xs 1]
+  set notch_y [lindex $ys 1]
   set arms [list \
     [list [$die_box xMin] [$die_box yMin] [$die_box xMax] $notch_y] \
     [list [$die_box xMin] $notch_y $notch_x [$die_box yMax]]]
