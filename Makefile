@@ -30,40 +30,41 @@ help:
 	@echo "checks:  ci"
 
 # Continuous integration
-# Each step runs even when an earlier one failed, and the last line counts
-# them. A step that fails makes the whole run fail.
-CI_STEPS := ci-function ci-rev2 ci-channel equiv-channel ci-early-channel ci-early-top check-floorplan-channel \
-  check-scan-channel check-reset-x test-own-checks check-floorplan-top equiv-seq equiv-rev2 ci-160
+# The steps run in four lanes side by side, within the machine's 15 cores: the whole design's function alone, the
+# layout steps, the RTL checks, and the steps that need revision 2's patched copies and the released top level's
+# final DEF, which wait for the lane that builds them. A step runs even when an earlier one failed, and the last line
+# counts the steps; a failed step fails the whole run.
+CI_LANES := "6:ci-function" \
+  "4:ci-prepare ci-channel equiv-channel ci-early-channel ci-early-top check-floorplan-channel check-scan-channel \
+  check-floorplan-top ci-rect" \
+  "2:check-reset-x test-own-checks equiv-seq" \
+  "3:@ci-prepare ci-rev2 equiv-rev2 ci-160"
+CI_JOBS ?= 8
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-prepare ci-function ci-rev2 ci-early-channel ci-early-top
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
-	  else \
-	    failed=$$((failed + 1)); echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	scripts/ci_lanes.sh $(CI_LANES)
+
+# The lanes' shared inputs: revision 2's patched copies, the partition's views, and the released top level's final
+# DEF, from which the 160 MHz grade's floorplan reads its ports
+ci-prepare: $(REV2_SOURCE)/applied
+	$(MAKE) --no-print-directory views-channel $(TOP_BUILD)/eco/eco.def
 
 # Testbench, design, mutants and coverage of the whole design
 ci-function:
-	signoff run signoff/sorgue_iqe.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 8
+	signoff run signoff/sorgue_iqe.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j $(CI_JOBS)
 
 # Revision 2's patches, design and testbench; its mutants and coverage run in the sign-off
 ci-rev2: $(REV2_SOURCE)/applied
-	signoff run signoff/sorgue_iqe_rev2.toml --only lock,design,bench --out build/ci/rev2 -j 8
+	signoff run signoff/sorgue_iqe_rev2.toml --only lock,design,bench --out build/ci/rev2 -j $(CI_JOBS)
 
 # Constraints of each level against its limits
 ci-early-channel: $(CHANNEL_BUILD)/global/global.def
-	signoff run signoff/iqe_channel.toml --early $< --out build/ci/early_channel -j 4
+	signoff run signoff/iqe_channel.toml --early $< --out build/ci/early_channel -j $(CI_JOBS)
 
 # The top level's placed DEF, since its chains, which some exceptions time, are stitched at placement
 ci-early-top: $(TOP_BUILD)/place/place.odb
-	signoff run signoff/sorgue_iqe.toml --early $(TOP_BUILD)/place/place.def --out build/ci/early_top -j 4
+	signoff run signoff/sorgue_iqe.toml --early $(TOP_BUILD)/place/place.def --out build/ci/early_top -j $(CI_JOBS)
 
 # Sign-off from a clean checkout
 # Each level is rebuilt to its final database, ECO included, then each level's sign-off runs and records its

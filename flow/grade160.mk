@@ -40,11 +40,11 @@ handoff-160:
 # synthesized netlist two of them matched no path. Its floorplan reads release 1.3's ports from that release's final
 # DEF, which is built first.
 ci-160: $(REV2_SOURCE)/applied $(TOP_BUILD)/eco/eco.def
-	signoff run signoff/iqe_channel_160.toml --only lock,design,bench --out build/ci/channel_160 -j 8
-	signoff run signoff/sorgue_iqe_160.toml --only lock,design,bench --out build/ci/top_160 -j 8
+	signoff run signoff/iqe_channel_160.toml --only lock,design,bench --out build/ci/channel_160 -j $(CI_JOBS)
+	signoff run signoff/sorgue_iqe_160.toml --only lock,design,bench --out build/ci/top_160 -j $(CI_JOBS)
 	$(GRADE_MAKE) synth-channel views-channel place-top
-	signoff run signoff/iqe_channel_160.toml --early $(GRADE_CHANNEL)/synth/iqe_channel.v --out build/ci/early_channel_160 -j 4
-	signoff run signoff/sorgue_iqe_160.toml --early $(GRADE_TOP)/place/place.def --out build/ci/early_top_160 -j 4
+	signoff run signoff/iqe_channel_160.toml --early $(GRADE_CHANNEL)/synth/iqe_channel.v --out build/ci/early_channel_160 -j $(CI_JOBS)
+	signoff run signoff/sorgue_iqe_160.toml --early $(GRADE_TOP)/place/place.def --out build/ci/early_top_160 -j $(CI_JOBS)
 
 # Own checks of the grade
 # Each is the released levels' own rule, run with GRADE=160 on the grade's final files and its sign-off's currents,

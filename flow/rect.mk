@@ -42,9 +42,9 @@ handoff-rect:
 # Its exceptions between the clocks time the scan chains, which are stitched at placement, so the early sign-off
 # reads the placed DEF, as the released top level's does.
 ci-rect: $(REV2_SOURCE)/applied
-	signoff run signoff/sorgue_iqe_rect.toml --only lock,design,bench --out build/ci/rect -j 8
+	signoff run signoff/sorgue_iqe_rect.toml --only lock,design,bench --out build/ci/rect -j $(CI_JOBS)
 	$(MAKE) --no-print-directory place-rect
-	signoff run signoff/sorgue_iqe_rect.toml --early $(RECT_TOP)/place/place.def --out build/ci/early_rect -j 4
+	signoff run signoff/sorgue_iqe_rect.toml --early $(RECT_TOP)/place/place.def --out build/ci/early_rect -j $(CI_JOBS)
 	$(MAKE) --no-print-directory check-floorplan-rect
 
 # Own checks of the rectangle
