@@ -14,6 +14,7 @@ include eco/rev2/equiv.mk
 endif
 include flow/grade160.mk
 include flow/rect.mk
+include flow/checks/rect.mk
 
 .PHONY: help
 help:
@@ -25,7 +26,8 @@ help:
 	@echo "         signoff-rev2 handoff-rev2 equiv-rev2 own-checks-rev2"
 	@echo "160 MHz: layout-channel-160 layout-top-160 signoff-channel-160 signoff-top-160 own-checks-160 handoff-160"
 	@echo "         check-release-1.4 check-release-1.5 ci-160 (or any level's target with GRADE=160)"
-	@echo "rect:    layout-rect signoff-rect own-checks-rect handoff-rect ci-rect"
+	@echo "rect:    layout-rect signoff-rect own-checks-rect handoff-rect ci-rect budgets-rect"
+	@echo "         check-floorplan-rect check-floorplan-rect-final check-floorplan-rect-changed"
 	@echo "         (or any top-level target with DERIVATIVE=rect)"
 	@echo "checks:  ci"
 

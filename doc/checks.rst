@@ -47,6 +47,11 @@ cannot read or a crash is a failure.
      - ``check-floorplan-top``
      - the top level's placed DEF, its chain report and the flow's settings
      - ``scripts/check_floorplan_top.tcl``
+   * - rectangle floorplan
+     - ``check-floorplan-rect``
+     - the rectangle's placed DEF, its chain report, limits and the flow's
+       settings
+     - ``scripts/check_floorplan_rect.tcl``
    * - channel floorplan and chains
      - ``check-floorplan-channel``
      - the channel's DEF of global placement and the flow's settings
@@ -445,6 +450,124 @@ check-floorplan-top-final``. ``FLOORPLAN_TOP_DEF`` and
 the item must fail (outline, partitions, gaps, region, memories, pins,
 utilization, keepout, layers, scan, chains, taps). ``scan`` reports chain 0
 with 401 flops, and ``chains`` cuts chain 0 from its scan input in the DEF.
+
+Rectangle floorplan
+-------------------
+
+The rectangle derivative ``sorgue_iqe_rect`` has its own floorplan check,
+since the top level's check holds the layout to the L. The script reads the
+rectangle's DEF with the top level's LEFs, the rectangle's setup, floorplan,
+power grid, placement and scan scripts (with the released top level's files
+that they source), the chain report of the stitch, the committed tap list
+``flow/sorgue_iqe_rect/power_sources.toml`` and the limits
+``signoff/sorgue_iqe_rect.limits.toml``. The column and the arm are derived
+again from the partition's and the memory's LEF sizes, the partition's
+TopMetal1 straps and the floorplan's margins, in the same way as the floorplan
+script derives them. Each item prints PASS or FAIL with its figures, the last
+line is ``FLOORPLAN-RECT PASS`` or ``FLOORPLAN-RECT FAIL``, and an item that
+cannot be evaluated fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - passes when
+   * - read
+     - every line of the DEF, the chain report and the tap list is understood,
+       every instance and pin is placed and every master is in a LEF
+   * - outline
+     - the DIEAREA is a rectangle of the derived width and height, with an
+       area no larger than the limits' ``die_area_um2``
+   * - partitions
+     - ``u_channel0`` and ``u_channel1`` stand on the bottom band, in R0 and
+       MY, ``u_channel3`` and ``u_channel2`` above them in R0 and MY, the
+       column between the left and right pairs and the arm between the lower
+       and upper pairs have their derived sizes, the outer margins are the
+       floorplan's ``edge``, no partitions overlap, and every ``stat_*``,
+       ``sts_*`` and ``cfg_*`` pin lies on the edge that faces the column
+   * - pins
+     - ``rx_*``, ``sample_clk``, ``sample_rst_n``, ``scan_*`` and
+       ``test_mode`` touch the bottom edge, ``core_clk``, ``core_rst_n`` and
+       ``reg_*`` the left edge and ``tap_*`` the right edge within the arm, and
+       no signal pin touches the top edge. Any other signal pin fails.
+   * - taps
+     - each rail has five TopMetal2 pins on shapes of its own: on the bottom
+       edge within the grid's ``tap_offset`` of W/6, W/2 and 5W/6, on the left
+       edge on the rail's strap nearest H/4 and 3H/4, none on the top or right
+       edge, and the tap list gives the same centres within 0.01 um
+   * - memories
+     - both memories are fixed in R0 inside the die and inside the arm, a
+       ``halo`` from the partitions and ``edge`` from the sides, and overlap no
+       block or standard cell, and neither lies under the span of the
+       ``rx_*`` pins of a partition above it
+   * - utilization
+     - the standard cells fill the rows outside the partitions and memories
+       between the share of the chain report's scan flops and the placement
+       density, 5 points more on the final layout
+   * - layers
+     - the flow routes signals up to the limits' ``top_layer``, the grid has
+       ``top_supply_layer``, no signal pin, wire or via reaches it, and only
+       supply nets use it
+   * - scan
+     - the report has 8 chains, chain N on bit 64 + N of ``scan_in`` and
+       ``scan_out``, within one flop of the mean and none over 400, and each
+       chain traced in the DEF has the reported length
+
+The rows of the rectangle are sized by its outline, which keeps the L's area,
+and not by its logic, so the fill has no lower bound in the density. The least
+fill is what the scan flops alone take: the chain report's count at the
+smallest scan flop's area. A lower fill means that cells are missing from the
+DEF or that rows are counted that the floorplan cut. The upper bound is the
+placement density, which global placement holds on average. The later stages
+add or resize cells in place, 3.2 points of the rows in the rectangle's first
+pass, so the final layout may hold 5 points more. Fill and decap cells are
+left out, and the item counts them.
+
+The checks build nothing. You run ``make check-floorplan-rect`` on the placed
+DEF (``RECT_FLOORPLAN_DEF``) after ``make place-rect``, and ``make
+check-floorplan-rect-final`` on the DEF after the ECO (``RECT_FINAL_DEF``). A
+missing file fails with a line that names it. ``FLOORPLAN_RECT_OPTIONS="--perturb
+CHANGE"`` changes the input as read. ``make check-floorplan-rect-changed``
+runs every change on the final DEF and passes only when each makes its own
+item fail. It writes each result to
+``build/sorgue_iqe_rect/own_checks/floorplan_changed.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - what is changed
+     - item that fails
+   * - ``pin-top``
+     - ``tap_data[0]`` is moved onto the top edge
+     - pins
+   * - ``pin-bottom``
+     - ``reg_ack`` is moved onto the bottom edge
+     - pins
+   * - ``tap-along``
+     - a bottom VSS tap is moved 200 um along the edge
+     - taps
+   * - ``tap-right``
+     - the upper left VDD tap is moved onto the right edge
+     - taps
+   * - ``orientation``
+     - ``u_channel1`` is placed R0
+     - partitions
+   * - ``outline``
+     - the die is one site wider
+     - outline
+   * - ``memory``
+     - ``u_est_mem`` is moved under the sample pins of ``u_channel3``
+     - memories
+   * - ``utilization``
+     - two rows in three are taken out
+     - utilization
+   * - ``layers``
+     - a signal net is given a TopMetal2 wire
+     - layers
+   * - ``scan``
+     - chain 0 is reported with 401 flops
+     - scan
 
 Channel floorplan and chains
 ----------------------------
