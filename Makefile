@@ -73,6 +73,10 @@ ci-early-top: $(TOP_BUILD)/place/place.odb
 # figures, and then every own check runs on the final layout. Each step runs even when an earlier one failed, and
 # prints one line with its time; the last line counts them, and any failed step fails the whole run.
 SIGNOFF_JOBS ?= 8
+# A top level's sign-off waits until its cores are free and records the machine's load while it runs. The command's
+# proof of each mutant runs under a CPU limit of its own, and other work on the machine beside the sign-off's jobs
+# would crowd it.
+SIGNOFF_LOAD = scripts/machine_load.sh build/signoff_load/$(1).txt $(SIGNOFF_JOBS)
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOG := build/signoff_steps
 SIGNOFF_STEPS := layout-channel layout-top layout-rev2 signoff-channel signoff-top signoff-rev2 flat-timing-top \
@@ -110,7 +114,8 @@ signoff-channel:
 	signoff run signoff/iqe_channel.toml $(SIGNOFF_FLAGS) --out build/signoff/iqe_channel -j $(SIGNOFF_JOBS)
 
 signoff-top:
-	signoff run signoff/sorgue_iqe.toml $(SIGNOFF_FLAGS) --out build/signoff/sorgue_iqe -j $(SIGNOFF_JOBS)
+	$(call SIGNOFF_LOAD,sorgue_iqe) signoff run signoff/sorgue_iqe.toml $(SIGNOFF_FLAGS) --out build/signoff/sorgue_iqe \
+	  -j $(SIGNOFF_JOBS)
 
 # Hand-off views of both levels, both grades and the rectangle, the files that the sign-off ran on
 handoff: handoff-channel handoff-top handoff-rev2 handoff-160 handoff-rect

@@ -27,7 +27,8 @@ signoff-channel-160:
 	signoff run signoff/iqe_channel_160.toml $(SIGNOFF_FLAGS) --out build/signoff/iqe_channel_160 -j $(SIGNOFF_JOBS)
 
 signoff-top-160: $(REV2_SOURCE)/applied
-	signoff run signoff/sorgue_iqe_160.toml $(SIGNOFF_FLAGS) --out build/signoff/sorgue_iqe_160 -j $(SIGNOFF_JOBS)
+	$(call SIGNOFF_LOAD,sorgue_iqe_160) signoff run signoff/sorgue_iqe_160.toml $(SIGNOFF_FLAGS) \
+	  --out build/signoff/sorgue_iqe_160 -j $(SIGNOFF_JOBS)
 
 # Hand-off views of both levels, beside the released ones
 handoff-160:

@@ -32,7 +32,8 @@ budgets-rect: $(REV2_SOURCE)/applied
 
 # Sign-off, with its figures written to runs/signoff.csv
 signoff-rect: $(REV2_SOURCE)/applied
-	signoff run signoff/sorgue_iqe_rect.toml $(SIGNOFF_FLAGS) --out $(RECT_SIGNOFF) -j $(SIGNOFF_JOBS)
+	$(call SIGNOFF_LOAD,sorgue_iqe_rect) signoff run signoff/sorgue_iqe_rect.toml $(SIGNOFF_FLAGS) --out $(RECT_SIGNOFF) \
+	  -j $(SIGNOFF_JOBS)
 
 # Hand-off views beside the released ones
 handoff-rect:

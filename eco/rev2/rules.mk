@@ -148,7 +148,8 @@ handoff-rev2: $(REV2_HANDOFF_FILES)
 
 # Revision 2's sign-off, with its figures written to runs/signoff.csv
 signoff-rev2: $(REV2_SOURCE)/applied
-	signoff run signoff/sorgue_iqe_rev2.toml $(SIGNOFF_FLAGS) --out build/signoff/sorgue_iqe_rev2 -j $(SIGNOFF_JOBS)
+	$(call SIGNOFF_LOAD,sorgue_iqe_rev2) signoff run signoff/sorgue_iqe_rev2.toml $(SIGNOFF_FLAGS) \
+	  --out build/signoff/sorgue_iqe_rev2 -j $(SIGNOFF_JOBS)
 endif
 
 # The 160 MHz grade and the rectangle derivative build the top level from revision 2's patched copies

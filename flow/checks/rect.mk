@@ -6,8 +6,7 @@
 RECT_FLOORPLAN_DEF ?= $(RECT_TOP)/place/place.def
 RECT_FINAL_DEF ?= $(RECT_TOP)/eco/eco.def
 RECT_CHAINS ?= $(RECT_TOP)/global/chains.txt
-RECT_SOURCES := $(firstword $(wildcard flow/sorgue_iqe_rect/power_sources.toml) \
-  $(RECT_TOP)/floorplan/power_sources.toml)
+RECT_SOURCES := flow/sorgue_iqe_rect/power_sources.toml
 CHECK_FLOORPLAN_RECT = tclsh scripts/check_floorplan_rect.tcl $(foreach lef,$(sorgue_iqe_LEFS),--lef $(lef)) \
   --setup flow/sorgue_iqe_rect/setup.tcl --floorplan flow/sorgue_iqe_rect/floorplan.tcl \
   --pdn flow/sorgue_iqe_rect/pdn.tcl --place flow/sorgue_iqe_rect/place.tcl --scan flow/sorgue_iqe_rect/scan.tcl \
