@@ -253,6 +253,94 @@ foreach name {u_channel2 u_channel3} {
   place_in_rows $upper_registers($name) $below_upper -1 $upper_sample_rows
 }
 
+# Put each memory's read registers in the rows under its pins
+# Each register that a memory output drives stands at the x of its pin, in the band of rows between the memory and
+# the lower partitions, so that the memory's late read data meet only a short wire. The address and write registers
+# are left to placement: fixed at the pins, the solver's tap data register lay 700 to 1,200 um from its logic in the
+# column and missed setup by 0.06 ns, while the path from them into the memory keeps 3 ns.
+proc memory_registers {inst} {
+  set entries {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || ![$other isInputSignal] || ![dict exists $::scan_twins [[$cell getMaster] getName]]} continue
+      lappend entries [list [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]] $cell]
+    }
+  }
+  lsort -unique -index 1 $entries
+}
+set memory_rows 2
+set below_memory [expr {floor(($memory_bottom - $halo) / $row_height - 1) * $row_height}]
+foreach inst [$top_block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x48_c2_bm_bist"} continue
+  set entries [memory_registers $inst]
+  place_in_rows $entries $below_memory -1 $memory_rows
+  puts "floorplan: [llength $entries] read registers under [$inst getName]"
+}
+
+# Put the register port's registers at the left edge and the tap link's at the right edge, in the arm
+# Each register that a port drives or that drives a port stands in the arm's row nearest its pin, the rows filled
+# from the edge inwards up to a depth, so that only the wire inside the block is long.
+proc port_registers_at_edge {patterns side depth} {
+  set entries {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![matches_any $patterns [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {[dict exists $::scan_twins [[$cell getMaster] getName]]} {
+        lappend entries [list [ord::dbu_to_microns $pin_y] $cell]
+      }
+    }
+  }
+  set first_row [expr {int(ceil(($::arm_bottom + $::halo) / $::row_height))}]
+  set last_row [expr {int(floor(($::arm_top - $::halo) / $::row_height)) - 1}]
+  set fill [dict create]
+  foreach entry [lsort -real -index 0 [lsort -unique -index 1 $entries]] {
+    lassign $entry pin_y cell
+    set master [[ord::get_db] findMaster [dict get $::scan_twins [[$cell getMaster] getName]]]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set nearest [expr {int(floor($pin_y / $::row_height))}]
+    set placed 0
+    for {set step 0} {$step <= $last_row - $first_row && !$placed} {incr step} {
+      foreach row [list [expr {$nearest - $step}] [expr {$nearest + $step}]] {
+        if {$row < $first_row || $row > $last_row} continue
+        set used [expr {[dict exists $fill $row] ? [dict get $fill $row] : 0.0}]
+        if {$used + $width > $depth} continue
+        set offset [expr {ceil(($used + 1.0) / 0.48) * 0.48}]
+        set x [expr {$side eq "left" ? $offset : floor(($::width - $offset - $width) / 0.48) * 0.48}]
+        place_cell $cell $x [expr {$row * $::row_height}]
+        dict set fill $row [expr {$offset + $width}]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      error "floorplan: no room at the $side edge for [$cell getName]"
+    }
+  }
+  puts "floorplan: [llength $entries] port registers at the $side edge, in [dict size $fill] rows"
+}
+
+proc matches_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc place_cell {cell x y} {
+  $cell setOrient [expr {round($y / $::row_height) % 2 ? "MX" : "R0"}]
+  $cell setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $cell setPlacementStatus FIRM
+}
+
 # Power grid and supply taps
 source flow/$block/pdn.tcl
 
@@ -309,6 +397,11 @@ foreach net_name {VDD VSS} {
   }
 }
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks {*}$excluded
+
+# Stand the port registers at their edges, up to the room beside the memories
+set edge_depth 80.0
+port_registers_at_edge {reg_*} left $edge_depth
+port_registers_at_edge {tap_*} right $edge_depth
 
 # Buffer every port, and set the buffers of the bottom edge in the first rows above their pins
 buffer_ports
