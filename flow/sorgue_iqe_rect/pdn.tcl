@@ -180,9 +180,12 @@ puts "pdn: [dict get $joined down] TopMetal1 straps of the partitions run down a
 # Each rail enters at five TopMetal2 taps on the outer edges: the bottom at W/6, W/2 and 5W/6, the left at H/4 and
 # 3H/4. A left tap is a pin at the left edge on the rail's strap nearest the tap point. The straps run across, so only
 # the lowest, a VSS strap, reaches the bottom edge, and a chip's grid on TopMetal2 could not cross it to a VDD strap.
-# At each bottom point the two rails' taps therefore stand side by side at the edge, VSS left and VDD right of the
-# point, each a pin on a stub of its own rail down to the edge. The VSS strap is cut where the VDD stub crosses it,
-# with 5 um clear on each side, and loses its cuts down to TopMetal1 there.
+# At each bottom point the two rails' taps therefore stand side by side at the edge, each a pin on a stub of its own
+# rail down to the edge. The VSS strap is cut where the VDD stub crosses it, with 5 um clear on each side, and loses
+# its cuts down to TopMetal1 there. VDD stands left and VSS right of the point, the other way round from the L, so
+# that each VSS tap feeds the piece of the strap to its right. With VSS on the left, the tap at W/6 fed only the
+# 465 um piece at the corner, beside the left tap at H/4, and carried 5.6 % of the rail's current, under the 10 %
+# that a bottom tap must carry.
 set die_box [$top_block getDieArea]
 set die_width [ord::dbu_to_microns [$die_box dx]]
 set die_height [ord::dbu_to_microns [$die_box dy]]
@@ -234,8 +237,8 @@ set vdd [$top_block findNet VDD]
 set vss [$top_block findNet VSS]
 set pins {VDD {} VSS {}}
 foreach x $bottom_points {
-  set vss_x [expr {$x - $tap_offset}]
-  set vdd_x [expr {$x + $tap_offset}]
+  set vss_x [expr {$x + $tap_offset}]
+  set vdd_x [expr {$x - $tap_offset}]
   set half [expr {$tap_size / 2}]
 
   # Cut the lowest VSS strap under the VDD stub, with its cuts to TopMetal1
