@@ -11,10 +11,11 @@ FLOW_LIB := flow/lib
 FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Write the checksums of $(2) into $(1) when they differ from the last ones
+# The new list goes to a file named by the shell's process, because CI's lanes may read one stamp at the same time.
 define stamp
 	@mkdir -p $(dir $(1))
-	@md5sum $(2) > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
+	@md5sum $(2) > $(1).$$$$.new || { rm -f $(1).$$$$.new; exit 1; }; \
+	if cmp -s $(1).$$$$.new $(1); then rm $(1).$$$$.new; else mv $(1).$$$$.new $(1); echo "stage inputs changed: $(1)"; fi
 endef
 
 # Flow files $(3) of level $(1) in grade folder $(2): the grade's own, and for another grade than the released one
