@@ -26,12 +26,21 @@ place-rect: $(REV2_SOURCE)/applied
 	$(MAKE) --no-print-directory views-channel
 	$(RECT_MAKE) place-top
 
-# Partition inputs against the rectangle's wires, on the placed layout
+# Partition inputs against the rectangle's wires on the placed layout, beside the L's
 budgets-rect: $(REV2_SOURCE)/applied
+	$(MAKE) --no-print-directory budgets-top
 	$(RECT_MAKE) budgets-top
+	$(CHECKS_PYTHON) scripts/compare_budgets.py --released build/sorgue_iqe/place/partition_budgets.txt \
+	  --derivative $(RECT_TOP)/place/partition_budgets.txt
 
 # Sign-off, with its figures written to runs/signoff.csv
+# The partition's own sign-off must have passed first: the rectangle's LVS takes the partition as clean from it, and
+# its power and drop take the partition's currents from it.
+RECT_PARTITION_REPORT := build/signoff/iqe_channel/report.json
+
 signoff-rect: $(REV2_SOURCE)/applied
+	$(call need_files,$(RECT_PARTITION_REPORT))
+	@grep -q '"verdict": "PASS"' $(RECT_PARTITION_REPORT) || { echo "signoff-rect: the partition's sign-off did not pass"; exit 1; }
 	$(call SIGNOFF_LOAD,sorgue_iqe_rect) signoff run signoff/sorgue_iqe_rect.toml $(SIGNOFF_FLAGS) --out $(RECT_SIGNOFF) \
 	  -j $(SIGNOFF_JOBS)
 
