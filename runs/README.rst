@@ -479,6 +479,49 @@ estimates, later top-level runs on the partition's own views.
      - 0 (DRC), LVS clean
      - 409,296 (grade top)
      - 62.8% (grade top)
+   * - release-1.6 trial
+     - 2026-12-26
+     - 4640262 to eedad2a
+     - the rectangle's first plan to the ECO in the development build, six
+       layouts: rows cut under the upper sample registers (18 router markers
+       before), port and read registers fixed, the ECO's clock balance, the
+       bottom taps' order (release record 1.6, section Trial)
+     - +0.115, +0.254, -0.060, +0.118, +0.194 (rect top)
+     - 0
+     - +0.092 to +0.099 (rect top)
+     - 8 (route stage), 47 placed
+     - 18, then 0 (router)
+     - 398,254 (rect top)
+     - 35.0% of the rows outside the blocks
+   * - signoff-10-clean-checkout
+     - 2026-12-26
+     - e78e219
+     - make signoff from a clean checkout, six configurations: SIGNOFF PASS
+       for the rectangle (own checks 12 of 12), the channel, revision 1 and the
+       grade's channel; OPEN for revision 2 and FAIL for the grade's top level,
+       each on one mutant whose proof the command left undecided with the
+       cores free; releases 1.4 and 1.5 byte for byte; 32 of 33 steps
+     - +0.340 (rect top), flat +0.194; the other levels as signoff-09
+     - 0
+     - +0.124 (rect top), flat +0.092
+     - 8 (rect top's route stage)
+     - 0 (DRC), LVS clean
+     - 398,254 (rect top)
+     - 35.0% of the rows outside the blocks
+   * - release-1.6
+     - 2026-12-26
+     - 18d08f8
+     - signoff run --release for the rectangle on the databases of signoff-10:
+       SIGNOFF PASS, nothing pending (31 passed); the 160 MHz grade's top level
+       signed off again beside it: SIGNOFF PASS; make handoff 10 files of the
+       rectangle; stricter antenna deck 0 on the rectangle's GDS
+     - +0.340 (rect top)
+     - 0
+     - +0.124 (rect top)
+     - 8 (rect top's route stage)
+     - 0 (DRC), LVS clean
+     - 398,254 (rect top)
+     - 35.0% of the rows outside the blocks
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7

@@ -76,6 +76,27 @@ sorgue_iqe_160,setup_slack_ns,0.345274
 sorgue_iqe_160,synth_cells,19675
 sorgue_iqe_160,timed_endpoints,16860
 sorgue_iqe_160,wire_length_um,2.44481e+06
+sorgue_iqe_rect,bench_frame_cycles,1855
+sorgue_iqe_rect,bench_frame_interval,2
+sorgue_iqe_rect,bench_id_revision,2
+sorgue_iqe_rect,bench_multipliers,4
+sorgue_iqe_rect,bench_peak_end_ns,1.25225e+06
+sorgue_iqe_rect,bench_peak_start_ns,72771
+sorgue_iqe_rect,cell_area_um2,398254
+sorgue_iqe_rect,core_area_um2,5.48361e+06
+sorgue_iqe_rect,die_area_um2,5.48575e+06
+sorgue_iqe_rect,excepted_endpoints,4352
+sorgue_iqe_rect,exceptions,10
+sorgue_iqe_rect,frame_cycle_margin,345
+sorgue_iqe_rect,frame_interval_margin,0
+sorgue_iqe_rect,hold_slack_ns,0.124277
+sorgue_iqe_rect,max_delays_ns,22
+sorgue_iqe_rect,period_ns,7.2727
+sorgue_iqe_rect,power_mw,82.2266
+sorgue_iqe_rect,setup_slack_ns,0.33955
+sorgue_iqe_rect,synth_cells,19205
+sorgue_iqe_rect,timed_endpoints,16860
+sorgue_iqe_rect,wire_length_um,2.11243e+06
 sorgue_iqe_rev2,bench_frame_cycles,1855
 sorgue_iqe_rev2,bench_frame_interval,2
 sorgue_iqe_rev2,bench_id_revision,2
