@@ -1164,6 +1164,27 @@ netlists and final DEFs with their checksums from run signoff-06
 changed file; the own checks' test runs the same script on a scratch copy with
 one byte changed, which must fail.
 
+The rectangle derivative
+------------------------
+
+``make own-checks-rect`` runs the released top level's checks on the
+rectangle's final files, each in a make call of its own with
+``DERIVATIVE=rect``, and writes into ``build/sorgue_iqe_rect/own_checks``:
+flat timing at three corners in both modes, with the released bound of 5.0 ns
+(3.0 ns for the top level) and the margins of 0.15 ns of setup and 0.03 ns of
+hold as bars; the four-state reset check on revision 2's patched copies at
+7.2727 ns; scan shift through the top level's chains and through all 72 flat;
+the floorplan check and its ten changes (section Rectangle floorplan); the tap
+list against the floorplan's; TopMetal2 spacing; current density and tap
+currents on the rectangle's sign-off; and the clock spread report with its aim
+of 0.20 ns at the slow corner as a bar. ``aims-rect`` then reports the
+release's aims beside the bars and fails only on a missing figure: the route
+stage's last global-routing overflow (aim 1,402 tracks), the hold cells that
+the ECO kept (572) and the sign-off's wire length (below 2.378 m). ``make
+check-release-1.5`` compares release 1.5's netlists and final DEFs with
+``runs/release-1.5.sha256`` in the same way as release 1.4's; a copy with one
+changed byte in the grade's top-level DEF failed it.
+
 Results on the current design
 -----------------------------
 

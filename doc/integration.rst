@@ -630,3 +630,117 @@ grid's links to the taps for the larger currents. The block's own drop stays
 within the limits of the 137.5 MHz grade (1.0 % at the top level and 0.6 % in a
 channel, at peak), and the drop of your grid, added to the block's, must stay
 within 2 % at 1.25 times peak power, as section Your chip's sign-off gives.
+
+The rectangle derivative
+------------------------
+
+``sorgue_iqe_rect`` is the top level of revision 2 laid out as a rectangle,
+for a chip whose correction filter stands beside the block's right edge
+(Sorgue-IQE specification, section Rectangle derivative). Its function,
+registers, ports, port budgets, clocks, resets, test mode and scan are those
+of revision 2 of ``sorgue_iqe``, and the sections above hold for it but where
+this section says otherwise. It holds the same four ``iqe_channel``
+partitions, whose views you take from ``build/handoff/iqe_channel``.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is 2,747.52 x 1,996.62 um, with every layer of the block over all
+of it. No pin lies on the top edge, and none but the tap link on the right
+edge, where the correction filter's grid may run up to the edge. Pins on
+Metal2 to Metal5 are 0.2 um wide and 0.72 um deep. Coordinates are from the
+lower-left corner, as the final layout of run signoff-10 places them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - span
+     - layers
+   * - channel 0's ``rx_i[15:0]``, ``rx_q[15:0]``, ``rx_valid[0]``,
+       ``scan_out[15:0]``, and ``scan_in[15:0]``
+     - bottom
+     - x 740.16 to 910.08, and 1,136.64 to 1,163.52
+     - Metal2, Metal4
+   * - channel 3's ``rx_i[63:48]``, ``rx_q[63:48]``, ``rx_valid[3]``,
+       ``scan_in[63:48]``, ``scan_out[63:48]``
+     - bottom
+     - x 1,182.72 to 1,213.44, under the column
+     - Metal2, Metal4
+   * - ``scan_en``, ``test_mode``, ``sample_rst_n``, ``scan_in[71:64]``,
+       ``scan_out[71:64]``, ``sample_clk``
+     - bottom
+     - x 1,344.00 to 1,400.64, at the column's centre
+     - Metal2, Metal4
+   * - channel 2's ``rx_i[47:32]``, ``rx_q[47:32]``, ``rx_valid[2]``,
+       ``scan_in[47:32]``, ``scan_out[47:32]``
+     - bottom
+     - x 1,524.48 to 1,555.20, under the column
+     - Metal2, Metal4
+   * - channel 1's ``scan_in[31:16]``, and ``rx_i[31:16]``,
+       ``rx_q[31:16]``, ``rx_valid[1]``, ``scan_out[31:16]``
+     - bottom
+     - x 1,589.76 to 1,609.92, and 1,952.64 to 2,039.04
+     - Metal2, Metal4
+   * - ``core_clk``, ``core_rst_n``, ``reg_*``
+     - left
+     - y 1,004.64 to 1,097.88, within the arm between the lower and upper
+       partitions
+     - Metal3, Metal5
+   * - ``tap_*``
+     - right
+     - y 934.92 to 979.44, within the arm
+     - Metal3, Metal5
+
+The register port's output registers stand within 57 um of the left edge and
+the tap link's within 73 um of the right edge, so the block's side of each of
+those ports is a short wire from a register, as in the L.
+
+Supplies of the rectangle
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rail enters at five TopMetal2 taps, three on the bottom edge and two on
+the left, none on the top or right edge (Sorgue-IQE power grid, section The
+rectangle derivative, gives their centres and currents). On the bottom edge
+VDD stands 20 um left and VSS 20 um right of W/6, W/2 and 5W/6, the other way
+round from the L, each the lower end of a 15 um stub of its own rail. Your grid
+must bring each rail to all ten taps and reach each bottom tap from below
+without crossing the other rail. The block's TopMetal2 straps run from edge to
+edge, so along the right edge your wide TopMetal2 lines must keep 5 um from
+the block's where both are over 5 um wide and run side by side for more than
+50 um.
+
+Clocks of the rectangle
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The latency is defined as in section Clocks, from the own clock spread report
+on run signoff-10's final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - latency, slow, typical, fast (ns)
+     - port registers
+   * - ``core_clk``
+     - 2.026, 1.324, 0.925
+     - 131, at most 0.129 ns apart at the slow corner
+   * - ``sample_clk``
+     - 1.325, 0.836, 0.570
+     - 134, at most 0.036 ns apart at the slow corner
+
+At each partition's pins the report puts ``core_clk`` at most 0.066 ns after
+``sample_clk`` at the slow corner, against the 0.45 ns allowed.
+
+Views of the rectangle
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the rectangle's views to
+``build/handoff/sorgue_iqe_rect``, with the file names of section Hand-off
+views (``sorgue_iqe.gds``, ``sorgue_iqe.lef``, ``sorgue_iqe_slow.lib``,
+``_typ.lib``, ``_fast.lib``, ``sorgue_iqe.v``, ``sorgue_iqe_slow.spef``,
+``_fast.spef``, ``sorgue_iqe_func.sdc``, ``_shift.sdc``), since the module
+is ``sorgue_iqe``. The partition's views are the released ones in
+``build/handoff/iqe_channel``. The abstract gives the rectangle as its
+outline and blocks every layer over it but at the pin windows.

@@ -392,3 +392,127 @@ drive-16 leaves in the region's tree a leaf beside a register reached 78.2 %,
 so the grade's tree takes drive-8 buffers alone. The worst drop of VDD lies at
 channel 3's link registers at (1191, 1009), next to where it lies in the
 137.5 MHz grade (1191, 1025).
+
+The rectangle derivative
+------------------------
+
+The rectangle ``sorgue_iqe_rect`` (Sorgue-IQE specification, section
+Rectangle derivative) keeps the partition's grid as released and the limits
+of section Peak load. Its top-level grid is drawn by the same rules on the
+rectangle's outline of 2,747.52 x 1,996.62 um. Figures are from run
+signoff-10, over the workload's peak window at 7.2727 ns.
+
+.. list-table:: Straps of the rectangle's top level
+   :header-rows: 1
+
+   * - layer
+     - width
+     - spacing
+     - pitch
+     - where
+   * - TopMetal2, horizontal
+     - 15.0
+     - 15.0
+     - 60, VDD and VSS alternating every 30
+     - VSS at y = 10 + 60k and VDD at y = 40 + 60k across the whole
+       rectangle, from edge to edge
+   * - TopMetal1, vertical, VSS left
+     - 8.0
+     - 4.0
+     - 100.8
+     - VSS centred at x = 49.10 + 100.8k (k = 0 to 26), VDD 12 um to its
+       right, over the column, the arm, the bands and all four partitions. Over
+       the unmirrored partitions each pair stands 2 um into the partition's
+       free gap, and the column's width puts the same lines 53.68 um into the
+       mirrored partitions' gaps. Each pair that stops inside a partition
+       within two TopMetal2 pitches of its lower or upper edge runs on across
+       that edge onto the nearest full TopMetal2 strap of its net outside (92
+       down, 46 up)
+   * - Metal5, horizontal
+     - 2.0
+     - 3.04
+     - 10.08
+     - across the Metal4 supply pins of each memory
+   * - Metal1 rails
+     - 0.44
+     -
+     - 3.78
+     - every row, joined to TopMetal1 by two columns of cuts
+
+Each rail enters at five TopMetal2 taps, three on the bottom edge and two on
+the left. On the bottom edge VDD stands 20 um left and VSS 20 um right of each
+point, the other way round from the L, and the lowest VSS strap is cut around
+each VDD stub with 5 um clear. With VSS on the left, as in the L, the VSS tap at
+W/6 fed only the 465 um piece of that strap in the corner, beside the left tap
+at H/4, and carried 5.6 % of its rail; on the right it feeds the 891 um piece
+up to the next cut.
+
+.. list-table:: Supply taps of the rectangle, centres in micrometres and current at peak (run signoff-10)
+   :header-rows: 1
+
+   * - tap
+     - VDD centre
+     - VDD current
+     - VSS centre
+     - VSS current
+   * - bottom, W/6
+     - 437.92, 7.50
+     - 11.45 mA (16.7 %)
+     - 477.92, 7.50
+     - 8.83 mA (12.9 %)
+   * - bottom, W/2
+     - 1,353.76, 7.50
+     - 11.89 mA (17.4 %)
+     - 1,393.76, 7.50
+     - 10.01 mA (14.6 %)
+   * - bottom, 5W/6
+     - 2,269.60, 7.50
+     - 14.44 mA (21.1 %)
+     - 2,309.60, 7.50
+     - 10.91 mA (15.9 %)
+   * - left, H/4
+     - 7.50, 520.00
+     - 12.97 mA (18.9 %)
+     - 7.50, 490.00
+     - 18.49 mA (27.0 %)
+   * - left, 3H/4
+     - 7.50, 1,480.00
+     - 17.77 mA (25.9 %)
+     - 7.50, 1,510.00
+     - 20.29 mA (29.6 %)
+
+.. list-table:: Peak load of the rectangle (run signoff-10) beside revision 2 of the L
+   :header-rows: 1
+
+   * - figure
+     - L, revision 2
+     - rectangle
+   * - power over the peak window, block
+     - 81.74 mW
+     - 82.23 mW (at most 82.56 mW)
+   * - current per rail at peak
+     - 68.1 mA
+     - 68.5 mA
+   * - static drop at peak, top level (limit 1.0 %)
+     - 0.460 %
+     - 0.399 % VDD (4.79 mV), 0.399 % VSS
+   * - worst current density at 1.25 times peak (limit 70 %)
+     - 49.4 %
+     - 42.7 %, a Metal1 rail at a clock pad in the arm
+   * - bottom taps' share of their rail (aim at least 10 %)
+     - 14.2 to 18.4 %
+     - 12.9 to 21.1 %
+   * - largest tap's share (aim at most 35 %)
+     - 27.0 %
+     - 29.6 %
+   * - closest TopMetal2 lines over 5 um wide, side by side over 50 um
+     - 7.085 um
+     - 15.0 um
+
+The worst drop of VDD lies at a leaf buffer of the column's tree at
+(1,203, 1,592), beside channel 3's statistics port, and of VSS at (1,387,
+1,021) at the crossing. The upper right corner over channel 2, farthest from
+every tap, draws through the TopMetal2 straps from the left taps and through
+the pairs joined across the arm from the bottom taps, and stays under both
+figures. The partitions' own drop (0.092 %) is that of release 1.4, since the
+partition is the same.

@@ -1085,6 +1085,193 @@ at peak is at most 1.0 % at the top level and 0.6 % in a channel, and the
 current density at 1.25 times peak stays under 70 % of the technology LEF's
 limit.
 
+Rectangle derivative
+--------------------
+
+A second chip takes the block with its correction filter beside the block's
+right edge, so its floorplan has room for a rectangle and not for an L. The
+rectangle derivative, ``sorgue_iqe_rect``, is the top level laid out again as
+a rectangle with no more area than the L. It has revision 2's function and
+testbench, the 137.5 MHz clock, every port budget and target of the released
+top level, and the four released ``iqe_channel`` partitions of release 1.4,
+used through their abstract, stream and timing views as they are, with their
+pins where they are. Only the outline, the places of the partitions, memories,
+pins and supply taps, the clock trunk and the top level's grid differ. You
+build it with ``make layout-rect`` and sign it off with ``make signoff-rect``;
+every top-level target also runs on it with ``DERIVATIVE=rect`` (for example
+``make DERIVATIVE=rect place-top``).
+
+Outline
+~~~~~~~
+
+The four partitions stand two by two around a cross-shaped region of the top
+level: a column between the left and the right pair, and an arm between the
+lower and the upper pair. The floorplan script derives every size from the
+partition's outline, the memory and the bands, in this order:
+
+.. list-table:: Sizes of the rectangle
+   :header-rows: 1
+
+   * - size
+     - derivation
+     - value
+   * - partition
+     - the abstract's outline
+     - 1,157.76 x 873.18 um
+   * - margins
+     - left, right and top edge
+     - 19.68 um
+   * - bottom band
+     - three rows of sample registers, three of port buffers and a
+       TopMetal2 pair, as in the L
+     - 50.40 um
+   * - arm B
+     - the memory (118.78 um) with its pin band (40 um), three rows for the
+       wires that pass it (11.34 um) and a 5 um halo each side, rounded up to
+       the 0.42 um grid
+     - 180.18 um
+   * - height H
+     - 50.40 + 2 x 873.18 + B + 19.68
+     - 1,996.62 um
+   * - column C
+     - the L's area (3,755.52 x 1,947.96 um less the notch's quarter,
+       5,486,702 um2) over H, less the margins and two partitions, rounded
+       down to 0.48 um
+     - 392.64 um
+   * - width W
+     - 2 x 19.68 + 2 x 1,157.76 + C
+     - 2,747.52 um
+   * - area
+     - W x H, at most the specification's 5,490,000 um2
+     - 5,485,753 um2
+
+The column must also let the top level's TopMetal1 pairs, which stand 2 um
+into each free gap of the unmirrored partitions at their pitch of 100.8 um,
+fall inside the free gaps of the mirrored ones, so that no pair crossing the
+arm or the bottom band meets a strap of the other net. The script narrows the
+column by 0.48 um steps until they do. At 392.64 um they fall 53.68 um into the
+mirrored gaps, which take them up to 70.2 um in, so the column keeps its full
+width.
+
+Slots and ports
+~~~~~~~~~~~~~~~
+
+.. list-table:: Partition slots
+   :header-rows: 1
+
+   * - partition
+     - slot
+     - orientation
+     - lower-left corner
+   * - ``u_channel0``
+     - lower left
+     - R0
+     - (19.68, 50.40)
+   * - ``u_channel1``
+     - lower right
+     - MY
+     - (1,570.08, 50.40)
+   * - ``u_channel3``
+     - upper left
+     - R0
+     - (19.68, 1,103.76)
+   * - ``u_channel2``
+     - upper right
+     - MY
+     - (1,570.08, 1,103.76)
+
+A partition's statistics port, its configuration and status pins and its
+``core_clk`` pin lie on its right edge in R0, from 437 to 553 um above its lower
+edge (the address pins up to 850 um). With the right pair mirrored, every one
+of them faces the column, so no two statistics ports share a channel, which
+the L could not avoid. Placement puts the ends of the statistics pipelines,
+the solver and most of the register port's and the tap link's logic in the
+column and beside it in the arm. The lower pair's ports are 320 to 430 um below
+the arm and the upper pair's 440 to 550 um above it. Channel 3's statistics pipeline has one stage in the RTL
+(channels 0 to 2 have two), and its wires in the column are shorter than in the
+L. The upper pair in MX and R180, with a top band, was the plan's alternative
+for the case that these wires or the column's congestion could not close; the
+first trial closed without it (release record 1.6).
+
+The estimate memory lies in the arm left of channel 3's sample registers,
+towards the register port, and the tap memory right of channel 2's, towards
+the tap link. Both stand upright in R0 with their pins facing down onto a band
+of rows 40 um deep, and each stands beside, not under, the sample pins of the
+partition above it, 10 um from the span of that partition's sample registers.
+The floorplan fixes each memory's read registers in the band's two rows next to
+the memory, each at the x of the output pin that it takes. The address and
+write registers are left to placement: fixed at the pins, the solver's tap
+data register stood 700 to 1,200 um from its logic and missed setup, while the
+path from it into the memory keeps about 3 ns.
+
+The register port's output registers stand at the left edge and the tap link's
+at the right edge, in the arm's rows nearest their pins, filled from the edge
+inwards up to 80 um deep, beside the memories.
+
+Each partition's sample registers stand under the pins that they drive: the
+lower pair's in the bottom band's three rows, the upper pair's in eight rows at
+the top of the arm, so that they take about 80 um of the arm's length.
+
+.. list-table:: Pins of the rectangle
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - bottom
+     - ``rx_*``, ``scan_*``, ``sample_clk``, ``sample_rst_n``, ``scan_en``,
+       ``test_mode``: channels 0 and 1's under their partitions' own sample
+       pins, channels 3 and 2's under the left and right halves of the column,
+       and the shared pins at the column's centre
+   * - left, within the arm's height
+     - ``core_clk``, ``core_rst_n``, ``reg_*``
+   * - right, within the arm's height
+     - ``tap_*``
+   * - top
+     - none
+
+The upper pair's sample and scan wires run up the column from the bottom edge
+to their registers in the arm. The sample inputs have 13.0 ns of the
+32.552 ns sample period from the port, so their length is free.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The rules of the released top level hold (section Clock trees): clock gates are
+planned sinks of their tap, the memories' clocks are taken from register
+leaves, ``core_clk`` reaches every partition pin at most 0.45 ns after
+``sample_clk``, and the register spread at the slow corner on the final
+extraction is at most 0.20 ns, which ``make signoff`` holds.
+
+``core_clk`` enters on the left edge at the arm. Its trunk runs along the arm in
+the rows under the estimate memory's pin band to a repeater halfway, and on to
+a centre at the crossing of the column and the arm. From the centre, branch
+heads one row apart feed the column's leaf tree, two drivers halfway along the
+left and the right half of the arm, a driver at the foot of the column for the
+bottom band where it has sinks, and two feeds to the partition pins, one for
+the lower pair and one for the upper pair, whose pins face each other across
+the column, 553.14 um above each partition's lower edge. Each branch is padded
+at its head to the latest one, a partition pin to the common arrival less its
+view's insertion delay. The trunk's nets keep to Metal5 and TopMetal1.
+
+``sample_clk`` enters at the bottom edge under the column's centre and gets one
+driver at the centre of each partition's sample registers, fed from the pin on
+the trunk's layers, with the partition's sample pin on that driver's tree.
+
+Grid
+~~~~
+
+The partition's grid is as released. The top level runs TopMetal2 straps
+across the whole rectangle and TopMetal1 pairs in its region and over the
+partitions on the tracks that they keep free, and each rail enters at five
+TopMetal2 taps: three on the bottom edge at W/6, W/2 and 5W/6, and two on the
+left edge at H/4 and 3H/4. The tap at W/2 stands under the column. At each
+bottom point VDD stands 20 um left and VSS 20 um right of the point, the other
+way round from the L, so that each VSS tap feeds the piece of the cut VSS
+strap to its right. No tap lies on the right edge, where the correction
+filter's grid lies, or on the top edge.
+The Sorgue-IQE power grid, section Rectangle derivative, gives the straps and
+the peak-load figures.
+
 Power
 -----
 
