@@ -1014,3 +1014,168 @@ ends.
        clock buffer was chosen.
      - the ECO's log in run signoff-09
      - open
+
+Rectangle derivative of release 1.6
+-----------------------------------
+
+The plan of the rectangle derivative was read by a reader who had no part in
+it, with the requirements, the plan and release 1.5's repository, by reading
+and hand calculation from the kit's files and the repository's runs. That
+reading gave rows D1 to D3 and checked without a fault: that both orientation
+options fit the outline bound (a column of 380 um and an arm of 180 um give
+5,460,025 um2, the upper pair in MX and R180 with 365 and 170 um gives
+5,486,433 um2), rows for the released top level's 396,900 um2 of cells at the
+0.62 density (about 640,000 um2 needed, about 1.07 mm2 given), about 410 wires
+up a 380 um column against 1,583 vertical tracks on Metal2 and Metal4, channel
+3's one-stage statistics pipeline (717 to 1,133 um of wire, shorter than the
+L's, which closed), the reset bound (at most 2,501 um of path), ``tap_ready``
+into ``reg_rdata[9]`` (about 2,050 um more wire than in the L), clock skew at
+the partition pins, the static drop at channel 2's far corner, the tap
+currents and the TopMetal2 spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 15 7
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - test or run
+     - status
+   * - D1
+     - medium
+     - The rectangle draws revision 2's 30 mutants, since the draw follows the
+       RTL's text. The command's proof of stat_port's count-enable mutant left
+       an empty log in four of nine runs on that RTL (runs signoff-07 and
+       signoff-09 for revision 2, a run alone, the 160 MHz top level's first
+       release run), each giving 25 of 30 against 26, so a release bar of
+       nothing pending holds only when a CPU-limited proof finishes.
+     - The load was read: in run signoff-09 revision 2's sign-off ran with 8
+       jobs on the machine's 15 cores, one thread per core, and the last CI
+       step of that session ran beside it only until 16:13, while the proofs
+       that left empty logs ran from 16:15 to 16:22 with the sign-off's own
+       jobs alone. Each was stopped by its limit of 20 s of CPU time, which
+       other work on the machine barely moves, before it wrote a line. The
+       160 MHz grade's first release run, which failed, ran with 6 jobs
+       beside the channel's 6, within the cores for the channel's six
+       minutes, and the run alone on revision 2 (18:07) failed as well. ``make signoff`` now starts each top
+       level's sign-off only when its cores are free and records the load
+       while it runs. Where the proof stays undecided, every attempt is
+       recorded and the level stands OPEN on a ``tool:`` row for that mutant
+       alone.
+     - the rectangle's mutants in run signoff-10 and its release run, each
+       26 of 30 with the mutant proved equivalent; revision 2's and the
+       160 MHz grade's proofs of it stayed undecided in run signoff-10 with
+       the cores free (release record 1.6)
+     - done
+   * - D2
+     - low
+     - Release 1.5 had no committed checksums, only the md5 prefixes of two
+       final DEFs in a run record, and the make file compared release 1.4
+       alone, so the first change to a shared script would be compared with
+       nothing.
+     - Release 1.5 was rebuilt at commit 004800d, before any shared script
+       changed; its final DEFs matched run signoff-09's prefixes (cc19afe8,
+       f981bf29), and ``runs/release-1.5.sha256`` holds the sums of its six
+       netlists and final DEFs. ``make check-release-1.5`` compares them and
+       ``make signoff`` runs it. A copy with one changed byte in the grade's
+       top-level DEF failed it.
+     - ``make check-release-1.5`` in run signoff-10, passed on all six files
+     - done
+   * - D3
+     - low
+     - The released top-level SDC holds crossing exceptions that match no path
+       on the synthesized netlist (row F15), so the rectangle's early sign-off
+       in CI needs a placed DEF, a third top-level placement, while CI took
+       1,303 s against its 20-minute aim.
+     - CI runs its steps in four lanes side by side within the 15 cores, and
+       the rectangle's lock, design, testbench, early sign-off and floorplan
+       check on its placed DEF join the layout lane.
+     - CI on a clean clone of 18d08f8: 16 of 16 steps in 702 s
+     - open
+
+The built derivative (its floorplan, grid and clock scripts, constraints, make
+rules and own checks, the development build's reports and layout pictures) was
+then read by a reader who had no part in it, by reading and parsing files only,
+which gave rows D4 to D9. Checked without a fault in that reading: the outline
+by hand (2,747.52 x 1,996.62 um, 5,485,753 um2, the column's 393.11 um rounded
+down to 392.64), the partitions' slots and orientations and that the partition
+is release 1.4's byte for byte, every port on its edge and none on the top, the
+memories beside the sample registers, the TopMetal1 pairs 53.68 um into the
+mirrored gaps, the tap places against the committed list, the grid's
+connectivity, the TopMetal2 spacing, the constraints (the released ones but for
+the title), flat timing at three corners in both modes, the reset paths, the
+skew at the partition pins, the trunk's rules, the aims, the sign-off
+configuration and the rules' handling of ``DERIVATIVE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 15 7
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - test or run
+     - done
+   * - D4
+     - medium
+     - The tap link's and the register port's output registers stood 826 to
+       1,173 um from their pins: the floorplan placed only the sample
+       registers and the port buffers, and the floorplan check read only the
+       pins' edges.
+     - The floorplan fixes every register that drives a ``reg_*`` or ``tap_*``
+       port in the arm's rows nearest its pin, from its edge up to 80 um in.
+       The floorplan check does not measure their distance; the run record
+       does.
+     - run signoff-10's final layout, measured in release record 1.6
+     - open
+   * - D5
+     - medium
+     - The memories' read registers stood 39 to 1,081 um from their output
+       pins, not in the band under the memories.
+     - The floorplan fixes each memory's read registers in the two rows under
+       its pins, at the x of the pin (memory read +1.02 ns). The address and
+       write registers stay with placement, since fixed at the pins the
+       solver's tap data register missed setup by 0.06 ns.
+     - the memory read group in run signoff-10, +1.023 ns at the ECO
+     - done
+   * - D6
+     - medium
+     - The development sign-off of the rectangle ran without the partition's
+       own sign-off, so its power and drop left the partitions out (11.8 mW)
+       and the tap currents read from it put the VSS tap at W/6 at 5.6 %.
+     - ``make signoff-rect`` stops unless the partition's sign-off has passed.
+       With the partition's currents the same layout draws 82.2 mW, and the
+       tap at W/6 still carried 5.6 %, a fault of the grid that the taps' new
+       order fixed (release record 1.6, section Trial).
+     - the rectangle's sign-off (82.23 mW) and own checks in run signoff-10, all passed
+     - done
+   * - D7
+     - low
+     - The specification's new section cited a grid section and a release
+       record that did not exist yet, and placed the register and tap logic
+       and the memories' registers where the layout did not have them.
+     - The grid description has a section on the rectangle, the release record
+       exists, and the specification says what is placed where.
+     - reading
+     - done
+   * - D8
+     - low
+     - The partition budgets report gave the rectangle's slack and wire but not
+       the L's, and a commit message gave its worst as 1.23 ns on channel 2's
+       core reset, where the report had 0.979 ns on channel 2's sample reset.
+     - ``make budgets-rect`` prints the L's slack and wire beside the
+       rectangle's and counts the groups whose wire grew; the release record
+       gives the figures of the final floorplan.
+     - ``make budgets-rect``
+     - done
+   * - D9
+     - low
+     - CI's lanes read the same stage stamps, whose recipe wrote one fixed
+       temporary file, so one lane could delete or move another's list.
+     - The stamp writes its list to a file named by the shell's process.
+     - CI on a clean clone of 18d08f8, 16 of 16 steps; a race is not
+       excluded by one run
+     - done
