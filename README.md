@@ -3,7 +3,8 @@
 Sorgue-IQE is the blind receive IQ-imbalance estimator of a four-channel
 zero-IF radio front end, in IHP SG13G2, in two speed grades: a core clock of
 137.5 MHz (release 1.4) and of 160 MHz (release 1.5), the second a drop-in part
-for the first. Each
+for the first, and, for a chip with room for a rectangle and not for an L, a
+rectangle derivative of the 137.5 MHz top level (release 1.6). Each
 channel partition (`iqe_channel`, placed four times) windows 256-sample frames,
 transforms them in a memory-based radix-2 FFT and accumulates the powers and
 cross-spectrum of every mirror pair of bins. The top level (`sorgue_iqe`) reads
@@ -12,7 +13,71 @@ fits 12 complex image-cancelling taps per channel and sends them to the
 correction filter over a valid/ready link. A register port configures the block
 and reads statistics, estimates and taps back.
 
-![The routed top level of the 160 MHz grade, TopMetal1 (run signoff-09)](runs/signoff-09-top-160.png)
+![The routed rectangle derivative, TopMetal1 (run signoff-10)](runs/signoff-10-rect.png)
+
+## Release 1.6
+
+Release 1.6 adds `sorgue_iqe_rect`, the top level laid out again as a
+rectangle of 2,747.52 x 1,996.62 um (5,485,753 um2, no more than the L's own
+area), with revision 2's function, the 137.5 MHz clock, every target of the
+released top level and the four released `iqe_channel` partitions of release
+1.4 used through their views (specification, section Rectangle derivative).
+The partitions stand two by two around a column, which holds the solver and
+faces every statistics port, and an arm, which holds both memories and the
+upper pair's sample registers. `make signoff` from a clean checkout of commit
+`e78e219` (run signoff-10, 107 minutes on 8 threads, 32 of 33 steps) gave
+**SIGNOFF PASS for `sorgue_iqe_rect` with all 12 of its own checks passing**,
+and for `iqe_channel`, `sorgue_iqe` and `iqe_channel_160`; release 1.4's and
+1.5's netlists and final DEFs came out byte for byte as committed (`make
+check-release-1.4`, `make check-release-1.5`). `sorgue_iqe_rev2` stood OPEN
+and `sorgue_iqe_160` FAILED, each on one mutant of revision 2's RTL whose proof
+the sign-off command left undecided under its CPU limit, with the machine's
+load within its cores (the grade passed when its sign-off was run again on the same databases, its proof deciding that mutant). Both are `tool:` rows in
+`signoff/pending`. `signoff run --release` gave **SIGNOFF PASS for `sorgue_iqe_rect`** on run signoff-10's databases, with nothing pending for it.
+`make handoff` writes the rectangle's views to `build/handoff/sorgue_iqe_rect`,
+and the kit's stricter antenna deck found no violation on its GDS. CI runs its
+steps in four lanes side by side and took 702 s (16 of 16 steps) on a clean clone of
+`18d08f8`. Commits after `e78e219` add records, documents and pending rows.
+
+The trial closed every group at placement and routed with 8 tracks of
+overflow. A reading of the built layout moved the tap link's and the register
+port's output registers to their edges and the memories' read registers under
+their pins; the ECO's clock balance of the 160 MHz grade then took the flat
+setup from 0.118 to 0.194 ns, and swapping VDD and VSS at the bottom taps took
+the weakest bottom tap from 5.6 to 12.9 % of its rail. The plan's review is in
+`doc/design_review.rst` (rows D1 to D3), the built derivative's (rows D4 to
+D9), and the trial, the mutant attempts, the rectangle beside the L and what
+failed are in the release record `runs/release-1.6.rst`.
+
+## Targets and results, rectangle derivative
+
+![The clock trunk of the rectangle, Metal5 and TopMetal1 (run signoff-10)](runs/signoff-10-rect-trunk.png)
+
+Every figure comes from run signoff-10 on commit `e78e219`, from the sign-off
+command unless the row names an own check.
+
+| target | required | measured |
+|---|---|---|
+| setup, slow corner, 5 % OCV, core clock 7.2727 ns | slack at least 0 | +0.340 ns; flat across both levels +0.194 ns (own check, bar 0.15 ns) |
+| hold, slow and fast corners | slack at least 0 | +0.124 ns; flat +0.092 ns at the fast corner in both modes (own check, bar 0.03 ns) |
+| reset release, port to every synchronizer | 5.0 ns (10.0 ns in shift): top level 3.0 ns, partition 2.0 ns | flat +2.358 ns (+4.666 ns in shift), top level's part at most 1.692 ns, partition's 1.323 ns; the views within 20 ps of flat (own check) |
+| register spread at the slow corner, final extraction | at most 0.20 ns | 0.142 ns; `core_clk` at most 0.066 ns after `sample_clk` at a partition pin, against 0.45 ns (own check) |
+| static IR drop at peak power | 1.0 % | 0.399 % |
+| supply current density at 1.25 x peak | under 70 % of the LEF's limit | worst 42.7 % (own check) |
+| supply tap currents at peak | each bottom tap at least 10 % of its rail, none over 35 % | bottom taps 12.9 to 21.1 %, the most 29.6 % (own check) |
+| TopMetal2 lines over 5 um wide | 5 um apart where side by side over 50 um | at least 15.0 um (own check) |
+| power over the peak window | at most 82.56 mW (release 1.4's 81.74 mW plus 1 %) | 82.23 mW |
+| outline | a rectangle of at most 5,490,000 um2 | 2,747.52 x 1,996.62 um, 5,485,753 um2; partitions, pins, taps and memories as planned (own check, which fails on each of ten changes) |
+| frame cycles and interval, M = 4 | at most 2,200 and 2.0 | 1,855 and 2.000 |
+| revision read back | `ID` revision byte 2 | 2 |
+| scan chains | balanced, at most 400 flops | top 8 of 358 to 359; shift through all 72 chains passes (own check) |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 (86.7 %) and 17 of 20 (85 %) |
+| coverage | 90 % of lines and branches | 99.2 % and 98.0 % |
+| DRC, LVS, antenna | clean | 0, clean, 0 |
+| route-stage overflow (aim) | at most 1,402 | 8 (own report) |
+| top-level hold cells (aim) | at most 572 | 413 (own report) |
+| top-level wire length (aim) | below 2.378 m | 2.112 m |
+| cells, top level's own | about 14,000 | 19,205 at synthesis, 24,447 placed (final DEF) |
 
 ## Release 1.5
 
@@ -85,6 +150,8 @@ still builds it, as `sorgue_iqe`. Release 1.2 from `230723c` (databases of
 `3b8d447`), release 1.1 from `a42f9b4` (databases of `c8ce770`).
 
 ## Targets and results, 160 MHz grade
+
+![The routed top level of the 160 MHz grade, TopMetal1 (run signoff-09)](runs/signoff-09-top-160.png)
 
 Every figure comes from run signoff-09 on commit `8d5ad73`, from the sign-off
 command unless the row names an own check; the run records in `runs/` give the
@@ -162,20 +229,23 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks,
-applies revision 2's patches and runs its lock, design and bench checks, the
-channel's flow through global placement with its own checks, the equivalence
-check of that netlist against the RTL, the early sign-off of both levels, the
-floorplan and scan checks of both levels, the scan shift simulation of the
-channel, the four-state reset check, the tests of the own checks (the patch
-step and revision 2's equivalence among them), the sequential equivalence of
-every changed module against the frozen RTL, the equivalence of revision 2
-with revision 1, and the 160 MHz grade's lock, design and bench checks at both
-levels with its early sign-off, of the channel on its synthesized netlist and
-of the top level on its placed DEF (the grade's channel is laid out to its
-views, and release 1.3's top level to its final DEF for the grade's ports),
-in about 22 minutes (14 of 14 steps with an empty environment: 1,303 s on a
-clean clone of 8d5ad73, of which 380 s in the grade's step).
+It runs, in four lanes side by side within the machine's 15 cores: the sign-off
+command's lock, design, bench, mutant and coverage checks of the whole design;
+the channel's flow through global placement with its own checks, the
+equivalence check of that netlist against the RTL, the early sign-off of the
+channel, of the L on its placed DEF and of the rectangle on its placed DEF, and
+the floorplan and scan checks of the channel, the L and the rectangle; the
+four-state reset check, the tests of the own checks and the sequential
+equivalence of every changed module against the frozen RTL; and, once the
+lane that builds revision 2's patched copies, the partition's views and the
+L's final DEF is past them, revision 2's lock, design and bench checks, its
+equivalence with revision 1 and the 160 MHz grade's lock, design, bench and
+early sign-off at both levels. The rectangle's lock, design and bench checks
+run in its layout lane. On a clean clone of
+`18d08f8` with an empty environment it passed 16 of 16 steps in 702 s, against
+1,303 s in release 1.5: the lane of the whole design's function took 560 s,
+the layout lane 305 s for the shared inputs and 177 s more, and the 160 MHz
+grade's step 328 s after them.
 
 `make signoff` rebuilds both levels from a clean checkout through their ECO,
 streams and views, builds revision 2 from its patches and its ECO on the top
@@ -190,12 +260,18 @@ the currents, scan, floorplan and reset checks), and compares release 1.4's
 netlists and final DEFs with their checksums from run signoff-06, printing one
 line a step (90 minutes on 8 threads in run signoff-09; set `THREADS` and
 `SIGNOFF_JOBS`). Any level's target runs for the 160 MHz grade with
-`GRADE=160` (for example `make GRADE=160 eco-top`). `make handoff` collects
+`GRADE=160` (for example `make GRADE=160 eco-top`), and any top-level target
+for the rectangle with `DERIVATIVE=rect`; `make signoff` builds the rectangle
+last, signs it off once the partition's sign-off has passed, runs its own
+checks and compares release 1.5's files with their checksums too (107 minutes
+in run signoff-10). Each top level's sign-off waits for free cores and records
+the machine's load in `build/signoff_load`. `make handoff` collects
 each level's GDS, abstract LEF, Liberty at three corners (the partition's for
 scan shift as well), netlist, SPEF at two corners and SDC of both modes under
 `build/handoff/`, revision 2's in `build/handoff/sorgue_iqe_rev2` and the
 160 MHz grade's in `build/handoff/iqe_channel_160` and
-`build/handoff/sorgue_iqe_160`. `make help` lists the flow's stages.
+`build/handoff/sorgue_iqe_160`, and the rectangle's in
+`build/handoff/sorgue_iqe_rect`. `make help` lists the flow's stages.
 
 The project needs the installed sign-off command `signoff`, whose verdict
 SIGNOFF PASS alone signs a level off; the IHP SG13G2 kit in `$PDK_ROOT`;
@@ -209,8 +285,8 @@ simulation and equivalence tools, whose use is described in `tools/`.
 | `model/` | bit-exact reference model and the image-rejection check |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | cases written by the model, unit benches, model self-tests, own-check cases |
-| `constraints/` | SDC by level and mode, for each grade |
-| `flow/` | synthesis, floorplan, scan, placement, clock tree, routing, ECO, GDS, view and check stages, driven by make; each grade's settings (`flow/*_160`) |
+| `constraints/` | SDC by level and mode, for each grade and the rectangle |
+| `flow/` | synthesis, floorplan, scan, placement, clock tree, routing, ECO, GDS, view and check stages, driven by make; each grade's settings (`flow/*_160`) and the rectangle's (`flow/sorgue_iqe_rect`) |
 | `eco/rev2/` | revision 2: RTL and testbench patches, the patch step, the search and proof of the reused terms, the cell list, the edit, route and splice scripts, its own checks and its equivalence with revision 1 |
 | `scripts/` | the floorplan checks and the own checks |
 | `signoff/`, `designs/` | sign-off configuration, locked limits, open items |
@@ -219,24 +295,42 @@ simulation and equivalence tools, whose use is described in `tools/`.
 
 ## Open items
 
-`signoff/pending` lists one item, with its figure and what was tried:
+`signoff/pending` lists two items, with their figures and what was tried:
 
-* Revision 2 caught 25 of its 30 drawn mutants in runs signoff-07 and
-  signoff-09, and again when its sign-off was run alone on run signoff-09's
-  databases, which are byte-identical to run signoff-06's, where it caught
-  26. The command's proof of stat_port's count-enable mutant, which run
-  signoff-06 set aside, left an empty log under its CPU limit, while the same
-  command proved that mutant equivalent for revision 1, and in run signoff-09
-  for the grade's top level, which has revision 2's RTL. The row is marked as
-  a fault of the command. The testbench is locked, so no test can be added.
+* Revision 2 caught 25 of its 30 drawn mutants in runs signoff-07, signoff-09
+  and signoff-10, and again when its sign-off was run alone on run signoff-09's
+  databases, which are byte-identical to run signoff-06's, where it caught 26.
+  The command's proof of stat_port's count-enable mutant left an empty log
+  under its CPU limit, in run signoff-10 with the machine's load within its
+  cores, while the same command proved that mutant equivalent for revision 1
+  and for the rectangle, which has revision 2's RTL. The row is marked as a
+  fault of the command. The testbench is locked, so no test can be added.
+* The 160 MHz grade's top level, which has revision 2's RTL, failed in run
+  signoff-10 on the same mutant (25 of 30) after passing in run signoff-09;
+  run again on run signoff-10's databases (beside the rectangle's release run,
+  with the machine's load up to 16 on 15 cores) it proved that mutant
+  equivalent and gave SIGNOFF PASS. The row is marked as a fault of the
+  command.
 
 These weaknesses remain as well:
 
+* The rectangle's floorplan check holds its partitions, pins, taps, memories,
+  layers and chains, but not how far the port registers stand from their
+  edges or the read registers from their pins, which release record 1.6 gives
+  from the final DEF (design review, row D4). The rectangle's floorplan, grid
+  and floorplan-check scripts repeat parts of the L's rather than share them,
+  so that the L's files, and with them releases 1.4 and 1.5, stay as they are.
+* The rectangle's power over the peak window, 82.23 mW, is 0.33 mW under its
+  bar.
+
 * The command's verdict on stat_port's count-enable mutant varies from run to
-  run on the same databases: proved equivalent (run signoff-09), left
-  undecided (the grade's first release run, revision 2 in runs signoff-07 and
-  signoff-09) or set aside by its own rule (the grade's second release run,
-  revision 2 in run signoff-06).
+  run on the same RTL: proved equivalent (the grade in run signoff-09, the
+  rectangle in run signoff-10), left undecided (the grade's first release run,
+  revision 2 in runs signoff-07, signoff-09 and signoff-10, the grade in run
+  signoff-10) or set aside by its own rule (the grade's second release run,
+  revision 2 in run signoff-06). Run signoff-10 read the machine's load during
+  every top level's sign-off (at most 8.8 on 15 cores), so the load is not
+  the cause (release record 1.6).
 * The grade's twelve testbench runs took 43.0 s in run signoff-09, 31.8 s in
   run signoff-07 and 35.8 s on a lightly loaded machine before it (top level),
   against the 40 s over which the sign-off notes that its gate simulation and
