@@ -29,7 +29,7 @@ foreach name $inputs {
   if {![info exists $name]} { puts $usage; exit 2 }
 }
 if {![llength $lefs] || $layout ni {placed final}} { puts $usage; exit 2 }
-set perturbations {outline orientation pin-top pin-bottom tap-along tap-right memory utilization layers scan}
+set perturbations {outline orientation pin-top pin-bottom tap-along tap-right memory registers utilization layers scan}
 if {$perturb ne "" && $perturb ni $perturbations} {
   puts "check_floorplan_rect: unknown perturbation $perturb, one of: $perturbations"
   exit 2
@@ -234,7 +234,7 @@ proc read_settings {file} {
   dict merge $sourced $own
 }
 set setting_files [dict create $setup_file {signal_layers} \
-  $floorplan_file {edge bottom_band halo memory_band tm1_width tm1_spacing} \
+  $floorplan_file {edge bottom_band halo memory_band tm1_width tm1_spacing edge_depth memory_rows} \
   $pdn_file {tm2_pitch tap_offset} \
   $place_file {place_density} \
   $scan_file {scan_in scan_out chain_count chain_first_bit chain_limit lockup_master}]
@@ -570,6 +570,31 @@ set ys [lsort -real [lmap {x y} $die_points {set y}]]
 if {[llength $xs] < 2} { give_up "no DIEAREA in $def_file" }
 lassign [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]] die_x0 die_y0 die_x1 die_y1
 
+# Registers that drive the named output ports, through buffers
+proc port_registers {patterns} {
+  set found {}
+  foreach name [array names ::port] {
+    if {![matches_any $patterns $name]} continue
+    set queue [list [lindex $::port($name) 0]]
+    set seen {}
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {$net in $seen || ![info exists ::net_members($net)]} continue
+      lappend seen $net
+      foreach member $::net_members($net) {
+        lassign $member inst pin
+        if {$inst eq "PIN" || ![info exists ::cell($inst)]} continue
+        if {$pin eq "Q"} {
+          lappend found $inst
+        } elseif {$pin eq "X" && [regexp {^sg13g2_(buf|dlygate)} [lindex $::cell($inst) 0]] && [info exists ::net_of($inst,A)]} {
+          lappend queue $::net_of($inst,A)
+        }
+      }
+    }
+  }
+  lsort -unique $found
+}
+
 # Perturb the input, to show that each item can fail
 proc move_pin {name x0 y0} {
   lassign $::port($name) net use shapes
@@ -620,6 +645,11 @@ switch -- $perturb {
     set pin_xs [lmap pin [block_pins u_channel3 $sample_ports] {lindex $pin 1}]
     lset cell($name) 2 [expr {round(([tcl::mathfunc::min {*}$pin_xs] - [lindex $size($memory_master) 0] / 2) \
       / $site_width) * $site_width}]
+  }
+  registers {
+    # Move the register behind tap_data[0] into the column
+    set name [lindex [port_registers [list {tap_data\[0\]}]] 0]
+    if {$name ne ""} { lset cell($name) 2 [expr {($die_x0 + $die_x1) / 2}] }
   }
   utilization {
     # Keep one row in three
@@ -1026,6 +1056,45 @@ item memories {
 }
 
 # Utilization of the rows outside the partitions and memories, without fill and decap cells
+# Port and read registers: the register port's output registers at the left edge and the tap link's at the right,
+# within the floorplan's depth and a cell, and each memory's read registers in its rows under it, within its length
+item registers {
+  set faults {}
+  set reach [expr {$setting(edge_depth) + 20.0}]
+  set counts {}
+  foreach {patterns side} {{reg_rdata* reg_ack} left {tap_*} right} {
+    set registers [port_registers $patterns]
+    if {![llength $registers]} { lappend faults "no register drives [join $patterns {, }]" }
+    foreach name $registers {
+      lassign [box_of $name] x0 y0 x1 y1
+      set distance [expr {$side eq "left" ? $x0 - $die_x0 : $die_x1 - $x1}]
+      if {$distance > $reach} { lappend faults "$name [um $distance] um from the $side edge" }
+    }
+    lappend counts [llength $registers]
+  }
+  set band [expr {$setting(memory_rows) * $row_height + $setting(halo) + $row_height}]
+  foreach memory $memories {
+    lassign [box_of $memory] mx0 my0 mx1 my1
+    set readers {}
+    foreach key [array names ::net_of "$memory,A_DOUT*"] {
+      foreach member $net_members($net_of($key)) {
+        lassign $member inst pin
+        if {$pin eq "D" && [info exists cell($inst)]} { lappend readers $inst }
+      }
+    }
+    if {[llength $readers] < 48} { lappend faults "$memory: [llength $readers] read registers, not 48" }
+    foreach name $readers {
+      lassign [box_of $name] x0 y0 x1 y1
+      if {$y1 > $my0 || $y0 < $my0 - $band || $x0 < $mx0 - 20.0 || $x1 > $mx1 + 20.0} {
+        lappend faults "$name not in the rows under $memory"
+      }
+    }
+    lappend counts [llength $readers]
+  }
+  verdict $faults "[lindex $counts 0] register port and [lindex $counts 1] tap link registers within [um $reach] um\
+    of their edges, [join [lrange $counts 2 end] { and }] read registers in the [um $band] um under their memories"
+}
+
 item utilization {
   set row_area 0.0
   foreach row $rows {

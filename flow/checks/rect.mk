@@ -14,7 +14,7 @@ CHECK_FLOORPLAN_RECT = tclsh scripts/check_floorplan_rect.tcl $(foreach lef,$(so
 
 # Each change of the final layout and the item that must fail on it
 RECT_FLOORPLAN_CHANGES := pin-top:pins pin-bottom:pins tap-along:taps tap-right:taps orientation:partitions \
-  outline:outline memory:memories utilization:utilization layers:layers scan:scan
+  outline:outline memory:memories registers:registers utilization:utilization layers:layers scan:scan
 
 .PHONY: check-floorplan-rect check-floorplan-rect-final check-floorplan-rect-changed
 
