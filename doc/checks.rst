@@ -500,6 +500,12 @@ cannot be evaluated fails.
        ``halo`` from the partitions and ``edge`` from the sides, and overlap no
        block or standard cell, and neither lies under the span of the
        ``rx_*`` pins of a partition above it
+   * - registers
+     - every register that drives a ``reg_rdata``, ``reg_ack`` or ``tap_*``
+       port, through buffers and delay cells, stands within the floorplan's
+       ``edge_depth`` and 20 um of its edge (left for the register port,
+       right for the tap link), and each memory has 48 read registers, all in
+       the rows under it, within its length and 20 um
    * - utilization
      - the standard cells fill the rows outside the partitions and memories
        between the share of the chain report's scan flops and the placement
@@ -559,6 +565,9 @@ item fail. It writes each result to
    * - ``memory``
      - ``u_est_mem`` is moved under the sample pins of ``u_channel3``
      - memories
+   * - ``registers``
+     - the register behind ``tap_data[0]`` is moved to the column's centre
+     - registers
    * - ``utilization``
      - two rows in three are taken out
      - utilization
@@ -1174,7 +1183,7 @@ flat timing at three corners in both modes, with the released bound of 5.0 ns
 (3.0 ns for the top level) and the margins of 0.15 ns of setup and 0.03 ns of
 hold as bars; the four-state reset check on revision 2's patched copies at
 7.2727 ns; scan shift through the top level's chains and through all 72 flat;
-the floorplan check and its ten changes (section Rectangle floorplan); the tap
+the floorplan check and its eleven changes (section Rectangle floorplan); the tap
 list against the floorplan's; TopMetal2 spacing; current density and tap
 currents on the rectangle's sign-off; and the clock spread report with its aim
 of 0.20 ns at the slow corner as a bar. ``aims-rect`` then reports the

@@ -1127,10 +1127,11 @@ configuration and the rules' handling of ``DERIVATIVE``.
        pins' edges.
      - The floorplan fixes every register that drives a ``reg_*`` or ``tap_*``
        port in the arm's rows nearest its pin, from its edge up to 80 um in.
-       The floorplan check does not measure their distance; the run record
-       does.
-     - run signoff-10's final layout, measured in release record 1.6
-     - open
+       The floorplan check's item ``registers`` holds them there and each
+       memory's read registers under it, and fails when one is moved.
+     - the floorplan check on run signoff-10's final DEF, and its change
+       ``registers``
+     - done
    * - D5
      - medium
      - The memories' read registers stood 39 to 1,081 um from their output

@@ -374,12 +374,16 @@ What failed or went unchecked
 * The release run and the grade's second sign-off ran side by side with the
   antenna deck, up to a load of 16 on the 15 cores, against the rule that
   ``make signoff`` now keeps for its own sign-offs.
-* The floorplan check does not measure how far the port registers stand from
-  their edges or the read registers from their pins (design review, row D4);
-  the distances above were read from the final DEF by hand (a short script on
-  its components): the register port's output registers 1.4 to 56.2 um from
-  the left edge, the tap link's 18.2 to 73.0 um from the right edge, and each
-  memory's 48 read registers in the two rows under it.
+* The floorplan check had no item for the port and read registers in run
+  signoff-10 (design review, row D4). The distances were first read from the
+  final DEF by a short script on its components (the register port's output
+  registers 1.4 to 56.2 um from the left edge, the tap link's 18.2 to 73.0 um
+  from the right edge, each memory's 48 read registers in the two rows under
+  it), and the item ``registers`` was then added to the check: on run
+  signoff-10's final and placed DEFs it passed (33 and 35 port registers, 48
+  and 48 read registers), and with the register behind ``tap_data[0]`` moved
+  to the column it failed, 11 of 11 changes failing as they must. No clean run
+  has run the item yet.
 * The partition budgets report reads the placed layouts of the rectangle and of
   the L in the development build, not in run signoff-10.
 * The rectangle's power is within 0.33 mW of its bar.

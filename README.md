@@ -67,7 +67,7 @@ command unless the row names an own check.
 | supply tap currents at peak | each bottom tap at least 10 % of its rail, none over 35 % | bottom taps 12.9 to 21.1 %, the most 29.6 % (own check) |
 | TopMetal2 lines over 5 um wide | 5 um apart where side by side over 50 um | at least 15.0 um (own check) |
 | power over the peak window | at most 82.56 mW (release 1.4's 81.74 mW plus 1 %) | 82.23 mW |
-| outline | a rectangle of at most 5,490,000 um2 | 2,747.52 x 1,996.62 um, 5,485,753 um2; partitions, pins, taps and memories as planned (own check, which fails on each of ten changes) |
+| outline | a rectangle of at most 5,490,000 um2 | 2,747.52 x 1,996.62 um, 5,485,753 um2; partitions, pins, taps, memories and the port and read registers as planned (own check, which fails on each of eleven changes; its registers item was added after run signoff-10 and run on that run's final DEF) |
 | frame cycles and interval, M = 4 | at most 2,200 and 2.0 | 1,855 and 2.000 |
 | revision read back | `ID` revision byte 2 | 2 |
 | scan chains | balanced, at most 400 flops | top 8 of 358 to 359; shift through all 72 chains passes (own check) |
@@ -314,12 +314,12 @@ simulation and equivalence tools, whose use is described in `tools/`.
 
 These weaknesses remain as well:
 
-* The rectangle's floorplan check holds its partitions, pins, taps, memories,
-  layers and chains, but not how far the port registers stand from their
-  edges or the read registers from their pins, which release record 1.6 gives
-  from the final DEF (design review, row D4). The rectangle's floorplan, grid
-  and floorplan-check scripts repeat parts of the L's rather than share them,
-  so that the L's files, and with them releases 1.4 and 1.5, stay as they are.
+* The floorplan check's item on the port and read registers (design review,
+  row D4) was added after run signoff-10; it passes on that run's final DEF
+  and fails when the register behind `tap_data[0]` is moved, but no clean run
+  has run it yet. The rectangle's floorplan, grid and floorplan-check scripts
+  repeat parts of the L's rather than share them, so that the L's files, and
+  with them releases 1.4 and 1.5, stay as they are.
 * The rectangle's power over the peak window, 82.23 mW, is 0.33 mW under its
   bar.
 
