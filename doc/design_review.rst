@@ -1067,7 +1067,8 @@ currents and the TopMetal2 spacing.
      - the rectangle's mutants in run signoff-10 and its release run, each
        26 of 30 with the mutant proved equivalent; revision 2's and the
        160 MHz grade's proofs of it stayed undecided in run signoff-10 with
-       the cores free (release record 1.6)
+       the cores free, and both passed when signed off again (release record
+       1.6)
      - done
    * - D2
      - low

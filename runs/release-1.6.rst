@@ -355,7 +355,9 @@ the one-minute load up to 16.0 on its 15 cores::
     load: 218 samples, one-minute load at most 15.98, mean 10.94, at most 29 threads running, on 15 cores   (the grade)
 
 Both proofs of the mutant were decided under that load, which again shows that
-the load does not decide them. The antenna deck found no violation of rules
+the load does not decide them. Revision 2 was then signed off again alone on
+the same databases (``-j 8``, load at most 9.29): SIGNOFF PASS, 26 of 30, the
+command setting the mutant aside by its own rule without a proof. The antenna deck found no violation of rules
 Ant.a to Ant.i in 596 s. The deck copy is not part of the repository or of
 ``make signoff``.
 
@@ -368,9 +370,11 @@ What failed or went unchecked
 
 * Revision 2 and the 160 MHz grade's top level did not sign off in run
   signoff-10, each on one mutant whose proof the command left undecided under
-  its CPU limit with the cores free. The grade passed when signed off again on
-  the same databases; revision 2 was not run again. Both stand on ``tool:``
-  rows.
+  its CPU limit with the cores free. Signed off again on the same databases,
+  both gave SIGNOFF PASS: the grade's proof decided the mutant equivalent, and
+  revision 2's run, alone with the load at most 9.3, set it aside by the
+  command's own rule. Both stand on ``tool:`` rows, since the clean run failed
+  under them.
 * The release run and the grade's second sign-off ran side by side with the
   antenna deck, up to a load of 16 on the 15 cores, against the rule that
   ``make signoff`` now keeps for its own sign-offs.

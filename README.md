@@ -32,7 +32,7 @@ and for `iqe_channel`, `sorgue_iqe` and `iqe_channel_160`; release 1.4's and
 check-release-1.4`, `make check-release-1.5`). `sorgue_iqe_rev2` stood OPEN
 and `sorgue_iqe_160` FAILED, each on one mutant of revision 2's RTL whose proof
 the sign-off command left undecided under its CPU limit, with the machine's
-load within its cores (the grade passed when its sign-off was run again on the same databases, its proof deciding that mutant). Both are `tool:` rows in
+load within its cores (both passed when signed off again on the same databases, the command deciding that mutant). Both are `tool:` rows in
 `signoff/pending`. `signoff run --release` gave **SIGNOFF PASS for `sorgue_iqe_rect`** on run signoff-10's databases, with nothing pending for it.
 `make handoff` writes the rectangle's views to `build/handoff/sorgue_iqe_rect`,
 and the kit's stricter antenna deck found no violation on its GDS. CI runs its
@@ -303,8 +303,10 @@ simulation and equivalence tools, whose use is described in `tools/`.
   The command's proof of stat_port's count-enable mutant left an empty log
   under its CPU limit, in run signoff-10 with the machine's load within its
   cores, while the same command proved that mutant equivalent for revision 1
-  and for the rectangle, which has revision 2's RTL. The row is marked as a
-  fault of the command. The testbench is locked, so no test can be added.
+  and for the rectangle, which has revision 2's RTL. Signed off again alone on
+  run signoff-10's databases, revision 2 gave SIGNOFF PASS, the command
+  setting the mutant aside by its own rule. The row is marked as a fault of
+  the command. The testbench is locked, so no test can be added.
 * The 160 MHz grade's top level, which has revision 2's RTL, failed in run
   signoff-10 on the same mutant (25 of 30) after passing in run signoff-09;
   run again on run signoff-10's databases (beside the rectangle's release run,
@@ -328,7 +330,8 @@ These weaknesses remain as well:
   rectangle in run signoff-10), left undecided (the grade's first release run,
   revision 2 in runs signoff-07, signoff-09 and signoff-10, the grade in run
   signoff-10) or set aside by its own rule (the grade's second release run,
-  revision 2 in run signoff-06). Run signoff-10 read the machine's load during
+  revision 2 in run signoff-06 and when signed off again on run signoff-10's
+  databases). Run signoff-10 read the machine's load during
   every top level's sign-off (at most 8.8 on 15 cores), so the load is not
   the cause (release record 1.6).
 * The grade's twelve testbench runs took 43.0 s in run signoff-09, 31.8 s in
