@@ -37,7 +37,8 @@ load within its cores (both passed when signed off again on the same databases, 
 `make handoff` writes the rectangle's views to `build/handoff/sorgue_iqe_rect`,
 and the kit's stricter antenna deck found no violation on its GDS. CI runs its
 steps in four lanes side by side and took 702 s (16 of 16 steps) on a clean clone of
-`18d08f8`. Commits after `e78e219` add records, documents and pending rows.
+`18d08f8`. Commits after `e78e219` add records, documents, pending rows and
+the floorplan check's item on the port and read registers.
 
 The trial closed every group at placement and routed with 8 tracks of
 overflow. A reading of the built layout moved the tap link's and the register
