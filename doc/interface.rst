@@ -238,12 +238,11 @@ write). The master must not issue a request before it has seen the acknowledge
 of the previous one; a request that arrives while one is outstanding is ignored.
 Registers other than the windows acknowledge within 4 cycles. A statistics read
 waits for the channel's accumulate phase to end and for a solver read in
-progress on that channel, about 600 cycles at most. An estimate or tap read
-waits while the solver uses that memory in the same cycle; the solver yields the
-memory to it in the next cycle.
+progress on that channel, at most 600 cycles. An estimate or tap read takes the
+memory ahead of the solver and is acknowledged within 4 cycles too.
 
 After ``core_rst_n`` rises, the first request taken is one sampled at the third
-rising edge of ``core_clk``. A request outstanding when the core reset is
+rising edge of ``core_clk``, or the first with ``test_mode`` high. A request outstanding when the core reset is
 asserted is lost; the master sees no acknowledge and issues it again.
 
 Writes to read-only or unmapped addresses are acknowledged and have no effect.
@@ -308,7 +307,8 @@ Registers
    * - 0x013 + 4c
      - TAP_SEQ(c)
      - RO
-     - 7:0 sequence number of the last packet sent for channel c; 9:8 its
+     - 7:0 sequence number of the last packet of channel c whose last word
+       the tap link has taken; 9:8 its
        status; 22:16 its occupied pair count (all 0 before the first packet)
    * - 0x200 + 16c + i
      - TAP(c, i)
@@ -325,6 +325,8 @@ Registers
      - RO
      - item 0: PK; 1: PM; 2: CR; 3: CI of pair p of channel c
 
+Bits that the table does not list read 0.
+
 STATUS bit 9, ``link_waiting``, is 1 when a tap word waits on the link: it is
 ``tap_valid`` high and ``tap_ready`` low at the rising edge of ``core_clk`` at
 which ``reg_ack`` rises for the read, the edge that loads ``reg_rdata``, and 0
@@ -337,7 +339,8 @@ pair from the channel, stores its four sums and count in the snapshot and
 returns PK. A read of item 1, 2 or 3 returns the snapshot if it holds the same
 channel and pair, and otherwise reads the pair first as for item 0. So the four
 items of a pair, read in order, always come from one frame, even while the
-channel accumulates. SNAP_COUNT gives the count of the snapshot. The estimate
+channel accumulates. SNAP_COUNT gives the count of the snapshot. A core reset empties the snapshot,
+and SNAP_COUNT then reads 0. The estimate
 and tap memories are read directly. The contents of ``est_mem`` are undefined
 for a channel that the solver has not yet served since power-up.
 
@@ -358,8 +361,9 @@ Where requests meet
    * - estimate read while the solver writes the estimates of that channel
      - returns the old or the new estimate of that word; the order is free
    * - tap read while the solver writes the taps of that channel
-     - each word is the old or the new tap; a set read across a fit may mix
-       two fits, which TAP_SEQ read before and after shows
+     - each word is the old or the new tap; a set is from one fit when
+       STATUS, read before and after it, shows the solver not serving that
+       channel and TAP_SEQ reads the same both times
    * - CONTROL write of n during a period
      - the channel takes the new n at its next clear pass; the solver takes it
        when it starts to serve a channel

@@ -66,7 +66,7 @@ The resets ``core_rst_n`` and ``sample_rst_n`` are active low. Each is asserted
 asynchronously and released through a two-flop reset synchronizer in each clock
 domain that it reaches. The logic behind a synchronizer leaves reset on the
 second rising edge of that domain's clock after the reset pin rises, and the
-first edge at which it acts is the third.
+first edge at which it acts is the third, or the first with ``test_mode`` high.
 
 .. list-table:: What each reset clears
    :header-rows: 1
@@ -439,8 +439,9 @@ Solver
 ~~~~~~
 
 The solver serves one channel at a time, in the order in which the channels'
-``sts_done`` rise (a channel whose ``sts_done`` rises is queued once; at the
-same edge the lower channel index goes first). It starts no channel while
+``sts_done`` rise, the lower channel index first at the same edge. A channel
+that is already queued is not queued again, and it leaves the queue when its
+service starts. The solver starts no channel while
 ``solver_enable`` is low. Channels queued before stay queued, and rises of
 ``sts_done`` in that time are not queued, so such a channel is served only
 after a RESTART write and the end of its next period.
@@ -522,8 +523,10 @@ positive), ``kappa`` and ``mu`` are in Q1.23::
 The taps are ``w(i) = x(i)`` in Q1.23. They go to ``tap_mem`` word ``12 ch + i``
 as ``{re (47:24), im (23:0)}``, and the channel's taps-valid bit is set.
 
-*5. Send.* The solver hands the packet to ``tap_tx`` and waits until it has
-been sent before it serves the next channel. The packet status is 0 after a fit,
+*5. Send.* The solver hands the packet to ``tap_tx`` and serves the next
+channel once ``tap_tx``, which holds up to two words, has taken the packet's
+last word, so STATUS bits 8 and 11:10 and TAP_SEQ may move on while those two
+words still wait on the link. The packet status is 0 after a fit,
 1 when there was no fit and the channel's taps-valid bit is set (the previous
 taps are sent again), and 2 when there was no fit and the bit is clear (zero taps
 are sent). The taps-valid bits are cleared by core reset, so a packet never
