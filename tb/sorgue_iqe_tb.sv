@@ -1250,9 +1250,10 @@ module sorgue_iqe_tb;
     endtask
 
     // Case random at full rate with test_mode high and scan_en low from after
-    // reset until the link is quiet. Every clock gate is then open and every
-    // reset synchronizer passes its pin, which stays high, so the packets and
-    // read-back must equal the model's as in the functional mode.
+    // reset until the link is quiet, and tap_ready high in 30 % of cycles.
+    // Every clock gate is then open and every reset synchronizer passes its
+    // pin, which stays high, so the link's words, the packets and read-back
+    // must equal the model's as in the functional mode.
     task run_gates_open();
       int multipliers;
 
@@ -1263,7 +1264,10 @@ module sorgue_iqe_tb;
       for (int c = 0; c < CHANNELS; c++) packet_expect[c] = EXPECT_MODEL;
       read_capability(multipliers);
 
-      note("test_mode high with scan_en low");
+      // Stall the link at random, so that every waiting tap word must hold while its gates are open
+      ready_mode = READY_RANDOM;
+      ready_percent = 30;
+      note("test_mode high with scan_en low, tap_ready high in 30 % of cycles");
       drive_test(1'b1);
       wait_cycles(4);
       drive_all(DRIVE_FULL);

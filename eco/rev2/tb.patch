@@ -165,7 +165,7 @@ diff -ru a/tb/sorgue_iqe_tb.sv b/tb/sorgue_iqe_tb.sv
        for (int c = 0; c < CHANNELS; c++) begin
          check_tap_seq(c);
          check_tap_registers(c);
-@@ -1916,6 +2012,9 @@
+@@ -1920,6 +2016,9 @@
        power_up();
  
        note("identity and reset values");
