@@ -622,7 +622,10 @@ Revisions
 ---------
 
 Release 1.4 adds revision 2 of the top level, a metal-only change made after
-the base layers of revision 1 (release 1.3) are released. It changes two reads
+the base layers of revision 1 are released. From release 1.7 on, revision 1 is
+laid out again with the tap transmitter's load conditions (section Changes
+after the freeze), and revision 2 is made by the same script on that layout.
+Revision 2 changes two reads
 of the register port, and nothing else: no port, budget, other register, field
 or reset value.
 
@@ -1328,6 +1331,13 @@ read data change only at a read and hold from one read to the next. The
 register therefore holds the value that it would have loaded. The wrappers gain
 an input for the test enable.
 
+The data registers of the top level's statistics pipelines (``stat_pipe``)
+load at every edge of their gate, whose enable is the valid flop beside them.
+That flop is clocked at every edge and nothing reads the data while it is low,
+so the loads that an open gate adds reach nothing that is read. A register that
+must hold a value while its gate is closed, such as a tap word waiting on the
+link, takes its load condition in its own process.
+
 .. list-table:: Gated groups
    :header-rows: 1
 
@@ -1518,6 +1528,15 @@ failing test, and is recorded in the runs.
      - A metal-only change on revision 1's released base layers. The frozen
        RTL stays as it is, and revision 2's RTL is proved equal to revision
        1's with the two reads replaced.
+   * - 1.7
+     - Own load conditions for ``tap_tx``'s port register (``port_load``)
+       and skid register (``skid_load``), which their clock gates alone held
+       since release 1.0. Every top level is laid out again.
+     - Testbench run gates_open with the link stalled at random: with
+       ``test_mode`` high and ``scan_en`` low a tap word waiting on the link
+       took the next word at every edge (238 errors in 11,755 checks, in
+       both revisions). ``tap_tx`` is proved sequentially equal to its frozen
+       version with the test enable low.
 
 Memories
 --------

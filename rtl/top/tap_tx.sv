@@ -59,14 +59,16 @@ module tap_tx (
       tap_first <= 1'b0;
       tap_last  <= 1'b0;
       tap_data  <= '0;
-    end else if (skid_valid) begin
-      tap_first <= skid_first;
-      tap_last  <= skid_last;
-      tap_data  <= skid_data;
-    end else begin
-      tap_first <= word_first;
-      tap_last  <= word_last;
-      tap_data  <= word_data;
+    end else if (port_load) begin
+      if (skid_valid) begin
+        tap_first <= skid_first;
+        tap_last  <= skid_last;
+        tap_data  <= skid_data;
+      end else begin
+        tap_first <= word_first;
+        tap_last  <= word_last;
+        tap_data  <= word_data;
+      end
     end
   end
 
@@ -79,9 +81,11 @@ module tap_tx (
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_first <= word_first;
-    skid_last  <= word_last;
-    skid_data  <= word_data;
+    if (skid_load) begin
+      skid_first <= word_first;
+      skid_last  <= word_last;
+      skid_data  <= word_data;
+    end
   end
 
 endmodule
