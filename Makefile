@@ -25,7 +25,7 @@ help:
 	@echo "rev2:    patch-rev2 synth-rev2 terms-rev2 edit-rev2 route-rev2 eco-rev2 gds-rev2 views-rev2 layout-rev2"
 	@echo "         signoff-rev2 handoff-rev2 equiv-rev2 own-checks-rev2"
 	@echo "160 MHz: layout-channel-160 layout-top-160 signoff-channel-160 signoff-top-160 own-checks-160 handoff-160"
-	@echo "         check-release-1.4 check-release-1.5 ci-160 (or any level's target with GRADE=160)"
+	@echo "         check-release-channels check-release-1.4 check-release-1.5 ci-160 (or any level's target with GRADE=160)"
 	@echo "rect:    layout-rect signoff-rect own-checks-rect handoff-rect ci-rect budgets-rect"
 	@echo "         check-floorplan-rect check-floorplan-rect-final check-floorplan-rect-changed"
 	@echo "         (or any top-level target with DERIVATIVE=rect)"
@@ -84,7 +84,7 @@ SIGNOFF_STEPS := layout-channel layout-top layout-rev2 signoff-channel signoff-t
   check-current-top check-taps-current-top check-tm2-top-final check-floorplan-channel-final check-floorplan-top-final \
   check-abstract-channel-final equiv-seq equiv-rev2 power-activity clock-spread own-checks-rev2 \
   layout-channel-160 layout-top-160 signoff-channel-160 signoff-top-160 own-checks-160 layout-rect signoff-rect \
-  own-checks-rect check-release-1.4 check-release-1.5
+  own-checks-rect check-release-channels
 
 .PHONY: signoff handoff layout-channel layout-top signoff-channel signoff-top
 signoff:

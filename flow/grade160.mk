@@ -3,7 +3,7 @@
 # Every rule of a level runs in a make call of its own with GRADE=160, which points the level's names, constraints,
 # flow settings and build folders at the grade's. The top level's sign-off reads revision 2's patched copies.
 GRADE_MAKE := $(MAKE) --no-print-directory GRADE=160
-GRADE_OWN_GOALS := $(filter signoff ci handoff %-160 check-release-1.4 check-release-1.5,$(MAKECMDGOALS))
+GRADE_OWN_GOALS := $(filter signoff ci handoff %-160 check-release-1.4 check-release-1.5 check-release-channels,$(MAKECMDGOALS))
 ifdef GRADE
 ifneq ($(GRADE_OWN_GOALS),)
 $(error $(GRADE_OWN_GOALS) must run without GRADE, which the rules set themselves where a level needs it)
@@ -146,8 +146,8 @@ own-checks-160:
 	[ $$failed -eq 0 ]
 
 # Release 1.4's databases against their checksums from run signoff-06
-# A change to a script or file that both grades use must leave them byte for byte as they were. The own checks' test
-# runs the same script on a scratch copy with one byte changed, which must fail.
+# The own checks' test runs the same script on a scratch copy with one byte changed, which must fail. Since release
+# 1.7 changed the top level's RTL, this check and release 1.5's hold at commit f96073b and stay out of make signoff.
 RELEASE_14_SUMS := runs/release-1.4.sha256
 
 .PHONY: check-release-1.4
@@ -160,3 +160,11 @@ RELEASE_15_SUMS := runs/release-1.5.sha256
 .PHONY: check-release-1.5
 check-release-1.5:
 	scripts/release_files.sh $(RELEASE_15_SUMS) .
+
+# Both grades' channel partitions against releases 1.4's and 1.5's checksums, since no change after them touches
+# the channel
+.PHONY: check-release-channels
+check-release-channels:
+	@mkdir -p build/release_channels
+	grep -h ' build/iqe_channel' $(RELEASE_14_SUMS) $(RELEASE_15_SUMS) > build/release_channels/sums.txt
+	scripts/release_files.sh build/release_channels/sums.txt .

@@ -4,7 +4,7 @@
 # names, constraints, flow settings and build folders at the rectangle's. It builds revision 2's patched copies on the
 # released partition.
 RECT_MAKE := $(MAKE) --no-print-directory DERIVATIVE=rect
-RECT_OWN_GOALS := $(filter signoff ci handoff %-rect check-release-1.4 check-release-1.5,$(MAKECMDGOALS))
+RECT_OWN_GOALS := $(filter signoff ci handoff %-rect check-release-1.4 check-release-1.5 check-release-channels,$(MAKECMDGOALS))
 ifdef DERIVATIVE
 ifneq ($(RECT_OWN_GOALS),)
 $(error $(RECT_OWN_GOALS) must run without DERIVATIVE, which the rules set themselves where a level needs it)
