@@ -184,11 +184,14 @@ Region fill
 -----------
 
 The region holds the top level's own rows, sized for its cells at the
-placement density of 0.62. That density bounds the placed layout: the
-floorplan check holds the region's rows, fill and decap cells left out,
-between 50 % and 62 % full on the placed DEF. After placement the flow only
-adds cells or resizes them in place, and the check holds the final DEF to 3
-points more, 65 %. The 3 points are what the later stages added in run
+placement density of 0.62. From release 1.7 on the top level places at 0.66,
+because at 0.62 the timing-driven placement of its netlist spread the
+region's logic until the global routes overflowed by 11,611 tracks (4,081 at
+0.66) and the router ended with 4,040 markers. The density bounds the placed
+layout: the floorplan check holds the region's rows, fill and decap cells left
+out, between 50 % and the density, 66 %, full on the placed DEF. After
+placement the flow only adds cells or resizes them in place, and the check
+holds the final DEF to 3 points more, 69 %. The 3 points are what the later stages added in run
 signoff-01 on its own databases: the clock tree 1.98, repair after the tree
 0.27, hold cells 0.64, antenna diodes 0.05 and the ECO 0.04, which took the
 region from 58.6 % at placement to 61.6 %. The spare cells are placed with

@@ -1062,7 +1062,8 @@ power grid of the 137.5 MHz grade. It differs where its trial asked for it:
   solver paths came out of synthesis at the edge of the period and, depending
   on the partition's views, as a netlist 1,100 cells larger that overflowed
   global routing.
-* The top level places at a density of 0.66 instead of 0.62, and at most 30 %
+* The top level places at a density of 0.66, as the 137.5 MHz grade does
+  from release 1.7 on (0.62 before), and at most 30 %
   of the corner where the band above the bottom partitions meets the channel
   between channels 0 and 1 is filled, where the grade's first routes left most
   of the router's markers.
