@@ -105,7 +105,7 @@ must pass or fail as stated:
 terms of revision 1's netlist that the cell list reuses (specification,
 section Revisions) by SAT on their cones, and in the same run must see two
 wrong expressions fail: an ID select that ignores ``req_addr[1]`` and a
-``port_free`` with ``tap_ready`` inverted.
+``link_waiting`` with ``tap_ready`` inverted.
 
 The simulations run in the four-state simulator through
 ``tools/simulate.sh``, which ``tools/README.rst`` describes.

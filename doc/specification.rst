@@ -667,7 +667,9 @@ Cell list
 Synthesis left no named net for the ID and STATUS selects, so the cell list
 reuses nets of revision 1's netlist that carry the terms. Each one is proved
 equal to its expression over the register outputs and ports before any edit
-(``make terms-rev2``, which also sees two wrong expressions fail).
+(``make terms-rev2``, which also sees two wrong expressions fail). The net
+names are those of revision 1's netlist from release 1.7 on, and a new
+netlist of revision 1 needs a new search (``make search-rev2``) and list.
 
 .. list-table:: Terms reused from revision 1
    :header-rows: 1
@@ -675,29 +677,29 @@ equal to its expression over the register outputs and ports before any edit
    * - net
      - driver
      - term
-   * - ``_15278_``
-     - ``_31408_`` (``inv_1``)
+   * - ``_15507_``
+     - ``_31804_`` (``inv_1``)
      - ID select, ``start & ~req_write & (req_addr == 0x000)``
-   * - ``_05191_``
-     - ``_21321_`` (``and2_1``)
+   * - ``_15091_``
+     - ``_31388_`` (``nor2b_1``)
      - STATUS select, ``start & ~req_write & (req_addr == 0x004)``
-   * - ``_15010_``
-     - ``_31140_`` (``nor3_1``)
+   * - ``_15183_``
+     - ``_31480_`` (``nor3_1``)
      - ``req_addr == 0x000``
    * - ``_00701_``
-     - ``_16831_`` (``nand2b_1``)
-     - ``port_free``, ``~tap_valid | tap_ready``
-   * - ``_15251_``
-     - ``_31381_`` (``and4_1``)
-     - low when a plain register read sets bit 9 (frame counts, grid spans,
-       cycle counts of the links)
-   * - ``_15088_``
-     - ``_31218_`` (``and4_1``)
-     - low when a plain register read sets bit 1 (the same registers)
+     - ``_16998_`` (``nor2b_2``)
+     - ``link_waiting``, ``tap_valid & ~tap_ready``
+   * - ``_15437_``
+     - ``_31734_`` (``a22oi_1``)
+     - low when a read of channel 0's grid span or cycle count sets bit 9
+   * - ``_15263_``
+     - ``_31560_`` (``and4_1``)
+     - low when a read of a frame count, grid span or cycle count of
+       channels 1 to 3 sets bit 1
 
-The two ``and4_1`` terms hold no snapshot, estimate or tap register in their
-cone, and each feeds one input of the gate that joins the plain term to the
-others.
+The cones of ``_15437_`` and ``_15263_`` hold no snapshot, estimate or tap
+register, and each feeds one input of the gate that joins the plain terms of
+its bit to the others.
 
 .. list-table:: Changes
    :header-rows: 1
@@ -706,49 +708,43 @@ others.
      - cell
      - inputs
      - output
-     - wire of the nets, revision 1 to 2 (um, run signoff-06)
    * - 0
-     - ``_31141_`` (``a21oi_1``), input ``B1``
-     - from ``_15010_`` to the tie ``spare_lower_left_low_0``
-     - ``_15011_``, unchanged
-     - tie net 39.8 to 110.0
+     - ``_31481_`` (``a21oi_1``), input ``B1``
+     - from ``_15183_`` to the tie ``spare_lower_left_low_0``
+     - ``_15184_``, unchanged
    * - 1
      - ``spare_lower_left_mux2_1_0``
-     - ``A0`` ``_15088_``, ``S`` ``_15278_``, ``A1`` stays tied low
-     - ``eco_id_term`` to ``_31239_`` (``nand4_1``) input ``B``
-     - ``_15088_`` 83.5 to 180.0, ``_15278_`` 97.7 to 171.3,
-       ``eco_id_term`` 109.4
+     - ``A0`` ``_15263_``, ``S`` ``_15507_``, ``A1`` stays tied low
+     - ``eco_id_term`` to ``_31567_`` (``nand4_1``) input ``C``
    * - 9
-     - ``spare_lower_right_inv_2_0``
+     - ``spare_lower_right_buf_4_0``
      - ``A`` ``_00701_``
      - ``eco_link_waiting``
-     - ``_00701_`` 53.4 to 256.3, ``eco_link_waiting`` 358.9
    * - 9
      - ``spare_lower_left_inv_2_0``
-     - ``A`` ``_15251_``
+     - ``A`` ``_15437_``
      - ``eco_status_term_n``
-     - ``_15251_`` 96.3 to 205.5, ``eco_status_term_n`` 8.5
    * - 9
      - ``spare_lower_left_a21oi_1_0``
-     - ``A1`` ``_05191_``, ``A2`` ``eco_link_waiting``, ``B1``
+     - ``A1`` ``_15091_``, ``A2`` ``eco_link_waiting``, ``B1``
        ``eco_status_term_n``
-     - ``eco_status_term`` to ``_31388_`` (``nand3_1``) input ``B``
-     - ``_05191_`` 40.2 to 128.9, ``eco_status_term`` 149.5
+     - ``eco_status_term`` to ``_31736_`` (``nand4_1``) input ``C``
 
-Bit 1 becomes ``_15088_`` held low while the ID select is high, which sets
-bit 1 of the read data at ID. Bit 9 becomes ``_15251_ & ~(select & ~port_free)``,
-which sets bit 9 at STATUS while a word waits. Bit 0 loses the ID address
-decode (``_15010_``) at ``_31141_``, where it was ORed with STATUS's
-``sts_done[0]`` term into the active-low plain term of bit 0. The inverter of ``port_free`` is
-taken from the lower-right group, 250 um from ``port_free``'s driver, because
-``port_free`` lies on the late ``tap_ready`` paths of the tap transmitter.
+Bit 1 becomes ``_15263_`` held low while the ID select is high, which sets
+bit 1 of the read data at ID. Bit 9 becomes ``_15437_ & ~(select &
+link_waiting)``, which sets bit 9 at STATUS while a word waits. Bit 0 loses the
+ID address decode (``_15183_``) at ``_31481_``, where it was ORed with
+STATUS's ``sts_done[0]`` term into the active-low plain term of bit 0. The
+buffer of ``link_waiting`` is taken from the lower-right group, so that the
+late ``tap_ready`` net of the tap transmitter drives one input near it and the
+long wire to the lower-left group hangs on the buffer.
 
-The change uses four spares and moves three gate inputs, adds about 1,250 um
-of wire, and touches 14 nets:
-the four new ones, the six nets that gain or lose a pin
-(``_00701_``, ``_05191_``, ``_15010_``, ``_15088_``, ``_15251_``,
-``_15278_``) and four tie nets. The spares left are 8 NAND2, 8 NOR2, 6 INV,
-3 MUX2, 3 A21OI, 4 BUF4 and the 8 flops.
+The change uses four spares and moves three gate inputs, and touches 14 nets:
+the four new ones, the six nets that gain or lose a pin (``_00701_``,
+``_15091_``, ``_15183_``, ``_15263_``, ``_15437_``, ``_15507_``) and four tie
+nets. In the build of release 1.7 the router gave them 1,835 um of wire,
+``eco_link_waiting`` 346 um and ``_00701_`` 367 um of it. The spares left are
+8 NAND2, 8 NOR2, 7 INV, 3 MUX2, 3 A21OI, 3 BUF4 and the 8 flops.
 
 Verification of revision 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

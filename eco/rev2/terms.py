@@ -8,16 +8,16 @@ import sys
 
 # Nets of revision 1's netlist and the expression that each one must carry, over register outputs and ports
 TERMS = [
-    ("id_select", "_15278_", "start & ~req_write & (req_addr == 12'h000)"),
-    ("status_select", "_05191_", "start & ~req_write & (req_addr == 12'h004)"),
-    ("id_address", "_15010_", "req_addr == 12'h000"),
-    ("port_free", "_00701_", "~tap_valid | tap_ready"),
+    ("id_select", "_15507_", "start & ~req_write & (req_addr == 12'h000)"),
+    ("status_select", "_15091_", "start & ~req_write & (req_addr == 12'h004)"),
+    ("id_address", "_15183_", "req_addr == 12'h000"),
+    ("link_waiting", "_00701_", "tap_valid & ~tap_ready"),
 ]
 
 # Wrong expressions that the proof must reject
 WRONG = [
-    ("id_select ignoring req_addr[1]", "_15278_", "start & ~req_write & (req_addr[11:2] == 10'h000) & ~req_addr[0]"),
-    ("port_free with tap_ready inverted", "_00701_", "~tap_valid | ~tap_ready"),
+    ("id_select ignoring req_addr[1]", "_15507_", "start & ~req_write & (req_addr[11:2] == 10'h000) & ~req_addr[0]"),
+    ("link_waiting with tap_ready inverted", "_00701_", "tap_valid & tap_ready"),
 ]
 
 # Register outputs and ports of the expressions, by their names in the netlist
