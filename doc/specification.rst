@@ -1328,13 +1328,6 @@ read data change only at a read and hold from one read to the next. The
 register therefore holds the value that it would have loaded. The wrappers gain
 an input for the test enable.
 
-The data registers of the top level's statistics pipelines (``stat_pipe``)
-load at every edge of their gate, whose enable is the valid flop beside them.
-That flop is clocked at every edge and nothing reads the data while it is low,
-so the loads that an open gate adds reach nothing that is read. A register that
-must hold a value while its gate is closed, such as a tap word waiting on the
-link, takes its load condition in its own process.
-
 .. list-table:: Gated groups
    :header-rows: 1
 
@@ -1527,13 +1520,16 @@ failing test, and is recorded in the runs.
        1's with the two reads replaced.
    * - 1.7
      - Own load conditions for ``tap_tx``'s port register (``port_load``)
-       and skid register (``skid_load``), which their clock gates alone held
-       since release 1.0. Every top level is laid out again.
+       and skid register (``skid_load``) and for the data registers of the
+       statistics pipelines (``stat_pipe``, their valid input), which their
+       clock gates alone held since release 1.0. Every top level is laid out
+       again.
      - Testbench run gates_open with the link stalled at random: with
        ``test_mode`` high and ``scan_en`` low a tap word waiting on the link
        took the next word at every edge (238 errors in 11,755 checks, in
-       both revisions). ``tap_tx`` is proved sequentially equal to its frozen
-       version with the test enable low.
+       both revisions). The statistics pipelines' data loaded at every edge
+       too, where nothing reads them. Both modules are proved sequentially
+       equal to their frozen versions with the test enable low.
 
 Memories
 --------

@@ -44,7 +44,9 @@ module stat_pipe #(
     end
 
     always_ff @(posedge data_clk) begin
-      data_q <= data_in;
+      if (valid_in) begin
+        data_q <= data_in;
+      end
     end
   end
 
