@@ -348,99 +348,153 @@ foreach name [concat $recovered $repaired] {
 }
 set merged_nets [lmap name $merged {expr {[set net [$block_db findNet $name]] ne "NULL" ? $net : [continue]}}]
 
-# Legalize the changed cells alone
-# Every other cell is locked, so that no routed cell moves under its wires.
-set changed [lsort -unique $changed]
-set locked {}
-foreach inst [$block_db getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Legalize the changed cells, route their nets again, fill, check and save
+# Every other cell is locked, so that no routed cell moves under its wires. The wires come off every net of a
+# changed cell and every net that lost a hold cell. A cell that a later repair took out again is no longer there to
+# take wires from.
+proc finish_edits {changed merged_nets tag} {
+  global block_db reports signal_layers diode_cell antenna_margin fill_cells top
+  set changed [lsort -unique $changed]
+  set locked {}
+  foreach inst [$block_db getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set changed [lmap inst $changed {expr {[catch {$inst getName}] ? [continue] : $inst}}]
+  set touched $merged_nets
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched $net
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "eco: [llength $changed] cells changed, [llength $touched] nets routed again"
+  lassign [split $signal_layers -] lowest highest
+  detailed_route -output_drc $reports/drc$tag.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
+  route_markers_again $reports/drc$tag.rpt
+
+  # Repair the antennas of the new wires, and route again, at most three rounds
+  set held_nets [lmap net [$block_db getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+  for {set round 1} {$round <= 3} {incr round} {
+    set antennas [check_antennas]
+    puts "eco: round $round, $antennas antenna violations"
+    if {$antennas == 0} break
+    foreach net $held_nets {
+      $net setDoNotTouch 0
+    }
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    foreach net $held_nets {
+      $net setDoNotTouch 1
+    }
+    detailed_route -output_drc $reports/drc${tag}_$round.rpt -bottom_routing_layer $lowest \
+      -top_routing_layer $highest -verbose 1
+    route_markers_again $reports/drc${tag}_$round.rpt
+  }
+
+  # Fill and check
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  set antennas [check_antennas -report_file $reports/antennas.txt]
+  detailed_route -check_only -output_drc $reports/drc_final.rpt
+  set channel [open $reports/drc_final.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  puts "eco: $markers router markers, $antennas antenna violations"
+
+  # Save before extraction, which would drop the router's patches
+  write_verilog -remove_cells $fill_cells $reports/$top.v
+  save_stage eco
 }
 
-# Take the wires off every net of a changed cell and every net that lost a hold cell, and route them again
-# A cell that a later repair took out again is no longer there to take wires from.
-set changed [lmap inst $changed {expr {[catch {$inst getName}] ? [continue] : $inst}}]
-set touched $merged_nets
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend touched $net
+# Extract at nominal, scale for each corner and time the scenes on the new parasitics
+# Read again under the old names, the new files left the edited nets of this session without parasitics, and their
+# limits unchecked. The scenes take them under names of their own.
+proc extract_and_time {tag} {
+  global reports top extraction_rules capacitance_scale
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $reports/$top.spef
+  set channel [open $reports/$top.spef]
+  set nominal [read $channel]
+  close $channel
+  dict for {corner scale} $capacitance_scale {
+    set channel [open $reports/${top}_$corner.spef w]
+    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF"]
+    close $channel
+  }
+  unset nominal
+
+  foreach corner {slow fast} {
+    read_spef -name ${corner}_$tag $reports/${top}_$corner.spef
+    foreach mode {func shift} {
+      define_scene ${corner}_$mode -mode $mode -liberty $::env(FLOW_LIBS_[string toupper $corner]) -spef ${corner}_$tag
     }
   }
 }
-set touched [lsort -unique $touched]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-puts "eco: [llength $changed] cells changed, [llength $touched] nets routed again"
-lassign [split $signal_layers -] lowest highest
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
+
 source flow/lib/reroute.tcl
-route_markers_again $reports/drc.rpt
+finish_edits $changed $merged_nets ""
+extract_and_time eco
 
-# Repair the antennas of the new wires, and route again, at most three rounds
-set held_nets [lmap net [$block_db getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
-for {set round 1} {$round <= 3} {incr round} {
-  set antennas [check_antennas]
-  puts "eco: round $round, $antennas antenna violations"
-  if {$antennas == 0} break
-  foreach net $held_nets {
-    $net setDoNotTouch 0
-  }
-  repair_antennas $diode_cell -ratio_margin $antenna_margin
-  foreach net $held_nets {
-    $net setDoNotTouch 1
-  }
-  detailed_route -output_drc $reports/drc_$round.rpt -bottom_routing_layer $lowest -top_routing_layer $highest \
-    -verbose 1
-  route_markers_again $reports/drc_$round.rpt
-}
+# Repair setup again on the final extraction, where the level's settings ask for it
+# The first repair and the clock balance time the nets that they change on estimates, and routing those nets costs
+# the worst paths up to 0.125 ns (the rectangle's solver, 0.208 ns after the balance and 0.083 ns extracted). A
+# round on the extracted layout changes few cells, whose estimates then move the result little: the clocks of the
+# worst paths' registers where the level balances its clocks, then the cells of the paths.
+if {[info exists touch_setup_target]} {
+  for {set round 1} {$round <= $touch_rounds} {incr round} {
+    set worst [worst_slack -max -scene slow_func]
+    puts [format "eco: touch-up round %d, worst setup %.3f ns against %.3f ns" $round $worst $touch_setup_target]
+    if {$worst >= $touch_setup_target} break
+    remove_fillers
+    global_route -start_incremental
+    set repaired {}
+    if {[info exists balance_width]} {
+      set repaired [skew_for_setup [get_clocks core_clk] $touch_setup_target $skew_hold_floor]
+    }
+    lappend repaired {*}[repair_setup_extracted $touch_setup_target]
 
-# Fill and check
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-set antennas [check_antennas -report_file $reports/antennas.txt]
-detailed_route -check_only -output_drc $reports/drc_final.rpt
-set channel [open $reports/drc_final.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
-puts "eco: $markers router markers, $antennas antenna violations"
-
-# Save before extraction, which would drop the router's patches
-write_verilog -remove_cells $fill_cells $reports/$top.v
-save_stage eco
-
-# Extract at nominal and scale for each corner
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $reports/$top.spef
-set channel [open $reports/$top.spef]
-set nominal [read $channel]
-close $channel
-dict for {corner scale} $capacitance_scale {
-  set channel [open $reports/${top}_$corner.spef w]
-  puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF"]
-  close $channel
-}
-unset nominal
-
-# Time the scenes again on the new parasitics
-# Read again under the old names, the new files left the edited nets of this session without parasitics, and their
-# limits unchecked. The scenes take them under names of their own.
-foreach corner {slow fast} {
-  read_spef -name ${corner}_eco $reports/${top}_$corner.spef
-  foreach mode {func shift} {
-    define_scene ${corner}_$mode -mode $mode -liberty $::env(FLOW_LIBS_[string toupper $corner]) -spef ${corner}_eco
+    # Repair hold where it fell under its target, and take back the cells that no path needs
+    # The repair also pads every endpoint that meets hold narrowly: with none under the target, it put 822 buffers
+    # into the rectangle.
+    set merged {}
+    set hold [tcl::mathfunc::min {*}[lmap scene {slow_func fast_func slow_shift fast_shift} \
+      {worst_slack -min -scene $scene}]]
+    if {$hold < $hold_target} {
+      set held_nets [lmap net [$block_db getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+      foreach net $held_nets {
+        $net setDoNotTouch 0
+      }
+      lappend repaired {*}[repair_hold_extracted $hold_target $setup_guard]
+      lassign [recover_hold_cells $setup_guard $hold_keep {RM_IHPSG13_*}] recovered merged
+      lappend repaired {*}$recovered
+      foreach net $held_nets {
+        if {![catch {$net getName}]} {
+          $net setDoNotTouch 1
+        }
+      }
+    }
+    set changed [lmap name [lsort -unique $repaired] \
+      {expr {[set inst [$block_db findInst $name]] ne "NULL" ? $inst : [continue]}}]
+    set merged_nets [lmap name $merged {expr {[set net [$block_db findNet $name]] ne "NULL" ? $net : [continue]}}]
+    finish_edits $changed $merged_nets _touch_$round
+    extract_and_time touch_$round
   }
 }
 

@@ -23,5 +23,11 @@ set skew_hold_floor 0.03
 set skew_endpoints 12
 set balance_rounds 2
 
+# Setup on the final extraction
+# Routing the first repair's and the balance's nets again took the solver's tap data register from 0.208 to
+# 0.083 ns, under the flat margin of 0.15 ns. Rounds on the extracted layout repair toward 0.20 ns.
+set touch_setup_target 0.20
+set touch_rounds 2
+
 # The released top level's ECO
 source flow/sorgue_iqe/eco.tcl
