@@ -677,27 +677,27 @@ netlist of revision 1 needs a new search (``make search-rev2``) and list.
    * - net
      - driver
      - term
-   * - ``_16794_``
-     - ``_34362_`` (``nand2_1``)
-     - the ID select inverted, ``~(start & ~req_write & (req_addr == 0x000))``
-   * - ``_16574_``
-     - ``_34142_`` (``and2_1``)
+   * - ``_15507_``
+     - ``_31804_`` (``inv_1``)
+     - ID select, ``start & ~req_write & (req_addr == 0x000)``
+   * - ``_15091_``
+     - ``_31388_`` (``nor2b_1``)
      - STATUS select, ``start & ~req_write & (req_addr == 0x004)``
-   * - ``_16503_``
-     - ``_34071_`` (``nor3_1``)
+   * - ``_15183_``
+     - ``_31480_`` (``nor3_1``)
      - ``req_addr == 0x000``
    * - ``_00701_``
-     - ``_18269_`` (``nor2b_1``)
+     - ``_16998_`` (``nor2b_2``)
      - ``link_waiting``, ``tap_valid & ~tap_ready``
-   * - ``_16815_``
-     - ``_34383_`` (``a22oi_1``)
+   * - ``_15437_``
+     - ``_31734_`` (``a22oi_1``)
      - low when a read of channel 0's grid span or cycle count sets bit 9
-   * - ``_16565_``
-     - ``_34133_`` (``and4_1``)
+   * - ``_15263_``
+     - ``_31560_`` (``and4_1``)
      - low when a read of a frame count, grid span or cycle count of
        channels 1 to 3 sets bit 1
 
-The cones of ``_16815_`` and ``_16565_`` hold no snapshot, estimate or tap
+The cones of ``_15437_`` and ``_15263_`` hold no snapshot, estimate or tap
 register, and each feeds one input of the gate that joins the plain terms of
 its bit to the others.
 
@@ -709,31 +709,31 @@ its bit to the others.
      - inputs
      - output
    * - 0
-     - ``_34072_`` (``a21oi_1``), input ``B1``
-     - from ``_16503_`` to the tie ``spare_lower_left_low_0``
-     - ``_16504_``, unchanged
+     - ``_31481_`` (``a21oi_1``), input ``B1``
+     - from ``_15183_`` to the tie ``spare_lower_left_low_0``
+     - ``_15184_``, unchanged
    * - 1
      - ``spare_lower_left_mux2_1_0``
-     - ``A1`` ``_16565_``, ``S`` ``_16794_``, ``A0`` stays tied low
-     - ``eco_id_term`` to ``_34183_`` (``nand4_1``) input ``A``
+     - ``A0`` ``_15263_``, ``S`` ``_15507_``, ``A1`` stays tied low
+     - ``eco_id_term`` to ``_31567_`` (``nand4_1``) input ``C``
    * - 9
      - ``spare_lower_right_buf_4_0``
      - ``A`` ``_00701_``
      - ``eco_link_waiting``
    * - 9
      - ``spare_lower_left_inv_2_0``
-     - ``A`` ``_16815_``
+     - ``A`` ``_15437_``
      - ``eco_status_term_n``
    * - 9
      - ``spare_lower_left_a21oi_1_0``
-     - ``A1`` ``_16574_``, ``A2`` ``eco_link_waiting``, ``B1``
+     - ``A1`` ``_15091_``, ``A2`` ``eco_link_waiting``, ``B1``
        ``eco_status_term_n``
-     - ``eco_status_term`` to ``_34388_`` (``nand4_1``) input ``C``
+     - ``eco_status_term`` to ``_31736_`` (``nand4_1``) input ``C``
 
-Bit 1 becomes ``_16565_`` held low while the ID select is high, which sets
-bit 1 of the read data at ID. Bit 9 becomes ``_16815_ & ~(select &
+Bit 1 becomes ``_15263_`` held low while the ID select is high, which sets
+bit 1 of the read data at ID. Bit 9 becomes ``_15437_ & ~(select &
 link_waiting)``, which sets bit 9 at STATUS while a word waits. Bit 0 loses the
-ID address decode (``_16503_``) at ``_34072_``, where it was ORed with
+ID address decode (``_15183_``) at ``_31481_``, where it was ORed with
 STATUS's ``sts_done[0]`` term into the active-low plain term of bit 0. The
 buffer of ``link_waiting`` is taken from the lower-right group, so that the
 late ``tap_ready`` net of the tap transmitter drives one input near it and the
@@ -741,10 +741,10 @@ long wire to the lower-left group hangs on the buffer.
 
 The change uses four spares and moves three gate inputs, and touches 14 nets:
 the four new ones, the six nets that gain or lose a pin (``_00701_``,
-``_16503_``, ``_16565_``, ``_16574_``, ``_16794_``, ``_16815_``) and four tie
-nets. In the build of release 1.7 the router gave them 1,723 um of wire,
-``eco_link_waiting`` 344 um of it. The spares left are 8 NAND2, 8 NOR2, 7 INV,
-3 MUX2, 3 A21OI, 3 BUF4 and the 8 flops.
+``_15091_``, ``_15183_``, ``_15263_``, ``_15437_``, ``_15507_``) and four tie
+nets. In the build of release 1.7 the router gave them 1,835 um of wire,
+``eco_link_waiting`` 346 um and ``_00701_`` 367 um of it. The spares left are
+8 NAND2, 8 NOR2, 7 INV, 3 MUX2, 3 A21OI, 3 BUF4 and the 8 flops.
 
 Verification of revision 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1328,6 +1328,13 @@ read data change only at a read and hold from one read to the next. The
 register therefore holds the value that it would have loaded. The wrappers gain
 an input for the test enable.
 
+The data registers of the top level's statistics pipelines (``stat_pipe``)
+load at every edge of their gate, whose enable is the valid flop beside them.
+That flop is clocked at every edge and nothing reads the data while it is low,
+so the loads that an open gate adds reach nothing that is read. A register that
+must hold a value while its gate is closed, such as a tap word waiting on the
+link, takes its load condition in its own process.
+
 .. list-table:: Gated groups
    :header-rows: 1
 
@@ -1520,16 +1527,13 @@ failing test, and is recorded in the runs.
        1's with the two reads replaced.
    * - 1.7
      - Own load conditions for ``tap_tx``'s port register (``port_load``)
-       and skid register (``skid_load``) and for the data registers of the
-       statistics pipelines (``stat_pipe``, their valid input), which their
-       clock gates alone held since release 1.0. Every top level is laid out
-       again.
+       and skid register (``skid_load``), which their clock gates alone held
+       since release 1.0. Every top level is laid out again.
      - Testbench run gates_open with the link stalled at random: with
        ``test_mode`` high and ``scan_en`` low a tap word waiting on the link
        took the next word at every edge (238 errors in 11,755 checks, in
-       both revisions). The statistics pipelines' data loaded at every edge
-       too, where nothing reads them. Both modules are proved sequentially
-       equal to their frozen versions with the test enable low.
+       both revisions). ``tap_tx`` is proved sequentially equal to its frozen
+       version with the test enable low.
 
 Memories
 --------

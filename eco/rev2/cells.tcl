@@ -5,15 +5,15 @@
 # Spare cells: each one's pins and the nets that they take
 set spare_connections {
   spare_lower_right_buf_4_0  {A _00701_ X eco_link_waiting}
-  spare_lower_left_inv_2_0   {A _16815_ Y eco_status_term_n}
-  spare_lower_left_a21oi_1_0 {A1 _16574_ A2 eco_link_waiting B1 eco_status_term_n Y eco_status_term}
-  spare_lower_left_mux2_1_0  {A1 _16565_ S _16794_ X eco_id_term}
+  spare_lower_left_inv_2_0   {A _15437_ Y eco_status_term_n}
+  spare_lower_left_a21oi_1_0 {A1 _15091_ A2 eco_link_waiting B1 eco_status_term_n Y eco_status_term}
+  spare_lower_left_mux2_1_0  {A0 _15263_ S _15507_ X eco_id_term}
 }
 
 # Inputs of existing gates: the net that each one carries in revision 1 and the net that it takes
 # tie_low stands for the net of the nearest tie-low cell that has a load to spare.
 set gate_rewires {
-  _34072_ B1 _16503_ tie_low
-  _34388_ C  _16815_ eco_status_term
-  _34183_ A  _16565_ eco_id_term
+  _31481_ B1 _15183_ tie_low
+  _31736_ C  _15437_ eco_status_term
+  _31567_ C  _15263_ eco_id_term
 }

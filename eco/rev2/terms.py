@@ -8,16 +8,15 @@ import sys
 
 # Nets of revision 1's netlist and the expression that each one must carry, over register outputs and ports
 TERMS = [
-    ("id_select inverted", "_16794_", "~(start & ~req_write & (req_addr == 12'h000))"),
-    ("status_select", "_16574_", "start & ~req_write & (req_addr == 12'h004)"),
-    ("id_address", "_16503_", "req_addr == 12'h000"),
+    ("id_select", "_15507_", "start & ~req_write & (req_addr == 12'h000)"),
+    ("status_select", "_15091_", "start & ~req_write & (req_addr == 12'h004)"),
+    ("id_address", "_15183_", "req_addr == 12'h000"),
     ("link_waiting", "_00701_", "tap_valid & ~tap_ready"),
 ]
 
 # Wrong expressions that the proof must reject
 WRONG = [
-    ("id_select inverted, ignoring req_addr[1]", "_16794_",
-     "~(start & ~req_write & (req_addr[11:2] == 10'h000) & ~req_addr[0])"),
+    ("id_select ignoring req_addr[1]", "_15507_", "start & ~req_write & (req_addr[11:2] == 10'h000) & ~req_addr[0]"),
     ("link_waiting with tap_ready inverted", "_00701_", "tap_valid & tap_ready"),
 ]
 

@@ -44,9 +44,7 @@ module stat_pipe #(
     end
 
     always_ff @(posedge data_clk) begin
-      if (valid_in) begin
-        data_q <= data_in;
-      end
+      data_q <= data_in;
     end
   end
 
