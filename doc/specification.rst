@@ -149,7 +149,8 @@ the clock gate wrapper, with ``scan_en | test_mode`` on their test input. With
 ``test_mode`` raised after both resets have been released and ``scan_en`` low,
 the function is that of the functional mode, because the resets stay released
 and every gated register keeps its own load condition, so an open gate only
-adds edges at which registers hold. Scan
+adds edges at which registers hold or, in the statistics pipelines, load data
+that nothing reads (section Clock gating). Scan
 flops replace plain flops after the floorplan. The chains are stitched by
 location, balanced within one flop of the mean length of their level, and none
 is longer than 400 flops. A chain that crosses from one clock domain to the
