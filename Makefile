@@ -39,7 +39,7 @@ help:
 CI_LANES := "6:ci-function" \
   "4:ci-prepare ci-channel equiv-channel ci-early-channel ci-early-top check-floorplan-channel check-scan-channel \
   check-floorplan-top ci-rect" \
-  "2:check-reset-x test-own-checks equiv-seq" \
+  "2:check-reset-x test-own-checks equiv-seq check-gate-miter" \
   "3:@ci-prepare ci-rev2 equiv-rev2 ci-160"
 CI_JOBS ?= 8
 
@@ -82,7 +82,7 @@ SIGNOFF_LOG := build/signoff_steps
 SIGNOFF_STEPS := layout-channel layout-top layout-rev2 signoff-channel signoff-top signoff-rev2 flat-timing-top \
   check-reset-x check-scan-channel-final check-scan-top-final check-scan-flat-final check-current-channel \
   check-current-top check-taps-current-top check-tm2-top-final check-floorplan-channel-final check-floorplan-top-final \
-  check-abstract-channel-final equiv-seq equiv-rev2 power-activity clock-spread own-checks-rev2 \
+  check-abstract-channel-final equiv-seq check-gate-miter equiv-rev2 power-activity clock-spread own-checks-rev2 \
   layout-channel-160 layout-top-160 signoff-channel-160 signoff-top-160 own-checks-160 layout-rect signoff-rect \
   own-checks-rect check-release-channels
 

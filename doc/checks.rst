@@ -837,6 +837,35 @@ steps).
      - FAILED in 19 s: a request in step 1 reads both words, and in step 12 of
        14 the frozen version loads the second word while the gate stays shut
 
+A pipeline's gate with the inverted test enable
+-----------------------------------------------
+
+The data registers of a statistics pipeline (``stat_pipe``) load at every edge
+of their gate and are read only with the valid flop beside them
+(specification, section Clock gating). ``make check-gate-miter`` proves that
+the test enable of their gates changes nothing that is read: it joins a
+two-stage, 4-bit pipeline to a copy whose gates take the inverted test enable,
+with the same clock, reset and inputs, and compares the valid bits in every
+step and the data while valid, with both copies in reset and the clock low in
+the first step (SymbiYosys, ``multiclock on``, abc pdr, with the clock gate
+model of the sequential equivalence check). A second run inverts one input bit
+of the copy and must fail. The check stands in for the sign-off's proof of
+mutant 28 of release 1.7's draw, which inverts one such gate's test enable and
+which the sign-off command compares as a network without latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - compares
+     - verdict (this checkout)
+   * - ``read``
+     - the copy as it is
+     - PASS, unbounded
+   * - ``broken``
+     - the copy with one input bit inverted
+     - FAIL at step 4, when the bit reaches the outputs with its valid
+
 Equivalence of revision 2 with revision 1
 -----------------------------------------
 

@@ -148,6 +148,11 @@ equiv-seq:
 equiv-seq-demo:
 	scripts/equiv_seq/demo.sh
 
+# A statistics pipeline against a copy whose gates take the inverted test enable: what is read must not change
+.PHONY: check-gate-miter
+check-gate-miter:
+	scripts/gate_miter/run.sh
+
 # Own checks on the final layout
 # They read what the sign-off judges: each level's layout and netlist after the ECO, with the chain report of its
 # stitch, which no later stage changes. These targets build nothing, so a check whose file is missing fails.
