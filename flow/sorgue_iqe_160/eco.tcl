@@ -32,5 +32,12 @@ set skew_hold_floor 0.03
 set skew_endpoints 12
 set balance_rounds 2
 
+# Setup on the final extraction
+# With release 1.7's netlist the final extraction read -0.050 ns on the reset path from core_rst_n to channel 0's
+# pin, whose top-level share is 2.8 ns, and +0.073 ns on the solver's sequencer, under the flat margin of 0.15 ns.
+# Rounds on the extracted layout repair toward 0.20 ns, as in the rectangle.
+set touch_setup_target 0.20
+set touch_rounds 2
+
 # The 137.5 MHz grade's ECO
 source flow/sorgue_iqe/eco.tcl
