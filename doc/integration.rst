@@ -121,7 +121,7 @@ bottom tap straight from below on TopMetal2 without crossing the other rail.
 Keep 5 um between your TopMetal2 lines and the block's where both are over
 5 um wide and run side by side for more than 50 um.
 
-.. list-table:: Supply taps, centres in micrometres and current at peak (run signoff-05)
+.. list-table:: Supply taps, centres in micrometres and current at peak (run signoff-11, revision 2)
    :header-rows: 1
 
    * - tap
@@ -131,35 +131,36 @@ Keep 5 um between your TopMetal2 lines and the block's where both are over
      - VSS current
    * - bottom, W/6
      - 645.92, 7.50
-     - 12.41 mA
+     - 12.39 mA
      - 605.92, 7.50
-     - 9.66 mA
+     - 9.65 mA
    * - bottom, W/2
      - 1897.76, 7.50
-     - 12.18 mA
+     - 12.22 mA
      - 1857.76, 7.50
-     - 11.32 mA
+     - 11.34 mA
    * - bottom, 5W/6
      - 3149.60, 7.50
      - 12.55 mA
      - 3109.60, 7.50
-     - 10.46 mA
+     - 10.45 mA
    * - left, H/4
      - 7.50, 460.00
-     - 12.62 mA
+     - 12.61 mA
      - 7.50, 490.00
-     - 18.25 mA
+     - 18.23 mA
    * - left, 3H/4
      - 7.50, 1480.00
-     - 18.35 mA
+     - 18.28 mA
      - 7.50, 1450.00
-     - 18.38 mA
+     - 18.33 mA
 
 Clocks
 ------
 
 The latency is the mean clock arrival at the block's port registers, from
-the clock pin, as the sign-off's clock check reports it (run signoff-05). The
+the clock pin, as the own clock spread report gives it on the final layout of
+revision 2 in run signoff-11. The
 port budgets count from that arrival, so your tree must bring the clock to the
 registers that face the block at the same time, or you take the difference
 from the budget.
@@ -175,20 +176,19 @@ from the budget.
    * - ``core_clk``
      - 7.2727 ns (137.5 MHz)
      - 40.0 ns
-     - 1.951, 1.261, 0.870
-     - 131, at most 0.066 ns from the mean
+     - 2.060, 1.333, 0.922
+     - 165, at most 0.174 ns apart at the slow corner
    * - ``sample_clk``
      - 32.552 ns (30.72 MHz)
      - 40.0 ns
-     - 1.321, 0.836, 0.572
-     - 132, at most 0.036 ns from the mean
+     - 1.435, 0.907, 0.620
+     - 134, at most 0.028 ns apart at the slow corner
 
-In release 1.2 (run signoff-04) the latencies were 2.075, 1.335 and 0.912 ns
-for ``core_clk`` and 1.193, 0.744 and 0.495 ns for ``sample_clk``, with the core
-clock's port registers up to 0.241 ns from the mean. The planned distribution
-of release 1.3 took the core clock 0.12 ns earlier and the sample clock 0.13 ns
-later at the slow corner, since each sample group now has a feed and padding of
-its own.
+The layout of releases 1.3 to 1.6 (run signoff-05, as the sign-off's clock check reported
+it) gave 1.951, 1.261 and 0.870 ns for ``core_clk`` and 1.321, 0.836 and
+0.572 ns for ``sample_clk``. Release 1.7's layout brings ``core_clk`` 0.11 ns
+and ``sample_clk`` 0.11 ns later at the slow corner, so take the new figures
+into your tree.
 
 The two clocks are asynchronous in the functional mode. In scan shift the
 tester drives both from one 25 MHz source. The corners are slow (1.08 V,
