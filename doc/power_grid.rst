@@ -190,55 +190,55 @@ top level takes 1.0 % of it and a channel 0.6 %. Current density counts every
 supply wire and via at 1.25 times its peak current against 70 % of the
 technology LEF's DC limit.
 
-.. list-table:: Power and current (release 1.3)
+.. list-table:: Power and current (release 1.7)
    :header-rows: 1
 
    * - figure
      - value
      - run
    * - power, one channel partition
-     - 17.54 mW (release 1.2: 17.14 mW)
-     - signoff-05
+     - 17.54 mW (release 1.3: 17.54 mW)
+     - signoff-11
    * - power, whole block
-     - 81.74 mW (release 1.2: 79.59 mW)
-     - signoff-05
+     - 81.66 mW (release 1.3: 81.74 mW)
+     - signoff-11, revision 2
    * - of which the four partitions
      - 70.14 mW
-     - signoff-05, each at the channel's figure of the same run
+     - signoff-11, each at the channel's figure of the same run
    * - of which the top level's own cells and memories
-     - 11.59 mW (release 1.2: 11.01 mW)
-     - signoff-05
+     - 11.52 mW (release 1.3: 11.59 mW)
+     - signoff-11
    * - workload energy, whole block
-     - 96,406 nJ (release 1.2: 93,872 nJ)
-     - signoff-05
+     - 96,316 nJ (release 1.3: 96,406 nJ)
+     - signoff-11
    * - current per rail, at peak and at 1.25 x peak
      - 68.1 mA, 85.1 mA
-     - signoff-05, the sum of the tap currents
+     - signoff-11, the sum of the tap currents
    * - current per rail into one partition
      - 14.6 mA
-     - signoff-05
+     - signoff-11
 
-.. list-table:: Tap currents at peak, mA and share of the rail (run signoff-05)
+.. list-table:: Tap currents at peak, mA and share of the rail (run signoff-11, revision 2)
    :header-rows: 1
 
    * - tap
      - VDD
      - VSS
    * - bottom, W/6
-     - 12.41 (18.2 %)
-     - 9.66 (14.2 %)
+     - 12.39 (18.2 %)
+     - 9.65 (14.2 %)
    * - bottom, W/2
-     - 12.18 (17.9 %)
-     - 11.32 (16.6 %)
+     - 12.22 (18.0 %)
+     - 11.34 (16.7 %)
    * - bottom, 5W/6
      - 12.55 (18.4 %)
-     - 10.46 (15.4 %)
+     - 10.45 (15.4 %)
    * - left, H/4
-     - 12.62 (18.5 %)
-     - 18.25 (26.8 %)
+     - 12.61 (18.5 %)
+     - 18.23 (26.8 %)
    * - left, 3H/4
-     - 18.35 (26.9 %)
-     - 18.38 (27.0 %)
+     - 18.28 (26.9 %)
+     - 18.33 (27.0 %)
 
 Every bottom tap carries at least 10 % of its rail and no tap more than 35 %.
 The left taps carry the most, because they are the only taps next to the
@@ -248,42 +248,42 @@ from the lower arm into the band between the arms. Release 1.1's figures
 (run signoff-02) were 15.5 to 15.9 mA on the bottom VDD taps and 16.1 and
 25.0 mA on the left ones, 12.4 to 14.5 and 23.6 and 24.3 mA for VSS.
 
-.. list-table:: Drop and current density (release 1.3)
+.. list-table:: Drop and current density (release 1.7)
    :header-rows: 1
 
    * - figure
      - limit
-     - top level, run signoff-05
-     - channel, run signoff-05
+     - top level, run signoff-11
+     - channel, run signoff-11
      - both levels added
    * - worst static drop at peak, VDD
      - 1.0 %, 0.6 %, 1.6 %
-     - 0.444 % (5.32 mV)
+     - 0.495 % (5.94 mV)
      - 0.084 % (1.01 mV)
-     - 0.528 %
+     - 0.579 %
    * - worst static drop at peak, VSS
      - 1.0 %, 0.6 %, 1.6 %
-     - 0.460 % (5.52 mV)
+     - 0.473 % (5.67 mV)
      - 0.092 % (1.10 mV)
-     - 0.552 %
+     - 0.565 %
    * - static drop at 1.25 x peak, VDD
      - 2 %
-     - 0.555 %
+     - 0.619 %
      - 0.105 %
-     - 0.660 %
+     - 0.724 %
    * - static drop at 1.25 x peak, VSS
      - 2 %
-     - 0.575 %
+     - 0.591 %
      - 0.115 %
-     - 0.690 %
+     - 0.706 %
    * - left for the chip's grid up to the taps, at 1.25 x peak
      -
      -
      -
-     - VDD 1.340 % (16.1 mV), VSS 1.310 % (15.7 mV)
+     - VDD 1.276 % (15.3 mV), VSS 1.294 % (15.5 mV)
    * - current density, Metal1
      - 70 %
-     - 49.4 %
+     - **79.8 %, over**
      - 24.0 %
      -
    * - current density, Metal2 and Metal3
@@ -308,17 +308,17 @@ from the lower arm into the band between the arms. Release 1.1's figures
      -
    * - current density, TopMetal2
      - 70 %
-     - 9.6 %
+     - 9.5 %
      - none in the partition
      -
    * - current density, Via1 to Via4
      - 70 %
-     - 7.2 %
+     - 10.4 %
      - 3.2 %
      -
    * - current density, TopVia1
      - 70 %
-     - 2.1 %
+     - 3.0 %
      - 4.0 %
      -
    * - current density, TopVia2
@@ -327,16 +327,21 @@ from the lower arm into the band between the arms. Release 1.1's figures
      - none in the partition
      -
 
-The worst Metal1 item at the top level, 49.4 % (33.4 % in release 1.2), is the
-VDD pin of a cell at (1810, 979) in the rows at the east end of the band
-beneath the region, 33 um from two drive-16 cells of the clock trunk in the
-same rows.
+The worst Metal1 items at the top level, 79.7 to 79.8 %, are three segments
+of the VDD rail at y = 1,009.26 um, the lowest row of the region at its left
+end, where 0.166 mA of that row's cells flows along the rail to its first via
+at x = 1,270.19 um and the check takes the 0.26 um width of the cell pin
+shapes that the segments lie on (on the 0.44 um rail they would be at 47 %).
+The region places at 0.66 from release 1.7 on, which packs more cells into
+that end of the row; release 1.3 to 1.6 read 49.4 % there, at a cell pin at
+(1810, 979) in the band beneath the region. This target is missed and stands in
+``signoff/pending``; a via or strap at the region's left edge would take it.
 
 No run was made at 1.25 times peak. Because a static drop grows in
 proportion to the load, those rows are the peak drops times 1.25. The sum of
 both levels adds each level's worst point, which lie in different places, so
 it is on the safe side. The tap currents are summed from the branch currents
-of run signoff-05 at the edge of each tap pin by the project's own check
+of run signoff-11 at the edge of each tap pin by the project's own check
 (Sorgue-IQE own checks, section Supply tap currents), and they add up to the
 rail current. The channel's run holds its TopMetal1 pins at the supply over
 their whole length, so they carry no current there. The top level's run

@@ -522,6 +522,23 @@ estimates, later top-level runs on the partition's own views.
      - 0 (DRC), LVS clean
      - 398,254 (rect top)
      - 35.0% of the rows outside the blocks
+   * - release-1.7 trial
+     - 2026-12-27
+     - 52fa2f6 to 6a9b9da
+     - every top level laid out again in the development build with tap_tx's
+       load conditions: the L at 0.62 (4,040 router markers, not
+       converging), at 0.66 (0 markers); the rectangle's ECO without and with
+       the touch-up; a trial of load conditions in stat_pipe, taken back;
+       revision 2's cell list found again; the 160 MHz grade's ECO with the
+       touch-up (release record 1.7, section Layout)
+     - +0.226 (L top), +0.083 then +0.153 (rect top), -0.050 then +0.153
+       (grade top), flow's extraction
+     - 0
+     - +0.100 (L), +0.085 (rect), +0.082 (grade)
+     - 11,611 placed at 0.62, 4,081 at 0.66 (L)
+     - 4,040, then 0 (router)
+     - 279,309 of the region's 466,658 um2 of rows, placed (L)
+     - 59.9% placed, 64.6% final (L region)
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7
