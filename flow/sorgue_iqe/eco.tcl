@@ -490,6 +490,13 @@ if {[info exists touch_setup_target]} {
         }
       }
     }
+
+    # Repair slew and capacitance after the round's edits, with test mode and scan enable free
+    # Setup repair also sizes cells down: in the 160 MHz grade one such driver left a reply pipeline wire with an
+    # edge of 2.57 ns against its limit of 2.51 ns.
+    free_test_ports
+    lappend repaired {*}[repair_design_extracted 10]
+    read_modes
     set changed [lmap name [lsort -unique $repaired] \
       {expr {[set inst [$block_db findInst $name]] ne "NULL" ? $inst : [continue]}}]
     set merged_nets [lmap name $merged {expr {[set net [$block_db findNet $name]] ne "NULL" ? $net : [continue]}}]
