@@ -539,6 +539,22 @@ estimates, later top-level runs on the partition's own views.
      - 4,040, then 0 (router)
      - 279,309 of the region's 466,658 um2 of rows, placed (L)
      - 59.9% placed, 64.6% final (L region)
+   * - signoff-11-clean-checkout
+     - 2026-12-27
+     - 6a9b9da
+     - make signoff's steps from two clean clones of one commit: SIGNOFF PASS
+       for both grades' channels, OPEN for both revisions of the L on their
+       mutant draw (a fault of the command), FAIL for the 160 MHz grade's top
+       level on one pin's slew after the ECO's touch-up; the L's current
+       density (79.8 %) and clock spread (0.216 ns) missed; 27 of 31 steps
+       passed
+     - +0.403 (rev2 top), +0.468 (channel); flat +0.226
+     - 0
+     - +0.118 (rev2 top), +0.099 (channel); flat +0.094
+     - 4,382 (rev1 top's route stage)
+     - 0 (DRC), LVS clean
+     - 401,454 (rev2 top)
+     - 64.6% of the region's rows (final)
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7
