@@ -555,6 +555,21 @@ estimates, later top-level runs on the partition's own views.
      - 0 (DRC), LVS clean
      - 401,454 (rev2 top)
      - 64.6% of the region's rows (final)
+   * - signoff-12
+     - 2026-12-27
+     - 6d4fd60
+     - the 160 MHz grade's top level and the rectangle laid out and signed off
+       again after the touch-up's limit repair, in the clones of signoff-11
+       moved forward: OPEN for both on their mutant draw (a fault of the
+       command); the grade's current density (98.4 %) and clock spread
+       (0.323 ns) missed; the rectangle meets its own targets
+     - +0.309 (grade top), +0.440 (rect top); flat +0.151 (grade), +0.156 (rect)
+     - 0
+     - +0.086 (grade top), +0.114 (rect top); flat +0.086 (grade), +0.085 (rect)
+     - 5,691 (grade top), 2 (rect top), route stage
+     - 0 (DRC), LVS clean
+     - 425,341 (grade top)
+     - the grade at 0.66, the rectangle at 0.62
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7

@@ -40,81 +40,81 @@ sorgue_iqe,bench_frame_interval,2
 sorgue_iqe,bench_multipliers,4
 sorgue_iqe,bench_peak_end_ns,1.25225e+06
 sorgue_iqe,bench_peak_start_ns,72771
-sorgue_iqe,cell_area_um2,396900
+sorgue_iqe,cell_area_um2,401454
 sorgue_iqe,core_area_um2,7.31087e+06
 sorgue_iqe,die_area_um2,7.3156e+06
 sorgue_iqe,excepted_endpoints,4352
 sorgue_iqe,exceptions,10
 sorgue_iqe,frame_cycle_margin,345
 sorgue_iqe,frame_interval_margin,0
-sorgue_iqe,hold_slack_ns,0.118963
+sorgue_iqe,hold_slack_ns,0.117765
 sorgue_iqe,max_delays_ns,22
 sorgue_iqe,period_ns,7.2727
-sorgue_iqe,power_mw,81.736
-sorgue_iqe,setup_slack_ns,0.509927
-sorgue_iqe,synth_cells,19050
+sorgue_iqe,power_mw,81.6604
+sorgue_iqe,setup_slack_ns,0.40298
+sorgue_iqe,synth_cells,19217
 sorgue_iqe,timed_endpoints,16860
-sorgue_iqe,wire_length_um,2.3775e+06
+sorgue_iqe,wire_length_um,2.4414e+06
 sorgue_iqe_160,bench_frame_cycles,1856
 sorgue_iqe_160,bench_frame_interval,2
 sorgue_iqe_160,bench_id_revision,2
 sorgue_iqe_160,bench_multipliers,4
 sorgue_iqe_160,bench_peak_end_ns,1.06677e+06
 sorgue_iqe_160,bench_peak_start_ns,70838
-sorgue_iqe_160,cell_area_um2,409296
+sorgue_iqe_160,cell_area_um2,425341
 sorgue_iqe_160,core_area_um2,7.31087e+06
 sorgue_iqe_160,die_area_um2,7.3156e+06
 sorgue_iqe_160,excepted_endpoints,4352
 sorgue_iqe_160,exceptions,10
 sorgue_iqe_160,frame_cycle_margin,344
 sorgue_iqe_160,frame_interval_margin,0
-sorgue_iqe_160,hold_slack_ns,0.107918
+sorgue_iqe_160,hold_slack_ns,0.085915
 sorgue_iqe_160,max_delays_ns,20.8
 sorgue_iqe_160,period_ns,6.25
-sorgue_iqe_160,power_mw,83.7557
-sorgue_iqe_160,setup_slack_ns,0.345274
-sorgue_iqe_160,synth_cells,19675
+sorgue_iqe_160,power_mw,84.0631
+sorgue_iqe_160,setup_slack_ns,0.309039
+sorgue_iqe_160,synth_cells,20269
 sorgue_iqe_160,timed_endpoints,16860
-sorgue_iqe_160,wire_length_um,2.44481e+06
+sorgue_iqe_160,wire_length_um,2.74133e+06
 sorgue_iqe_rect,bench_frame_cycles,1855
 sorgue_iqe_rect,bench_frame_interval,2
 sorgue_iqe_rect,bench_id_revision,2
 sorgue_iqe_rect,bench_multipliers,4
 sorgue_iqe_rect,bench_peak_end_ns,1.25225e+06
 sorgue_iqe_rect,bench_peak_start_ns,72771
-sorgue_iqe_rect,cell_area_um2,398254
+sorgue_iqe_rect,cell_area_um2,413527
 sorgue_iqe_rect,core_area_um2,5.48361e+06
 sorgue_iqe_rect,die_area_um2,5.48575e+06
 sorgue_iqe_rect,excepted_endpoints,4352
 sorgue_iqe_rect,exceptions,10
 sorgue_iqe_rect,frame_cycle_margin,345
 sorgue_iqe_rect,frame_interval_margin,0
-sorgue_iqe_rect,hold_slack_ns,0.124277
+sorgue_iqe_rect,hold_slack_ns,0.114378
 sorgue_iqe_rect,max_delays_ns,22
 sorgue_iqe_rect,period_ns,7.2727
-sorgue_iqe_rect,power_mw,82.2266
-sorgue_iqe_rect,setup_slack_ns,0.33955
-sorgue_iqe_rect,synth_cells,19205
+sorgue_iqe_rect,power_mw,82.0949
+sorgue_iqe_rect,setup_slack_ns,0.44015
+sorgue_iqe_rect,synth_cells,19179
 sorgue_iqe_rect,timed_endpoints,16860
-sorgue_iqe_rect,wire_length_um,2.11243e+06
+sorgue_iqe_rect,wire_length_um,2.16787e+06
 sorgue_iqe_rev2,bench_frame_cycles,1855
 sorgue_iqe_rev2,bench_frame_interval,2
 sorgue_iqe_rev2,bench_id_revision,2
 sorgue_iqe_rev2,bench_multipliers,4
 sorgue_iqe_rev2,bench_peak_end_ns,1.25225e+06
 sorgue_iqe_rev2,bench_peak_start_ns,72771
-sorgue_iqe_rev2,cell_area_um2,396900
+sorgue_iqe_rev2,cell_area_um2,401454
 sorgue_iqe_rev2,core_area_um2,7.31087e+06
 sorgue_iqe_rev2,die_area_um2,7.3156e+06
 sorgue_iqe_rev2,excepted_endpoints,4352
 sorgue_iqe_rev2,exceptions,10
 sorgue_iqe_rev2,frame_cycle_margin,345
 sorgue_iqe_rev2,frame_interval_margin,0
-sorgue_iqe_rev2,hold_slack_ns,0.118963
+sorgue_iqe_rev2,hold_slack_ns,0.117765
 sorgue_iqe_rev2,max_delays_ns,22
 sorgue_iqe_rev2,period_ns,7.2727
-sorgue_iqe_rev2,power_mw,81.7364
-sorgue_iqe_rev2,setup_slack_ns,0.510155
-sorgue_iqe_rev2,synth_cells,19205
+sorgue_iqe_rev2,power_mw,81.6605
+sorgue_iqe_rev2,setup_slack_ns,0.402981
+sorgue_iqe_rev2,synth_cells,19179
 sorgue_iqe_rev2,timed_endpoints,16860
-sorgue_iqe_rev2,wire_length_um,2.37875e+06
+sorgue_iqe_rev2,wire_length_um,2.44243e+06

@@ -1,0 +1,147 @@
+release-1.7: Sorgue-IQE release 1.7, load conditions of the tap link and the statistics pipelines
+=================================================================================================
+
+Release 1.7 gives ``tap_tx``'s port and skid registers and the statistics
+pipelines' data registers their own load conditions (specification, section
+Changes after the freeze), and lays out every top level again: revision 1 and
+revision 2 of the L, the 160 MHz grade's top level and the rectangle. The
+channel partitions of both grades are not changed, and their netlists and
+final DEFs came out byte for byte as in releases 1.4 and 1.5. The release
+rests on run signoff-11, ``make signoff`` from a clean checkout (record
+signoff-11-clean-checkout).
+
+The release rests on runs signoff-11 and signoff-12, ``make signoff``'s
+steps from clean clones of commits 6a9b9da and 6d4fd60 (records
+signoff-11-clean-checkout and signoff-12). Both grades' channels gave SIGNOFF
+PASS. Revision 1 and revision 2 of the L, the 160 MHz grade's top level and
+the rectangle stand SIGNOFF OPEN, each on its mutant check alone, which
+``signoff/pending`` lists as a fault of the command (section Mutants); so no
+top level of release 1.7 is signed off. The L misses two of the project's own
+targets, the supply current density (79.8 % against 70 %) and the register
+spread (0.216 ns against 0.20 ns), and the 160 MHz grade the same two (98.4 %
+and 0.323 ns); the rectangle meets every one of its own targets. All of them stand in ``signoff/pending`` with their
+causes.
+
+The failure
+-----------
+
+The locked testbench's run gates_open keeps ``tap_ready`` high in 30 % of the
+cycles while ``test_mode`` holds every clock gate open, and checks that a
+word waiting on the link holds. On the RTL of release 1.6 it failed on both
+revisions (``tb/run.sh gates_open``, revision 1 from a clean export of
+f96073b, revision 2 from its patched copies)::
+
+    [   205.067 us] ERROR: tap word changed while waiting: 27e000000 to 000000000
+    [   205.096 us] ERROR: tap word changed while waiting: 000000000 to 00011fff2
+    [   205.103 us] ERROR: tap word 0011fff2 outside a packet without tap_first
+    [  2155.675 us] test gates_open: 11755 checks, 238 errors, 0 values left unchecked
+
+``tap_tx``'s port register loaded at every edge of its gated clock, and its
+skid register too, because neither process had a condition of its own and
+``test_mode`` opened both gates. The port register now loads under
+``port_load`` and the skid register under ``skid_load``. Every other register
+behind a clock gate was read for the same fault. The statistics pipelines'
+data registers (``stat_pipe``, 581 bits at the top level) were held by their
+gates alone as well. Nothing reads them while their valid flop is low, so no
+output changed, but a mutant that inverted one pipeline gate's test enable
+survived the sign-off's draw on the mended ``tap_tx`` (mutant 28, its
+sequential proof left an empty log), and the specification's rule that an
+open gate only adds edges at which registers hold did not hold for them.
+They now load under their valid input. The memory wrappers' read data and the
+register port's read data load at every edge of their gates, but load the
+value that they hold (specification, section Clock gating), and the channel's
+modules are proved equal to their frozen versions with the test enable free.
+
+After the change all twelve runs pass on both revisions (gates_open 9,814 and
+10,033 checks, no error), and ``make equiv-seq`` proves ``tap_tx`` and
+``stat_pipe`` equal to their frozen versions with the test enable held low;
+with it free, both proofs fail, as they must.
+
+Layout
+------
+
+Each top level was laid out again in a development build before the clean run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - found
+     - kept
+   * - revision 1 with ``tap_tx``'s change, density 0.62
+     - 19,219 cells at synthesis (167 more). The timing-driven placement
+       reweighted nets after a reading of -5.28 ns at iteration 214 and ended
+       with 2.154 m of wire (2.061 m for release 1.6's netlist); the placed
+       layout overflowed global routing by 11,611 tracks (3,898), the route
+       stage by about 9,400, and detailed routing ended with 4,040 markers in
+       the channel between channels 0 and 1 and in channel 2's register slot,
+       not converging over its rounds.
+     - The L places at 0.66, the density that the 160 MHz grade's study found
+       best on the same outline: 4,081 tracks after placement, 0 markers.
+       Routability-driven placement asked for explicitly gave the same figures
+       as 0.62.
+   * - the rectangle with ``tap_tx``'s change
+     - The ECO read +0.208 ns after setup repair and the clock balance and
+       +0.083 ns on the final extraction, under the flat margin of 0.15 ns:
+       routing the 6,812 nets that the first repair changed cost the solver's
+       tap data and error registers 0.125 ns.
+     - A touch-up on the final extraction, up to two rounds toward 0.20 ns:
+       setup skew, setup repair, and hold repair with the hold cells taken
+       back. On that netlist it took the flat setup to +0.153 ns. Without the
+       hold recovery the round's hold repair padded 822 endpoints that met
+       hold narrowly.
+   * - revision 2 on the new revision 1
+     - ``make terms-rev2`` failed all four terms: the nets that the cell list
+       named were gone.
+     - A new cell list from ``make search-rev2`` and the cones of read data
+       bits 0, 1 and 9 (specification, section Revisions). A first choice
+       for bits 1 and 9 held estimate and snapshot registers in its cone and
+       was replaced by plain terms alone.
+   * - every top level with both changes
+     - revision 1 routes with 2,048 tracks of route-stage overflow and 0
+       markers, +0.354 ns setup and flat +0.284 ns; the rectangle's first
+       pass reads +0.209 ns, so no touch-up round runs, flat +0.209 ns;
+       revision 2's edit touches 14 nets and routes them with 0 markers.
+     - these layouts went into run signoff-11
+
+The 160 MHz grade's top level with ``tap_tx``'s change, at its density of
+0.66, ended its ECO at -0.050 ns on the final extraction: the reset path from
+``core_rst_n`` to channel 0's pin ran through 12 repair buffers against the
+top level's share of 2.8 ns, and the solver's sequencer stood at +0.073 ns.
+The ECO's clock balance made no move in its first round, since every pad in
+front of the early solver groups would have taken setup under its floor, and
+left the register spread at 0.325 ns. The grade now runs the touch-up rounds
+too: round 1 repaired the reset path (53 cells) and round 2 the sequencer (38
+cells), for +0.153 ns on the final extraction, with flat setup +0.153 ns
+against the margin of 0.15 ns. The register spread stayed at 0.316 ns, over
+the grade's aim of 0.20 ns, and the L's, whose ECO balances no clocks, rose to
+0.216 ns against its aim of 0.20 ns (release 1.6: 0.164 ns). Both stand in
+``signoff/pending``.
+
+Mutants
+-------
+
+The sign-off's draw follows the RTL, and on release 1.7's RTL it caught 24 of
+30 mutants over all modules at the top level of both revisions (85 % needed),
+with survivors 1, 2, 8, 12, 28 and 30, and 17 of 20 in control logic. 2, 8,
+12 and 30 are those of release 1.6's draw (testbench guide, section Mutants).
+Mutant 1, ``stat_port``'s count enable, left an empty proof log under the
+command's CPU limit, as it did for revision 2 and the 160 MHz grade in runs
+signoff-07 to signoff-10. Mutant 28 is new to the draw: it inverts the test
+enable of one statistics pipeline gate, so in the functional mode that stage's
+data registers load data that nothing reads. The command's proof of it reduces
+the netlist to a network without latches and compares the gate's output::
+
+    Error: The network is combinational.
+    The network has no latches. Running CEC.
+    SATISFIABLE    Time =     0.00 sec
+
+``make check-gate-miter`` stands in: a two-stage pipeline against a copy whose
+gates take the inverted test enable is proved equal in the valid bits and in
+the data while valid (abc pdr, unbounded), and a copy with one input bit
+inverted fails at step 4. Giving the pipelines' data registers their own load
+conditions was tried and taken back: it changed neither verdict, since the
+proof still compared the gate, and it put the partitions' ``stat_ack`` on 77
+loads, which took the 160 MHz grade's first reply stage to -0.678 ns before
+its ECO. The testbench is locked, so no test can be added, and each top
+level's mutant check stands in ``signoff/pending`` as a fault of the command.
