@@ -1330,11 +1330,14 @@ register therefore holds the value that it would have loaded. The wrappers gain
 an input for the test enable.
 
 The data registers of the top level's statistics pipelines (``stat_pipe``)
-load at every edge of their gate, whose enable is the valid flop beside them.
-That flop is clocked at every edge and nothing reads the data while it is low,
-so the loads that an open gate adds reach nothing that is read. A register that
-must hold a value while its gate is closed, such as a tap word waiting on the
-link, takes its load condition in its own process.
+load at every edge of their gate, whose enable is the stage's valid input,
+which the valid flop beside them takes at the same edge: ``in_valid`` at the
+first stage and the previous stage's valid flop after that, so data and valid
+move through the stage together. That flop is clocked at every edge and
+nothing reads the data while it is low, so the loads that an open gate adds
+reach nothing that is read. A register that must hold a value while its gate
+is closed, such as a tap word waiting on the link, takes its load condition in
+its own process.
 
 .. list-table:: Gated groups
    :header-rows: 1

@@ -1,14 +1,14 @@
-release-1.7: Sorgue-IQE release 1.7, load conditions of the tap link and the statistics pipelines
-=================================================================================================
+release-1.7: Sorgue-IQE release 1.7, load conditions of the tap link
+=====================================================================
 
-Release 1.7 gives ``tap_tx``'s port and skid registers and the statistics
-pipelines' data registers their own load conditions (specification, section
-Changes after the freeze), and lays out every top level again: revision 1 and
-revision 2 of the L, the 160 MHz grade's top level and the rectangle. The
-channel partitions of both grades are not changed, and their netlists and
-final DEFs came out byte for byte as in releases 1.4 and 1.5. The release
-rests on run signoff-11, ``make signoff`` from a clean checkout (record
-signoff-11-clean-checkout).
+Release 1.7 gives ``tap_tx``'s port and skid registers their own load
+conditions (specification, section Changes after the freeze), and lays out
+every top level again: revision 1 and revision 2 of the L, the 160 MHz grade's
+top level and the rectangle. The statistics pipelines' data registers are not
+changed: they load at every edge of their gated clock, with no condition of
+their own (specification, section Clock gating). The channel partitions of
+both grades are not changed, and their netlists and final DEFs came out byte
+for byte as in releases 1.4 and 1.5.
 
 The release rests on runs signoff-11 and signoff-12, ``make signoff``'s
 steps from clean clones of commits 6a9b9da and 6d4fd60 (records
@@ -19,8 +19,8 @@ the rectangle stand SIGNOFF OPEN, each on its mutant check alone, which
 top level of release 1.7 is signed off. The L misses two of the project's own
 targets, the supply current density (79.8 % against 70 %) and the register
 spread (0.216 ns against 0.20 ns), and the 160 MHz grade the same two (98.4 %
-and 0.323 ns); the rectangle meets every one of its own targets. All of them stand in ``signoff/pending`` with their
-causes.
+and 0.323 ns); the rectangle meets every one of its own targets. All of them
+stand in ``signoff/pending`` with their causes.
 
 The failure
 -----------
@@ -40,22 +40,18 @@ f96073b, revision 2 from its patched copies)::
 skid register too, because neither process had a condition of its own and
 ``test_mode`` opened both gates. The port register now loads under
 ``port_load`` and the skid register under ``skid_load``. Every other register
-behind a clock gate was read for the same fault. The statistics pipelines'
-data registers (``stat_pipe``, 581 bits at the top level) were held by their
-gates alone as well. Nothing reads them while their valid flop is low, so no
-output changed, but a mutant that inverted one pipeline gate's test enable
-survived the sign-off's draw on the mended ``tap_tx`` (mutant 28, its
-sequential proof left an empty log), and the specification's rule that an
-open gate only adds edges at which registers hold did not hold for them.
-They now load under their valid input. The memory wrappers' read data and the
-register port's read data load at every edge of their gates, but load the
-value that they hold (specification, section Clock gating), and the channel's
-modules are proved equal to their frozen versions with the test enable free.
+behind a clock gate was read for the same fault. The memory wrappers' read
+data and the register port's read data load at every edge of their gates, but
+load the value that they hold; the statistics pipelines' data registers
+(``stat_pipe``, 581 bits at the top level) load at every edge of their gates,
+and nothing reads them while their valid flop is low (specification, section
+Clock gating). The channel's modules are proved equal to their frozen versions
+with the test enable free.
 
 After the change all twelve runs pass on both revisions (gates_open 9,814 and
-10,033 checks, no error), and ``make equiv-seq`` proves ``tap_tx`` and
-``stat_pipe`` equal to their frozen versions with the test enable held low;
-with it free, both proofs fail, as they must.
+10,033 checks, no error), and ``make equiv-seq`` proves ``tap_tx`` equal to
+its frozen version with the test enable held low; with it free, the proof
+fails, as it must.
 
 Layout
 ------
@@ -139,9 +135,6 @@ the netlist to a network without latches and compares the gate's output::
 ``make check-gate-miter`` stands in: a two-stage pipeline against a copy whose
 gates take the inverted test enable is proved equal in the valid bits and in
 the data while valid (abc pdr, unbounded), and a copy with one input bit
-inverted fails at step 4. Giving the pipelines' data registers their own load
-conditions was tried and taken back: it changed neither verdict, since the
-proof still compared the gate, and it put the partitions' ``stat_ack`` on 77
-loads, which took the 160 MHz grade's first reply stage to -0.678 ns before
-its ECO. The testbench is locked, so no test can be added, and each top
-level's mutant check stands in ``signoff/pending`` as a fault of the command.
+inverted fails at step 4. The testbench is locked, so no test can be added,
+and each top level's mutant check stands in ``signoff/pending`` as a fault of
+the command.

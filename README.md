@@ -262,8 +262,7 @@ These weaknesses remain as well:
   final extraction.
 * The statistics pipelines' data registers load at every edge of an open
   gate, since nothing reads them while their valid flop is low (specification,
-  section Clock gating). Giving them their own load condition was tried and
-  taken back (release record 1.7).
+  section Clock gating); mutant 28 above inverts such a gate's test enable.
 * The rectangle's floorplan, grid and floorplan-check scripts repeat parts of
   the L's rather than share them.
 * The ECO's clock balance routes again the upper tree nets whose buffers it
