@@ -70,8 +70,12 @@ ci-early-top: $(TOP_BUILD)/place/place.odb
 
 # Sign-off from a clean checkout
 # Each level is rebuilt to its final database, ECO included, then each level's sign-off runs and records its
-# figures, and then every own check runs on the final layout. Each step runs even when an earlier one failed, and
-# prints one line with its time; the last line counts them, and any failed step fails the whole run.
+# figures, and then every own check runs on the final layout. The steps run in two lanes side by side, each with
+# THREADS threads and sign-off jobs: the 137.5 MHz grade's channel, L and revision 2 with their own checks, and, once
+# revision 2's patched copies, the partition's views and the L's final DEF stand, the 160 MHz grade, then the
+# rectangle, whose sign-off waits for the partition's. Each step runs even when an earlier one failed, and prints one
+# line with its time into build/signoff_steps/steps.txt; the last line counts them, and any failed step fails the
+# whole run.
 SIGNOFF_JOBS ?= 8
 # A top level's sign-off waits until its cores are free and records the machine's load while it runs. The command's
 # proof of each mutant runs under a CPU limit of its own, and other work on the machine beside the sign-off's jobs
@@ -79,28 +83,17 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_LOAD = scripts/machine_load.sh build/signoff_load/$(1).txt $(SIGNOFF_JOBS)
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOG := build/signoff_steps
-SIGNOFF_STEPS := layout-channel layout-top layout-rev2 signoff-channel signoff-top signoff-rev2 flat-timing-top \
-  check-reset-x check-scan-channel-final check-scan-top-final check-scan-flat-final check-current-channel \
-  check-current-top check-taps-current-top check-tm2-top-final check-floorplan-channel-final check-floorplan-top-final \
-  check-abstract-channel-final equiv-seq check-gate-miter equiv-rev2 power-activity clock-spread own-checks-rev2 \
-  layout-channel-160 layout-top-160 signoff-channel-160 signoff-top-160 own-checks-160 layout-rect signoff-rect \
-  own-checks-rect check-release-channels
+SIGNOFF_LANES := "$(THREADS):layout-channel layout-top layout-rev2 signoff-channel signoff-top signoff-rev2 \
+  flat-timing-top check-reset-x check-scan-channel-final check-scan-top-final check-scan-flat-final \
+  check-current-channel check-current-top check-taps-current-top check-tm2-top-final check-floorplan-channel-final \
+  check-floorplan-top-final check-abstract-channel-final equiv-seq check-gate-miter equiv-rev2 power-activity \
+  clock-spread own-checks-rev2" \
+  "$(THREADS):@layout-rev2 layout-channel-160 layout-top-160 signoff-channel-160 signoff-top-160 own-checks-160 \
+  layout-rect @signoff-channel signoff-rect own-checks-rect check-release-channels"
 
 .PHONY: signoff handoff layout-channel layout-top signoff-channel signoff-top
 signoff:
-	@mkdir -p $(SIGNOFF_LOG); passed=0; failed=0; : > $(SIGNOFF_LOG)/steps.txt; \
-	for step in $(SIGNOFF_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOG)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); verdict=passed; \
-	  else \
-	    failed=$$((failed + 1)); verdict=FAILED; \
-	  fi; \
-	  line="signoff: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
-	  echo "$$line"; echo "$$line" >> $(SIGNOFF_LOG)/steps.txt; \
-	done; \
-	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_LOG)/steps.txt; \
-	[ $$failed -eq 0 ]
+	LANES_LOGS=$(SIGNOFF_LOG) LANES_NAME=signoff LANES_JOBS=SIGNOFF_JOBS scripts/ci_lanes.sh $(SIGNOFF_LANES)
 
 # Both levels to their final databases: the channel with its stream and views, the top level with its stream
 layout-channel:

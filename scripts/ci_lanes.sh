@@ -1,12 +1,17 @@
 #!/bin/bash
-# Continuous integration in lanes
+# Steps in lanes, for continuous integration and the sign-off
 # Each argument is a lane, "THREADS:step step ...". The lanes run side by side, each lane's steps one after the
 # other, every step in a make call of its own with the lane's thread count. A step runs even when an earlier one of
-# its lane failed. "@step" waits until that step of another lane has ended. Each step prints one line with its time, its log goes to build/ci/logs, and the last line counts
-# the steps; any failed step fails the run.
+# its lane failed. "@step" waits until that step of another lane has ended. Each step prints one line with its time
+# and its log goes to LANES_LOGS (default build/ci/logs), with LANES_NAME (default ci) at the start of the line; the
+# lines go to LANES_LOGS/steps.txt too. The last line counts the steps; any failed step fails the run. LANES_JOBS
+# names the make variable that takes the lane's thread count as its job count (default CI_JOBS).
 set -u
-logs=build/ci/logs
+logs=${LANES_LOGS:-build/ci/logs}
+name=${LANES_NAME:-ci}
+jobs_variable=${LANES_JOBS:-CI_JOBS}
 mkdir -p "$logs"
+: > "$logs/steps.txt"
 results=$(mktemp -d)
 
 # Run one lane's steps and write each verdict to the results folder
@@ -20,13 +25,13 @@ run_lane() {
       continue
     fi
     start=$(date +%s)
-    if make --no-print-directory THREADS="$threads" CI_JOBS="$threads" "$step" > "$logs/$step.log" 2>&1; then
+    if make --no-print-directory THREADS="$threads" "$jobs_variable=$threads" "$step" > "$logs/$step.log" 2>&1; then
       verdict=passed
     else
       verdict=FAILED
       tail -5 "$logs/$step.log" | sed "s/^/  $step: /"
     fi
-    echo "ci: $step $verdict in $(( $(date +%s) - start )) s ($threads threads)"
+    echo "$name: $step $verdict in $(( $(date +%s) - start )) s ($threads threads)" | tee -a "$logs/steps.txt"
     echo "$verdict" > "$results/$step"
   done
 }
@@ -46,5 +51,5 @@ for lane in "$@"; do
   done
 done
 rm -rf "$results"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed" | tee -a "$logs/steps.txt"
 [ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
