@@ -112,6 +112,42 @@ foreach {left_name right_name} {u_channel0 u_channel1 u_channel1 u_channel2} {
   lappend channel_obstructions [odb::dbObstruction_create $top_block [[ord::get_db_tech] findLayer TopMetal1] \
     [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
 }
+# A TopMetal1 pair over the clock trunk's centre, at the region's left end
+# The trunk's centre stands in the region's first rows beside channel 3, midway between channels 0 and 1, where its
+# drivers of drive 8 and 16 share the lowest rails. The region's pairs stand at the partition's pitch, and the
+# first over its rows is some 70 um to the right of them, so those drivers drew their current along one rail to its
+# first via: 79.7 % of the Metal1 limit at 1.25 times peak in one layout and 98.4 % in another, against 70 %. This
+# pair gives those rails vias beside the drivers. It runs from the lower arm's top edge, or where a grade's settings
+# ask for it from channel 3's bottom edge, over the region's lowest rows, across two TopMetal2 straps of each rail;
+# obstructions keep it out of the rest of the column.
+if {![info exists trunk_pair_from_band]} {
+  set trunk_pair_from_band 1
+}
+set trunk_pair_width 4.0
+set trunk_pair_spacing 2.0
+set trunk_pair_reach 120.0
+set channel0_box [[$top_block findInst u_channel0] getBBox]
+set channel1_box [[$top_block findInst u_channel1] getBBox]
+set channel3_box [[$top_block findInst u_channel3] getBBox]
+set core_box [$top_block getCoreArea]
+set trunk_centre_x [expr {([ord::dbu_to_microns [$channel0_box xMax]] + [ord::dbu_to_microns [$channel1_box xMin]]) / 2}]
+set trunk_pair_first [expr {$trunk_centre_x - ($trunk_pair_width + $trunk_pair_spacing) / 2}]
+set trunk_pair_low [expr {$trunk_centre_x - $trunk_pair_width - $trunk_pair_spacing / 2 - 1.0}]
+set trunk_pair_high [expr {$trunk_centre_x + $trunk_pair_width + $trunk_pair_spacing / 2 + 1.0}]
+set trunk_pair_top [expr {[ord::dbu_to_microns [$channel3_box yMin]] + $trunk_pair_reach}]
+add_pdn_stripe -grid top -layer TopMetal1 -width $trunk_pair_width -spacing $trunk_pair_spacing \
+  -pitch [expr {4 * ($trunk_pair_width + $trunk_pair_spacing)}] \
+  -offset [expr {$trunk_pair_first - [ord::dbu_to_microns $core_left]}] -number_of_straps 1 -starts_with GROUND
+set trunk_pair_bottom [ord::dbu_to_microns [expr {$trunk_pair_from_band ? [$channel0_box yMax] : [$channel3_box yMin]}]]
+foreach {low high} [list [ord::dbu_to_microns [$core_box yMin]] $trunk_pair_bottom \
+    $trunk_pair_top [ord::dbu_to_microns [$core_box yMax]]] {
+  lappend channel_obstructions [odb::dbObstruction_create $top_block [[ord::get_db_tech] findLayer TopMetal1] \
+    [ord::microns_to_dbu $trunk_pair_low] [ord::microns_to_dbu $low] [ord::microns_to_dbu $trunk_pair_high] \
+    [ord::microns_to_dbu $high]]
+}
+puts [format "pdn: TopMetal1 pair over the clock trunk's centre, %.2f to %.2f um, from y = %.2f to %.2f um" \
+  $trunk_pair_low $trunk_pair_high $trunk_pair_bottom $trunk_pair_top]
+
 pdngen -dont_add_pins
 foreach obstruction $channel_obstructions {
   odb::dbObstruction_destroy $obstruction
