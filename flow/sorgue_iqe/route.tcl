@@ -168,6 +168,12 @@ for {set round 1} {$round <= 3} {incr round} {
   route_markers_again $reports/drc_$round.rpt
 }
 
+# Route again the nets of any marker that the last round left
+# In one layout of the 160 MHz grade a short between two statistics wires over channel 1 outlived the antenna
+# rounds, and extraction refused the layout.
+detailed_route -check_only -output_drc $reports/drc_left.rpt
+route_markers_again $reports/drc_left.rpt
+
 # Fill the rows
 filler_placement $fill_cells
 global_connect
