@@ -679,10 +679,10 @@ netlist of revision 1 needs a new search (``make search-rev2``) and list.
      - driver
      - term
    * - ``_15507_``
-     - ``_31804_`` (``inv_1``)
+     - ``_31804_`` (``inv_2``)
      - ID select, ``start & ~req_write & (req_addr == 0x000)``
    * - ``_15091_``
-     - ``_31388_`` (``nor2b_1``)
+     - ``_31388_`` (``nor2b_2``)
      - STATUS select, ``start & ~req_write & (req_addr == 0x004)``
    * - ``_15183_``
      - ``_31480_`` (``nor3_1``)
@@ -694,13 +694,21 @@ netlist of revision 1 needs a new search (``make search-rev2``) and list.
      - ``_31734_`` (``a22oi_1``)
      - low when a read of channel 0's grid span or cycle count sets bit 9
    * - ``_15263_``
-     - ``_31560_`` (``and4_1``)
+     - ``_31560_`` (``and4_2``)
      - low when a read of a frame count, grid span or cycle count of
        channels 1 to 3 sets bit 1
 
 The cones of ``_15437_`` and ``_15263_`` hold no snapshot, estimate or tap
 register, and each feeds one input of the gate that joins the plain terms of
 its bit to the others.
+
+Revision 1's ECO gives drive 2 to the driver of each net that a spare input
+taps (``_00701_``, ``_15091_``, ``_15263_``, ``_15507_``; ``_15437_``'s
+``a22oi_1`` has no larger size in the kit), before its setup repair, since the
+spare's input and its wire of up to 300 um then load that driver. On a
+drive-1 ``nor2b_1`` the edit had left a skid data register of the tap
+transmitter 0.120 ns of setup before routing, under the flat margin of
+0.15 ns.
 
 .. list-table:: Changes
    :header-rows: 1
@@ -743,8 +751,8 @@ long wire to the lower-left group hangs on the buffer.
 The change uses four spares and moves three gate inputs, and touches 14 nets:
 the four new ones, the six nets that gain or lose a pin (``_00701_``,
 ``_15091_``, ``_15183_``, ``_15263_``, ``_15437_``, ``_15507_``) and four tie
-nets. In the build of release 1.7 the router gave them 1,835 um of wire,
-``eco_link_waiting`` 346 um and ``_00701_`` 367 um of it. The spares left are
+nets. In the build of run signoff-13 the router gave them 1,722 um of wire.
+The spares left are
 8 NAND2, 8 NOR2, 7 INV, 3 MUX2, 3 A21OI, 3 BUF4 and the 8 flops.
 
 Verification of revision 2
@@ -1446,6 +1454,15 @@ The tree builder builds only the leaf trees below the taps. The plan is:
   clock spread report fails past it;
 * the trunk's cells and pads are fixed, and no later repair sizes, moves or
   buffers them.
+
+After setup repair the top level's ECO evens out the core clock's register
+arrivals on the extracted wires, by the drive of the tree buffers below the
+trunk and by pads, toward a window of 0.15 ns midway between the earliest and
+the latest, in two rounds (section Layout of the grade gives the guards). Routing
+the changed clock nets moves their branches by some 0.03 ns, so on the final
+extraction the ECO of the L and of the 160 MHz grade balances again while the
+spread is over 0.18 ns, at most twice; the rectangle's balances after setup
+repair alone.
 
 Both levels extract, and run their ECO, with the kit's cut resistance, as the
 sign-off does. At the top level the clock tree stage, the route stage and the

@@ -7,6 +7,38 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
 
+# Register clock balance of the L
+# The 160 MHz grade and the rectangle set their own balance before they source this script. Without one the L's
+# extracted register spread came to 0.216 ns against the aim of 0.20 ns in run signoff-11, with the solver's
+# sequencer earliest and the tap link's output registers latest, so the L evens out its core clock's register
+# arrivals toward a window of 0.15 ns with the same guards, and again on the final extraction while the spread is
+# over 0.18 ns. Its setup stays far over the setup target, which leaves the setup skew nothing to do. A pad in front
+# of one leaf below a clock gate speeds the gate's other leaves by up to 8 ps, as it unloads the gate, so the range
+# may give 0.010 ns; the tap link's skid leaves, the earliest registers, took their pads that way.
+if {![info exists balance_width]} {
+  set balance_width 0.15
+  set balance_setup_floor 0.20
+  set balance_hold_floor 0.03
+  set balance_range_give 0.010
+  set balance_buffer_names clkbuf_*
+  set balance_gates {^sg13g2_slgcp_}
+  set balance_levels 4
+  set balance_drives {2 4 8 16}
+  set balance_pad sg13g2_buf_4
+  set balance_pad_delay 0.12
+  set balance_slew 0.20
+  set balance_moves 400
+  set skew_setup_target 0.20
+  set skew_hold_floor 0.03
+  set skew_endpoints 12
+  set balance_rounds 2
+  set touch_spread_target 0.18
+  set touch_rounds 2
+
+  # Revision 2's cell list, whose tapped nets take drive here
+  set revision_cells eco/rev2/cells.tcl
+}
+
 # Repair cells
 # A driver is sized so that its load stays under half of its capacitance limit, which keeps the slew of every pin
 # on the net well under its own limit at the slow corner. The kit's buffers and inverters allow 0.3 pF for each
@@ -171,6 +203,39 @@ foreach inst [$block_db getInsts] {
     $slew]
 }
 puts "eco: $sized clock buffers sized up"
+
+# Give drive 2 to the drivers of the nets that revision 2's spare cells tap
+# Revision 2 is a metal-only change on this database, so its spare inputs and their wires, up to 300 um from the
+# spare sites, load nets whose drivers this layout sizes. A drive-1 driver loses up to 0.5 ns there: with the tap
+# link's port-free term on a nor2b_1, one skid data register kept 0.120 ns of setup after the edit, under the flat
+# margin of 0.15 ns. The setup repair below then times the larger drivers.
+if {[info exists revision_cells]} {
+  source $revision_cells
+  set tapped {}
+  dict for {spare pins} $spare_connections {
+    foreach {pin net_name} $pins {
+      set net [$block_db findNet $net_name]
+      if {$net ne "NULL" && $net_name ni $tapped} {
+        lappend tapped $net_name
+      }
+    }
+  }
+  foreach net_name $tapped {
+    set driver [[$block_db findNet $net_name] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco: revision 2's tapped net $net_name has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_\w+)_1$} $master -> family] || ![llength [get_lib_cells -quiet */${family}_2]]} {
+      puts "eco: revision 2's tapped net $net_name keeps its driver [$inst getName] ($master)"
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] ${family}_2
+    lappend changed $inst
+    puts "eco: revision 2's tapped net $net_name: [$inst getName] sized from $master to ${family}_2"
+  }
+}
 
 # Run a command on a net held against repair, lifting the hold for that command alone
 proc on_held_net {net script} {
@@ -452,23 +517,37 @@ source flow/lib/reroute.tcl
 finish_edits $changed $merged_nets ""
 extract_and_time eco
 
-# Repair setup again on the final extraction, where the level's settings ask for it
+# Repair setup and the register spread again on the final extraction, where the level's settings ask for it
 # The first repair and the clock balance time the nets that they change on estimates, and routing those nets costs
-# the worst paths up to 0.125 ns (the rectangle's solver, 0.208 ns after the balance and 0.083 ns extracted). A
-# round on the extracted layout changes few cells, whose estimates then move the result little: the clocks of the
-# worst paths' registers where the level balances its clocks, then the cells of the paths.
-if {[info exists touch_setup_target]} {
+# the worst paths up to 0.125 ns (the rectangle's solver, 0.208 ns after the balance and 0.083 ns extracted) and
+# moves the branches whose buffers the balance changed by some 0.03 ns (the L's spread, 0.192 ns at the end of the
+# balance and 0.221 ns extracted). A round on the extracted layout changes few cells, whose estimates then move the
+# result little: the register clocks toward the balance's window where the spread is over its target, the clocks of
+# the worst paths' registers where the level balances its clocks, then the cells of the paths.
+if {[info exists touch_rounds]} {
   for {set round 1} {$round <= $touch_rounds} {incr round} {
     set worst [worst_slack -max -scene slow_func]
-    puts [format "eco: touch-up round %d, worst setup %.3f ns against %.3f ns" $round $worst $touch_setup_target]
-    if {$worst >= $touch_setup_target} break
+    set need_setup [expr {[info exists touch_setup_target] && $worst < $touch_setup_target}]
+    lassign [window_excess [register_arrivals [get_clocks core_clk]] 0.0 0.0] - earliest latest
+    set spread [expr {$latest - $earliest}]
+    set need_spread [expr {[info exists touch_spread_target] && $spread > $touch_spread_target}]
+    puts [format "eco: touch-up round %d, worst setup %.3f ns, register spread %.3f ns%s%s" $round $worst $spread \
+      [expr {[info exists touch_setup_target] ? [format ", setup target %.3f ns" $touch_setup_target] : ""}] \
+      [expr {[info exists touch_spread_target] ? [format ", spread target %.3f ns" $touch_spread_target] : ""}]]
+    if {!$need_setup && !$need_spread} break
     remove_fillers
     global_route -start_incremental
     set repaired {}
-    if {[info exists balance_width]} {
-      set repaired [skew_for_setup [get_clocks core_clk] $touch_setup_target $skew_hold_floor]
+    if {$need_spread} {
+      lappend repaired {*}[balance_register_clocks [get_clocks core_clk] $balance_width $balance_setup_floor \
+        $balance_hold_floor]
     }
-    lappend repaired {*}[repair_setup_extracted $touch_setup_target]
+    if {$need_setup} {
+      if {[info exists balance_width]} {
+        lappend repaired {*}[skew_for_setup [get_clocks core_clk] $touch_setup_target $skew_hold_floor]
+      }
+      lappend repaired {*}[repair_setup_extracted $touch_setup_target]
+    }
 
     # Repair hold where it fell under its target, and take back the cells that no path needs
     # The repair also pads every endpoint that meets hold narrowly: with none under the target, it put 822 buffers

@@ -139,7 +139,7 @@ $(TOP_BUILD)/eco/inputs.md5: $(TOP_BUILD)/report/summary.txt FORCE
 	$(call stamp,$@,$(TOP_BUILD)/route/route.odb $(TOP_BUILD)/report/sorgue_iqe_slow.spef \
 	  $(TOP_BUILD)/report/sorgue_iqe_fast.spef $(sorgue_iqe_SDC) $(FLOW_LIB)/setup.tcl $(call TOP_FLOW_FILES,setup.tcl) \
 	  $(call TOP_FLOW_FILES,scan.tcl) $(FLOW_LIB)/eco_timing.tcl $(FLOW_LIB)/reroute.tcl $(FLOW_LIB)/clock_balance.tcl \
-	  $(call TOP_FLOW_FILES,eco.tcl))
+	  $(call TOP_FLOW_FILES,eco.tcl) $(if $(filter sorgue_iqe,$(TOP_NAME)),eco/rev2/cells.tcl))
 
 $(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/eco/inputs.md5
 	$(call run_pnr,flow/$(TOP_NAME)/eco.tcl,$(TOP_BUILD)/eco/eco.log,$(TOP_ENV))

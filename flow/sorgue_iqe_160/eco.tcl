@@ -39,5 +39,10 @@ set balance_rounds 2
 set touch_setup_target 0.20
 set touch_rounds 2
 
+# Register spread on the final extraction
+# The balance's moves come out of routing some 0.03 ns off their estimate, so a round also balances the register
+# clocks again while the extracted spread is over 0.18 ns, as in the L.
+set touch_spread_target 0.18
+
 # The 137.5 MHz grade's ECO
 source flow/sorgue_iqe/eco.tcl
