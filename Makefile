@@ -71,15 +71,14 @@ ci-early-top: $(TOP_BUILD)/place/place.odb
 # Sign-off from a clean checkout
 # Each level is rebuilt to its final database, ECO included, then each level's sign-off runs and records its
 # figures, and then every own check runs on the final layout. The steps run in two lanes side by side, each with
-# THREADS threads and sign-off jobs: the 137.5 MHz grade's channel, L and revision 2 with their own checks, and, once
-# revision 2's patched copies, the partition's views and the L's final DEF stand, the 160 MHz grade, then the
-# rectangle, whose sign-off waits for the partition's. Each step runs even when an earlier one failed, and prints one
-# line with its time into build/signoff_steps/steps.txt; the last line counts them, and any failed step fails the
-# whole run.
+# THREADS threads and sign-off jobs: the 137.5 MHz grade's channel, L and revision 2 with their own checks and then
+# the rectangle, and, once revision 2's patched copies, the partition's views and the L's final DEF stand, the
+# 160 MHz grade. Each step runs even when an earlier one failed, and prints one line with its time into
+# build/signoff_steps/steps.txt; the last line counts them, and any failed step fails the whole run.
 SIGNOFF_JOBS ?= 8
-# A top level's sign-off waits until its cores are free and records the machine's load while it runs. The command's
-# proof of each mutant runs under a CPU limit of its own, and other work on the machine beside the sign-off's jobs
-# would crowd it.
+# A top level's sign-off records the machine's load while it runs. Alone it waits until its cores are free, since
+# other work beside the sign-off's jobs would crowd it; in the two lanes of make signoff it starts at once, beside
+# the other lane, whose sign-offs and layouts take the rest of the machine.
 SIGNOFF_LOAD = scripts/machine_load.sh build/signoff_load/$(1).txt $(SIGNOFF_JOBS)
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOG := build/signoff_steps
@@ -87,13 +86,14 @@ SIGNOFF_LANES := "$(THREADS):layout-channel layout-top layout-rev2 signoff-chann
   flat-timing-top check-reset-x check-scan-channel-final check-scan-top-final check-scan-flat-final \
   check-current-channel check-current-top check-taps-current-top check-tm2-top-final check-floorplan-channel-final \
   check-floorplan-top-final check-abstract-channel-final equiv-seq check-gate-miter equiv-rev2 power-activity \
-  clock-spread own-checks-rev2" \
+  clock-spread own-checks-rev2 layout-rect signoff-rect own-checks-rect" \
   "$(THREADS):@layout-rev2 layout-channel-160 layout-top-160 signoff-channel-160 signoff-top-160 own-checks-160 \
-  layout-rect @signoff-channel signoff-rect own-checks-rect check-release-channels"
+  @layout-channel check-release-channels"
 
 .PHONY: signoff handoff layout-channel layout-top signoff-channel signoff-top
 signoff:
-	LANES_LOGS=$(SIGNOFF_LOG) LANES_NAME=signoff LANES_JOBS=SIGNOFF_JOBS scripts/ci_lanes.sh $(SIGNOFF_LANES)
+	LOAD_WAIT=0 LANES_LOGS=$(SIGNOFF_LOG) LANES_NAME=signoff LANES_JOBS=SIGNOFF_JOBS scripts/ci_lanes.sh \
+	  $(SIGNOFF_LANES)
 
 # Both levels to their final databases: the channel with its stream and views, the top level with its stream
 layout-channel:
