@@ -1460,9 +1460,9 @@ arrivals on the extracted wires, by the drive of the tree buffers below the
 trunk and by pads, toward a window of 0.15 ns midway between the earliest and
 the latest, in two rounds (section Layout of the grade gives the guards). Routing
 the changed clock nets moves their branches by some 0.03 ns, so on the final
-extraction the ECO of the L and of the 160 MHz grade balances again while the
-spread is over 0.18 ns, at most twice; the rectangle's balances after setup
-repair alone.
+extraction the L's ECO balances again while the spread is over 0.18 ns, at
+most twice. The 160 MHz grade's and the rectangle's balance after setup
+repair alone, and their rounds on the final extraction repair setup.
 
 Both levels extract, and run their ECO, with the kit's cut resistance, as the
 sign-off does. At the top level the clock tree stage, the route stage and the

@@ -39,10 +39,9 @@ set balance_rounds 2
 set touch_setup_target 0.20
 set touch_rounds 2
 
-# Register spread on the final extraction
-# The balance's moves come out of routing some 0.03 ns off their estimate, so a round also balances the register
-# clocks again while the extracted spread is over 0.18 ns, as in the L.
-set touch_spread_target 0.18
+# The grade's touch-up rounds repair setup alone: balancing the register clocks again on the final extraction, as the
+# L does, took setup from +0.105 to +0.137 ns only, and routing one pad that it put in front of a gated leaf of
+# u_link0's request pipeline took two registers 0.35 ns late, for a spread of 0.566 ns.
 
 # The 137.5 MHz grade's ECO
 source flow/sorgue_iqe/eco.tcl
