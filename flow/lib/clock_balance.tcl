@@ -53,8 +53,17 @@ proc buffers_above {pin_name levels} {
 # A pad in front of a buffer that a clock gate drives is tried like a drive. Any other is only estimated, because
 # trying it takes off the routed wire of the net into the buffer, which spans a branch of the tree and comes out of
 # routing again with other delays.
+# Where a wire guard is set, a buffer whose input net has more routed wire than the guard takes no move: a changed
+# buffer's nets are routed again, and such a net can come out with other delays.
 proc clock_moves {buffer direction} {
   set moves {}
+  if {[info exists ::balance_wire_guard]} {
+    set wire [[[[ord::get_db_block] findInst $buffer] findITerm A] getNet]
+    set routed [$wire getWire]
+    if {$routed ne "NULL" && [ord::dbu_to_microns [$routed getLength]] > $::balance_wire_guard} {
+      return {}
+    }
+  }
   regexp {^sg13g2_buf_(\d+)$} [get_property [get_cells $buffer] ref_name] -> drive
   foreach other $::balance_drives {
     if {($direction > 0 && $other < $drive) || ($direction < 0 && $other > $drive)} {

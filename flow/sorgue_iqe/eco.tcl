@@ -538,6 +538,9 @@ if {[info exists touch_rounds]} {
     remove_fillers
     global_route -start_incremental
     set repaired {}
+    if {[info exists touch_wire_guard]} {
+      set ::balance_wire_guard $touch_wire_guard
+    }
     if {$need_spread} {
       lappend repaired {*}[balance_register_clocks [get_clocks core_clk] $balance_width $balance_setup_floor \
         $balance_hold_floor]
@@ -548,6 +551,7 @@ if {[info exists touch_rounds]} {
       }
       lappend repaired {*}[repair_setup_extracted $touch_setup_target]
     }
+    unset -nocomplain ::balance_wire_guard
 
     # Repair hold where it fell under its target, and take back the cells that no path needs
     # The repair also pads every endpoint that meets hold narrowly: with none under the target, it put 822 buffers

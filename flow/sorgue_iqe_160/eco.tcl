@@ -42,6 +42,11 @@ set touch_rounds 2
 # The grade's touch-up rounds repair setup alone: balancing the register clocks again on the final extraction, as the
 # L does, took setup from +0.105 to +0.137 ns only, and routing one pad that it put in front of a gated leaf of
 # u_link0's request pipeline took two registers 0.35 ns late, for a spread of 0.566 ns.
+# In the rounds no clock move touches a buffer whose input net has over 500 um of wire. A leaf of u_link0's request
+# pipeline in the bottom band, at the end of its gate's 2,254 um net, took drive 2 in the setup skew of the second
+# round; that net was routed again, and the leaf's stage came out at 0.64 ns, two registers 0.41 ns after the
+# others and a spread of 0.673 ns.
+set touch_wire_guard 500
 
 # The 137.5 MHz grade's ECO
 source flow/sorgue_iqe/eco.tcl
