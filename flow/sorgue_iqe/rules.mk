@@ -249,6 +249,12 @@ $(TOP_BUILD)/eco/eco.png: $(TOP_BUILD)/eco/eco.odb flow/sorgue_iqe/picture.tcl
 	PICTURE_DEF=$(TOP_BUILD)/eco/eco.def PICTURE_PNG=$@ PICTURE_LAYER=TopMetal1 FLOW_LEFS="$(sorgue_iqe_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit flow/sorgue_iqe/picture.tcl > $(TOP_BUILD)/eco/picture.log 2>&1
 
+# Picture of the region's left end with the pair over the clock trunk's centre, Metal1 and TopMetal1 supply wires
+$(TOP_BUILD)/eco/trunk_pair.png: $(TOP_BUILD)/eco/eco.odb flow/sorgue_iqe/picture.tcl
+	PICTURE_DEF=$(TOP_BUILD)/eco/eco.def PICTURE_PNG=$@ PICTURE_LAYER="Metal1 TopMetal1" PICTURE_SUPPLY=1 \
+	  PICTURE_AREA="1140 900 1300 1110" FLOW_LEFS="$(sorgue_iqe_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit flow/sorgue_iqe/picture.tcl > $(TOP_BUILD)/eco/picture_pair.log 2>&1
+
 # The supply taps that the floorplan wrote must be the committed list, the rectangle's its own
 TOP_SOURCES := flow/$(if $(DERIVATIVE),$(TOP_NAME),sorgue_iqe)/power_sources.toml
 
@@ -265,7 +271,8 @@ report-top: $(TOP_BUILD)/report/summary.txt
 eco-top: $(TOP_BUILD)/eco/eco.odb
 flat-timing-top: $(foreach corner,$(TOP_FLAT_CORNERS),$(TOP_FLAT)/summary_$(corner).txt)
 gds-top: $(TOP_GDS)
-picture-top: $(TOP_BUILD)/place/place.png $(TOP_BUILD)/eco/eco.png $(TOP_BUILD)/gds/taps.png $(TOP_BUILD)/eco/trunk.png
+picture-top: $(TOP_BUILD)/place/place.png $(TOP_BUILD)/eco/eco.png $(TOP_BUILD)/gds/taps.png $(TOP_BUILD)/eco/trunk.png \
+  $(TOP_BUILD)/eco/trunk_pair.png
 
 # Each partition input's setup slack against its view's budget, and the wire from its driver, on the placed layout
 $(TOP_BUILD)/place/partition_budgets.txt: $(TOP_BUILD)/place/place.odb $(FLOW_LIB)/partition_budgets.tcl
