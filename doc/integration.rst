@@ -121,7 +121,7 @@ bottom tap straight from below on TopMetal2 without crossing the other rail.
 Keep 5 um between your TopMetal2 lines and the block's where both are over
 5 um wide and run side by side for more than 50 um.
 
-.. list-table:: Supply taps, centres in micrometres and current at peak (run signoff-11, revision 2)
+.. list-table:: Supply taps, centres in micrometres and current at peak (run signoff-13, revision 2)
    :header-rows: 1
 
    * - tap
@@ -131,36 +131,36 @@ Keep 5 um between your TopMetal2 lines and the block's where both are over
      - VSS current
    * - bottom, W/6
      - 645.92, 7.50
-     - 12.39 mA
+     - 12.45 mA
      - 605.92, 7.50
-     - 9.65 mA
+     - 9.67 mA
    * - bottom, W/2
      - 1897.76, 7.50
-     - 12.22 mA
+     - 12.23 mA
      - 1857.76, 7.50
      - 11.34 mA
    * - bottom, 5W/6
      - 3149.60, 7.50
-     - 12.55 mA
+     - 12.58 mA
      - 3109.60, 7.50
-     - 10.45 mA
+     - 10.46 mA
    * - left, H/4
      - 7.50, 460.00
-     - 12.61 mA
+     - 12.67 mA
      - 7.50, 490.00
-     - 18.23 mA
+     - 18.26 mA
    * - left, 3H/4
      - 7.50, 1480.00
-     - 18.28 mA
+     - 18.22 mA
      - 7.50, 1450.00
-     - 18.33 mA
+     - 18.38 mA
 
 Clocks
 ------
 
 The latency is the mean clock arrival at the block's port registers, from
 the clock pin, as the own clock spread report gives it on the final layout of
-revision 2 in run signoff-11. The
+revision 2 in run signoff-13. The
 port budgets count from that arrival, so your tree must bring the clock to the
 registers that face the block at the same time, or you take the difference
 from the budget.
@@ -176,17 +176,17 @@ from the budget.
    * - ``core_clk``
      - 7.2727 ns (137.5 MHz)
      - 40.0 ns
-     - 2.060, 1.333, 0.922
-     - 165, at most 0.174 ns apart at the slow corner
+     - 2.116, 1.373, 0.950
+     - 165, at most 0.193 ns apart at the slow corner
    * - ``sample_clk``
      - 32.552 ns (30.72 MHz)
      - 40.0 ns
-     - 1.435, 0.907, 0.620
-     - 134, at most 0.028 ns apart at the slow corner
+     - 1.434, 0.908, 0.620
+     - 134, at most 0.034 ns apart at the slow corner
 
 The layout of releases 1.3 to 1.6 (run signoff-05, as the sign-off's clock check reported
 it) gave 1.951, 1.261 and 0.870 ns for ``core_clk`` and 1.321, 0.836 and
-0.572 ns for ``sample_clk``. Release 1.7's layout brings ``core_clk`` 0.11 ns
+0.572 ns for ``sample_clk``. Release 1.7's layout brings ``core_clk`` 0.17 ns
 and ``sample_clk`` 0.11 ns later at the slow corner, so take the new figures
 into your tree.
 
@@ -577,15 +577,15 @@ it in the same way.
    * - ``core_clk``
      - 6.25 ns (160 MHz)
      - 40.0 ns
-     - 2.169, 1.402, 0.963
-     - 129 to 131, at most 0.090 ns from the mean
+     - 2.262, 1.449, 0.984
+     - 165, at most 0.173 ns apart at the slow corner
    * - ``sample_clk``
      - 32.552 ns (30.72 MHz)
      - 40.0 ns
-     - 1.403, 0.894, 0.617
-     - 134, at most 0.057 ns from the mean
+     - 1.374, 0.876, 0.604
+     - 134, at most 0.074 ns apart at the slow corner
 
-The latencies are the own clock spread report's on run signoff-09's final
+The latencies are the own clock spread report's on run signoff-13's final
 databases. Section Scan input timing holds for the grade with the fast latency
 of ``core_clk`` above in place of the 137.5 MHz grade's.
 
@@ -649,7 +649,7 @@ The outline is 2,747.52 x 1,996.62 um, with every layer of the block over all
 of it. No pin lies on the top edge, and none but the tap link on the right
 edge, where the correction filter's grid may run up to the edge. Pins on
 Metal2 to Metal5 are 0.2 um wide and 0.72 um deep. Coordinates are from the
-lower-left corner, as the final layout of run signoff-10 places them.
+lower-left corner, as the final layout of run signoff-13 places them.
 
 .. list-table::
    :header-rows: 1
@@ -715,7 +715,7 @@ Clocks of the rectangle
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The latency is defined as in section Clocks, from the own clock spread report
-on run signoff-10's final layout.
+on run signoff-13's final layout.
 
 .. list-table::
    :header-rows: 1
@@ -724,13 +724,13 @@ on run signoff-10's final layout.
      - latency, slow, typical, fast (ns)
      - port registers
    * - ``core_clk``
-     - 2.026, 1.324, 0.925
-     - 131, at most 0.129 ns apart at the slow corner
+     - 2.139, 1.386, 0.963
+     - 165, at most 0.129 ns apart at the slow corner
    * - ``sample_clk``
-     - 1.325, 0.836, 0.570
-     - 134, at most 0.036 ns apart at the slow corner
+     - 1.265, 0.798, 0.539
+     - 134, at most 0.155 ns apart at the slow corner
 
-At each partition's pins the report puts ``core_clk`` at most 0.066 ns after
+At each partition's pins the report puts ``core_clk`` at most 0.121 ns after
 ``sample_clk`` at the slow corner, against the 0.45 ns allowed.
 
 Views of the rectangle

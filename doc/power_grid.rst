@@ -51,6 +51,15 @@ distance between two straps of one net.
        own pair, VSS from y = 2.5 to 917.5 (977.5 under the region) and VDD
        from y = 32.5 to 947.5
    * - top
+     - TopMetal1, vertical, VSS left
+     - 4.0
+     - 2.0
+     - one pair
+     - over the clock trunk's centre, midway between channels 0 and 1: VSS at
+       x = 1197.40 and VDD at x = 1203.40, from the lower arm's top edge
+       (from channel 3's bottom edge in the 160 MHz grade) to 120 um above
+       channel 3's bottom edge
+   * - top
      - Metal5, horizontal
      - 2.0
      - 3.04
@@ -91,6 +100,13 @@ runs the bottom taps fed little more than the bottom band's rows, and the
 region drew almost all its current from the upper left taps. Where a pair of
 channel 3 already joins the strap at y = 970 on the same line, the run adds
 no second cut array there.
+
+The trunk's centre stands in the region's first rows beside channel 3, and its
+drivers of drive 8 and 16 share those rows' rails. The region's pairs stand at
+the partition's pitch, and the first one over its rows lies some 70 um right
+of the centre, so without the pair over the centre those drivers drew their
+current along one Metal1 rail to its first cut stack. The pair crosses two
+TopMetal2 straps of each rail.
 
 The channels between the bottom partitions hold no strap. In the upper arm
 the TopMetal2 straps end at the last TopMetal1 strap of their net, at
@@ -198,47 +214,47 @@ technology LEF's DC limit.
      - run
    * - power, one channel partition
      - 17.54 mW (release 1.3: 17.54 mW)
-     - signoff-11
+     - signoff-13
    * - power, whole block
-     - 81.66 mW (release 1.3: 81.74 mW)
-     - signoff-11, revision 2
+     - 81.78 mW (release 1.3: 81.74 mW)
+     - signoff-13, revision 2
    * - of which the four partitions
      - 70.14 mW
-     - signoff-11, each at the channel's figure of the same run
+     - signoff-13, each at the channel's figure of the same run
    * - of which the top level's own cells and memories
-     - 11.52 mW (release 1.3: 11.59 mW)
-     - signoff-11
+     - 11.64 mW (release 1.3: 11.59 mW)
+     - signoff-13
    * - workload energy, whole block
-     - 96,316 nJ (release 1.3: 96,406 nJ)
-     - signoff-11
+     - 96,457 nJ (release 1.3: 96,406 nJ)
+     - signoff-13
    * - current per rail, at peak and at 1.25 x peak
-     - 68.1 mA, 85.1 mA
-     - signoff-11, the sum of the tap currents
+     - 68.2 mA, 85.2 mA
+     - signoff-13, the sum of the tap currents
    * - current per rail into one partition
      - 14.6 mA
-     - signoff-11
+     - signoff-13
 
-.. list-table:: Tap currents at peak, mA and share of the rail (run signoff-11, revision 2)
+.. list-table:: Tap currents at peak, mA and share of the rail (run signoff-13, revision 2)
    :header-rows: 1
 
    * - tap
      - VDD
      - VSS
    * - bottom, W/6
-     - 12.39 (18.2 %)
-     - 9.65 (14.2 %)
+     - 12.45 (18.3 %)
+     - 9.67 (14.2 %)
    * - bottom, W/2
-     - 12.22 (18.0 %)
-     - 11.34 (16.7 %)
+     - 12.23 (17.9 %)
+     - 11.34 (16.6 %)
    * - bottom, 5W/6
-     - 12.55 (18.4 %)
-     - 10.45 (15.4 %)
+     - 12.58 (18.5 %)
+     - 10.46 (15.4 %)
    * - left, H/4
-     - 12.61 (18.5 %)
-     - 18.23 (26.8 %)
+     - 12.67 (18.6 %)
+     - 18.26 (26.8 %)
    * - left, 3H/4
-     - 18.28 (26.9 %)
-     - 18.33 (27.0 %)
+     - 18.22 (26.7 %)
+     - 18.38 (27.0 %)
 
 Every bottom tap carries at least 10 % of its rail and no tap more than 35 %.
 The left taps carry the most, because they are the only taps next to the
@@ -253,37 +269,37 @@ from the lower arm into the band between the arms. Release 1.1's figures
 
    * - figure
      - limit
-     - top level, run signoff-11
-     - channel, run signoff-11
+     - top level, run signoff-13
+     - channel, run signoff-13
      - both levels added
    * - worst static drop at peak, VDD
      - 1.0 %, 0.6 %, 1.6 %
-     - 0.495 % (5.94 mV)
+     - 0.365 % (4.38 mV)
      - 0.084 % (1.01 mV)
-     - 0.579 %
+     - 0.449 %
    * - worst static drop at peak, VSS
      - 1.0 %, 0.6 %, 1.6 %
-     - 0.473 % (5.67 mV)
+     - 0.474 % (5.69 mV)
      - 0.092 % (1.10 mV)
-     - 0.565 %
+     - 0.566 %
    * - static drop at 1.25 x peak, VDD
      - 2 %
-     - 0.619 %
+     - 0.456 %
      - 0.105 %
-     - 0.724 %
+     - 0.561 %
    * - static drop at 1.25 x peak, VSS
      - 2 %
-     - 0.591 %
+     - 0.592 %
      - 0.115 %
-     - 0.706 %
+     - 0.707 %
    * - left for the chip's grid up to the taps, at 1.25 x peak
      -
      -
      -
-     - VDD 1.276 % (15.3 mV), VSS 1.294 % (15.5 mV)
+     - VDD 1.439 % (17.3 mV), VSS 1.293 % (15.5 mV)
    * - current density, Metal1
      - 70 %
-     - **79.8 %, over**
+     - 34.0 %
      - 24.0 %
      -
    * - current density, Metal2 and Metal3
@@ -308,17 +324,17 @@ from the lower arm into the band between the arms. Release 1.1's figures
      -
    * - current density, TopMetal2
      - 70 %
-     - 9.5 %
+     - 9.6 %
      - none in the partition
      -
    * - current density, Via1 to Via4
      - 70 %
-     - 10.4 %
+     - 7.6 %
      - 3.2 %
      -
    * - current density, TopVia1
      - 70 %
-     - 3.0 %
+     - 2.2 %
      - 4.0 %
      -
    * - current density, TopVia2
@@ -327,21 +343,18 @@ from the lower arm into the band between the arms. Release 1.1's figures
      - none in the partition
      -
 
-The worst Metal1 items at the top level, 79.7 to 79.8 %, are three segments
-of the VDD rail at y = 1,009.26 um, the lowest row of the region at its left
-end, where 0.166 mA of that row's cells flows along the rail to its first via
-at x = 1,270.19 um and the check takes the 0.26 um width of the cell pin
-shapes that the segments lie on (on the 0.44 um rail they would be at 47 %).
-The region places at 0.66 from release 1.7 on, which packs more cells into
-that end of the row; release 1.3 to 1.6 read 49.4 % there, at a cell pin at
-(1810, 979) in the band beneath the region. This target is missed and stands in
-``signoff/pending``; a via or strap at the region's left edge would take it.
+The worst Metal1 item at the top level, 34.0 %, is the VSS pin of a cell in
+the region's lowest rows at (1,247.7, 997.9), between the pair over the clock
+trunk's centre and the region's first pair. The trunk's drivers beside that
+centre draw through the cut stacks of the pair over them. The worst drop of
+VDD lies at (1,587, 1,281) in the region and of VSS at (2,633, 960) in the
+band above channel 2, far from every tap.
 
 No run was made at 1.25 times peak. Because a static drop grows in
 proportion to the load, those rows are the peak drops times 1.25. The sum of
 both levels adds each level's worst point, which lie in different places, so
 it is on the safe side. The tap currents are summed from the branch currents
-of run signoff-11 at the edge of each tap pin by the project's own check
+of run signoff-13 at the edge of each tap pin by the project's own check
 (Sorgue-IQE own checks, section Supply tap currents), and they add up to the
 rail current. The channel's run holds its TopMetal1 pins at the supply over
 their whole length, so they carry no current there. The top level's run
@@ -355,8 +368,10 @@ The 160 MHz grade
 -----------------
 
 The 160 MHz grade keeps the grid, the straps and the ten taps of the
-137.5 MHz grade, and the same limits. Its figures come from run signoff-09,
-over the workload's peak window at 6.25 ns.
+137.5 MHz grade, and the same limits; its pair over the clock trunk's centre
+starts at channel 3's bottom edge, and the L's at the lower arm's top edge
+(section Straps). Both grades' figures come from run signoff-13, over the
+workload's peak window at 7.2727 and 6.25 ns.
 
 .. list-table::
    :header-rows: 1
@@ -365,38 +380,39 @@ over the workload's peak window at 6.25 ns.
      - 137.5 MHz grade
      - 160 MHz grade
    * - power over the peak window, block
-     - 81.74 mW
-     - 83.76 mW
+     - 81.78 mW
+     - 84.03 mW
    * - power over the peak window, a channel
      - 17.54 mW
      - 17.39 mW
    * - static drop at peak, top level (limit 1.0 %)
-     - 0.460 %
-     - 0.664 % (7.97 mV)
+     - 0.474 %
+     - 0.581 % (6.97 mV)
    * - static drop at peak, channel (limit 0.6 %)
      - 0.092 %
      - 0.088 % (1.05 mV)
    * - worst current density at 1.25 times peak, top level (limit 70 %)
-     - 49.4 %
-     - 58.8 %
+     - 34.0 %
+     - 59.7 %
    * - worst current density at 1.25 times peak, channel (limit 70 %)
      - 24.0 %
      - 27.7 %
    * - bottom taps' share of their rail (aim at least 10 %)
-     - 14.2 to 18.4 %
+     - 14.2 to 18.5 %
      - 14.1 to 18.2 %
    * - largest tap's share (aim at most 35 %)
      - 27.0 %
-     - 27.6 %
+     - 27.4 %
 
 The power rose less than in proportion to the clock, because the workload's
 peak window is shorter at 6.25 ns while its work is the same: its energy is
-83,415 nJ against 96,406 nJ. The worst Metal1 item at the top level is the VDD
-pin of a repair buffer at (1262, 1009), below the region's lower edge, and with
-drive-16 leaves in the region's tree a leaf beside a register reached 78.2 %,
+83,687 nJ against 96,457 nJ. The worst Metal1 item at the top level is the VSS
+pin of a register of the solver at (1,244.2, 1,028.5) in the region's lowest
+rows, about 40 um right of the pair over the trunk's centre, and with drive-16 leaves
+in the region's tree a leaf beside a register reached 78.2 % in release 1.5,
 so the grade's tree takes drive-8 buffers alone. The worst drop of VDD lies at
-channel 3's link registers at (1191, 1009), next to where it lies in the
-137.5 MHz grade (1191, 1025).
+(1,183, 1,546) at the region's left edge beside channel 3, and of VSS at
+(2,610, 960) in the band above channel 2.
 
 The rectangle derivative
 ------------------------
@@ -405,7 +421,7 @@ The rectangle ``sorgue_iqe_rect`` (Sorgue-IQE specification, section
 Rectangle derivative) keeps the partition's grid as released and the limits
 of section Peak load. Its top-level grid is drawn by the same rules on the
 rectangle's outline of 2,747.52 x 1,996.62 um. Figures are from run
-signoff-10, over the workload's peak window at 7.2727 ns.
+signoff-13, over the workload's peak window at 7.2727 ns.
 
 .. list-table:: Straps of the rectangle's top level
    :header-rows: 1
@@ -452,7 +468,7 @@ W/6 fed only the 465 um piece of that strap in the corner, beside the left tap
 at H/4, and carried 5.6 % of its rail; on the right it feeds the 891 um piece
 up to the next cut.
 
-.. list-table:: Supply taps of the rectangle, centres in micrometres and current at peak (run signoff-10)
+.. list-table:: Supply taps of the rectangle, centres in micrometres and current at peak (run signoff-13)
    :header-rows: 1
 
    * - tap
@@ -462,50 +478,50 @@ up to the next cut.
      - VSS current
    * - bottom, W/6
      - 437.92, 7.50
-     - 11.45 mA (16.7 %)
+     - 11.44 mA (16.7 %)
      - 477.92, 7.50
-     - 8.83 mA (12.9 %)
+     - 8.82 mA (12.9 %)
    * - bottom, W/2
      - 1,353.76, 7.50
-     - 11.89 mA (17.4 %)
+     - 11.88 mA (17.4 %)
      - 1,393.76, 7.50
-     - 10.01 mA (14.6 %)
+     - 10.00 mA (14.6 %)
    * - bottom, 5W/6
      - 2,269.60, 7.50
-     - 14.44 mA (21.1 %)
+     - 14.42 mA (21.1 %)
      - 2,309.60, 7.50
-     - 10.91 mA (15.9 %)
+     - 10.90 mA (15.9 %)
    * - left, H/4
      - 7.50, 520.00
-     - 12.97 mA (18.9 %)
+     - 12.96 mA (18.9 %)
      - 7.50, 490.00
-     - 18.49 mA (27.0 %)
+     - 18.47 mA (27.0 %)
    * - left, 3H/4
      - 7.50, 1,480.00
-     - 17.77 mA (25.9 %)
+     - 17.72 mA (25.9 %)
      - 7.50, 1,510.00
-     - 20.29 mA (29.6 %)
+     - 20.23 mA (29.6 %)
 
-.. list-table:: Peak load of the rectangle (run signoff-10) beside revision 2 of the L
+.. list-table:: Peak load of the rectangle beside revision 2 of the L (run signoff-13)
    :header-rows: 1
 
    * - figure
      - L, revision 2
      - rectangle
    * - power over the peak window, block
-     - 81.74 mW
-     - 82.23 mW (at most 82.56 mW)
+     - 81.78 mW
+     - 82.09 mW (at most 82.56 mW)
    * - current per rail at peak
-     - 68.1 mA
-     - 68.5 mA
+     - 68.2 mA
+     - 68.4 mA
    * - static drop at peak, top level (limit 1.0 %)
-     - 0.460 %
-     - 0.399 % VDD (4.79 mV), 0.399 % VSS
+     - 0.365 % VDD, 0.474 % VSS
+     - 0.423 % VDD (5.08 mV), 0.394 % VSS (4.73 mV)
    * - worst current density at 1.25 times peak (limit 70 %)
-     - 49.4 %
-     - 42.7 %, a Metal1 rail at a clock pad in the arm
+     - 34.0 %
+     - 34.8 %, the VSS pin of a repair buffer at (1,393.7, 1,020.6)
    * - bottom taps' share of their rail (aim at least 10 %)
-     - 14.2 to 18.4 %
+     - 14.2 to 18.5 %
      - 12.9 to 21.1 %
    * - largest tap's share (aim at most 35 %)
      - 27.0 %
@@ -514,10 +530,9 @@ up to the next cut.
      - 7.085 um
      - 15.0 um
 
-The worst drop of VDD lies at a leaf buffer of the column's tree at
-(1,203, 1,592), beside channel 3's statistics port, and of VSS at (1,387,
-1,021) at the crossing. The upper right corner over channel 2, farthest from
-every tap, draws through the TopMetal2 straps from the left taps and through
-the pairs joined across the arm from the bottom taps, and stays under both
-figures. The partitions' own drop (0.092 %) is that of release 1.4, since the
-partition is the same.
+The worst drop of both rails lies at the column's left edge at (1,183,
+1,610 to 1,614), beside channel 3's statistics port. The upper right corner
+over channel 2, farthest from every tap, draws through the TopMetal2 straps
+from the left taps and through the pairs joined across the arm from the
+bottom taps, and stays under both figures. The partitions' own drop (0.092 %)
+is that of release 1.4, since the partition is the same.

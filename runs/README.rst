@@ -570,6 +570,22 @@ estimates, later top-level runs on the partition's own views.
      - 0 (DRC), LVS clean
      - 425,341 (grade top)
      - the grade at 0.66, the rectangle at 0.62
+   * - signoff-13
+     - 2026-12-27
+     - 5472d41
+     - make signoff once from a clean clone, in two lanes: SIGNOFF PASS for
+       both grades' channels, OPEN for every top level on its mutant draw (a
+       fault of the command); every own target of the L and the rectangle
+       met (current density 34.0 % and 34.8 %, spread 0.193 and 0.191 ns);
+       the 160 MHz grade misses its register spread (0.273 ns); 32 of 33
+       steps passed
+     - +0.349 (rev2 top), +0.283 (grade top), +0.440 (rect top); flat +0.253, +0.177, +0.156
+     - 0
+     - +0.117 (rev2 top), +0.114 (grade top), +0.114 (rect top); flat +0.094, +0.086, +0.085
+     - 3,271 (rev1 top's route stage)
+     - 0 (DRC), LVS clean
+     - 403,802 (rev2 top)
+     - 65.0% of the region's rows (final)
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7

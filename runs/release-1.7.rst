@@ -10,17 +10,16 @@ their own (specification, section Clock gating). The channel partitions of
 both grades are not changed, and their netlists and final DEFs came out byte
 for byte as in releases 1.4 and 1.5.
 
-The release rests on runs signoff-11 and signoff-12, ``make signoff``'s
-steps from clean clones of commits 6a9b9da and 6d4fd60 (records
-signoff-11-clean-checkout and signoff-12). Both grades' channels gave SIGNOFF
-PASS. Revision 1 and revision 2 of the L, the 160 MHz grade's top level and
-the rectangle stand SIGNOFF OPEN, each on its mutant check alone, which
-``signoff/pending`` lists as a fault of the command (section Mutants); so no
-top level of release 1.7 is signed off. The L misses two of the project's own
-targets, the supply current density (79.8 % against 70 %) and the register
-spread (0.216 ns against 0.20 ns), and the 160 MHz grade the same two (98.4 %
-and 0.323 ns); the rectangle meets every one of its own targets. All of them
-stand in ``signoff/pending`` with their causes.
+The release rests on run signoff-13, ``make signoff`` once from a clean
+checkout of commit 5472d41 (record signoff-13). Both grades' channels gave
+SIGNOFF PASS. Revision 1 and revision 2 of the L, the 160 MHz grade's top
+level and the rectangle stand SIGNOFF OPEN, each on its mutant check alone,
+which ``signoff/pending`` lists as a fault of the command (section Mutants);
+so no top level of release 1.7 is signed off. Every one of the project's own
+targets holds for both revisions of the L and for the rectangle. The 160 MHz
+grade misses its register spread aim (0.273 ns against 0.20 ns), which stands
+in ``signoff/pending`` with the three layouts that missed it, and meets its
+other targets.
 
 The failure
 -----------
@@ -100,19 +99,53 @@ Each top level was laid out again in a development build before the clean run.
        revision 2's edit touches 14 nets and routes them with 0 markers.
      - these layouts went into run signoff-11
 
-The 160 MHz grade's top level with ``tap_tx``'s change, at its density of
-0.66, ended its ECO at -0.050 ns on the final extraction: the reset path from
-``core_rst_n`` to channel 0's pin ran through 12 repair buffers against the
-top level's share of 2.8 ns, and the solver's sequencer stood at +0.073 ns.
-The ECO's clock balance made no move in its first round, since every pad in
-front of the early solver groups would have taken setup under its floor, and
-left the register spread at 0.325 ns. The grade now runs the touch-up rounds
-too: round 1 repaired the reset path (53 cells) and round 2 the sequencer (38
-cells), for +0.153 ns on the final extraction, with flat setup +0.153 ns
-against the margin of 0.15 ns. The register spread stayed at 0.316 ns, over
-the grade's aim of 0.20 ns, and the L's, whose ECO balances no clocks, rose to
-0.216 ns against its aim of 0.20 ns (release 1.6: 0.164 ns). Both stand in
-``signoff/pending``.
+The layouts of runs signoff-11 and signoff-12 missed the supply current
+density at the L's and the grade's region (79.8 % and 98.4 % against 70 %)
+and the register spread (0.216 and 0.323 ns against 0.20 ns). The release's
+final layouts take four changes, tried in development builds that the record
+of run signoff-13 lists:
+
+* a TopMetal1 pair over the clock trunk's centre at the region's left end, so
+  that the trunk's drivers draw through cut stacks beside them; in the grade
+  it starts at channel 3's bottom edge (power grid, section Straps);
+* the L's ECO balances its register clocks after setup repair and again on
+  the final extraction; in the grade's rounds on the final extraction no
+  clock move touches a buffer whose input net has over 500 um of wire
+  (specification, section Clock trees);
+* revision 1's ECO gives drive 2 to the drivers of the nets that revision 2's
+  spares tap (specification, section Revisions);
+* the route stage routes again the nets of any marker that its antenna rounds
+  leave.
+
+Run signoff-13's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L, revision 2
+     - 160 MHz grade
+     - rectangle
+   * - setup, top level and flat (ns)
+     - +0.349, +0.253
+     - +0.283, +0.177
+     - +0.440, +0.156
+   * - hold, top level and flat (ns)
+     - +0.117, +0.094
+     - +0.114, +0.086
+     - +0.114, +0.085
+   * - register spread, slow corner (ns, aim 0.20)
+     - 0.193
+     - **0.273, missed**
+     - 0.191
+   * - worst current density at 1.25 x peak (limit 70 %)
+     - 34.0 %
+     - 59.7 %
+     - 34.8 %
+   * - power over the peak window (mW)
+     - 81.78
+     - 84.03
+     - 82.09
 
 Mutants
 -------

@@ -40,42 +40,42 @@ sorgue_iqe,bench_frame_interval,2
 sorgue_iqe,bench_multipliers,4
 sorgue_iqe,bench_peak_end_ns,1.25225e+06
 sorgue_iqe,bench_peak_start_ns,72771
-sorgue_iqe,cell_area_um2,401454
+sorgue_iqe,cell_area_um2,403802
 sorgue_iqe,core_area_um2,7.31087e+06
 sorgue_iqe,die_area_um2,7.3156e+06
 sorgue_iqe,excepted_endpoints,4352
 sorgue_iqe,exceptions,10
 sorgue_iqe,frame_cycle_margin,345
 sorgue_iqe,frame_interval_margin,0
-sorgue_iqe,hold_slack_ns,0.117765
+sorgue_iqe,hold_slack_ns,0.116595
 sorgue_iqe,max_delays_ns,22
 sorgue_iqe,period_ns,7.2727
-sorgue_iqe,power_mw,81.6604
-sorgue_iqe,setup_slack_ns,0.40298
+sorgue_iqe,power_mw,81.7791
+sorgue_iqe,setup_slack_ns,0.349488
 sorgue_iqe,synth_cells,19217
 sorgue_iqe,timed_endpoints,16860
-sorgue_iqe,wire_length_um,2.4414e+06
+sorgue_iqe,wire_length_um,2.48586e+06
 sorgue_iqe_160,bench_frame_cycles,1856
 sorgue_iqe_160,bench_frame_interval,2
 sorgue_iqe_160,bench_id_revision,2
 sorgue_iqe_160,bench_multipliers,4
 sorgue_iqe_160,bench_peak_end_ns,1.06677e+06
 sorgue_iqe_160,bench_peak_start_ns,70838
-sorgue_iqe_160,cell_area_um2,425341
+sorgue_iqe_160,cell_area_um2,420280
 sorgue_iqe_160,core_area_um2,7.31087e+06
 sorgue_iqe_160,die_area_um2,7.3156e+06
 sorgue_iqe_160,excepted_endpoints,4352
 sorgue_iqe_160,exceptions,10
 sorgue_iqe_160,frame_cycle_margin,344
 sorgue_iqe_160,frame_interval_margin,0
-sorgue_iqe_160,hold_slack_ns,0.085915
+sorgue_iqe_160,hold_slack_ns,0.114303
 sorgue_iqe_160,max_delays_ns,20.8
 sorgue_iqe_160,period_ns,6.25
-sorgue_iqe_160,power_mw,84.0631
-sorgue_iqe_160,setup_slack_ns,0.309039
+sorgue_iqe_160,power_mw,84.0294
+sorgue_iqe_160,setup_slack_ns,0.283021
 sorgue_iqe_160,synth_cells,20269
 sorgue_iqe_160,timed_endpoints,16860
-sorgue_iqe_160,wire_length_um,2.74133e+06
+sorgue_iqe_160,wire_length_um,2.68703e+06
 sorgue_iqe_rect,bench_frame_cycles,1855
 sorgue_iqe_rect,bench_frame_interval,2
 sorgue_iqe_rect,bench_id_revision,2
@@ -103,18 +103,18 @@ sorgue_iqe_rev2,bench_id_revision,2
 sorgue_iqe_rev2,bench_multipliers,4
 sorgue_iqe_rev2,bench_peak_end_ns,1.25225e+06
 sorgue_iqe_rev2,bench_peak_start_ns,72771
-sorgue_iqe_rev2,cell_area_um2,401454
+sorgue_iqe_rev2,cell_area_um2,403802
 sorgue_iqe_rev2,core_area_um2,7.31087e+06
 sorgue_iqe_rev2,die_area_um2,7.3156e+06
 sorgue_iqe_rev2,excepted_endpoints,4352
 sorgue_iqe_rev2,exceptions,10
 sorgue_iqe_rev2,frame_cycle_margin,345
 sorgue_iqe_rev2,frame_interval_margin,0
-sorgue_iqe_rev2,hold_slack_ns,0.117765
+sorgue_iqe_rev2,hold_slack_ns,0.116595
 sorgue_iqe_rev2,max_delays_ns,22
 sorgue_iqe_rev2,period_ns,7.2727
-sorgue_iqe_rev2,power_mw,81.6605
-sorgue_iqe_rev2,setup_slack_ns,0.402981
+sorgue_iqe_rev2,power_mw,81.7795
+sorgue_iqe_rev2,setup_slack_ns,0.349488
 sorgue_iqe_rev2,synth_cells,19179
 sorgue_iqe_rev2,timed_endpoints,16860
-sorgue_iqe_rev2,wire_length_um,2.44243e+06
+sorgue_iqe_rev2,wire_length_um,2.48689e+06

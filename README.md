@@ -13,7 +13,7 @@ channel and sends them to the correction filter over a valid/ready link. A
 register port configures the block and reads statistics, estimates and taps
 back.
 
-![The routed top level, revision 2, TopMetal1 (run signoff-11)](runs/signoff-11-top-rev2.png)
+![The routed top level, revision 2, TopMetal1 (run signoff-13)](runs/signoff-13-top-rev2.png)
 
 ## Release 1.7
 
@@ -30,30 +30,33 @@ grade's top level (release 1.5) and the rectangle (release 1.6). The channel
 partitions of both grades are not changed and came out byte for byte as
 released (`make check-release-channels`).
 
-Runs signoff-11 and signoff-12 ran `make signoff`'s steps from clean clones
-of commits `6a9b9da` and `6d4fd60` (records `runs/signoff-11-clean-checkout.rst`
-and `runs/signoff-12.rst`). **Both grades' channels gave SIGNOFF PASS. No top
-level of release 1.7 is signed off:** revision 1 and revision 2 of the L, the
-160 MHz grade's top level and the rectangle each stand SIGNOFF OPEN on its
-mutant check alone, where the bench catches 24 of 30 mutants against 85 %
-and two survivors are faults of the command's proofs (section Open items).
-Every other check of the command passed at every level. Of the project's own
-targets, the L misses its supply current density (79.8 % of the limit against
-70 %) and its register spread (0.216 ns against 0.20 ns), and the 160 MHz
-grade the same two (98.4 %, 0.323 ns). Run signoff-11 first
-failed the grade's electrical check on one pin's slew, which the ECO's new
-touch-up rounds had left; they now repair slew and capacitance too, and run
-signoff-12 laid out and signed off the grade's top level and the rectangle
-again.
+The new layouts of the L and of the 160 MHz grade's top level take these
+changes:
 
-Three changes to the layout came with the new netlist. The L places at a
-density of 0.66, since at 0.62 its routes overflowed and detailed routing did
-not converge. The ECO of the rectangle and of the 160 MHz grade repairs setup
-again on the final extraction, where routing the first repair's changes had
-cost the worst paths up to 0.125 ns. Revision 2's metal-only change reuses
-nets of revision 1's new netlist, found and proved again (specification,
-section Revisions). The trial, the layouts and what failed are in the release
-record `runs/release-1.7.rst`.
+* a TopMetal1 pair over the clock trunk's centre at the region's left end,
+  whose drivers had drawn their current along one Metal1 rail (power grid,
+  section Straps);
+* the L's ECO balances its register clocks, after setup repair and again on
+  the final extraction (specification, section Clock trees); in the 160 MHz
+  grade's rounds on the final extraction no clock move touches a buffer on a
+  net of over 500 um;
+* revision 1's ECO gives drive 2 to the drivers of the nets that revision 2's
+  spare cells tap (specification, section Revisions);
+* the route stage routes again the nets of any marker that its antenna rounds
+  leave.
+
+![The L's region at its left end beside channel 3, with the pair over the clock trunk's centre at x = 1,197 to 1,207 um, Metal1 and TopMetal1 supply wires (drawn by the rule of make picture-top of commit b9570bf from run signoff-13's final DEF)](runs/signoff-13-trunk-pair.png)
+
+Run signoff-13 ran `make signoff` once from a clean checkout of commit
+`5472d41` (record `runs/signoff-13.rst`). **Both grades' channels gave SIGNOFF
+PASS. No top level of release 1.7 is signed off:** revision 1 and revision 2
+of the L, the 160 MHz grade's top level and the rectangle each stand SIGNOFF
+OPEN on its mutant check alone, where the bench catches 24 of 30 mutants
+against 85 % and two survivors are faults of the command's proofs (section
+Open items). Every other check of the command passed at every level. Of the
+project's own targets, every one holds for both revisions of the L and for the
+rectangle; the 160 MHz grade misses its register spread aim (0.273 ns against
+0.20 ns) and meets the rest.
 
 Releases 1.4 and 1.5 rebuild byte for byte at commit `f96073b`, where `make
 check-release-1.4` and `make check-release-1.5` compare their netlists and
@@ -63,27 +66,27 @@ rectangle was signed off in run signoff-10 on commit `e78e219`.
 
 ## Targets and results, 137.5 MHz grade
 
-![Revision 2's metal-only change, its 14 routed nets by layer, the four spares and three moved gate inputs in black (run signoff-11)](runs/signoff-11-rev2.png)
+![Revision 2's metal-only change, its 14 routed nets by layer, the four spares and three moved gate inputs in black (run signoff-13)](runs/signoff-13-rev2.png)
 
-Every figure is from run signoff-11 on commit `6a9b9da`, for revision 2 of the
+Every figure is from run signoff-13 on commit `5472d41`, for revision 2 of the
 top level (`sorgue_iqe_rev2`) and the channel, from the sign-off command
-unless the row names an own check; the run record
-`runs/signoff-11-clean-checkout.rst` gives the report lines. Revision 1's
-figures in the same run differ from revision 2's by at most 1 ps and 1 uW.
+unless the row names an own check; the run record `runs/signoff-13.rst` gives
+the report lines. Revision 1's figures in the same run are the same to the
+picosecond, and its power differs by 0.4 uW.
 
 | target | required | measured |
 |---|---|---|
-| setup, slow corner, 5 % OCV, core clock 7.2727 ns | slack at least 0 | top +0.403 ns, channel +0.468 ns; flat across both levels +0.226 ns (own check, margin 0.15 ns) |
-| hold, slow and fast corners | slack at least 0 | top +0.118 ns, channel +0.099 ns; flat +0.094 ns in both modes at the fast corner (own check, margin 0.03 ns) |
-| reset release, port to every synchronizer | 5.0 ns (10.0 ns in shift): top level 3.0 ns, partition 2.0 ns (7.0 ns) | flat +1.035 ns (+4.613 ns in shift), top level's part at most 2.571 ns, partition's 1.439 ns; the views within 20 ps of flat (own check) |
-| register spread at the slow corner, final extraction | top 0.20 ns, channel 0.15 ns (specification's aims) | **top 0.216 ns, missed** (`signoff/pending`), channel 0.117 ns (own check) |
+| setup, slow corner, 5 % OCV, core clock 7.2727 ns | slack at least 0 | top +0.349 ns, channel +0.468 ns; flat across both levels +0.253 ns (own check, margin 0.15 ns) |
+| hold, slow and fast corners | slack at least 0 | top +0.117 ns, channel +0.099 ns; flat +0.094 ns in both modes at the fast corner (own check, margin 0.03 ns) |
+| reset release, port to every synchronizer | 5.0 ns (10.0 ns in shift): top level 3.0 ns, partition 2.0 ns (7.0 ns) | flat +1.310 ns (+4.326 ns in shift), no part of a path over its level's share; the views within 20 ps of flat (own check) |
+| register spread at the slow corner, final extraction | top 0.20 ns, channel 0.15 ns (specification's aims) | top 0.193 ns, channel 0.117 ns (own check) |
 | frame cycles and interval, M = 4 | at most 2,200 and 2.0 | 1,855 and 2.000 |
-| static IR drop at peak power | top 1.0 %, channel 0.6 % | top 0.495 %, channel 0.092 % |
-| supply current density at 1.25 x peak | under 70 % of the LEF's limit | **top 79.8 %, missed** (`signoff/pending`), channel 24.0 % (own check) |
-| supply tap currents at peak | each bottom tap at least 10 % of its rail, none over 35 % (own aim) | bottom taps 14.2 to 18.4 %, the most 27.0 % (own check) |
+| static IR drop at peak power | top 1.0 %, channel 0.6 % | top 0.474 % (VSS; VDD 0.365 %), channel 0.092 % |
+| supply current density at 1.25 x peak | under 70 % of the LEF's limit | top 34.0 %, channel 24.0 % (own check) |
+| supply tap currents at peak | each bottom tap at least 10 % of its rail, none over 35 % (own aim) | bottom taps 14.2 to 18.5 %, the most 27.0 % (own check) |
 | TopMetal2 lines over 5 um wide | 5 um apart where side by side over 50 um | at least 7.085 um (own check) |
 | scan chains | balanced, at most 400 flops | channel 16 of 112 to 113, top 8 of 358 to 359; shift through every chain passes (own check) |
-| power over the peak window | within 1 % of 81.74 mW (release 1.4's aim) | 81.66 mW, of which 17.54 mW per channel |
+| power over the peak window | within 1 % of 81.74 mW (release 1.4's aim) | 81.78 mW, of which 17.54 mW per channel |
 | metal-only revision 2 | no cell added, removed, moved or resized; at most the 14 touched nets rerouted | 0, 0, 0, 0; 14 nets; base layers, placement, pins, pin order, outline, ports and clock tree unchanged |
 | revision read back | `ID` revision byte 2 | 2 |
 | cells | channel about 18,000, top level about 14,000 | channel 13,881, top level 19,179 at synthesis |
@@ -94,20 +97,20 @@ figures in the same run differ from revision 2's by at most 1 ps and 1 uW.
 
 ## Targets and results, 160 MHz grade
 
-![The routed top level of the 160 MHz grade, TopMetal1 (run signoff-12)](runs/signoff-12-top-160.png)
+![The routed top level of the 160 MHz grade, TopMetal1 (run signoff-13)](runs/signoff-13-top-160.png)
 
-Every figure is from run signoff-12 on commit `6d4fd60` for the grade's top
-level and run signoff-11 on commit `6a9b9da` for its channel, from the
-sign-off command unless the row names an own check.
+Every figure is from run signoff-13 on commit `5472d41`, from the sign-off
+command unless the row names an own check.
 
 | target | required | measured |
 |---|---|---|
-| setup, slow corner, 5 % OCV, core clock 6.25 ns | slack at least 0 | top +0.309 ns, channel +0.422 ns; flat across both levels +0.151 ns (own check, the grade's margin 0.15 ns) |
-| hold, slow and fast corners | slack at least 0 | top +0.086 ns, channel +0.092 ns; flat +0.086 ns at the fast corner in both modes (own check, margin 0.03 ns) |
-| register spread at the slow corner, final extraction | top 0.20 ns, channel 0.15 ns (specification's aims) | **top 0.323 ns, missed** (`signoff/pending`); port registers 0.202 ns (own check) |
-| static IR drop at peak power | top 1.0 %, channel 0.6 % | top 0.573 %, channel 0.088 % |
-| supply current density at 1.25 x peak | under 70 % of the LEF's limit | **top 98.4 %, missed** (`signoff/pending`); channel passes (own check) |
-| power over the peak window | at most 100 mW | 84.06 mW, of which 17.39 mW per channel |
+| setup, slow corner, 5 % OCV, core clock 6.25 ns | slack at least 0 | top +0.283 ns, channel +0.422 ns; flat across both levels +0.177 ns (own check, the grade's margin 0.15 ns) |
+| hold, slow and fast corners | slack at least 0 | top +0.114 ns, channel +0.092 ns; flat +0.086 ns at the fast corner in both modes (own check, margin 0.03 ns) |
+| reset release, port to every synchronizer | 4.8 ns (10.0 ns in shift) | flat +1.197 ns (+2.022 ns in shift) (own check) |
+| register spread at the slow corner, final extraction | top 0.20 ns, channel 0.15 ns (specification's aims) | **top 0.273 ns, missed** (`signoff/pending`), channel 0.137 ns; port registers 0.173 ns (own check) |
+| static IR drop at peak power | top 1.0 %, channel 0.6 % | top 0.581 % (VSS; VDD 0.457 %), channel 0.088 % |
+| supply current density at 1.25 x peak | under 70 % of the LEF's limit | top 59.7 %, channel 27.7 % (own check) |
+| power over the peak window | at most 100 mW | 84.03 mW, of which 17.39 mW per channel |
 | drop-in footprint | outline, ports, pin order, supply taps and partition slots of release 1.3 | the same (own check, which fails on each of five changes) |
 | revision read back | `ID` revision byte 2 | 2 |
 | cells at synthesis | channel about 18,000, top level about 14,000 | channel 14,136, top level 20,269 |
@@ -118,20 +121,21 @@ sign-off command unless the row names an own check.
 
 ## Targets and results, rectangle derivative
 
-![The clock trunk of the rectangle, Metal5 and TopMetal1 (run signoff-12)](runs/signoff-12-rect-trunk.png)
+![The clock trunk of the rectangle, Metal5 and TopMetal1 (run signoff-13)](runs/signoff-13-rect-trunk.png)
 
-Every figure is from run signoff-12 on commit `6d4fd60`, from the sign-off
-command unless the row names an own check.
+Every figure is from run signoff-13 on commit `5472d41`, from the sign-off
+command unless the row names an own check. The rectangle's final DEF came out
+byte for byte as in run signoff-12.
 
 | target | required | measured |
 |---|---|---|
 | setup, slow corner, 5 % OCV, core clock 7.2727 ns | slack at least 0 | +0.440 ns; flat across both levels +0.156 ns (own check, bar 0.15 ns) |
 | hold, slow and fast corners | slack at least 0 | +0.114 ns; flat +0.085 ns at the fast corner in both modes (own check, bar 0.03 ns) |
-| reset release, port to every synchronizer | 5.0 ns (10.0 ns in shift): top level 3.0 ns, partition 2.0 ns | flat +1.716 ns, top level's part at most 1.958 ns, partition's 1.329 ns; the views within 20 ps of flat (own check) |
+| reset release, port to every synchronizer | 5.0 ns (10.0 ns in shift): top level 3.0 ns, partition 2.0 ns | flat +1.716 ns (+4.606 ns in shift), no part of a path over its level's share; the views within 20 ps of flat (own check) |
 | register spread at the slow corner, final extraction | at most 0.20 ns | 0.191 ns (own check) |
 | static IR drop at peak power | 1.0 % | 0.423 % (VDD), 0.394 % (VSS) |
-| supply current density at 1.25 x peak | under 70 % of the LEF's limit | worst 35.7 % (own check) |
-| supply tap currents at peak | each bottom tap at least 10 % of its rail, none over 35 % | bottom taps 13.6 to 21.2 %, the most 27.6 % (own check) |
+| supply current density at 1.25 x peak | under 70 % of the LEF's limit | worst 34.8 % (own check) |
+| supply tap currents at peak | each bottom tap at least 10 % of its rail, none over 35 % | bottom taps 12.9 to 21.1 %, the most 29.6 % (own check) |
 | TopMetal2 lines over 5 um wide | 5 um apart where side by side over 50 um | at least 15.0 um (own check) |
 | power over the peak window | at most 82.56 mW (release 1.4's 81.74 mW plus 1 %) | 82.09 mW |
 | outline | a rectangle of at most 5,490,000 um2 | 2,747.52 x 1,996.62 um, 5,485,753 um2; partitions, pins, taps, memories and the port and read registers as planned (own check) |
@@ -183,20 +187,22 @@ two sign-offs running beside it on the machine.
 
 `make signoff` rebuilds every level from a clean checkout: the channel and the
 L through their ECO, streams and views, revision 2 from its patches and its
-metal-only change on revision 1's final database, then the 160 MHz grade of
-both levels, then the rectangle. It runs the sign-off of each level, records
-their figures in `runs/signoff.csv`, runs every own check on the final layouts
-(flat timing with its margins as bars, the reset, scan, floorplan, supply
-current, tap current and TopMetal2 checks, the clock spread, the 160 MHz
-grade's footprint check against release 1.3 and the rectangle's aims), the
-sequential equivalence, the proof of a pipeline's gate, the equivalence of
-revision 2 with revision 1 and the activity probe of the peak window, and
-compares both grades' channels with their released checksums, printing one
-line a step (set `THREADS` and `SIGNOFF_JOBS`; run signoff-10 took 107
-minutes on 8 threads, and runs signoff-11 and signoff-12 split the steps over
-two clones). The rectangle is signed off once the
-partition's sign-off has passed. Each top level's sign-off waits for free
-cores and records the machine's load in `build/signoff_load`. Any level's
+metal-only change on revision 1's final database, the 160 MHz grade of both
+levels and the rectangle. It runs the sign-off of each level, records their
+figures in `runs/signoff.csv`, runs every own check on the final layouts (flat
+timing with its margins as bars, the reset, scan, floorplan, supply current,
+tap current and TopMetal2 checks, the clock spread, the 160 MHz grade's
+footprint check against release 1.3 and the rectangle's aims), the sequential
+equivalence, the proof of a pipeline's gate, the equivalence of revision 2
+with revision 1 and the activity probe of the peak window, and compares both
+grades' channels with their released checksums. The steps run in two lanes
+side by side, the 137.5 MHz grade and then the rectangle in one and the
+160 MHz grade in the other, each with `THREADS` threads and sign-off jobs
+(default 8), printing one line a step into `build/signoff_steps/steps.txt`;
+run signoff-13 took 96 minutes. The rectangle is signed off once the
+partition's sign-off has passed. Each top level's sign-off records the
+machine's load in `build/signoff_load`; run alone, it first waits for free
+cores. Any level's
 target runs for the 160 MHz grade with `GRADE=160` (for example `make GRADE=160
 eco-top`), and any top-level target for the rectangle with `DERIVATIVE=rect`.
 `make handoff` collects each level's GDS, abstract LEF, Liberty at three
@@ -242,24 +248,18 @@ layout, simulation and equivalence tools, whose use is described in `tools/`.
   enable, leaves an empty proof log under the command's CPU limit, as in
   earlier runs. The testbench is locked, so no test can be added, and each
   top level stands SIGNOFF OPEN.
-* The L's supply current density, 79.8 % of the LEF's limit at 1.25 x peak
-  against 70 %, on three Metal1 segments of the lowest row rail at the
-  region's left end, where the region's cells, packed at the new density of
-  0.66, feed one via. A via or strap at the region's left edge would take it;
-  that needs a new layout of the L, which was not run.
-* The L's register spread, 0.216 ns against its aim of 0.20 ns (both
-  revisions, since revision 2 keeps the tree), and revision 2's spread
-  comparison, which could not read revision 1's report after that miss.
-* The 160 MHz grade's supply current density, 98.4 % of the limit at the same
-  place in its region, and its register spread, 0.323 ns against its aim of
-  0.20 ns: its ECO's clock balance made no move in its first round, since each
-  pad in front of the early solver groups would have cost setup.
+* The 160 MHz grade's register spread, 0.273 ns at the slow corner against
+  its aim of 0.20 ns, from the solver's sequencer, whose clock the grade's
+  setup needs early, to a gated reply pipeline stage of `u_link1`. Three
+  different layouts of the ECO's clock balance missed it; the row gives each.
 
 These weaknesses remain as well:
 
-* Flat setup is +0.153 ns in the rectangle and in the 160 MHz grade against
-  the margin of 0.15 ns, each reached by the ECO's touch-up rounds on the
-  final extraction.
+* Flat setup is +0.156 ns in the rectangle against the margin of 0.15 ns,
+  reached by the ECO's touch-up rounds on the final extraction.
+* The L's register spread, 0.193 ns, and the 160 MHz grade's current
+  density, 59.7 % of the limit at a VSS rail at the region's left end, meet
+  their bars with little room.
 * The statistics pipelines' data registers load at every edge of an open
   gate, since nothing reads them while their valid flop is low (specification,
   section Clock gating); mutant 28 above inverts such a gate's test enable.
@@ -268,9 +268,12 @@ These weaknesses remain as well:
 * The ECO's clock balance routes again the upper tree nets whose buffers it
   resizes or whose pads it tries, its pad estimate is coarse and its slew
   guard reads the changed cell's output alone (design review, rows F17, F20,
-  F22 and F24).
-* The 160 MHz grade's memory clocks lead their read registers by 0.30 and
-  0.40 ns at the top level and 0.26 to 0.55 ns in the channel on the final
+  F22 and F24). The 160 MHz grade's rounds on the final extraction keep off
+  buffers on nets of over 500 um, since one such net, routed again, took two
+  registers 0.41 ns late; the first balance and the L's rounds have no such
+  guard.
+* The 160 MHz grade's memory clocks lead their read registers by 0.46 and
+  0.50 ns at the top level and 0.26 to 0.55 ns in the channel on the final
   extraction, against the planned 0.30 ns; the memory clock procedure may
   hang a memory's clock on a held trunk net (design review, row F13).
 * The grade's top level's early sign-off in CI runs on its placed DEF, not on
