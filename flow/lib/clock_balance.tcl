@@ -349,3 +349,193 @@ proc skew_for_setup {clock target hold_floor} {
     [worst_slack -max -scene slow_func]]
   return [lsort -unique $changed]
 }
+
+# Give the mean late arrival at the registers below a trunk tap
+proc tap_mean {tap arrivals} {
+  set sum 0.0
+  set count 0
+  foreach pin [registers_below $tap] {
+    if {[dict exists $arrivals $pin]} {
+      set sum [expr {$sum + [dict get $arrivals $pin]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "trunk: no register below $tap"
+  }
+  return [expr {$sum / $count}]
+}
+
+# List the pads in front of a branch head, from the trunk down to the head
+proc head_pads {head} {
+  set pads {}
+  set inst [[ord::get_db_block] findInst $head]
+  while {1} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_pad_* [[$driver getInst] getName]]} break
+    set inst [$driver getInst]
+    set pads [linsert $pads 0 [$inst getName]]
+  }
+  return $pads
+}
+
+# Lift or set the hold against changes on a trunk cell and the clock nets on its pins
+proc hold_trunk_cell {name held} {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setDoNotTouch $held
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+      [$pin getNet] setDoNotTouch $held
+    }
+  }
+}
+
+# Make a move on the pads in front of a head, and give the move that undoes it and the names of the new pad or the
+# joined net
+# A pad, counted from the trunk, may take another drive, a pad that another pad drives may come out, and a pad may go
+# in front of the head or of a pad. The repair's remove_buffers refuses a pad of the held trunk, so a pad comes out by
+# moving its load onto its input net.
+proc apply_trunk_move {branch head move} {
+  set block [ord::get_db_block]
+  set pads [head_pads $head]
+  lassign $move kind index master
+  if {$kind eq "size"} {
+    set name [lindex $pads $index]
+    set old [[[$block findInst $name] getMaster] getName]
+    hold_trunk_cell $name 0
+    replace_cell [get_cells $name] $master
+    hold_trunk_cell $name 1
+    return [list [list size $index $old] {} {}]
+  }
+  if {$kind eq "remove"} {
+    set inst [$block findInst [lindex $pads $index]]
+    set old [[$inst getMaster] getName]
+    set load [lindex [lmap pin [[[$inst findITerm X] getNet] getITerms] \
+      {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+    set joined [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set load_inst [[$load getInst] getName]
+    hold_trunk_cell [$inst getName] 0
+    hold_trunk_cell $load_inst 0
+    $load disconnect
+    $load connect $joined
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    hold_trunk_cell $load_inst 1
+    return [list [list insert $index $old] {} [$joined getName]]
+  }
+  if {$kind eq "insert"} {
+    set load [$block findInst [expr {$index < [llength $pads] ? [lindex $pads $index] : $head}]]
+    set driver [[[[$load findITerm A] getNet] getFirstOutput] getInst]
+    lassign [$load getLocation] x y
+    hold_trunk_cell [$driver getName] 0
+    hold_trunk_cell [$load getName] 0
+    set pad [get_full_name [insert_buffer -buffer_cell $master -load_pins [get_pins [$load getName]/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_pad_$branch \
+      -net_name clock_pad_${branch}_net]]
+    foreach name [list [$driver getName] [$load getName] $pad] {
+      hold_trunk_cell $name 1
+    }
+    [$block findInst $pad] setPlacementStatus PLACED
+    return [list [list remove $index] $pad {}]
+  }
+  error "trunk: unknown move $move"
+}
+
+# List the moves of the pads in front of a head that make its registers later (+1) or earlier (-1): the drives alone,
+# or the pads that may come out or go in as well
+proc trunk_moves {head direction structural} {
+  set moves {}
+  set pads [head_pads $head]
+  for {set index 0} {$index < [llength $pads]} {incr index} {
+    regexp {^sg13g2_buf_(\d+)$} [get_property [get_cells [lindex $pads $index]] ref_name] -> drive
+    foreach other $::trunk_pad_drives {
+      if {($direction > 0 && $other < $drive) || ($direction < 0 && $other > $drive)} {
+        lappend moves [list size $index sg13g2_buf_$other]
+      }
+    }
+  }
+  if {!$structural} {
+    return $moves
+  }
+  if {$direction < 0} {
+    for {set index 1} {$index < [llength $pads]} {incr index} {
+      lappend moves [list remove $index]
+    }
+  } else {
+    lappend moves [list insert [llength $pads] $::trunk_pad]
+  }
+  return $moves
+}
+
+# Balance the trunk's branches on the extracted wires
+# The tree stage pads every branch to one arrival on estimated wires, and the routed wires put some branches later than
+# others. Each branch is brought toward the mean arrival at the registers of the reference branch by the pads in front
+# of its head, until it is within a tolerance. The move that brings the branch's mean nearest is kept while it gains
+# over 5 ps, setup at the slow corner stays over the lower of its floor and its value at the start, and hold at the fast
+# corner over the lower of its floor and its value before the move. A pad's drive is tried first, and pads come out or
+# go in only where no drive brings the branch nearer. A trial that takes a pad out puts a new one back, so every pad
+# that went in and every net that a removal joined are routed again. The procedure returns the names of the pads that it
+# changed or put in and of the nets that removals joined.
+proc balance_trunk_branches {clock taps reference setup_floor hold_floor} {
+  set arrivals [register_arrivals $clock]
+  set target [tap_mean [dict get $taps $reference] $arrivals]
+  set floor [expr {min([worst_slack -max -scene slow_func], $setup_floor)}]
+  puts [format "trunk: %s's registers at %.3f ns on average, setup %.3f ns, hold %.3f ns" $reference $target \
+    [worst_slack -max -scene slow_func] [fast_hold]]
+  set changed {}
+  set joined {}
+  dict for {branch tap} $taps {
+    if {$branch eq $reference} continue
+    set head clock_$branch
+    set mean [tap_mean $tap $arrivals]
+    puts [format "trunk: %s at %.3f ns, %.3f ns off, pads %s" $branch $mean [expr {$mean - $target}] \
+      [lmap pad [head_pads $head] {get_property [get_cells $pad] ref_name}]]
+    for {set round 0} {$round < $::trunk_moves && abs($mean - $target) > $::trunk_tolerance} {incr round} {
+      set off [expr {$mean - $target}]
+      set direction [expr {$off < 0 ? 1 : -1}]
+      set hold_limit [expr {min([fast_hold], $hold_floor)}]
+      set best ""
+      set best_off [expr {abs($off) - 0.005}]
+      foreach structural {0 1} {
+        if {$best ne ""} break
+        foreach move [trunk_moves $head $direction $structural] {
+          if {$structural && [lindex $move 0] eq "size"} continue
+          lassign [apply_trunk_move $branch $head $move] undo pad net
+          set trial [expr {[tap_mean $tap [register_arrivals $clock]] - $target}]
+          set setup [worst_slack -max -scene slow_func]
+          set hold [fast_hold]
+          lassign [apply_trunk_move $branch $head $undo] - pad_back net_back
+          lappend changed {*}$pad_back
+          lappend joined {*}$net_back
+          if {abs($trial) < $best_off && $setup >= $floor - 1e-4 && $hold >= $hold_limit - 1e-4} {
+            set best $move
+            set best_off [expr {abs($trial)}]
+          }
+        }
+      }
+      if {$best eq ""} break
+      lassign [apply_trunk_move $branch $head $best] undo pad net
+      lappend changed {*}$pad
+      lappend joined {*}$net
+      if {[lindex $best 0] eq "size"} {
+        lappend changed [lindex [head_pads $head] [lindex $best 1]]
+      }
+      set arrivals [register_arrivals $clock]
+      set mean [tap_mean $tap $arrivals]
+      puts [format "trunk: %s takes %s, now at %.3f ns, %.3f ns off, setup %.3f ns, hold %.3f ns" $branch $best \
+        $mean [expr {$mean - $target}] [worst_slack -max -scene slow_func] [fast_hold]]
+    }
+    puts [format "trunk: %s ends at %.3f ns with pads %s" $branch $mean \
+      [lmap pad [head_pads $head] {get_property [get_cells $pad] ref_name}]]
+  }
+
+  # Free the changed pads for legalization, since the trunk's cells are fixed
+  set block [ord::get_db_block]
+  set changed [lmap name [lsort -unique $changed] {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
+  foreach name $changed {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+  set joined [lmap name [lsort -unique $joined] {expr {[$block findNet $name] ne "NULL" ? $name : [continue]}}]
+  return [list $changed $joined]
+}

@@ -8,13 +8,12 @@ set diode_cell sg13g2_antennanp
 set antenna_margin 10
 
 # Register clock balance of the L
-# The 160 MHz grade and the rectangle set their own balance before they source this script. Without one the L's
-# extracted register spread came to 0.216 ns against the aim of 0.20 ns in run signoff-11, with the solver's
-# sequencer earliest and the tap link's output registers latest, so the L evens out its core clock's register
-# arrivals toward a window of 0.15 ns with the same guards, and again on the final extraction while the spread is
-# over 0.18 ns. Its setup stays far over the setup target, which leaves the setup skew nothing to do. A pad in front
-# of one leaf below a clock gate speeds the gate's other leaves by up to 8 ps, as it unloads the gate, so the range
-# may give 0.010 ns; the tap link's skid leaves, the earliest registers, took their pads that way.
+# The 160 MHz grade and the rectangle set their own balance before they source this script. The L's tree leaves the
+# solver's sequencer earliest and the tap link's output registers latest, near the aim of 0.20 ns, so the L evens
+# out its core clock's register arrivals toward a window of 0.15 ns with the same guards, and again on the final
+# extraction while the spread is over 0.18 ns. Its setup stays far over the setup target, which leaves the setup skew
+# nothing to do. A pad in front of one leaf below a clock gate unloads the gate and speeds its other leaves a little,
+# so the range may give 0.010 ns.
 if {![info exists balance_width]} {
   set balance_width 0.15
   set balance_setup_floor 0.20
@@ -165,6 +164,17 @@ puts "eco: [dict size $drivers] drivers over a slew or capacitance limit, test m
 remove_fillers
 global_route -start_incremental
 set changed {}
+
+# Balance the trunk's branches on the extracted wires, where the level's settings ask for it
+set trunk_joined {}
+if {[info exists trunk_taps]} {
+  source flow/lib/clock_balance.tcl
+  lassign [balance_trunk_branches [get_clocks core_clk] $trunk_taps $trunk_reference $balance_setup_floor \
+    $balance_hold_floor] trunk_changed trunk_joined
+  foreach name $trunk_changed {
+    lappend changed [$block_db findInst $name]
+  }
+}
 
 # Size up each clock buffer that drives registers and whose output edge at the slow corner is slower than the tree's aim
 # Routing can load a tree buffer past what the tree was built for. Such a branch comes late, as the one that left
@@ -411,7 +421,8 @@ foreach name [concat $recovered $repaired] {
     lappend changed $inst
   }
 }
-set merged_nets [lmap name $merged {expr {[set net [$block_db findNet $name]] ne "NULL" ? $net : [continue]}}]
+set merged_nets [lmap name [concat $merged $trunk_joined] \
+  {expr {[set net [$block_db findNet $name]] ne "NULL" ? $net : [continue]}}]
 
 # Legalize the changed cells, route their nets again, fill, check and save
 # Every other cell is locked, so that no routed cell moves under its wires. The wires come off every net of a

@@ -114,12 +114,11 @@ foreach {left_name right_name} {u_channel0 u_channel1 u_channel1 u_channel2} {
 }
 # A TopMetal1 pair over the clock trunk's centre, at the region's left end
 # The trunk's centre stands in the region's first rows beside channel 3, midway between channels 0 and 1, where its
-# drivers of drive 8 and 16 share the lowest rails. The region's pairs stand at the partition's pitch, and the
-# first over its rows is some 70 um to the right of them, so those drivers drew their current along one rail to its
-# first via: 79.7 % of the Metal1 limit at 1.25 times peak in one layout and 98.4 % in another, against 70 %. This
-# pair gives those rails vias beside the drivers. It runs from the lower arm's top edge, or where a grade's settings
-# ask for it from channel 3's bottom edge, over the region's lowest rows, across two TopMetal2 straps of each rail;
-# obstructions keep it out of the rest of the column.
+# drivers of drive 8 and 16 share the lowest rails. The region's pairs stand at the partition's pitch, and the first
+# over its rows is some 70 um to the right of them, so those drivers would draw their current along one rail to its
+# first via, past the current density limit of Metal1. This pair gives those rails vias beside the drivers. It runs from
+# the lower arm's top edge, or where a grade's settings ask for it from channel 3's bottom edge, over the region's
+# lowest rows, across two TopMetal2 straps of each rail; obstructions keep it out of the rest of the column.
 if {![info exists trunk_pair_from_band]} {
   set trunk_pair_from_band 1
 }
