@@ -577,15 +577,15 @@ it in the same way.
    * - ``core_clk``
      - 6.25 ns (160 MHz)
      - 40.0 ns
-     - 2.262, 1.449, 0.984
-     - 165, at most 0.173 ns apart at the slow corner
+     - 2.237, 1.431, 0.972
+     - 165, at most 0.186 ns apart at the slow corner
    * - ``sample_clk``
      - 32.552 ns (30.72 MHz)
      - 40.0 ns
-     - 1.374, 0.876, 0.604
-     - 134, at most 0.074 ns apart at the slow corner
+     - 1.375, 0.877, 0.604
+     - 134, at most 0.075 ns apart at the slow corner
 
-The latencies are the own clock spread report's on run signoff-13's final
+The latencies are the own clock spread report's on run signoff-14's final
 databases. Section Scan input timing holds for the grade with the fast latency
 of ``core_clk`` above in place of the 137.5 MHz grade's.
 
@@ -596,9 +596,9 @@ Every port budget of section Port budgets holds in ns, although the period is
 shorter, so the block keeps less of the period at each port and your side
 keeps the same. ``tap_ready`` reaches ``reg_rdata[9]`` through the status bit
 of revision 2 as well. In the slow timing view its setup requirement against
-``core_clk`` is 0.66 ns (1.49 ns in revision 2 of the 137.5 MHz grade), and the path keeps
-0.597 ns of slack on its 2.6 ns budget at the slow
-corner of the grade's final extraction.
+``core_clk`` is 0.84 ns at the smallest input edge (1.67 ns in revision 2 of
+the 137.5 MHz grade), and the path keeps 0.602 ns of slack on its 2.6 ns
+budget at the slow corner of the grade's final extraction (run signoff-14).
 
 Resets of the 160 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -370,7 +370,7 @@ The 160 MHz grade
 The 160 MHz grade keeps the grid, the straps and the ten taps of the
 137.5 MHz grade, and the same limits; its pair over the clock trunk's centre
 starts at channel 3's bottom edge, and the L's at the lower arm's top edge
-(section Straps). Both grades' figures come from run signoff-13, over the
+(section Straps). Both grades' figures come from run signoff-14, over the
 workload's peak window at 7.2727 and 6.25 ns.
 
 .. list-table::
@@ -381,38 +381,38 @@ workload's peak window at 7.2727 and 6.25 ns.
      - 160 MHz grade
    * - power over the peak window, block
      - 81.78 mW
-     - 84.03 mW
+     - 83.90 mW
    * - power over the peak window, a channel
      - 17.54 mW
      - 17.39 mW
    * - static drop at peak, top level (limit 1.0 %)
      - 0.474 %
-     - 0.581 % (6.97 mV)
+     - 0.581 % (6.97 mV, VSS)
    * - static drop at peak, channel (limit 0.6 %)
      - 0.092 %
      - 0.088 % (1.05 mV)
    * - worst current density at 1.25 times peak, top level (limit 70 %)
      - 34.0 %
-     - 59.7 %
+     - 60.4 %
    * - worst current density at 1.25 times peak, channel (limit 70 %)
      - 24.0 %
      - 27.7 %
    * - bottom taps' share of their rail (aim at least 10 %)
      - 14.2 to 18.5 %
-     - 14.1 to 18.2 %
+     - 14.2 to 18.2 %
    * - largest tap's share (aim at most 35 %)
      - 27.0 %
      - 27.4 %
 
 The power rose less than in proportion to the clock, because the workload's
 peak window is shorter at 6.25 ns while its work is the same: its energy is
-83,687 nJ against 96,457 nJ. The worst Metal1 item at the top level is the VSS
-pin of a register of the solver at (1,244.2, 1,028.5) in the region's lowest
-rows, about 40 um right of the pair over the trunk's centre, and with drive-16 leaves
-in the region's tree a leaf beside a register reached 78.2 % in release 1.5,
-so the grade's tree takes drive-8 buffers alone. The worst drop of VDD lies at
-(1,183, 1,546) at the region's left edge beside channel 3, and of VSS at
-(2,610, 960) in the band above channel 2.
+83,555 nJ against 96,457 nJ. The worst Metal1 item at the top level is the VSS
+pin of a cell at (1,254.3, 1,028.2) in the region's lowest rows, about 50 um
+right of the pair over the trunk's centre, and with drive-16 leaves in the
+region's tree a leaf beside a register reached 78.2 % in release 1.5, so the
+grade's tree takes drive-8 buffers alone. The worst drop of VDD lies at
+(1,437, 1,531) in the region, and of VSS at (2,611, 960) in the band above
+channel 2.
 
 The rectangle derivative
 ------------------------

@@ -1075,14 +1075,20 @@ power grid of the 137.5 MHz grade. It differs where its trial asked for it:
 * Every port of the top level is placed as in release 1.3's final layout.
 * The top level's tree below the trunk takes drive-8 buffers alone.
 * Every memory clock is taken early, as described above.
-* After setup repair, the top level's ECO balances the core clock's register
-  arrivals on the extracted wires, by the drive of the tree buffers and by
-  pads, toward a window of 0.15 ns, and then moves the clocks of the worst
-  paths' capture registers later and of their launch registers earlier toward
-  0.20 ns of setup, inside the balanced range. Each rebuild of the tree had
-  moved the spread's extremes by some 0.05 ns, and the solver's error register
-  came 0.30 ns before the sequencer that launches into it, so both own bars of
-  the grade were missed before the ECO took them.
+* Before any other change, the top level's ECO gives the pads in front of the
+  trunk's branch heads the drives that bring the bottom band's and channel 2's
+  port branches to the region's mean register arrival on the route stage's
+  extraction. The tree stage pads every branch to one arrival on placement
+  estimates, and the routed leaf trees of those two narrow bands come later
+  than their estimates.
+* After setup repair, the ECO balances the core clock's register arrivals on
+  the extracted wires, by the drive of the tree buffers and by pads, toward a
+  window of 0.15 ns, and then moves the clocks of the worst paths' capture
+  registers later and of their launch registers earlier toward 0.20 ns of
+  setup, inside the balanced range. At 6.25 ns the solver's and the register
+  port's worst paths need that skew. No move touches a buffer whose input net
+  has over 500 um of wire, because the nets of a changed buffer are routed
+  again and a long clock net comes out of that with other delays.
 
 Power
 ~~~~~
@@ -1462,7 +1468,9 @@ the latest, in two rounds (section Layout of the grade gives the guards). Routin
 the changed clock nets moves their branches by some 0.03 ns, so on the final
 extraction the L's ECO balances again while the spread is over 0.18 ns, at
 most twice. The 160 MHz grade's and the rectangle's balance after setup
-repair alone, and their rounds on the final extraction repair setup.
+repair alone, and their rounds on the final extraction repair setup. The
+160 MHz grade's ECO first brings the trunk's branches to one mean arrival on
+the extraction (section Layout of the grade).
 
 Both levels extract, and run their ECO, with the kit's cut resistance, as the
 sign-off does. At the top level the clock tree stage, the route stage and the

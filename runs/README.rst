@@ -586,6 +586,37 @@ estimates, later top-level runs on the partition's own views.
      - 0 (DRC), LVS clean
      - 403,802 (rev2 top)
      - 65.0% of the region's rows (final)
+   * - release-1.7 (the grade's ECO trials)
+     - 2026-12-27
+     - 73c35f1 to 0900f4e
+     - the 160 MHz grade's ECO run again in a development build on run
+       signoff-13's route stage: the trunk's branches set on the extraction,
+       alone (spread 0.215 ns), with the balance again on the final
+       extraction (0.214 ns, setup +0.100 ns), with narrower balance windows
+       (stopped at 0.168 ns), with a wire guard of 500 um (0.190 ns, kept)
+       and of 300 um (0.187 ns, setup +0.159 ns) (record signoff-14)
+     - +0.197 (grade top, kept build), ECO's extraction
+     - 0
+     - +0.091 (grade top, fast corner)
+     - 5,723 (route stage, unchanged)
+     - 0 (router)
+     - 420,184 (grade top)
+     - the grade at 0.66
+   * - signoff-14
+     - 2026-12-27
+     - 0900f4e
+     - make signoff once from a clean clone, in two lanes: SIGNOFF PASS for
+       both grades' channels, OPEN for every top level on its mutant draw (a
+       fault of the command); every own target of every level met, the
+       160 MHz grade's register spread 0.190 ns; 33 of 33 steps passed; the
+       L, revision 2 and the rectangle byte for byte as in signoff-13
+     - +0.349 (rev2 top), +0.357 (grade top), +0.440 (rect top); flat +0.253, +0.197, +0.156
+     - 0
+     - +0.117 (rev2 top), +0.120 (grade top), +0.114 (rect top); flat +0.094, +0.086, +0.085
+     - 5,723 (grade top's route stage)
+     - 0 (DRC), LVS clean
+     - 420,184 (grade top)
+     - the grade at 0.66
    * - channel-01-placed
      - 2026-12-25
      - 4f4e6b7

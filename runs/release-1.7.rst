@@ -10,16 +10,13 @@ their own (specification, section Clock gating). The channel partitions of
 both grades are not changed, and their netlists and final DEFs came out byte
 for byte as in releases 1.4 and 1.5.
 
-The release rests on run signoff-13, ``make signoff`` once from a clean
-checkout of commit 5472d41 (record signoff-13). Both grades' channels gave
+The release rests on run signoff-14, ``make signoff`` once from a clean
+checkout of commit 0900f4e (record signoff-14). Both grades' channels gave
 SIGNOFF PASS. Revision 1 and revision 2 of the L, the 160 MHz grade's top
 level and the rectangle stand SIGNOFF OPEN, each on its mutant check alone,
 which ``signoff/pending`` lists as a fault of the command (section Mutants);
 so no top level of release 1.7 is signed off. Every one of the project's own
-targets holds for both revisions of the L and for the rectangle. The 160 MHz
-grade misses its register spread aim (0.273 ns against 0.20 ns), which stands
-in ``signoff/pending`` with the three layouts that missed it, and meets its
-other targets.
+targets holds at every level.
 
 The failure
 -----------
@@ -102,22 +99,26 @@ Each top level was laid out again in a development build before the clean run.
 The layouts of runs signoff-11 and signoff-12 missed the supply current
 density at the L's and the grade's region (79.8 % and 98.4 % against 70 %)
 and the register spread (0.216 and 0.323 ns against 0.20 ns). The release's
-final layouts take four changes, tried in development builds that the record
-of run signoff-13 lists:
+final layouts take five changes, tried in development builds that the records
+of runs signoff-13 and signoff-14 list:
 
 * a TopMetal1 pair over the clock trunk's centre at the region's left end, so
   that the trunk's drivers draw through cut stacks beside them; in the grade
   it starts at channel 3's bottom edge (power grid, section Straps);
 * the L's ECO balances its register clocks after setup repair and again on
-  the final extraction; in the grade's rounds on the final extraction no
-  clock move touches a buffer whose input net has over 500 um of wire
-  (specification, section Clock trees);
+  the final extraction (specification, section Clock trees);
+* the grade's ECO first brings the clock trunk's bottom band and channel 2
+  branches to the region's mean arrival on the extraction by the drives of
+  their pads, and no clock move of its balance or of its rounds on the final
+  extraction touches a buffer whose input net has over 500 um of wire
+  (specification, section Layout of the grade);
 * revision 1's ECO gives drive 2 to the drivers of the nets that revision 2's
   spares tap (specification, section Revisions);
 * the route stage routes again the nets of any marker that its antenna rounds
   leave.
 
-Run signoff-13's figures:
+Run signoff-14's figures (the L's and the rectangle's databases are those of
+run signoff-13):
 
 .. list-table::
    :header-rows: 1
@@ -128,23 +129,23 @@ Run signoff-13's figures:
      - rectangle
    * - setup, top level and flat (ns)
      - +0.349, +0.253
-     - +0.283, +0.177
+     - +0.357, +0.197
      - +0.440, +0.156
    * - hold, top level and flat (ns)
      - +0.117, +0.094
-     - +0.114, +0.086
+     - +0.120, +0.086
      - +0.114, +0.085
    * - register spread, slow corner (ns, aim 0.20)
      - 0.193
-     - **0.273, missed**
+     - 0.190
      - 0.191
    * - worst current density at 1.25 x peak (limit 70 %)
      - 34.0 %
-     - 59.7 %
+     - 60.4 %
      - 34.8 %
    * - power over the peak window (mW)
      - 81.78
-     - 84.03
+     - 83.90
      - 82.09
 
 Mutants

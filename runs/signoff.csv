@@ -61,21 +61,21 @@ sorgue_iqe_160,bench_id_revision,2
 sorgue_iqe_160,bench_multipliers,4
 sorgue_iqe_160,bench_peak_end_ns,1.06677e+06
 sorgue_iqe_160,bench_peak_start_ns,70838
-sorgue_iqe_160,cell_area_um2,420280
+sorgue_iqe_160,cell_area_um2,420184
 sorgue_iqe_160,core_area_um2,7.31087e+06
 sorgue_iqe_160,die_area_um2,7.3156e+06
 sorgue_iqe_160,excepted_endpoints,4352
 sorgue_iqe_160,exceptions,10
 sorgue_iqe_160,frame_cycle_margin,344
 sorgue_iqe_160,frame_interval_margin,0
-sorgue_iqe_160,hold_slack_ns,0.114303
+sorgue_iqe_160,hold_slack_ns,0.119701
 sorgue_iqe_160,max_delays_ns,20.8
 sorgue_iqe_160,period_ns,6.25
-sorgue_iqe_160,power_mw,84.0294
-sorgue_iqe_160,setup_slack_ns,0.283021
+sorgue_iqe_160,power_mw,83.8961
+sorgue_iqe_160,setup_slack_ns,0.356832
 sorgue_iqe_160,synth_cells,20269
 sorgue_iqe_160,timed_endpoints,16860
-sorgue_iqe_160,wire_length_um,2.68703e+06
+sorgue_iqe_160,wire_length_um,2.69045e+06
 sorgue_iqe_rect,bench_frame_cycles,1855
 sorgue_iqe_rect,bench_frame_interval,2
 sorgue_iqe_rect,bench_id_revision,2

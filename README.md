@@ -37,9 +37,12 @@ changes:
   whose drivers had drawn their current along one Metal1 rail (power grid,
   section Straps);
 * the L's ECO balances its register clocks, after setup repair and again on
-  the final extraction (specification, section Clock trees); in the 160 MHz
-  grade's rounds on the final extraction no clock move touches a buffer on a
-  net of over 500 um;
+  the final extraction (specification, section Clock trees);
+* the 160 MHz grade's ECO first gives the pads of the clock trunk's branches
+  the drives that bring the bottom band's and channel 2's port branches to the
+  region's mean arrival on the extraction, and no clock move of its balance
+  touches a buffer whose input net has over 500 um of wire (specification,
+  section Layout of the grade);
 * revision 1's ECO gives drive 2 to the drivers of the nets that revision 2's
   spare cells tap (specification, section Revisions);
 * the route stage routes again the nets of any marker that its antenna rounds
@@ -47,16 +50,19 @@ changes:
 
 ![The L's region at its left end beside channel 3, with the pair over the clock trunk's centre at x = 1,197 to 1,207 um, Metal1 and TopMetal1 supply wires (drawn by the rule of make picture-top of commit b9570bf from run signoff-13's final DEF)](runs/signoff-13-trunk-pair.png)
 
-Run signoff-13 ran `make signoff` once from a clean checkout of commit
-`5472d41` (record `runs/signoff-13.rst`). **Both grades' channels gave SIGNOFF
-PASS. No top level of release 1.7 is signed off:** revision 1 and revision 2
-of the L, the 160 MHz grade's top level and the rectangle each stand SIGNOFF
-OPEN on its mutant check alone, where the bench catches 24 of 30 mutants
-against 85 % and two survivors are faults of the command's proofs (section
-Open items). Every other check of the command passed at every level. Of the
-project's own targets, every one holds for both revisions of the L and for the
-rectangle; the 160 MHz grade misses its register spread aim (0.273 ns against
-0.20 ns) and meets the rest.
+Run signoff-14 ran `make signoff` once from a clean checkout of commit
+`0900f4e` (record `runs/signoff-14.rst`), and all 33 of its steps passed.
+**Both grades' channels gave SIGNOFF PASS. No top level of release 1.7 is
+signed off:** revision 1 and revision 2 of the L, the 160 MHz grade's top
+level and the rectangle each stand SIGNOFF OPEN on its mutant check alone,
+where the bench catches 24 of 30 mutants against 85 % and two survivors are
+faults of the command's proofs (section Open items). Every other check of the
+command passed at every level, but for the lock check, which found no locked
+limits beside that clone and did not apply; `signoff run --only lock` of every
+configuration on the same files passed. Every one of the project's own targets
+holds at every level. The L's, revision 2's and the rectangle's final DEFs
+came out byte for byte as in run signoff-13, and both grades' channels as
+released.
 
 Releases 1.4 and 1.5 rebuild byte for byte at commit `f96073b`, where `make
 check-release-1.4` and `make check-release-1.5` compare their netlists and
@@ -68,11 +74,12 @@ rectangle was signed off in run signoff-10 on commit `e78e219`.
 
 ![Revision 2's metal-only change, its 14 routed nets by layer, the four spares and three moved gate inputs in black (run signoff-13)](runs/signoff-13-rev2.png)
 
-Every figure is from run signoff-13 on commit `5472d41`, for revision 2 of the
+Every figure is from run signoff-14 on commit `0900f4e`, for revision 2 of the
 top level (`sorgue_iqe_rev2`) and the channel, from the sign-off command
-unless the row names an own check; the run record `runs/signoff-13.rst` gives
-the report lines. Revision 1's figures in the same run are the same to the
-picosecond, and its power differs by 0.4 uW.
+unless the row names an own check; the run records `runs/signoff-14.rst` and
+`runs/signoff-13.rst` (same databases) give the report lines. Revision 1's
+figures in the same run are the same to the picosecond, and its power differs
+by 0.4 uW.
 
 | target | required | measured |
 |---|---|---|
@@ -97,20 +104,21 @@ picosecond, and its power differs by 0.4 uW.
 
 ## Targets and results, 160 MHz grade
 
-![The routed top level of the 160 MHz grade, TopMetal1 (run signoff-13)](runs/signoff-13-top-160.png)
+![The routed top level of the 160 MHz grade, TopMetal1 (run signoff-14)](runs/signoff-14-top-160.png)
 
-Every figure is from run signoff-13 on commit `5472d41`, from the sign-off
+Every figure is from run signoff-14 on commit `0900f4e`, from the sign-off
 command unless the row names an own check.
 
 | target | required | measured |
 |---|---|---|
-| setup, slow corner, 5 % OCV, core clock 6.25 ns | slack at least 0 | top +0.283 ns, channel +0.422 ns; flat across both levels +0.177 ns (own check, the grade's margin 0.15 ns) |
-| hold, slow and fast corners | slack at least 0 | top +0.114 ns, channel +0.092 ns; flat +0.086 ns at the fast corner in both modes (own check, margin 0.03 ns) |
-| reset release, port to every synchronizer | 4.8 ns (10.0 ns in shift) | flat +1.197 ns (+2.022 ns in shift) (own check) |
-| register spread at the slow corner, final extraction | top 0.20 ns, channel 0.15 ns (specification's aims) | **top 0.273 ns, missed** (`signoff/pending`), channel 0.137 ns; port registers 0.173 ns (own check) |
-| static IR drop at peak power | top 1.0 %, channel 0.6 % | top 0.581 % (VSS; VDD 0.457 %), channel 0.088 % |
-| supply current density at 1.25 x peak | under 70 % of the LEF's limit | top 59.7 %, channel 27.7 % (own check) |
-| power over the peak window | at most 100 mW | 84.03 mW, of which 17.39 mW per channel |
+| setup, slow corner, 5 % OCV, core clock 6.25 ns | slack at least 0 | top +0.357 ns, channel +0.422 ns; flat across both levels +0.197 ns (own check, the grade's margin 0.15 ns) |
+| hold, slow and fast corners | slack at least 0 | top +0.120 ns, channel +0.092 ns; flat +0.086 ns at the fast corner in both modes (own check, margin 0.03 ns) |
+| reset release, port to every synchronizer | 4.8 ns (10.0 ns in shift) | flat +1.202 ns (+2.027 ns in shift) (own check) |
+| register spread at the slow corner, final extraction | top 0.20 ns, channel 0.15 ns (specification's aims) | top 0.190 ns, channel 0.137 ns; port registers 0.186 ns (own check) |
+| static IR drop at peak power | top 1.0 %, channel 0.6 % | top 0.581 % (VSS; VDD 0.416 %), channel 0.088 % |
+| supply current density at 1.25 x peak | under 70 % of the LEF's limit | top 60.4 %, channel 27.7 % (own check) |
+| supply tap currents at peak | each bottom tap at least 10 % of its rail, none over 35 % (own aim) | bottom taps 14.2 to 18.2 %, the most 27.4 % (own check) |
+| power over the peak window | at most 100 mW | 83.90 mW, of which 17.39 mW per channel |
 | drop-in footprint | outline, ports, pin order, supply taps and partition slots of release 1.3 | the same (own check, which fails on each of five changes) |
 | revision read back | `ID` revision byte 2 | 2 |
 | cells at synthesis | channel about 18,000, top level about 14,000 | channel 14,136, top level 20,269 |
@@ -123,9 +131,9 @@ command unless the row names an own check.
 
 ![The clock trunk of the rectangle, Metal5 and TopMetal1 (run signoff-13)](runs/signoff-13-rect-trunk.png)
 
-Every figure is from run signoff-13 on commit `5472d41`, from the sign-off
+Every figure is from run signoff-14 on commit `0900f4e`, from the sign-off
 command unless the row names an own check. The rectangle's final DEF came out
-byte for byte as in run signoff-12.
+byte for byte as in runs signoff-12 and signoff-13.
 
 | target | required | measured |
 |---|---|---|
@@ -199,7 +207,7 @@ grades' channels with their released checksums. The steps run in two lanes
 side by side, the 137.5 MHz grade and then the rectangle in one and the
 160 MHz grade in the other, each with `THREADS` threads and sign-off jobs
 (default 8), printing one line a step into `build/signoff_steps/steps.txt`;
-run signoff-13 took 96 minutes. The rectangle is signed off once the
+run signoff-14 took 81 minutes. The rectangle is signed off once the
 partition's sign-off has passed. Each top level's sign-off records the
 machine's load in `build/signoff_load`; run alone, it first waits for free
 cores. Any level's
@@ -248,18 +256,16 @@ layout, simulation and equivalence tools, whose use is described in `tools/`.
   enable, leaves an empty proof log under the command's CPU limit, as in
   earlier runs. The testbench is locked, so no test can be added, and each
   top level stands SIGNOFF OPEN.
-* The 160 MHz grade's register spread, 0.273 ns at the slow corner against
-  its aim of 0.20 ns, from the solver's sequencer, whose clock the grade's
-  setup needs early, to a gated reply pipeline stage of `u_link1`. Three
-  different layouts of the ECO's clock balance missed it; the row gives each.
 
 These weaknesses remain as well:
 
 * Flat setup is +0.156 ns in the rectangle against the margin of 0.15 ns,
   reached by the ECO's touch-up rounds on the final extraction.
-* The L's register spread, 0.193 ns, and the 160 MHz grade's current
-  density, 59.7 % of the limit at a VSS rail at the region's left end, meet
-  their bars with little room.
+* The register spreads of the L (0.193 ns) and of the 160 MHz grade's top
+  level (0.190 ns), and the grade's current density (60.4 % of the limit at a
+  VSS cell pin in the region's lowest rows), meet their bars with little
+  room. The grade's spread includes the ECO's setup skew, which clocks the
+  solver's sequencer early and some of its capture registers late.
 * The statistics pipelines' data registers load at every edge of an open
   gate, since nothing reads them while their valid flop is low (specification,
   section Clock gating); mutant 28 above inverts such a gate's test enable.
@@ -268,10 +274,10 @@ These weaknesses remain as well:
 * The ECO's clock balance routes again the upper tree nets whose buffers it
   resizes or whose pads it tries, its pad estimate is coarse and its slew
   guard reads the changed cell's output alone (design review, rows F17, F20,
-  F22 and F24). The 160 MHz grade's rounds on the final extraction keep off
-  buffers on nets of over 500 um, since one such net, routed again, took two
-  registers 0.41 ns late; the first balance and the L's rounds have no such
-  guard.
+  F22 and F24). The 160 MHz grade's balance and rounds keep off buffers
+  whose input net has over 500 um of wire; the L's and the rectangle's do
+  not. The trunk balance of the grade's ECO took drives alone in this
+  layout; its removal and insertion of pads ran in development trials only.
 * The 160 MHz grade's memory clocks lead their read registers by 0.46 and
   0.50 ns at the top level and 0.26 to 0.55 ns in the channel on the final
   extraction, against the planned 0.30 ns; the memory clock procedure may
