@@ -245,5 +245,5 @@ What was not run
 ----------------
 
 No ``signoff run --release`` was made, since every top level has a pending
-row. CI was run after this record, on a clean clone of the commit that adds it
-(README, section Using the repository).
+row. CI (``.ci/run`` with an empty environment) ran after the run, on a clean
+clone of commit 229c0e3, which adds this record: 17 of 17 steps in 940 s.

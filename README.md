@@ -190,8 +190,8 @@ copies, the partition's views and the L's final DEF is past them, revision 2's
 lock, design and bench checks, its equivalence with revision 1 and the 160 MHz
 grade's lock, design, bench and early sign-off at both levels. The rectangle's
 lock, design and bench checks run in its layout lane. On a clean clone of
-`b9570bf` with an empty environment it passed 17 of 17 steps in 1,085 s, with
-the last steps of run signoff-13 beside it for its first 11 minutes.
+`229c0e3` with an empty environment it passed 17 of 17 steps in 940 s, alone on
+the machine.
 
 `make signoff` rebuilds every level from a clean checkout: the channel and the
 L through their ECO, streams and views, revision 2 from its patches and its
